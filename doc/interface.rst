@@ -1,0 +1,240 @@
+..
+   ==============================================================
+   interface.rst
+   Zonda-BSY ports, ring frames and registers
+   ==============================================================
+
+===================
+Zonda-BSY Interface
+===================
+
+1. Ports
+========
+
+The block's ports are listed below. Budgets count from the mean clock
+arrival at the registers, and every port is registered inside the block.
+
+=====================  =====  ===  =====  ========  ========================
+Port                   Width  Dir  Edge   Clock     Budget (func)
+=====================  =====  ===  =====  ========  ========================
+clk                    1      in   north            941 ps period
+rst_n                  1      in   north  async     synchronized in clk
+smp_tdata              64     in   west   clk       input 420 ps
+smp_tvalid             1      in   west   clk       input 420 ps
+slot_start             1      in   north  clk       input 470 ps
+thru_in_tdata          256    in   west   clk       input 470 ps
+thru_in_tvalid         1      in   west   clk       input 470 ps
+thru_out_tdata         256    out  east   clk       output 470 ps
+thru_out_tvalid        1      out  east   clk       output 470 ps
+sym_tdata              40     out  east   clk       output 375 ps
+sym_tvalid             1      out  east   clk       output 375 ps
+sym_tlast              1      out  east   clk       output 375 ps
+sym_tuser              8      out  east   clk       output 375 ps
+ring_clk               1      in   north            10 ns period
+ring_rst_n             1      in   north  async     synchronized in ring_clk
+ring_in_data           8      in   north  ring_clk  input 4 ns
+ring_in_valid          1      in   north  ring_clk  input 4 ns
+ring_out_data          8      out  north  ring_clk  output 4 ns
+ring_out_valid         1      out  north  ring_clk  output 4 ns
+scan_en                1      in   north            shift mode, 4 ns
+scan_in                16     in   north            shift mode, 4 ns
+scan_out               16     out  north            shift mode, 4 ns
+=====================  =====  ===  =====  ========  ========================
+
+Sample ``k`` of a ``smp_tdata`` word (``k = 0`` oldest) holds I in bits
+``16k + 7`` to ``16k`` and Q in bits ``16k + 15`` to ``16k + 8``, two's
+complement. ``sym_tdata`` is described in the specification, section
+6.5. Neither stream has backpressure. ``scan_en`` must be 0 in
+functional operation.
+
+2. Streams
+==========
+
+``smp_tvalid`` qualifies each input word. ``slot_start`` is a one-cycle
+pulse with ``smp_tvalid`` high on the first word of a slot, and is
+ignored without it. ``sym_tvalid`` is high on each output beat, and
+``sym_tlast`` and ``sym_tuser`` are valid with it and 0 otherwise.
+``sym_tdata`` is 0 when ``sym_tvalid`` is 0.
+
+``thru_out_tdata`` and ``thru_out_tvalid`` equal ``thru_in_tdata`` and
+``thru_in_tvalid`` exactly two ``clk`` cycles earlier, on every bit. The
+through bus has no reset and no clock gate, and keeps flowing through a
+reset of either domain. Its value in the first two cycles after power-up
+is unknown.
+
+3. Configuration ring
+=====================
+
+3.1 Frames
+----------
+
+Each node registers the ring once: a byte on ``ring_in_*`` leaves on
+``ring_out_*`` one ``ring_clk`` cycle later. A frame is three
+consecutive bytes with ``ring_in_valid`` high, and frames are separated
+by at least one cycle with ``ring_in_valid`` low.
+
+=====  =========  ===========================================================
+Byte   Name       Content
+=====  =========  ===========================================================
+0      HOP        hop count: the frame is for this node when HOP is 0
+1      CMD        bit 7: 1 read, 0 write; bits 6 to 0: register address
+2      DATA       write data, or read data as returned
+=====  =========  ===========================================================
+
+Every node forwards HOP less one (modulo 256), so the eight instances
+need no strapping and a frame addressed to the first node carries HOP
+0. The addressed node writes DATA into the register, or replaces DATA
+with the register's value on a read, and forwards the frame. Other
+nodes forward CMD and DATA unchanged. Bytes after the third in one run
+of ``ring_in_valid`` are forwarded unchanged. A run shorter than three
+bytes is forwarded and has no effect.
+
+3.2 Register sets
+-----------------
+
+The ring domain holds a working set, written by frames, and a committed
+set, written only by a commit. The ``clk`` domain holds the active set,
+which the datapath uses, and latches parts of it per buffer when a fill
+opens.
+
+A commit (CTRL bit 1 written with 1) is accepted when no commit is
+pending and the working set is valid: ``L`` even and from 96 to 1,024,
+``WL`` at least 1, and ``WS + WL <= 2 (L - 32)`` (a window that reaches
+the earliest postamble is refused). An accepted commit copies the
+working set into the committed set, clears REFUSED and sets PENDING. A
+refused commit sets REFUSED and changes nothing else. A commit while
+PENDING is 1 is ignored.
+
+The committed set crosses to ``clk`` by a four-phase request and
+acknowledge, each through a two-stage synchronizer, with the request
+idle at 0. The ``clk`` domain computes ``RD`` from the committed ``L``
+(section 5.3 of the specification), then copies the committed set and
+``RD`` into the active set in one cycle, and acknowledges. PENDING
+clears when the acknowledge has returned to 0. Status crosses from
+``clk`` to the ring domain by a second four-phase handshake that
+repeats continuously, each time carrying a snapshot of the counters and
+last estimates.
+
+3.3 Register map
+----------------
+
+The registers are listed below. Multi-byte fields are little endian.
+Addresses not listed read 0 and ignore writes, and writes to read-only
+registers are ignored.
+
+=========  ==========  ======  =========  ===================================
+Address    Name        Access  Reset      Content
+=========  ==========  ======  =========  ===================================
+0x00       CTRL        RW      0x00       bit 0 ENABLE; bit 1 COMMIT (write 1
+                                          to commit, reads 0)
+0x01       STATUS      RO      0x00       bit 0 PENDING; bit 1 REFUSED
+0x02-0x03  LEN         RW      0x0400     burst length ``L``, bits 10 to 0
+0x04-0x05  WSTART      RW      0x0000     window start ``WS``, bits 10 to 0
+0x06-0x07  WLEN        RW      0x0040     window length ``WL``, bits 11 to 0
+0x08-0x09  THRESH      RW      0x0800     threshold ``THR``
+0x0A-0x11  UW          RW      see below  unique word, bits 63 to 0
+0x20-0x21  DET_COUNT   RO      0x0000     bursts passed to the drain
+0x22-0x23  MISS_COUNT  RO      0x0000     buffers with no preamble
+0x24-0x25  DROP_COUNT  RO      0x0000     slots and bursts dropped
+0x26-0x27  LAST_DELTA  RO      0x0000     ``delta_p`` of the last burst,
+                                          sign-extended
+0x28-0x29  LAST_RATE   RO      0x0000     ``dT`` of the last burst,
+                                          saturated to 16 bits
+0x2A-0x2B  LAST_FREQ   RO      0x0000     ``dphi`` of the last burst,
+                                          saturated to 16 bits
+0x2C-0x2D  LAST_PHASE  RO      0x0000     ``phi_p`` of the last burst
+0x2E       LAST_SLOT   RO      0x00       slot number of the last burst
+=========  ==========  ======  =========  ===================================
+
+The unique word resets to ``0xE3A51B6C4D2798F0``. Bits of the register
+fields above their stated width read 0 and are ignored on write.
+CTRL, LEN, WSTART, WLEN, THRESH and UW read the working set. The
+``LAST_*`` registers describe the last burst whose drain started. The
+status registers (0x20 to 0x2E) show the ``clk`` domain's values at most
+one status handshake old, about 16 ``ring_clk`` cycles.
+
+4. Resets
+=========
+
+4.1 Latencies
+-------------
+
+Each reset pin is synchronized by two stages in its domain and reaches
+the registers as a synchronous reset. Let edge ``A`` be the first rising
+edge of the domain's clock that samples the pin low, and edge ``B`` the
+first that samples it high again.
+
+=======================================  =====================================
+Event                                    Cycle
+=======================================  =====================================
+registers take their reset values        at edge ``A + 2``
+outputs at reset values                  after edge ``A + 2``
+reset in effect                          edges ``A + 2`` to ``B + 1``
+first transfer accepted                  edge ``B + 2``
+=======================================  =====================================
+
+A transfer at edges ``A`` and ``A + 1`` may be accepted but its effect is
+cleared at ``A + 2``.
+
+4.2 ``clk`` reset alone
+-----------------------
+
+The buffers return to idle, the correlator, estimator and drain are
+cleared, the counters and slot number clear, ``sym_tvalid`` is 0 after
+edge ``A + 2``, and the active set returns to its defaults (ENABLE 0).
+A burst being drained is abandoned and never resumed. After the reset
+the ``clk`` domain sets a reload request in its status, and the ring
+domain answers it with a commit of the unchanged committed set. Until
+that commit arrives, about 6 ``ring_clk`` cycles and 40 ``clk`` cycles
+after edge ``B + 2``, ENABLE is 0 and every ``slot_start`` is ignored.
+The through bus is not affected.
+
+4.3 ``ring_clk`` reset alone
+----------------------------
+
+The working and committed sets return to their defaults, PENDING and
+REFUSED clear, the status registers clear, a frame in progress is
+abandoned, and ``ring_out_valid`` is 0 after edge ``A + 2`` and until
+the first byte accepted after the reset. The ``clk`` domain keeps its
+active set, because a withdrawn request never starts a copy, and
+traffic continues unchanged.
+
+5. Meeting requests
+===================
+
+The outcome of each pair of requests that can meet on one resource is
+given below.
+
+====================================  =========================================
+Requests                              Outcome
+====================================  =========================================
+``slot_start`` during a fill          The fill ends, and the ``slot_start``
+                                      word is both its after-edge word and
+                                      word 0 of the next fill.
+``slot_start`` with no idle buffer    The slot is dropped and counted. Its
+                                      first word still becomes the after-edge
+                                      word of a fill that it ends.
+Commit while one is pending           Ignored. PENDING stays 1.
+Write to a register while its commit  The working set takes the write. The
+is pending                            committed and active sets keep the
+                                      committed value.
+Commit arriving while a fill is open  The active set changes. The open fill
+or a buffer waits or drains           keeps the values latched when it
+                                      opened, and the unique word changes at
+                                      the next slot (specification, 4.2).
+Commit arriving in the cycle of a     The fill latches the active set as it
+``slot_start``                        was before that cycle.
+Reload after a ``clk`` reset during   The ``clk`` domain takes the committed
+a commit                              set when it sees the request, whichever
+                                      of the commit and the reload comes
+                                      first. Both carry the same committed
+                                      set, so the order is free.
+Commit of an invalid window or        Refused, REFUSED set, the committed and
+length                                active sets unchanged.
+Ring reset during a commit            The request is withdrawn. If the
+                                      ``clk`` domain had already taken the
+                                      set it keeps it, otherwise it never
+                                      sees the commit.
+Two estimates ready together          Cannot happen, because every postamble
+                                      ends in its own slot's after-edge word.
+====================================  =========================================

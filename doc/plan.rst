@@ -1,0 +1,529 @@
+..
+   ==============================================================
+   plan.rst
+   Zonda-BSY specification and physical plan
+   ==============================================================
+
+==========================================
+Zonda-BSY Burst Synchronizer Specification
+==========================================
+
+1. Design
+=========
+
+Zonda-BSY recovers the QPSK bursts of one wideband carrier group from a
+sample stream at two samples per symbol. Each slot's samples are written
+into one of three sample buffers while a correlator searches them for the
+preamble. An estimator measures timing offset, symbol period, carrier
+frequency and phase from the preamble and the postamble, which carry the
+same 32-symbol unique word. The buffer is then drained through cubic
+Farrow interpolators and derotators at two symbols a clock (1.0625 GHz,
+2.125 Gbaud). Configuration arrives on an 8-bit daisy-chained ring at
+100 MHz.
+
+The block is one flat ASAP7 hard macro, placed eight times on the
+demodulator ASIC. Ports and registers are given in the interface
+specification, and clocks, resets and integration rules in the
+integration notes.
+
+The units are listed below with their role.
+
+=====================  ========================================================
+Unit                   Function
+=====================  ========================================================
+Sample ingest          input register, slot control, buffer states, edge words
+Sample buffers         three buffers of two fakeram_256x64 banks each
+Preamble correlator    unique-word correlation at four phases, magnitude, peak
+Estimator              fractional timing, arctangent, period and phase step
+Drain                  timing accumulator, read sequencer, window, tap select
+Farrow interpolators   cubic Lagrange, one per lane
+Derotators             phase accumulator, sine and cosine, complex multiply
+Output                 rounding, burst tags, output register
+Through bus            257 bits, two register stages
+Configuration ring     ring node, register sets, clock-domain crossings
+=====================  ========================================================
+
+The RTL parameter ``LANES`` selects one or two symbol lanes. Two lanes
+are built. One lane halves the output rate to 1.0625 Gbaud and is kept
+only as a parameter value.
+
+2. Operation
+============
+
+2.1 Data flow
+-------------
+
+Each accepted input word (``smp_tvalid`` high, ``clk`` not in reset)
+carries four samples, oldest first. ``slot_start`` is honoured only in a
+cycle with ``smp_tvalid`` high and marks that word as word 0 of a new
+slot. Samples are indexed within their buffer: sample ``i`` is sample
+``i mod 4`` of word ``i div 4``.
+
+While the active enable is 0, ``slot_start`` is ignored and no fill is
+opened. Fills, estimates and drains already in progress finish.
+
+2.2 Buffer states
+-----------------
+
+Each buffer is idle, filling, waiting or draining.
+
+==========  ================================================================
+State       Rule
+==========  ================================================================
+Idle        Taken by the next accepted ``slot_start`` (see below).
+Filling     Word ``w`` of the slot (``w`` from 0 to 511) is written to bank
+            ``w mod 2`` at address ``w div 2``. The fill ends at the next
+            accepted ``slot_start`` or after 512 words. The word after the
+            last written word (the next ``slot_start`` word, or word 512) is
+            kept as the after-edge word, and the buffer then waits.
+Waiting     The correlator and estimator finish. The buffer returns to idle
+            without draining if no preamble was found, if the postamble
+            reaches past the after-edge word, or if a Farrow tap falls
+            outside samples -4 to ``LAST``.
+Draining    The drain reads the buffer. The buffer is idle again in the
+            cycle after its last read.
+==========  ================================================================
+
+When a fill opens, the buffer also keeps the accepted input word just
+before its word 0 (the before-edge word, samples -4 to -1, whichever
+slot it belonged to, or zero after a reset) and latches the burst length
+``L``, the reciprocal ``RD`` of ``D = L - 32``, the threshold and the
+search window from the active set. A commit therefore never changes a
+burst in flight.
+
+``NW`` is the number of words written (512, or fewer if the next slot
+started early), and ``LAST = 4 NW + 3`` is the last sample of the
+after-edge word. A buffer holds samples -4 to ``LAST``.
+
+An accepted ``slot_start`` opens the first idle buffer in the order that
+starts after the most recently opened buffer (0, 1, 2, 0, ...). A slot
+that finds no idle buffer is dropped and counted, and the buffers in use
+are not disturbed. Every accepted ``slot_start`` while enabled gets the
+next slot number (7 bits, 0 after a ``clk`` reset), dropped slots
+included. Words after the after-edge word of a fill that has reached 512
+words are discarded until the next ``slot_start``.
+
+2.3 Drop and count rules
+------------------------
+
+Three 16-bit counters saturate at 65535 and clear at a ``clk`` reset.
+
+============  ============================================================
+Counter       Counts
+============  ============================================================
+DET_COUNT     bursts passed to the drain
+MISS_COUNT    buffers in which no preamble was found
+DROP_COUNT    slots that found no idle buffer, and buffers dropped because
+              their postamble or a Farrow tap lies beyond the edge words
+============  ============================================================
+
+2.4 No-drop condition
+---------------------
+
+With slots of ``S`` cycles, back-to-back, each holding a burst of ``L``
+symbols at offset 0 (``p = 0``), no burst is dropped when ``S >= L/2``
+and ``2S >= L/2 + E``. The derivation uses the exact cycle rules of
+sections 3 and 6. The burst of slot ``k`` ends in word ``L/2 - 1``,
+accepted at cycle ``kS + L/2 - 1``. Its priming read is ``E`` cycles
+later, its last read ``L/2`` cycles after that, and the buffer is idle
+from cycle ``kS + L + E``. Slot ``k + 3`` opens at cycle ``(k + 3)S``, so it
+finds the buffer idle when ``L + E <= 3S``, which both conditions
+together give. Drains need ``L/2`` cycles each, so with ``S >= L/2`` they
+never queue beyond one slot. With ``E = 48`` the condition holds for
+every ``L`` from 96 to 1,024 at ``S = L/2``. At ``L = 96`` and ``S = 48``
+the buffer is idle in exactly the cycle that slot ``k + 3`` opens, with
+no cycle to spare.
+
+Back-to-back 512-cycle slots with 1,024-symbol bursts at offset 0 start
+one drain every 512 cycles, each of 512 beats, so the output carries
+two symbols in every cycle (2.125 Gbaud).
+
+3. Latencies
+============
+
+The fixed latencies are listed below. A cycle is one ``clk`` period
+unless stated. A word is accepted in the cycle in which it stands in the
+input register, one cycle after it is on the pins. A read takes place in
+the cycle in which its address stands in the address register beside the
+SRAM pins.
+
+=========  =======  ==========================================================
+Symbol     Value    Definition
+=========  =======  ==========================================================
+E          48       From the accept cycle ``t_last`` of the word holding the
+                    last postamble sample (sample ``p + 2L - 1``) to the
+                    drain's first read of that buffer, when the drain is
+                    free.
+R          6        From a position in the timing accumulator to the taps
+                    that it selects at the Farrow input (read address
+                    register, SRAM access, capture register, window, tap
+                    select).
+G          14       From the drain's first position read ``t0`` to the first
+                    beat of the burst on ``sym_*``.
+X          2        Through bus, from ``thru_in_*`` to ``thru_out_*``.
+=========  =======  ==========================================================
+
+A buffer that has no preamble, or whose postamble reaches past its
+after-edge word, is counted and idle from cycle ``a_e + 16``, where
+``a_e`` is the accept cycle of its after-edge word. A buffer dropped for
+a Farrow tap beyond its edge words is counted and idle from cycle
+``t_last + E - 1``.
+
+The first read of a drain is its priming read, so with the drain free
+``t0 = t_last + E + 1``. Position reads follow in cycles ``t0`` to
+``t0 + B - 1``, where ``B = L / LANES`` is the number of beats, and the
+buffer is idle from cycle ``t0 + B``, so a ``slot_start`` accepted in
+that cycle can open it. A drain that is ready while another runs starts
+at the earliest ``t0`` that is at least the previous drain's ``t0 + B``,
+so its priming read overlaps the previous drain's last read (in another
+buffer) and the beats follow without a gap. Beat ``b`` of a burst leaves
+on ``sym_*`` in cycle ``t0 + G + b``. Drains start in the order in which
+their estimates become ready, which is the order of their slots.
+
+4. Correlator
+=============
+
+4.1 Correlation
+---------------
+
+The unique word ``UW`` holds 32 QPSK symbols. Symbol ``k`` has
+``uI(k) = 1 - 2 UW[2k]`` and ``uQ(k) = 1 - 2 UW[2k+1]``. For each sample
+position ``n`` of the stream,
+
+.. code-block:: text
+
+   cI(n) = sum over k = 0..31 of  uI(k) xI(n+2k) + uQ(k) xQ(n+2k)
+   cQ(n) = sum over k = 0..31 of  uI(k) xQ(n+2k) - uQ(k) xI(n+2k)
+   m(n)  = min(65535, (cI(n)^2 + cQ(n)^2 + 1024) >> 11)
+
+``cI`` and ``cQ`` are exact (15-bit signed, at most 8,192 in
+magnitude), and ``m`` is 16-bit unsigned. ``c(n)`` is complete when the
+word holding sample ``n + 62`` is accepted, and uses the unique word in
+effect for that word.
+
+4.2 Unique word update
+----------------------
+
+The correlator's unique word is loaded from the active set for every
+word after a ``slot_start`` word, so the correlations that end in the
+``slot_start`` word itself (the after-edge word of the previous fill)
+still use the old word. At that point no postamble capture is pending,
+since every postamble must end by its buffer's after-edge word.
+
+4.3 Preamble search
+-------------------
+
+Each buffer searches the positions ``n`` of its window,
+``WS <= n < WS + WL``. The first position with ``m(n) >= THR`` is the
+crossing ``n*``. The preamble position ``p`` is the position of the
+largest of ``m(n*)``, ``m(n* + 1)`` and ``m(n* + 2)``, the earliest on a
+tie. The estimator receives ``c(p)`` and ``m(p - 1)``, ``m(p)``,
+``m(p + 1)``. A crossing, its refinement and its captures use only
+positions whose correlation lies within samples -4 to ``LAST``. The
+search ends when the buffer's fill ends. If no crossing was found with
+``n* + 65 <= LAST``, the buffer has no preamble.
+
+4.4 Postamble capture
+---------------------
+
+The postamble position is ``q = p + 2D``. The estimator receives
+``c(q)``, ``m(q - 1)``, ``m(q)`` and ``m(q + 1)``. The last sample used
+is ``p + 2L - 1``. If that lies beyond ``LAST``, the burst is dropped.
+
+5. Estimator
+============
+
+5.1 Fractional timing
+---------------------
+
+From the three magnitudes ``mm = m(x - 1)``, ``m0 = m(x)``,
+``mp = m(x + 1)`` at each end (``x`` is ``p`` or ``q``), in units of
+2^-12 sample:
+
+.. code-block:: text
+
+   num   = mm - mp
+   den   = 2 m0 - mm - mp
+   delta = 0                                                   if den <= 0
+   delta = sign(num) min(2048, floor((|num| 2^12 + den) / (2 den)))   else
+
+``delta`` is 13-bit signed, within plus and minus half a sample.
+
+5.2 Arctangent
+--------------
+
+The phase of ``c = (cI, cQ)`` is found by a CORDIC in vectoring mode.
+``rnd(v, s)`` is ``v / 2^s`` rounded to nearest with ties away from zero,
+and ``rnd(v, 0) = v``.
+
+.. code-block:: text
+
+   if cI < 0:  X = -cI << 4,  Y = -cQ << 4,  Z = 2^19
+   else:       X =  cI << 4,  Y =  cQ << 4,  Z = 0
+   for i = 0..13:
+       if Y >= 0:  X, Y, Z = X + rnd(Y, i), Y - rnd(X, i), Z + A(i)
+       else:       X, Y, Z = X - rnd(Y, i), Y + rnd(X, i), Z - A(i)
+   phi = rnd(Z, 4) mod 2^16
+
+``Z`` counts 2^-20 turn, and ``A(i) = rnd(2^20 atan(2^-i) / 2 pi)``,
+the table below. The shifts and additions use exact integers, and
+``X`` stays below 2^20.
+
+===  =======  ===  =====  ===  =====  ===  ===
+i    A(i)     i    A(i)   i    A(i)   i    A(i)
+===  =======  ===  =====  ===  =====  ===  ===
+0    131072   4    10417  8    652    12   41
+1    77376    5    5213   9    326    13   20
+2    40884    6    2607   10   163
+3    20753    7    1304   11   81
+===  =======  ===  =====  ===  =====  ===  ===
+
+``phi`` is 16-bit unsigned, one turn being 2^16.
+
+5.3 Reciprocal
+--------------
+
+``RD = floor((2^25 + D) / (2D))``, the reciprocal of ``D = L - 32``
+rounded to 2^-24, is computed whenever the active set is loaded. Its
+reset value is 16913, for the default ``L`` of 1,024.
+
+5.4 Hand-off to the drain
+-------------------------
+
+From the preamble (``p``, ``delta_p``, ``phi_p``) and the postamble
+(``delta_q``, ``phi_q``):
+
+.. code-block:: text
+
+   start  = p 2^22 + delta_p 2^10                     position, 2^-22 sample
+   dT     = rnd((delta_q - delta_p) RD, 14)            2^-22 sample per symbol
+   T      = 2^23 + dT                                  symbol period
+   dphi16 = ((phi_q - phi_p + 2^15) mod 2^16) - 2^15
+   dphi   = rnd(dphi16 RD, 16)                         2^-24 turn per symbol
+   phi0   = (phi_p 2^8 - rnd(31 dphi, 1)) mod 2^24     phase of symbol 0
+
+Symbol ``s`` (0 to ``L - 1``) lies at ``P(s) = start + s T`` with phase
+``PH(s) = (phi0 + s dphi) mod 2^24``. The phase at the preamble
+correlation is taken to be that of the preamble's middle, 15.5 symbols
+after symbol 0. The frequency range that the estimate follows without
+wrapping is ``|dphi| < 2^23 / D`` per symbol.
+
+The burst is dropped (section 2.3) when the first tap of symbol 0 lies
+below -4 or the last tap of symbol ``L - 1`` lies above ``LAST``, with
+the taps of section 6.1 and ``P(L - 1) = start + (L - 1) T``.
+
+6. Drain datapath
+=================
+
+6.1 Timing accumulator and taps
+-------------------------------
+
+The timing accumulator holds ``P`` of lane 0, 35 bits signed (13 integer
+and 22 fraction bits), is loaded with ``start`` and adds ``LANES T``
+every cycle. Lane 1 is at ``P + T``. Each lane rounds its position to
+2^-10:
+
+.. code-block:: text
+
+   Pr  = rnd(P, 12)
+   n   = Pr >> 10          (floor)
+   mu  = Pr mod 2^10       (10-bit unsigned)
+
+The lane's taps are samples ``n - 1``, ``n``, ``n + 1`` and ``n + 2``.
+The loop is one adder and the load multiplexer. The read sequencer, the
+window and the tap select follow the accumulator's register by ``R``
+cycles.
+
+6.2 Read sequencer and window
+-----------------------------
+
+The window holds three consecutive words ``wb`` to ``wb + 2``, where
+``wb = (n0 - 1) div 4`` for lane 0's tap ``n0 - 1``, which covers the
+taps of both lanes. In each position cycle the sequencer reads words
+``wb + 1`` and ``wb + 2`` (one from each bank). Word ``wb`` is in the
+previous cycle's reads or window, because ``wb`` advances by at most two
+words a cycle. The priming read at ``t0 - 1`` reads words ``wb0`` and
+``wb0 + 1``. Words -1 and ``NW`` come from the edge-word registers.
+
+6.3 Farrow interpolator
+-----------------------
+
+With taps ``a = x(n - 1)``, ``b = x(n)``, ``c = x(n + 1)``,
+``d = x(n + 2)``, separately for I and Q:
+
+.. code-block:: text
+
+   N3 = -a + 3b - 3c + d
+   N2 = 3a - 6b + 3c
+   N1 = -2a - 3b + 6c - d
+   ck = sat12(rnd(Nk 1365, 10))      k = 1, 2, 3    (2^-3 sample units)
+   h2 = sat12(rnd(c3 mu, 10) + c2)
+   h1 = sat12(rnd(h2 mu, 10) + c1)
+   y  = sat12(rnd(h1 mu, 10) + 8 b)
+
+``sat12`` saturates to -2048 to 2047. ``y`` is 12-bit signed in units of
+2^-3 sample. Each Horner step is one 12-bit by 10-bit multiplication and
+one addition.
+
+6.4 Phase accumulator and sine table
+------------------------------------
+
+The phase accumulator holds ``PH`` of lane 0 (24 bits, 2^-24 turn), is
+loaded with ``phi0`` and adds ``LANES dphi`` every cycle, modulo 2^24.
+Lane 1 is at ``PH + dphi``. Each lane takes the table address
+
+.. code-block:: text
+
+   a10 = ((PH + 2^13) >> 14) mod 2^10
+   qd  = a10 >> 8,  j = a10 mod 256
+
+and reads a quarter-wave table ``W(k) = rnd(2047 sin(pi k / 512))`` for
+``k`` from 0 to 256 (12-bit signed, ``W(256) = 2047``).
+
+====  ==================  ==================
+qd    sine                cosine
+====  ==================  ==================
+0     ``W(j)``            ``W(256 - j)``
+1     ``W(256 - j)``      ``-W(j)``
+2     ``-W(j)``           ``-W(256 - j)``
+3     ``-W(256 - j)``     ``W(j)``
+====  ==================  ==================
+
+The table is generated by the model's table writer and committed with
+it.
+
+6.5 Derotator and output
+------------------------
+
+.. code-block:: text
+
+   zI   = yI cos + yQ sin
+   zQ   = yQ cos - yI sin
+   outI = sat10(rnd(zI, 12))
+   outQ = sat10(rnd(zQ, 12))
+
+``sat10`` saturates to -512 to 511. The output is the symbol in units of
+2^-2 sample. Beat ``b`` of a burst carries symbols ``LANES b`` to
+``LANES b + LANES - 1``, symbol ``j`` of the beat in bits ``20j + 9`` to
+``20j`` (I) and ``20j + 19`` to ``20j + 10`` (Q). With one lane the upper
+symbol field is zero. ``sym_tuser[6:0]`` is the burst's slot number,
+``sym_tuser[7]`` is 1 on the first beat of a burst, and ``sym_tlast`` is
+1 on its last beat.
+
+7. Number formats
+=================
+
+The formats of every stage are listed below. All rounding is to
+nearest with ties away from zero, and every narrowing saturates.
+
+==================  =====================  ================================
+Quantity            Format                 Unit
+==================  =====================  ================================
+x (input)           8-bit signed           sample LSB
+cI, cQ              15-bit signed          sample LSB
+m                   16-bit unsigned        2^11 LSB^2
+delta               13-bit signed          2^-12 sample
+phi                 16-bit unsigned        2^-16 turn
+RD                  19-bit unsigned        2^-24
+start, P            35-bit signed          2^-22 sample
+T                   25-bit unsigned        2^-22 sample per symbol
+dT                  signed, within 2^16    2^-22 sample per symbol
+dphi                signed, within 2^17    2^-24 turn per symbol
+PH, phi0            24-bit unsigned        2^-24 turn
+mu                  10-bit unsigned        2^-10 sample
+ck, h2, h1, y       12-bit signed          2^-3 sample
+sin, cos            12-bit signed          2^-11
+out                 10-bit signed          2^-2 sample
+==================  =====================  ================================
+
+8. Sizes and margins
+====================
+
+8.1 Buffer size
+---------------
+
+A slot of 512 cycles brings 512 words, or 2,048 samples, which is one
+1,024-symbol burst at two samples per symbol. Two banks of 256 words
+hold it, and bank ``w mod 2`` lets the drain read two consecutive words
+in one cycle. Taps reach one sample before and two after the symbol, and
+the fractional offset moves the burst by up to half a sample, so a burst
+at offset 0 needs samples -2 to 2,049. The edge words give -4 to 2,051.
+
+8.2 Accumulator width
+---------------------
+
+Positions reach 2,051 plus a margin for negative starts, which needs 13
+signed integer bits. 22 fraction bits keep the accumulated error of
+1,023 steps of ``T`` below 2^-12 sample, under the 2^-10 step of ``mu``.
+
+8.3 Three buffers and E
+-----------------------
+
+One buffer fills, one waits for its postamble estimate and one drains.
+Section 2.4 gives the no-drop condition. A fourth buffer would relax
+``E`` but adds two SRAMs.
+
+9. Floorplan and clocking
+=========================
+
+The outline is derived from the synthesized area at 53% starting
+utilization and an aspect of about 2:1, long side west to east. The
+data flow runs west to east.
+
+==========  ===============================================================
+Region      Contents
+==========  ===============================================================
+West        input registers, through-bus stage 1, correlator, estimator
+Middle      three SRAM columns, bank 0 south and bank 1 north, pins east,
+            a channel of at least 9 um east of each column for the bank
+            registers, 1 um halos
+East        drain, Farrow lanes, phase accumulator, derotators, output
+            registers, through-bus stage 2
+North edge  ring node and configuration registers, clock pins at the
+            center
+==========  ===============================================================
+
+Samples and the through bus enter on the west edge, symbols and the
+through bus leave on the east edge, and the ring, ``slot_start``, resets,
+scan and clocks are on the north edge. Signals use M1 to M7, M8 and M9
+carry the power mesh and the supply pins. Each column's read data leaves
+its channel eastward on M6, the only horizontal layer over the macros.
+The 257 through-bus wires take M4 and M6 in bands north and south of the
+columns, kept free of cells by placement blockages.
+
+The ``clk`` tree is fed from the north center and balanced to the flops.
+The SRAM clock pins join the flop tree after it is built. ``ring_clk``
+has its own small tree. Every flop is a scan flop, with sixteen chains:
+0 to 14 in the ``clk`` domain and 15 in the ``ring_clk`` domain.
+
+Clock gates, one for each unit enable (correlator search, estimator,
+buffer write, drain datapath), are ICG cells behind one wrapper with the
+test enable on ``scan_en`` and the synchronized reset ORed into the
+enable.
+
+10. Unit interfaces
+===================
+
+The units meet at the interfaces below. A request is presented from a
+register of the requesting unit.
+
+==================  ===========================================================
+Interface           Cycle rule
+==================  ===========================================================
+Buffer write        A write presented in cycle ``t`` stands in the wrapper's
+                    address and data registers in cycle ``t + 1``. Word
+                    ``w`` goes to bank ``w mod 2`` at address ``w div 2``.
+Buffer read         A read of a bank presented in cycle ``t`` is the read of
+                    cycle ``t + 1``. The word stands in the bank's capture
+                    register from cycle ``t + 3`` until the next read of
+                    that bank.
+Hand-off            ``est_valid`` pulses in cycle ``t_last + E - 2`` with the
+                    buffer, ``start``, ``T``, ``phi0``, ``dphi``, ``L``,
+                    ``NW`` and the slot number. The drain queues up to two
+                    hand-offs.
+Drain done          ``drain_done`` pulses in the cycle of the buffer's last
+                    read, and the buffer is idle in the next cycle.
+Edge words          ``edge_before`` and ``edge_after`` of a buffer are stable
+                    from the end of its fill until it opens again.
+Active set          Changes in one cycle, when a commit or reload arrives.
+==================  ===========================================================
