@@ -1,0 +1,35 @@
+# ==============================================================
+# Makefile
+# Build, check and sign-off stages of the burst synchronizer
+# ==============================================================
+
+SHELL      := /bin/bash
+BUILD      := build
+DESIGN     := zonda_bsy
+PYTHON     ?= python3
+
+RTL_FILES  := $(shell $(PYTHON) scripts/design_files.py rtl)
+SIM_MODELS := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: all FORCE
+all: place
+
+# --------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------
+# A stamp is rewritten only when the content of its inputs changes,
+# so stages rebuild on content and not on file dates.
+
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@cat $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(BUILD)/stamp/rtl.sha: FORCE
+	$(call content_stamp,$@,$(RTL_FILES))
+
+FORCE:
+
+-include tools/tools.mk
+-include flow/flow.mk
