@@ -1,0 +1,129 @@
+..
+   ==============================================================
+   design_review.rst
+   Review findings on the architecture and their cover
+   ==============================================================
+
+=========================
+Zonda-BSY Design Review
+=========================
+
+1. Findings
+===========
+
+The architecture was reviewed before design work by working concrete
+cases through it. Each finding below was shown with a failing case, and
+the architecture and the specification were changed for it. The bench
+runs named in the last column are those of the top-level testbench.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A 1,024-symbol burst at offset 0 needs taps at samples -2, -1,
+       2,048 and 2,049, and its postamble can end past sample 2,047.
+       With an 11-bit unsigned position the taps wrapped inside the same
+       buffer, or the burst was dropped, and the sustained workload
+       delivered nothing. Shortening the burst to 1,022 symbols gives
+       only 2.121 Gbaud.
+     - Each buffer keeps the word before its first word and the word
+       after its last in registers (samples -4 to 2,051), the position
+       is signed with 13 integer bits, and a tap or postamble beyond the
+       edge words drops the burst (specification, sections 2.2, 6.1).
+     - Run ``workload`` (L = 1,024 at offset 0, fractional offsets of
+       both signs, FIGURE gbaud); run ``edges`` (a burst one word too
+       late, dropped and counted).
+   * - R2
+     - high
+     - L = 96 in 48-cycle slots with an estimate latency of 128 cycles
+       keeps each buffer busy 224 cycles. Slots 3 and 4 find no idle
+       buffer and 40% of the bursts are lost (1.28 Gbaud).
+     - The estimate latency is fixed at 48 cycles, and the no-drop
+       condition ``S >= L/2`` and ``2S >= L/2 + E`` is derived with
+       exact cycle rules (specification, sections 2.4 and 3).
+     - Run ``short_slots`` (L = 96, back-to-back 48-cycle slots, no
+       drop); run ``overrun`` (slots shorter than L/2, drop count).
+   * - R3
+     - high
+     - After one commit the ring's commit toggle was 1, a reset of the
+       ring alone returned it to 0, and the ``clk`` domain took that as
+       a commit of the defaults. A frame that rewrote the unique word
+       just after a commit mixed old and new bytes in the ``clk``
+       domain's copy.
+     - Four-phase request and acknowledge in each direction with the
+       request idle at 0, a committed set written only by a commit, no
+       new commit until the acknowledge returns, and a reload of the
+       committed set after a ``clk`` reset (interface, sections 3.2 and
+       4).
+     - Run ``ring_reset`` (ring reset in mid-frame and mid-traffic,
+       output unchanged); run ``commits`` (write during a pending
+       commit); run ``clk_reset`` (reload and first burst after it).
+   * - R4
+     - medium
+     - A commit copied L = 96 into the ``clk`` domain while a burst of
+       L = 1,024 waited, so its estimate divided by 64 instead of 992
+       and its drain stopped after 96 symbols. A changed unique word
+       broke a postamble capture that spanned the slot boundary.
+     - L, the reciprocal of D, the threshold and the window are latched
+       per buffer when its fill opens, the unique word changes only for
+       words after a ``slot_start`` word, and the reciprocal is computed
+       at every load of the active set (specification, sections 2.2,
+       4.2, 5.3).
+     - Run ``commits`` (new L and unique word committed during a fill, a
+       wait and a drain, checked bit-exact).
+   * - R5
+     - medium
+     - Registers behind a clock gate whose enable reset to 0 never saw
+       the synchronous reset, so estimator flags and then ``sym_tvalid``
+       stayed unknown after power-up. A ``clk`` reset during a drain
+       left the rest of the burst to be sent later, and ``sym_tvalid``
+       fell three cycles after ``rst_n`` without the specification
+       saying so.
+     - The clock-gate wrapper ORs the synchronized reset into the
+       enable, a reset abandons the drain, and the reset latencies are
+       stated in cycles (interface, section 4.1).
+     - Four-state reset simulation with no control output unknown after
+       reset; run ``clk_reset`` (reset in mid-drain and mid-estimate,
+       access in the first cycle after release).
+   * - R6
+     - medium
+     - The read look-ahead of two cycles was shorter than the read path
+       (address register, SRAM, capture, window, tap select), so the
+       taps used words two cycles old.
+     - The timing accumulator runs ahead of the taps by the read latency
+       R, mu and the whole-sample offset are delayed by R, and the next
+       burst is loaded so that beats follow without a gap
+       (specification, sections 3 and 6.1).
+     - Run ``rate_offsets`` (symbol-rate offsets of both signs that move
+       the window across word boundaries); run ``workload`` (drains back
+       to back, checked cycle-exact).
+   * - R7
+     - medium
+     - A middle band of 75 um held three 16.72 um columns and three
+       9 um channels (77.2 um before halos), and 200 by 100 um reached 57
+       to 61% utilization, not 53%. Read data over the macros was planned
+       on M5 to M7, but only M6 runs east there.
+     - The outline is derived from the synthesized area, the middle band
+       is at least 80 um wide, and read data leaves on M6
+       (specification, section 9).
+     - The floorplan check in CI (utilization, aspect, macro orientation
+       and halos, pin sides) and the placement run with its congestion
+       map.
+   * - R8
+     - medium
+     - L = 96 with a 160-sample search window: the burst's own postamble
+       (the same word) peaks inside the window at full height, and if it
+       wins the burst is dropped.
+     - The first threshold crossing in the window, refined to the
+       largest magnitude within two samples, gives the preamble, and a
+       window that reaches ``2(L - 32)`` samples is refused at commit
+       (specification, section 4.3; interface, section 3.2).
+     - Run ``window`` (largest valid window with the preamble found, and
+       a commit of an invalid window refused and flagged).
