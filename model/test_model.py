@@ -1,0 +1,177 @@
+# ==============================================================
+# test_model.py
+# Self-checks of the reference model and the cases
+# ==============================================================
+
+import random
+import shutil
+import tempfile
+import unittest
+from pathlib import Path
+
+import gen_cases
+import gen_sine_rom
+import zbsy_model as zm
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_rounding_ties(self):
+        self.assertEqual(zm.rnd(3, 1), 2)
+        self.assertEqual(zm.rnd(-3, 1), -2)
+        self.assertEqual(zm.rnd(5, 1), 3)
+        self.assertEqual(zm.rnd(-5, 1), -3)
+        self.assertEqual(zm.rnd(5, 2), 1)
+        self.assertEqual(zm.rnd(6, 2), 2)
+        self.assertEqual(zm.rnd(-6, 2), -2)
+        self.assertEqual(zm.rnd(-7, 0), -7)
+
+    def test_saturation(self):
+        self.assertEqual(zm.sat(5000, 12), 2047)
+        self.assertEqual(zm.sat(-5000, 12), -2048)
+        # h1 reaches 2,231 and is held at 2,047
+        self.assertEqual(zm.farrow(-128, -128, 127, -128, 256), -512)
+        phase = 1 << 21
+        self.assertEqual(zm.derotate(2047, 2047, phase), (511, 0))
+        self.assertEqual(zm.derotate(-2048, -2048, phase), (-512, 0))
+
+    def test_cordic(self):
+        for c_i, c_q, want in ((1000, 0, 0), (0, 1000, 16384), (-1000, 0, 32768),
+                               (0, -1000, 49152), (8192, 8192, 8192)):
+            got = zm.cordic_atan(c_i, c_q)
+            self.assertLessEqual(abs((got - want + 32768) % 65536 - 32768), 1, (c_i, c_q))
+
+    def test_atan_table(self):
+        import math
+        table = [int(math.floor((1 << 20) * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5))
+                 for i in range(14)]
+        self.assertEqual(table, list(zm.ATAN_TABLE))
+
+    def test_reciprocal(self):
+        self.assertEqual(zm.recip(1024), 16913)
+        self.assertLess(zm.recip(96), 1 << 19)
+
+    def test_farrow_whole_sample(self):
+        rng = random.Random(7)
+        for _ in range(1000):
+            taps = [rng.randint(-128, 127) for _ in range(4)]
+            self.assertEqual(zm.farrow(*taps, 0), 8 * taps[1])
+
+    def test_farrow_cubic(self):
+        # A cubic through the taps is reproduced to within rounding
+        for mu in (128, 256, 512, 900):
+            x = mu / 1024
+            value = zm.farrow(-1, 0, 1, 8, mu)
+            exact = 8 * (x + x * (x - 1) * (x + 1))
+            self.assertLessEqual(abs(value - exact), 2, mu)
+
+    def test_sine_table(self):
+        table = zm.sine_table()
+        self.assertEqual(len(table), 257)
+        self.assertEqual(table[0], 0)
+        self.assertEqual(table[256], 2047)
+        self.assertTrue(all(a <= b for a, b in zip(table, table[1:])))
+        self.assertEqual(table, gen_sine_rom.table())
+        self.assertEqual(zm.sincos(0), (0, 2047))
+        self.assertEqual(zm.sincos(1 << 22), (2047, 0))
+        self.assertEqual(zm.sincos(1 << 23), (0, -2047))
+        self.assertEqual(zm.sincos((1 << 24) - 1), (0, 2047))
+
+    def test_delta(self):
+        self.assertEqual(zm.delta(100, 200, 100), 0)
+        self.assertEqual(zm.delta(200, 100, 200), 0)
+        self.assertGreater(zm.delta(100, 400, 300), 0)
+        self.assertLess(zm.delta(300, 400, 100), 0)
+        self.assertEqual(zm.delta(0, 600, 1000), 2048)
+        self.assertEqual(zm.delta(0, 10, 1000), 0)
+        self.assertEqual(zm.delta(100, 300, 200), 683)
+
+    def test_correlation_peak(self):
+        symbols = zm.uw_symbols(zm.DEFAULT_SET["uw"])
+        x = [(0, 0)] * 70
+        for k, (u_i, u_q) in enumerate(symbols):
+            x[3 + 2 * k] = (50 * u_i, 50 * u_q)
+        self.assertEqual(zm.corr(x, zm.DEFAULT_SET["uw"], 3), (3200, 0))
+        self.assertEqual(zm.mag(3200, 0), 5000)
+        self.assertEqual(zm.mag(8192, 8192), 65535)
+
+    def test_handoff_nominal(self):
+        est = zm.handoff(5, 100, 1000, 100, 1000, zm.recip(1024))
+        self.assertEqual(est["T"], 1 << 23)
+        self.assertEqual(est["dphi"], 0)
+        self.assertEqual(est["phi0"], 1000 << 8)
+        self.assertEqual(est["start"], (5 << 22) + (100 << 10))
+
+    def test_handoff_wrap(self):
+        est = zm.handoff(0, 0, 65000, 0, 500, zm.recip(96))
+        self.assertEqual(est["dphi"], zm.rnd(1036 * zm.recip(96), 16))
+
+    def test_round_pos(self):
+        self.assertEqual(zm.round_pos(-1), (0, 0))
+        self.assertEqual(zm.round_pos((3 << 22) + (1 << 21)), (3, 512))
+        self.assertEqual(zm.round_pos(-(1 << 21)), (-1, 512))
+        self.assertEqual(zm.round_pos((1 << 22) - (1 << 11)), (1, 0))
+
+
+class Cases(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.workload = gen_cases.case_workload()
+        cls.workload.run()
+
+    def test_workload_symbols(self):
+        errors, rotations, checked = self.workload.decode()
+        self.assertEqual(checked, 10240)
+        self.assertEqual(errors, 0)
+        self.assertEqual(len(rotations), 1)
+
+    def test_workload_back_to_back(self):
+        cycles = [beat[0] for beat in self.workload.result["beats"]]
+        self.assertEqual(cycles, list(range(cycles[0], cycles[0] + len(cycles))))
+
+    def test_short_slots(self):
+        case = gen_cases.case_short_slots()
+        result = case.run()
+        self.assertEqual((result["det"], result["drop"], result["miss"]), (26, 0, 0))
+        errors, rotations, checked = case.decode()
+        self.assertEqual((errors, checked), (0, 26 * 96))
+
+    def test_single_lane(self):
+        case = gen_cases.case_short_slots()
+        case.run()
+        single = zm.Block(1).run(case.pins, case.ops)
+        self.assertTrue(all(beat[3] >> 20 == 0 for beat in single["beats"]))
+        first = min(single["drained"])
+        self.assertEqual(single["drained"][first], case.result["drained"][first])
+
+    def test_checker_rejects_wrong_beat(self):
+        folder = Path(tempfile.mkdtemp())
+        try:
+            case = gen_cases.case_short_slots()
+            case.run()
+            case.write_files(folder)
+            _, problems = zm.check_case(folder)
+            self.assertEqual(problems, [])
+
+            path = folder / "expect.hex"
+            lines = path.read_text().splitlines()
+            lines[40] = f"{int(lines[40], 16) ^ 1:021x}"
+            path.write_text("\n".join(lines) + "\n")
+            _, problems = zm.check_case(folder)
+            self.assertEqual(len(problems), 1)
+        finally:
+            shutil.rmtree(folder)
+
+    def test_committed_cases(self):
+        folders = sorted(p for p in CASES.iterdir() if p.is_dir())
+        self.assertTrue(folders)
+        for folder in folders:
+            _, problems = zm.check_case(folder)
+            self.assertEqual(problems, [], folder.name)
+
+
+if __name__ == "__main__":
+    unittest.main()

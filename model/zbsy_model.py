@@ -1,0 +1,728 @@
+#!/usr/bin/env python3
+# ==============================================================
+# zbsy_model.py
+# Bit-exact, cycle-exact model of the burst synchronizer
+# ==============================================================
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+# --------------------------------------------------------------
+# Sizes and latencies
+# --------------------------------------------------------------
+
+NUM_BUFFERS = 3
+WORDS = 512
+EST_LATENCY = 48
+BEAT_LATENCY = 14
+REJECT_LATENCY = 16
+RELOAD_LATENCY = 40
+UW_SYMBOLS = 32
+
+ATAN_TABLE = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+              652, 326, 163, 81, 41, 20)
+
+DEFAULT_SET = {
+    "enable": 0,
+    "len": 1024,
+    "wstart": 0,
+    "wlen": 64,
+    "thresh": 0x0800,
+    "uw": 0xE3A51B6C4D2798F0,
+}
+
+# Ring operation codes
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_WAIT_IDLE = 0x03
+OP_RING_RESET = 0x04
+OP_WAIT = 0x05
+
+# Nominal ring timing in clk cycles. The bench's ring runs at 100 MHz
+# against 1.0625 GHz, and a frame with its return and gap takes about
+# seven ring cycles.
+RING_PERIOD = 10.625
+FRAME_CYCLES = 75
+COMMIT_ARRIVAL = 64
+PENDING_CLEAR = 200
+
+
+# --------------------------------------------------------------
+# Arithmetic primitives
+# --------------------------------------------------------------
+
+def rnd(v, s):
+    if s == 0:
+        return v
+    half = 1 << (s - 1)
+    if v >= 0:
+        return (v + half) >> s
+    return -((-v + half) >> s)
+
+
+def sat(v, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, v))
+
+
+def wrap(v, bits):
+    v &= (1 << bits) - 1
+    return v - (1 << bits) if v >> (bits - 1) else v
+
+
+def uw_symbols(uw):
+    return [(1 - 2 * ((uw >> (2 * k)) & 1), 1 - 2 * ((uw >> (2 * k + 1)) & 1))
+            for k in range(UW_SYMBOLS)]
+
+
+def corr(x, uw, n):
+    """Correlation at position n of a sequence of (I, Q) samples."""
+    symbols = uw if isinstance(uw, list) else uw_symbols(uw)
+    c_i = 0
+    c_q = 0
+    for k, (u_i, u_q) in enumerate(symbols):
+        x_i, x_q = x[n + 2 * k]
+        c_i += u_i * x_i + u_q * x_q
+        c_q += u_i * x_q - u_q * x_i
+    return c_i, c_q
+
+
+def mag(c_i, c_q):
+    return min(65535, (c_i * c_i + c_q * c_q + 1024) >> 11)
+
+
+def delta(mm, m0, mp):
+    # Positive toward the later neighbour, so that start moves onto the
+    # correlation peak.
+    num = mp - mm
+    den = 2 * m0 - mm - mp
+    if den <= 0:
+        return 0
+    value = min(2048, (abs(num) * 4096 + den) // (2 * den))
+    return value if num >= 0 else -value
+
+
+def cordic_atan(c_i, c_q):
+    if c_i < 0:
+        x, y, z = -c_i << 4, -c_q << 4, 1 << 19
+    else:
+        x, y, z = c_i << 4, c_q << 4, 0
+    for i, angle in enumerate(ATAN_TABLE):
+        if y >= 0:
+            x, y, z = x + rnd(y, i), y - rnd(x, i), z + angle
+        else:
+            x, y, z = x - rnd(y, i), y + rnd(x, i), z - angle
+    return rnd(z, 4) % (1 << 16)
+
+
+def recip(length):
+    distance = length - UW_SYMBOLS
+    return ((1 << 25) + distance) // (2 * distance)
+
+
+def handoff(p, delta_p, phi_p, delta_q, phi_q, rd):
+    start = (p << 22) + (delta_p << 10)
+    d_period = rnd((delta_q - delta_p) * rd, 14)
+    period = (1 << 23) + d_period
+    dphi16 = ((phi_q - phi_p + (1 << 15)) % (1 << 16)) - (1 << 15)
+    dphi = rnd(dphi16 * rd, 16)
+    phi0 = ((phi_p << 8) - rnd(31 * dphi, 1)) % (1 << 24)
+    return {"start": start, "dT": d_period, "T": period, "dphi": dphi,
+            "phi0": phi0}
+
+
+def round_pos(position):
+    rounded = rnd(position, 12)
+    return rounded >> 10, rounded & 1023
+
+
+def farrow(a, b, c, d, mu):
+    n3 = -a + 3 * b - 3 * c + d
+    n2 = 3 * a - 6 * b + 3 * c
+    n1 = -2 * a - 3 * b + 6 * c - d
+    c3 = sat(rnd(n3 * 1365, 10), 12)
+    c2 = sat(rnd(n2 * 1365, 10), 12)
+    c1 = sat(rnd(n1 * 1365, 10), 12)
+    h2 = sat(rnd(c3 * mu, 10) + c2, 12)
+    h1 = sat(rnd(h2 * mu, 10) + c1, 12)
+    return sat(rnd(h1 * mu, 10) + 8 * b, 12)
+
+
+_SINE = None
+
+
+def sine_table():
+    global _SINE
+    if _SINE is None:
+        _SINE = [int(math.floor(2047 * math.sin(math.pi * k / 512) + 0.5))
+                 for k in range(257)]
+    return list(_SINE)
+
+
+def sincos(phase):
+    table = _SINE or sine_table()
+    a10 = ((phase + (1 << 13)) >> 14) % 1024
+    quadrant, j = a10 >> 8, a10 % 256
+    if quadrant == 0:
+        return table[j], table[256 - j]
+    if quadrant == 1:
+        return table[256 - j], -table[j]
+    if quadrant == 2:
+        return -table[j], -table[256 - j]
+    return -table[256 - j], table[j]
+
+
+def derotate(y_i, y_q, phase):
+    s, c = sincos(phase)
+    z_i = y_i * c + y_q * s
+    z_q = y_q * c - y_i * s
+    return sat(rnd(z_i, 12), 10), sat(rnd(z_q, 12), 10)
+
+
+def set_valid(cfg):
+    length = cfg["len"]
+    return (length % 2 == 0 and 96 <= length <= 1024 and cfg["wlen"] >= 1
+            and cfg["wstart"] + cfg["wlen"] <= 2 * (length - UW_SYMBOLS))
+
+
+# --------------------------------------------------------------
+# Word packing
+# --------------------------------------------------------------
+
+def unpack_word(word):
+    samples = []
+    for k in range(4):
+        i = (word >> (16 * k)) & 0xFF
+        q = (word >> (16 * k + 8)) & 0xFF
+        samples.append((i - 256 if i > 127 else i, q - 256 if q > 127 else q))
+    return samples
+
+
+def pack_word(samples):
+    word = 0
+    for k, (i, q) in enumerate(samples):
+        word |= ((i & 0xFF) | ((q & 0xFF) << 8)) << (16 * k)
+    return word
+
+
+def pack_beat(symbols, lanes):
+    data = 0
+    for j, (i, q) in enumerate(symbols[:lanes]):
+        data |= ((i & 0x3FF) | ((q & 0x3FF) << 10)) << (20 * j)
+    return data
+
+
+# --------------------------------------------------------------
+# Ring domain
+# --------------------------------------------------------------
+
+REGISTER_FIELDS = {
+    0x02: ("len", 0, 11), 0x03: ("len", 8, 11),
+    0x04: ("wstart", 0, 11), 0x05: ("wstart", 8, 11),
+    0x06: ("wlen", 0, 12), 0x07: ("wlen", 8, 12),
+    0x08: ("thresh", 0, 16), 0x09: ("thresh", 8, 16),
+}
+for _byte in range(8):
+    REGISTER_FIELDS[0x0A + _byte] = ("uw", 8 * _byte, 64)
+
+STATUS_FIELDS = {0x20: "det", 0x22: "miss", 0x24: "drop", 0x26: "delta",
+                 0x28: "rate", 0x2A: "freq", 0x2C: "phase", 0x2E: "slot"}
+
+
+def write_field(cfg, addr, data):
+    name, shift, width = REGISTER_FIELDS[addr]
+    mask = ((0xFF << shift) & ((1 << width) - 1))
+    cfg[name] = (cfg[name] & ~mask) | ((data << shift) & mask)
+
+
+def read_field(cfg, addr):
+    name, shift, width = REGISTER_FIELDS[addr]
+    return ((cfg[name] & ((1 << width) - 1)) >> shift) & 0xFF
+
+
+class RingTimeline:
+    """Ring operations in order, with nominal and late start cycles."""
+
+    def __init__(self, ops):
+        self.ops = ops
+        self.starts = []
+        self.late_starts = []
+        self.commits = []
+        self.committed_history = [(0, dict(DEFAULT_SET))]
+        self.reads = {}
+        self.status_reads = []
+        self.ring_resets = []
+        self._run()
+
+    def _duration(self, op, data, start, pending_until):
+        if op in (OP_WRITE, OP_READ):
+            return FRAME_CYCLES
+        if op == OP_WAIT_IDLE:
+            return max(0, pending_until - start) + FRAME_CYCLES
+        if op == OP_RING_RESET:
+            return int((data + 4) * RING_PERIOD)
+        if op == OP_WAIT:
+            return int(data * 16 * RING_PERIOD)
+        return 0
+
+    def _run(self):
+        working = dict(DEFAULT_SET)
+        committed = dict(DEFAULT_SET)
+        pending_until = -1
+        refused = 0
+        now = 0
+        late = 0
+        for index, (cycle, op, addr, data) in enumerate(self.ops):
+            if op == OP_END:
+                break
+            start = max(cycle, now)
+            late_start = max(cycle, late)
+            self.starts.append(start)
+            self.late_starts.append(late_start)
+            pending = 1 if start < pending_until else 0
+            if op == OP_WRITE:
+                if addr == 0x00:
+                    working["enable"] = data & 1
+                    if data & 2 and not pending:
+                        if set_valid(working):
+                            committed = dict(working)
+                            refused = 0
+                            pending_until = start + PENDING_CLEAR
+                            self.commits.append((start + COMMIT_ARRIVAL, index, dict(committed)))
+                            self.committed_history.append((start, dict(committed)))
+                        else:
+                            refused = 1
+                elif addr in REGISTER_FIELDS:
+                    write_field(working, addr, data)
+            elif op == OP_READ:
+                if addr == 0x00:
+                    self.reads[index] = working["enable"]
+                elif addr == 0x01:
+                    if start < pending_until + 300 and start > pending_until - PENDING_CLEAR:
+                        raise ValueError(f"ring op {index}: STATUS read while a commit may be pending")
+                    self.reads[index] = pending | (refused << 1)
+                elif addr in REGISTER_FIELDS:
+                    self.reads[index] = read_field(working, addr)
+                elif 0x20 <= addr <= 0x2E:
+                    self.status_reads.append(index)
+                else:
+                    self.reads[index] = 0
+            elif op == OP_RING_RESET:
+                working = dict(DEFAULT_SET)
+                committed = dict(DEFAULT_SET)
+                refused = 0
+                if start < pending_until + 100:
+                    raise ValueError(f"ring op {index}: ring reset during a commit")
+                pending_until = -1
+                self.committed_history.append((start, dict(committed)))
+                self.ring_resets.append(start)
+            duration = self._duration(op, data, start, pending_until)
+            now = start + duration
+            late = late_start + 2 * duration + (2 * PENDING_CLEAR if op == OP_WAIT_IDLE else 0)
+        self.late_end = late
+
+    def committed_at(self, cycle):
+        current = self.committed_history[0][1]
+        for start, cfg in self.committed_history:
+            if start <= cycle:
+                current = cfg
+        return current
+
+
+# --------------------------------------------------------------
+# clk domain
+# --------------------------------------------------------------
+
+class Fill:
+    def __init__(self, index, cycle, slot, before, cfg):
+        self.index = index
+        self.open_cycle = cycle
+        self.slot = slot
+        self.before = before
+        self.words = []
+        self.cycles = []
+        self.length = cfg["len"]
+        self.rd = cfg["rd"]
+        self.thresh = cfg["thresh"]
+        self.wstart = cfg["wstart"]
+        self.wlen = cfg["wlen"]
+        self.uw = cfg["uw"]
+        self.after = None
+        self.after_cycle = None
+        self.outcome = None
+        self.est = None
+
+    def sample_list(self):
+        samples = unpack_word(self.before)
+        for word in self.words:
+            samples.extend(unpack_word(word))
+        samples.extend(unpack_word(self.after))
+        return samples
+
+
+class Block:
+    """Whole block at its ports, driven by pin lines and ring operations."""
+
+    def __init__(self, lanes=2):
+        if lanes not in (1, 2):
+            raise ValueError("LANES is 1 or 2")
+        self.lanes = lanes
+
+    # Estimate and outcome of one buffer at the end of its fill
+    def finish(self, fill):
+        samples = fill.sample_list()
+        nw = len(fill.words)
+        last = 4 * nw + 3
+        symbols = uw_symbols(fill.uw)
+        cache = {}
+
+        def m_at(n):
+            if n not in cache:
+                c = corr(samples, symbols, n + 4)
+                cache[n] = (c, mag(*c))
+            return cache[n][1]
+
+        def c_at(n):
+            m_at(n)
+            return cache[n][0]
+
+        fill.nw = nw
+        fill.last = last
+        crossing = None
+        for n in range(fill.wstart, fill.wstart + fill.wlen):
+            if n + 62 > last:
+                break
+            if m_at(n) >= fill.thresh:
+                crossing = n
+                break
+        if crossing is None or crossing + 65 > last:
+            fill.outcome = "miss"
+            return
+
+        p = crossing
+        for n in (crossing + 1, crossing + 2):
+            if m_at(n) > m_at(p):
+                p = n
+        length = fill.length
+        distance = length - UW_SYMBOLS
+        q = p + 2 * distance
+        fill.p = p
+        if p + 2 * length - 1 > last:
+            fill.outcome = "late"
+            return
+
+        delta_p = delta(m_at(p - 1), m_at(p), m_at(p + 1))
+        delta_q = delta(m_at(q - 1), m_at(q), m_at(q + 1))
+        phi_p = cordic_atan(*c_at(p))
+        phi_q = cordic_atan(*c_at(q))
+        est = handoff(p, delta_p, phi_p, delta_q, phi_q, fill.rd)
+        est.update(p=p, q=q, delta_p=delta_p, delta_q=delta_q, phi_p=phi_p,
+                   phi_q=phi_q, m_p=m_at(p), m_q=m_at(q))
+        fill.est = est
+
+        last_word = (p + 2 * length - 1) // 4
+        fill.t_last = fill.cycles[last_word] if last_word < nw else fill.after_cycle
+
+        first_tap = round_pos(est["start"])[0] - 1
+        end_tap = round_pos(est["start"] + (length - 1) * est["T"])[0] + 2
+        if first_tap < -4 or end_tap > last:
+            fill.outcome = "tap"
+            return
+        fill.outcome = "drain"
+
+    def beats(self, fill):
+        est = fill.est
+        samples = fill.sample_list()
+        count = fill.length // self.lanes
+        out = []
+        for b in range(count):
+            symbols = []
+            for j in range(self.lanes):
+                s = self.lanes * b + j
+                position = wrap(est["start"] + s * est["T"], 35)
+                n, mu = round_pos(position)
+                taps = [samples[n - 1 + k + 4] for k in range(4)]
+                y_i = farrow(*(t[0] for t in taps), mu)
+                y_q = farrow(*(t[1] for t in taps), mu)
+                phase = (est["phi0"] + s * est["dphi"]) % (1 << 24)
+                symbols.append(derotate(y_i, y_q, phase))
+            tuser = fill.slot | (0x80 if b == 0 else 0)
+            out.append((b, int(b == count - 1), tuser, pack_beat(symbols, self.lanes), symbols))
+        return out
+
+    def run(self, lines, ring_ops):
+        """lines: (rst_n, slot_start, tvalid, data) per cycle."""
+        ring = RingTimeline(ring_ops)
+        commits = sorted((arrival, cfg) for arrival, _, cfg in ring.commits)
+
+        def active_from(cfg):
+            active = dict(cfg)
+            active["rd"] = recip(cfg["len"])
+            return active
+
+        def in_reset(c):
+            return c < 3 or (c - 3 < len(lines) and not lines[c - 3][0])
+
+        events = []
+        fills = []
+        result = {"slots": 0, "dropped_slots": 0}
+        active = active_from(DEFAULT_SET)
+        reload_at = None
+        commit_index = 0
+        buffers_busy = [0] * NUM_BUFFERS
+        buffers_filling = [False] * NUM_BUFFERS
+        last_opened = NUM_BUFFERS - 1
+        slot_number = 0
+        last_word = 0
+        fill = None
+        drain_free = 0
+        reset_cycles = []
+        was_reset = True
+
+        def reset(c):
+            nonlocal active, fill, slot_number, last_word, drain_free, last_opened
+            events[:] = [e for e in events if e[0] < c]
+            active = active_from(DEFAULT_SET)
+            fill = None
+            slot_number = 0
+            last_word = 0
+            drain_free = c
+            last_opened = NUM_BUFFERS - 1
+            for b in range(NUM_BUFFERS):
+                buffers_busy[b] = c
+                buffers_filling[b] = False
+            events.append((c, 0, "reset", None))
+            reset_cycles.append(c)
+
+        def close(f, word, c):
+            nonlocal drain_free
+            f.after = word
+            f.after_cycle = c
+            buffers_filling[f.index] = False
+            self.finish(f)
+            if f.outcome in ("miss", "late"):
+                idle = c + REJECT_LATENCY
+                events.append((idle, 1, "miss" if f.outcome == "miss" else "drop", f))
+                buffers_busy[f.index] = idle
+                return
+            handoff_cycle = f.t_last + EST_LATENCY - 2
+            if c >= handoff_cycle:
+                raise ValueError(f"slot {f.slot}: fill still open at its hand-off")
+            if f.outcome == "tap":
+                idle = f.t_last + EST_LATENCY - 1
+                events.append((idle, 1, "drop", f))
+                buffers_busy[f.index] = idle
+                return
+            t0 = max(f.t_last + EST_LATENCY + 1, drain_free)
+            count = f.length // self.lanes
+            drain_free = t0 + count
+            f.t0 = t0
+            events.append((handoff_cycle, 1, "det", f))
+            events.append((t0, 1, "last", f))
+            for beat in self.beats(f):
+                events.append((t0 + BEAT_LATENCY + beat[0], 2, "beat", (f, beat)))
+            buffers_busy[f.index] = t0 + count
+
+        total = len(lines) + 4
+        for c in range(1, total):
+            if in_reset(c):
+                if not was_reset:
+                    reset(c)
+                was_reset = True
+                continue
+            if was_reset:
+                was_reset = False
+                reload_at = c + RELOAD_LATENCY
+
+            if reload_at is not None and c == reload_at:
+                active = active_from(ring.committed_at(c))
+                reload_at = None
+
+            if c - 1 < len(lines):
+                _, start_bit, valid, word = lines[c - 1]
+            else:
+                start_bit, valid, word = 0, 0, 0
+            if valid:
+                if start_bit and active["enable"]:
+                    result["slots"] += 1
+                    number = slot_number
+                    slot_number = (slot_number + 1) % 128
+                    if fill is not None:
+                        close(fill, word, c)
+                        fill = None
+                    chosen = None
+                    for k in range(1, NUM_BUFFERS + 1):
+                        b = (last_opened + k) % NUM_BUFFERS
+                        if not buffers_filling[b] and buffers_busy[b] <= c:
+                            chosen = b
+                            break
+                    if chosen is None:
+                        events.append((c, 1, "drop", None))
+                        result["dropped_slots"] += 1
+                    else:
+                        last_opened = chosen
+                        fill = Fill(chosen, c, number, last_word, active)
+                        fills.append(fill)
+                        buffers_filling[chosen] = True
+                        buffers_busy[chosen] = 1 << 60
+                        fill.words.append(word)
+                        fill.cycles.append(c)
+                elif fill is not None:
+                    if len(fill.words) < WORDS:
+                        fill.words.append(word)
+                        fill.cycles.append(c)
+                    else:
+                        close(fill, word, c)
+                        fill = None
+                last_word = word
+
+            while commit_index < len(commits) and commits[commit_index][0] <= c:
+                active = active_from(commits[commit_index][1])
+                commit_index += 1
+
+        return self._collect(events, fills, ring, result)
+
+    def _collect(self, events, fills, ring, result):
+        events.sort(key=lambda e: (e[0], e[1]))
+        status = {"det": 0, "miss": 0, "drop": 0, "delta": 0, "rate": 0,
+                  "freq": 0, "phase": 0, "slot": 0}
+        history = [(0, dict(status))]
+        beats = []
+        drained = {}
+        for cycle, _, kind, data in events:
+            if kind == "reset":
+                status = {k: 0 for k in status}
+            elif kind in ("det", "miss", "drop"):
+                status[kind] = min(65535, status[kind] + 1)
+            elif kind == "last":
+                est = data.est
+                status["delta"] = data.est["delta_p"] & 0xFFFF
+                status["rate"] = sat(est["dT"], 16) & 0xFFFF
+                status["freq"] = sat(est["dphi"], 16) & 0xFFFF
+                status["phase"] = est["phi_p"]
+                status["slot"] = data.slot
+            elif kind == "beat":
+                fill, (b, last, tuser, tdata, symbols) = data
+                beats.append((cycle, last, tuser, tdata))
+                drained.setdefault(fill.open_cycle, []).extend(symbols[:self.lanes])
+            if kind != "beat":
+                history.append((cycle, dict(status)))
+
+        reads = dict(ring.reads)
+        for index in ring.status_reads:
+            start = ring.starts[index]
+            late = ring.late_starts[index]
+            value = history[0][1]
+            for cycle, snapshot in history:
+                if start - 400 < cycle <= late + 300:
+                    raise ValueError(f"ring op {index}: status changes near its read")
+                if cycle <= start:
+                    value = snapshot
+            addr = ring.ops[index][2]
+            base = addr & ~1
+            field = value[STATUS_FIELDS[base]]
+            reads[index] = (field >> (8 * (addr & 1))) & 0xFF if addr != 0x2E else field
+
+        counts = history[-1][1]
+        result.update(
+            beats=beats,
+            reads=reads,
+            fills=fills,
+            drained=drained,
+            det=counts["det"],
+            miss=counts["miss"],
+            drop=counts["drop"],
+            ring=ring,
+        )
+        return result
+
+
+# --------------------------------------------------------------
+# Case files
+# --------------------------------------------------------------
+
+def read_hex(path):
+    values = []
+    for line in Path(path).read_text().splitlines():
+        line = line.split("//")[0].strip()
+        if line:
+            values.append(int(line, 16))
+    return values
+
+
+def load_case(folder):
+    folder = Path(folder)
+    lines = []
+    for value in read_hex(folder / "stim.hex"):
+        lines.append(((value >> 67) & 1, (value >> 65) & 1, (value >> 64) & 1,
+                      value & ((1 << 64) - 1)))
+    ops = []
+    expected = []
+    for value in read_hex(folder / "ring.hex"):
+        op = (value >> 24) & 0xFF
+        ops.append((value >> 32, op, (value >> 16) & 0xFF, (value >> 8) & 0xFF))
+        expected.append(value & 0xFF)
+        if op == OP_END:
+            break
+    return lines, ops, expected
+
+
+def beat_line(beat):
+    cycle, last, tuser, tdata = beat
+    return (cycle << 51) | (last << 49) | (tuser << 41) | tdata
+
+
+def check_case(folder, lanes=2, out=None):
+    """Runs a case folder and lists where its files disagree with the model."""
+    folder = Path(folder)
+    lines, ops, expected = load_case(folder)
+    result = Block(lanes).run(lines, ops)
+    got = [beat_line(b) for b in result["beats"]] + [(1 << 84) - 1]
+    if out:
+        Path(out).write_text("".join(f"{value:021x}\n" for value in got))
+
+    problems = []
+    expect_path = folder / "expect.hex"
+    if expect_path.exists():
+        wanted = read_hex(expect_path)
+        for index, (a, b) in enumerate(zip(wanted, got)):
+            if a != b:
+                problems.append(f"expect.hex line {index}: file {a:021x}, model {b:021x}")
+                break
+        if len(wanted) != len(got):
+            problems.append(f"expect.hex has {len(wanted)} lines, model {len(got)}")
+    for index, value in sorted(result["reads"].items()):
+        if ops[index][1] == OP_READ and expected[index] != value:
+            problems.append(f"ring op {index}: file {expected[index]:02x}, model {value:02x}")
+    info_path = folder / "info.hex"
+    if info_path.exists():
+        info = read_hex(info_path)
+        if info[1] != len(result["beats"]):
+            problems.append(f"info.hex beats {info[1]}, model {len(result['beats'])}")
+    return result, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Burst synchronizer reference model")
+    parser.add_argument("cases", nargs="*", help="case folders with stim.hex and ring.hex")
+    parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--out", help="write the output beats of the first case here")
+    args = parser.parse_args()
+
+    status = 0
+    for index, folder in enumerate(args.cases):
+        result, problems = check_case(folder, args.lanes, args.out if index == 0 else None)
+        for problem in problems:
+            print(f"{folder}: {problem}")
+        status |= bool(problems)
+        print(f"{folder}: {len(result['beats'])} beats, det {result['det']}, "
+              f"miss {result['miss']}, drop {result['drop']}, "
+              f"{'agrees' if not problems else 'DIFFERS'}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
