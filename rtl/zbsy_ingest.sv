@@ -1,0 +1,237 @@
+// ==============================================================
+// zbsy_ingest.sv
+// Input register, slot control and buffer fills
+// ==============================================================
+
+module zbsy_ingest
+  import zbsy_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+
+  input  logic [63:0]                   smp_tdata,
+  input  logic                          smp_tvalid,
+  input  logic                          slot_start,
+
+  input  logic                          act_enable,
+  input  logic [10:0]                   act_len,
+  input  logic [18:0]                   act_recip,
+  input  logic [10:0]                   act_wstart,
+  input  logic [11:0]                   act_wlen,
+  input  logic [15:0]                   act_thresh,
+
+  // Accepted word and its fill tags
+  output logic                          word_valid,
+  output logic [63:0]                   word_data,
+  output logic                          word_slot,
+  output logic                          word_first,
+  output logic                          word_edge,
+  output logic [1:0]                    word_buf,
+  input  logic [63:0]                   word_before,
+
+  // Search set of the newest fill
+  output logic [15:0]                   fill_thresh,
+  output logic [10:0]                   fill_wstart,
+  output logic [11:0]                   fill_wlen,
+
+  output logic [NUM_BUFFERS-1:0]        buf_wr_en,
+  output logic [8:0]                    buf_wr_addr,
+  output logic [63:0]                   buf_wr_data,
+  output logic [NUM_BUFFERS-1:0][63:0]  edge_before,
+  output logic [NUM_BUFFERS-1:0][63:0]  edge_after,
+
+  // Per-buffer set
+  output logic [NUM_BUFFERS-1:0][10:0]  buf_len,
+  output logic [NUM_BUFFERS-1:0][18:0]  buf_recip,
+  output logic [NUM_BUFFERS-1:0][6:0]   buf_slot,
+  output logic [NUM_BUFFERS-1:0][9:0]   buf_words,
+
+  input  logic [NUM_BUFFERS-1:0]        release_buf,
+  output logic                          slot_dropped
+);
+
+  // ------------------------------------------------------------
+  // Input register
+  // ------------------------------------------------------------
+
+  logic        in_valid;
+  logic        in_start;
+  logic [63:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_start <= 1'b0;
+    end else begin
+      in_valid <= smp_tvalid;
+      in_start <= smp_tvalid & slot_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= smp_tdata;
+  end
+
+  // ------------------------------------------------------------
+  // Buffer choice
+  // ------------------------------------------------------------
+
+  logic [NUM_BUFFERS-1:0] busy;
+  logic [1:0]             last_open;
+  logic                   slot_accept;
+  logic                   open_found;
+  logic [1:0]             open_buf;
+
+  function automatic logic [1:0] next_buf(input logic [1:0] b);
+    return (b == 2'(NUM_BUFFERS - 1)) ? 2'd0 : b + 2'd1;
+  endfunction
+
+  assign slot_accept = in_valid & in_start & act_enable;
+
+  // First idle buffer after the one opened last
+  always_comb begin
+    logic [1:0] probe;
+    open_found = 1'b0;
+    open_buf   = 2'd0;
+    probe      = last_open;
+    for (int step = 0; step < NUM_BUFFERS; step++) begin
+      probe = next_buf(probe);
+      if (!open_found && !busy[probe]) begin
+        open_found = 1'b1;
+        open_buf   = probe;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Fill control
+  // ------------------------------------------------------------
+
+  logic       fill_active;
+  logic [1:0] fill_buf;
+  logic [9:0] fill_count;
+  logic       fill_open;
+  logic       fill_close;
+  logic       fill_write;
+
+  assign fill_open  = slot_accept & open_found;
+  assign fill_close = in_valid & fill_active & (slot_accept | (fill_count == 10'(WORDS)));
+  assign fill_write = in_valid & fill_active & ~fill_close;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_active <= 1'b0;
+      fill_buf    <= 2'd0;
+      fill_count  <= '0;
+      last_open   <= 2'(NUM_BUFFERS - 1);
+    end else if (fill_open) begin
+      fill_active <= 1'b1;
+      fill_buf    <= open_buf;
+      fill_count  <= 10'd1;
+      last_open   <= open_buf;
+    end else if (fill_close) begin
+      fill_active <= 1'b0;
+    end else if (fill_write) begin
+      fill_count  <= fill_count + 10'd1;
+    end
+  end
+
+  // Busy from open until released
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BUFFERS; b++) begin
+        if (fill_open && open_buf == 2'(b)) begin
+          busy[b] <= 1'b1;
+        end else if (release_buf[b]) begin
+          busy[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Slot number and dropped slots
+  // ------------------------------------------------------------
+
+  logic [6:0] slot_number;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_number <= '0;
+    end else if (slot_accept) begin
+      slot_number <= slot_number + 7'd1;
+    end
+  end
+
+  assign slot_dropped = slot_accept & ~open_found;
+
+  // ------------------------------------------------------------
+  // Buffer write request
+  // ------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buf_wr_en <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BUFFERS; b++) begin
+        buf_wr_en[b] <= (fill_open && open_buf == 2'(b)) ||
+                        (!fill_open && fill_write && fill_buf == 2'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buf_wr_addr <= fill_open ? 9'd0 : fill_count[8:0];
+    buf_wr_data <= in_data;
+  end
+
+  // ------------------------------------------------------------
+  // Latches at fill open and close
+  // ------------------------------------------------------------
+
+  logic [NUM_BUFFERS-1:0][9:0] words_written;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BUFFERS; b++) begin
+      if (fill_open && open_buf == 2'(b)) begin
+        edge_before[b] <= word_before;
+        buf_len[b]     <= act_len;
+        buf_recip[b]   <= act_recip;
+        buf_slot[b]    <= slot_number;
+      end
+      if (fill_close && fill_buf == 2'(b)) begin
+        edge_after[b]    <= in_data;
+        words_written[b] <= fill_count;
+      end
+    end
+  end
+
+  // Word count of an open fill is final in its closing cycle
+  always_comb begin
+    for (int b = 0; b < NUM_BUFFERS; b++) begin
+      buf_words[b] = (fill_active && fill_buf == 2'(b)) ? fill_count : words_written[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_open) begin
+      fill_thresh <= act_thresh;
+      fill_wstart <= act_wstart;
+      fill_wlen   <= act_wlen;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Word tags for the correlator
+  // ------------------------------------------------------------
+
+  assign word_valid = in_valid;
+  assign word_data  = in_data;
+  assign word_slot  = slot_accept;
+  assign word_first = fill_open;
+  assign word_edge  = fill_close;
+  assign word_buf   = open_buf;
+
+endmodule
