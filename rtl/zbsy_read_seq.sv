@@ -220,34 +220,46 @@ module zbsy_read_seq
   // Select pipeline
   // ------------------------------------------------------------
 
-  // Read cycle
+  // Read cycle and the cycle after it
   logic [1:0] buf_c;
+  logic [1:0] buf_d;
   logic [3:0] source0_c;
+  logic [3:0] source0_d;
   logic [3:0] source1_c;
+  logic [3:0] source1_d;
   logic [3:0] source2_c;
+  logic [3:0] source2_d;
   logic [1:0] prime_buf_r;
   logic [1:0] prime_buf_c;
+  logic [1:0] prime_buf_d;
   logic [3:0] prime_source_r;
   logic [3:0] prime_source_c;
+  logic [3:0] prime_source_d;
 
   always_ff @(posedge gclk) begin
     buf_c          <= buf_r;
     source0_c      <= valid_r ? source0 : '0;
     source1_c      <= valid_r ? source1_r : '0;
     source2_c      <= valid_r ? source2_r : '0;
+    buf_d          <= buf_c;
+    source0_d      <= source0_c;
+    source1_d      <= source1_c;
+    source2_d      <= source2_c;
     prime_buf_r    <= launch_buf;
     prime_source_r <= launch ? word_source(prime_base + 12'd1, launch_nw) : '0;
     prime_buf_c    <= prime_buf_r;
     prime_source_c <= prime_source_r;
+    prime_buf_d    <= prime_buf_c;
+    prime_source_d <= prime_source_c;
   end
 
-  // One-hot per buffer and source, ahead of the capture cycle
+  // One-hot per buffer and source, standing with the capture registers
   always_ff @(posedge gclk) begin
-    word0_sel <= source0_c;
+    word0_sel <= source0_d;
     for (int b = 0; b < NUM_BUFFERS; b++) begin
-      word1_sel[b] <= (buf_c == 2'(b)) ? source1_c : '0;
-      word2_sel[b] <= (buf_c == 2'(b)) ? source2_c : '0;
-      prime_sel[b] <= (prime_buf_c == 2'(b)) ? prime_source_c : '0;
+      word1_sel[b] <= (buf_d == 2'(b)) ? source1_d : '0;
+      word2_sel[b] <= (buf_d == 2'(b)) ? source2_d : '0;
+      prime_sel[b] <= (prime_buf_d == 2'(b)) ? prime_source_d : '0;
     end
   end
 
