@@ -68,3 +68,110 @@ meant to reach, and no ``slot_start`` within 300 cycles after it, so the
 cycle in which it arrives in the ``clk`` domain never changes the
 outcome. After a ``clk`` reset the generator leaves 1,000 cycles without
 ``slot_start`` for the reload.
+
+3. Cases
+========
+
+The cases are written by the case generator from fixed seeds. Each
+burst is QPSK at two samples per symbol and holds the unique word,
+random data and the unique word again. It is shaped by a raised-cosine
+pulse (roll-off 0.35, truncated to eight symbols each side) of about 50
+LSB per component and has its own fractional timing, symbol-rate offset,
+carrier offset and phase. The samples carry noise of 1.5 LSB r.m.s.
+and are rounded and saturated to 8 bits, and samples outside bursts are
+noise alone. Unless a case states otherwise, the threshold is 0x0C00,
+the window starts at 0 with a length of 64, and each burst lies at
+offset 0 of its slot.
+
+Every case begins with a ``clk`` reset, programs the whole working set
+and commits it, and ends with a wait and reads of both bytes of
+DET_COUNT, MISS_COUNT and DROP_COUNT, the ``LAST_*`` registers and
+STATUS. Every burst that the model drains is decoded back to its
+transmitted symbols without a symbol error. The generator also checks
+that each commit starts in the cycle its operation gives, even with
+ring operations twice as slow as nominal, and that no ``slot_start``
+follows within 300 cycles.
+
+The cases and what each covers are listed below.
+
+============  =================================================================
+Case          Covers
+============  =================================================================
+workload      Ten back-to-back 512-cycle slots with L = 1,024 at offset 0,
+              fractional timing within 0.45 sample of either sign,
+              symbol-rate offsets up to 350 ppm of either sign and carrier
+              offsets up to 3 x 10^-4 turn per symbol. The drains run back
+              to back, two symbols in every cycle. Info line 2 is 10,240.
+short_slots   26 back-to-back 48-cycle slots with L = 96, the no-drop limit
+              of section 2.4 of the specification with no cycle to spare.
+              Rate offsets reach 2,000 ppm and carrier offsets 3 x 10^-3
+              turn per symbol. Every symbol is checked.
+overrun       Four 300-word slots with L = 1,024, each burst dropped because
+              its postamble lies beyond the after-edge word. Then three
+              slots A, B and C, where C is cut after 30 words by a
+              ``slot_start`` at A + 1,054 that finds no idle buffer. Further
+              ``slot_start`` pulses at A + 1,069 (dropped), A + 1,070 (opens
+              C's buffer, idle from its after-edge word plus 16), A + 1,071
+              (dropped, and the one-word fill it ends is missed) and
+              A + 1,072 (opens A's buffer, idle from t0 + B). Three normal
+              slots follow.
+clk_reset     L = 256 with a new unique word. A ``clk`` reset in a fill,
+              one between ``t_last`` and the hand-off, and one 40 beats into
+              a drain. After each, ``slot_start`` with ``smp_tvalid`` in the
+              last cycle of the reset and in the first accepted cycle (edge
+              B + 2), both ignored because ENABLE is 0 until the reload.
+              After the first reset the inputs stay idle, so the first burst,
+              whose first taps reach samples -2 and -1, reads the word
+              accepted at edge B + 2 as its before-edge word. Traffic after
+              each reload runs with the committed L and unique word.
+ring_reset    L = 512, window 4 to 51, threshold 0x0B00 and a new unique
+              word, bursts at offset 4 of 258-word slots. A ring reset during
+              a drain and another during a fill, the second after a length
+              was written but not committed. The working set and STATUS read
+              back their defaults, and all 16 bursts are drained with the
+              active set kept.
+commits       Commits of a new L and unique word arriving in a fill (L from
+              512 to 256), in a wait queued behind a longer drain (256 to
+              384) and in a drain (384 to 512). Each takes effect from the
+              first slot opened after it, and the slot open at the time keeps
+              the old set. A commit followed at once by writes of the whole
+              unique word, without WAIT_IDLE. The next bursts use the
+              committed word, and the written word reads back from the
+              working set.
+edges         L = 96 in 56-word slots (LAST = 227). A burst at offset 34
+              whose postamble ends in the after-edge word (drained), one at
+              offset 36 whose last tap lies on sample 228 (dropped at the tap
+              check), one at offset 40, a word too late (dropped), a slot
+              without a burst (missed), a 30-word slot cut by ``slot_start``
+              (dropped) and a 60-word slot closed after its burst (drained).
+rate_offsets  L = 1,024 at 420 and 380 ppm and L = 256 at 1,800 and
+              1,500 ppm, each of both signs. The bursts lie at offset 1, so
+              the position crosses a whole sample within the burst and the
+              window moves by 0 or 2 words in one beat.
+window        L = 96 with the largest window (WS 0, WL 128) and the bursts
+              at its start. A commit of WL = 129 with a new unique word is
+              refused (STATUS 0x02), and the next bursts are found with the
+              old word. A valid commit (WS 32, WL 96, the new word) clears
+              REFUSED, and its bursts lie at offset 32.
+============  =================================================================
+
+The figures of the generated cases are given below. Beats are the
+expected output beats, and the counters are the values read at the end.
+
+============  =======  ======  =========  ==========  ==========
+Case          Cycles   Beats   DET_COUNT  MISS_COUNT  DROP_COUNT
+============  =======  ======  =========  ==========  ==========
+workload      13,144   5,120   10         0           0
+short_slots   8,973    1,248   26         0           0
+overrun       11,832   2,560   5          1           8
+clk_reset     12,881   936     3          0           0
+ring_reset    13,679   4,096   16         0           0
+commits       18,841   2,816   14         0           0
+edges         8,207    240     5          1           3
+rate_offsets  11,701   2,560   8          0           0
+window        12,985   480     10         2           0
+============  =======  ======  =========  ==========  ==========
+
+The self-checks of the model run every case again from its
+``stim.hex`` and ``ring.hex`` and compare the result with its
+``expect.hex`` and expected reads.

@@ -62,19 +62,22 @@ class Burst:
         self.phase = rng.uniform(0, 1) if phase is None else phase
         self.amplitude = amplitude
         self.period = 2.0 / (1.0 + rate)
+        self.limit = None
 
     def add_to(self, stream, origin):
         first = origin + self.tau
         span = PULSE_SPAN * self.period
         for k, symbol in enumerate(self.symbols):
             centre = first + k * self.period
+            if self.limit is not None and centre >= self.limit:
+                break
             value = self.amplitude * symbol
             low = max(0, math.ceil(centre - span))
             high = min(len(stream) - 1, math.floor(centre + span))
             for i in range(low, high + 1):
                 stream[i] += value * raised_cosine((i - centre) / self.period)
 
-    def rotate(self, stream, origin):
+    def apply_carrier(self, stream, origin):
         first = origin + self.tau
         span = PULSE_SPAN * self.period
         low = max(0, math.floor(first - span))
@@ -87,18 +90,31 @@ class Burst:
 # Case builder
 # --------------------------------------------------------------
 
+class Slot:
+    def __init__(self, line, word_lines):
+        self.line = line
+        self.word_lines = word_lines
+
+    @property
+    def open_cycle(self):
+        return self.line + 1
+
+    def accept(self, word):
+        return self.word_lines[word] + 1
+
+
 class Case:
-    def __init__(self, name, seed, description):
+    def __init__(self, name, seed):
         self.name = name
-        self.description = description
         self.rng = random.Random(seed)
         self.lines = []
         self.words = 0
         self.bursts = []
         self.ops = []
-        self.slot_lines = []
         self.workload_symbols = 0
         self.expect = {}
+        self.phase_checks = []
+        self.window_slips = False
 
     # Pin lines
     def line(self, rst_n=1, slot_start=0, valid=1):
@@ -126,25 +142,25 @@ class Case:
         self.idle(8, valid=0)
 
     def reset(self, low=6, valid=1):
-        first = self.cycle
         for _ in range(low):
             self.line(rst_n=0, valid=valid)
-        return first
 
-    def slot(self, words, burst=None, offset=0, gaps=None):
+    def slot(self, words, burst=None, offset=0, gaps=None, cut=False):
         """A slot of `words` words, its burst at sample `offset` of the slot."""
         gaps = gaps or {}
         line = self.line(slot_start=1)
         first_word = self.lines[line][3]
-        self.slot_lines.append(line)
+        word_lines = [line]
         for w in range(1, words):
             self.idle(gaps.get(w, 0), valid=0)
-            self.line()
+            word_lines.append(self.line())
         if burst is not None:
             burst.origin = 4 * first_word + offset
             burst.slot_line = line
+            if cut:
+                burst.limit = 4 * (first_word + words)
             self.bursts.append(burst)
-        return line
+        return Slot(line, word_lines)
 
     def slot_start_only(self, valid=1):
         return self.line(slot_start=1, valid=valid)
@@ -205,7 +221,7 @@ class Case:
         for burst in self.bursts:
             signal = [0j] * count
             burst.add_to(signal, burst.origin)
-            burst.rotate(signal, burst.origin)
+            burst.apply_carrier(signal, burst.origin)
             for i, value in enumerate(signal):
                 if value:
                     stream[i] += value
@@ -225,7 +241,52 @@ class Case:
         self.op(0, zm.OP_END)
         self.result = zm.Block(LANES).run(self.pins, self.ops)
         self.check_ring_rules()
+        self.check_phases()
+        if self.window_slips:
+            self.check_window_slips()
         return self.result
+
+    def phase_at(self, slot, cycle):
+        for fill in self.result["fills"]:
+            if fill.open_cycle != slot.open_cycle:
+                continue
+            if fill.after_cycle is None or cycle < fill.after_cycle:
+                return "fill"
+            if not hasattr(fill, "t0"):
+                return fill.outcome
+            if cycle < fill.t0:
+                return "wait"
+            if cycle < fill.t0 + fill.length // LANES:
+                return "drain"
+            return "idle"
+        return None
+
+    def expect_phase(self, op_index, slot, phase):
+        self.phase_checks.append((op_index, slot, phase))
+
+    def check_phases(self):
+        ring = self.result["ring"]
+        arrivals = {index: arrival for arrival, index, _ in ring.commits}
+        for index, slot, phase in self.phase_checks:
+            if index not in arrivals:
+                raise ValueError(f"{self.name}: ring op {index} is no accepted commit")
+            for cycle in (ring.starts[index] + 30, arrivals[index], ring.late_starts[index] + 130):
+                seen = self.phase_at(slot, cycle)
+                if seen != phase:
+                    raise ValueError(f"{self.name}: commit op {index} at cycle {cycle} meets {seen}, not {phase}")
+
+    def check_window_slips(self):
+        for fill in self.result["fills"]:
+            if fill.outcome != "drain":
+                continue
+            est = fill.est
+            bases = []
+            for b in range(fill.length // LANES):
+                n, _ = zm.round_pos(est["start"] + LANES * b * est["T"])
+                bases.append((n - 1) // 4)
+            steps = {b - a for a, b in zip(bases, bases[1:])}
+            if steps == {1}:
+                raise ValueError(f"{self.name}: slot {fill.slot} never moves the window by 0 or 2 words")
 
     def check_ring_rules(self):
         ring = self.result["ring"]
@@ -292,6 +353,7 @@ class Case:
                         wrong += 1
                 if best is None or wrong < best[0]:
                     best = (wrong, turn)
+            burst.errors = best[0]
             errors += best[0]
             rotations.add(best[1])
             checked += burst.length
@@ -306,7 +368,7 @@ def drift_burst(case, length, uw, rate_ppm, tau_range=(-0.45, 0.45), freq=0.0):
     """Timing offset drawn so that the postamble stays within half a sample."""
     rng = case.rng
     rate = rate_ppm * 1e-6
-    drift = 2 * (length - zm.UW_SYMBOLS) * (2.0 / (1.0 + rate) - 2.0) / 2
+    drift = (length - zm.UW_SYMBOLS) * (2.0 / (1.0 + rate) - 2.0)
     low = max(tau_range[0], -0.42 - drift)
     high = min(tau_range[1], 0.42 - drift)
     if low > high:
@@ -335,7 +397,7 @@ UW_C = 0x5E8D2B71C90A6F34
 # --------------------------------------------------------------
 
 def case_workload():
-    case = Case("workload", 101, "Sustained 512-cycle slots, L = 1,024 at offset 0")
+    case = Case("workload", 101)
     cfg = config()
     case.power_up()
     case.program(cfg, 2700)
@@ -351,7 +413,7 @@ def case_workload():
 
 
 def case_short_slots():
-    case = Case("short_slots", 202, "Back-to-back 48-cycle slots, L = 96")
+    case = Case("short_slots", 202)
     cfg = config(length=96)
     case.power_up()
     case.program(cfg, 2700)
@@ -364,9 +426,294 @@ def case_short_slots():
     return case
 
 
+def uw_variant(uw):
+    # Inverts symbols 0 to 7, so the other word correlates at half height
+    return uw ^ 0xFFFF
+
+
+def case_overrun():
+    case = Case("overrun", 303)
+    cfg = config()
+    case.power_up()
+    case.program(cfg, 2700)
+    case.idle_until(3100)
+
+    for _ in range(4):
+        case.slot(300, random_burst(case, 1024, cfg["uw"], 300, 1e-4), cut=True)
+
+    # A drains until +1072, B waits behind it, C is cut at +1054 and
+    # is idle from +1070
+    first = case.slot(512, random_burst(case, 1024, cfg["uw"], 300, 1e-4))
+    base = first.open_cycle
+    case.slot(512, random_burst(case, 1024, cfg["uw"], 300, 1e-4))
+    case.slot(30, random_burst(case, 1024, cfg["uw"], 300, 1e-4), cut=True)
+    case.slot_start_only()
+    for cycle in (1069, 1070, 1071):
+        case.idle_until(base + cycle - 1)
+        case.slot_start_only()
+    for _ in range(3):
+        case.slot(512, random_burst(case, 1024, cfg["uw"], 300, 1e-4))
+    case.idle(64)
+    case.expect = {"det": 5, "drop": 8, "miss": 1}
+    case.final_checks(case.cycle + 700)
+    return case
+
+
+def case_edges():
+    case = Case("edges", 404)
+    cfg = config(length=96)
+    case.power_up()
+    case.program(cfg, 2700)
+    case.idle_until(3100)
+    uw = cfg["uw"]
+
+    def burst(tau_range=(-0.4, 0.4)):
+        return random_burst(case, 96, uw, 500, 1e-3, tau_range=tau_range)
+
+    # With 56 words LAST is sample 227, and the after-edge word holds
+    # samples 224 to 227.
+    case.slot(56, burst())
+    case.slot(56, burst(), offset=34)
+    case.slot(56, Burst(96, uw, case.rng, tau=case.rng.uniform(0.1, 0.3)), offset=36)
+    case.slot(56, burst(), offset=40)
+    case.slot(56)
+    case.slot(56, burst())
+    case.slot(30, burst(), cut=True)
+    case.slot(60, burst())
+    case.slot(56, burst())
+    case.close_slots()
+    case.expect = {"det": 5, "drop": 3, "miss": 1}
+    case.final_checks(case.cycle + 400)
+    return case
+
+
+def case_rate_offsets():
+    case = Case("rate_offsets", 505)
+    cfg = config()
+    case.power_up()
+    case.program(cfg, 2700)
+    case.idle_until(3100)
+    # At sample 1 the first tap sits on a word boundary, so a drift
+    # across a whole sample moves the window by 0 or 2 words in a beat.
+    for ppm in (420, -420, 380, -380):
+        case.slot(512, drift_burst(case, 1024, cfg["uw"], ppm, freq=case.rng.uniform(-1e-4, 1e-4)),
+                  offset=1)
+    case.idle(16)
+
+    short = config(length=256)
+    case.write(0x02, short["len"] & 0xFF, case.cycle)
+    case.write(0x03, short["len"] >> 8)
+    case.commit(case.cycle + 1000)
+    case.idle_until(case.cycle + 1400)
+    for ppm in (1800, -1800, 1500, -1500):
+        case.slot(128, drift_burst(case, 256, cfg["uw"], ppm, freq=case.rng.uniform(-4e-4, 4e-4)),
+                  offset=1)
+    case.close_slots()
+    case.expect = {"det": 8, "drop": 0, "miss": 0}
+    case.window_slips = True
+    case.final_checks(case.cycle + 400)
+    return case
+
+
+def case_window():
+    case = Case("window", 606)
+    cfg = config(length=96, wstart=0, wlen=128, uw=UW_A)
+    case.power_up()
+    case.program(cfg, 2700)
+    case.idle_until(3100)
+
+    def burst(uw):
+        return random_burst(case, 96, uw, 1000, 1e-3, tau_range=(-0.45, 0.25))
+
+    for _ in range(4):
+        case.slot(48, burst(UW_A))
+    case.slot(512)
+    case.idle(16)
+
+    # Refused: the window reaches the earliest postamble
+    case.write(0x06, 129, case.cycle)
+    case.write_uw(UW_B)
+    case.write(0x00, 0x01)
+    case.write(0x00, 0x03, case.cycle + 1800)
+    case.read(0x01)
+    case.idle_until(case.cycle + 2200)
+    for _ in range(3):
+        case.slot(48, burst(UW_A))
+    case.slot(512)
+    case.idle(16)
+
+    # Accepted: window at 32, ending at the limit
+    case.write(0x04, 32, case.cycle)
+    case.write(0x06, 96)
+    case.write(0x00, 0x01)
+    case.commit(case.cycle + 1000)
+    case.read(0x01)
+    case.idle_until(case.cycle + 1500)
+    for _ in range(3):
+        case.slot(56, burst(UW_B), offset=32)
+    case.close_slots()
+    case.expect = {"det": 10, "drop": 0, "miss": 2}
+    case.final_checks(case.cycle + 400)
+    return case
+
+
+def case_clk_reset():
+    case = Case("clk_reset", 707)
+    cfg = config(length=256, uw=UW_A)
+    case.power_up()
+    case.program(cfg, 2700)
+    case.idle_until(3100)
+
+    def burst(tau_range=(-0.45, 0.45)):
+        return random_burst(case, 256, UW_A, 1000, 3e-4, tau_range=tau_range)
+
+    def release(valid_after):
+        # slot_start in the last cycle still in reset and the first accepted
+        case.line()
+        case.line(slot_start=1)
+        case.line(slot_start=1)
+        case.idle(1000, valid=valid_after)
+
+    # In a fill
+    case.slot(60, burst(), cut=True)
+    case.reset()
+    release(0)
+    # Its first taps read the before-edge word, the word accepted in
+    # the first cycle after the reset
+    case.slot(128, drift_burst(case, 256, UW_A, 0, (-0.45, -0.35)))
+    case.slot(128, burst())
+    case.slot(128, burst())
+
+    # Between the last postamble word and the hand-off
+    slot = case.slot(128, burst(), gaps={1: 400})
+    t_last = slot.accept(127)
+    case.slot(8)
+    case.idle_until(t_last + 20 - 3)
+    case.reset()
+    release(1)
+
+    # In a drain
+    case.slot(128, burst())
+    slot = case.slot(128, burst(), gaps={1: 400})
+    t_last = slot.accept(127)
+    case.slot(8)
+    case.idle_until(t_last + zm.EST_LATENCY + 1 + zm.BEAT_LATENCY + 40 - 3)
+    case.reset()
+    release(1)
+
+    for _ in range(3):
+        case.slot(128, burst())
+    case.close_slots()
+    case.expect = {"det": 3, "drop": 0, "miss": 0}
+    case.final_checks(case.cycle + 400)
+    return case
+
+
+def case_ring_reset():
+    case = Case("ring_reset", 808)
+    cfg = config(length=512, wstart=4, wlen=48, thresh=0x0B00, uw=UW_C)
+    case.power_up()
+    case.program(cfg, 2700)
+    case.idle_until(3100)
+
+    slots = [case.slot(258, random_burst(case, 512, UW_C, 500, 2e-4, tau_range=(-0.4, 0.4)), offset=4)
+             for _ in range(16)]
+
+    # During the drain of the third burst
+    drain = slots[2].accept(256) + zm.EST_LATENCY + 60
+    case.op(drain, zm.OP_RING_RESET, data=8)
+    case.op(0, zm.OP_WAIT, data=1)
+    for addr in (0x00, 0x01, 0x02, 0x03, 0x06, 0x09, 0x0A, 0x11):
+        case.read(addr)
+
+    # During a fill, with a length written but not committed
+    case.write(0x02, 96, slots[10].open_cycle + 20)
+    case.write(0x03, 0)
+    case.read(0x02)
+    case.op(0, zm.OP_RING_RESET, data=8)
+    case.op(0, zm.OP_WAIT, data=1)
+    for addr in range(0x00, 0x12):
+        case.read(addr)
+
+    case.close_slots()
+    case.expect = {"det": 16, "drop": 0, "miss": 0}
+    case.final_checks(case.cycle + 400)
+    return case
+
+
+def case_commits():
+    case = Case("commits", 909)
+    first = config(length=512, uw=UW_A)
+    second = config(length=256, uw=uw_variant(UW_A))
+    third = config(length=384, uw=UW_A)
+    case.power_up()
+    case.program(first, 2700)
+    case.idle_until(3100)
+
+    def burst(length, uw):
+        return random_burst(case, length, uw, 500, 2e-4, tau_range=(-0.4, 0.4))
+
+    def write_len_uw(cfg, cycle):
+        case.write(0x02, cfg["len"] & 0xFF, cycle)
+        case.write(0x03, cfg["len"] >> 8)
+        case.write(0x0A, cfg["uw"] & 0xFF)
+        case.write(0x0B, (cfg["uw"] >> 8) & 0xFF)
+
+    write_len_uw(second, 0)
+    for _ in range(3):
+        case.slot(256, burst(512, first["uw"]))
+
+    # During a fill: the open slot keeps L = 512
+    fill_slot = case.slot(256, burst(512, first["uw"]), gaps={1: 2200})
+    index = case.commit(fill_slot.open_cycle + 600)
+    case.expect_phase(index, fill_slot, "fill")
+    write_len_uw(third, 0)
+
+    # During a wait: queued behind the 256-beat drain
+    wait_slot = case.slot(128, burst(256, second["uw"]))
+    open_slot = case.slot(128, burst(256, second["uw"]), gaps={1: 2200})
+    index = case.commit(wait_slot.accept(127) + 6)
+    case.expect_phase(index, wait_slot, "wait")
+    case.expect_phase(index, open_slot, "fill")
+    write_len_uw(first, 0)
+
+    # During a drain
+    drain_slot = case.slot(192, burst(384, third["uw"]))
+    t_last = drain_slot.accept(191)
+    open_slot = case.slot(192, burst(384, third["uw"]), gaps={1: 2200})
+    index = case.commit(t_last + zm.EST_LATENCY + 1 + 10)
+    case.expect_phase(index, drain_slot, "drain")
+    case.expect_phase(index, open_slot, "fill")
+    write_len_uw(second, 0)
+
+    for _ in range(2):
+        case.slot(256, burst(512, first["uw"]))
+
+    # A unique-word write while the commit is pending stays in the working set
+    pend_slot = case.slot(256, burst(512, first["uw"]), gaps={1: 1400})
+    case.commit(pend_slot.open_cycle + 100, wait=False)
+    case.write_uw(UW_C)
+    case.op(0, zm.OP_WAIT_IDLE)
+    for addr in (0x0A, 0x0B, 0x11):
+        case.read(addr)
+    for gap in (300, 0, 0):
+        case.slot(128, burst(256, second["uw"]), gaps={1: gap})
+    case.close_slots()
+    case.expect = {"det": 14, "drop": 0, "miss": 0}
+    case.final_checks(case.cycle + 400)
+    return case
+
+
 CASE_LIST = {
     "workload": case_workload,
     "short_slots": case_short_slots,
+    "overrun": case_overrun,
+    "clk_reset": case_clk_reset,
+    "ring_reset": case_ring_reset,
+    "commits": case_commits,
+    "edges": case_edges,
+    "rate_offsets": case_rate_offsets,
+    "window": case_window,
 }
 
 

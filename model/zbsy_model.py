@@ -272,6 +272,7 @@ class RingTimeline:
         working = dict(DEFAULT_SET)
         committed = dict(DEFAULT_SET)
         pending_until = -1
+        settled = True
         refused = 0
         now = 0
         late = 0
@@ -291,6 +292,7 @@ class RingTimeline:
                             committed = dict(working)
                             refused = 0
                             pending_until = start + PENDING_CLEAR
+                            settled = False
                             self.commits.append((start + COMMIT_ARRIVAL, index, dict(committed)))
                             self.committed_history.append((start, dict(committed)))
                         else:
@@ -301,15 +303,17 @@ class RingTimeline:
                 if addr == 0x00:
                     self.reads[index] = working["enable"]
                 elif addr == 0x01:
-                    if start < pending_until + 300 and start > pending_until - PENDING_CLEAR:
+                    if not settled and start < pending_until + 1000:
                         raise ValueError(f"ring op {index}: STATUS read while a commit may be pending")
-                    self.reads[index] = pending | (refused << 1)
+                    self.reads[index] = (0 if settled else pending) | (refused << 1)
                 elif addr in REGISTER_FIELDS:
                     self.reads[index] = read_field(working, addr)
                 elif 0x20 <= addr <= 0x2E:
                     self.status_reads.append(index)
                 else:
                     self.reads[index] = 0
+            elif op == OP_WAIT_IDLE:
+                settled = True
             elif op == OP_RING_RESET:
                 working = dict(DEFAULT_SET)
                 committed = dict(DEFAULT_SET)
