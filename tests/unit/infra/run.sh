@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+# ==============================================================
+# run.sh
+# Builds and runs the reset and through bus testbench
+# ==============================================================
+
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=$root/build/unit/infra
+mkdir -p "$work"
+cd "$root"
+
+# The check task widens its operands to one width
+verilator --binary --timing --timescale 1ns/1ps -j 4 \
+  -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+  -Irtl rtl/zbsy_pkg.sv rtl/zbsy_sync2.sv rtl/zbsy_reset_sync.sv rtl/zbsy_thru.sv \
+  tests/unit/infra/tb_infra.sv --top-module tb_infra -Mdir "$work" > "$work/build.log"
+
+"$work/Vtb_infra" | tee "$work/run.log"
+grep -q ' 0 failed' "$work/run.log"
