@@ -254,7 +254,6 @@ class RingTimeline:
         self.committed_history = [(0, dict(DEFAULT_SET))]
         self.reads = {}
         self.status_reads = []
-        self.ring_resets = []
         self._run()
 
     def _duration(self, op, data, start, pending_until):
@@ -322,7 +321,6 @@ class RingTimeline:
                     raise ValueError(f"ring op {index}: ring reset during a commit")
                 pending_until = -1
                 self.committed_history.append((start, dict(committed)))
-                self.ring_resets.append(start)
             duration = self._duration(op, data, start, pending_until)
             now = start + duration
             late = late_start + 2 * duration + (2 * PENDING_CLEAR if op == OP_WAIT_IDLE else 0)
@@ -483,7 +481,6 @@ class Block:
         last_word = 0
         fill = None
         drain_free = 0
-        reset_cycles = []
         was_reset = True
 
         def reset(c):
@@ -499,7 +496,6 @@ class Block:
                 buffers_busy[b] = c
                 buffers_filling[b] = False
             events.append((c, 0, "reset", None))
-            reset_cycles.append(c)
 
         def close(f, word, c):
             nonlocal drain_free
