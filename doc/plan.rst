@@ -166,11 +166,17 @@ X          2        Through bus, from ``thru_in_*`` to ``thru_out_*``.
 A buffer that has no preamble, or whose postamble reaches past its
 after-edge word, is counted and idle from cycle ``a_e + 16``, where
 ``a_e`` is the accept cycle of its after-edge word. A buffer dropped for
-a Farrow tap beyond its edge words is counted and idle from cycle
-``t_last + E - 1``.
+a Farrow tap beyond its edge words is counted and idle from the cycle
+after the one in which its hand-off would have been made.
+
+A burst can end well before its fill does (a short burst in a long
+slot). Its drain must not read the buffer while the fill still writes
+it, and the tap check needs ``LAST``, so its estimate is handed over no
+earlier than cycle ``a_e + 2`` and its priming read is at the later of
+``t_last + E`` and ``a_e + 4``.
 
 The first read of a drain is its priming read, so with the drain free
-``t0 = t_last + E + 1``. Position reads follow in cycles ``t0`` to
+and the fill closed ``t0 = t_last + E + 1``. Position reads follow in cycles ``t0`` to
 ``t0 + B - 1``, where ``B = L / LANES`` is the number of beats, and the
 buffer is idle from cycle ``t0 + B``, so a ``slot_start`` accepted in
 that cycle can open it. A drain that is ready while another runs starts
@@ -242,7 +248,7 @@ From the three magnitudes ``mm = m(x - 1)``, ``m0 = m(x)``,
 
 .. code-block:: text
 
-   num   = mm - mp
+   num   = mp - mm
    den   = 2 m0 - mm - mp
    delta = 0                                                   if den <= 0
    delta = sign(num) min(2048, floor((|num| 2^12 + den) / (2 den)))   else
@@ -517,7 +523,8 @@ Buffer read         A read of a bank presented in cycle ``t`` is the read of
                     cycle ``t + 1``. The word stands in the bank's capture
                     register from cycle ``t + 3`` until the next read of
                     that bank.
-Hand-off            ``est_valid`` pulses in cycle ``t_last + E - 2`` with the
+Hand-off            ``est_valid`` pulses in cycle ``t_last + E - 2``, or
+                    ``a_e + 2`` if that is later, with the
                     buffer, ``start``, ``T``, ``phi0``, ``dphi``, ``L``,
                     ``NW`` and the slot number. The drain queues up to two
                     hand-offs.
