@@ -39,13 +39,15 @@ module zbsy_cordic_atan (
   // Round bit of rnd(v, i) on top of the floor shift, ties away from zero
   function automatic logic round_bit(input logic signed [W-1:0] v, input logic [3:0] i);
     logic [W-1:0] below;
+    logic [W-1:0] half_bit;
     int           half;
     if (i == 4'd0) begin
       return 1'b0;
     end
-    half  = int'(i) - 1;
-    below = W'(v) & ((W'(1) << half) - W'(1));
-    return v[half] & (~v[W-1] | (below != '0));
+    half     = int'(i) - 1;
+    half_bit = W'(1) << half;
+    below    = W'(v) & (half_bit - W'(1));
+    return (|(W'(v) & half_bit)) & (~v[W-1] | (below != '0));
   endfunction
 
   typedef enum logic [1:0] {

@@ -40,10 +40,11 @@ module zbsy_correlator
   localparam int GROUP  = TAPS / GROUPS;
 
   // ------------------------------------------------------------
-  // Correlator search gate
+  // Correlator search gates
   // ------------------------------------------------------------
 
   logic search_gclk;
+  logic uw_gclk;
 
   zbsy_clock_gate u_search_gate (
     .clk     (clk),
@@ -53,15 +54,20 @@ module zbsy_correlator
     .gclk    (search_gclk)
   );
 
+  zbsy_clock_gate u_uw_gate (
+    .clk     (clk),
+    .enable  (word_slot),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (uw_gclk)
+  );
+
   // ------------------------------------------------------------
-  // Sample history and unique word
+  // Sample history
   // ------------------------------------------------------------
 
   // history[0] is the oldest sample, history[SPAN-1] the newest
   logic [SPAN-1:0][15:0] history;
-  logic [63:0]           uw;
-  logic [5:0]            uw_ones_even;
-  logic [5:0]            uw_ones_odd;
   logic [SPAN+3:0][15:0] samples;
 
   assign samples     = {word_data, history};
@@ -78,25 +84,60 @@ module zbsy_correlator
     history[SPAN-5:0] <= samples[SPAN-1:4];
   end
 
-  function automatic logic [5:0] ones(input logic [63:0] value, input int phase);
+  // ------------------------------------------------------------
+  // Unique word selects
+  // ------------------------------------------------------------
+
+  // Symbol k adds s x(n+2k) to A and t x(n+2k) to B. Both take the same
+  // component when the symbol's two bits are equal, and each is negated
+  // by one of them.
+  function automatic logic [TAPS-1:0] pick_same(input logic [63:0] value);
+    logic [TAPS-1:0] same;
+    for (int k = 0; k < TAPS; k++) begin
+      same[k] = ~(value[2*k] ^ value[2*k+1]);
+    end
+    return same;
+  endfunction
+
+  function automatic logic [TAPS-1:0] pick_sign(input logic [63:0] value, input int phase);
+    logic [TAPS-1:0] sign;
+    for (int k = 0; k < TAPS; k++) begin
+      sign[k] = value[2*k+phase];
+    end
+    return sign;
+  endfunction
+
+  function automatic logic [5:0] ones(input logic [TAPS-1:0] value);
     logic [5:0] count;
     count = '0;
     for (int k = 0; k < TAPS; k++) begin
-      count = count + 6'(value[2*k+phase]);
+      count = count + 6'(value[k]);
     end
     return count;
   endfunction
 
-  // Loaded after the slot_start word, which still correlates with the old word
-  always_ff @(posedge search_gclk) begin
+  // One copy of the selects per position to keep their fan-out low.
+  // They load after the slot_start word, which still correlates with the
+  // old word.
+  logic [3:0][TAPS-1:0] uw_same;
+  logic [3:0][TAPS-1:0] uw_sign_a;
+  logic [3:0][TAPS-1:0] uw_sign_b;
+  logic [5:0]           uw_ones_a;
+  logic [5:0]           uw_ones_b;
+
+  always_ff @(posedge uw_gclk) begin
     if (rst) begin
-      uw           <= DEFAULT_UW;
-      uw_ones_even <= ones(DEFAULT_UW, 0);
-      uw_ones_odd  <= ones(DEFAULT_UW, 1);
-    end else if (word_slot) begin
-      uw           <= act_uw;
-      uw_ones_even <= ones(act_uw, 0);
-      uw_ones_odd  <= ones(act_uw, 1);
+      uw_same   <= {4{pick_same(DEFAULT_UW)}};
+      uw_sign_a <= {4{pick_sign(DEFAULT_UW, 0)}};
+      uw_sign_b <= {4{pick_sign(DEFAULT_UW, 1)}};
+      uw_ones_a <= ones(pick_sign(DEFAULT_UW, 0));
+      uw_ones_b <= ones(pick_sign(DEFAULT_UW, 1));
+    end else begin
+      uw_same   <= {4{pick_same(act_uw)}};
+      uw_sign_a <= {4{pick_sign(act_uw, 0)}};
+      uw_sign_b <= {4{pick_sign(act_uw, 1)}};
+      uw_ones_a <= ones(pick_sign(act_uw, 0));
+      uw_ones_b <= ones(pick_sign(act_uw, 1));
     end
   end
 
@@ -104,9 +145,8 @@ module zbsy_correlator
   // Stage 1: terms and group sums
   // ------------------------------------------------------------
 
-  // Symbol k adds s x(n+2k) to A and t x(n+2k) to B, where s and t pick
-  // I or Q with a sign. A negative term enters inverted, and the count
-  // of inverted terms is added in stage 2.
+  // A negative term enters inverted, and the count of inverted terms is
+  // added in stage 2.
   logic [3:0][GROUPS-1:0][10:0] group_a;
   logic [3:0][GROUPS-1:0][10:0] group_b;
 
@@ -123,15 +163,13 @@ module zbsy_correlator
         logic signed [7:0]  term_b [GROUP];
         for (int j = 0; j < GROUP; j++) begin
           int         k;
-          logic       same;
           logic [7:0] x_i;
           logic [7:0] x_q;
-          k        = g * GROUP + j;
-          same     = ~(uw[2*k] ^ uw[2*k+1]);
-          x_i      = samples[r+2*k][7:0];
-          x_q      = samples[r+2*k][15:8];
-          term_a[j] = (same ? x_q : x_i) ^ {8{uw[2*k]}};
-          term_b[j] = (same ? x_i : x_q) ^ {8{uw[2*k+1]}};
+          k         = g * GROUP + j;
+          x_i       = samples[r+2*k][7:0];
+          x_q       = samples[r+2*k][15:8];
+          term_a[j] = (uw_same[r][k] ? x_q : x_i) ^ {8{uw_sign_a[r][k]}};
+          term_b[j] = (uw_same[r][k] ? x_i : x_q) ^ {8{uw_sign_b[r][k]}};
         end
         for (int j = 0; j < GROUP / 2; j++) begin
           pair_a[j] = 9'(term_a[2*j]) + 9'(term_a[2*j+1]);
@@ -151,14 +189,14 @@ module zbsy_correlator
 
   logic [3:0][GROUPS-1:0][10:0] s1_a;
   logic [3:0][GROUPS-1:0][10:0] s1_b;
-  logic [5:0]                   s1_ones_even;
-  logic [5:0]                   s1_ones_odd;
+  logic [5:0]                   s1_ones_a;
+  logic [5:0]                   s1_ones_b;
 
   always_ff @(posedge clk) begin
-    s1_a         <= group_a;
-    s1_b         <= group_b;
-    s1_ones_even <= uw_ones_even;
-    s1_ones_odd  <= uw_ones_odd;
+    s1_a      <= group_a;
+    s1_b      <= group_b;
+    s1_ones_a <= uw_ones_a;
+    s1_ones_b <= uw_ones_b;
   end
 
   // ------------------------------------------------------------
@@ -178,8 +216,8 @@ module zbsy_correlator
       half_a[1] = 13'($signed(s1_a[r][2])) + 13'($signed(s1_a[r][3]));
       half_b[0] = 13'($signed(s1_b[r][0])) + 13'($signed(s1_b[r][1]));
       half_b[1] = 13'($signed(s1_b[r][2])) + 13'($signed(s1_b[r][3]));
-      total_a   = 14'(half_a[0]) + 14'(half_a[1]) + 14'(s1_ones_even);
-      total_b   = 14'(half_b[0]) + 14'(half_b[1]) + 14'(s1_ones_odd);
+      total_a   = 14'(half_a[0]) + 14'(half_a[1]) + 14'(s1_ones_a);
+      total_b   = 14'(half_b[0]) + 14'(half_b[1]) + 14'(s1_ones_b);
       sum_a[r]  = total_a;
       sum_b[r]  = total_b;
     end

@@ -202,8 +202,32 @@ module zbsy_estimator
   logic               phase_go;
   logic               limit_go;
 
-  assign delta_diff = 14'(div_delta) - 14'($signed(pre_delta[engine_buf]));
-  assign phase_diff = cordic_phase - pre_phase[engine_buf];
+  // Set of the buffer being estimated
+  logic [12:0] sel_delta;
+  logic [15:0] sel_phase;
+  logic [10:0] sel_pos;
+  logic [18:0] sel_recip;
+  logic [10:0] sel_len;
+
+  always_comb begin
+    sel_delta = pre_delta[0];
+    sel_phase = pre_phase[0];
+    sel_pos   = pre_pos[0];
+    sel_recip = buf_recip[0];
+    sel_len   = buf_len[0];
+    for (int b = 1; b < NUM_BUFFERS; b++) begin
+      if (engine_buf == 2'(b)) begin
+        sel_delta = pre_delta[b];
+        sel_phase = pre_phase[b];
+        sel_pos   = pre_pos[b];
+        sel_recip = buf_recip[b];
+        sel_len   = buf_len[b];
+      end
+    end
+  end
+
+  assign delta_diff = 14'(div_delta) - 14'($signed(sel_delta));
+  assign phase_diff = cordic_phase - sel_phase;
 
   always_ff @(posedge est_gclk) begin
     if (rst) begin
@@ -215,12 +239,11 @@ module zbsy_estimator
 
   always_ff @(posedge est_gclk) begin
     if (engine_finish && engine_post) begin
-      delta_p   <= pre_delta[engine_buf];
-      phi_p     <= pre_phase[engine_buf];
-      start_pos <= POS_BITS'({pre_pos[engine_buf], 22'd0}) +
-                   (POS_BITS'($signed(pre_delta[engine_buf])) <<< 10);
-      recip     <= buf_recip[engine_buf];
-      len_m1    <= 10'(buf_len[engine_buf] - 11'd1);
+      delta_p   <= sel_delta;
+      phi_p     <= sel_phase;
+      start_pos <= POS_BITS'({sel_pos, 22'd0}) + (POS_BITS'($signed(sel_delta)) <<< 10);
+      recip     <= sel_recip;
+      len_m1    <= 10'(sel_len - 11'd1);
       rate_neg  <= delta_diff[13];
       rate_mag  <= delta_diff[13] ? 13'(-delta_diff) : 13'(delta_diff);
       freq_neg  <= phase_diff[15];
@@ -377,6 +400,22 @@ module zbsy_estimator
   logic [1:0] wait_buf;
   logic       handoff_now;
   logic       taps_inside;
+  logic [9:0] wait_words;
+  logic [6:0] wait_slot;
+  logic [10:0] wait_len;
+
+  always_comb begin
+    wait_words = buf_words[0];
+    wait_slot  = buf_slot[0];
+    wait_len   = buf_len[0];
+    for (int b = 1; b < NUM_BUFFERS; b++) begin
+      if (wait_buf == 2'(b)) begin
+        wait_words = buf_words[b];
+        wait_slot  = buf_slot[b];
+        wait_len   = buf_len[b];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -401,7 +440,7 @@ module zbsy_estimator
 
   // First tap n - 1 >= -4, last tap n + 2 <= LAST = 4 NW + 3
   assign taps_inside = first_sample >= -14'sd3 &&
-                       last_sample <= $signed({2'b00, buf_words[wait_buf], 2'b01});
+                       last_sample <= $signed({2'b00, wait_words, 2'b01});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -421,9 +460,9 @@ module zbsy_estimator
       est_period <= period;
       est_phase  <= phase0;
       est_dphi   <= DPHI_BITS'(freq);
-      est_len    <= buf_len[wait_buf];
-      est_nw     <= buf_words[wait_buf];
-      est_slot   <= buf_slot[wait_buf];
+      est_len    <= wait_len;
+      est_nw     <= wait_words;
+      est_slot   <= wait_slot;
       est_delta  <= delta_p;
       est_rate   <= (rate > 19'sd32767) ? 16'h7FFF : (rate < -19'sd32768) ? 16'h8000 : 16'(rate);
       est_freq   <= (freq > 20'sd32767) ? 16'h7FFF : (freq < -20'sd32768) ? 16'h8000 : 16'(freq);

@@ -91,12 +91,17 @@ module zbsy_ingest
   // First idle buffer after the one opened last
   always_comb begin
     logic [1:0] probe;
+    logic       idle;
     open_found = 1'b0;
     open_buf   = 2'd0;
     probe      = last_open;
     for (int step = 0; step < NUM_BUFFERS; step++) begin
       probe = next_buf(probe);
-      if (!open_found && !busy[probe]) begin
+      idle  = 1'b0;
+      for (int b = 0; b < NUM_BUFFERS; b++) begin
+        idle = idle | (probe == 2'(b) && !busy[b]);
+      end
+      if (!open_found && idle) begin
         open_found = 1'b1;
         open_buf   = probe;
       end

@@ -178,11 +178,21 @@ module zbsy_peak_search
   // Postamble
   // ------------------------------------------------------------
 
-  logic       post_hit;
-  logic [2:0] post_slot;
+  logic        post_hit;
+  logic [2:0]  post_slot;
+  logic [10:0] length;
+
+  always_comb begin
+    length = buf_len[0];
+    for (int b = 1; b < NUM_BUFFERS; b++) begin
+      if (s2_buf == 2'(b)) begin
+        length = buf_len[b];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    post_end <= 12'(peak_pos) + {buf_len[s2_buf], 1'b0} - 12'd1;
+    post_end <= 12'(peak_pos) + {length, 1'b0} - 12'd1;
   end
 
   // p + 2L - 1 is the last sample of m(q+1)
