@@ -69,7 +69,9 @@ module zbsy_drain
 
   logic           run_q;
   logic           first_q;
+  logic           last_q;
   logic [10:0]    beats_left_q;
+  logic [10:0]    next_beats;
   logic           last_beat;
   logic           slot_free;
   logic           launch_queued;
@@ -89,7 +91,7 @@ module zbsy_drain
   };
 
   // A drain may start once the accumulator holds the previous last beat
-  assign last_beat     = run_q && (beats_left_q == 11'd1);
+  assign last_beat     = run_q && last_q;
   assign slot_free     = !run_q || last_beat;
   assign launch_queued = slot_free && (queue_count != 2'd0);
   assign launch_direct = slot_free && (queue_count == 2'd0) && est_valid;
@@ -125,18 +127,24 @@ module zbsy_drain
   // Beat counter
   // ------------------------------------------------------------
 
+  // The last-beat flag is registered to keep the count off the launch path
+  assign next_beats = next.len >> BEAT_SHIFT;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       run_q        <= 1'b0;
       first_q      <= 1'b0;
+      last_q       <= 1'b0;
       beats_left_q <= '0;
     end else if (launch) begin
       run_q        <= 1'b1;
       first_q      <= 1'b1;
-      beats_left_q <= next.len >> BEAT_SHIFT;
+      last_q       <= (next_beats == 11'd1);
+      beats_left_q <= next_beats;
     end else if (run_q) begin
-      run_q        <= !last_beat;
+      run_q        <= !last_q;
       first_q      <= 1'b0;
+      last_q       <= (beats_left_q == 11'd2);
       beats_left_q <= beats_left_q - 11'd1;
     end
   end
@@ -203,11 +211,14 @@ module zbsy_drain
   logic [LANES-1:0][1:0][2:0] tap_offset;
   logic [LANES-1:0][9:0]      mu;
 
+  // The accumulator loads in every cycle in which a drain may start, so
+  // its wide load select does not wait for est_valid. A value loaded
+  // without a launch is never used.
   zbsy_timing_acc #(
     .LANES (LANES)
   ) u_timing_acc (
     .clk        (gclk),
-    .load       (launch),
+    .load       (slot_free),
     .start      (next.start),
     .period     (next.period),
     .position   (position),

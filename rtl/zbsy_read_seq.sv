@@ -149,10 +149,12 @@ module zbsy_read_seq
     end
   end
 
+  // Addresses select on the running drain, which is known early, and
+  // keep the launch decision off their path.
   always_ff @(posedge gclk) begin
     for (int b = 0; b < NUM_BUFFERS; b++) begin
-      rd_addr0[b] <= prime_hit[b] ? prime_addr[0] : pos_addr[0];
-      rd_addr1[b] <= prime_hit[b] ? prime_addr[1] : pos_addr[1];
+      rd_addr0[b] <= pos_hit[b] ? pos_addr[0] : prime_addr[0];
+      rd_addr1[b] <= pos_hit[b] ? pos_addr[1] : prime_addr[1];
     end
   end
 

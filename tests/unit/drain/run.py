@@ -386,7 +386,7 @@ def main():
     parser.add_argument("benches", nargs="*",
                         default=["farrow", "derotator", "phase", "timing", "drain"])
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--drains", type=int, default=12)
+    parser.add_argument("--drains", type=int, default=24)
     parser.add_argument("--lanes", type=int, nargs="+", default=[2, 1])
     args = parser.parse_args()
     rng = random.Random(args.seed)
