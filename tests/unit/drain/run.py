@@ -382,7 +382,7 @@ def bench_drain(rng, lanes, drains_wanted):
 # --------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Drain unit benches")
     parser.add_argument("benches", nargs="*",
                         default=["farrow", "derotator", "phase", "timing", "drain"])
     parser.add_argument("--seed", type=int, default=1)
