@@ -24,6 +24,7 @@ module zbsy_estimator
   input  logic [NUM_BUFFERS-1:0][18:0]  buf_recip,
   input  logic [NUM_BUFFERS-1:0][6:0]   buf_slot,
   input  logic [NUM_BUFFERS-1:0][9:0]   buf_words,
+  input  logic [NUM_BUFFERS-1:0]        buf_filling,
 
   output logic                          est_valid,
   output logic [1:0]                    est_buf,
@@ -400,19 +401,22 @@ module zbsy_estimator
   logic [1:0] wait_buf;
   logic       handoff_now;
   logic       taps_inside;
-  logic [9:0] wait_words;
-  logic [6:0] wait_slot;
+  logic        wait_filling;
+  logic [9:0]  wait_words;
+  logic [6:0]  wait_slot;
   logic [10:0] wait_len;
 
   always_comb begin
-    wait_words = buf_words[0];
-    wait_slot  = buf_slot[0];
-    wait_len   = buf_len[0];
+    wait_filling = buf_filling[0];
+    wait_words   = buf_words[0];
+    wait_slot    = buf_slot[0];
+    wait_len     = buf_len[0];
     for (int b = 1; b < NUM_BUFFERS; b++) begin
       if (wait_buf == 2'(b)) begin
-        wait_words = buf_words[b];
-        wait_slot  = buf_slot[b];
-        wait_len   = buf_len[b];
+        wait_filling = buf_filling[b];
+        wait_words   = buf_words[b];
+        wait_slot    = buf_slot[b];
+        wait_len     = buf_len[b];
       end
     end
   end
@@ -431,12 +435,15 @@ module zbsy_estimator
     if (cap_valid && cap_post) begin
       wait_count <= 6'(HANDOFF_WAIT);
       wait_buf   <= cap_buf;
-    end else begin
+    end else if (wait_count != 6'd1) begin
       wait_count <= wait_count - 6'd1;
     end
   end
 
-  assign handoff_now = wait_active && wait_count == 6'd1;
+  // A burst that ends early in a long slot waits for its fill to close,
+  // because the drain must not read a buffer that is still written and
+  // the tap check needs the final word count.
+  assign handoff_now = wait_active && wait_count == 6'd1 && !wait_filling;
 
   // First tap n - 1 >= -4, last tap n + 2 <= LAST = 4 NW + 3
   assign taps_inside = first_sample >= -14'sd3 &&

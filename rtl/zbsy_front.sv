@@ -72,6 +72,7 @@ module zbsy_front
   logic [NUM_BUFFERS-1:0][18:0] buf_recip;
   logic [NUM_BUFFERS-1:0][6:0]  buf_slot;
   logic [NUM_BUFFERS-1:0][9:0]  buf_words;
+  logic [NUM_BUFFERS-1:0]       buf_filling;
   logic [NUM_BUFFERS-1:0]       release_buf;
   logic                         slot_dropped;
 
@@ -106,6 +107,7 @@ module zbsy_front
     .buf_recip    (buf_recip),
     .buf_slot     (buf_slot),
     .buf_words    (buf_words),
+    .buf_filling  (buf_filling),
     .release_buf  (release_buf),
     .slot_dropped (slot_dropped)
   );
@@ -212,6 +214,7 @@ module zbsy_front
     .buf_recip  (buf_recip),
     .buf_slot   (buf_slot),
     .buf_words  (buf_words),
+    .buf_filling (buf_filling),
     .est_valid  (est_valid),
     .est_buf    (est_buf),
     .est_start  (est_start),

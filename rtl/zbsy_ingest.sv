@@ -45,6 +45,7 @@ module zbsy_ingest
   output logic [NUM_BUFFERS-1:0][18:0]  buf_recip,
   output logic [NUM_BUFFERS-1:0][6:0]   buf_slot,
   output logic [NUM_BUFFERS-1:0][9:0]   buf_words,
+  output logic [NUM_BUFFERS-1:0]        buf_filling,
 
   input  logic [NUM_BUFFERS-1:0]        release_buf,
   output logic                          slot_dropped
@@ -213,10 +214,10 @@ module zbsy_ingest
     end
   end
 
-  // Word count of an open fill is final in its closing cycle
   always_comb begin
     for (int b = 0; b < NUM_BUFFERS; b++) begin
-      buf_words[b] = (fill_active && fill_buf == 2'(b)) ? fill_count : words_written[b];
+      buf_filling[b] = fill_active && fill_buf == 2'(b);
+      buf_words[b]   = words_written[b];
     end
   end
 

@@ -115,7 +115,8 @@ def expected(case, resets):
             if not cut(resets, f.after_cycle, f.after_cycle + zm.REJECT_LATENCY):
                 reject.append((f.after_cycle + zm.REJECT_LATENCY - 1, f.index, int(f.outcome == "late")))
             continue
-        handoff = f.t_last + zm.EST_LATENCY - 2
+        # A burst that ends early waits for its fill to close
+        handoff = max(f.t_last + zm.EST_LATENCY - 2, f.after_cycle + 2)
         if f.outcome == "tap":
             if not cut(resets, f.after_cycle, handoff + 1):
                 tap.append((handoff, f.index))
