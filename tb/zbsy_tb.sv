@@ -15,7 +15,6 @@ module zbsy_tb;
   localparam int  MAX_BEATS      = 1 << 17;
   localparam int  MAX_RING_OPS   = 4096;
   localparam int  MAX_RESETS     = 64;
-  localparam int  SHOWN_ERRORS   = 8;
   localparam int  WATCHDOG_SLACK = 4000;
   localparam int  LANES          = 2;
   localparam int  LATENCY_E      = 48;
@@ -101,6 +100,7 @@ module zbsy_tb;
   string case_dir   = "";
   string cases_root = "tests/cases";
   int unsigned seed = 1;
+  int shown_errors  = 8;
 
   real period_ns  = 0.941;
   real clk_high   = 0.470;
@@ -156,9 +156,9 @@ module zbsy_tb;
 
   function automatic void mismatch(string text);
     errors++;
-    if (errors <= SHOWN_ERRORS)
+    if (errors <= shown_errors)
       $display("mismatch %0d: %s", errors, text);
-    else if (errors == SHOWN_ERRORS + 1)
+    else if (errors == shown_errors + 1)
       $display("mismatch: further mismatches not shown");
   endfunction
 
@@ -512,6 +512,7 @@ module zbsy_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_root));
+    void'($value$plusargs("shown=%d", shown_errors));
     if (!$value$plusargs("case=%s", case_name)) begin
       $display("no +case= given");
       $display("BENCH FAIL");
