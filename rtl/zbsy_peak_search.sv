@@ -152,6 +152,7 @@ module zbsy_peak_search
   endfunction
 
   logic        found;
+  logic        armed;
   logic        post_done;
   logic [10:0] peak_pos;
   logic [11:0] post_end;
@@ -195,8 +196,9 @@ module zbsy_peak_search
     post_end <= 12'(peak_pos) + {length, 1'b0} - 12'd1;
   end
 
-  // p + 2L - 1 is the last sample of m(q+1)
-  assign post_hit  = s2_valid && found && !post_done && s2_word == post_end[11:2];
+  // p + 2L - 1 is the last sample of m(q+1). The postamble is armed a
+  // cycle after the crossing, once its end stands in post_end.
+  assign post_hit  = s2_valid && armed && !post_done && s2_word == post_end[11:2];
   assign post_slot = 3'd3 + 3'(post_end[1:0]);
 
   // ------------------------------------------------------------
@@ -239,9 +241,11 @@ module zbsy_peak_search
   always_ff @(posedge clk) begin
     if (rst || s2_start) begin
       found     <= 1'b0;
+      armed     <= 1'b0;
       post_done <= 1'b0;
     end else begin
       found     <= found_next;
+      armed     <= found;
       post_done <= done_next;
     end
   end
