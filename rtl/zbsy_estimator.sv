@@ -449,6 +449,24 @@ module zbsy_estimator
   assign taps_inside = first_sample >= -14'sd3 &&
                        last_sample <= $signed({2'b00, wait_words, 2'b01});
 
+  // Capture overrun and late estimate
+  logic final_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || handoff_now) begin
+      final_ready <= 1'b0;
+    end else if (limit_go) begin
+      final_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(cap_valid && job_pending && !engine_start));
+      assert (!(handoff_now && !final_ready));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       est_valid <= 1'b0;
