@@ -118,22 +118,22 @@ module zbsy_tb;
   // Run state
   // ------------------------------------------------------------
 
-  int  cycle          = 0;
-  int  now_cycle      = 0;
-  int  errors         = 0;
-  int  judge_from     = MAX_LINES;
-  bit  ring_done      = 1'b0;
-  bit  finished       = 1'b0;
+  int  cycle              = 0;
+  int  now_cycle          = 0;
+  int  errors             = 0;
+  int  judge_from         = MAX_LINES;
+  bit  ring_done          = 1'b0;
+  bit  finished           = 1'b0;
 
-  int  beats_checked  = 0;
-  int  beats_seen     = 0;
-  int  first_beat     = -1;
-  int  last_beat      = -1;
-  int  next_beat      = 0;
-  int  thru_checked   = 0;
-  int  quiet_checked  = 0;
-  int  ring_ops_run   = 0;
-  int  ring_frames    = 0;
+  int  beats_checked      = 0;
+  int  beats_seen         = 0;
+  int  first_beat         = -1;
+  int  last_beat          = -1;
+  int  next_beat          = 0;
+  int  thru_checked       = 0;
+  int  quiet_checked      = 0;
+  int  ring_ops_run       = 0;
+  int  ring_frames        = 0;
   int  ring_quiet_checked = 0;
 
   logic [256:0] thru_sent [4];
@@ -143,12 +143,12 @@ module zbsy_tb;
   int  quiet_until [MAX_RESETS];
 
   // ring monitor
-  int       ring_cycle     = 0;
-  int       ring_judge_from = 1 << 30;
-  int       ring_quiet_from = 1 << 30;
-  logic     ring_sent_valid [8];
-  logic     ring_seen_valid [8];
-  logic [7:0] ring_seen_data [8];
+  int         ring_cycle      = 0;
+  int         ring_judge_from = 1 << 30;
+  int         ring_quiet_from = 1 << 30;
+  logic       ring_sent_valid [8];
+  logic       ring_seen_valid [8];
+  logic [7:0] ring_seen_data  [8];
 
   // ------------------------------------------------------------
   // Error reporting
