@@ -271,9 +271,9 @@ module zbsy_correlator
   // Word tags
   // ------------------------------------------------------------
 
-  logic [3:0] tag_valid;
-  logic [3:0] tag_first;
-  logic [3:0] tag_edge;
+  logic [3:0]      tag_valid;
+  logic [3:0]      tag_first;
+  logic [3:0]      tag_edge;
   logic [3:0][1:0] tag_buf;
 
   always_ff @(posedge clk) begin

@@ -72,13 +72,13 @@ module zbsy_estimator
 
   // Captures are at least 16 words apart and an end takes 17 cycles,
   // so one waiting capture is enough.
-  logic            job_pending;
-  logic            job_post;
-  logic [1:0]      job_buf;
-  logic [10:0]     job_pos;
+  logic             job_pending;
+  logic             job_post;
+  logic [1:0]       job_buf;
+  logic [10:0]      job_pos;
   logic [2:0][15:0] job_mag;
-  logic [13:0]     job_a;
-  logic [13:0]     job_b;
+  logic [13:0]      job_a;
+  logic [13:0]      job_b;
 
   assign engine_start = job_pending & ~engine_busy;
 
@@ -183,25 +183,24 @@ module zbsy_estimator
   // Hand-off arithmetic
   // ------------------------------------------------------------
 
-  logic                      final_go;
-  logic signed [12:0]        delta_p;
-  logic [15:0]               phi_p;
+  logic                       final_go;
+  logic signed [12:0]         delta_p;
+  logic [15:0]                phi_p;
   logic signed [POS_BITS-1:0] start_pos;
-  logic [18:0]               recip;
-  logic [9:0]                len_m1;
-  logic                      rate_neg;
-  logic [12:0]               rate_mag;
-  logic                      freq_neg;
-  logic [15:0]               freq_mag;
-
-  logic signed [13:0] delta_diff;
-  logic [15:0]        phase_diff;
-  logic               rate_done;
-  logic               freq_done;
-  logic               span_done;
-  logic               span_go;
-  logic               phase_go;
-  logic               limit_go;
+  logic [18:0]                recip;
+  logic [9:0]                 len_m1;
+  logic                       rate_neg;
+  logic [12:0]                rate_mag;
+  logic                       freq_neg;
+  logic [15:0]                freq_mag;
+  logic signed [13:0]         delta_diff;
+  logic [15:0]                phase_diff;
+  logic                       rate_done;
+  logic                       freq_done;
+  logic                       span_done;
+  logic                       span_go;
+  logic                       phase_go;
+  logic                       limit_go;
 
   // Set of the buffer being estimated
   logic [12:0] sel_delta;
@@ -263,10 +262,10 @@ module zbsy_estimator
   end
 
   // Period: dT = rnd((delta_q - delta_p) RD, 14)
-  logic [31:0]               rate_product;
-  logic [18:0]               rate_round;
-  logic signed [18:0]        rate;
-  logic [PERIOD_BITS-1:0]    period;
+  logic [31:0]            rate_product;
+  logic [18:0]            rate_round;
+  logic signed [18:0]     rate;
+  logic [PERIOD_BITS-1:0] period;
 
   zbsy_seq_mult #(
     .WA (19),
@@ -299,11 +298,11 @@ module zbsy_estimator
   end
 
   // Phase step: dphi = rnd(dphi16 RD, 16)
-  logic [34:0]               freq_product;
-  logic [19:0]               freq_round;
-  logic signed [19:0]        freq;
-  logic [23:0]               phase_back;
-  logic [PHASE_BITS-1:0]     phase0;
+  logic [34:0]           freq_product;
+  logic [19:0]           freq_round;
+  logic signed [19:0]    freq;
+  logic [23:0]           phase_back;
+  logic [PHASE_BITS-1:0] phase0;
 
   zbsy_seq_mult #(
     .WA (19),
@@ -350,10 +349,10 @@ module zbsy_estimator
   end
 
   // Taps: n = rnd(P, 12) >> 10 for P(0) = start and P(L-1) = start + (L-1) T
-  logic [34:0]               span_product;
-  logic signed [35:0]        end_pos;
-  logic signed [13:0]        first_sample;
-  logic signed [13:0]        last_sample;
+  logic [34:0]        span_product;
+  logic signed [35:0] end_pos;
+  logic signed [13:0] first_sample;
+  logic signed [13:0] last_sample;
 
   zbsy_seq_mult #(
     .WA (PERIOD_BITS),
@@ -396,11 +395,11 @@ module zbsy_estimator
   // Hand-off timing
   // ------------------------------------------------------------
 
-  logic       wait_active;
-  logic [5:0] wait_count;
-  logic [1:0] wait_buf;
-  logic       handoff_now;
-  logic       taps_inside;
+  logic        wait_active;
+  logic [5:0]  wait_count;
+  logic [1:0]  wait_buf;
+  logic        handoff_now;
+  logic        taps_inside;
   logic        wait_filling;
   logic [9:0]  wait_words;
   logic [6:0]  wait_slot;

@@ -104,15 +104,15 @@ module zbsy_peak_search
     candidate[3:1] = candidate[3:1] & {3{~corr_first}};
   end
 
-  logic            s2_valid;
-  logic            s2_start;
-  logic            s2_edge;
-  logic [1:0]      s2_buf;
-  logic [9:0]      s2_word;
+  logic             s2_valid;
+  logic             s2_start;
+  logic             s2_edge;
+  logic [1:0]       s2_buf;
+  logic [9:0]       s2_word;
   logic [7:0][15:0] win_mag;
   logic [7:0][13:0] win_a;
   logic [7:0][13:0] win_b;
-  logic [7:0]      win_cand;
+  logic [7:0]       win_cand;
 
   always_ff @(posedge clk) begin
     if (rst) begin
