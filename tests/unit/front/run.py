@@ -15,6 +15,33 @@ sys.path.insert(0, str(ROOT / "model"))
 import zbsy_model as zm  # noqa: E402
 import gen_cases as gc  # noqa: E402
 
+
+def close_wait_model():
+    """The model with the hand-off held until two cycles after the fill closes.
+
+    Only while the model still refuses such traffic: the rule of the
+    specification is patched into a private copy of it."""
+    text = (ROOT / "model" / "zbsy_model.py").read_text()
+    rules = [
+        ("            if c >= handoff_cycle:\n"
+         "                raise ValueError(f\"slot {f.slot}: fill still open at its hand-off\")\n",
+         "            handoff_cycle = max(handoff_cycle, c + 2)\n"),
+        ("                idle = f.t_last + EST_LATENCY - 1\n",
+         "                idle = handoff_cycle + 1\n"),
+        ("            t0 = max(f.t_last + EST_LATENCY + 1, drain_free)\n",
+         "            t0 = max(handoff_cycle + 3, drain_free)\n"),
+    ]
+    if not all(old in text for old, _ in rules):
+        return zm
+    for old, new in rules:
+        text = text.replace(old, new)
+    module = type(sys)("zbsy_model_close_wait")
+    exec(compile(text, "zbsy_model_close_wait", "exec"), module.__dict__)
+    return module
+
+
+gc.zm = close_wait_model()
+
 BUILD = ROOT / "build" / "front" / "front"
 HERE = Path(__file__).resolve().parent
 RTL = ["zbsy_pkg.sv", "zbsy_clock_gate.sv", "zbsy_ingest.sv", "zbsy_correlator.sv",
@@ -56,8 +83,7 @@ def random_case(seed):
             burst = gc.random_burst(case, length, uw, 800, 1e-3, tau_range=(-0.45, 0.45))
             case.slot(words, burst, offset=wstart + rng.randrange(0, min(wlen, 40)), gaps=gaps)
         if rng.random() < 0.2:
-            # A one-word slot closes the fill before the pause
-            case.slot(1)
+            # A pause with the fill still open
             case.idle(rng.randrange(1, 80), valid=rng.random() < 0.5)
     case.close_slots()
     return case
