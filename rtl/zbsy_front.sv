@@ -163,6 +163,7 @@ module zbsy_front
   zbsy_peak_search u_search (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .corr_valid  (corr_valid),
     .corr_first  (corr_first),
     .corr_edge   (corr_edge),

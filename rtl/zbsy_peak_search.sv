@@ -8,6 +8,7 @@ module zbsy_peak_search
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
 
   input  logic                         corr_valid,
   input  logic                         corr_first,
@@ -45,6 +46,20 @@ module zbsy_peak_search
   // captures fall in slots 0 to 7.
 
   // ------------------------------------------------------------
+  // Word gate
+  // ------------------------------------------------------------
+
+  logic word_gclk;
+
+  zbsy_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (corr_valid),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (word_gclk)
+  );
+
+  // ------------------------------------------------------------
   // Fill context
   // ------------------------------------------------------------
 
@@ -61,29 +76,25 @@ module zbsy_peak_search
   // The set of the newest fill is read four cycles after its word 0.
   // A fill that another slot_start ended by then holds too few words
   // for a crossing, so a later set does no harm.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_gclk) begin
     if (rst) begin
       ctx_active <= 1'b0;
-    end else if (corr_valid) begin
-      if (corr_first) begin
-        ctx_active <= 1'b1;
-      end else if (corr_edge) begin
-        ctx_active <= 1'b0;
-      end
+    end else if (corr_first) begin
+      ctx_active <= 1'b1;
+    end else if (corr_edge) begin
+      ctx_active <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (corr_valid) begin
-      if (corr_first) begin
-        ctx_buf    <= corr_buf;
-        ctx_word   <= '0;
-        ctx_thresh <= fill_thresh;
-        ctx_low    <= 12'(fill_wstart) + 12'd62;
-        ctx_high   <= 13'(fill_wstart) + 13'(fill_wlen) + 13'd62;
-      end else begin
-        ctx_word   <= word_index;
-      end
+  always_ff @(posedge word_gclk) begin
+    if (corr_first) begin
+      ctx_buf    <= corr_buf;
+      ctx_word   <= '0;
+      ctx_thresh <= fill_thresh;
+      ctx_low    <= 12'(fill_wstart) + 12'd62;
+      ctx_high   <= 13'(fill_wstart) + 13'(fill_wlen) + 13'd62;
+    end else begin
+      ctx_word   <= word_index;
     end
   end
 
@@ -124,16 +135,14 @@ module zbsy_peak_search
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (corr_valid) begin
-      win_mag  <= {corr_mag, win_mag[7:4]};
-      win_a    <= {corr_a, win_a[7:4]};
-      win_b    <= {corr_b, win_b[7:4]};
-      win_cand <= {candidate, win_cand[7:4]};
-      s2_edge  <= corr_edge;
-      s2_buf   <= ctx_buf;
-      s2_word  <= word_index;
-    end
+  always_ff @(posedge word_gclk) begin
+    win_mag  <= {corr_mag, win_mag[7:4]};
+    win_a    <= {corr_a, win_a[7:4]};
+    win_b    <= {corr_b, win_b[7:4]};
+    win_cand <= {candidate, win_cand[7:4]};
+    s2_edge  <= corr_edge;
+    s2_buf   <= ctx_buf;
+    s2_word  <= word_index;
   end
 
   // ------------------------------------------------------------
