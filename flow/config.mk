@@ -1,0 +1,134 @@
+# ==============================================================
+# config.mk
+# Layout settings of the burst synchronizer, by stage
+# ==============================================================
+
+# --------------------------------------------------------------
+# Kit and views
+# --------------------------------------------------------------
+
+export DESIGN_NAME     = zonda_bsy
+export PLATFORM        = asap7
+export PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF          = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS     = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# As synthesis: LVT with its flops, SLVT logic, and RVT buffers for the
+# port drivers that the constraints name
+lib_dir   = $(PLATFORM_DIR)/lib/NLDM
+lib_logic = INVBUF_$(1)_SS_nldm_220122 SIMPLE_$(1)_SS_nldm_211120 \
+            AO_$(1)_SS_nldm_211120 OA_$(1)_SS_nldm_211120
+export SLOW_LIB_FILES  = \
+    $(foreach group,$(call lib_logic,LVT) SEQ_LVT_SS_nldm_220123 $(call lib_logic,SLVT) \
+      INVBUF_RVT_SS_nldm_220122,$(wildcard $(lib_dir)/asap7sc7p5t_$(group).lib*)) \
+    $(lib_dir)/fakeram_256x64.lib
+
+export DONT_USE_CELLS  = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+
+# Core area covers cells after the scan swap, taps and macros
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN       = 1.08
+export PLACE_SITE        = asap7sc7p5t
+
+# --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+# Banks stand in three columns, mirrored so that their pins face east
+export MACRO_MASTER       = fakeram_256x64
+export MACRO_COLUMNS      = 3
+export MACRO_ORIENTATION  = MY
+export MACRO_PLACE_HALO   = 1 1
+export MACRO_CHANNEL      = 9
+export MACRO_BAND_MIN     = 80
+export MACRO_BAND_CENTER  = 0.5
+export MACRO_GRID_X       = 0.432
+export MACRO_GRID_Y       = 0.048
+
+# Through bus on M4 and M6, half of the tracks, above and below the columns
+export THRU_BUS_PORTS     = thru_in_*
+export THRU_BUS_LAYERS    = M4 M6
+export THRU_TRACK_SHARE   = 0.5
+export THRU_BAND_MIN      = 4.32
+
+# --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+
+export IO_PLACER_H        = M4 M6
+export IO_PLACER_V        = M5 M7
+export PINS_WEST          = smp_* thru_in_*
+export PINS_EAST          = sym_* thru_out_*
+export PINS_NORTH         = ring_* slot_start rst_n scan_* clk ring_clk
+export PINS_CLOCK         = clk ring_clk
+export PIN_CLOCK_SPAN     = 4.0
+
+# --------------------------------------------------------------
+# Taps
+# --------------------------------------------------------------
+
+export TAP_CELL_NAME      = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE       = 25
+export TAP_REACH          = 30
+
+# --------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------
+
+export PDN_TCL            = flow/pdn.tcl
+export PDN_PIN_LAYER      = M9
+export PDN_MESH_PITCH     = 10.8
+export PDN_MESH_WIDTH     = 1.6
+export PDN_V6_CUT_PITCH   = 0.078
+export PDN_V8_CUT_PITCH   = 0.114
+
+# --------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------
+
+# M8 and M9 carry the power mesh alone
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# --------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------
+
+export SCAN_FLOP_FROM     = DFFHQNx
+export SCAN_FLOP_TO       = SDFHx
+export SCAN_ENABLE        = scan_en
+export SCAN_TIE_CELL      = TIELOx1_ASAP7_75t_L L
+export SCAN_CHAINS        = 16
+export SCAN_CLOCK_CHAINS  = clk:15 ring_clk:1
+export SCAN_STITCH        = 1
+export SCAN_ASYNC_PORTS   = rst_n ring_rst_n
+export SCAN_OUT_BUFFER    = BUFx2_ASAP7_75t_L A Y
+
+# --------------------------------------------------------------
+# Placement and repair
+# --------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.62
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TIE_SEPARATION      = 1.08
+export SETUP_SLACK_MARGIN  = 0
+export TNS_END_PERCENT     = 100
+export DETAIL_PLACE_MAX_DISPLACEMENT = 20
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+
+export REPORT_PATH_COUNT   = 10
+export PICTURE_RESOLUTION  = 0.2
+export REPORT_LOOPS        = timing:u_drain.u_timing_acc.pos_q* phase:u_drain.u_phase_acc.phase_q*

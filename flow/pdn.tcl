@@ -1,0 +1,43 @@
+# ==============================================================
+# pdn.tcl
+# Rails, straps, top mesh and SRAM grid
+# ==============================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_MESH_WIDTH) \
+  -pitch $::env(PDN_MESH_PITCH) -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) \
+  -pitch $::env(PDN_MESH_PITCH) -offset 2.0 -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 and M8 run alike, so the mesh lands on the M5 straps. Default via
+# arrays break the V6 and V8 cut spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_V6_CUT_PITCH)
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_V8_CUT_PITCH)
+
+# --------------------------------------------------------------
+# SRAM grid
+# --------------------------------------------------------------
+
+# The core straps on M5 cross the SRAMs and take their M4 supply bars
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_MASTER) \
+  -halo $::env(MACRO_PLACE_HALO)
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,628 @@
+#!/usr/bin/env python3
+# ==============================================================
+# check_floorplan.py
+# Checks a placed DEF against floorplan and scan targets
+# ==============================================================
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# --------------------------------------------------------------
+# Settings
+# --------------------------------------------------------------
+
+def read_config(path):
+    values = {}
+    lines = open(path).read().replace("\\\n", " ").splitlines()
+    for line in lines:
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else 0
+
+
+# --------------------------------------------------------------
+# LEF
+# --------------------------------------------------------------
+
+SITES = {}
+
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.width = 0.0
+        self.height = 0.0
+        self.block = False
+        self.pins = {}
+        self.pin_x = []
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        master = None
+        site = None
+        pin = None
+        direction = None
+        use = "SIGNAL"
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SITE":
+                site = words[1]
+            elif words[0] == "SIZE" and master is None and site:
+                SITES[site] = (float(words[1]), float(words[3]))
+                site = None
+            if words[0] == "MACRO":
+                master = Master(words[1])
+                masters[master.name] = master
+            elif master is None:
+                continue
+            elif words[0] == "SIZE":
+                master.width = float(words[1])
+                master.height = float(words[3])
+            elif words[0] == "CLASS" and pin is None:
+                master.block = words[1] == "BLOCK"
+            elif words[0] == "PIN":
+                pin = words[1]
+                direction = "INPUT"
+                use = "SIGNAL"
+            elif words[0] == "DIRECTION" and pin:
+                direction = words[1]
+            elif words[0] == "USE" and pin:
+                use = words[1]
+            elif words[0] == "RECT" and pin and use in ("SIGNAL", "CLOCK"):
+                master.pin_x.append((float(words[1]) + float(words[3])) / 2)
+            elif words[0] == "END" and len(words) > 1:
+                if pin and words[1] == pin:
+                    if use in ("SIGNAL", "CLOCK"):
+                        master.pins[pin] = direction
+                    pin = None
+                elif words[1] == master.name:
+                    master = None
+    return masters
+
+
+# --------------------------------------------------------------
+# DEF
+# --------------------------------------------------------------
+
+class Design:
+    def __init__(self):
+        self.dbu = 1000
+        self.die = (0, 0, 0, 0)
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.blockages = []
+        self.nets = {}
+        self.wire_layers = set()
+
+
+def statements(lines):
+    text = []
+    for line in lines:
+        text.append(line)
+        if line.rstrip().endswith(";"):
+            yield " ".join(text).split()
+            text = []
+
+
+def read_def(path):
+    design = Design()
+    section = None
+    body = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES"):
+                    section = words[0]
+                    body = []
+                elif words[0] == "UNITS":
+                    design.dbu = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
+                    design.die = tuple(numbers[:4])
+                elif words[0] == "ROW":
+                    design.rows.append(words)
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                parse_section(design, section, body)
+                section = None
+            else:
+                body.append(line)
+    return design
+
+
+def parse_section(design, section, body):
+    for words in statements(body):
+        if words[0] != "-":
+            continue
+        name = words[1]
+        if section == "COMPONENTS":
+            entry = {"master": words[2], "status": None, "x": 0, "y": 0, "orient": "N",
+                     "halo": None}
+            for i, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                    entry["status"] = word
+                    entry["x"] = int(words[i + 2])
+                    entry["y"] = int(words[i + 3])
+                    entry["orient"] = words[i + 5]
+                elif word == "HALO":
+                    entry["halo"] = [int(v) for v in words[i + 1:i + 5]]
+            design.components[name] = entry
+        elif section == "PINS":
+            entry = {"net": None, "layer": None, "x": None, "y": None, "use": "SIGNAL"}
+            for i, word in enumerate(words):
+                if word == "USE":
+                    entry["use"] = words[i + 1]
+                elif word == "NET":
+                    entry["net"] = words[i + 1]
+                elif word == "LAYER":
+                    entry["layer"] = words[i + 1]
+                elif word in ("PLACED", "FIXED"):
+                    entry["x"] = int(words[i + 2])
+                    entry["y"] = int(words[i + 3])
+            design.pins[name] = entry
+        elif section == "BLOCKAGES" and words[1] == "PLACEMENT":
+            numbers = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
+            soft = "+" in words and "SOFT" in words
+            design.blockages.append((tuple(numbers[:4]), soft))
+        elif section == "NETS":
+            connections = []
+            i = 2
+            while i < len(words) and words[i] == "(":
+                connections.append((words[i + 1], words[i + 2]))
+                i += 4
+            design.nets[name] = connections
+            for i, word in enumerate(words):
+                if word in ("ROUTED", "NEW") and i + 1 < len(words):
+                    design.wire_layers.add(words[i + 1])
+
+
+# --------------------------------------------------------------
+# Geometry
+# --------------------------------------------------------------
+
+def box_of(design, masters, name):
+    entry = design.components[name]
+    master = masters[entry["master"]]
+    width = round(master.width * design.dbu)
+    height = round(master.height * design.dbu)
+    if entry["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (entry["x"], entry["y"], entry["x"] + width, entry["y"] + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def core_box(design):
+    boxes = []
+    for row in design.rows:
+        x, y, count, step = int(row[3]), int(row[4]), int(row[7]), int(row[11])
+        height = round(SITES[row[2]][1] * design.dbu)
+        boxes.append((x, y, x + count * step, y + height))
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes),
+            max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+# --------------------------------------------------------------
+# Report
+# --------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def rule(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name:12} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def matches(name, patterns):
+    plain = name.replace("\\", "")
+    return any(re.fullmatch(p.replace("*", ".*"), plain) for p in patterns)
+
+
+# --------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------
+
+def utilization(design, masters, core):
+    used = 0.0
+    for name, entry in design.components.items():
+        master = masters[entry["master"]]
+        used += master.width * master.height
+    area = (core[2] - core[0]) * (core[3] - core[1]) / design.dbu ** 2
+    return 100.0 * used / area
+
+
+def check_outline(report, config, design, masters, start):
+    target = float(config["CORE_UTILIZATION"])
+    if start is not None:
+        start_util = utilization(start, masters, core_box(start))
+        report.rule("utilization", abs(start_util - target) <= 2.0,
+                    f"start {start_util:.1f}% against {target:.0f}%")
+    core = core_box(design)
+    placed = utilization(design, masters, core)
+    report.rule("utilization", placed <= target + 12.0,
+                f"placed {placed:.1f}%, at most {target + 12.0:.0f}%")
+
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    ratio = width / height
+    wanted = 1.0 / float(config["CORE_ASPECT_RATIO"])
+    bands = [box for box, soft in design.blockages if not soft]
+    floor = max(b[3] for b in bands) - min(b[1] for b in bands) if bands else 0
+    row_pair = 2 * round(next(iter(SITES.values()))[1] * design.dbu)
+    at_floor = height <= floor + 2 * row_pair
+    passed = width > height and (abs(ratio - wanted) <= 0.15 * wanted or at_floor)
+    report.rule("aspect", passed,
+                f"core {width / design.dbu:.2f} x {height / design.dbu:.2f} um, "
+                f"{ratio:.2f}:1 against {wanted:.1f}:1"
+                + (", height set by the columns" if at_floor else ""))
+
+
+def check_macros(report, config, design, masters):
+    dbu = design.dbu
+    halo = [round(float(v) * dbu) for v in config["MACRO_PLACE_HALO"].split()]
+    name = config["MACRO_MASTER"]
+    macros = {n: e for n, e in design.components.items() if e["master"] == name}
+    columns = int(config["MACRO_COLUMNS"])
+    report.rule("macros", len(macros) == 2 * columns,
+                f"{len(macros)} {name}, {2 * columns} expected")
+    if not macros:
+        return []
+
+    # Pins face east after the orientation
+    master = masters[name]
+    wrong = []
+    for macro, entry in macros.items():
+        flipped = entry["orient"] in ("FN", "S")
+        xs = [master.width - x if flipped else x for x in master.pin_x]
+        if entry["orient"] not in ("N", "FN", "S", "FS") or min(xs) < master.width - 0.1:
+            wrong.append(f"{macro} {entry['orient']}")
+        if entry["status"] != "FIXED":
+            wrong.append(f"{macro} not fixed")
+    report.rule("orientation", not wrong,
+                "signal pins on the east edge" if not wrong else ", ".join(wrong))
+
+    grid_x = round(float(config["MACRO_GRID_X"]) * dbu)
+    grid_y = round(float(config["MACRO_GRID_Y"]) * dbu)
+    off = [m for m, e in macros.items() if e["x"] % grid_x or e["y"] % grid_y]
+    report.rule("grid", not off, "macro origins on the track grid" if not off
+                else ", ".join(off))
+
+    # Columns, bank 0 south of bank 1
+    by_x = defaultdict(list)
+    for macro in macros:
+        by_x[macros[macro]["x"]].append(macro)
+    stacks = [sorted(by_x[x], key=lambda m: macros[m]["y"]) for x in sorted(by_x)]
+    good = len(stacks) == columns and all(
+        len(s) == 2 and "bank0" in s[0] and "bank1" in s[1] for s in stacks)
+    report.rule("columns", good, f"{len(stacks)} columns, bank 0 south of bank 1"
+                if good else f"stacks {stacks}")
+
+    boxes = {m: box_of(design, masters, m) for m in macros}
+    channel = float(config["MACRO_CHANNEL"])
+    gaps = []
+    for left, right in zip(stacks, stacks[1:]):
+        gaps.append((boxes[right[0]][0] - boxes[left[0]][2]) / dbu
+                    - (halo[0] + halo[0]) / dbu)
+    report.rule("channel", all(g >= channel - 1e-6 for g in gaps),
+                "channels " + ", ".join(f"{g:.2f}" for g in gaps)
+                + f" um between halos, at least {channel}")
+
+    band = (max(b[2] for b in boxes.values()) - min(b[0] for b in boxes.values())) / dbu
+    band += (2 * halo[0]) / dbu + channel
+    least = float(config["MACRO_BAND_MIN"])
+    report.rule("band", band >= least, f"middle band {band:.1f} um, at least {least}")
+    return [(b[0] - halo[0], b[1] - halo[1], b[2] + halo[0], b[3] + halo[1])
+            for b in boxes.values()]
+
+
+def check_keepouts(report, config, design, masters, keepouts):
+    hard = [box for box, soft in design.blockages if not soft]
+    least = float(config["THRU_BAND_MIN"]) * design.dbu
+    if keepouts:
+        south = min(k[1] for k in keepouts)
+        north = max(k[3] for k in keepouts)
+        west = min(k[0] for k in keepouts)
+        east = max(k[2] for k in keepouts)
+        below = [b for b in hard if b[3] == south and b[3] - b[1] >= least
+                 and b[0] <= west and b[2] >= east]
+        above = [b for b in hard if b[1] == north and b[3] - b[1] >= least
+                 and b[0] <= west and b[2] >= east]
+        report.rule("bands", bool(below and above),
+                    "through-bus blockages south and north of the columns"
+                    if below and above else f"blockages {hard}")
+
+    in_halo = []
+    in_band = []
+    for name, entry in design.components.items():
+        master = masters[entry["master"]]
+        if master.block:
+            continue
+        box = box_of(design, masters, name)
+        if any(overlaps(box, k) for k in keepouts):
+            in_halo.append(name)
+        if any(overlaps(box, b) for b in hard):
+            in_band.append(name)
+    report.rule("halo", not in_halo, f"{len(in_halo)} cells in macro halos"
+                + (f", first {in_halo[0]}" if in_halo else ""))
+    report.rule("band_cell", not in_band, f"{len(in_band)} cells in hard blockages"
+                + (f", first {in_band[0]}" if in_band else ""))
+
+
+def check_taps(report, config, design, masters):
+    tap = config["TAP_CELL_NAME"]
+    reach = float(config["TAP_REACH"]) * design.dbu
+    width = masters[tap].width * design.dbu
+    taps = defaultdict(list)
+    for entry in design.components.values():
+        if entry["master"] == tap:
+            taps[entry["y"]].append(entry["x"] + width / 2)
+    worst = 0.0
+    bare = 0
+    for row in design.rows:
+        x0, y, count, step = int(row[3]), int(row[4]), int(row[7]), int(row[11])
+        x1 = x0 + count * step
+        centers = sorted(c for c in taps[y] if x0 <= c <= x1)
+        if not centers:
+            bare += 1
+            continue
+        worst = max(worst, centers[0] - x0, x1 - centers[-1],
+                    *[(b - a) / 2 for a, b in zip(centers, centers[1:])])
+    report.rule("taps", bare == 0 and worst <= reach,
+                f"{bare} rows without a tap, farthest site {worst / design.dbu:.2f} um "
+                f"from one (limit {reach / design.dbu:.0f})")
+
+
+def check_pins(report, config, design):
+    x0, y0, x1, y1 = design.die
+    sides = {"west": config["PINS_WEST"].split(), "east": config["PINS_EAST"].split(),
+             "north": config["PINS_NORTH"].split()}
+    signals = {n: p for n, p in design.pins.items() if p["use"] == "SIGNAL"}
+    wrong = []
+    for name, pin in signals.items():
+        if pin["x"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        distance = {"west": pin["x"] - x0, "east": x1 - pin["x"],
+                    "north": y1 - pin["y"], "south": pin["y"] - y0}
+        side = min(distance, key=distance.get)
+        if distance[side] > design.dbu:
+            side = "inside"
+        wanted = [s for s, patterns in sides.items() if matches(name, patterns)]
+        if wanted and side not in wanted:
+            wrong.append(f"{name} on {side}, wanted {wanted[0]}")
+    report.rule("pin_side", not wrong, f"{len(signals)} pins on their edges" if not wrong
+                else f"{len(wrong)} misplaced, first {wrong[0]}")
+
+    middle = (x0 + x1) / 2
+    span = float(config["PIN_CLOCK_SPAN"]) * design.dbu
+    clocks = config["PINS_CLOCK"].split()
+    off = [n for n in clocks if n in design.pins and
+           abs(design.pins[n]["x"] - middle) > span / 2 + 0.1 * design.dbu]
+    report.rule("clock_pins", not off, "clock pins at the north center" if not off
+                else f"off center: {off}")
+
+    bands = [box for box, soft in design.blockages if not soft]
+    thru = [n for n in design.pins if matches(n, [config["THRU_BUS_PORTS"],
+                                                  config["THRU_BUS_PORTS"].replace("_in_", "_out_")])]
+    outside = [n for n in thru if not any(b[1] <= design.pins[n]["y"] <= b[3] for b in bands)]
+    thru = len(thru)
+    report.rule("band_pins", thru and not outside,
+                f"{thru} through-bus pins level with the bands" if thru and not outside
+                else f"{len(outside)} outside the bands, first {outside[:1]}")
+
+    layers = {pin["layer"] for pin in signals.values() if pin["layer"]}
+    report.rule("pin_layers", all(layer_number(l) <= 7 for l in layers),
+                "pin layers " + " ".join(sorted(layers)))
+
+
+def check_layers(report, config, design):
+    settings = [config["MAX_ROUTING_LAYER"], config["MIN_ROUTING_LAYER"],
+                config["MIN_CLK_ROUTING_LAYER"]]
+    settings += config["IO_PLACER_H"].split() + config["IO_PLACER_V"].split()
+    top = max(layer_number(l) for l in settings)
+    report.rule("layers", top <= 7, f"signal layers in the settings reach M{top}")
+    wired = [l for l in design.wire_layers if layer_number(l) > 7]
+    report.rule("wires", not wired, "no signal wire above M7" if not wired
+                else f"signal wires on {wired}")
+
+
+# --------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------
+
+def buffer_like(master, inverters=False):
+    prefixes = ("BUF", "HB", "INV") if inverters else ("BUF", "HB")
+    return master.startswith(prefixes)
+
+
+def check_scan(report, config, design, masters, port_directions):
+    flop_from = config["SCAN_FLOP_FROM"]
+    flop_to = config["SCAN_FLOP_TO"]
+    left = [n for n, e in design.components.items() if e["master"].startswith(flop_from)]
+    flops = [n for n, e in design.components.items() if e["master"].startswith(flop_to)]
+    report.rule("swap", not left, f"{len(flops)} scan flops, {len(left)} {flop_from}* left")
+    if config.get("SCAN_STITCH", "0") != "1":
+        return
+
+    net_of = {}
+    driver = {}
+    loads = defaultdict(list)
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                if port_directions.get(pin) == "INPUT":
+                    driver[net] = ("PIN", pin)
+                else:
+                    loads[net].append(("PIN", pin))
+            elif masters[design.components[inst]["master"]].pins.get(pin) == "OUTPUT":
+                driver[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+
+    def master_of(inst):
+        return design.components[inst]["master"]
+
+    def forward(net):
+        reached = []
+        todo = [net]
+        while todo:
+            current = todo.pop()
+            for inst, pin in loads[current]:
+                if inst != "PIN" and buffer_like(master_of(inst), True) and pin == "A":
+                    todo.append(net_of.get((inst, "Y")))
+                else:
+                    reached.append((inst, pin))
+        return reached
+
+    def backward(net, inverters=False):
+        for _ in range(64):
+            source = driver.get(net)
+            if source is None or source[0] == "PIN":
+                return source
+            if not buffer_like(master_of(source[0]), inverters):
+                return source
+            net = net_of.get((source[0], "A"))
+        return None
+
+    def clock_root(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            source = driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            inputs = [p for p, d in masters[master_of(source[0])].pins.items() if d == "INPUT"]
+            pin = "CLK" if "CLK" in inputs else inputs[0]
+            net = net_of.get((source[0], pin))
+        return None
+
+    plan = []
+    for entry in config["SCAN_CLOCK_CHAINS"].split():
+        clock, count = entry.split(":")
+        plan += [clock] * int(count)
+    asynchronous = config.get("SCAN_ASYNC_PORTS", "").split()
+
+    seen = {}
+    faults = []
+    lengths = defaultdict(list)
+    for chain, clock in enumerate(plan):
+        port_in = f"scan_in[{chain}]"
+        port_out = f"scan_out[{chain}]"
+        net = net_of.get(("PIN", port_in))
+        order = []
+        ended = False
+        while net is not None and len(order) <= len(flops):
+            reached = forward(net)
+            inputs = [(i, p) for i, p in reached if p == "SI"]
+            if ("PIN", port_out) in reached and not inputs:
+                ended = True
+                break
+            if len(inputs) != 1:
+                faults.append(f"chain {chain} forks or stops after {len(order)} flops")
+                break
+            inst = inputs[0][0]
+            if inst in seen:
+                faults.append(f"{inst} in chains {seen[inst]} and {chain}")
+                break
+            seen[inst] = chain
+            order.append(inst)
+            net = net_of.get((inst, "QN"))
+        if not ended:
+            faults.append(f"chain {chain} does not reach {port_out}")
+            continue
+        lengths[clock].append(len(order))
+        foreign = [i for i in order if clock_root(i) != clock]
+        if foreign:
+            faults.append(f"chain {chain} ({clock}) holds {len(foreign)} flops of another clock")
+        source = backward(net_of.get((order[-1], "D")), inverters=True) if order else None
+        if source and (source[0] == "PIN" and source[1] in asynchronous or
+                       source[0] != "PIN" and master_of(source[0]).startswith(flop_to)
+                       and clock_root(source[0]) != clock):
+            faults.append(f"chain {chain} ends on a crossing's first stage {order[-1]}")
+
+    missing = [f for f in flops if f not in seen]
+    if missing:
+        faults.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
+    for clock, counts in lengths.items():
+        if max(counts) - min(counts) > 2:
+            faults.append(f"{clock} chains from {min(counts)} to {max(counts)} flops")
+    summary = ", ".join(f"{clock}: {len(c)} chains of {min(c)} to {max(c)}"
+                        for clock, c in lengths.items())
+    report.rule("chain", not faults, summary if not faults
+                else f"{len(faults)} faults, first: {faults[0]}")
+
+
+def port_directions(path):
+    directions = {}
+    section = False
+    body = []
+    for line in open(path):
+        if line.startswith("PINS"):
+            section = True
+        elif line.startswith("END PINS"):
+            break
+        elif section:
+            body.append(line)
+    for words in statements(body):
+        if words[0] == "-" and "DIRECTION" in words:
+            directions[words[1]] = words[words.index("DIRECTION") + 1]
+    return directions
+
+
+# --------------------------------------------------------------
+# Main
+# --------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks a placed DEF against floorplan and scan targets")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--floorplan")
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    config = read_config(args.config)
+    masters = read_lefs(args.lef)
+    design = read_def(args.def_path)
+    start = read_def(args.floorplan) if args.floorplan else None
+    unknown = {e["master"] for e in design.components.values()} - set(masters)
+    if unknown:
+        sys.exit(f"no LEF for {sorted(unknown)[:3]}")
+
+    report = Report()
+    check_outline(report, config, design, masters, start)
+    keepouts = check_macros(report, config, design, masters)
+    check_keepouts(report, config, design, masters, keepouts)
+    check_taps(report, config, design, masters)
+    check_pins(report, config, design)
+    check_layers(report, config, design)
+    check_scan(report, config, design, masters, port_directions(args.def_path))
+
+    print(f"{report.failures} rules failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+# ==============================================================
+# check_floorplan_faults.py
+# Writes placed DEF copies with one known fault
+# ==============================================================
+
+import re
+import sys
+
+PLACED = re.compile(r"^(\s+- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\S+)(.*)$")
+
+
+def components(lines):
+    inside = False
+    for index, line in enumerate(lines):
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            return
+        elif inside:
+            match = PLACED.match(line)
+            if match:
+                yield index, match
+
+
+def first_macro(lines):
+    for index, match in components(lines):
+        if match.group(3).startswith("fakeram"):
+            return index, match
+    sys.exit("no macro in the DEF")
+
+
+def first_cell(lines):
+    for index, match in components(lines):
+        if match.group(3).startswith(("INV", "BUF", "NAND", "NOR", "AND", "OR")):
+            return index, match
+    sys.exit("no movable cell in the DEF")
+
+
+def move(lines, index, match, x, y):
+    lines[index] = (f"{match.group(1)}{x} {y}{match.group(6)}{match.group(7)}"
+                    f"{match.group(8)}\n")
+
+
+def orientation(lines):
+    index, match = first_macro(lines)
+    turned = "N" if match.group(7) == "FN" else "FN"
+    lines[index] = (f"{match.group(1)}{match.group(4)} {match.group(5)}{match.group(6)}"
+                    f"{turned}{match.group(8)}\n")
+
+
+def pin_side(lines):
+    for index, line in enumerate(lines):
+        if line.startswith("    - sym_tdata[0] "):
+            break
+    else:
+        sys.exit("no sym_tdata[0] pin in the DEF")
+    for offset in range(index, index + 8):
+        match = re.match(r"^(\s+\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\S+)(.*)$", lines[offset])
+        if match:
+            lines[offset] = f"{match.group(1)}0 {match.group(3)}{match.group(4)}E ;\n"
+            return
+    sys.exit("sym_tdata[0] is not placed")
+
+
+def halo(lines):
+    _, macro = first_macro(lines)
+    index, match = first_cell(lines)
+    move(lines, index, match, int(macro.group(4)) - 540, int(macro.group(5)) + 5400)
+
+
+def band_cell(lines):
+    for line in lines:
+        found = re.match(r"^\s+- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if found:
+            x0, y0, x1, y1 = (int(v) for v in found.groups())
+            break
+    else:
+        sys.exit("no placement blockage in the DEF")
+    index, match = first_cell(lines)
+    move(lines, index, match, (x0 + x1) // 2 // 54 * 54, y0)
+
+
+def chain(lines):
+    inside = False
+    for index, line in enumerate(lines):
+        if line.startswith("NETS"):
+            inside = True
+        elif inside and " SI )" in line:
+            lines[index] = re.sub(r"\( \S+ SI \) ", "", line, count=1)
+            return
+    sys.exit("no SI connection in the DEF")
+
+
+FAULTS = {"orientation": orientation, "pin_side": pin_side, "halo": halo,
+          "band_cell": band_cell, "chain": chain}
+
+
+def main():
+    if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
+        sys.exit(f"usage: check_floorplan_faults.py {{{','.join(FAULTS)}}} IN.def OUT.def")
+    lines = open(sys.argv[2]).readlines()
+    FAULTS[sys.argv[1]](lines)
+    open(sys.argv[3], "w").writelines(lines)
+
+
+if __name__ == "__main__":
+    main()
