@@ -144,6 +144,13 @@ edges         L = 96 in 56-word slots (LAST = 227). A burst at offset 34
               check), one at offset 40, a word too late (dropped), a slot
               without a burst (missed), a 30-word slot cut by ``slot_start``
               (dropped) and a 60-word slot closed after its burst (drained).
+              Then two short bursts in long slots, each handed off at
+              ``a_e + 2`` with ``t0 = a_e + 5``. The first (L = 96) lies at
+              offset 2 of a 300-word slot and is followed by a normal slot
+              and an empty 512-word slot (missed). After a commit of
+              L = 256 the second lies at offset 3 of a 512-word slot, a
+              commit of L = 96 arrives in that fill, and the next slot's
+              burst queues 37 cycles behind the 128-beat drain.
 rate_offsets  L = 1,024 at 420 and 380 ppm and L = 256 at 1,800 and
               1,500 ppm, each of both signs. The bursts lie at offset 1, so
               the position crosses a whole sample within the burst and the
@@ -154,6 +161,12 @@ window        L = 96 with the largest window (WS 0, WL 128) and the bursts
               old word. A valid commit (WS 32, WL 96, the new word) clears
               REFUSED, and its bursts lie at offset 32.
 ============  =================================================================
+
+A burst whose hand-off waits for its fill is never dropped at the tap
+check, because its postamble ends at least four samples before ``LAST``
+and its last tap lies at most one sample beyond the postamble. The tap
+drop of such a buffer is therefore checked only by the model's
+self-checks, which force it.
 
 The figures of the generated cases are given below. Beats are the
 expected output beats, and the counters are the values read at the end.
@@ -167,7 +180,7 @@ overrun       11,832   2,560   5          1           8
 clk_reset     12,881   936     3          0           0
 ring_reset    13,679   4,096   16         0           0
 commits       18,841   2,816   14         0           0
-edges         8,207    240     5          1           3
+edges         12,127   512     9          2           3
 rate_offsets  11,701   2,560   8          0           0
 window        12,985   480     10         2           0
 ============  =======  ======  =========  ==========  ==========

@@ -481,8 +481,28 @@ def case_edges():
     case.slot(30, burst(), cut=True)
     case.slot(60, burst())
     case.slot(56, burst())
+
+    # Short bursts in long slots are handed off two cycles after the
+    # after-edge word, and the priming read follows two cycles later.
+    case.slot(300, burst(), offset=2)
+    case.slot(56, burst())
+    case.slot(512)
+    case.idle(16)
+
+    # L = 256 for one long slot, back to 96 while it fills. Its drain
+    # starts late and runs 128 beats, so the next burst queues behind it.
+    case.write(0x02, 0x00, case.cycle)
+    case.write(0x03, 0x01)
+    case.commit(case.cycle + 1000)
+    case.write(0x02, 96, case.cycle + 2000)
+    case.write(0x03, 0x00)
+    case.idle_until(case.cycle + 2400)
+    long_slot = case.slot(512, random_burst(case, 256, uw, 500, 1e-3, tau_range=(-0.4, 0.4)), offset=3)
+    index = case.commit(long_slot.open_cycle + 150)
+    case.expect_phase(index, long_slot, "fill")
+    case.slot(56, burst())
     case.close_slots()
-    case.expect = {"det": 5, "drop": 3, "miss": 1}
+    case.expect = {"det": 9, "drop": 3, "miss": 2}
     case.final_checks(case.cycle + 400)
     return case
 

@@ -108,6 +108,12 @@ class Arithmetic(unittest.TestCase):
         est = zm.handoff(0, 0, 65000, 0, 500, zm.recip(96))
         self.assertEqual(est["dphi"], zm.rnd(1036 * zm.recip(96), 16))
 
+    def test_handoff_time(self):
+        self.assertEqual(zm.handoff_time(1000, 990), 1046)
+        self.assertEqual(zm.handoff_time(1000, 1044), 1046)
+        self.assertEqual(zm.handoff_time(1000, 1045), 1047)
+        self.assertEqual(zm.handoff_time(1000, 1300), 1302)
+
     def test_round_pos(self):
         self.assertEqual(zm.round_pos(-1), (0, 0))
         self.assertEqual(zm.round_pos((3 << 22) + (1 << 21)), (3, 512))
@@ -171,6 +177,77 @@ class Cases(unittest.TestCase):
         for folder in folders:
             _, problems = zm.check_case(folder)
             self.assertEqual(problems, [], folder.name)
+
+
+class ForcedTap(zm.Block):
+    """Drops every drained burst of a 300-word fill at the tap check."""
+
+    def finish(self, fill):
+        super().finish(fill)
+        if fill.outcome == "drain" and len(fill.words) == 300:
+            fill.outcome = "tap"
+
+
+class LongSlots(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.edges = gen_cases.case_edges()
+        cls.edges.run()
+
+    def fills(self, words, length=96):
+        return [f for f in self.edges.result["fills"]
+                if len(f.words) == words and f.length == length and f.outcome == "drain"]
+
+    def test_waits_for_fill(self):
+        fill, = self.fills(300)
+        self.assertLess(fill.t_last + zm.EST_LATENCY, fill.after_cycle)
+        self.assertEqual(fill.handoff, fill.after_cycle + 2)
+        self.assertEqual(fill.t0, fill.after_cycle + 5)
+        self.assertEqual(fill.nw, 300)
+        first = [b for b in self.edges.result["beats"] if b[2] == (fill.slot | 0x80)]
+        self.assertEqual(first[0][0], fill.t0 + zm.BEAT_LATENCY)
+
+    def test_next_burst_queues(self):
+        fill, = self.fills(512, 256)
+        self.assertEqual(fill.t0, fill.after_cycle + 5)
+        after = next(f for f in self.edges.result["fills"] if f.open_cycle == fill.after_cycle)
+        self.assertLess(after.t_last + zm.EST_LATENCY + 1, fill.t0 + 128)
+        self.assertEqual(after.t0, fill.t0 + 128)
+        cycles = [b[0] for b in self.edges.result["beats"] if b[0] >= fill.t0]
+        self.assertEqual(cycles, list(range(cycles[0], cycles[0] + 128 + 48)))
+
+    def test_counts(self):
+        result = self.edges.result
+        self.assertEqual((result["det"], result["miss"], result["drop"]), (9, 2, 3))
+        errors, _, checked = self.edges.decode()
+        self.assertEqual((errors, checked), (0, 8 * 96 + 256))
+
+    def test_tap_drop_idle(self):
+        # The buffer opens again in the cycle after its would-be hand-off
+        case = gen_cases.Case("tap_idle", 11)
+        case.power_up()
+        case.program(gen_cases.config(length=96), 2700)
+        case.idle_until(3100)
+        case.slot(300, gen_cases.random_burst(case, 96, zm.DEFAULT_SET["uw"], 500, 1e-3), offset=2)
+        for _ in range(3):
+            case.slot(1)
+        case.slot(56)
+        case.close_slots()
+        case.pins = case.render()
+        case.op(0, zm.OP_END)
+        result = ForcedTap(2).run(case.pins, case.ops)
+        long_fill = result["fills"][0]
+        self.assertEqual(long_fill.outcome, "tap")
+        a_e = long_fill.after_cycle
+        self.assertEqual(long_fill.handoff, a_e + 2)
+        opened = {f.open_cycle: f.index for f in result["fills"]}
+        self.assertEqual(opened.get(a_e), 1)
+        self.assertEqual(opened.get(a_e + 1), 2)
+        self.assertNotIn(a_e + 2, opened)
+        self.assertEqual(opened.get(a_e + 3), 0)
+        self.assertEqual((result["dropped_slots"], result["drop"]), (1, 2))
+        self.assertEqual(result["det"], 0)
 
 
 if __name__ == "__main__":

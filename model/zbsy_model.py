@@ -134,6 +134,13 @@ def handoff(p, delta_p, phi_p, delta_q, phi_q, rd):
             "phi0": phi0}
 
 
+def handoff_time(t_last, after_cycle):
+    # A burst that ends early in a long slot waits for its fill to close,
+    # so the drain never reads a buffer still being written and the tap
+    # check sees the final word count.
+    return max(t_last + EST_LATENCY - 2, after_cycle + 2)
+
+
 def round_pos(position):
     rounded = rnd(position, 12)
     return rounded >> 10, rounded & 1023
@@ -508,15 +515,14 @@ class Block:
                 events.append((idle, 1, "miss" if f.outcome == "miss" else "drop", f))
                 buffers_busy[f.index] = idle
                 return
-            handoff_cycle = f.t_last + EST_LATENCY - 2
-            if c >= handoff_cycle:
-                raise ValueError(f"slot {f.slot}: fill still open at its hand-off")
+            handoff_cycle = handoff_time(f.t_last, c)
+            f.handoff = handoff_cycle
             if f.outcome == "tap":
-                idle = f.t_last + EST_LATENCY - 1
+                idle = handoff_cycle + 1
                 events.append((idle, 1, "drop", f))
                 buffers_busy[f.index] = idle
                 return
-            t0 = max(f.t_last + EST_LATENCY + 1, drain_free)
+            t0 = max(handoff_cycle + 3, drain_free)
             count = f.length // self.lanes
             drain_free = t0 + count
             f.t0 = t0
