@@ -65,6 +65,11 @@ repair_tie_fanout -separation $::env(TIE_SEPARATION)
 # --------------------------------------------------------------
 
 estimate_parasitics -placement
+sta::redirect_string_begin
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+set placed_timing [sta::redirect_string_end]
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT)
@@ -96,6 +101,9 @@ puts "placed         [area_figures], [llength [$block getInsts]] instances"
 puts ""
 puts [join $chains \n]
 puts ""
+puts "before repair"
+puts -nonewline $placed_timing
+puts "after repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
