@@ -107,7 +107,6 @@ export SCAN_FLOP_FROM     = DFFHQNx
 export SCAN_FLOP_TO       = SDFHx
 export SCAN_ENABLE        = scan_en
 export SCAN_TIE_CELL      = TIELOx1_ASAP7_75t_L L
-export SCAN_CHAINS        = 16
 export SCAN_CLOCK_CHAINS  = clk:15 ring_clk:1
 export SCAN_STITCH        = 1
 export SCAN_ASYNC_PORTS   = rst_n ring_rst_n
