@@ -5,7 +5,6 @@
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
-set lib_dir   $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out_dir
 
 # --------------------------------------------------------------
@@ -14,21 +13,11 @@ file mkdir $out_dir
 
 # LVT first: it sets the units and gives the flops and tie cells.
 # SLVT adds logic only, so that every flop keeps an LVT scan twin.
-set libs {}
-foreach name {
-  INVBUF_LVT_SS_nldm_220122.lib.gz  SIMPLE_LVT_SS_nldm_211120.lib.gz
-  AO_LVT_SS_nldm_211120.lib.gz      OA_LVT_SS_nldm_211120.lib.gz
-  SEQ_LVT_SS_nldm_220123.lib
-  INVBUF_SLVT_SS_nldm_220122.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz
-  AO_SLVT_SS_nldm_211120.lib.gz     OA_SLVT_SS_nldm_211120.lib.gz
-} {
-  lappend libs $lib_dir/asap7sc7p5t_$name
-}
-lappend libs $lib_dir/fakeram_256x64.lib
+set libs $env(SYNTH_LIBS)
 read_liberty {*}[lrange $libs 0 end-1]
 
 # RVT buffers serve only the port drivers of the constraints
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $env(PORT_LIB)
 
 read_liberty [lindex $libs end]
 
