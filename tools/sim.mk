@@ -1,0 +1,49 @@
+# ==============================================================
+# sim.mk
+# Simulator rules for the bench and the four-state check
+# ==============================================================
+
+POPPY      ?= poppy
+SIM_DIR    := $(BUILD)/sim
+BENCH_TOP  := zbsy_tb
+BENCH_RUNS := $(shell $(PYTHON) scripts/design_files.py runs)
+BENCH_SRC  := $(RTL_FILES) $(SIM_MODELS) $(shell $(PYTHON) scripts/design_files.py bench)
+PERIOD_NS  := 0.941
+
+.PHONY: bench xcheck
+
+# --------------------------------------------------------------
+# Case bench
+# --------------------------------------------------------------
+
+$(SIM_DIR)/stamp/bench.sha: FORCE
+	$(call content_stamp,$@,$(BENCH_SRC))
+
+$(SIM_DIR)/obj/V$(BENCH_TOP): $(SIM_DIR)/stamp/bench.sha
+	@mkdir -p $(SIM_DIR)
+	$(POPPY) verilate --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) \
+	  -Mdir $(SIM_DIR)/obj $(BENCH_SRC) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/build.log; exit 1; }
+
+# Each run passes only when its last line is BENCH PASS
+bench: $(SIM_DIR)/obj/V$(BENCH_TOP)
+	@fails=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(SIM_DIR)/run_$${run//[=,+]/_}.log; \
+	  timeout 120 $< $${run//,/ } +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$run"; else echo "FAIL $$run"; tail -5 $$log; fails=$$((fails+1)); fi; \
+	  grep -h '^FIGURE' $$log || true; \
+	done; \
+	echo "bench: $$fails failed"; test $$fails -eq 0
+
+# --------------------------------------------------------------
+# Four-state reset check
+# --------------------------------------------------------------
+
+xcheck: $(RTL_FILES) $(SIM_MODELS) tb/zbsy_x_tb.sv
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $^ > $(SIM_DIR)/xcheck.f
+	$(POPPY) sim -f $(SIM_DIR)/xcheck.f --top zbsy_x_tb +period_ns=$(PERIOD_NS) > $(SIM_DIR)/xcheck.log 2>&1; \
+	  status=$$?; last=$$(tail -1 $(SIM_DIR)/xcheck.log); tail -2 $(SIM_DIR)/xcheck.log; \
+	  test $$status -eq 0 && test "$$last" = "BENCH PASS"
