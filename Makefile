@@ -32,4 +32,5 @@ $(BUILD)/stamp/rtl.sha: FORCE
 FORCE:
 
 -include tools/tools.mk
+-include tools/sim.mk
 -include flow/flow.mk

@@ -24,6 +24,9 @@ if kind == "rtl":
     print(" ".join(design["files"]))
 elif kind == "bench":
     print(" ".join(design["bench"]["files"]))
+elif kind == "runs":
+    # One word per bench run, its plusargs joined by commas
+    print(" ".join(",".join(entry.split()) for entry in design["bench"]["plusargs"]))
 elif kind == "top":
     print(design["top"])
 else:
