@@ -23,10 +23,10 @@ SETUP_INPUTS     := $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.sdc) flo
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl $(PDN_TCL)
 PLACE_INPUTS     := $(PLACE_DIR)/1_floorplan.odb $(SETUP_INPUTS) flow/place.tcl
 
-.PHONY: floorplan place place-picture check-floorplan check-floorplan-faults
+.PHONY: floorplan place place-picture check-place check-floorplan check-floorplan-faults
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
-place: $(PLACE_DIR)/2_place.odb check-floorplan
+place: $(PLACE_DIR)/2_place.odb check-place check-floorplan
 
 # --------------------------------------------------------------
 # Stages
@@ -87,3 +87,17 @@ check-floorplan-faults: $(PLACE_DIR)/2_place.odb
 	    echo "fault $$fault: caught"; \
 	  fi; \
 	done
+
+# --------------------------------------------------------------
+# Placed design check
+# --------------------------------------------------------------
+
+# Unconstrained endpoints, constraints that match nothing, illegal
+# macros and supply pins off their nets fail the stage
+check-place: $(PLACE_DIR)/2_place.odb
+	$(PNR_RUN) -log $(PLACE_DIR)/check_place.log flow/checks.tcl > /dev/null 2>&1; status=$$?; \
+	  grep -h 'CHECK-' $(PLACE_DIR)/check_place.log | grep -v 'CHECK-SDC'; \
+	  sdc_warnings=$$(sed -n '/CHECK-SDC-BEGIN/,/CHECK-SDC-END/p' $(PLACE_DIR)/check_place.log | grep -ci 'warning\|error'); \
+	  if [ $$sdc_warnings -ne 0 ]; then echo "CHECK-FAIL constraints: $$sdc_warnings warnings while reading"; \
+	    sed -n '/CHECK-SDC-BEGIN/,/CHECK-SDC-END/p' $(PLACE_DIR)/check_place.log | grep -i 'warning\|error' | head; fi; \
+	  test $$status -eq 0 && test $$sdc_warnings -eq 0 && grep -q 'CHECK-PASS' $(PLACE_DIR)/check_place.log

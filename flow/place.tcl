@@ -82,6 +82,9 @@ detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
 
+# Cells added by script (scan output buffers) need their supply pins too
+global_connect
+
 write_db  $::env(RESULTS_DIR)/2_place.odb
 write_def $::env(RESULTS_DIR)/2_place.def
 
