@@ -98,3 +98,13 @@ eqcheck-place: $(EQ_PLACE_DIR)/pass
 # Constraints of every mode on the synthesized netlist
 early: $(SYNTH_DIR)/$(DESIGN).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SYNTH_DIR)/early -j 4
+
+# Constraints of every mode and the taps on the placed layout
+early-place: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/place/early -j 4
+
+# Function checks: lock, design, bench and mutants
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j 4
+
+.PHONY: early-place signoff-function
