@@ -11,7 +11,7 @@ PYTHON     ?= python3
 RTL_FILES  := $(shell $(PYTHON) scripts/design_files.py rtl)
 SIM_MODELS := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv
 
-.PHONY: all FORCE
+.PHONY: all ci model-test FORCE
 all: place
 
 # --------------------------------------------------------------
@@ -34,3 +34,14 @@ FORCE:
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
+
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+# Function checks first, then the layout through placement with its
+# equivalence, early sign-off and floorplan checks
+ci: model-test xcheck signoff-function place eqcheck-place early-place check-floorplan-faults
