@@ -169,3 +169,15 @@ traced through the clock gates' CLK pins.
   leaves their nets as they are.
 - The V6 and V8 cut pitches are not yet checked by a DRC run.
 - The figures follow the netlist, which changes while the RTL units do.
+
+6. Placed-design check
+======================
+
+The check of the placed design (``make check-place``) failed on its first
+run, on 32 supply pins of the sixteen scan output buffers, which the
+chain script creates after the power grid has connected every other
+cell. The placement stage now connects supply pins once more before it
+writes the database, and the check passes. The same check was also run
+on constraints with an extra exception to a port that does not exist,
+and failed with two warnings from reading them. Timing and area were
+unchanged by the fix.

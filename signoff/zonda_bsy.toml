@@ -40,3 +40,29 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# --------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into a two-stage synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in scan shift the reset pins are held inactive and the synchronizer flops shift through their scan inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.cfg_req_q", "u_config.cfg_ack_q", "u_config.sts_req_q", "u_ring.sts_ack_q"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.comm_*", "u_config.snapshot_q*"]
+reason = "committed set and status snapshot are held while their request is high and taken after the synchronized request"

@@ -1,0 +1,26 @@
+..
+   ==============================================================
+   runs.rst
+   Table of layout and sign-off runs
+   ==============================================================
+
+===================
+Zonda-BSY Run Table
+===================
+
+Every run that decided something is listed below with the stage it
+reached. Times are setup at the slow corner in functional mode. Hold is
+not judged before the clock tree, and DRC not before routing.
+
+====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
+Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)  Record
+====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
+1     86297d8    synthesis    -69.0     -7,676    n/a     n/a       n/a    11,063      ``synth_first.rst``
+2     c344426    placement    +12.4     0         n/a     0         n/a    12,223      ``place.rst``
+3     4c8283c    placement    +12.4     0         n/a     0         n/a    12,223      ``place.rst``, section 6
+====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
+
+Area is the cell, tap and SRAM area. The synthesis figures are the
+synthesis tool's own timing with fan-out wires and no repair. Run 3
+repeats run 2 with the supply pins of the scan output buffers connected,
+which the placed-design check had found open.
