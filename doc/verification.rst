@@ -60,6 +60,9 @@ Code  Name         Action
 0x03  WAIT_IDLE    Read STATUS until PENDING is 0 (at most 64 reads).
 0x04  RING_RESET   Hold ``ring_rst_n`` low for ``data`` ``ring_clk`` cycles.
 0x05  WAIT         Wait ``data`` times 16 ``ring_clk`` cycles.
+0x06  FORWARD      Send frame (HOP the expected value, address, data) and check
+                   that it returns with HOP less one and CMD and DATA unchanged.
+                   The address byte is sent whole as CMD.
 ====  ===========  =============================================================
 
 A commit is a WRITE of CTRL with bit 1 set. The generator places a
@@ -123,13 +126,19 @@ clk_reset     L = 256 with a new unique word. A ``clk`` reset in a fill,
               After the first reset the inputs stay idle, so the first burst,
               whose first taps reach samples -2 and -1, reads the word
               accepted at edge B + 2 as its before-edge word. Traffic after
-              each reload runs with the committed L and unique word.
+              each reload runs with the committed L and unique word. The
+              third reset lasts 400 cycles, and during it the set is
+              committed again, L = 512 is written and a second commit
+              follows at once. PENDING stays 1 until the reset ends, so the
+              second commit is ignored and the reload brings back L = 256.
 ring_reset    L = 512, window 4 to 51, threshold 0x0B00 and a new unique
               word, bursts at offset 4 of 258-word slots. A ring reset during
               a drain and another during a fill, the second after a length
               was written but not committed. The working set and STATUS read
               back their defaults, and all 16 bursts are drained with the
-              active set kept.
+              active set kept. A write of LEN with HOP 1 must leave LEN at
+              its default, and a read with HOP 3 must return its DATA
+              unchanged.
 commits       Commits of a new L and unique word arriving in a fill (L from
               512 to 256), in a wait queued behind a longer drain (256 to
               384) and in a drain (384 to 512). Each takes effect from the
@@ -150,7 +159,17 @@ edges         L = 96 in 56-word slots (LAST = 227). A burst at offset 34
               and an empty 512-word slot (missed). After a commit of
               L = 256 the second lies at offset 3 of a 512-word slot, a
               commit of L = 96 arrives in that fill, and the next slot's
-              burst queues 37 cycles behind the 128-beat drain.
+              burst queues 37 cycles behind the 128-beat drain. L = 1,024
+              is then committed while a 56-word slot pauses for 1,500
+              cycles before its last six words. A burst of that length
+              fills the next 512-word slot, which pauses for 1,100 cycles
+              after its first word, and L = 96 is committed during the
+              pause. Two 48-word slots follow with carrier offsets of +6
+              and -6 x 10^-4 turn per symbol, and the ``slot_start`` that
+              ends the second finds no idle buffer. Both short bursts wait
+              behind the 512-beat drain, and the second is handed off
+              before the first starts, so each must keep its own phase
+              step.
 rate_offsets  L = 1,024 at 420 and 380 ppm and L = 256 at 1,800 and
               1,500 ppm, each of both signs. The bursts lie at offset 1, so
               the position crosses a whole sample within the burst and the
@@ -159,7 +178,10 @@ window        L = 96 with the largest window (WS 0, WL 128) and the bursts
               at its start. A commit of WL = 129 with a new unique word is
               refused (STATUS 0x02), and the next bursts are found with the
               old word. A valid commit (WS 32, WL 96, the new word) clears
-              REFUSED, and its bursts lie at offset 32.
+              REFUSED, and its bursts lie at offset 32. Then L = 256 with
+              WS 0 and WL = 300, and bursts at offsets 120, 200 and 250 of
+              200-word slots, which a window of 44 would miss. The first
+              three parts each end with an empty 512-word slot (missed).
 ============  =================================================================
 
 A burst whose hand-off waits for its fill is never dropped at the tap
@@ -177,12 +199,12 @@ Case          Cycles   Beats   DET_COUNT  MISS_COUNT  DROP_COUNT
 workload      13,144   5,120   10         0           0
 short_slots   8,973    1,248   26         0           0
 overrun       11,832   2,560   5          1           8
-clk_reset     12,881   936     3          0           0
-ring_reset    13,679   4,096   16         0           0
+clk_reset     13,275   936     3          0           0
+ring_reset    14,129   4,096   16         0           0
 commits       18,841   2,816   14         0           0
-edges         12,127   512     9          2           3
+edges         15,923   1,168   13         2           4
 rate_offsets  11,701   2,560   8          0           0
-window        12,985   480     10         2           0
+window        15,813   864     13         3           0
 ============  =======  ======  =========  ==========  ==========
 
 The self-checks of the model run every case again from its

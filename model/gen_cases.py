@@ -111,6 +111,7 @@ class Case:
         self.words = 0
         self.bursts = []
         self.ops = []
+        self.hops = {}
         self.workload_symbols = 0
         self.expect = {}
         self.phase_checks = []
@@ -180,6 +181,11 @@ class Case:
 
     def read(self, addr, cycle=0):
         return self.op(cycle, zm.OP_READ, addr)
+
+    def forward(self, hop, command, data, cycle=0):
+        index = self.op(cycle, zm.OP_FORWARD, command, data)
+        self.hops[index] = hop
+        return index
 
     def write_set(self, cfg, cycle=0):
         self.write(0x02, cfg["len"] & 0xFF, cycle)
@@ -316,7 +322,12 @@ class Case:
             out.write(HEADER)
             reads = self.result["reads"]
             for index, (cycle, code, addr, data) in enumerate(self.ops):
-                expected = data if code == zm.OP_WRITE else reads.get(index, 0)
+                if code == zm.OP_WRITE:
+                    expected = data
+                elif code == zm.OP_FORWARD:
+                    expected = self.hops[index]
+                else:
+                    expected = reads.get(index, 0)
                 value = (cycle << 32) | (code << 24) | (addr << 16) | (data << 8) | expected
                 out.write(f"{value:016x}\n")
         with open(folder / "expect.hex", "w") as out:
@@ -501,9 +512,25 @@ def case_edges():
     index = case.commit(long_slot.open_cycle + 150)
     case.expect_phase(index, long_slot, "fill")
     case.slot(56, burst())
+
+    # L = 1,024 committed in a paused fill
+    case.write(0x02, 0x00)
+    case.write(0x03, 0x04)
+    spacer = case.slot(56, burst(), gaps={50: 1500})
+    index = case.commit(spacer.open_cycle + 1200)
+    case.expect_phase(index, spacer, "fill")
+    case.write(0x02, 96)
+    case.write(0x03, 0x00)
+
+    # Two hand-offs queued behind the 512-beat drain
+    long_slot = case.slot(512, random_burst(case, 1024, uw, 300, 1e-4), gaps={1: 1100})
+    index = case.commit(long_slot.open_cycle + 1250)
+    case.expect_phase(index, long_slot, "fill")
+    for freq in (6e-4, -6e-4):
+        case.slot(48, drift_burst(case, 96, uw, case.rng.uniform(-500, 500), (-0.45, 0.25), freq))
     case.close_slots()
-    case.expect = {"det": 9, "drop": 3, "miss": 2}
-    case.final_checks(case.cycle + 400)
+    case.expect = {"det": 13, "drop": 4, "miss": 2}
+    case.final_checks(case.cycle + 1000)
     return case
 
 
@@ -571,8 +598,21 @@ def case_window():
     case.idle_until(case.cycle + 1500)
     for _ in range(3):
         case.slot(56, burst(UW_B), offset=32)
+    case.slot(512)
+    case.idle(16)
+
+    # Window longer than 256
+    case.write(0x02, 0x00, case.cycle)
+    case.write(0x03, 0x01)
+    case.write(0x04, 0)
+    case.write(0x06, 300 & 0xFF)
+    case.write(0x07, 300 >> 8)
+    case.commit(case.cycle + 1300)
+    case.idle_until(case.cycle + 1700)
+    for offset in (120, 200, 250):
+        case.slot(200, random_burst(case, 256, UW_B, 1000, 3e-4), offset=offset)
     case.close_slots()
-    case.expect = {"det": 10, "drop": 0, "miss": 2}
+    case.expect = {"det": 13, "drop": 0, "miss": 3}
     case.final_checks(case.cycle + 400)
     return case
 
@@ -618,7 +658,17 @@ def case_clk_reset():
     t_last = slot.accept(127)
     case.slot(8)
     case.idle_until(t_last + zm.EST_LATENCY + 1 + zm.BEAT_LATENCY + 40 - 3)
-    case.reset()
+
+    # The long reset holds PENDING, so the second commit is ignored
+    # whatever the latency of the handshake
+    reset_line = case.cycle
+    case.reset(low=400)
+    case.commit(reset_line + 60, wait=False)
+    case.write(0x03, 0x02)
+    case.write(0x00, 0x03)
+    case.op(0, zm.OP_WAIT_IDLE)
+    case.read(0x01)
+    case.read(0x03)
     release(1)
 
     for _ in range(3):
@@ -654,6 +704,11 @@ def case_ring_reset():
     case.op(0, zm.OP_WAIT, data=1)
     for addr in range(0x00, 0x12):
         case.read(addr)
+
+    # Frames for other nodes
+    case.forward(1, 0x02, 0x60)
+    case.read(0x02)
+    case.forward(3, 0x83, 0x5A)
 
     case.close_slots()
     case.expect = {"det": 16, "drop": 0, "miss": 0}

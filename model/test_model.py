@@ -214,14 +214,24 @@ class LongSlots(unittest.TestCase):
         after = next(f for f in self.edges.result["fills"] if f.open_cycle == fill.after_cycle)
         self.assertLess(after.t_last + zm.EST_LATENCY + 1, fill.t0 + 128)
         self.assertEqual(after.t0, fill.t0 + 128)
-        cycles = [b[0] for b in self.edges.result["beats"] if b[0] >= fill.t0]
+        cycles = [b[0] for b in self.edges.result["beats"] if b[0] >= fill.t0][:128 + 48]
         self.assertEqual(cycles, list(range(cycles[0], cycles[0] + 128 + 48)))
+
+    def test_two_queued(self):
+        # The third burst is handed off before the second launches
+        fill, = self.fills(512, 1024)
+        second, third = [f for f in self.edges.result["fills"]
+                         if f.open_cycle > fill.open_cycle and f.length == 96]
+        self.assertLess(third.handoff, second.t0 - 1)
+        self.assertEqual(second.t0, fill.t0 + 512)
+        self.assertEqual(third.t0, second.t0 + 48)
+        self.assertNotEqual(second.est["dphi"], third.est["dphi"])
 
     def test_counts(self):
         result = self.edges.result
-        self.assertEqual((result["det"], result["miss"], result["drop"]), (9, 2, 3))
+        self.assertEqual((result["det"], result["miss"], result["drop"]), (13, 2, 4))
         errors, _, checked = self.edges.decode()
-        self.assertEqual((errors, checked), (0, 8 * 96 + 256))
+        self.assertEqual((errors, checked), (0, 11 * 96 + 256 + 1024))
 
     def test_tap_drop_idle(self):
         # The buffer opens again in the cycle after its would-be hand-off

@@ -40,6 +40,7 @@ OP_READ = 0x02
 OP_WAIT_IDLE = 0x03
 OP_RING_RESET = 0x04
 OP_WAIT = 0x05
+OP_FORWARD = 0x06
 
 # Nominal ring timing in clk cycles. The bench's ring runs at 100 MHz
 # against 1.0625 GHz, and a frame with its return and gap takes about
@@ -264,7 +265,7 @@ class RingTimeline:
         self._run()
 
     def _duration(self, op, data, start, pending_until):
-        if op in (OP_WRITE, OP_READ):
+        if op in (OP_WRITE, OP_READ, OP_FORWARD):
             return FRAME_CYCLES
         if op == OP_WAIT_IDLE:
             return max(0, pending_until - start) + FRAME_CYCLES

@@ -32,6 +32,7 @@ module zbsy_tb;
   localparam logic [7:0] OP_WAIT_IDLE  = 8'h03;
   localparam logic [7:0] OP_RING_RESET = 8'h04;
   localparam logic [7:0] OP_WAIT       = 8'h05;
+  localparam logic [7:0] OP_FORWARD    = 8'h06;
 
   localparam logic [6:0] ADDR_STATUS   = 7'h01;
 
@@ -380,12 +381,12 @@ module zbsy_tb;
   endtask
 
   // Sends one frame and returns its DATA byte as it came back.
-  task automatic ring_frame(int op_index, logic [7:0] command, logic [7:0] data,
+  task automatic ring_frame(int op_index, logic [7:0] hop, logic [7:0] command, logic [7:0] data,
                             output logic [7:0] returned);
     logic [7:0] bytes [3];
     int start;
 
-    bytes[0] = 8'h00;
+    bytes[0] = hop;
     bytes[1] = command;
     bytes[2] = data;
 
@@ -410,8 +411,9 @@ module zbsy_tb;
         returned = 'x;
       end
     end
-    if (ring_seen_data[(start + 1) % 8] !== 8'hff)
-      mismatch($sformatf("ring operation %0d: HOP returned %h, expected ff", op_index, ring_seen_data[(start + 1) % 8]));
+    if (ring_seen_data[(start + 1) % 8] !== hop - 8'd1)
+      mismatch($sformatf("ring operation %0d: HOP returned %h, expected %h", op_index,
+                         ring_seen_data[(start + 1) % 8], hop - 8'd1));
     if (ring_seen_data[(start + 2) % 8] !== command)
       mismatch($sformatf("ring operation %0d: CMD returned %h, expected %h", op_index, ring_seen_data[(start + 2) % 8], command));
   endtask
@@ -433,13 +435,13 @@ module zbsy_tb;
 
       case (op[31:24])
         OP_WRITE: begin
-          ring_frame(n, {1'b0, op[22:16]}, op[15:8], returned);
+          ring_frame(n, 8'h00, {1'b0, op[22:16]}, op[15:8], returned);
           if (returned !== op[15:8])
             mismatch($sformatf("ring operation %0d: write of %h to %h returned DATA %h", n, op[15:8], op[22:16], returned));
         end
 
         OP_READ: begin
-          ring_frame(n, {1'b1, op[22:16]}, 8'h00, returned);
+          ring_frame(n, 8'h00, {1'b1, op[22:16]}, 8'h00, returned);
           if (returned !== op[7:0])
             mismatch($sformatf("ring operation %0d: read of %h at cycle %0d returned %h, expected %h",
                                n, op[22:16], now_cycle, returned, op[7:0]));
@@ -448,11 +450,18 @@ module zbsy_tb;
         OP_WAIT_IDLE: begin
           int reads = 0;
           do begin
-            ring_frame(n, {1'b1, ADDR_STATUS}, 8'h00, returned);
+            ring_frame(n, 8'h00, {1'b1, ADDR_STATUS}, 8'h00, returned);
             reads++;
           end while (returned[0] !== 1'b0 && reads < 64);
           if (returned[0] !== 1'b0)
             mismatch($sformatf("ring operation %0d: PENDING still %b after %0d status reads", n, returned[0], reads));
+        end
+
+        OP_FORWARD: begin
+          ring_frame(n, op[7:0], op[23:16], op[15:8], returned);
+          if (returned !== op[15:8])
+            mismatch($sformatf("ring operation %0d: frame with HOP %h and CMD %h returned DATA %h, sent %h",
+                               n, op[7:0], op[23:16], returned, op[15:8]));
         end
 
         OP_RING_RESET: begin
