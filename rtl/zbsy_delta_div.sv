@@ -76,7 +76,7 @@ module zbsy_delta_div (
         den <= 18'({mag[1], 1'b0}) - 18'(mag[0]) - 18'(mag[2]);
       end
       DIV_SETUP: begin
-        remainder <= {num_abs, 12'd0} + 29'($unsigned(den));
+        remainder <= 29'({num_abs, 12'd0}) + 29'($unsigned(den));
         divisor   <= {den[16:0], 12'd0};
         quotient  <= '0;
         step      <= '0;
