@@ -122,10 +122,21 @@ module zbsy_buffer (
   assign rd_data0 = capture_q[0];
   assign rd_data1 = capture_q[1];
 
+  // Checks begin once a reset has acted. The flag is a two-state bit,
+  // so it starts at 0 also in a run from a random start state, and
+  // synthesis drops it with the assertions that read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Fill and drain never share a bank
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (!rst) begin
+      if (reset_seen && !rst) begin
         assert (!(bank_write[k] && bank_read[k]));
       end
     end

@@ -116,9 +116,20 @@ module zbsy_drain
     end
   end
 
+  // Checks begin once a reset has acted. The flag is a two-state bit,
+  // so it starts at 0 also in a run from a random start state, and
+  // synthesis drops it with the assertions that read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Three buffers allow at most two waiting hand-offs
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(enqueue && !launch_queued && queue_count == 2'd2));
     end
   end

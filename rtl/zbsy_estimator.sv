@@ -459,8 +459,19 @@ module zbsy_estimator
     end
   end
 
+  // Checks begin once a reset has acted. The flag is a two-state bit,
+  // so it starts at 0 also in a run from a random start state, and
+  // synthesis drops it with the assertions that read it.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(cap_valid && job_pending && !engine_start));
       assert (!(handoff_now && !final_ready));
     end
