@@ -210,3 +210,72 @@ window        15,813   864     13         3           0
 The self-checks of the model run every case again from its
 ``stim.hex`` and ``ring.hex`` and compare the result with its
 ``expect.hex`` and expected reads.
+
+4. Mutants
+==========
+
+The sign-off mutant check changes one bit of the RTL at a time (an
+operator, condition, constant or register bit, inverted or stuck, or a
+lost reset) and runs the nine cases against each mutant. A mutant is
+caught when a run fails or hangs, and every run must pass without one.
+A mutant that a proof shows to change no output is replaced by a new
+draw, and so is one that changes only a RAM's idle pins, reads that no
+output uses or scan mode. Control logic means state machines, counters,
+enables, resets and one-bit outputs. The bars are given below.
+
+=============  =======  ==============
+Draw           Mutants  Bar
+=============  =======  ==============
+All modules    30       26 caught
+Control logic  20       14 caught
+=============  =======  ==============
+
+The latest result is from the sign-off mutant check with its default
+seed, run on the RTL, testbench and cases of commit 76790c4. A further
+20 mutants of the first draw were set aside and redrawn.
+
+=============  ======  ==========  =========  ========
+Draw           Caught  Equivalent  Set aside  Survived
+=============  ======  ==========  =========  ========
+All modules    29/30   1           1          1
+Control logic  20/20   1           0          0
+=============  ======  ==========  =========  ========
+
+The mutants that survived the previous run are listed below with the
+case that now catches each. The first four were also applied to a copy
+of the RTL, where their own case fails and the other eight pass.
+
+==========================  ====================================  ============
+Signal                      Change                                Caught by
+==========================  ====================================  ============
+``u_ring.comm_wlen_q[8]``   inverted in the committed set         window
+``u_ring.pending_q``        stuck at 0 in the commit accept       clk_reset
+``u_drain.dphi_q``          load condition inverted               edges
+``u_ring.target_q``         stuck at 1                            ring_reset
+``u_cordic.x[13]``          stuck at 1 in the round-bit mask      equivalent
+==========================  ====================================  ============
+
+The window case commits WL = 300 and places its bursts at offsets 120
+to 250, so a wrong bit 8 shortens the window to 44 and every burst is
+missed. In the clk_reset case both commits arrive during a 400-cycle
+``clk`` reset, which keeps PENDING at 1, so a node that accepted the
+second would reload L = 512 and drop the bursts of L = 256 that follow.
+In the edges case the second of the two short bursts behind the
+512-beat drain is handed off while the first still waits, and a drain
+that took its phase step from the newest hand-off would derotate the
+first with the second's step. The
+ring_reset case sends a write with HOP 1 and a read with HOP 3, which a
+node that took every frame as its own would act on.
+
+The mutant of ``x[13]`` is equivalent, by reading of the code and not
+by a proof. It sets bit 13 of ``x`` where ``x`` is masked with
+``half_bit - 1`` to form the bits below the round bit of ``rnd(x, i)``.
+The round bit feeds only the next ``x`` and ``y``, which are loaded
+only in the iteration state, where ``i`` runs from 0 to 13. At
+``i = 0`` the function returns 0 before the mask is used, and for ``i``
+from 1 to 13 the mask is ``2^(i-1) - 1``, whose highest bit is bit 11.
+Bit 13 of the mask is therefore always 0 when the result is used, and
+no output can change. The other states can see ``i`` at 14, or at 15
+after power-up, but they discard the result. A copy of the RTL with
+this mutant passes all nine cases. It is the only survivor of the
+latest run.
