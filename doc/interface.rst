@@ -110,7 +110,10 @@ acknowledge, each through a two-stage synchronizer, with the request
 idle at 0. The ``clk`` domain computes ``RD`` from the committed ``L``
 (section 5.3 of the specification), then copies the committed set and
 ``RD`` into the active set in one cycle, and acknowledges. PENDING
-clears when the acknowledge has returned to 0. Status crosses from
+clears when the acknowledge has returned to 0. A reload (section 4.2)
+uses the same handshake with the unchanged committed set and also holds
+PENDING, and a commit and a reload in the same cycle make one request.
+Status crosses from
 ``clk`` to the ring domain by a second four-phase handshake that
 repeats continuously, each time carrying a snapshot of the counters and
 last estimates.

@@ -145,3 +145,13 @@ timing with wires. Ten reads of three-entry arrays by a two-bit index
 (buffer state and estimator tables, one CORDIC table) give x in
 simulation for index 3. The equivalence check passed with every such x
 left free, so none of these reads reaches an output.
+
+6. Lane count
+=============
+
+The drain with two lanes synthesized to 17,226 cells, and alone with one
+lane to 10,397, so one lane would give about 39,700 synthesized cells
+and, with the 13% that placement and scan added here, about 45,000
+placed. Two lanes give 52,529 placed instances, taps included. Two lanes
+come nearer 50,000 and carry the 2.125 Gbaud of the specification, so
+``LANES`` stays 2.
