@@ -489,6 +489,20 @@ North edge  ring node and configuration registers, clock pins at the
             center
 ==========  ===============================================================
 
+The outline at the RTL freeze is listed below. It was derived by the
+floorplan stage from the synthesized netlist of 46,538 cells (placement
+run 3 of the run table), with every flop counted as its scan twin,
+plus the taps and the six SRAMs (4,213 um2), at 53% utilization.
+
+==================  ===============================
+Figure              Value
+==================  ===============================
+Die                 214.434 x 109.080 um (23,390 um2)
+Core                212.274 x 106.920 um (22,696 um2)
+Aspect (core)       1.99:1
+Utilization         52.8% at the start
+==================  ===============================
+
 Samples and the through bus enter on the west edge, symbols and the
 through bus leave on the east edge, and the ring, ``slot_start``, resets,
 scan and clocks are on the north edge. Signals use M1 to M7, M8 and M9
