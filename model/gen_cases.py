@@ -22,6 +22,11 @@ ROLL_OFF = 0.35
 PULSE_SPAN = 8
 CASE_THRESH = 0x0C00
 
+# Ring operations of the bench that the model passes over, as they
+# change nothing that it predicts
+OP_RUN = 0x07
+OP_RESET_RUN = 0x08
+
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
@@ -63,6 +68,7 @@ class Burst:
         self.amplitude = amplitude
         self.period = 2.0 / (1.0 + rate)
         self.limit = None
+        self.judged = True
 
     def add_to(self, stream, origin):
         first = origin + self.tau
@@ -116,6 +122,7 @@ class Case:
         self.expect = {}
         self.phase_checks = []
         self.window_slips = False
+        self.overrides = {}
 
     # Pin lines
     def line(self, rst_n=1, slot_start=0, valid=1):
@@ -187,6 +194,20 @@ class Case:
         self.hops[index] = hop
         return index
 
+    def send_run(self, hop, command, data, length, cycle=0):
+        """A run of `length` bytes: HOP, CMD, DATA, then DATA + 1 onwards."""
+        if hop == 0 and length >= 3 and command & 0x80:
+            raise ValueError("a run that reads this node has no fixed DATA")
+        index = self.op(cycle, OP_RUN, command, data)
+        self.hops[index] = (length << 4) | hop
+        return index
+
+    def send_reset_run(self, command, data, length, cycle=0):
+        """A run addressed to this node that starts as a ring reset ends."""
+        index = self.op(cycle, OP_RESET_RUN, command, data)
+        self.hops[index] = length << 4
+        return index
+
     def write_set(self, cfg, cycle=0):
         self.write(0x02, cfg["len"] & 0xFF, cycle)
         self.write(0x03, cfg["len"] >> 8)
@@ -236,6 +257,8 @@ class Case:
             i = max(-128, min(127, int(math.floor(value.real + 0.5))))
             q = max(-128, min(127, int(math.floor(value.imag + 0.5))))
             quantized.append((i, q))
+        for index, i in self.overrides.items():
+            quantized[index] = (i, quantized[index][1])
         pins = []
         for rst_n, slot_start, valid, word in self.lines:
             data = zm.pack_word(quantized[4 * word:4 * word + 4]) if valid else 0
@@ -324,7 +347,7 @@ class Case:
             for index, (cycle, code, addr, data) in enumerate(self.ops):
                 if code == zm.OP_WRITE:
                     expected = data
-                elif code == zm.OP_FORWARD:
+                elif code in (zm.OP_FORWARD, OP_RUN, OP_RESET_RUN):
                     expected = self.hops[index]
                 else:
                     expected = reads.get(index, 0)
@@ -350,7 +373,7 @@ class Case:
         checked = 0
         for burst in self.bursts:
             symbols = drained.get(burst.slot_line + 1)
-            if symbols is None or len(symbols) != burst.length:
+            if symbols is None or len(symbols) != burst.length or not burst.judged:
                 burst.decoded = False
                 continue
             burst.decoded = True
@@ -779,6 +802,100 @@ def case_commits():
     return case
 
 
+def case_corners():
+    case = Case("corners", 1010)
+    cfg = config(length=96)
+    case.power_up()
+    case.program(cfg, 2700)
+    case.idle_until(3100)
+    uw = cfg["uw"]
+
+    # A drift of 0.83 sample over the burst saturates delta at the
+    # postamble, and dT then lies beyond 16 bits
+    for tau, ppm in ((0.3, 6500), (-0.3, -6500)):
+        case.slot(48, Burst(96, uw, case.rng, tau=tau, rate=ppm * 1e-6))
+
+    # One-sample spikes in the data of a burst at phase 0. The first two
+    # saturate the Farrow's second Horner sum either way, the last two
+    # overshoot the derotator's range either way. The symbols whose taps a
+    # spike reaches are given the signs that it gives them, so the
+    # burst still decodes.
+    spiked = Burst(96, uw, case.rng, tau=0.2, phase=0.0)
+    spikes = {36: (-128, -128, 127, -128), 44: (127, 127, -128, 127),
+              52: (-128, 127, 127, -128), 60: (127, -128, -128, 127)}
+    for symbol, pattern in spikes.items():
+        for k, value in zip((-1, 0, 1), (pattern[0], pattern[1], pattern[3])):
+            old = spiked.symbols[symbol + k]
+            spiked.symbols[symbol + k] = complex(1 if value > 0 else -1, old.imag)
+    case.slot(56, spiked)
+    for symbol, pattern in spikes.items():
+        centre = spiked.origin + 2 * symbol
+        for index, value in zip(range(centre - 1, centre + 3), pattern):
+            case.overrides[index] = value
+    case.slot(512)
+    case.idle(16)
+
+    # Threshold 0: the crossing is the window's first position, so the
+    # peak can be the third of the three compared
+    case.write(0x08, 0, case.cycle)
+    case.write(0x09, 0)
+    case.commit(case.cycle + 1000)
+    case.idle_until(case.cycle + 1400)
+    case.slot(56, Burst(96, uw, case.rng, tau=0.0), offset=2)
+    # Peak one sample past the three: the refinement sits on its rising
+    # edge, the denominator is not positive and the burst is drained a
+    # sample early
+    early = Burst(96, uw, case.rng, tau=0.0)
+    early.judged = False
+    case.slot(56, early, offset=3)
+    # Peak beyond the midpoint of the last two: delta saturates at +0.5.
+    # Noise alone crosses a threshold of 0, so the empty slot is drained.
+    case.slot(56, Burst(96, uw, case.rng, tau=0.6), offset=2)
+    case.slot(512)
+    case.idle(16)
+
+    # Window from sample 4 with the peak before it: delta saturates at -0.5
+    case.write(0x04, 4, case.cycle)
+    case.commit(case.cycle + 1000)
+    case.idle_until(case.cycle + 1400)
+    case.slot(56, Burst(96, uw, case.rng, tau=-0.6), offset=4)
+    case.slot(56, Burst(96, uw, case.rng, tau=0.1), offset=4)
+    case.close_slots()
+
+    # Register map corners and runs other than three bytes. The model
+    # passes over runs, so each operation gets its own start.
+    start = case.cycle + 200
+
+    def at(step):
+        return start + 250 * step
+
+    case.write(0x01, 0xFF, at(0))
+    case.write(0x20, 0x55, at(1))
+    case.write(0x2E, 0x7F, at(2))
+    case.write(0x12, 0xA5, at(3))
+    case.write(0x7F, 0x3C, at(4))
+    for step, addr in enumerate((0x12, 0x1F, 0x2F, 0x7F, 0x01, 0x04)):
+        case.read(addr, at(5 + step))
+    case.send_run(0, 0x02, 0x40, 1, at(11))
+    case.send_run(0, 0x02, 0x40, 2, at(12))
+    case.send_run(2, 0x02, 0x40, 6, at(13))
+    case.send_run(5, 0x83, 0x11, 8, at(14))
+    case.write(0x08, 0x21, at(15))
+    case.send_run(0, 0x08, 0x21, 6, at(16))
+    case.read(0x08, at(17))
+    case.read(0x09, at(18))
+    case.read(0x02, at(19))
+    case.op(at(20), zm.OP_RING_RESET, data=4)
+    case.send_reset_run(0x02, 0x40, 6, at(21))
+    case.read(0x02, at(22))
+    case.read(0x03, at(23))
+    case.read(0x01, at(24))
+
+    case.expect = {"det": 9, "drop": 0, "miss": 1}
+    case.final_checks(at(25))
+    return case
+
+
 CASE_LIST = {
     "workload": case_workload,
     "short_slots": case_short_slots,
@@ -789,6 +906,7 @@ CASE_LIST = {
     "edges": case_edges,
     "rate_offsets": case_rate_offsets,
     "window": case_window,
+    "corners": case_corners,
 }
 
 

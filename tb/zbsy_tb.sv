@@ -33,6 +33,8 @@ module zbsy_tb;
   localparam logic [7:0] OP_RING_RESET = 8'h04;
   localparam logic [7:0] OP_WAIT       = 8'h05;
   localparam logic [7:0] OP_FORWARD    = 8'h06;
+  localparam logic [7:0] OP_RUN        = 8'h07;
+  localparam logic [7:0] OP_RESET_RUN  = 8'h08;
 
   localparam logic [6:0] ADDR_STATUS   = 7'h01;
 
@@ -418,6 +420,61 @@ module zbsy_tb;
       mismatch($sformatf("ring operation %0d: CMD returned %h, expected %h", op_index, ring_seen_data[(start + 2) % 8], command));
   endtask
 
+  // Sends a run of 1 to 8 bytes: HOP, CMD, DATA, then DATA + 1 onwards.
+  // Each byte returns one ring cycle later, HOP less one and the rest
+  // unchanged. After a reset the run starts as ring_rst_n rises, so its
+  // first two bytes fall within the reset and return nothing, and the
+  // rest pass unchanged with no effect.
+  task automatic ring_run(int op_index, logic [7:0] hop, logic [7:0] command, logic [7:0] data,
+                          int length, bit after_reset);
+    logic [7:0] bytes [8];
+    logic [7:0] want;
+    int start;
+    int swallowed = after_reset ? 2 : 0;
+
+    if (length < swallowed + 1 || length > 8) begin
+      mismatch($sformatf("ring operation %0d: run of %0d bytes", op_index, length));
+      return;
+    end
+    bytes[0] = hop;
+    bytes[1] = command;
+    for (int k = 2; k < 8; k++) bytes[k] = data + 8'(k - 2);
+
+    ring_step();
+    if (after_reset) begin
+      ring_quiet_from = ring_cycle + 3;
+      ring_rst_n = 1'b0;
+      repeat (4) ring_step();
+      ring_rst_n = 1'b1;
+    end else begin
+      ring_quiet_from = 1 << 30;
+    end
+    start = ring_cycle;
+
+    // The output is valid again from the first byte accepted
+    for (int k = 0; k <= length; k++) begin
+      if (k > 0) ring_step();
+      if (ring_cycle == start + swallowed + 1) ring_quiet_from = 1 << 30;
+      ring_in_valid = (k < length);
+      ring_in_data  = (k < length) ? bytes[k] : 8'h00;
+    end
+    #(RING_PERIOD / 2.0 + 0.2);
+
+    ring_frames++;
+    for (int k = 0; k < length; k++) begin
+      if (k < swallowed) begin
+        if (ring_seen_valid[(start + 1 + k) % 8] !== 1'b0)
+          mismatch($sformatf("ring operation %0d: byte %0d of the run returned during the reset", op_index, k));
+        continue;
+      end
+      want = (k == 0) ? hop - 8'd1 : bytes[k];
+      if (ring_seen_valid[(start + 1 + k) % 8] !== 1'b1 || ring_seen_data[(start + 1 + k) % 8] !== want)
+        mismatch($sformatf("ring operation %0d: byte %0d of the run returned valid %b data %h, expected %h",
+                           op_index, k, ring_seen_valid[(start + 1 + k) % 8],
+                           ring_seen_data[(start + 1 + k) % 8], want));
+    end
+  endtask
+
   task automatic ring_player();
     logic [63:0] op;
     logic [7:0]  returned;
@@ -478,6 +535,14 @@ module zbsy_tb;
 
         OP_WAIT: begin
           repeat (16 * int'(op[15:8])) @(posedge ring_clk);
+        end
+
+        OP_RUN: begin
+          ring_run(n, {4'd0, op[3:0]}, op[23:16], op[15:8], int'(op[7:4]), 1'b0);
+        end
+
+        OP_RESET_RUN: begin
+          ring_run(n, 8'h00, op[23:16], op[15:8], int'(op[7:4]), 1'b1);
         end
 
         default: begin
