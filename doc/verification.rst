@@ -279,3 +279,170 @@ no output can change. The other states can see ``i`` at 14, or at 15
 after power-up, but they discard the result. A copy of the RTL with
 this mutant passes all nine cases. It is the only survivor of the
 latest run.
+
+5. Coverage
+===========
+
+Line and branch coverage of the RTL is measured over all bench runs
+together, and each must reach 90%. A module's instances count as one.
+The corners case was written for the points that the first nine cases
+leave unreached. It runs with L = 96 and the default window and
+threshold unless stated, and its parts are listed below.
+
+==============================  ==============================================
+Part                            Reaches
+==============================  ==============================================
+Rate offsets of 6,500 ppm of    delta at the postamble saturated, dT beyond
+both signs                      16 bits, LAST_RATE saturated both ways
+Four one-sample spikes in the   second Horner sum of the Farrow saturated
+data of a burst at phase 0      both ways, derotator output saturated both
+                                ways
+Threshold 0, bursts at sample   peak third of the three compared, a
+offsets 2 and 3 and at 2.6      denominator that is not positive, delta
+                                saturated at +0.5, an empty slot drained
+Window start 4, burst peak at   delta saturated at -0.5
+sample 3.4
+Register map corners            writes to STATUS, DET_COUNT, LAST_SLOT and
+                                unmapped addresses ignored, unmapped
+                                addresses read 0
+Runs of 1, 2, 6 and 8 bytes     short runs without effect, bytes after the
+                                third forwarded unchanged, a write in a long
+                                run taken once
+Run cut by a ring reset         the rest of the run forwarded unchanged and
+                                without effect
+==============================  ==============================================
+
+The spikes give the symbols whose taps they reach the signs that they
+produce, so every burst of the case decodes except the one at offset 3,
+which is drained a sample early and is not judged. The model passes
+over runs, so the case gives each ring operation after them its own
+start cycle.
+
+The two ring operations added for the case are listed below. Their
+expected-value field packs the run length in bits 7 to 4 and HOP in
+bits 3 to 0.
+
+====  ===========  =============================================================
+Code  Name         Action
+====  ===========  =============================================================
+0x07  RUN          Send a run of 1 to 8 bytes: HOP, the address byte as CMD,
+                   DATA, then DATA + 1 onwards. Each byte must return one ring
+                   cycle later, HOP less one and the others unchanged. A run
+                   of three bytes or more may not read this node.
+0x08  RESET_RUN    Hold ``ring_rst_n`` low for 4 ``ring_clk`` cycles and start a
+                   run of 3 to 8 bytes with HOP 0 as it rises. The first two
+                   bytes fall within the reset and return nothing, and the
+                   rest must return unchanged.
+====  ===========  =============================================================
+
+The figures below were measured before and after the corners case and
+with the exclusions that follow.
+
+===============================  ======================  ====================
+Runs                             Lines                   Branches
+===============================  ======================  ====================
+Nine cases                       99.5% (1,430 of 1,437)  97.1% (663 of 683)
+Ten cases                        99.9% (1,436 of 1,437)  99.6% (680 of 683)
+Ten cases, three exclusions      100% (1,434 of 1,434)   100% (678 of 678)
+===============================  ======================  ====================
+
+The points that no input of a run can reach are excluded for the
+reasons below.
+
+=================  =========================  ===================================
+Module             Point                      Reason
+=================  =========================  ===================================
+zbsy_front         counter saturation         The counters saturate after
+                                              65,535 events, far beyond any run.
+zbsy_ring          request held for a high    A request would have to start
+                   acknowledge                while the acknowledge of one that
+                                              a ring reset withdrew is still
+                                              high. At the rated clocks that
+                                              acknowledge falls within a few
+                                              ``clk`` cycles, long before a
+                                              commit frame or reload can start.
+zbsy_sine_rom      default table entry        The index is a step of 0 to 255
+                                              or 256 less such a step, so it
+                                              never exceeds 256.
+=================  =========================  ===================================
+
+With the corners case the ten runs take 0.8 s of simulation together,
+and the mutant bars hold: 29 of 30 caught over all modules and 20 of 20
+in control logic, the survivor being the CORDIC mask of section 4.
+
+6. Scan shift
+=============
+
+The scan chains are checked on the netlist written from the layout's
+DEF, placed or routed, with the kit's behavioural cell models. The kit
+models only its RVT cells, so each LVT and SLVT cell gets a wrapper
+around its RVT twin, written only where Liberty gives both the same
+pins and the same functions. The clock gate and the SRAM use their own
+simulation models. All flops start from random values.
+
+The chains are traced through the netlist from each ``scan_in`` pin,
+following SI through any buffers or inverters to the next flop, until
+``scan_out``. Every SDFH flop must lie on exactly one chain, and the
+lengths must agree with the placement report. Each flop stores SI and
+drives QN, so each link inverts. The chains of the placed netlist are
+listed below. No link holds an inverter, so a chain inverts when its
+length is odd.
+
+===========================  ==========  =====  ================
+Chains                       Clock       Flops  ``scan_out``
+===========================  ==========  =====  ================
+0, 2, 4, 6, 8, 10, 12        clk         640    true
+1, 3, 5, 7, 9, 11, 13, 14    clk         641    inverted
+15                           ring_clk    380    true
+===========================  ==========  =====  ================
+
+The bench holds ``scan_en`` at 1 and both resets inactive, and clocks
+``clk`` and ``ring_clk`` together at 100 MHz. It shifts a random bit
+into each chain on every edge for twice the longest chain plus 64
+edges (1,346), while the functional inputs change at random. After a
+chain of length ``n`` has filled, ``scan_out`` must show the bit shifted
+in ``n - 1`` edges earlier, inverted where the chain inverts, on every
+edge. Every chain must carry more checked bits than it holds, of both
+values.
+
+A copy of the netlist with one SI tied low must fail on that chain
+alone. ``make scan-shift`` writes the netlist, traces the chains and
+runs both. ``GATE_DEF`` and ``GATE_DIR`` select the routed layout, and
+``SCAN_CUT`` the chain and flop to cut. The results on the placed
+netlist are given below.
+
+==========================  =============================================
+Netlist                     Result
+==========================  =============================================
+Placed                      16 chains, 706 to 967 bits checked each, no
+                            mismatch, pass
+SI of flop 300 of chain 7   356 of 706 bits wrong on chain 7, no other
+tied low                    chain wrong, fail as required
+==========================  =============================================
+
+7. Gate-level through bus
+=========================
+
+The through bus is checked on the same netlist and cell models at the
+rated ``clk`` period of 0.941 ns. The bench drives a random word on
+``thru_in_tdata`` and ``thru_in_tvalid`` in every cycle, and from cycle 2
+on requires all 257 bits of ``thru_out_*`` to equal the word of exactly
+two cycles earlier. A ``clk`` reset of 40 cycles and a ``ring_clk`` reset
+fall within the run, which the bus must pass through. ``scan_en`` is 0,
+and the other inputs, ``scan_in`` included, change at random. Every bit
+must carry both values.
+
+A copy of the netlist in which the second-stage flop of one bit takes
+the first stage's input must fail on that bit alone. ``make gate-thru``
+runs both, with ``GATE_DEF`` and ``GATE_DIR`` as in section 6 and
+``THRU_BYPASS`` selecting the bit. The results on the placed netlist are
+given below.
+
+==========================  =============================================
+Netlist                     Result
+==========================  =============================================
+Placed                      2,998 cycles of 257 bits checked, no
+                            mismatch, pass
+Bit 100 bypassing its       1,478 cycles wrong, bit 100 alone, fail as
+first stage                 required
+==========================  =============================================
