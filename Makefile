@@ -34,6 +34,7 @@ FORCE:
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
+-include tests/scan/scan.mk
 
 # --------------------------------------------------------------
 # Continuous integration

@@ -73,7 +73,8 @@
       "+case=commits",
       "+case=edges",
       "+case=rate_offsets",
-      "+case=window"
+      "+case=window",
+      "+case=corners"
     ],
     "timescale": "1ns/1ps"
   },

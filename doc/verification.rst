@@ -182,6 +182,10 @@ window        L = 96 with the largest window (WS 0, WL 128) and the bursts
               WS 0 and WL = 300, and bursts at offsets 120, 200 and 250 of
               200-word slots, which a window of 44 would miss. The first
               three parts each end with an empty 512-word slot (missed).
+corners       Traffic for coverage, given in section 5: saturation of the
+              rate status, the Farrow and the derotator, the refinement's
+              corners, read-only and unmapped registers, ring runs of 1 to
+              8 bytes and a run cut by a ring reset.
 ============  =================================================================
 
 A burst whose hand-off waits for its fill is never dropped at the tap

@@ -66,3 +66,22 @@ reason = "four-phase request and acknowledge of the configuration and status han
 scheme = "qualified"
 from   = ["u_ring.comm_*", "u_config.snapshot_q*"]
 reason = "committed set and status snapshot are held while their request is high and taken after the synchronized request"
+
+# --------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "zbsy_front"
+text   = ["return sum[16] ? 16'hFFFF : sum[15:0];"]
+reason = "the event counters saturate only after 65,535 events, beyond any run of the bench"
+
+[[coverage.exclude]]
+module = "zbsy_ring"
+text   = ["end else if (!cfg_ack_sync) begin"]
+reason = "a request would have to start while the acknowledge of one withdrawn by a ring reset is still high, but at the rated clocks that acknowledge falls within a few clk cycles, before the reset ends and long before a commit frame or reload can start"
+
+[[coverage.exclude]]
+module = "zbsy_sine_rom"
+text   = ["default : value = 11'd0;"]
+reason = "the table index is a step of 0 to 255 or 256 less such a step, so it never exceeds 256"
