@@ -103,8 +103,8 @@ early: $(SYNTH_DIR)/$(DESIGN).v
 early-place: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/place/early -j 4
 
-# Function checks: lock, design, bench and mutants
+# Function checks: lock, design, bench, coverage and mutants
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j 4
 
 .PHONY: early-place signoff-function
