@@ -9,12 +9,15 @@ HANDOFF_MODES   := func shift
 # The corners share the slow corner's Vt mix; the SRAM has one view
 corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIB_FILES))
 
-# Final layout once finished, else the latest stage there is
-PNR_DIR     ?= $(BUILD)/pnr
-HANDOFF_DB  ?= $(firstword $(wildcard $(PNR_DIR)/5_final.odb) $(BUILD)/place/2_place.odb)
-HANDOFF_DEF ?= $(firstword $(wildcard $(PNR_DIR)/5_final.def) $(BUILD)/place/2_place.def)
-CLOCK_DEF   ?= $(firstword $(wildcard $(addprefix $(PNR_DIR)/,5_final.def 4_route.def 3_cts.def)) \
-                 $(BUILD)/place/2_place.def)
+# Latest finished layout, else the placed one; the clock report also
+# takes the routed and clock tree stages
+PNR_DIR       ?= $(BUILD)/pnr
+HANDOFF_STAGE ?= $(basename $(firstword $(wildcard $(PNR_DIR)/6_eco.odb $(PNR_DIR)/5_final.odb) \
+                   $(BUILD)/place/2_place.odb))
+HANDOFF_DB    := $(HANDOFF_STAGE).odb
+HANDOFF_DEF   := $(HANDOFF_STAGE).def
+CLOCK_DEF     ?= $(firstword $(wildcard $(addprefix $(PNR_DIR)/,6_eco.def 5_final.def 4_route.def \
+                   3_cts.def)) $(BUILD)/place/2_place.def)
 
 export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -30,10 +33,11 @@ MODEL_SDC  := $(VIEWS_DIR)/model_sdc
 # Clock report
 # --------------------------------------------------------------
 
-# Extracted parasitics exist for the final layout only; % stands for
-# the corner
-CLOCK_SPEF ?= $(if $(filter $(PNR_DIR)/5_final.def,$(CLOCK_DEF)),$(VIEWS_DIR)/$(DESIGN)_%.spef)
-clock_spef  = $(subst %,$(1),$(CLOCK_SPEF))
+# The views' parasitics serve when the report reads the finished
+# layout; % stands for the corner
+CLOCK_SPEF ?= $(if $(and $(filter $(HANDOFF_DEF),$(CLOCK_DEF)),$(filter $(PNR_DIR)/%,$(CLOCK_DEF))), \
+                $(VIEWS_DIR)/$(DESIGN)_%.spef)
+clock_spef  = $(strip $(subst %,$(1),$(CLOCK_SPEF)))
 
 CLOCK_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_DIR)/clock_$(corner).rpt)
 
