@@ -35,6 +35,7 @@ FORCE:
 -include tools/sim.mk
 -include flow/flow.mk
 -include tests/scan/scan.mk
+-include flow/handoff.mk
 
 # --------------------------------------------------------------
 # Continuous integration
