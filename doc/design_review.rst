@@ -62,9 +62,11 @@ runs named in the last column are those of the top-level testbench.
        new commit until the acknowledge returns, and a reload of the
        committed set after a ``clk`` reset (interface, sections 3.2 and
        4).
-     - Run ``ring_reset`` (ring reset in mid-frame and mid-traffic,
-       output unchanged); run ``commits`` (write during a pending
-       commit); run ``clk_reset`` (reload and first burst after it).
+     - Run ``ring_reset`` (ring reset in mid-traffic, output
+       unchanged); run ``corners`` (ring reset in mid-frame); run
+       ``commits`` (write during a pending commit); run ``clk_reset``
+       (reload, a commit ignored while one is pending, first burst
+       after the reload).
    * - R4
      - medium
      - A commit copied L = 96 into the ``clk`` domain while a burst of
@@ -126,4 +128,5 @@ runs named in the last column are those of the top-level testbench.
        window that reaches ``2(L - 32)`` samples is refused at commit
        (specification, section 4.3; interface, section 3.2).
      - Run ``window`` (largest valid window with the preamble found, and
-       a commit of an invalid window refused and flagged).
+       a commit of an invalid window refused and flagged, the old
+       configuration kept).
