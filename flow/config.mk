@@ -131,3 +131,69 @@ export DETAIL_PLACE_MAX_DISPLACEMENT = 20
 export REPORT_PATH_COUNT   = 10
 export PICTURE_RESOLUTION  = 0.2
 export REPORT_LOOPS        = timing:u_drain.u_timing_acc.pos_q* phase:u_drain.u_phase_acc.phase_q*
+
+# --------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at the fast one, with
+# the same Vt mix. The SRAM has one view, which serves both.
+export CORNERS         = slow fast
+export FAST_LIB_FILES  = $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
+export SHIFT_SDC_FILE  = constraints/$(DESIGN_NAME)_shift.sdc
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+# Clock wires are estimated on M5, which the tree's upper levels take
+export CTS_WIRE_LAYER       = M5
+export CTS_BUF_CELL         = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST         = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                              BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW         = 25
+export MACRO_CLOCK_PIN      = clk
+export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
+export SMALL_TREE_BUFFER    = BUFx4f_ASAP7_75t_L
+export PORT_BUFFER_CELL     = BUFx2_ASAP7_75t_L
+
+# Repair margins from the tree on. With no setup margin, two runs that
+# differed only in three port buffers ended 13 and 30 ps above it once
+# extracted.
+export TREE_SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN       = 10
+export HOLD_BUFFER_PERCENT     = 20
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+
+# Full track capacity. At the platform's 0.25, global routing left 548
+# tracks over on M6 between the banks, where detailed routing had room.
+export ROUTING_LAYER_ADJUSTMENT     = M2-M7 0
+export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# --------------------------------------------------------------
+# Fill and extraction
+# --------------------------------------------------------------
+
+# Fill of each Vt, so that every gap takes the implant beside it
+export FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# --------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------
+
+# The kit has no layout of the SRAM, which stays a black box
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES         = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY   = fakeram_.*
+
+# --------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------
+
+export ECO_ROUNDS       = 2
+export ECO_HOLD_MARGIN  = 5

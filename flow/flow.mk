@@ -1,6 +1,6 @@
 # ==============================================================
 # flow.mk
-# Floorplan and placement stages of the layout
+# Layout stages from floorplan to the final files
 # ==============================================================
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -101,3 +101,123 @@ check-place: $(PLACE_DIR)/2_place.odb
 	  if [ $$sdc_warnings -ne 0 ]; then echo "CHECK-FAIL constraints: $$sdc_warnings warnings while reading"; \
 	    sed -n '/CHECK-SDC-BEGIN/,/CHECK-SDC-END/p' $(PLACE_DIR)/check_place.log | grep -i 'warning\|error' | head; fi; \
 	  test $$status -eq 0 && test $$sdc_warnings -eq 0 && grep -q 'CHECK-PASS' $(PLACE_DIR)/check_place.log
+
+# --------------------------------------------------------------
+# Stages after placement
+# --------------------------------------------------------------
+
+# Each reads the database of the stage before, so that it can be run
+# again on its own
+PNR_DIR   ?= $(BUILD)/pnr
+PLACED_DB ?= $(PLACE_DIR)/2_place.odb
+export PNR_DIR PLACED_DB
+
+PNR_SETUP  := $(SETUP_INPUTS) $(SHIFT_SDC_FILE) flow/corners.tcl flow/reports.tcl
+CTS_INPUTS := $(PLACED_DB) $(PNR_SETUP) flow/cts.tcl
+
+.PHONY: cts route finish gds eco final
+
+cts: $(PNR_DIR)/3_cts.odb
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+$(PNR_DIR)/stamp/cts.sha: $(PLACED_DB) FORCE
+	$(call content_stamp,$@,$(CTS_INPUTS))
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/stamp/cts.sha
+	@mkdir -p $(PNR_DIR)/reports
+	$(PNR_RUN) -log $(PNR_DIR)/3_cts.log flow/cts.tcl || (rm -f $@; exit 1)
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+
+ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(PNR_SETUP) flow/route.tcl
+
+route: $(PNR_DIR)/4_route.odb
+
+$(PNR_DIR)/stamp/route.sha: $(PNR_DIR)/3_cts.odb FORCE
+	$(call content_stamp,$@,$(ROUTE_INPUTS))
+
+$(PNR_DIR)/4_route.odb: $(PNR_DIR)/stamp/route.sha
+	$(PNR_RUN) -log $(PNR_DIR)/4_route.log flow/route.tcl || (rm -f $@; exit 1)
+
+# --------------------------------------------------------------
+# Fill and final database
+# --------------------------------------------------------------
+
+FINISH_INPUTS := $(PNR_DIR)/4_route.odb $(PNR_SETUP) flow/finish.tcl
+
+finish: $(PNR_DIR)/5_final.odb
+
+$(PNR_DIR)/stamp/finish.sha: $(PNR_DIR)/4_route.odb FORCE
+	$(call content_stamp,$@,$(FINISH_INPUTS))
+
+$(PNR_DIR)/5_final.odb: $(PNR_DIR)/stamp/finish.sha
+	$(PNR_RUN) -log $(PNR_DIR)/5_final.log flow/finish.tcl || (rm -f $@; exit 1)
+
+# --------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+MERGE_GDS   = $(PYTHON_EXE) flow/merge_gds.py --tech $(KLAYOUT_TECH_FILE) \
+              --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) \
+              --allow-empty '$(GDS_ALLOW_EMPTY)'
+
+gds: $(PNR_DIR)/5_final.gds
+
+$(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.odb flow/merge_gds.py
+	$(MERGE_GDS) --def $(PNR_DIR)/5_final.def -o $@ || (rm -f $@; exit 1)
+
+# --------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------
+
+ECO_INPUTS := $(PNR_DIR)/5_final.odb $(PNR_SETUP) flow/eco.tcl
+
+eco: $(PNR_DIR)/6_eco.gds
+
+$(PNR_DIR)/stamp/eco.sha: $(PNR_DIR)/5_final.odb FORCE
+	$(call content_stamp,$@,$(ECO_INPUTS))
+
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/stamp/eco.sha
+	$(PNR_RUN) -log $(PNR_DIR)/6_eco.log flow/eco.tcl || (rm -f $@; exit 1)
+
+$(PNR_DIR)/6_eco.gds: $(PNR_DIR)/6_eco.odb flow/merge_gds.py
+	$(MERGE_GDS) --def $(PNR_DIR)/6_eco.def -o $@ || (rm -f $@; exit 1)
+
+# --------------------------------------------------------------
+# Files for sign-off
+# --------------------------------------------------------------
+
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/6_eco.odb
+	cp $(PNR_DIR)/6_eco.def $@
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/6_eco.gds
+	cp $< $@
+
+# --------------------------------------------------------------
+# Routed picture
+# --------------------------------------------------------------
+
+# Signal wires over the cells, before fill; supply nets hidden
+$(PNR_DIR)/layout_route.png: $(PNR_DIR)/4_route.odb
+	printf '%s\n' "read_lef $(TECH_LEF)" \
+	  $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),"read_lef $(lef)") \
+	  "read_def $(PNR_DIR)/4_route.def" \
+	  "save_image -resolution $(PICTURE_RESOLUTION) -display_option {Nets/Power false} \
+	     -display_option {Nets/Ground false} -display_option {Layers/M1 false} \
+	     -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+	     $(abspath $(PNR_DIR))/layout_route_full.png" \
+	  | $(OPENROAD_VIEW) > $(PNR_DIR)/picture.log 2>&1
+	convert $(PNR_DIR)/layout_route_full.png -colors 16 PNG8:$@
+
+route-picture: $(PNR_DIR)/layout_route.png
+	cp $< runs/layout_route.png
+
+.PHONY: route-picture

@@ -1,0 +1,46 @@
+# ==============================================================
+# corners.tcl
+# Views at both corners, and both modes
+# ==============================================================
+
+set_thread_count $::env(NUM_CORES)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+# Functional constraints, then shift mode at both corners, where the
+# chain links from QN to SI are timed for hold. Clock wires are valued
+# after the platform's values are read.
+proc read_modes {} {
+  set_mode func
+  uplevel #0 source flow/constraints.tcl
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  foreach corner $::env(CORNERS) {
+    define_scene shift_$corner -mode shift \
+      -liberty $::env([string toupper $corner]_LIB_FILES)
+  }
+  set_mode func
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  set_propagated_clock [all_clocks]
+}
+
+proc scene_names {} {
+  set names $::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    lappend names shift_$corner
+  }
+  return $names
+}

@@ -1,0 +1,231 @@
+# ==============================================================
+# cts.tcl
+# Clock trees, SRAM clock pins, setup and hold repair
+# ==============================================================
+
+source flow/corners.tcl
+source flow/reports.tcl
+read_db $::env(PLACED_DB)
+set_mode func
+source flow/constraints.tcl
+
+set block [ord::get_db_block]
+
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Buffers of the tree below a net that drive registers, not through a
+# clock gate
+proc free_leaf_drivers {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[lsearch -exact $::env(CTS_BUF_LIST) [$master getName]] >= 0} {
+        set out [[output_pin $inst] getNet]
+        foreach load [$out getITerms] {
+          set sink [[$load getInst] getMaster]
+          if {[$load isInputSignal] && [$sink isSequential] && ![$sink isBlock]
+              && ![string match ICG* [$sink getName]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+        lappend nets $out
+      }
+    }
+  }
+  return $leaves
+}
+
+# --------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------
+
+# A port that switches meets registers, buffers or inverters, never
+# other logic, and repairs must keep its buffers. Setup repair at
+# placement can take a buffer out and leave the port on logic.
+proc port_cell {master} {
+  return [expr {[regexp {^(BUF|INV)} [$master getName]] || [$master isSequential]}]
+}
+
+set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
+set port_cells {}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  set cells {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      lappend cells [$iterm getInst]
+      if {![port_cell [[$iterm getInst] getMaster]]} {
+        set logic 1
+      }
+    }
+  }
+  if {$logic} {
+    puts "cts: [$bterm getName] meets [lmap inst $cells {[$inst getMaster] getName}]"
+    set cells [list [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+      -buffer_name port_buf -net_name port_net]]
+    incr port_buffers
+  }
+  foreach inst $cells {
+    if {![[$inst getMaster] isSequential]} {
+      lappend port_cells $inst
+    }
+  }
+}
+foreach inst $port_cells {
+  $inst setDoNotTouch 1
+}
+puts "cts: $port_buffers ports buffered, [llength $port_cells] port cells kept"
+
+# --------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------
+
+# The builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops. Their pins come off before the tree and are
+# hung on the flop tree once it stands.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(MACRO_MASTER)} continue
+  set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
+  lappend macro_pins $pin [[$pin getNet] getName]
+  $pin disconnect
+}
+
+# --------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------
+
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+clock_tree_synthesis -root_buf $::env(CTS_BUF_CELL) -buf_list $::env(CTS_BUF_LIST) \
+  -max_skew $::env(CTS_MAX_SKEW)
+
+# A clock whose port still drives registers got no tree
+foreach clock [all_clocks] {
+  set net [$block findNet [get_name [get_ports [get_property $clock sources]]]]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    puts "cts: [get_name $clock] drives $registers registers from its port, buffered"
+    insert_buffer -net [$net getName] -buffer_cell $::env(SMALL_TREE_BUFFER) \
+      -buffer_name [get_name $clock]_root -net_name [get_name $clock]_tree
+  }
+}
+
+# --------------------------------------------------------------
+# SRAM clock pins on the flop tree
+# --------------------------------------------------------------
+
+# Each pin gets a buffer of its own beside the nearest leaf buffer of
+# the free branch, on the same parent net, so that it is clocked with
+# the flops and its 25 fF load slows no leaf.
+set added 0
+foreach {pin root} $macro_pins {
+  set leaves [free_leaf_drivers [$block findNet $root]]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach driver $leaves {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set parent [[input_pin $best] getNet]
+  set buffer [odb::dbInst_create $block \
+    [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] macro_clock_buf_$added]
+  set net [odb::dbNet_create $block macro_clock_$added]
+  $net setSigType CLOCK
+  [input_pin $buffer] connect $parent
+  [output_pin $buffer] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s beside %s, %.1f um away" [[$pin getInst] getName] \
+    [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr added
+}
+global_connect
+
+# --------------------------------------------------------------
+# Port budgets on the tree
+# --------------------------------------------------------------
+
+# The budgets count from the mean clock arrival, which the SDC finds
+# once the tree is marked built.
+set ::clock_tree_built 1
+read_modes
+
+estimate_parasitics -placement
+set tree_timing [timing_summary]
+
+# --------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------
+
+# Setup at the slow corner, hold at both corners in both modes. Scan
+# links run straight from QN to SI, and shift mode times them with
+# scan_en at 1.
+repair_design
+repair_timing -setup -setup_margin $::env(TREE_SETUP_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db  $::env(PNR_DIR)/3_cts.odb
+write_def $::env(PNR_DIR)/3_cts.def
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+
+estimate_parasitics -placement
+sta::redirect_file_begin $::env(PNR_DIR)/reports/3_cts.rpt
+puts "area           [area_figures]"
+puts "macro pins     $added on the flop tree"
+puts ""
+puts "after the tree"
+puts -nonewline $tree_timing
+puts "after repair"
+puts -nonewline [timing_summary]
+puts ""
+report_clock_figures
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -format end -group_path_count $::env(REPORT_PATH_COUNT)
+report_checks -path_delay min -format end -group_path_count $::env(REPORT_PATH_COUNT)
+report_checks -path_delay max -path_group clk -fields {slew cap fanout} -digits 1
+sta::redirect_file_end

@@ -1,0 +1,142 @@
+# ==============================================================
+# eco.tcl
+# Fix rounds on the routed design, final database
+# ==============================================================
+
+source flow/corners.tcl
+source flow/reports.tcl
+read_db $::env(PNR_DIR)/5_final.odb
+set ::clock_tree_built 1
+read_modes
+
+set block   [ord::get_db_block]
+set reports $::env(PNR_DIR)/reports
+set result  $::env(PNR_DIR)/6_eco
+
+proc route_signals {} {
+  detailed_route -output_drc $::reports/6_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::result.spef
+  foreach scene [scene_names] {
+    read_spef -corner $scene $::result.spef
+  }
+}
+
+# Setup, hold, slew and load misses in any scene
+proc misses {} {
+  set count 0
+  foreach scene [scene_names] {
+    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+      incr count
+    }
+  }
+  incr count [sta::max_slew_violation_count]
+  incr count [sta::max_capacitance_violation_count]
+  return $count
+}
+
+# Pins, places and cells of each signal net
+proc net_shapes {} {
+  set shapes {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# --------------------------------------------------------------
+# Routed design as it stands
+# --------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches, so that
+# a design with nothing to mend still gives the final files
+write_db  $result.odb
+write_def $result.def
+
+extract
+set start_timing [timing_summary]
+set start_misses [misses]
+set rounds 0
+
+# --------------------------------------------------------------
+# Fix rounds
+# --------------------------------------------------------------
+
+while {[misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
+  incr rounds
+  puts "eco: round $rounds, [misses] scenes and limits miss"
+
+  remove_fillers
+  set before [net_shapes]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(TREE_SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+
+  # Nets whose pins changed or moved are routed afresh
+  set after [net_shapes]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets to route again"
+  global_route -end_incremental
+  route_signals
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  check_fill
+
+  write_db  $result.odb
+  write_def $result.def
+  extract
+}
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+
+drt::check_drc -output_file $reports/6_eco_check.rpt
+
+sta::redirect_file_begin $reports/6_eco.rpt
+puts "rounds         $rounds of $::env(ECO_ROUNDS)"
+puts "area           [area_figures]"
+puts "antennas       [check_antennas]"
+puts "drc markers    [drc_markers $reports/6_eco_check.rpt]"
+puts "wire           [wire_figures]"
+puts ""
+puts "routed design"
+puts -nonewline $start_timing
+puts "after the rounds"
+puts -nonewline [timing_summary]
+puts ""
+report_clock_figures
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -format end -group_path_count $::env(REPORT_PATH_COUNT)
+report_checks -path_delay min -format end -group_path_count $::env(REPORT_PATH_COUNT)
+sta::redirect_file_end
+
+if {[misses] > 0} {
+  puts "eco: [misses] scenes and limits still miss after $rounds rounds"
+}
