@@ -18,9 +18,17 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 1     86297d8    synthesis    -69.0     -7,676    n/a     n/a       n/a    11,063      ``synth_first.rst``
 2     c344426    placement    +12.4     0         n/a     0         n/a    12,223      ``place.rst``
 3     4c8283c    placement    +12.4     0         n/a     0         n/a    12,223      ``place.rst``, section 6
+4     61d0565    clock tree   +29.8     0         +9.9    n/a       n/a    12,605      ``cts.rst``
+5     61d0565    routing      +34.5     0         +8.3    0         0      12,727      ``route.rst``
+6     61d0565    sign-off     +42.2     0         +8.5    0         n/a    12,727      ``route.rst``, section 4
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
 synthesis tool's own timing with fan-out wires and no repair. Run 3
 repeats run 2 with the supply pins of the scan output buffers connected,
 which the placed-design check had found open.
+
+Hold is the worst hold slack at the fast corner (FF) over both modes.
+Run 4 is timed on placement estimates, run 5 on the flow's own
+extraction of the final layout, and run 6 is the sign-off run of the
+slack, electrical and clock checks on the final files.
