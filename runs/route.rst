@@ -136,7 +136,41 @@ the cells kept as instances of the kit's GDS of the LVT, SLVT and RVT
 libraries. The kit has no GDS of ``fakeram_256x64``, so the six SRAMs
 are empty cells in it, black boxes.
 
-6. Open items
+6. Run from the RTL
+===================
+
+Once the RTL clean-up had landed, the whole chain ran once from the RTL
+(``make final`` in an empty build folder) in 4 min 23 s. Synthesis gave
+the same netlist and placement the same database as before, byte for
+byte. The clock tree stage then repaired setup to 29.3 ps instead of
+29.8 ps, and the routed layout ended slightly apart. Rerun from the same
+path, every stage repeats exactly. The runs above read a copy of the
+placed database, while the database in the placement folder, and a
+second copy of it, gave this other repair. The figures of that run are
+listed below.
+
+===================  ==================  ==================
+Figure               Own extraction      Sign-off
+===================  ==================  ==================
+Setup WNS (SS)       +30.4 ps            +40.3 ps
+Hold WNS (FF)        +8.5 ps             +6.1 ps
+Hold WNS (SS)        +22.4 ps            +23.5 ps
+Utilization          56.0%
+Router violations    0
+Overflow             0
+===================  ==================  ==================
+
+The sign-off run passed the same three checks, with a register skew of
+15.1 ps, a port register skew of 6.6 ps and a clock-pin slew of 23.0 ps:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 412 s
+   PASS  slack        36 of 36 items passed, 414 s
+   PASS  clocks       16 of 16 items passed, 1012 s
+   figures: period_ns=0.941 setup_slack_ns=0.040279 hold_slack_ns=0.006143
+
+7. Open items
 =============
 
 - drc and lvs were not run on the GDS, nor the rest of the sign-off.

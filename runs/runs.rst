@@ -21,6 +21,8 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 4     61d0565    clock tree   +29.8     0         +9.9    n/a       n/a    12,605      ``cts.rst``
 5     61d0565    routing      +34.5     0         +8.3    0         0      12,727      ``route.rst``
 6     61d0565    sign-off     +42.2     0         +8.5    0         n/a    12,727      ``route.rst``, section 4
+7     15f1068    routing      +30.4     0         +8.5    0         0      12,717      ``route.rst``, section 6
+8     15f1068    sign-off     +40.3     0         +6.1    0         n/a    12,717      ``route.rst``, section 6
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -31,4 +33,5 @@ which the placed-design check had found open.
 Hold is the worst hold slack at the fast corner (FF) over both modes.
 Run 4 is timed on placement estimates, run 5 on the flow's own
 extraction of the final layout, and run 6 is the sign-off run of the
-slack, electrical and clock checks on the final files.
+slack, electrical and clock checks on the final files. Runs 7 and 8
+repeat them from the RTL after its clean-up.
