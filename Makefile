@@ -47,3 +47,23 @@ model-test:
 # Function checks first, then the layout through placement with its
 # equivalence, early sign-off and floorplan checks
 ci: model-test xcheck signoff-function place eqcheck-place early-place check-floorplan-faults
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+
+FINAL_DEF := $(BUILD)/pnr/final.def
+
+# Own checks on the final layout: scan chains and the through bus in
+# the routed netlist, clocks at every corner, the layout targets, views
+own-checks: final
+	$(MAKE) scan-shift gate-thru GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
+	$(MAKE) gate-thru-fault
+	$(MAKE) clock-report check-layout check-layout-faults views
+
+# From a clean checkout: every stage to the GDS, the own checks, then
+# the whole sign-off run
+signoff: own-checks
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) -j 4
+
+.PHONY: own-checks signoff

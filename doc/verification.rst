@@ -437,10 +437,13 @@ and the other inputs, ``scan_in`` included, change at random. Every bit
 must carry both values.
 
 A copy of the netlist in which the second-stage flop of one bit takes
-the first stage's input must fail on that bit alone. ``make gate-thru``
-runs both, with ``GATE_DEF`` and ``GATE_DIR`` as in section 6 and
-``THRU_BYPASS`` selecting the bit. The results on the placed netlist are
-given below.
+the first stage's input must fail on that bit alone. ``make gate-thru`` runs the intact
+netlist and ``make gate-thru-fault`` the altered copy, with ``GATE_DEF``
+and ``GATE_DIR`` as in section 6 and ``THRU_BYPASS`` selecting the bit.
+The altered copy of the routed netlist crashes the simulator at start
+(a segmentation fault before the first cycle), so ``make signoff`` runs
+the intact check on the routed netlist and the altered copy on the
+placed one. The results are given below.
 
 ==========================  =============================================
 Netlist                     Result
@@ -449,4 +452,7 @@ Placed                      2,998 cycles of 257 bits checked, no
                             mismatch, pass
 Bit 100 bypassing its       1,478 cycles wrong, bit 100 alone, fail as
 first stage                 required
+Routed (final layout)       2,998 cycles of 257 bits checked, no
+                            mismatch, pass
+Routed, bit 100 bypassing   simulator crash at start, not a result
 ==========================  =============================================

@@ -19,8 +19,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Only M9 reaches the die edge, so the block's supply pins are on M9 alone
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_MESH_WIDTH) \
-  -pitch $::env(PDN_MESH_PITCH) -offset 2.0 -extend_to_boundary
+  -pitch $::env(PDN_MESH_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) \
   -pitch $::env(PDN_MESH_PITCH) -offset 2.0 -extend_to_boundary
 

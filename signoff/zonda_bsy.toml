@@ -52,12 +52,6 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each into a two-stage synchronizer of its domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "in scan shift the reset pins are held inactive and the synchronizer flops shift through their scan inputs"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.cfg_req_q", "u_config.cfg_ack_q", "u_config.sts_req_q", "u_ring.sts_ack_q"]
 reason = "four-phase request and acknowledge of the configuration and status handshakes"
