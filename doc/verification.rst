@@ -454,5 +454,8 @@ Bit 100 bypassing its       1,478 cycles wrong, bit 100 alone, fail as
 first stage                 required
 Routed (final layout)       2,998 cycles of 257 bits checked, no
                             mismatch, pass
-Routed, bit 100 bypassing   simulator crash at start, not a result
+Routed, bit 100 bypassing   simulator crash at start, not a result;
+                            built once by hand with Verilator in place of
+                            the simulator: 1,483 cycles wrong, bit 100
+                            alone, fail as required
 ==========================  =============================================
