@@ -65,5 +65,12 @@ own-checks: final
 # the whole sign-off run
 signoff: own-checks
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) -j 4
+	$(MAKE) loop-report
 
-.PHONY: own-checks signoff
+# Worst path of each accumulator loop at SS, on sign-off's extraction
+loop-report:
+	LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef \
+	  openroad -no_splash -exit scripts/loop_report.tcl > $(BUILD)/pnr/reports/loops.rpt 2>&1
+	grep -E '^loop|slack' $(BUILD)/pnr/reports/loops.rpt
+
+.PHONY: own-checks signoff loop-report

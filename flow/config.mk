@@ -87,6 +87,7 @@ export PDN_TCL            = flow/pdn.tcl
 export PDN_PIN_LAYER      = M9
 export PDN_MESH_PITCH     = 10.8
 export PDN_MESH_WIDTH     = 1.6
+export PDN_M7_WIDTH       = 0.544
 export PDN_V6_CUT_PITCH   = 0.078
 export PDN_V8_CUT_PITCH   = 0.114
 
