@@ -505,8 +505,11 @@ Utilization         52.8% at the start
 
 Samples and the through bus enter on the west edge, symbols and the
 through bus leave on the east edge, and the ring, ``slot_start``, resets,
-scan and clocks are on the north edge. Signals use M1 to M7, M8 and M9
-carry the power mesh and the supply pins. Each column's read data leaves
+scan and clocks are on the north edge. Signals use M1 to M7. The power
+grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
+10.8 um and an M8 and M9 mesh of 1.6 um straps at 10.8 um, and the
+supply pins are on M9 alone. The SRAMs' M4 supply bars meet the M5
+straps. Each column's read data leaves
 its channel eastward on M6, the only horizontal layer over the macros.
 The 257 through-bus wires take M4 and M6 in bands north and south of the
 columns, kept free of cells by placement blockages.
