@@ -88,15 +88,15 @@ from the finished database.
 Slack from the stage's own extraction and from the sign-off run
 (``--only slack,electrical,clocks``) on the final files is listed below.
 
-===================  ==================  ==================
-Figure               Own extraction      Sign-off
-===================  ==================  ==================
-Setup WNS (SS)       +34.5 ps            +42.2 ps
-Setup TNS (SS)       0.0 ps              0
-Hold WNS (FF)        +8.3 ps             +8.5 ps
-Hold WNS (SS)        +20.4 ps            +21.2 ps
-Mean ``clk`` arrival 240.2 ps (SS)       240.9 ps (SS)
-===================  ==================  ==================
+=====================  ==================  ==================
+Figure                 Own extraction      Sign-off
+=====================  ==================  ==================
+Setup WNS (SS)         +34.5 ps            +42.2 ps
+Setup TNS (SS)         0.0 ps              0
+Hold WNS (FF)          +8.3 ps             +8.5 ps
+Hold WNS (SS)          +20.4 ps            +21.2 ps
+Mean ``clk`` arrival   240.2 ps (SS)       240.9 ps (SS)
+=====================  ==================  ==================
 
 The sign-off run passed all three checks:
 

@@ -23,6 +23,9 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 6     61d0565    sign-off     +42.2     0         +8.5    0         n/a    12,727      ``route.rst``, section 4
 7     15f1068    routing      +30.4     0         +8.5    0         0      12,717      ``route.rst``, section 6
 8     15f1068    sign-off     +40.3     0         +6.1    0         n/a    12,717      ``route.rst``, section 6
+9     d153664    sign-off     +40.3     0         +6.1    0         214    12,717      ``signoff_first.rst``
+10    fed9ebc    routing      +29.7     0         +6.5    0         0      12,726      ``route.rst``
+11    fed9ebc    sign-off     +37.3     0         +7.5    0         0      12,726      ``signoff_pass.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -34,4 +37,8 @@ Hold is the worst hold slack at the fast corner (FF) over both modes.
 Run 4 is timed on placement estimates, run 5 on the flow's own
 extraction of the final layout, and run 6 is the sign-off run of the
 slack, electrical and clock checks on the final files. Runs 7 and 8
-repeat them from the RTL after its clean-up.
+repeat them from the RTL after its clean-up. Run 9 is the first whole
+sign-off run, on the grid with the supply pins on M9 alone, and its DRC
+count is that of the two rules it failed. Run 10 is the layout with M7
+straps in the grid, and run 11 the whole sign-off run on it, which
+passed. The DRC count of the routing runs is the router's own.

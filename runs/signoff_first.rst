@@ -12,7 +12,7 @@ Zonda-BSY First Whole Sign-off Run
 ======
 
 ``signoff run signoff/zonda_bsy.toml`` ran whole on the final layout of
-the rebuilt chain (supply pins on M9 alone), in both modes at the SS, TT
+commit d153664 (supply pins on M9 alone), in both modes at the SS, TT
 and FF corners, on four cores. It took 54 minutes, most of it in the
 equivalence, the mutants and the DRC deck. The verdict was FAIL on
 three checks, and 26 checks passed.
