@@ -30,7 +30,7 @@ export SYNTH_LIBS PORT_LIB
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: synth eqcheck eqcheck-place early
+.PHONY: synth equivalence equivalence-place early
 
 # --------------------------------------------------------------
 # Synthesis
@@ -54,7 +54,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/stamp/synth.sha
 # Equivalence
 # --------------------------------------------------------------
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 # eqcheck refuses paths through links, so it runs in the real folder.
 # Only exit 0 is a proof: 2 (no answer) fails as well.
@@ -89,7 +89,7 @@ $(EQ_PLACE_DIR)/pass: $(PLACED_DEF) $(SYNTH_DIR)/$(DESIGN).v
 	  status=$$?; grep -h 'Verdict' run.log; exit $$status
 	@touch $@
 
-eqcheck-place: $(EQ_PLACE_DIR)/pass
+equivalence-place: $(EQ_PLACE_DIR)/pass
 
 # --------------------------------------------------------------
 # Early sign-off
