@@ -47,3 +47,39 @@ xcheck: $(RTL_FILES) $(SIM_MODELS) tb/zbsy_x_tb.sv
 	$(POPPY) sim -f $(SIM_DIR)/xcheck.f --top zbsy_x_tb +period_ns=$(PERIOD_NS) > $(SIM_DIR)/xcheck.log 2>&1; \
 	  status=$$?; last=$$(tail -1 $(SIM_DIR)/xcheck.log); tail -2 $(SIM_DIR)/xcheck.log; \
 	  test $$status -eq 0 && test "$$last" = "BENCH PASS"
+
+# --------------------------------------------------------------
+# Commit timing bench
+# --------------------------------------------------------------
+
+COMMIT_DIR := $(BUILD)/unit/commit
+COMMIT_TB  := tests/unit/commit/tb_commit.sv
+COMMIT_RTL := $(addprefix rtl/,zbsy_pkg.sv zbsy_sync2.sv zbsy_reset_sync.sv zbsy_ring.sv \
+                zbsy_recip.sv zbsy_ingest.sv)
+COMMIT_SIM := $(POPPY) sim --timescale 1ns/1fs --top tb_commit
+
+.PHONY: unit-commit unit-commit-fault
+
+unit-commit:
+	@mkdir -p $(COMMIT_DIR)
+	printf '%s\n' $(COMMIT_RTL) rtl/zbsy_config.sv $(COMMIT_TB) > $(COMMIT_DIR)/good.f
+	$(COMMIT_SIM) -f $(COMMIT_DIR)/good.f > $(COMMIT_DIR)/good.log 2>&1; \
+	  status=$$?; last=$$(tail -1 $(COMMIT_DIR)/good.log); \
+	  grep -E '^(check|d |commit bench)' $(COMMIT_DIR)/good.log; echo "$$last"; \
+	  test $$status -eq 0 && test "$$last" = "BENCH PASS"
+
+# Passes only when the bench rejects the copy with RD loaded late
+unit-commit-fault:
+	@mkdir -p $(COMMIT_DIR)
+	$(PYTHON) tests/unit/commit/split_load.py rtl/zbsy_config.sv $(COMMIT_DIR)/zbsy_config_split.sv
+	printf '%s\n' $(COMMIT_RTL) $(COMMIT_DIR)/zbsy_config_split.sv $(COMMIT_TB) > $(COMMIT_DIR)/fault.f
+	$(COMMIT_SIM) -f $(COMMIT_DIR)/fault.f > $(COMMIT_DIR)/fault.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'latched pair L' $(COMMIT_DIR)/fault.log; then \
+	    grep -m 3 'latched pair L' $(COMMIT_DIR)/fault.log; \
+	    grep -E '^(check|commit bench)' $(COMMIT_DIR)/fault.log; \
+	    echo "unit-commit-fault: split load caught"; \
+	  else \
+	    tail -5 $(COMMIT_DIR)/fault.log; \
+	    echo "unit-commit-fault: split load NOT caught (exit $$status)"; exit 1; \
+	  fi
