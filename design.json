@@ -74,7 +74,8 @@
       "+case=edges",
       "+case=rate_offsets",
       "+case=window",
-      "+case=corners"
+      "+case=corners",
+      "+case=carrier_range"
     ],
     "timescale": "1ns/1ps"
   },

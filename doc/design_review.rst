@@ -130,3 +130,55 @@ runs named in the last column are those of the top-level testbench.
      - Run ``window`` (largest valid window with the preamble found, and
        a commit of an invalid window refused and flagged, the old
        configuration kept).
+
+2. Second review
+================
+
+A second reading of the plan and the requirements raised the cases
+below. Each was then run on the design as it stood, with the result in
+the third column.
+
+.. list-table:: Second review findings
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Case and result on the design
+     - Resolution
+     - Covered by
+   * - R9
+     - high
+     - The phase advance between the unique words is known only modulo
+       one turn, and no carrier range was stated at the interface. At
+       L = 1,024 and a 1.5 MHz offset the true advance of 0.70 turn is
+       read as -0.30 turn. In the reference model the phase step comes
+       out as -5,065 for a true 11,843 (2^-24 turn), and 749 of 1,024
+       symbols decode wrongly, while the burst is tagged as good.
+     - The carrier range is stated as 0.45/D turn a symbol, 0.964 MHz
+       at L = 1,024 (interface, section 2; specification, section 5.4),
+       and the case generator refuses a burst beyond it. No coarse
+       estimate was added. From 32 known symbols the Cramer-Rao bound
+       on the frequency is 6.8e-4 turn a symbol at an Es/N0 of 10 dB,
+       wider than the half turn over 992 symbols (5.0e-4) that it would
+       have to resolve, so it could not widen the range reliably. The
+       design is unchanged.
+     - Run ``carrier_range`` (L = 1,024 and L = 96 at 0.97 and 0.99 of
+       the range, both signs, checked bit-exact and decoded without a
+       symbol error); model tests ``CarrierRange`` (1.5 MHz decodes
+       wrongly and its phase step is off by one turn over D).
+   * - R10
+     - high
+     - If ``RD`` were computed after the active set loads, a slot that
+       opens in between would pair the new L with the old ``RD`` (L =
+       1,024 with the ``RD`` of L = 96), and likewise after a ``clk``
+       reset before the first ``RD`` is ready. The design computes
+       ``RD`` before the load and loads the set and ``RD`` in one cycle,
+       and ENABLE is 0 from reset until the reload. The directed test
+       found no mismatched pair.
+     - Already handled. The rule is now stated in the specification,
+       section 5.3, and the design is unchanged.
+     - Commit testbench, ``make unit-commit`` (a fill opened in every cycle around
+       each load, L alternating between 96 and 1,024, and a ``clk``
+       reset with ``slot_start`` in every cycle), which fails on a copy
+       of the design that loads ``RD`` after the set.

@@ -62,6 +62,29 @@ through bus has no reset and no clock gate, and keeps flowing through a
 reset of either domain. Its value in the first two cycles after power-up
 is unknown.
 
+The carrier of each burst may lie at most ``0.45 / D`` turn a symbol
+from the nominal frequency, with ``D = L - 32``. The table below gives
+the range for some burst lengths at the nominal 2.125 Gbaud.
+
+=====  ===  ===============  ======================
+L      D    Turn per symbol  Offset, plus or minus
+=====  ===  ===============  ======================
+96     64   7.03e-3          14.9 MHz
+128    96   4.69e-3          9.96 MHz
+256    224  2.01e-3          4.27 MHz
+512    480  9.38e-4          1.99 MHz
+1,024  992  4.54e-4          0.964 MHz
+=====  ===  ===============  ======================
+
+The estimator measures the carrier from the phase advance between the
+two unique words, which is known only modulo one turn (specification,
+section 5.4). The range keeps 0.05 turn of the half-turn limit for the
+error of the two phase measurements. A burst beyond the range is
+derotated with a phase step that is wrong by one turn over ``D``
+symbols, so most of its symbols are wrong. This cannot be detected from
+the two unique words, and the burst is tagged like any other, so the
+carrier must be held within the range ahead of the block.
+
 3. Configuration ring
 =====================
 
@@ -188,8 +211,9 @@ edge ``A + 2``, and the active set returns to its defaults (ENABLE 0).
 A burst being drained is abandoned and never resumed. After the reset
 the ``clk`` domain sets a reload request in its status, and the ring
 domain answers it with a commit of the unchanged committed set. Until
-that commit arrives, about 6 ``ring_clk`` cycles and 40 ``clk`` cycles
-after edge ``B + 2``, ENABLE is 0 and every ``slot_start`` is ignored.
+that commit arrives, about 60 ``clk`` cycles after edge ``B + 2`` at the
+rated clocks, ENABLE is 0 and every ``slot_start`` is ignored. The
+commit testbench of the verification plan measured 44 to 57 cycles.
 The through bus is not affected.
 
 4.3 ``ring_clk`` reset alone

@@ -290,8 +290,13 @@ i    A(i)     i    A(i)   i    A(i)   i    A(i)
 --------------
 
 ``RD = floor((2^25 + D) / (2D))``, the reciprocal of ``D = L - 32``
-rounded to 2^-24, is computed whenever the active set is loaded. Its
-reset value is 16913, for the default ``L`` of 1,024.
+rounded to 2^-24, is computed from each set that arrives from the ring
+domain before that set is loaded. The set and ``RD`` enter the active
+set in the same cycle (interface specification, section 3.2), so a fill
+that opens in any cycle latches an ``L`` and ``RD`` that belong
+together. The reset value of ``RD`` is 16913, for the default ``L`` of
+1,024, and no fill opens after a reset until the reload has loaded the
+committed set, because ENABLE resets to 0.
 
 5.4 Hand-off to the drain
 -------------------------
@@ -312,7 +317,10 @@ Symbol ``s`` (0 to ``L - 1``) lies at ``P(s) = start + s T`` with phase
 ``PH(s) = (phi0 + s dphi) mod 2^24``. The phase at the preamble
 correlation is taken to be that of the preamble's middle, 15.5 symbols
 after symbol 0. The frequency range that the estimate follows without
-wrapping is ``|dphi| < 2^23 / D`` per symbol.
+wrapping is ``|dphi| < 2^23 / D`` per symbol. The carrier range of the
+interface specification, section 2, keeps a tenth of it for the error of
+``phi_p`` and ``phi_q``. Beyond the range, ``dphi`` is wrong by
+``2^24 / D``, one turn over the ``D`` symbols between the unique words.
 
 The burst is dropped (section 2.3) when the first tap of symbol 0 lies
 below -4 or the last tap of symbol ``L - 1`` lies above ``LAST``, with

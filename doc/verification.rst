@@ -90,103 +90,111 @@ Every case begins with a ``clk`` reset, programs the whole working set
 and commits it, and ends with a wait and reads of both bytes of
 DET_COUNT, MISS_COUNT and DROP_COUNT, the ``LAST_*`` registers and
 STATUS. Every burst that the model drains is decoded back to its
-transmitted symbols without a symbol error. The generator also checks
+transmitted symbols without a symbol error. The generator refuses a
+burst whose carrier lies beyond the range of the interface
+specification, section 2. Only the model's own test of the wrap beyond
+that range builds one. The generator also checks
 that each commit starts in the cycle its operation gives, even with
 ring operations twice as slow as nominal, and that no ``slot_start``
 follows within 300 cycles.
 
 The cases and what each covers are listed below.
 
-============  =================================================================
-Case          Covers
-============  =================================================================
-workload      Ten back-to-back 512-cycle slots with L = 1,024 at offset 0,
-              fractional timing within 0.45 sample of either sign,
-              symbol-rate offsets up to 350 ppm of either sign and carrier
-              offsets up to 3 x 10^-4 turn per symbol. The drains run back
-              to back, two symbols in every cycle. Info line 2 is 10,240.
-short_slots   26 back-to-back 48-cycle slots with L = 96, the no-drop limit
-              of section 2.4 of the specification with no cycle to spare.
-              Rate offsets reach 2,000 ppm and carrier offsets 3 x 10^-3
-              turn per symbol. Every symbol is checked.
-overrun       Four 300-word slots with L = 1,024, each burst dropped because
-              its postamble lies beyond the after-edge word. Then three
-              slots A, B and C, where C is cut after 30 words by a
-              ``slot_start`` at A + 1,054 that finds no idle buffer. Further
-              ``slot_start`` pulses at A + 1,069 (dropped), A + 1,070 (opens
-              C's buffer, idle from its after-edge word plus 16), A + 1,071
-              (dropped, and the one-word fill it ends is missed) and
-              A + 1,072 (opens A's buffer, idle from t0 + B). Three normal
-              slots follow.
-clk_reset     L = 256 with a new unique word. A ``clk`` reset in a fill,
-              one between ``t_last`` and the hand-off, and one 40 beats into
-              a drain. After each, ``slot_start`` with ``smp_tvalid`` in the
-              last cycle of the reset and in the first accepted cycle (edge
-              B + 2), both ignored because ENABLE is 0 until the reload.
-              After the first reset the inputs stay idle, so the first burst,
-              whose first taps reach samples -2 and -1, reads the word
-              accepted at edge B + 2 as its before-edge word. Traffic after
-              each reload runs with the committed L and unique word. The
-              third reset lasts 400 cycles, and during it the set is
-              committed again, L = 512 is written and a second commit
-              follows at once. PENDING stays 1 until the reset ends, so the
-              second commit is ignored and the reload brings back L = 256.
-ring_reset    L = 512, window 4 to 51, threshold 0x0B00 and a new unique
-              word, bursts at offset 4 of 258-word slots. A ring reset during
-              a drain and another during a fill, the second after a length
-              was written but not committed. The working set and STATUS read
-              back their defaults, and all 16 bursts are drained with the
-              active set kept. A write of LEN with HOP 1 must leave LEN at
-              its default, and a read with HOP 3 must return its DATA
-              unchanged.
-commits       Commits of a new L and unique word arriving in a fill (L from
-              512 to 256), in a wait queued behind a longer drain (256 to
-              384) and in a drain (384 to 512). Each takes effect from the
-              first slot opened after it, and the slot open at the time keeps
-              the old set. A commit followed at once by writes of the whole
-              unique word, without WAIT_IDLE. The next bursts use the
-              committed word, and the written word reads back from the
-              working set.
-edges         L = 96 in 56-word slots (LAST = 227). A burst at offset 34
-              whose postamble ends in the after-edge word (drained), one at
-              offset 36 whose last tap lies on sample 228 (dropped at the tap
-              check), one at offset 40, a word too late (dropped), a slot
-              without a burst (missed), a 30-word slot cut by ``slot_start``
-              (dropped) and a 60-word slot closed after its burst (drained).
-              Then two short bursts in long slots, each handed off at
-              ``a_e + 2`` with ``t0 = a_e + 5``. The first (L = 96) lies at
-              offset 2 of a 300-word slot and is followed by a normal slot
-              and an empty 512-word slot (missed). After a commit of
-              L = 256 the second lies at offset 3 of a 512-word slot, a
-              commit of L = 96 arrives in that fill, and the next slot's
-              burst queues 37 cycles behind the 128-beat drain. L = 1,024
-              is then committed while a 56-word slot pauses for 1,500
-              cycles before its last six words. A burst of that length
-              fills the next 512-word slot, which pauses for 1,100 cycles
-              after its first word, and L = 96 is committed during the
-              pause. Two 48-word slots follow with carrier offsets of +6
-              and -6 x 10^-4 turn per symbol, and the ``slot_start`` that
-              ends the second finds no idle buffer. Both short bursts wait
-              behind the 512-beat drain, and the second is handed off
-              before the first starts, so each must keep its own phase
-              step.
-rate_offsets  L = 1,024 at 420 and 380 ppm and L = 256 at 1,800 and
-              1,500 ppm, each of both signs. The bursts lie at offset 1, so
-              the position crosses a whole sample within the burst and the
-              window moves by 0 or 2 words in one beat.
-window        L = 96 with the largest window (WS 0, WL 128) and the bursts
-              at its start. A commit of WL = 129 with a new unique word is
-              refused (STATUS 0x02), and the next bursts are found with the
-              old word. A valid commit (WS 32, WL 96, the new word) clears
-              REFUSED, and its bursts lie at offset 32. Then L = 256 with
-              WS 0 and WL = 300, and bursts at offsets 120, 200 and 250 of
-              200-word slots, which a window of 44 would miss. The first
-              three parts each end with an empty 512-word slot (missed).
-corners       Traffic for coverage, given in section 5: saturation of the
-              rate status, the Farrow and the derotator, the refinement's
-              corners, read-only and unmapped registers, ring runs of 1 to
-              8 bytes and a run cut by a ring reset.
-============  =================================================================
+==============  =================================================================
+Case            Covers
+==============  =================================================================
+workload        Ten back-to-back 512-cycle slots with L = 1,024 at offset 0,
+                fractional timing within 0.45 sample of either sign,
+                symbol-rate offsets up to 350 ppm of either sign and carrier
+                offsets up to 3 x 10^-4 turn per symbol. The drains run back
+                to back, two symbols in every cycle. Info line 2 is 10,240.
+short_slots     26 back-to-back 48-cycle slots with L = 96, the no-drop limit
+                of section 2.4 of the specification with no cycle to spare.
+                Rate offsets reach 2,000 ppm and carrier offsets 3 x 10^-3
+                turn per symbol. Every symbol is checked.
+overrun         Four 300-word slots with L = 1,024, each burst dropped because
+                its postamble lies beyond the after-edge word. Then three
+                slots A, B and C, where C is cut after 30 words by a
+                ``slot_start`` at A + 1,054 that finds no idle buffer. Further
+                ``slot_start`` pulses at A + 1,069 (dropped), A + 1,070 (opens
+                C's buffer, idle from its after-edge word plus 16), A + 1,071
+                (dropped, and the one-word fill it ends is missed) and
+                A + 1,072 (opens A's buffer, idle from t0 + B). Three normal
+                slots follow.
+clk_reset       L = 256 with a new unique word. A ``clk`` reset in a fill,
+                one between ``t_last`` and the hand-off, and one 40 beats into
+                a drain. After each, ``slot_start`` with ``smp_tvalid`` in the
+                last cycle of the reset and in the first accepted cycle (edge
+                B + 2), both ignored because ENABLE is 0 until the reload.
+                After the first reset the inputs stay idle, so the first burst,
+                whose first taps reach samples -2 and -1, reads the word
+                accepted at edge B + 2 as its before-edge word. Traffic after
+                each reload runs with the committed L and unique word. The
+                third reset lasts 400 cycles, and during it the set is
+                committed again, L = 512 is written and a second commit
+                follows at once. PENDING stays 1 until the reset ends, so the
+                second commit is ignored and the reload brings back L = 256.
+ring_reset      L = 512, window 4 to 51, threshold 0x0B00 and a new unique
+                word, bursts at offset 4 of 258-word slots. A ring reset during
+                a drain and another during a fill, the second after a length
+                was written but not committed. The working set and STATUS read
+                back their defaults, and all 16 bursts are drained with the
+                active set kept. A write of LEN with HOP 1 must leave LEN at
+                its default, and a read with HOP 3 must return its DATA
+                unchanged.
+commits         Commits of a new L and unique word arriving in a fill (L from
+                512 to 256), in a wait queued behind a longer drain (256 to
+                384) and in a drain (384 to 512). Each takes effect from the
+                first slot opened after it, and the slot open at the time keeps
+                the old set. A commit followed at once by writes of the whole
+                unique word, without WAIT_IDLE. The next bursts use the
+                committed word, and the written word reads back from the
+                working set.
+edges           L = 96 in 56-word slots (LAST = 227). A burst at offset 34
+                whose postamble ends in the after-edge word (drained), one at
+                offset 36 whose last tap lies on sample 228 (dropped at the tap
+                check), one at offset 40, a word too late (dropped), a slot
+                without a burst (missed), a 30-word slot cut by ``slot_start``
+                (dropped) and a 60-word slot closed after its burst (drained).
+                Then two short bursts in long slots, each handed off at
+                ``a_e + 2`` with ``t0 = a_e + 5``. The first (L = 96) lies at
+                offset 2 of a 300-word slot and is followed by a normal slot
+                and an empty 512-word slot (missed). After a commit of
+                L = 256 the second lies at offset 3 of a 512-word slot, a
+                commit of L = 96 arrives in that fill, and the next slot's
+                burst queues 37 cycles behind the 128-beat drain. L = 1,024
+                is then committed while a 56-word slot pauses for 1,500
+                cycles before its last six words. A burst of that length
+                fills the next 512-word slot, which pauses for 1,100 cycles
+                after its first word, and L = 96 is committed during the
+                pause. Two 48-word slots follow with carrier offsets of +6
+                and -6 x 10^-4 turn per symbol, and the ``slot_start`` that
+                ends the second finds no idle buffer. Both short bursts wait
+                behind the 512-beat drain, and the second is handed off
+                before the first starts, so each must keep its own phase
+                step.
+rate_offsets    L = 1,024 at 420 and 380 ppm and L = 256 at 1,800 and
+                1,500 ppm, each of both signs. The bursts lie at offset 1, so
+                the position crosses a whole sample within the burst and the
+                window moves by 0 or 2 words in one beat.
+window          L = 96 with the largest window (WS 0, WL 128) and the bursts
+                at its start. A commit of WL = 129 with a new unique word is
+                refused (STATUS 0x02), and the next bursts are found with the
+                old word. A valid commit (WS 32, WL 96, the new word) clears
+                REFUSED, and its bursts lie at offset 32. Then L = 256 with
+                WS 0 and WL = 300, and bursts at offsets 120, 200 and 250 of
+                200-word slots, which a window of 44 would miss. The first
+                three parts each end with an empty 512-word slot (missed).
+corners         Traffic for coverage, given in section 5: saturation of the
+                rate status, the Farrow and the derotator, the refinement's
+                corners, read-only and unmapped registers, ring runs of 1 to
+                8 bytes and a run cut by a ring reset.
+carrier_range   L = 1,024 with carrier offsets at 0.99 and 0.97 of the stated
+                range (0.954 and 0.935 MHz at 2.125 Gbaud) of both signs and
+                one random within it, then L = 96 at 0.99, 0.97 and 0.5 of
+                its range (up to 14.8 MHz) of both signs. Every symbol is
+                checked.
+==============  =================================================================
 
 A burst whose hand-off waits for its fill is never dropped at the tap
 check, because its postamble ends at least four samples before ``LAST``
@@ -197,30 +205,70 @@ self-checks, which force it.
 The figures of the generated cases are given below. Beats are the
 expected output beats, and the counters are the values read at the end.
 
-============  =======  ======  =========  ==========  ==========
-Case          Cycles   Beats   DET_COUNT  MISS_COUNT  DROP_COUNT
-============  =======  ======  =========  ==========  ==========
-workload      13,144   5,120   10         0           0
-short_slots   8,973    1,248   26         0           0
-overrun       11,832   2,560   5          1           8
-clk_reset     13,275   936     3          0           0
-ring_reset    14,129   4,096   16         0           0
-commits       18,841   2,816   14         0           0
-edges         15,923   1,168   13         2           4
-rate_offsets  11,701   2,560   8          0           0
-window        15,813   864     13         3           0
-============  =======  ======  =========  ==========  ==========
+==============  =======  ======  =========  ==========  ==========
+Case            Cycles   Beats   DET_COUNT  MISS_COUNT  DROP_COUNT
+==============  =======  ======  =========  ==========  ==========
+workload        13,144   5,120   10         0           0
+short_slots     8,973    1,248   26         0           0
+overrun         11,832   2,560   5          1           8
+clk_reset       13,275   936     3          0           0
+ring_reset      14,129   4,096   16         0           0
+commits         18,841   2,816   14         0           0
+edges           15,923   1,168   13         2           4
+rate_offsets    11,701   2,560   8          0           0
+window          15,813   864     13         3           0
+corners         18,063   432     9          1           0
+carrier_range   11,989   2,848   11         0           0
+==============  =======  ======  =========  ==========  ==========
 
 The self-checks of the model run every case again from its
 ``stim.hex`` and ``ring.hex`` and compare the result with its
 ``expect.hex`` and expected reads.
+
+3.1 Commit timing
+-----------------
+
+The cases place commits far from every ``slot_start``, so a unit
+testbench covers the cycles around each load of the active set. It
+connects the ring node, the configuration unit, both reset synchronizers
+and the sample ingest as the top level does, and releases each buffer in
+the cycle after its fill closes, so that a fill opens in every cycle
+with ``slot_start``. Sixteen commits alternate L mostly between 96 and
+1,024 at varying phases of ``ring_clk``, with ``slot_start`` in every
+cycle from well before the request arrives to well after the load.
+Three ``clk`` resets follow with ``slot_start`` in every cycle before
+and after the release. It checks the following.
+
+- At every edge out of reset, the active ``RD`` is that of the active
+  ``L``, and the active set is one committed set.
+- At every fill opening, the latched ``L`` and ``RD`` belong together,
+  ``L`` is that of the set before or after the commit, and the latched
+  set equals the active set.
+- During and after a ``clk`` reset, no fill opens before the reload, and
+  the first fill after it latches the committed set.
+
+``make unit-commit`` runs it, and ``make unit-commit-fault`` runs it on
+a copy of the configuration unit that loads the set at the first sight
+of the request and ``RD`` only when the divider is done. The results of
+both runs on the RTL of commit fed9ebc, unchanged since, are given
+below.
+
+=====================================  =============  ==============
+Check                                  Design         Copy, late RD
+=====================================  =============  ==============
+Active ``RD`` of active ``L``          15,325 pass    380 fail
+Latched ``RD`` of latched ``L``        3,262 pass     380 fail
+No fill before the reload              47 pass        60 fail
+All checks                             40,506 pass    820 fail
+Fills within 3 cycles of a load        117 of 117
+=====================================  =============  ==============
 
 4. Mutants
 ==========
 
 The sign-off mutant check changes one bit of the RTL at a time (an
 operator, condition, constant or register bit, inverted or stuck, or a
-lost reset) and runs the nine cases against each mutant. A mutant is
+lost reset) and runs every case against each mutant. A mutant is
 caught when a run fails or hangs, and every run must pass without one.
 A mutant that a proof shows to change no output is replaced by a new
 draw, and so is one that changes only a RAM's idle pins, reads that no
@@ -234,9 +282,11 @@ All modules    30       26 caught
 Control logic  20       14 caught
 =============  =======  ==============
 
-The latest result is from the sign-off mutant check with its default
-seed, run on the RTL, testbench and cases of commit 76790c4. A further
-20 mutants of the first draw were set aside and redrawn.
+The result below is from the sign-off mutant check with its default
+seed, run on the RTL, testbench and cases of commit 76790c4, and again
+with the carrier_range case added (sign-off function checks of run 12
+in the run table), with the same counts. A further 20 mutants of the
+first draw were set aside and redrawn.
 
 =============  ======  ==========  =========  ========
 Draw           Caught  Equivalent  Set aside  Survived
@@ -339,8 +389,9 @@ Code  Name         Action
                    rest must return unchanged.
 ====  ===========  =============================================================
 
-The figures below were measured before and after the corners case and
-with the exclusions that follow.
+The figures below were measured before and after the corners case, with
+the exclusions that follow, and with the carrier_range case added (run
+12 of the run table).
 
 ===============================  ======================  ====================
 Runs                             Lines                   Branches
@@ -348,6 +399,7 @@ Runs                             Lines                   Branches
 Nine cases                       99.5% (1,430 of 1,437)  97.1% (663 of 683)
 Ten cases                        99.9% (1,436 of 1,437)  99.6% (680 of 683)
 Ten cases, three exclusions      100% (1,434 of 1,434)   100% (678 of 678)
+Eleven cases, three exclusions   100% (1,434 of 1,434)   100% (678 of 678)
 ===============================  ======================  ====================
 
 The points that no input of a run can reach are excluded for the

@@ -69,6 +69,12 @@ class Burst:
         self.period = 2.0 / (1.0 + rate)
         self.limit = None
         self.judged = True
+        self.beyond_range = False
+
+    @property
+    def carrier(self):
+        """Carrier offset in turns per symbol."""
+        return self.freq * self.period
 
     def add_to(self, stream, origin):
         first = origin + self.tau
@@ -163,6 +169,8 @@ class Case:
             self.idle(gaps.get(w, 0), valid=0)
             word_lines.append(self.line())
         if burst is not None:
+            if abs(burst.carrier) > zm.carrier_range(burst.length) and not burst.beyond_range:
+                raise ValueError(f"carrier {burst.carrier:.3e} outside the range for L {burst.length}")
             burst.origin = 4 * first_word + offset
             burst.slot_line = line
             if cut:
@@ -585,6 +593,37 @@ def case_rate_offsets():
     return case
 
 
+def carrier_burst(case, length, uw, fraction, ppm):
+    """A burst whose carrier is `fraction` of the stated range."""
+    burst = drift_burst(case, length, uw, ppm, (-0.35, 0.35))
+    burst.freq = fraction * zm.carrier_range(length) / burst.period
+    return burst
+
+
+def case_carrier_range():
+    case = Case("carrier_range", 1111)
+    cfg = config()
+    case.power_up()
+    case.program(cfg, 2700)
+    case.idle_until(3100)
+    # Just inside both ends of the range, then within it
+    for fraction in (0.99, -0.99, 0.97, -0.97, case.rng.uniform(-1, 1)):
+        case.slot(512, carrier_burst(case, 1024, cfg["uw"], fraction, case.rng.uniform(-300, 300)))
+    case.idle(16)
+
+    short = config(length=96)
+    case.write(0x02, short["len"] & 0xFF, case.cycle)
+    case.write(0x03, short["len"] >> 8)
+    case.commit(case.cycle + 1000)
+    case.idle_until(case.cycle + 1400)
+    for fraction in (0.99, -0.99, 0.97, -0.97, 0.5, -0.5):
+        case.slot(48, carrier_burst(case, 96, cfg["uw"], fraction, case.rng.uniform(-1500, 1500)))
+    case.close_slots()
+    case.expect = {"det": 11, "drop": 0, "miss": 0}
+    case.final_checks(case.cycle + 400)
+    return case
+
+
 def case_window():
     case = Case("window", 606)
     cfg = config(length=96, wstart=0, wlen=128, uw=UW_A)
@@ -907,6 +946,7 @@ CASE_LIST = {
     "rate_offsets": case_rate_offsets,
     "window": case_window,
     "corners": case_corners,
+    "carrier_range": case_carrier_range,
 }
 
 

@@ -260,5 +260,55 @@ class LongSlots(unittest.TestCase):
         self.assertEqual(result["det"], 0)
 
 
+class CarrierRange(unittest.TestCase):
+
+    SYMBOL_RATE = 2.125e9
+
+    def beyond(self, mhz):
+        case = gen_cases.Case("beyond", 12)
+        cfg = gen_cases.config()
+        case.power_up()
+        case.program(cfg, 2700)
+        case.idle_until(3100)
+        for sign in (1, -1):
+            burst = gen_cases.drift_burst(case, 1024, cfg["uw"], 0, (-0.3, 0.3))
+            burst.freq = sign * mhz * 1e6 / self.SYMBOL_RATE / burst.period
+            burst.beyond_range = True
+            case.slot(512, burst)
+        case.idle(64)
+        case.run()
+        return case
+
+    def test_stated_range(self):
+        self.assertAlmostEqual(zm.carrier_range(1024) * self.SYMBOL_RATE / 1e6, 0.964, places=3)
+        self.assertAlmostEqual(zm.carrier_range(96) * self.SYMBOL_RATE / 1e6, 14.941, places=3)
+
+    def test_range_edges_decode(self):
+        case = gen_cases.case_carrier_range()
+        result = case.run()
+        self.assertEqual((result["det"], result["drop"], result["miss"]), (11, 0, 0))
+        errors, rotations, checked = case.decode()
+        self.assertEqual((errors, checked), (0, 5 * 1024 + 6 * 96))
+        self.assertEqual(len(rotations), 1)
+
+    def test_beyond_range_wraps(self):
+        # 1.5 MHz advances 0.70 turn over D = 992 symbols, which the
+        # estimate reads as -0.30 turn, so most symbols decode wrongly
+        case = self.beyond(1.5)
+        errors, _, checked = case.decode()
+        self.assertEqual(checked, 2048)
+        self.assertGreater(errors, checked // 2)
+        for burst, fill in zip(case.bursts, case.result["fills"]):
+            true_step = burst.carrier * (1 << 24)
+            whole_turn = (1 << 24) / 992
+            self.assertAlmostEqual(abs(fill.est["dphi"] - true_step) / whole_turn, 1.0, delta=0.02)
+
+    def test_generator_refuses_beyond_range(self):
+        case = gen_cases.Case("refused", 13)
+        burst = gen_cases.carrier_burst(case, 1024, zm.DEFAULT_SET["uw"], 1.01, 0)
+        with self.assertRaises(ValueError):
+            case.slot(512, burst)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -124,6 +124,17 @@ def recip(length):
     return ((1 << 25) + distance) // (2 * distance)
 
 
+# The phase step is known only modulo one turn over D symbols. The
+# stated carrier range keeps 0.05 turn of that half turn for the phase
+# error of the two unique-word correlations.
+CARRIER_MARGIN = 0.45
+
+
+def carrier_range(length):
+    """Largest carrier offset in turns per symbol for burst length L."""
+    return CARRIER_MARGIN / (length - UW_SYMBOLS)
+
+
 def handoff(p, delta_p, phi_p, delta_q, phi_q, rd):
     start = (p << 22) + (delta_p << 10)
     d_period = rnd((delta_q - delta_p) * rd, 14)
