@@ -57,8 +57,7 @@ FINAL_DEF := $(BUILD)/pnr/final.def
 # Own checks on the final layout: scan chains and the through bus in
 # the routed netlist, clocks at every corner, the layout targets, views
 own-checks: final
-	$(MAKE) scan-shift gate-thru GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
-	$(MAKE) gate-thru-fault
+	$(MAKE) scan-shift gate-thru gate-thru-fault GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
 	$(MAKE) clock-report check-layout check-layout-faults views
 
 # From a clean checkout: every stage to the GDS, the own checks, then

@@ -492,10 +492,12 @@ A copy of the netlist in which the second-stage flop of one bit takes
 the first stage's input must fail on that bit alone. ``make gate-thru`` runs the intact
 netlist and ``make gate-thru-fault`` the altered copy, with ``GATE_DEF``
 and ``GATE_DIR`` as in section 6 and ``THRU_BYPASS`` selecting the bit.
-The altered copy of the routed netlist crashes the simulator at start
-(a segmentation fault before the first cycle), so ``make signoff`` runs
-the intact check on the routed netlist and the altered copy on the
-placed one. The results are given below.
+``make signoff`` runs both on the routed netlist. The altered copy of
+the routed netlist first crashed the simulator at start (a segmentation
+fault before the first cycle), and was then run once with Verilator in
+its place. Built again later with the same simulator version, on the
+layout of commit fed9ebc, it ran in 75 s and failed as required. The
+cause of the first crash was not found. The results are given below.
 
 ==========================  =============================================
 Netlist                     Result
@@ -506,8 +508,8 @@ Bit 100 bypassing its       1,478 cycles wrong, bit 100 alone, fail as
 first stage                 required
 Routed (final layout)       2,998 cycles of 257 bits checked, no
                             mismatch, pass
-Routed, bit 100 bypassing   simulator crash at start, not a result;
-                            built once by hand with Verilator in place of
-                            the simulator: 1,483 cycles wrong, bit 100
-                            alone, fail as required
+Routed, bit 100 bypassing   1,478 cycles wrong, bit 100 alone, fail as
+                            required (first build: simulator crash at
+                            start; Verilator in its place: 1,483 cycles
+                            wrong, bit 100 alone)
 ==========================  =============================================

@@ -26,6 +26,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 9     d153664    sign-off     +40.3     0         +6.1    0         214    12,717      ``signoff_first.rst``
 10    fed9ebc    routing      +29.7     0         +6.5    0         0      12,726      ``route.rst``
 11    fed9ebc    sign-off     +37.3     0         +7.5    0         0      12,726      ``signoff_pass.rst``
+12    b9ee15b    function     n/a       n/a       n/a     n/a       n/a    n/a         verification plan, 4, 5
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -41,4 +42,6 @@ repeat them from the RTL after its clean-up. Run 9 is the first whole
 sign-off run, on the grid with the supply pins on M9 alone, and its DRC
 count is that of the two rules it failed. Run 10 is the layout with M7
 straps in the grid, and run 11 the whole sign-off run on it, which
-passed. The DRC count of the routing runs is the router's own.
+passed. Run 12 is the sign-off function checks (lock, design, bench,
+coverage and mutants) with the carrier_range case added. The RTL and
+the flow are those of run 11, so it has no layout of its own. The DRC count of the routing runs is the router's own.

@@ -90,8 +90,7 @@ gate-thru: $(GATE_DIR)/thru/obj/Vzbsy_gate_thru_tb
 	  test "$$last" = "BENCH PASS"
 
 # The copy with one bit bypassing its first stage must fail on that bit
-# alone. Built from the routed netlist this copy crashes the simulator at
-# start, so the make rule of the sign-off runs it on the placed netlist.
+# alone
 gate-thru-fault: $(GATE_DIR)/thru_bypass/obj/Vzbsy_gate_thru_tb
 	@timeout 300 $(GATE_DIR)/thru_bypass/obj/Vzbsy_gate_thru_tb $(GATE_RUN_ARGS) > $(GATE_DIR)/thru_bypass/run.log 2>&1; \
 	  failing=$$(grep '^thru: bit' $(GATE_DIR)/thru_bypass/run.log | awk '{print $$3}' | xargs); \
