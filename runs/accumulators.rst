@@ -17,20 +17,23 @@ multiplexer, with no timing exception on either. ``make loop-report``
 times both loops on the final layout (``build/pnr/final.def``) at the
 slow corner (SS) in functional mode, with the sign-off run's own
 extraction (``parasitics/SS.spef``), propagated clocks, 28 ps of setup
-uncertainty and the 5% derates of the constraints. The layout is that
-of run 9 in the run table.
+uncertainty and the 5% derates of the constraints. The figures below
+are from run 13 in the run table, on the final layout of commit
+fed9ebc rebuilt from a clean checkout. The paths printed further down
+are from the first report, on the layout of run 9 (commit d153664,
+before the M7 straps).
 
 2. Results
 ==========
 
 The worst path of each loop is listed below.
 
-==============================  ===========  ============  =========
-Loop                            Registers    Arrival (ps)  Slack (ps)
-==============================  ===========  ============  =========
-Timing accumulator (pos_q)      35           1,034.4       +107.4
-Phase accumulator (phase_q)     24           995.0         +154.3
-==============================  ===========  ============  =========
+==============================  =========  ============  ==========  ==========
+Loop                            Registers  Arrival (ps)  Slack (ps)  Run 9 (ps)
+==============================  =========  ============  ==========  ==========
+Timing accumulator (pos_q)      35         1,046.1       +104.5      +107.4
+Phase accumulator (phase_q)     24         1,000.1       +155.6      +154.3
+==============================  =========  ============  ==========  ==========
 
 The timing loop runs from bit 3 to bit 32 of the 35-bit position through
 the carry chain of the adder:
@@ -59,6 +62,7 @@ The phase loop runs from bit 0 to bit 23 of the 24-bit phase:
                                 154.3   slack (MET)
 
 At placement the same loops had +108.5 ps and +153.7 ps of slack on
-estimated wires (``place.rst``), so routing moved them by about 1 ps.
+estimated wires (``place.rst``), so routing moved them by 4 ps or
+less.
 Neither loop is among the worst paths of the block, whose worst setup
 slack at SS is in the correlator and the Farrow multipliers.

@@ -27,6 +27,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 10    fed9ebc    routing      +29.7     0         +6.5    0         0      12,726      ``route.rst``
 11    fed9ebc    sign-off     +37.3     0         +7.5    0         0      12,726      ``signoff_pass.rst``
 12    b9ee15b    function     n/a       n/a       n/a     n/a       n/a    n/a         verification plan, 4, 5
+13    b9ee15b    sign-off     +37.3     0         +7.5    0         0      12,726      ``signoff_clean.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -44,4 +45,7 @@ count is that of the two rules it failed. Run 10 is the layout with M7
 straps in the grid, and run 11 the whole sign-off run on it, which
 passed. Run 12 is the sign-off function checks (lock, design, bench,
 coverage and mutants) with the carrier_range case added. The RTL and
-the flow are those of run 11, so it has no layout of its own. The DRC count of the routing runs is the router's own.
+the flow are those of run 11, so it has no layout of its own. Run 13 is
+``make signoff`` in one call from a clean checkout, which rebuilt the
+layout of run 11 exactly and passed. The DRC count of the routing runs
+is the router's own.
