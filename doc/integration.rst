@@ -12,8 +12,8 @@ Zonda-BSY Integration Notes
 ========
 
 Zonda-BSY is delivered as one flat hard macro with GDS, LEF, Liberty
-views for the slow, typical and fast corners, the scan-inserted netlist,
-SPEF and the constraints of both modes. The demodulator places eight
+views for the slow, typical and fast corners in each mode, the
+scan-inserted netlist, SPEF and the constraints of both modes. The demodulator places eight
 instances in a row from west to east, each fed by its own channelizer.
 
 2. Clocks

@@ -95,7 +95,7 @@ check-layout-faults: $(HANDOFF_DEF)
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .pg.v \
                 $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
-                $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+                $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _shift_$(corner).lib _$(corner).spef))
 
 # Abstract and netlists
 $(VIEWS_DIR)/$(DESIGN).lef: $(HANDOFF_DB) flow/handoff_abstract.tcl
@@ -130,12 +130,21 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(MODEL_SDC)/$(DESIGN)_func.sdc flow
 	@rm -f $(VIEWS_DIR)/$(DESIGN)_$*.spef
 	@echo "parasitics and timing model $* of $(HANDOFF_DB)"
 	@CORNER=$* CORNER_LIB_FILES="$(call corner_libs,$*)" HANDOFF_DB=$(HANDOFF_DB) \
-	  VIEWS_DIR=$(VIEWS_DIR) MODEL_SDC=$(MODEL_SDC)/$(DESIGN)_func.sdc \
+	  VIEWS_DIR=$(VIEWS_DIR) MODEL_SDC=$(MODEL_SDC)/$(DESIGN)_func.sdc MODEL_MODE=func \
 	  $(PNR_RUN) -log $(VIEWS_DIR)/corner_$*.log flow/handoff_corner.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/corner_$*.log; rm -f $@; exit 1; }
 	@grep -h 'HANDOFF-OPEN' $(VIEWS_DIR)/corner_$*.log || true
 
 $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/$(DESIGN)_%.lib ;
+
+# Shift-mode timing model on the functional model's parasitics, also
+# one corner a session
+$(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib
+	@echo "shift-mode timing model $* of $(HANDOFF_DB)"
+	@CORNER=$* CORNER_LIB_FILES="$(call corner_libs,$*)" HANDOFF_DB=$(HANDOFF_DB) \
+	  VIEWS_DIR=$(VIEWS_DIR) MODEL_SDC=$(MODEL_SDC)/$(DESIGN)_shift.sdc MODEL_MODE=shift \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/corner_shift_$*.log flow/handoff_corner.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/corner_shift_$*.log; rm -f $@; exit 1; }
 
 # A view that could not be written fails the set
 views: $(filter-out %.spef,$(VIEW_FILES))

@@ -17,7 +17,9 @@ foreach lib $::env(CORNER_LIB_FILES) {
 read_db $::env(HANDOFF_DB)
 source scripts/clock_network.tcl
 
+set mode $::env(MODEL_MODE)
 set out $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$::env(CORNER)
+set model $::env(VIEWS_DIR)/$::env(DESIGN_NAME)[expr {$mode eq "func" ? "" : "_$mode"}]_$::env(CORNER)
 
 # --------------------------------------------------------------
 # Parasitics
@@ -31,8 +33,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The functional model's session extracts, and other modes read its file
 source $::env(SET_RC_TCL)
-if {$routed} {
+if {$routed && $mode ne "func"} {
+  read_spef $out.spef
+} elseif {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $out.spef
   read_spef $out.spef
@@ -52,5 +57,5 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) \
-  -cell_name $::env(DESIGN_NAME) $out.lib
+write_timing_model -library_name [file tail $model] \
+  -cell_name $::env(DESIGN_NAME) $model.lib

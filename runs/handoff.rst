@@ -118,17 +118,18 @@ timing models are written in the functional mode from a copy of the
 constraints without the ``set_driving_cell`` command, made by
 ``scripts/sdc_without_drivers.py``.
 
-=========================  ==================================================
-File                       Content
-=========================  ==================================================
-``zonda_bsy.lef``          Abstract, every layer in use blocked over the die
-``zonda_bsy.v``            Netlist with scan, without taps, fill and decap
-``zonda_bsy.pg.v``         Netlist with supplies and every physical cell
-``zonda_bsy_func.sdc``     Functional-mode constraints as read on the layout
-``zonda_bsy_shift.sdc``    Shift-mode constraints as read on the layout
-``zonda_bsy_CORNER.lib``   Timing model of each corner
-``zonda_bsy_CORNER.spef``  Extracted parasitics of each corner
-=========================  ==================================================
+==============================  ==================================================
+File                            Content
+==============================  ==================================================
+``zonda_bsy.lef``               Abstract, every layer in use blocked over the die
+``zonda_bsy.v``                 Netlist with scan, without taps, fill and decap
+``zonda_bsy.pg.v``              Netlist with supplies and every physical cell
+``zonda_bsy_func.sdc``          Functional-mode constraints as read on the layout
+``zonda_bsy_shift.sdc``         Shift-mode constraints as read on the layout
+``zonda_bsy_CORNER.lib``        Timing model of each corner
+``zonda_bsy_shift_CORNER.lib``  Shift-mode timing model of each corner
+``zonda_bsy_CORNER.spef``       Extracted parasitics of each corner
+==============================  ==================================================
 
 Figures of the three timing models are listed below. The output delay is
 that of ``sym_tvalid`` from ``clk`` at the smallest load of its table.
@@ -153,6 +154,14 @@ included, was identical byte for byte to the one from the copy. The
 copy therefore changes nothing with the present release of the router,
 and is kept so that the views do not depend on that.
 
+The shift-mode models were added later, on the layout of commit
+fed9ebc, each in a session of its own from the shift-mode constraints
+and the functional session's parasitics. They hold the same arcs as the
+functional models, ``scan_in`` and ``scan_out`` included. Of their 4,060
+tables, 3,529 at SS and 3,763 at FF are identical to the functional
+model's. The others mostly sample other loads, and where the load points
+agree they differ by at most 0.1 ps at SS.
+
 The kit has one set of extraction rules, so the three parasitic files
 hold the same extraction. They still differ by less than 1% in 166
 lines, which the rules cannot explain, so each corner keeps the file
@@ -166,5 +175,4 @@ extracted in its own session.
 - The timing models leave out exceptions that name ``-through`` or
   ``-to`` points, as the writer warns, so they may be tighter than the
   block.
-- No shift-mode timing model is written.
 - The figures follow a layout whose stages are not yet committed.
