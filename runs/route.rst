@@ -146,8 +146,10 @@ byte. The clock tree stage then repaired setup to 29.3 ps instead of
 29.8 ps, and the routed layout ended slightly apart. Rerun from the same
 path, every stage repeats exactly. The runs above read a copy of the
 placed database, while the database in the placement folder, and a
-second copy of it, gave this other repair. The figures of that run are
-listed below.
+second copy of it, gave this other repair. The flow now reads the
+placed database from the placement folder, and ``make signoff`` in a
+fresh clone at another path (run 13) rebuilt the final DEF of run 10
+byte for byte. The figures of the run from the RTL are listed below.
 
 ===================  ==================  ==================
 Figure               Own extraction      Sign-off
