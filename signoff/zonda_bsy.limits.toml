@@ -92,3 +92,14 @@ load_ff   = 5
 [[goal]]
 figure = "bench_gbaud"          # sustained workload, Gbaud
 min    = 2.125
+
+# --------------------------------------------------------------
+# Outline at RTL freeze
+# --------------------------------------------------------------
+
+# 214.434 x 109.080 um die from the synthesized area at 53%
+# starting utilization and about 2:1
+[[goal]]
+figure = "die_area_um2"
+min    = 23100
+max    = 23400
