@@ -30,7 +30,7 @@ export SYNTH_LIBS PORT_LIB
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: synth equivalence equivalence-place early
+.PHONY: synth equivalence equivalence-place equivalence-route early
 
 # --------------------------------------------------------------
 # Synthesis
@@ -65,31 +65,42 @@ $(EQ_DIR)/pass: $(SYNTH_DIR)/$(DESIGN).v
 	  status=$$?; grep -h 'Verdict' run.log; exit $$status
 	@touch $@
 
-# Placed netlist with scan: scan_en held at 0 and the scan outputs
+# A layout's netlist with scan: scan_en held at 0 and the scan outputs
 # taken off both sides. The layout must come from the current netlist,
-# whose stages guide the proof.
-$(EQ_PLACE_DIR)/pass: $(PLACED_DEF) $(SYNTH_DIR)/$(DESIGN).v
-	@rm -f $@
-	@mkdir -p $(EQ_PLACE_DIR)/in
+# whose stages guide the proof. Arguments: folder, DEF.
+define layout_equivalence
+$(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v
+	@rm -f $$@
+	@mkdir -p $(1)/in
 	printf '%s\n' "read_lef $(KIT_LEF)/asap7_tech_1x_201209.lef" \
-	  "foreach vt {L SL R} { read_lef $(KIT_LEF)/asap7sc7p5t_28_\$${vt}_1x_220121a.lef }" \
-	  "read_lef $(KIT_LEF)/fakeram_256x64.lef" "read_def $(PLACED_DEF)" \
-	  "write_verilog $(EQ_PLACE_DIR)/placed_full.v" \
-	  | openroad -no_init -no_splash -exit > $(EQ_PLACE_DIR)/export.log 2>&1
-	sed -e '/^    scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-	  $(EQ_PLACE_DIR)/placed_full.v > $(EQ_PLACE_DIR)/in/placed.v
+	  "foreach vt {L SL R} { read_lef $(KIT_LEF)/asap7sc7p5t_28_\$$$${vt}_1x_220121a.lef }" \
+	  "read_lef $(KIT_LEF)/fakeram_256x64.lef" "read_def $(2)" \
+	  "write_verilog $(1)/layout_full.v" \
+	  | openroad -no_init -no_splash -exit > $(1)/export.log 2>&1
+	sed -e '/^    scan_out,$$$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+	  $(1)/layout_full.v > $(1)/in/layout.v
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	  -o $(EQ_PLACE_DIR)/in/reference.v --findings $(EQ_PLACE_DIR)/reference_findings.txt \
-	  $(RTL_FILES) > $(EQ_PLACE_DIR)/reference.log 2>&1
-	rm -rf $(EQ_PLACE_DIR)/in/stages
-	cp -r $(EQ_DIR)/in/stages $(EQ_PLACE_DIR)/in/stages
-	sed -e 's|in/$(DESIGN).v|in/placed.v|' -e 's|^control_rule: off|&\nconstants: {scan_en: 0}|' \
-	  $(EQ_DIR)/job.yaml > $(EQ_PLACE_DIR)/job.yaml
-	cd $$(realpath $(EQ_PLACE_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
-	  status=$$?; grep -h 'Verdict' run.log; exit $$status
-	@touch $@
+	  -o $(1)/in/reference.v --findings $(1)/reference_findings.txt \
+	  $(RTL_FILES) > $(1)/reference.log 2>&1
+	rm -rf $(1)/in/stages
+	cp -r $(EQ_DIR)/in/stages $(1)/in/stages
+	sed -e 's|in/$(DESIGN).v|in/layout.v|' -e 's|^control_rule: off|&\nconstants: {scan_en: 0}|' \
+	  $(EQ_DIR)/job.yaml > $(1)/job.yaml
+	cd $$$$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$$$?; grep -h 'Verdict' run.log; exit $$$$status
+	@touch $$@
+endef
 
+EQ_ROUTE_DIR := $(SYNTH_DIR)/eq_route
+ROUTED_DEF   ?= $(BUILD)/pnr/final.def
+
+$(eval $(call layout_equivalence,$(EQ_PLACE_DIR),$(PLACED_DEF)))
+$(eval $(call layout_equivalence,$(EQ_ROUTE_DIR),$(ROUTED_DEF)))
+
+# Placed netlist, and the final routed netlist with its tree, hold
+# buffers and fill
 equivalence-place: $(EQ_PLACE_DIR)/pass
+equivalence-route: $(EQ_ROUTE_DIR)/pass
 
 # --------------------------------------------------------------
 # Early sign-off
@@ -108,3 +119,19 @@ signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j 4
 
 .PHONY: early-place signoff-function
+
+# The routed proof on a copy of the netlist with one NAND2 turned into
+# an AND2 must end without a proof
+EQ_ROUTE_FAULT_DIR := $(SYNTH_DIR)/eq_route_fault
+
+equivalence-route-fault: $(EQ_ROUTE_DIR)/pass
+	rm -rf $(EQ_ROUTE_FAULT_DIR)
+	mkdir -p $(EQ_ROUTE_FAULT_DIR)
+	cp -r $(EQ_ROUTE_DIR)/in $(EQ_ROUTE_DIR)/job.yaml $(EQ_ROUTE_FAULT_DIR)/
+	sed -i '0,/^ NAND2x1_ASAP7_75t_L /s//  AND2x2_ASAP7_75t_L /' $(EQ_ROUTE_FAULT_DIR)/in/layout.v
+	! cmp -s $(EQ_ROUTE_DIR)/in/layout.v $(EQ_ROUTE_FAULT_DIR)/in/layout.v
+	cd $$(realpath $(EQ_ROUTE_FAULT_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' run.log; \
+	  if [ $$status -eq 0 ]; then echo "equivalence passed a netlist with a changed gate"; exit 1; fi
+
+.PHONY: equivalence-route-fault
