@@ -36,6 +36,7 @@ FORCE:
 -include flow/flow.mk
 -include tests/scan/scan.mk
 -include flow/handoff.mk
+-include tools/mutant.mk
 
 # --------------------------------------------------------------
 # Continuous integration
@@ -54,9 +55,11 @@ ci: model-test xcheck unit-commit unit-commit-fault signoff-function place equiv
 
 FINAL_DEF := $(BUILD)/pnr/final.def
 
-# Own checks on the final layout: scan chains and the through bus in
-# the routed netlist, clocks at every corner, the layout targets, views
+# Own checks on the final layout: the routed netlist proved equal to the
+# RTL, scan chains and the through bus in it, clocks at every corner,
+# the layout targets, views
 own-checks: final
+	$(MAKE) equivalence-route
 	$(MAKE) scan-shift gate-thru gate-thru-fault GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
 	$(MAKE) clock-report check-layout check-layout-faults views
 
