@@ -99,6 +99,75 @@ class Burst:
 
 
 # --------------------------------------------------------------
+# Repeated blocks
+# --------------------------------------------------------------
+
+# A case may run one block of stimulus lines many times. Its files hold
+# the block once, and the beats that fall in one period of it once.
+
+def expand(lines, repeat):
+    if not repeat:
+        return list(lines)
+    first, length, count = repeat
+    return lines[:first] + lines[first:first + length] * count + lines[first + length:]
+
+
+def fold_beats(beats, start, length, count):
+    shift = (count - 1) * length
+    folded = [beat for beat in beats if beat[0] < start + length]
+    folded += [(beat[0] - shift, *beat[1:]) for beat in beats if beat[0] >= start + count * length]
+    return folded
+
+
+def unfold_beats(beats, start, length, count):
+    shift = (count - 1) * length
+    before = [beat for beat in beats if beat[0] < start]
+    period = [beat for beat in beats if start <= beat[0] < start + length]
+    after = [(beat[0] + shift, *beat[1:]) for beat in beats if beat[0] >= start + length]
+    repeated = [(beat[0] + k * length, *beat[1:]) for k in range(count) for beat in period]
+    return before + repeated + after
+
+
+class Block(zm.Block):
+    """The model, reusing the beats of a drain that it has computed before."""
+
+    def __init__(self, lanes=2):
+        super().__init__(lanes)
+        self.drains = {}
+
+    def beats(self, fill):
+        est = fill.est
+        key = (fill.before, tuple(fill.words), fill.after, fill.slot, fill.length,
+               est["start"], est["T"], est["phi0"], est["dphi"])
+        if key not in self.drains:
+            self.drains[key] = super().beats(fill)
+        return self.drains[key]
+
+
+def check_folder(folder):
+    """As the model's check_case, for a case folder that may repeat a block."""
+    folder = Path(folder)
+    info = zm.read_hex(folder / "info.hex")
+    if len(info) < 7:
+        return zm.check_case(folder, LANES)
+    first, length, count, beat_start = info[3:7]
+    lines, ops, expected = zm.load_case(folder)
+    result = Block(LANES).run(expand(lines, (first, length, count)), ops)
+    problems = []
+    wanted = [(line >> 51, (line >> 49) & 1, (line >> 41) & 0xFF, line & ((1 << 41) - 1))
+              for line in zm.read_hex(folder / "expect.hex")[:-1]]
+    if len(wanted) != info[1]:
+        problems.append(f"info.hex beats {info[1]}, expect.hex {len(wanted)}")
+    got = [tuple(beat) for beat in result["beats"]]
+    if unfold_beats(wanted, beat_start, length, count) != got:
+        problems.append("expect.hex differs from the model")
+    for index, value in sorted(result["reads"].items()):
+        if ops[index][1] == zm.OP_READ and expected[index] != value:
+            problems.append(f"ring op {index}: file {expected[index]:02x}, model {value:02x}")
+    return result, problems
+
+
+# --------------------------------------------------------------
 # Case builder
 # --------------------------------------------------------------
 
@@ -129,6 +198,9 @@ class Case:
         self.phase_checks = []
         self.window_slips = False
         self.overrides = {}
+        self.zero_data = False
+        self.repeat = None
+        self.repeated_lines = 0
 
     # Pin lines
     def line(self, rst_n=1, slot_start=0, valid=1):
@@ -137,11 +209,24 @@ class Case:
             word = self.words
             self.words += 1
         self.lines.append([rst_n, slot_start, valid, word])
-        return len(self.lines) - 1
+        return self.cycle - 1
 
     @property
     def cycle(self):
-        return len(self.lines)
+        return len(self.lines) + self.repeated_lines
+
+    def repeat_block(self, build, count):
+        """Lines that `build` adds, run `count` times in all."""
+        if self.repeat is not None:
+            raise ValueError(f"{self.name}: one repeated block per case")
+        first = len(self.lines)
+        bursts = len(self.bursts)
+        build()
+        length = len(self.lines) - first
+        if length < 1 or count < 1 or len(self.bursts) != bursts:
+            raise ValueError(f"{self.name}: a repeated block needs lines and no burst")
+        self.repeat = (first, length, count)
+        self.repeated_lines = (count - 1) * length
 
     def idle(self, count, valid=1):
         for _ in range(count):
@@ -163,7 +248,7 @@ class Case:
         """A slot of `words` words, its burst at sample `offset` of the slot."""
         gaps = gaps or {}
         line = self.line(slot_start=1)
-        first_word = self.lines[line][3]
+        first_word = self.lines[-1][3]
         word_lines = [line]
         for w in range(1, words):
             self.idle(gaps.get(w, 0), valid=0)
@@ -252,7 +337,10 @@ class Case:
     def render(self):
         rng = random.Random(self.rng.random())
         count = 4 * self.words + 64
-        stream = [complex(rng.gauss(0, NOISE), rng.gauss(0, NOISE)) for _ in range(count)]
+        if self.zero_data:
+            stream = [0j] * count
+        else:
+            stream = [complex(rng.gauss(0, NOISE), rng.gauss(0, NOISE)) for _ in range(count)]
         for burst in self.bursts:
             signal = [0j] * count
             burst.add_to(signal, burst.origin)
@@ -274,9 +362,10 @@ class Case:
         return pins
 
     def run(self):
-        self.pins = self.render()
+        self.stim = self.render()
+        self.pins = expand(self.stim, self.repeat)
         self.op(0, zm.OP_END)
-        self.result = zm.Block(LANES).run(self.pins, self.ops)
+        self.result = Block(LANES).run(self.pins, self.ops)
         self.check_ring_rules()
         self.check_phases()
         if self.window_slips:
@@ -344,9 +433,17 @@ class Case:
 
     def write_files(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
+        beats = self.result["beats"]
+        beat_start = None
+        if self.repeat:
+            first, length, count = self.repeat
+            beat_start = next((beat[0] for beat in beats if first <= beat[0] < first + count * length), first)
+            beats = fold_beats(beats, beat_start, length, count)
+            if unfold_beats(beats, beat_start, length, count) != self.result["beats"]:
+                raise ValueError(f"{self.name}: the beats do not repeat with the stimulus block")
         with open(folder / "stim.hex", "w") as out:
             out.write(HEADER)
-            for rst_n, slot_start, valid, data in self.pins:
+            for rst_n, slot_start, valid, data in self.stim:
                 value = (rst_n << 67) | (slot_start << 65) | (valid << 64) | data
                 out.write(f"{value:017x}\n")
         with open(folder / "ring.hex", "w") as out:
@@ -363,14 +460,17 @@ class Case:
                 out.write(f"{value:016x}\n")
         with open(folder / "expect.hex", "w") as out:
             out.write(HEADER)
-            for beat in self.result["beats"]:
+            for beat in beats:
                 out.write(f"{zm.beat_line(beat):021x}\n")
             out.write("f" * 21 + "\n")
         with open(folder / "info.hex", "w") as out:
             out.write(HEADER)
             out.write(f"{self.cycles_to_run():08x}\n")
-            out.write(f"{len(self.result['beats']):08x}\n")
+            out.write(f"{len(beats):08x}\n")
             out.write(f"{self.workload_symbols:08x}\n")
+            if self.repeat:
+                for value in (*self.repeat, beat_start):
+                    out.write(f"{value:08x}\n")
 
     # Symbol decisions
     def decode(self):
@@ -959,15 +1059,15 @@ def main():
 
     names = args.names or list(CASE_LIST)
     status = 0
-    print(f"{'case':<14}{'cycles':>8}{'slots':>7}{'bursts':>8}{'beats':>7}"
+    print(f"{'case':<14}{'cycles':>9}{'slots':>7}{'bursts':>8}{'beats':>9}"
           f"{'drops':>7}{'misses':>8}{'symbols':>9}{'errors':>8}")
     for name in names:
         case = CASE_LIST[name]()
         result = case.run()
         errors, rotations, checked = case.decode()
         bursts = sum(1 for b in case.bursts if b.decoded)
-        print(f"{name:<14}{case.cycles_to_run():>8}{result['slots']:>7}{bursts:>8}"
-              f"{len(result['beats']):>7}{result['drop']:>7}{result['miss']:>8}"
+        print(f"{name:<14}{case.cycles_to_run():>9}{result['slots']:>7}{bursts:>8}"
+              f"{len(result['beats']):>9}{result['drop']:>7}{result['miss']:>8}"
               f"{checked:>9}{errors:>8}")
         if errors or len(rotations) > 1:
             print(f"{name}: symbol errors {errors}, rotations {sorted(rotations)}")

@@ -175,8 +175,72 @@ class Cases(unittest.TestCase):
         folders = sorted(p for p in CASES.iterdir() if p.is_dir())
         self.assertTrue(folders)
         for folder in folders:
-            _, problems = zm.check_case(folder)
+            _, problems = gen_cases.check_folder(folder)
             self.assertEqual(problems, [], folder.name)
+
+
+class RepeatedBlocks(unittest.TestCase):
+
+    def det_case(self, slots, count):
+        case = gen_cases.Case("repeat", 21)
+        case.zero_data = True
+        case.power_up()
+        case.program(gen_cases.config(length=96, thresh=0), 2700)
+        case.idle_until(3100)
+
+        def block():
+            for _ in range(slots):
+                case.slot(48)
+
+        case.repeat_block(block, count)
+        case.close_slots()
+        case.read(0x20, case.cycle + 500)
+        case.read(0x21)
+        case.idle(1000, valid=0)
+        case.run()
+        return case
+
+    def test_fold_round_trip(self):
+        beats = [(c, 0, 0, c % 7) for c in (5, 9)]
+        beats += [(20 + 10 * k + j, 0, 0, j) for k in range(4) for j in (1, 4)]
+        beats += [(65, 1, 0, 3)]
+        folded = gen_cases.fold_beats(beats, 20, 10, 4)
+        self.assertEqual(len(folded), 5)
+        self.assertEqual(gen_cases.unfold_beats(folded, 20, 10, 4), beats)
+
+    def test_same_as_model(self):
+        case = gen_cases.case_short_slots()
+        case.run()
+        plain = zm.Block(2).run(case.pins, case.ops)
+        self.assertEqual(plain["beats"], case.result["beats"])
+
+    def test_block_of_slot_numbers(self):
+        # The slot number comes back after 128 slots, and not before
+        folder = Path(tempfile.mkdtemp())
+        try:
+            with self.assertRaises(ValueError):
+                self.det_case(4, 3).write_files(folder)
+        finally:
+            shutil.rmtree(folder)
+
+    def test_repeated_case_checked(self):
+        folder = Path(tempfile.mkdtemp())
+        try:
+            case = self.det_case(128, 2)
+            self.assertEqual(case.result["det"], 256)
+            case.write_files(folder)
+            _, problems = gen_cases.check_folder(folder)
+            self.assertEqual(problems, [])
+            self.assertEqual(len(zm.read_hex(folder / "expect.hex")), 128 * 48 + 1)
+
+            path = folder / "ring.hex"
+            lines = path.read_text().splitlines()
+            lines[-2] = f"{int(lines[-2], 16) ^ 1:016x}"
+            path.write_text("\n".join(lines) + "\n")
+            _, problems = gen_cases.check_folder(folder)
+            self.assertEqual(len(problems), 1)
+        finally:
+            shutil.rmtree(folder)
 
 
 class ForcedTap(zm.Block):

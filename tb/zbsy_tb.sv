@@ -97,7 +97,7 @@ module zbsy_tb;
   logic [67:0] stim   [MAX_LINES];
   logic [83:0] beats  [MAX_BEATS];
   logic [63:0] ring   [MAX_RING_OPS];
-  logic [31:0] info   [4];
+  logic [31:0] info   [8];
 
   string case_name  = "";
   string case_dir   = "";
@@ -116,6 +116,16 @@ module zbsy_tb;
   int n_ring_ops  = 0;
   int n_cycles    = 0;
   int n_symbols   = 0;
+
+  // repeated block: file lines and beats against run cycles and beats
+  int file_lines    = 0;
+  int file_beats    = 0;
+  int block_first   = 0;
+  int block_lines   = 0;
+  int block_count   = 1;
+  int block_beat_at = 0;
+  int beats_before  = 0;
+  int beats_in_block = 0;
 
   // ------------------------------------------------------------
   // Run state
@@ -177,7 +187,7 @@ module zbsy_tb;
     for (int i = 0; i < MAX_LINES; i++)    stim[i]   = NO_LINE;
     for (int i = 0; i < MAX_BEATS; i++)    beats[i] = NO_BEAT;
     for (int i = 0; i < MAX_RING_OPS; i++) ring[i]   = '0;
-    for (int i = 0; i < 4; i++)            info[i]   = '1;
+    for (int i = 0; i < 8; i++)            info[i]   = '1;
 
     $readmemh({case_dir, "/info.hex"}, info);
     $readmemh({case_dir, "/stim.hex"}, stim);
@@ -191,22 +201,69 @@ module zbsy_tb;
       $finish;
     end
 
-    while (n_lines < MAX_LINES && stim[n_lines] !== NO_LINE) n_lines++;
-    while (n_beats < MAX_BEATS && beats[n_beats] !== NO_BEAT) n_beats++;
+    while (file_lines < MAX_LINES && stim[file_lines] !== NO_LINE) file_lines++;
+    while (file_beats < MAX_BEATS && beats[file_beats] !== NO_BEAT) file_beats++;
     while (n_ring_ops < MAX_RING_OPS && ring[n_ring_ops][31:24] != OP_END) n_ring_ops++;
 
     n_cycles  = info[0];
     n_symbols = info[2];
 
-    if (n_lines == 0 || n_lines == MAX_LINES || n_beats == MAX_BEATS || n_ring_ops == MAX_RING_OPS)
+    if (file_lines == 0 || file_lines == MAX_LINES || file_beats == MAX_BEATS || n_ring_ops == MAX_RING_OPS)
       mismatch($sformatf("case %s: %0d stimulus lines, %0d beats, %0d ring operations exceed the bench's limits or are empty",
-                         case_name, n_lines, n_beats, n_ring_ops));
-    if (n_beats != int'(info[1]))
-      mismatch($sformatf("case %s: expect.hex holds %0d beats, info.hex states %0d", case_name, n_beats, info[1]));
-    if (n_beats > 0 && int'(beats[n_beats - 1][82:51]) >= n_cycles)
+                         case_name, file_lines, file_beats, n_ring_ops));
+    if (file_beats != int'(info[1]))
+      mismatch($sformatf("case %s: expect.hex holds %0d beats, info.hex states %0d", case_name, file_beats, info[1]));
+
+    // Lines 3 to 6 of info.hex, where present, repeat a block
+    if (info[6] !== '1) begin
+      block_first   = info[3];
+      block_lines   = info[4];
+      block_count   = info[5];
+      block_beat_at = info[6];
+      if (block_lines < 1 || block_count < 1 || block_first + block_lines > file_lines)
+        mismatch($sformatf("case %s: block of %0d lines from line %0d run %0d times does not fit %0d lines",
+                           case_name, block_lines, block_first, block_count, file_lines));
+    end else if (info[3] !== '1) begin
+      mismatch($sformatf("case %s: info.hex holds a partial block description", case_name));
+    end
+    while (beats_before < file_beats && int'(beats[beats_before][82:51]) < block_beat_at) beats_before++;
+    while (beats_before + beats_in_block < file_beats &&
+           int'(beats[beats_before + beats_in_block][82:51]) < block_beat_at + block_lines) beats_in_block++;
+
+    n_lines = file_lines + (block_count - 1) * block_lines;
+    n_beats = file_beats + (block_count - 1) * beats_in_block;
+
+    if (n_beats > 0 && int'(beat_at(n_beats - 1)[82:51]) >= n_cycles)
       mismatch($sformatf("case %s: last beat at cycle %0d, run is %0d cycles", case_name,
-                         beats[n_beats - 1][82:51], n_cycles));
+                         beat_at(n_beats - 1)[82:51], n_cycles));
   endtask
+
+  // Stimulus line standing in cycle i of the run
+  function automatic logic [67:0] stim_line(int i);
+    int shift = (block_count - 1) * block_lines;
+    if (i < block_first)
+      return stim[i];
+    if (i < block_first + block_count * block_lines)
+      return stim[block_first + (i - block_first) % block_lines];
+    return stim[i - shift];
+  endfunction
+
+  // Beat n of the run, with the cycle at which it stands
+  function automatic logic [83:0] beat_at(int n);
+    logic [83:0] beat;
+    int index = n;
+    int shift = 0;
+    if (n >= beats_before + block_count * beats_in_block) begin
+      index = n - (block_count - 1) * beats_in_block;
+      shift = (block_count - 1) * block_lines;
+    end else if (n >= beats_before) begin
+      index = beats_before + (n - beats_before) % beats_in_block;
+      shift = ((n - beats_before) / beats_in_block) * block_lines;
+    end
+    beat = beats[index];
+    beat[82:51] = beat[82:51] + 32'(shift);
+    return beat;
+  endfunction
 
   // ------------------------------------------------------------
   // Reset windows from the stimulus
@@ -217,7 +274,7 @@ module zbsy_tb;
   // cycle i + 3. Symbols stay off until a burst after the first
   // accepted slot_start could have reached the output.
   function automatic bit line_rst_n(int i);
-    return (i < n_lines) ? stim[i][67] : 1'b1;
+    return (i < n_lines) ? stim_line(i)[67] : 1'b1;
   endfunction
 
   task automatic find_resets();
@@ -228,7 +285,7 @@ module zbsy_tb;
         int k;
         while (j < n_lines && !line_rst_n(j)) j++;
         k = j + 2;
-        while (k < n_lines && !(stim[k][67] && stim[k][65] && stim[k][64])) k++;
+        while (k < n_lines && !(stim_line(k)[67] && stim_line(k)[65] && stim_line(k)[64])) k++;
         if (n_resets < MAX_RESETS) begin
           quiet_from[n_resets]  = i + 3;
           quiet_until[n_resets] = (k < n_lines) ? k + 1 + LATENCY_E + 1 + LATENCY_G : 1 << 30;
@@ -278,7 +335,7 @@ module zbsy_tb;
     logic [67:0] line;
     logic [256:0] thru;
 
-    line = (c < n_lines) ? stim[c] : 68'h8_0000_0000_0000_0000;
+    line = (c < n_lines) ? stim_line(c) : 68'h8_0000_0000_0000_0000;
     rst_n      = line[67];
     slot_start = line[65];
     smp_tvalid = line[64];
@@ -312,8 +369,8 @@ module zbsy_tb;
 
     if (c < judge_from) return;
 
-    while (next_beat < n_beats && int'(beats[next_beat][82:51]) < c) begin
-      beat = beats[next_beat];
+    while (next_beat < n_beats && int'(beat_at(next_beat)[82:51]) < c) begin
+      beat = beat_at(next_beat);
       mismatch($sformatf("beat %0d missing: expected at cycle %0d %s", next_beat, beat[82:51],
                          beat_text(beat[39:0], beat[49], beat[48:41])));
       next_beat++;
@@ -325,8 +382,8 @@ module zbsy_tb;
       last_beat = c;
       if (in_quiet(c))
         mismatch($sformatf("reset: sym_tvalid at cycle %0d inside a reset window", c));
-      if (next_beat < n_beats && int'(beats[next_beat][82:51]) == c) begin
-        beat = beats[next_beat];
+      if (next_beat < n_beats && int'(beat_at(next_beat)[82:51]) == c) begin
+        beat = beat_at(next_beat);
         beats_checked++;
         if (sym_tdata !== beat[39:0] || sym_tlast !== beat[49] || sym_tuser !== beat[48:41])
           mismatch($sformatf("beat %0d cycle %0d: expected %s, actual %s", next_beat, c,
@@ -336,7 +393,7 @@ module zbsy_tb;
       end else begin
         mismatch($sformatf("unexpected beat at cycle %0d: %s (next expected beat %0d at cycle %0d)", c,
                            beat_text(sym_tdata, sym_tlast, sym_tuser), next_beat,
-                           (next_beat < n_beats) ? int'(beats[next_beat][82:51]) : -1));
+                           (next_beat < n_beats) ? int'(beat_at(next_beat)[82:51]) : -1));
       end
     end else if (sym_tvalid === 1'b0) begin
       if (in_quiet(c)) quiet_checked++;
@@ -575,6 +632,7 @@ module zbsy_tb;
   initial begin
     int period_ps;
     real gbaud;
+    logic [83:0] missing;
 
     for (int i = 0; i < 4; i++) thru_sent[i] = '0;
     for (int i = 0; i < 8; i++) begin
@@ -609,6 +667,9 @@ module zbsy_tb;
 
     $display("case %s: %0d cycles, %0d beats, %0d ring operations, period %.3f ns, seed %0d",
              case_name, n_cycles, n_beats, n_ring_ops, period_ns, seed);
+    if (block_count > 1)
+      $display("case %s: lines %0d to %0d run %0d times, %0d beats of each period from cycle %0d",
+               case_name, block_first, block_first + block_lines - 1, block_count, beats_in_block, block_beat_at);
 
     fork
       run_clk();
@@ -636,8 +697,9 @@ module zbsy_tb;
 
     // end of run
     while (next_beat < n_beats) begin
-      mismatch($sformatf("beat %0d missing: expected at cycle %0d %s", next_beat, beats[next_beat][82:51],
-                         beat_text(beats[next_beat][39:0], beats[next_beat][49], beats[next_beat][48:41])));
+      missing = beat_at(next_beat);
+      mismatch($sformatf("beat %0d missing: expected at cycle %0d %s", next_beat, missing[82:51],
+                         beat_text(missing[39:0], missing[49], missing[48:41])));
       next_beat++;
     end
 
