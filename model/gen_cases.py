@@ -1035,6 +1035,119 @@ def case_corners():
     return case
 
 
+# --------------------------------------------------------------
+# Counter saturation
+# --------------------------------------------------------------
+
+# Each case takes one counter close to 65,535 in a repeated block, then
+# to it and past it, with a read at each step. The samples are zero, so
+# only the slot pattern counts.
+CEILING = 0xFFFF
+
+
+def saturation_case(name, seed, cfg):
+    case = Case(name, seed)
+    case.zero_data = True
+    case.power_up()
+    case.program(cfg, 2700)
+    case.idle_until(3100)
+    return case
+
+
+def read_count(case, addr):
+    """Both bytes of a counter, once the events before have settled."""
+    start = case.cycle + 450
+    case.read(addr, start)
+    case.read(addr + 1)
+    case.idle_until(start + 700, valid=0)
+
+
+def quick_slots(case, count):
+    # From idle buffers the first three open one-word fills, which are
+    # missed, and the rest find no idle buffer
+    for _ in range(count):
+        case.slot_start_only()
+    case.idle(20, valid=0)
+
+
+def case_saturate_drop():
+    case = saturation_case("saturate_drop", 1212, config(length=96, thresh=0))
+
+    # A slot_start in every cycle: each buffer holds one word and is
+    # idle again 16 cycles after its after-edge word, so 14 of every 17
+    # slots are dropped
+    def block():
+        for _ in range(17):
+            case.slot_start_only()
+
+    case.repeat_block(block, 4680)
+    quick_slots(case, 15)
+    read_count(case, 0x24)
+
+    # A 47-word slot fails the tap check, a 31-word slot is late, and
+    # both are released in the cycle in which a slot_start finds no idle
+    # buffer, so DROP_COUNT steps by 3 in one cycle
+    for _ in range(2):
+        for words in (47, 31, 15):
+            case.slot(words)
+        case.slot_start_only()
+        case.idle(20, valid=0)
+        read_count(case, 0x24)
+
+    case.expect = {"det": 0, "drop": CEILING, "miss": 4680 * 3 + 3 + 2}
+    case.final_checks(case.cycle + 400)
+    return case
+
+
+def case_saturate_miss():
+    case = saturation_case("saturate_miss", 1313, config(length=96))
+
+    # Three missed one-word fills and a dropped slot every 17 cycles, the
+    # period in which the buffers come back
+    def block():
+        for _ in range(4):
+            case.slot_start_only()
+        case.idle(13, valid=0)
+
+    case.repeat_block(block, 21844)
+    read_count(case, 0x22)
+    for _ in range(2):
+        quick_slots(case, 4)
+        read_count(case, 0x22)
+
+    case.expect = {"det": 0, "drop": 21844 + 2, "miss": CEILING}
+    case.final_checks(case.cycle + 400)
+    return case
+
+
+def case_saturate_det():
+    case = saturation_case("saturate_det", 1414, config(length=96, thresh=0))
+
+    # Threshold 0 finds a preamble at the first position of every
+    # 48-word slot, and each drain takes 48 cycles. A block of 128
+    # slots repeats the slot numbers as well.
+    def block():
+        for _ in range(128):
+            case.slot(48)
+
+    case.repeat_block(block, 511)
+    for _ in range(126):
+        case.slot(48)
+    case.close_slots()
+    read_count(case, 0x20)
+
+    # The closing slot_start leaves a one-word fill open, and the next
+    # slot_start closes it as a miss
+    for _ in range(2):
+        case.slot(48)
+        case.close_slots()
+        read_count(case, 0x20)
+
+    case.expect = {"det": CEILING, "drop": 0, "miss": 2}
+    case.final_checks(case.cycle + 400)
+    return case
+
+
 CASE_LIST = {
     "workload": case_workload,
     "short_slots": case_short_slots,
@@ -1047,6 +1160,9 @@ CASE_LIST = {
     "window": case_window,
     "corners": case_corners,
     "carrier_range": case_carrier_range,
+    "saturate_drop": case_saturate_drop,
+    "saturate_miss": case_saturate_miss,
+    "saturate_det": case_saturate_det,
 }
 
 

@@ -243,6 +243,35 @@ class RepeatedBlocks(unittest.TestCase):
             shutil.rmtree(folder)
 
 
+class Saturation(unittest.TestCase):
+    """Counters hold at 65,535 (specification, section 2.3)."""
+
+    def reads(self, name, addr):
+        values = []
+        for line in zm.read_hex(CASES / name / "ring.hex"):
+            if (line >> 24) & 0xFF == zm.OP_READ and (line >> 16) & 0xFF in (addr, addr + 1):
+                values.append(line & 0xFF)
+        return [low | (high << 8) for low, high in zip(values[::2], values[1::2])]
+
+    def test_committed_reads(self):
+        self.assertEqual(self.reads("saturate_drop", 0x24), [65532] + [65535] * 3)
+        self.assertEqual(self.reads("saturate_miss", 0x22), [65532] + [65535] * 3)
+        self.assertEqual(self.reads("saturate_det", 0x20), [65534] + [65535] * 3)
+
+    def test_drops_beyond_ceiling(self):
+        case = gen_cases.case_saturate_drop()
+        result = case.run()
+        late = sum(f.outcome in ("late", "tap") for f in result["fills"])
+        self.assertEqual(result["dropped_slots"] + late, 65538)
+        self.assertEqual(result["drop"], 65535)
+
+    def test_misses_beyond_ceiling(self):
+        case = gen_cases.case_saturate_miss()
+        result = case.run()
+        self.assertEqual(sum(f.outcome == "miss" for f in result["fills"]), 65538)
+        self.assertEqual(result["miss"], 65535)
+
+
 class ForcedTap(zm.Block):
     """Drops every drained burst of a 300-word fill at the tap check."""
 
