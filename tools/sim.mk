@@ -83,3 +83,47 @@ unit-commit-fault:
 	    tail -5 $(COMMIT_DIR)/fault.log; \
 	    echo "unit-commit-fault: split load NOT caught (exit $$status)"; exit 1; \
 	  fi
+
+# --------------------------------------------------------------
+# Counter saturation
+# --------------------------------------------------------------
+
+SAT_DIR   := $(SIM_DIR)/saturation
+SAT_CASES := saturate_drop saturate_miss saturate_det
+SAT_FRONT := $(SAT_DIR)/zbsy_front_wrap.sv
+
+.PHONY: saturation saturation-fault
+
+# The two longer cases stand outside design.json, as sign-off's extra bench
+saturation: $(SIM_DIR)/obj/V$(BENCH_TOP)
+	@mkdir -p $(SAT_DIR)
+	@fails=0; \
+	for name in $(SAT_CASES); do \
+	  log=$(SAT_DIR)/$$name.log; \
+	  timeout 300 $< +case=$$name +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$name"; else echo "FAIL $$name"; tail -5 $$log; fails=$$((fails+1)); fi; \
+	done; \
+	test $$fails -eq 0
+
+# Passes only when every saturation case rejects a copy of the front
+# end whose counters wrap
+saturation-fault:
+	@mkdir -p $(SAT_DIR)
+	sed 's/return sum\[16\] ? 16.hFFFF : sum\[15:0\];/return sum[15:0];/' rtl/zbsy_front.sv > $(SAT_FRONT)
+	! cmp -s rtl/zbsy_front.sv $(SAT_FRONT)
+	$(POPPY) verilate --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) \
+	  -Mdir $(SAT_DIR)/wrap $(subst rtl/zbsy_front.sv,$(SAT_FRONT),$(BENCH_SRC)) > $(SAT_DIR)/wrap.log 2>&1 \
+	  || { tail -20 $(SAT_DIR)/wrap.log; exit 1; }
+	@caught=0; \
+	for name in $(SAT_CASES); do \
+	  log=$(SAT_DIR)/wrap_$$name.log; \
+	  timeout 300 $(SAT_DIR)/wrap/V$(BENCH_TOP) +case=$$name +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$log && grep -Eq 'read of 2[024] .*expected ff' $$log; then \
+	    caught=$$((caught+1)); echo "caught $$name"; grep -m 2 '^mismatch' $$log; \
+	  else \
+	    echo "NOT caught $$name"; tail -5 $$log; \
+	  fi; \
+	done; \
+	echo "saturation-fault: $$caught of 3 cases reject the wrapping counters"; \
+	test $$caught -eq 3
