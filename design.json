@@ -75,7 +75,8 @@
       "+case=rate_offsets",
       "+case=window",
       "+case=corners",
-      "+case=carrier_range"
+      "+case=carrier_range",
+      "+case=saturate_drop"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,13 +62,21 @@ from   = ["u_ring.comm_*", "u_config.snapshot_q*"]
 reason = "committed set and status snapshot are held while their request is high and taken after the synchronized request"
 
 # --------------------------------------------------------------
-# Coverage
+# Extra bench
 # --------------------------------------------------------------
 
-[[coverage.exclude]]
-module = "zbsy_front"
-text   = ["return sum[16] ? 16'hFFFF : sum[15:0];"]
-reason = "the event counters saturate only after 65,535 events, beyond any run of the bench"
+# MISS_COUNT and DET_COUNT pass 65,535 only after 0.38 and 3.16
+# million cycles (2 s and 22 s on the RTL), too long to repeat on the
+# netlists, and the bench already holds its twelve runs
+[[extra_bench]]
+top       = "zbsy_tb"
+files     = ["tb/zbsy_tb.sv"]
+plusargs  = ["+case=saturate_miss", "+case=saturate_det"]
+timescale = "1ns/1ps"
+
+# --------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------
 
 [[coverage.exclude]]
 module = "zbsy_ring"
