@@ -117,14 +117,14 @@ module zbsy_tb;
   int n_cycles    = 0;
   int n_symbols   = 0;
 
-  // repeated block: file lines and beats against run cycles and beats
-  int file_lines    = 0;
-  int file_beats    = 0;
-  int block_first   = 0;
-  int block_lines   = 0;
-  int block_count   = 1;
-  int block_beat_at = 0;
-  int beats_before  = 0;
+  // repeated block
+  int file_lines     = 0;
+  int file_beats     = 0;
+  int block_first    = 0;
+  int block_lines    = 0;
+  int block_count    = 1;
+  int block_beat_at  = 0;
+  int beats_before   = 0;
   int beats_in_block = 0;
 
   // ------------------------------------------------------------
