@@ -43,9 +43,25 @@ File            Content
                 bits 40 to 0 ``{1'b0, sym_tdata}``. A line of all ones ends
                 the list.
 ``info.hex``    Line 0: the number of cycles to run. Line 1: the number of
-                expected beats. Line 2: the number of symbols of the
-                sustained workload figure (0 if none).
+                lines of ``expect.hex`` before its end line. Line 2: the
+                number of symbols of the sustained workload figure (0 if
+                none). Lines 3 to 6 are present only in a case that repeats
+                a block: the block's first line in ``stim.hex``, its length
+                in lines, the number of times it runs, and the first cycle
+                of the beats that repeat with it.
 ==============  ==============================================================
+
+A case may run one block of stimulus lines many times in a row, and
+``stim.hex`` then holds the block once. Cycle ``i`` of the run after the
+last repeat takes line ``i - (N - 1) P`` of the file, where ``P`` is the
+block length and ``N`` the number of runs. The beats that fall in one
+block length from the cycle of line 6 repeat with each run of the block,
+every ``P`` cycles, and ``expect.hex`` holds them once. Beats before that
+window are stored as they are, and those after it are stored ``(N - 1) P``
+cycles earlier. Ring operations give the cycles of the run. The
+generator writes such a case only when the model's beats of the whole
+run are exactly the stored ones unfolded, and the bench unfolds both
+files the same way.
 
 The ring operations are listed below.
 
@@ -194,6 +210,13 @@ carrier_range   L = 1,024 with carrier offsets at 0.99 and 0.97 of the stated
                 one random within it, then L = 96 at 0.99, 0.97 and 0.5 of
                 its range (up to 14.8 MHz) of both signs. Every symbol is
                 checked.
+saturate_drop   DROP_COUNT to 65,532 by a ``slot_start`` in every cycle, then
+                to 65,535 by a step of 3 in one cycle and past it by a second
+                (section 3.2).
+saturate_miss   MISS_COUNT to 65,532 by missed one-word fills, then to 65,535
+                and past it.
+saturate_det    DET_COUNT to 65,534 by 48-word slots that are all drained, then
+                to 65,535 and past it. All 3,145,728 beats are checked.
 ==============  =================================================================
 
 A burst whose hand-off waits for its fill is never dropped at the tap
@@ -202,28 +225,34 @@ and its last tap lies at most one sample beyond the postamble. The tap
 drop of such a buffer is therefore checked only by the model's
 self-checks, which force it.
 
-The figures of the generated cases are given below. Beats are the
-expected output beats, and the counters are the values read at the end.
+The three saturation cases are described in section 3.2. The figures of
+the generated cases are given below. Beats are the expected output beats
+of the whole run, and the counters are the values read at the end.
 
-==============  =======  ======  =========  ==========  ==========
-Case            Cycles   Beats   DET_COUNT  MISS_COUNT  DROP_COUNT
-==============  =======  ======  =========  ==========  ==========
-workload        13,144   5,120   10         0           0
-short_slots     8,973    1,248   26         0           0
-overrun         11,832   2,560   5          1           8
-clk_reset       13,275   936     3          0           0
-ring_reset      14,129   4,096   16         0           0
-commits         18,841   2,816   14         0           0
-edges           15,923   1,168   13         2           4
-rate_offsets    11,701   2,560   8          0           0
-window          15,813   864     13         3           0
-corners         18,063   432     9          1           0
-carrier_range   11,989   2,848   11         0           0
-==============  =======  ======  =========  ==========  ==========
+==============  =========  =========  =========  ==========  ==========
+Case            Cycles     Beats      DET_COUNT  MISS_COUNT  DROP_COUNT
+==============  =========  =========  =========  ==========  ==========
+workload        13,144     5,120      10         0           0
+short_slots     8,973      1,248      26         0           0
+overrun         11,832     2,560      5          1           8
+clk_reset       13,275     936        3          0           0
+ring_reset      14,129     4,096      16         0           0
+commits         18,841     2,816      14         0           0
+edges           15,923     1,168      13         2           4
+rate_offsets    11,701     2,560      8          0           0
+window          15,813     864        13         3           0
+corners         18,063     432        9          1           0
+carrier_range   11,989     2,848      11         0           0
+saturate_drop   90,933     0          0          14,045      65,535
+saturate_miss   382,506    0          0          65,535      21,846
+saturate_det    3,157,033  3,145,728  65,535     2           0
+==============  =========  =========  =========  ==========  ==========
 
 The self-checks of the model run every case again from its
 ``stim.hex`` and ``ring.hex`` and compare the result with its
-``expect.hex`` and expected reads.
+``expect.hex`` and expected reads. A case that repeats a block is
+unfolded by the generator's own reading of the files first, because the
+model's command reads ``stim.hex`` line by line.
 
 3.1 Commit timing
 -----------------
@@ -263,6 +292,95 @@ All checks                             40,506 pass    820 fail
 Fills within 3 cycles of a load        117 of 117
 =====================================  =============  ==============
 
+3.2 Counter saturation
+----------------------
+
+DET_COUNT, MISS_COUNT and DROP_COUNT hold at 65,535 (specification,
+section 2.3). Each of the three saturation cases takes one counter to
+just below that value in a repeated block and reads both of its bytes,
+then reads it again at 65,535, after further events, and in the reads
+that end every case. The expected values come from the model, whose
+counters saturate. Each read starts more than 400 cycles after the last
+counter event and at least 700 cycles before the next, so the status
+snapshot has settled. The samples are zero, so the outcome of a fill follows from
+its length alone. With threshold 0 and L = 96, a fill of 1 to 15 words
+is missed, one of 16 to 46 words is late, one of 47 words fails the tap
+check and one of 48 words or more is drained. With the default
+threshold every fill is missed.
+
+In saturate_drop a ``slot_start`` stands in each of 79,560 cycles (a
+block of 17 lines run 4,680 times). Each buffer takes one word, is
+missed and is idle again 16 cycles after its after-edge word, so 14 of
+every 17 slots find no idle buffer. Fifteen more pulses bring the count
+to 65,532. Then come a 47-word slot, a 31-word slot, a 15-word slot and
+a ``slot_start``. The first fails the tap check and the second is late,
+and both are dropped in the cycle in which the last ``slot_start`` finds
+no idle buffer. DROP_COUNT therefore steps by 3, the most it can take in
+one cycle, from 65,532 to 65,535. A run with a temporary probe on the
+counter showed that step within one cycle. The same sequence again adds
+3 at the ceiling.
+
+In saturate_miss four ``slot_start`` pulses come every 17 cycles, the
+period in which the three buffers come back, so each period gives three
+missed one-word fills and one dropped slot. The block runs 21,844 times
+to 65,532 misses, and two more groups of four take the count to 65,535
+and past it.
+
+In saturate_det every slot holds 48 words, the no-drop limit of the
+specification, section 2.4, so one burst passes to the drain every 48
+cycles and the count cannot rise faster. The block holds 128 slots, so
+that the slot numbers repeat with it, and runs 511 times. After 126
+more slots DET_COUNT reads 65,534, and one and two slots later 65,535.
+Each closing ``slot_start`` leaves a one-word fill, which the next slot
+closes as a miss.
+
+The figures of the three runs are given below. Events are those of the
+case's own counter over the whole run, and reads are the 16-bit values
+read below the ceiling, at it and after further events. Times are
+processor seconds on the RTL of commit 31b777a in a Verilator build with
+the options of the sign-off bench check, and for saturate_drop in that
+check itself on commit 3e8bfeb.
+
+=============  =======  ==========  ==================  ============  =======
+Case           Events   Cycles      Reads               Bench         Time
+=============  =======  ==========  ==================  ============  =======
+saturate_drop  65,538   90,933      0xFFFC, 0xFFFF,     design.json   0.59 s
+                                    0xFFFF
+saturate_miss  65,538   382,506     0xFFFC, 0xFFFF,     extra         2.0 s
+                                    0xFFFF
+saturate_det   65,536   3,157,033   0xFFFE, 0xFFFF,     extra         21.5 s
+                                    0xFFFF
+=============  =======  ==========  ==================  ============  =======
+
+The bench of ``design.json`` may hold twelve runs in sign-off, and
+saturate_drop is the twelfth. The other two cases run in sign-off as an
+extra bench of the same testbench, which counts for coverage and mutants
+but is not simulated on the netlists and does not count at a release.
+saturate_det cannot be shortened, because it needs 65,536 drains of 48
+cycles each. ``make saturation`` runs all three cases in the simulator.
+In the gate-level sign-off check saturate_drop runs on both netlists
+from four starts each, like every run of the bench, and its 90,933
+cycles are about 60% more than the 153,683 cycles of the eleven other
+cases together. Its gate-level run time has not been measured.
+
+``make saturation-fault`` builds the bench on a copy of the front end
+whose counters wrap (``return sum[15:0];``) and passes only when all
+three cases fail on a counter read past 65,535. Its result with the
+cases of commit 31b777a is given below.
+
+=============  ==============================================================
+Case           Result on the copy
+=============  ==============================================================
+saturate_drop  0x0002 read after the second step of 3 and at the end, fail
+saturate_miss  0x0002 read after the second group of four and at the end,
+               fail
+saturate_det   0x0000 read after the last slot and at the end, fail
+=============  ==============================================================
+
+The eleven other cases pass on the copy, in a build with the sign-off
+options. Before these cases, no run reached the saturation of the
+counters.
+
 4. Mutants
 ==========
 
@@ -286,7 +404,10 @@ The result below is from the sign-off mutant check with its default
 seed, run on the RTL, testbench and cases of commit 76790c4, and again
 with the carrier_range case added (sign-off function checks of run 12
 in the run table), with the same counts. A further 20 mutants of the
-first draw were set aside and redrawn.
+first draw were set aside and redrawn. The mutant check on commit
+3e8bfeb, with the saturation cases and the extra bench, gave the same
+counts in 7 minutes. No mutant was caught first by a saturation case,
+and the survivor ran through all fourteen runs.
 
 =============  ======  ==========  =========  ========
 Draw           Caught  Equivalent  Set aside  Survived
@@ -391,7 +512,10 @@ Code  Name         Action
 
 The figures below were measured before and after the corners case, with
 the exclusions that follow, and with the carrier_range case added (run
-12 of the run table).
+12 of the run table). The last row is from the sign-off checks lock,
+design, bench and coverage on commit 3e8bfeb, where the saturation
+cases replace the exclusion of the counters' saturation, whose two
+branch points now count and are reached.
 
 ===============================  ======================  ====================
 Runs                             Lines                   Branches
@@ -400,7 +524,13 @@ Nine cases                       99.5% (1,430 of 1,437)  97.1% (663 of 683)
 Ten cases                        99.9% (1,436 of 1,437)  99.6% (680 of 683)
 Ten cases, three exclusions      100% (1,434 of 1,434)   100% (678 of 678)
 Eleven cases, three exclusions   100% (1,434 of 1,434)   100% (678 of 678)
+Twelve cases, extra bench, two   100% (1,434 of 1,434)   100% (680 of 680)
+exclusions
 ===============================  ======================  ====================
+
+The bench of ``design.json`` alone also reaches 100% of both in that
+run, since saturate_drop takes the saturating branch that the three
+counters share.
 
 The points that no input of a run can reach are excluded for the
 reasons below.
@@ -408,8 +538,6 @@ reasons below.
 =================  =========================  ===================================
 Module             Point                      Reason
 =================  =========================  ===================================
-zbsy_front         counter saturation         The counters saturate after
-                                              65,535 events, far beyond any run.
 zbsy_ring          request held for a high    A request would have to start
                    acknowledge                while the acknowledge of one that
                                               a ring reset withdrew is still
@@ -424,7 +552,10 @@ zbsy_sine_rom      default table entry        The index is a step of 0 to 255
 
 With the corners case the ten runs take 0.8 s of simulation together,
 and the mutant bars hold: 29 of 30 caught over all modules and 20 of 20
-in control logic, the survivor being the CORDIC mask of section 4.
+in control logic, the survivor being the CORDIC mask of section 4. The
+twelve runs of the bench took 1.9 s together in the sign-off bench check
+on commit 3e8bfeb, against 1.2 s for the eleven before it on commit
+38d17d5, and the extra bench adds 23.5 s in coverage and mutants.
 
 6. Scan shift
 =============
