@@ -36,6 +36,7 @@ FORCE:
 -include flow/flow.mk
 -include tests/scan/scan.mk
 -include flow/handoff.mk
+-include flow/integration.mk
 -include tools/mutant.mk
 
 # --------------------------------------------------------------
