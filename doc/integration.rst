@@ -11,12 +11,58 @@ Zonda-BSY Integration Notes
 1. Macro
 ========
 
-Zonda-BSY is delivered as one flat hard macro with GDS, LEF, Liberty
-views for the slow, typical and fast corners in each mode, the
-scan-inserted netlist, SPEF and the constraints of both modes. The demodulator places eight
-instances in a row from west to east, each fed by its own channelizer.
+Zonda-BSY is delivered as one flat hard macro. The demodulator places
+eight instances in a row from west to east, each fed by its own
+channelizer, with the through bus and the configuration ring chained
+from each instance to the next.
 
-2. Clocks
+The hand-off views are listed below.
+
+==============================  ==================================================
+View                            Content
+==============================  ==================================================
+GDS                             Final layout
+``zonda_bsy.lef``               Abstract with pins, supply stripes and
+                                obstructions
+``zonda_bsy_CORNER.lib``        Functional-mode timing model at SS, TT and FF
+``zonda_bsy_shift_CORNER.lib``  Shift-mode timing model at SS, TT and FF
+``zonda_bsy.v``                 Netlist with scan
+``zonda_bsy.pg.v``              Netlist with supplies and every physical cell
+``zonda_bsy_CORNER.spef``       Extracted parasitics of each corner
+``zonda_bsy_func.sdc``          Functional-mode constraints as read on the layout
+``zonda_bsy_shift.sdc``         Shift-mode constraints as read on the layout
+==============================  ==================================================
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+2. Placement
+============
+
+Each instance stands with its west edge on the east edge of its western
+neighbor, all in orientation R0. The through bus then needs no wiring at the top,
+because every ``thru_out_*`` pin meets its ``thru_in_*`` partner on the
+same layer and track at the shared edge. The ring output of one
+instance drives the ring input of the next over a wire of the top
+along the north edges. The abstract's obstructions are given in section
+11.
+
+3. Pins
+=======
+
+Samples and the through bus enter on the west edge, symbols and the
+through bus leave on the east edge, and the ring, ``slot_start``, both
+resets, the scan ports and the clocks are on the north edge.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Sample ``k`` of a ``smp_tdata`` word and the fields of ``sym_tdata`` are
+given in the interface specification, section 1.
+
+4. Clocks
 =========
 
 The clocks are listed below. They are asynchronous to each other, and
@@ -29,32 +75,49 @@ clk         941 ps     10 ns        samples, datapath, output, through bus
 ring_clk    10 ns      10 ns        configuration ring
 ==========  =========  ===========  ==========================================
 
-Both clock pins are on the north edge near its center. Port budgets count
-from the mean clock arrival at the block's registers, which the Liberty
-views include.
+Both clock pins are on the north edge near its center. The figures of
+the clock pins are listed below.
 
-3. Resets
-=========
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
 
-``rst_n`` and ``ring_rst_n`` are active low, may be asserted and
-released at any time, and are synchronized inside the block by two
-stages in their own domain. The latencies in cycles are given in the
-interface specification, section 4. A reset of one domain leaves the
-other running. The ``clk`` domain reloads its configuration from the
-ring after its own reset, so the ring need not be written again.
+The timing models carry the block's clock insertion delay in every arc.
+The chip must time them with propagated clocks, also while its own clock
+tree is still ideal. On an ideal clock the timer takes the models'
+insertion delay off their arcs, the shortest at launch and the longest
+at capture, so every path between two instances gains the spread of the
+block's tree as false slack.
 
-The through bus has no reset and keeps flowing through a reset of either
-domain, so one instance's reset never cuts off the instances downstream.
+5. Port timing
+==============
 
-4. Through bus
+Port budgets count from the mean clock arrival at the block's
+registers, and every port is registered inside the block.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin inputs
+   :end-before: .. end inputs
+
+The reset pins carry only the bound of one clock period that the
+block's constraints place on them, and no hold requirement, because
+they are asynchronous.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outputs
+   :end-before: .. end outputs
+
+6. Through bus
 ==============
 
 ``thru_in_tdata`` and ``thru_in_tvalid`` enter on the west edge and leave
-as ``thru_out_*`` on the east edge exactly two ``clk`` cycles later, on
-every bit. The first register stage stands at the west edge and the
-second at the east edge. Eight instances in a row therefore add sixteen
-cycles to the channelizer's bus, equal on every bit. Abutting instances
-need no further pipeline stage for a gap of up to the budget below.
+as ``thru_out_*`` on the east edge two ``clk`` cycles later, on every
+bit. The first register stage stands at the west edge and the second at
+the east edge. Eight instances in a row therefore add sixteen cycles to
+the channelizer's bus, equal on every bit. Abutting instances need no
+further pipeline stage for a gap of up to the budget below.
+
+The budgets of the two stages are listed below.
 
 =====================  ==========================================
 Path                   Budget
@@ -63,28 +126,101 @@ pin to first stage     443 ps (input delay 470 ps)
 second stage to pin    443 ps (output delay 470 ps)
 =====================  ==========================================
 
-5. Pins
-=======
+The through bus has no reset and keeps flowing through a reset of either
+domain, so one instance's reset never cuts off the instances downstream.
 
-Samples and the through bus enter on the west edge, symbols and the
-through bus leave on the east edge, and the ring, ``slot_start``, both
-resets, the scan ports and the clocks are on the north edge. All signal
-pins are on M4 to M7 and the supply pins on M9. The ring output of one
-instance is meant to drive the ring input of the next.
+7. Neighbor skew
+================
 
-6. What the integrator provides
-===============================
+.. include:: integration_tables.rst
+   :start-after: .. begin abutment
+   :end-before: .. end abutment
+
+``make two-instances`` times two abutted instances from the views
+alone, with each corner and mode in a session of its own, and fails if
+an abutment path misses or is unconstrained at either end. It applies
+the skew above to instance 1 in both directions.
+
+8. Resets
+=========
+
+``rst_n`` and ``ring_rst_n`` are active low, may be asserted and
+released at any time, and are synchronized inside the block by two
+stages in their own domain. A reset of one domain leaves the other
+running. The sequence is listed below, with ``A`` the first rising edge
+of the domain's clock that samples the pin low and ``B`` the first that
+samples it high again (interface specification, section 4).
+
+==========================================  ==================================
+Event                                       Cycle of the domain's clock
+==========================================  ==================================
+Registers take their reset values           edge ``A + 2``
+Outputs at reset values                     after edge ``A + 2``
+Reset in effect                             edges ``A + 2`` to ``B + 1``
+First transfer accepted                     edge ``B + 2``
+``clk`` domain enabled again after its      about 60 cycles after ``B + 2``
+own reset, by the reload of the committed
+set
+==========================================  ==================================
+
+A transfer at edges ``A`` and ``A + 1`` may be accepted, but its effect
+is cleared at ``A + 2``. Until the reload arrives, every ``slot_start``
+is ignored. The ring need not be written again after a ``clk`` reset,
+because the ``clk`` domain reloads the committed set from it.
+
+A ``ring_clk`` reset returns the working and committed sets to their
+defaults, while the ``clk`` domain keeps its active set and traffic
+continues. The ring master must therefore write and commit the
+configuration again after a ring reset, or a later ``clk`` reset
+reloads the defaults. The through bus carries unknown values in its
+first two cycles after power-up.
+
+9. Configuration ring
+=====================
+
+Each instance registers the ring once. The ring output of the last
+instance returns to the ring master, and the master addresses instance
+``k`` (from 0, nearest first) with HOP ``k``. Frames and registers are
+given in the interface specification, section 3.
+
+10. Scan
+========
+
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+The sixteen chains connect to the chip's test controller, and
+``scan_en`` must be 0 in functional operation.
+
+11. Supply
+==========
+
+.. include:: integration_tables.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+The static drop limit of 3% per rail is shared between the block and the
+chip's grid. The block's own drop was 0.84% in the whole sign-off run
+13 of the run table, which leaves 2.16% for the chip's grid.
+
+12. Power
+=========
+
+.. include:: integration_power.rst
+
+13. What the integrator provides
+================================
+
+The chip provides the items below.
 
 - ``clk`` at 1.0625 GHz and ``ring_clk`` at 100 MHz, each driven with at
   most the strength of BUFx2_ASAP7_75t_R at the pin, as the constraints
-  assume.
-- The ring: the ring output of the last instance returns to the ring
-  master, and the master addresses instance ``k`` (from 0, nearest first)
-  with HOP ``k``.
-- ``slot_start`` from the frame timer, in the same cycle as the first word
-  of a slot.
+  assume, and within the neighbor skew of section 7.
+- The ring from each instance's ``ring_out_*`` to the next one's
+  ``ring_in_*``, and from the last instance back to the ring master.
+- ``slot_start`` from the frame timer, in the same cycle as the first
+  word of a slot.
 - ``scan_en`` held at 0 in functional operation, and the sixteen scan
   chains connected to the chip's test controller.
-- Supply on M9 straps over the block. The static drop limit of 3% is
-  shared between the block and the chip's grid, and the block's own share
-  is reported in ``runs/``.
+- Supply straps that meet the stripes of section 11.
