@@ -48,7 +48,7 @@ model-test:
 
 # Function checks first, then the layout through placement with its
 # equivalence, early sign-off and floorplan checks
-ci: model-test xcheck unit-commit unit-commit-fault signoff-function place equivalence-place early-place check-floorplan-faults
+ci: model-test xcheck unit-commit unit-commit-fault saturation-fault signoff-function place equivalence-place early-place check-floorplan-faults
 
 # --------------------------------------------------------------
 # Sign-off
@@ -62,7 +62,7 @@ FINAL_DEF := $(BUILD)/pnr/final.def
 own-checks: final
 	$(MAKE) equivalence-route
 	$(MAKE) scan-shift gate-thru gate-thru-fault GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
-	$(MAKE) clock-report check-layout check-layout-faults views
+	$(MAKE) check-floorplan-final hold-report clock-report check-layout check-layout-faults views
 
 # From a clean checkout: every stage to the GDS, the own checks, then
 # the whole sign-off run

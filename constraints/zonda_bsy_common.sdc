@@ -10,8 +10,10 @@ set ring_period [get_property [get_clocks ring_clk] period]
 # Uncertainty
 # --------------------------------------------------------------
 
-set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
+set setup_uncertainty 28
+set hold_uncertainty  8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty  [all_clocks]
 
 # --------------------------------------------------------------
 # Drivers and loads

@@ -155,6 +155,11 @@ export CTS_BUF_LIST         = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_
 export CTS_MAX_SKEW         = 25
 export MACRO_CLOCK_PIN      = clk
 export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
+
+# The SRAMs hang five tree levels above the registers, about 120 ps
+# ahead of them at SS, so that their 50 ps input hold needs no hold
+# cell. Four levels left 316 inputs short of the margin.
+export MACRO_CLOCK_LEVELS   = 5
 export SMALL_TREE_BUFFER    = BUFx4f_ASAP7_75t_L
 export PORT_BUFFER_CELL     = BUFx2_ASAP7_75t_L
 
@@ -162,8 +167,20 @@ export PORT_BUFFER_CELL     = BUFx2_ASAP7_75t_L
 # differed only in three port buffers ended 13 and 30 ps above it once
 # extracted.
 export TREE_SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN       = 10
 export HOLD_BUFFER_PERCENT     = 20
+
+# Hold margins by mode. From the tree estimate to the final extraction,
+# the hold slack of scan links moved by -3.7 ps at the first percentile,
+# and that of functional inputs by -14.4 ps (baseline rebuild of commit
+# 38d17d5). Ends that move further are repaired again on global routes
+# and by the ECO stage on extracted wires.
+export HOLD_SLACK_MARGIN       = 10
+export SHIFT_HOLD_SLACK_MARGIN = 4
+
+# Hold delay cells, barred by the platform's *xp* pattern, serve hold
+# repair alone
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+                    HB4xp67_ASAP7_75t_L
 
 # --------------------------------------------------------------
 # Routing

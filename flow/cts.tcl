@@ -5,6 +5,8 @@
 
 source flow/corners.tcl
 source flow/reports.tcl
+source flow/scan.tcl
+source flow/hold_classes.tcl
 read_db $::env(PLACED_DB)
 set_mode func
 source flow/constraints.tcl
@@ -144,9 +146,24 @@ foreach clock [all_clocks] {
 # SRAM clock pins on the flop tree
 # --------------------------------------------------------------
 
-# Each pin gets a buffer of its own beside the nearest leaf buffer of
-# the free branch, on the same parent net, so that it is clocked with
-# the flops and its 25 fF load slows no leaf.
+# Each pin gets a buffer of its own near the nearest leaf buffer of the
+# free branch, so that its 25 fF load slows no leaf. The buffer hangs on
+# the tree net MACRO_CLOCK_LEVELS levels above that leaf's registers,
+# which clocks the SRAM ahead of the registers that drive its inputs.
+# Their 50 ps hold requirement is then met by the registers' own delay,
+# and the write paths have over 500 ps of setup slack to give.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $::env(CTS_BUF_LIST) [[$inst getMaster] getName]] >= 0} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
 set added 0
 foreach {pin root} $macro_pins {
   set leaves [free_leaf_drivers [$block findNet $root]]
@@ -161,6 +178,11 @@ foreach {pin root} $macro_pins {
     }
   }
   set parent [[input_pin $best] getNet]
+  for {set level 1} {$level < $::env(MACRO_CLOCK_LEVELS)} {incr level} {
+    set driver [tree_driver $parent]
+    if {$driver eq ""} break
+    set parent [[input_pin $driver] getNet]
+  }
   set buffer [odb::dbInst_create $block \
     [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] macro_clock_buf_$added]
   set net [odb::dbNet_create $block macro_clock_$added]
@@ -175,6 +197,12 @@ foreach {pin root} $macro_pins {
   incr added
 }
 global_connect
+
+# --------------------------------------------------------------
+# Scan chains by leaf cluster
+# --------------------------------------------------------------
+
+set chains [restitch_scan_chains]
 
 # --------------------------------------------------------------
 # Port budgets on the tree
@@ -198,7 +226,7 @@ set tree_timing [timing_summary]
 repair_design
 repair_timing -setup -setup_margin $::env(TREE_SETUP_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
@@ -224,6 +252,14 @@ puts "after repair"
 puts -nonewline [timing_summary]
 puts ""
 report_clock_figures
+puts ""
+puts [join $chains \n]
+puts ""
+puts "hold ends at FF in both modes"
+puts [hold_class_table {fast shift_fast}]
+puts ""
+puts [hold_cell_masters]
+puts ""
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -format end -group_path_count $::env(REPORT_PATH_COUNT)
 report_checks -path_delay min -format end -group_path_count $::env(REPORT_PATH_COUNT)

@@ -84,7 +84,7 @@ while {[misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(TREE_SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
   detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 
   # Nets whose pins changed or moved are routed afresh

@@ -23,7 +23,7 @@ SETUP_INPUTS     := $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.sdc) flo
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl $(PDN_TCL)
 PLACE_INPUTS     := $(PLACE_DIR)/1_floorplan.odb $(SETUP_INPUTS) flow/place.tcl
 
-.PHONY: floorplan place place-picture check-place check-floorplan check-floorplan-faults
+.PHONY: floorplan place place-picture check-place check-floorplan check-floorplan-faults check-floorplan-final
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 place: $(PLACE_DIR)/2_place.odb check-place check-floorplan
@@ -70,6 +70,12 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 check-floorplan: $(PLACE_DIR)/2_place.odb
 	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/2_place.def
 
+# The same rules on the final layout, whose chains are stitched again
+# after the tree. Its fill makes the placed utilization meaningless
+# there; check-layout judges the final one.
+check-floorplan-final: $(BUILD)/pnr/final.def
+	$(CHECK_FLOORPLAN) --def $(BUILD)/pnr/final.def --skip utilization
+
 # Each corrupted copy must fail, on the rule named after it
 FAULTS_DIR := $(PLACE_DIR)/faults
 FAULTS     := orientation pin_side halo band_cell chain
@@ -112,7 +118,7 @@ PNR_DIR   ?= $(BUILD)/pnr
 PLACED_DB ?= $(PLACE_DIR)/2_place.odb
 export PNR_DIR PLACED_DB
 
-PNR_SETUP  := $(SETUP_INPUTS) $(SHIFT_SDC_FILE) flow/corners.tcl flow/reports.tcl
+PNR_SETUP  := $(SETUP_INPUTS) $(SHIFT_SDC_FILE) flow/corners.tcl flow/reports.tcl flow/hold_classes.tcl
 CTS_INPUTS := $(PLACED_DB) $(PNR_SETUP) flow/cts.tcl
 
 .PHONY: cts route finish gds eco final
@@ -188,6 +194,22 @@ $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/stamp/eco.sha
 
 $(PNR_DIR)/6_eco.gds: $(PNR_DIR)/6_eco.odb flow/merge_gds.py
 	$(MERGE_GDS) --def $(PNR_DIR)/6_eco.def -o $@ || (rm -f $@; exit 1)
+
+# --------------------------------------------------------------
+# Hold cells by class
+# --------------------------------------------------------------
+
+HOLD_REPORT := $(PNR_DIR)/reports/hold_classes.rpt
+
+$(HOLD_REPORT): $(PNR_DIR)/6_eco.odb flow/hold_report.tcl flow/hold_classes.tcl
+	HOLD_DB=$(PNR_DIR)/6_eco.odb HOLD_SPEF=$(PNR_DIR)/6_eco.spef HOLD_REPORT=$@ \
+	  $(PNR_RUN) -log $(PNR_DIR)/hold_report.log flow/hold_report.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(PNR_DIR)/hold_report.log; rm -f $@; exit 1; }
+
+hold-report: $(HOLD_REPORT)
+	@sed -n '/hold ends/,$$p' $<
+
+.PHONY: hold-report
 
 # --------------------------------------------------------------
 # Files for sign-off

@@ -34,7 +34,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(TREE_SETUP_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 check_placement -verbose

@@ -268,3 +268,183 @@ proc stitch_scan_chains {} {
   puts [join $report \n]
   return $report
 }
+
+# --------------------------------------------------------------
+# Order by leaf cluster
+# --------------------------------------------------------------
+
+# Ends the chain with its last flop that is no crossing's first stage
+proc end_off_crossing {order domain_of chain} {
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    if {![crossing_flop [lindex $order $i] $domain_of]} break
+  }
+  if {$i < 0} {
+    error "scan: chain $chain has only crossing flops"
+  }
+  set end [lindex $order $i]
+  return [concat [lreplace $order $i $i] [list $end]]
+}
+
+# Once the tree stands, each domain's flops are stitched again, cluster
+# by cluster of the leaf buffers that clock them. A link between two
+# flops of one leaf has no skew beyond the leaf wire, and needs no hold
+# cell. Clusters are taken in strips west to east, down the west half of
+# a strip and up the east half, and the sequence is cut into chains of
+# equal length.
+proc restitch_scan_chains {} {
+  set block [ord::get_db_block]
+
+  set domain_of {}
+  set domains {}
+  foreach entry $::env(SCAN_CLOCK_CHAINS) {
+    lassign [split $entry :] clock count
+    set flops {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {[string match $::env(SCAN_FLOP_TO)* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+        dict set domain_of [$inst getName] $clock
+      }
+    }
+    lappend domains $clock $count $flops
+  }
+
+  # Old links, with any hold cell on them
+  set old_cells {}
+  foreach {clock count flops} $domains {
+    foreach inst $flops {
+      set si [$inst findITerm SI]
+      set net [$si getNet]
+      $si disconnect
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} {
+          lappend old_cells [$iterm getInst]
+        }
+      }
+    }
+  }
+
+  set chain 0
+  set report {}
+  set links 0
+  set leaf_links 0
+  foreach {clock count flops} $domains {
+    set clusters {}
+    foreach inst $flops {
+      lassign [inst_center $inst] x y
+      dict lappend clusters [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+    }
+    set centers {}
+    dict for {leaf members} $clusters {
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      set size [llength $members]
+      lappend centers [list $leaf [expr {$sum_x / $size}] [expr {$sum_y / $size}] $size]
+    }
+
+    # Strips of whole clusters, west to east
+    set total [llength $flops]
+    set strips {}
+    set placed 0
+    foreach center [lsort -integer -index 1 $centers] {
+      set middle [expr {$placed + [lindex $center 3] / 2}]
+      dict lappend strips [expr {min($count - 1, $middle * $count / $total)}] $center
+      incr placed [lindex $center 3]
+    }
+
+    set sequence {}
+    for {set strip 0} {$strip < $count} {incr strip} {
+      if {![dict exists $strips $strip]} continue
+      set members [dict get $strips $strip]
+      set half [expr {[llength $members] / 2}]
+      set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
+      set up   [lsort -integer -increasing -index 2 [lrange $members $half end]]
+      foreach center $down {
+        foreach member [lsort -integer -decreasing -index 2 [dict get $clusters [lindex $center 0]]] {
+          lappend sequence [lindex $member 0]
+        }
+      }
+      foreach center $up {
+        foreach member [lsort -integer -increasing -index 2 [dict get $clusters [lindex $center 0]]] {
+          lappend sequence [lindex $member 0]
+        }
+      }
+    }
+
+    for {set piece 0} {$piece < $count} {incr piece} {
+      set first [expr {$piece * $total / $count}]
+      set last  [expr {($piece + 1) * $total / $count - 1}]
+      set order [end_off_crossing [lrange $sequence $first $last] $domain_of $chain]
+      set end [lindex $order end]
+
+      set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+      set scan_out [$block findBTerm "scan_out\[$chain\]"]
+      move_north_pin [$scan_in getName] [lindex [inst_center [lindex $order 0]] 0]
+      move_north_pin [$scan_out getName] [lindex [inst_center $end] 0]
+
+      set previous [$scan_in getNet]
+      set previous_leaf ""
+      foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous_leaf ne ""} {
+          incr links
+          if {$leaf eq $previous_leaf} {
+            incr leaf_links
+          }
+        }
+        set previous_leaf $leaf
+        set previous [[$inst findITerm QN] getNet]
+      }
+
+      set buffer [$block findInst scan_out_buf_$chain]
+      set kept [$buffer isDoNotTouch]
+      $buffer setDoNotTouch 0
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $previous
+        }
+      }
+      lassign [$end getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setDoNotTouch $kept
+
+      lappend report [format "scan: chain %2d  %-8s %5d flops  ends %s" \
+        $chain $clock [llength $order] [$end getName]]
+      incr chain
+    }
+  }
+
+  # Hold cells of the old links that now drive nothing
+  set removed 0
+  while {[llength $old_cells] > 0} {
+    set next {}
+    foreach inst [lsort -unique $old_cells] {
+      if {![unloaded $inst]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match hold* [[$driver getInst] getName]]} {
+              lappend next [$driver getInst]
+            }
+          }
+        }
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    set old_cells $next
+  }
+
+  lappend report [format "scan: %d of %d links within one leaf, %d old hold cells removed" \
+    $leaf_links $links $removed]
+  puts [join $report \n]
+  return $report
+}

@@ -224,10 +224,14 @@ def core_box(design):
 # --------------------------------------------------------------
 
 class Report:
-    def __init__(self):
+    def __init__(self, skip=()):
         self.failures = 0
+        self.skip = set(skip)
 
     def rule(self, name, passed, detail):
+        if name in self.skip:
+            print(f"SKIP {name:12} {detail}, not judged on this layout")
+            return
         print(f"{'PASS' if passed else 'FAIL'} {name:12} {detail}")
         if not passed:
             self.failures += 1
@@ -601,6 +605,7 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--skip", nargs="+", default=[], help="rules printed but not judged")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -611,7 +616,7 @@ def main():
     if unknown:
         sys.exit(f"no LEF for {sorted(unknown)[:3]}")
 
-    report = Report()
+    report = Report(args.skip)
     check_outline(report, config, design, masters, start)
     keepouts = check_macros(report, config, design, masters)
     check_keepouts(report, config, design, masters, keepouts)
