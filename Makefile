@@ -37,6 +37,7 @@ FORCE:
 -include tests/scan/scan.mk
 -include flow/handoff.mk
 -include flow/integration.mk
+-include flow/power.mk
 -include tools/mutant.mk
 
 # --------------------------------------------------------------
@@ -63,11 +64,14 @@ own-checks: final
 	$(MAKE) equivalence-route
 	$(MAKE) scan-shift gate-thru gate-thru-fault GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
 	$(MAKE) check-floorplan-final hold-report clock-report check-layout check-layout-faults views
+	$(MAKE) two-instances two-instances-fault mutant-proof mutant-proof-fault
 
 # From a clean checkout: every stage to the GDS, the own checks, then
-# the whole sign-off run
+# the whole sign-off run (SIGNOFF_FLAGS=--release for the release bars)
+SIGNOFF_FLAGS ?=
+
 signoff: own-checks
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) -j 4
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) loop-report
 
 # Worst path of each accumulator loop at SS, on sign-off's extraction

@@ -427,7 +427,7 @@ Signal                      Change                                Caught by
 ``u_ring.pending_q``        stuck at 0 in the commit accept       clk_reset
 ``u_drain.dphi_q``          load condition inverted               edges
 ``u_ring.target_q``         stuck at 1                            ring_reset
-``u_cordic.x[13]``          stuck at 1 in the round-bit mask      equivalent
+``u_cordic.x[13]``          stuck at 1 in the round-bit mask      proved equal
 ==========================  ====================================  ============
 
 The window case commits WL = 300 and places its bursts at offsets 120
@@ -442,18 +442,22 @@ first with the second's step. The
 ring_reset case sends a write with HOP 1 and a read with HOP 3, which a
 node that took every frame as its own would act on.
 
-The mutant of ``x[13]`` is equivalent, by reading of the code and not
-by a proof. It sets bit 13 of ``x`` where ``x`` is masked with
-``half_bit - 1`` to form the bits below the round bit of ``rnd(x, i)``.
-The round bit feeds only the next ``x`` and ``y``, which are loaded
-only in the iteration state, where ``i`` runs from 0 to 13. At
-``i = 0`` the function returns 0 before the mask is used, and for ``i``
-from 1 to 13 the mask is ``2^(i-1) - 1``, whose highest bit is bit 11.
-Bit 13 of the mask is therefore always 0 when the result is used, and
-no output can change. The other states can see ``i`` at 14, or at 15
-after power-up, but they discard the result. A copy of the RTL with
-this mutant passes all nine cases. It is the only survivor of the
-latest run.
+The mutant of ``x[13]`` is proved equivalent by the equivalence check
+(``make mutant-proof``). The target writes a copy of the CORDIC module
+in which bit 13 of ``x`` is stuck at 1 in the mask of ``rnd(x, i)``
+alone, synthesizes the copy by itself and proves it equal to the RTL
+module. Both designs start from one cycle of ``rst``, and their
+registers are not paired. The proof took 7 min 18 s on four cores.
+Without the reset the check gave no answer, because the copy may then
+start in the iteration state with ``i`` at 15, where the mask includes
+bit 13. After the reset ``i`` runs from 0 to 13 in the iteration state,
+and the highest bit of the mask is bit 11. ``x`` is never negative in
+that state either, so the bits below its round bit are never read.
+``make mutant-proof-fault`` runs the same proof on bit 0 stuck at 1 in
+the mask of ``rnd(y, i)``. The check found a difference at ``phase[1]``
+in 10.5 s, and the target passes only on such a difference. Both
+targets are part of ``make signoff``. The mutant is the only survivor
+of the mutant check at commit 38d17d5 (29 of 30 and 20 of 20 caught).
 
 5. Coverage
 ===========
