@@ -112,6 +112,7 @@ export SCAN_CLOCK_CHAINS  = clk:15 ring_clk:1
 export SCAN_STITCH        = 1
 export SCAN_ASYNC_PORTS   = rst_n ring_rst_n
 export SCAN_OUT_BUFFER    = BUFx2_ASAP7_75t_L A Y
+export SCAN_LEAF_ORDER    = arrival
 
 # --------------------------------------------------------------
 # Placement and repair
@@ -173,7 +174,9 @@ export HOLD_BUFFER_PERCENT     = 20
 # the hold slack of scan links moved by -3.7 ps at the first percentile,
 # and that of functional inputs by -14.4 ps (baseline rebuild of commit
 # 38d17d5). Ends that move further are repaired again on global routes
-# and by the ECO stage on extracted wires.
+# and by the ECO stage on extracted wires. The functional mode also
+# times the scan links, so a functional margin over about 13 ps pads
+# links within one leaf as well.
 export HOLD_SLACK_MARGIN       = 10
 export SHIFT_HOLD_SLACK_MARGIN = 4
 
@@ -213,5 +216,6 @@ export GDS_ALLOW_EMPTY   = fakeram_.*
 # ECO
 # --------------------------------------------------------------
 
+# A routed end under the hold margin starts a round, as does any miss
 export ECO_ROUNDS       = 2
 export ECO_HOLD_MARGIN  = 5

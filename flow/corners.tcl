@@ -51,12 +51,14 @@ proc scene_names {} {
 
 # repair_timing takes one hold margin for every scene, so the functional
 # mode's larger margin is added to its hold uncertainty for the repair.
-# The hold delay cells are free for this repair alone.
+# The hold delay cells are free for this repair alone. HOLD_REPAIR_ARGS
+# holds the router's own options, such as one that leaves ends already
+# within the margin as they are.
 proc repair_hold {func_margin shift_margin args} {
   set_mode func
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $func_margin - $shift_margin}] [all_clocks]
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $shift_margin {*}$args
+  repair_timing -hold -hold_margin $shift_margin {*}$::env(HOLD_REPAIR_ARGS) {*}$args
   set_dont_use $::env(HOLD_CELLS)
   set_mode func
   set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]

@@ -199,12 +199,6 @@ foreach {pin root} $macro_pins {
 global_connect
 
 # --------------------------------------------------------------
-# Scan chains by leaf cluster
-# --------------------------------------------------------------
-
-set chains [restitch_scan_chains]
-
-# --------------------------------------------------------------
 # Port budgets on the tree
 # --------------------------------------------------------------
 
@@ -215,6 +209,12 @@ read_modes
 
 estimate_parasitics -placement
 set tree_timing [timing_summary]
+
+# --------------------------------------------------------------
+# Scan chains by leaf cluster
+# --------------------------------------------------------------
+
+set chains [restitch_scan_chains]
 
 # --------------------------------------------------------------
 # Repair

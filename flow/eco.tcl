@@ -28,11 +28,13 @@ proc extract {} {
   }
 }
 
-# Setup, hold, slew and load misses in any scene
+# Setup, hold, slew and load misses in any scene. Hold counts as missed
+# under the ECO margin, which the global-route estimate can lose.
 proc misses {} {
   set count 0
   foreach scene [scene_names] {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+    if {[worst_slack -max -scene $scene] < 0
+        || [worst_slack -min -scene $scene] < $::env(ECO_HOLD_MARGIN)} {
       incr count
     }
   }

@@ -290,7 +290,9 @@ proc end_off_crossing {order domain_of chain} {
 # flops of one leaf has no skew beyond the leaf wire, and needs no hold
 # cell. Clusters are taken in strips west to east, down the west half of
 # a strip and up the east half, and the sequence is cut into chains of
-# equal length.
+# equal length. With SCAN_LEAF_ORDER = arrival, each half takes its
+# clusters from the latest clock arrival to the earliest, so that a link
+# between clusters is launched no earlier than it is captured.
 proc restitch_scan_chains {} {
   set block [ord::get_db_block]
 
@@ -344,7 +346,9 @@ proc restitch_scan_chains {} {
         set sum_y [expr {$sum_y + [lindex $member 2]}]
       }
       set size [llength $members]
-      lappend centers [list $leaf [expr {$sum_x / $size}] [expr {$sum_y / $size}] $size]
+      set first [lindex $members 0 0]
+      set arrival [get_property [get_pins "[$first getName]/CLK"] arrival_max_rise]
+      lappend centers [list $leaf [expr {$sum_x / $size}] [expr {$sum_y / $size}] $size $arrival]
     }
 
     # Strips of whole clusters, west to east
@@ -364,6 +368,10 @@ proc restitch_scan_chains {} {
       set half [expr {[llength $members] / 2}]
       set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
       set up   [lsort -integer -increasing -index 2 [lrange $members $half end]]
+      if {$::env(SCAN_LEAF_ORDER) eq "arrival"} {
+        set down [lsort -real -decreasing -index 4 $down]
+        set up   [lsort -real -decreasing -index 4 $up]
+      }
       foreach center $down {
         foreach member [lsort -integer -decreasing -index 2 [dict get $clusters [lindex $center 0]]] {
           lappend sequence [lindex $member 0]
