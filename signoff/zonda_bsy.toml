@@ -87,3 +87,15 @@ reason = "a request would have to start while the acknowledge of one withdrawn b
 module = "zbsy_sine_rom"
 text   = ["default : value = 11'd0;"]
 reason = "the table index is a step of 0 to 255 or 256 less such a step, so it never exceeds 256"
+
+# --------------------------------------------------------------
+# Release views
+# --------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/zonda_bsy.lef"
+built     = "build/views/zonda_bsy.lef"
+
+[[rebuilt]]
+committed = "views/zonda_bsy_*.lib"
+built     = "build/views/zonda_bsy_*.lib"
