@@ -80,7 +80,8 @@ report_power -format json -digits 5 > $out.json
 
 set registers [all_registers -cells]
 set macros [get_cells -quiet -filter "ref_name == $::env(MACRO_MASTER)"]
-report_power -instances [concat $registers $macros] -format json -digits 5 > $out.instances.json
+report_power -instances $registers -format json -digits 5 > $out.registers.json
+report_power -instances $macros -format json -digits 5 > $out.macros.json
 
 # Clock and output activity of each clock gate
 set gates [open $::env(POWER_GATES)]
