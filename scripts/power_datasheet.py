@@ -133,6 +133,21 @@ def read_conditions(path):
     return float(voltage[1]), float(temperature[1])
 
 
+def read_signoff_split(report, srams):
+    """Logic and SRAM Liberty power in mW from sign-off's table of instances."""
+    path = Path(report).parent / "power" / "instances.tsv"
+    if not path.is_file():
+        return None
+    logic = liberty = 0.0
+    with open(path) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            if row["instance"] in srams:
+                liberty += float(row["total_w"])
+            else:
+                logic += float(row["total_w"])
+    return logic * 1e3, liberty * 1e3
+
+
 def read_signoff(report, record, layout):
     """Sign-off's power figures, where they come from, and whether its
     run read the same layout."""
@@ -369,11 +384,14 @@ def main():
         ["Not accounted for", f"{steps['rest']:+.1f}"],
         [f"Sign-off, {named}", f"{steps['signoff']:.1f}"],
     ]
-    if same and "macro_power_mw" in figures:
-        rows.append([f"SRAMs in sign-off, {named}", f"{figures['macro_power_mw']:.1f}"])
     out.append(table(["Step", "mW"], rows))
     out.append("\n")
-    if same:
+    split = read_signoff_split(args.signoff, set(srams)) if same else None
+    if split:
+        remainder = (f"is the difference in the logic, {split[0]:.1f} mW in sign-off against "
+                     f"{whole:.1f} mW here on the same layout and case, with sign-off's SRAMs at "
+                     f"{split[1]:.1f} mW of Liberty power")
+    elif same:
         remainder = ("comes from sign-off's own extraction and its own simulation of the same "
                      "layout and case")
     else:
