@@ -237,7 +237,8 @@ def main():
     sram_mw = limits.get("power", {}).get("macro_mw", {}).get(args.macro)
     if not sram_mw:
         sys.exit(f"power_datasheet: {args.limits} gives no power for {args.macro}")
-    period_ns, from_ps, to_ps, first_cycle, last_cycle, case_cycles = Path(args.window).read_text().split()
+    (period_ns, from_ps, to_ps, first_cycle, last_cycle, case_cycles, slots, slot_cycles,
+     symbols) = Path(args.window).read_text().split()
     gating = read_gating(args.gating)
 
     reports = {(activity, corner): read_report(args.reports, activity, corner)
@@ -328,8 +329,9 @@ def main():
         f"so gated clocks count only the cycles in which their gates open."))
     out.append("\n")
     out.append(paragraph(
-        f"The sustained workload is the testbench's workload case, ten 1,024-symbol bursts "
-        f"in back-to-back 512-cycle slots at a clk period of {float(period_ns):g} ns. Its "
+        f"The sustained workload is the testbench's workload case, {spelled(int(slots))} "
+        f"{int(symbols) // int(slots):,}-symbol bursts in back-to-back {int(slot_cycles):,}-cycle "
+        f"slots at a clk period of {float(period_ns):g} ns. Its "
         f"activity is taken from cycle {int(first_cycle):,} to cycle {int(last_cycle):,} "
         f"({cycles:,} cycles, {int(from_ps) / 1000:,.1f} to {int(to_ps) / 1000:,.1f} ns), from "
         f"the first output beat to the end of the last fill, so a fill and a drain run in "

@@ -7,7 +7,8 @@
 """Print the clk period in ns, then the stretch of a case in which both a
 fill and a drain run in every cycle, from the first output beat to the
 end of the last slot's fill: its edge times in the testbench in ps, its
-first and last cycle, and the case's length in cycles."""
+first and last cycle, the case's length in cycles, then its slots, the
+cycles of its first slot and its symbols."""
 
 import argparse
 import json
@@ -56,7 +57,8 @@ def main():
     def edge(cycle):
         return period_ps - period_ps // 2 + cycle * period_ps
 
-    print(f"{period_ns} {edge(first)} {edge(last)} {first} {last} {info[0]}")
+    print(f"{period_ns} {edge(first)} {edge(last)} {first} {last} {info[0]} "
+          f"{len(starts)} {starts[1] - starts[0] if len(starts) > 1 else WORDS} {info[2]}")
 
 
 if __name__ == "__main__":
