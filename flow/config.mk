@@ -216,6 +216,8 @@ export GDS_ALLOW_EMPTY   = fakeram_.*
 # ECO
 # --------------------------------------------------------------
 
-# A routed end under the hold margin starts a round, as does any miss
+# A routed end under the hold margin starts a round, as does any miss.
+# 8 ps keeps the hold of the routed block where it stood before the
+# hold cells were cut (7.5 ps at FF in run 13).
 export ECO_ROUNDS       = 2
-export ECO_HOLD_MARGIN  = 5
+export ECO_HOLD_MARGIN  = 8

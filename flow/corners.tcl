@@ -37,6 +37,22 @@ proc read_modes {} {
   set_propagated_clock [all_clocks]
 }
 
+# Port budgets count from a reference register near the mean clock
+# arrival, which the constraints choose as they are read. Read before
+# the wires were valued, they chose one whose arrival later lay 5 to
+# 7 ps from sign-off's choice, and input hold read that much better
+# than at sign-off. Each stage reads them again once its wires are
+# valued.
+proc read_budgets {} {
+  set_mode func
+  read_sdc $::env(SDC_FILE)
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set_propagated_clock [all_clocks]
+}
+
 proc scene_names {} {
   set names $::env(CORNERS)
   foreach corner $::env(CORNERS) {

@@ -208,6 +208,7 @@ set ::clock_tree_built 1
 read_modes
 
 estimate_parasitics -placement
+read_budgets
 set tree_timing [timing_summary]
 
 # --------------------------------------------------------------

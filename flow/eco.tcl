@@ -26,6 +26,7 @@ proc extract {} {
   foreach scene [scene_names] {
     read_spef -corner $scene $::result.spef
   }
+  read_budgets
 }
 
 # Setup, hold, slew and load misses in any scene. Hold counts as missed

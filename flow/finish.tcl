@@ -44,6 +44,7 @@ write_spef $::env(PNR_DIR)/5_final.spef
 foreach scene [scene_names] {
   read_spef -corner $scene $::env(PNR_DIR)/5_final.spef
 }
+read_budgets
 
 sta::redirect_file_begin $reports/5_final.rpt
 puts "area           [area_figures]"

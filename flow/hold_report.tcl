@@ -17,6 +17,7 @@ if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
+read_budgets
 
 sta::redirect_file_begin $::env(HOLD_REPORT)
 puts "database       $::env(HOLD_DB)"

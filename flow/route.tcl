@@ -24,6 +24,7 @@ global_route -verbose -congestion_report_file $reports/4_congestion_markers.rpt
 sta::redirect_file_end
 
 estimate_parasitics -global_routing
+read_budgets
 set routed_timing [timing_summary]
 
 # --------------------------------------------------------------
