@@ -201,8 +201,9 @@ The sixteen chains connect to the chip's test controller, and
    :end-before: .. end supply
 
 The static drop limit of 3% per rail is shared between the block and the
-chip's grid. The block's own drop was 0.84% in the whole sign-off run
-13 of the run table, which leaves 2.16% for the chip's grid.
+chip's grid. The block's own drop was 0.83% on VSS and 0.78% on VDD in
+the whole sign-off run 18 of the run table, with the supplies ideal at
+the M9 pins, which leaves 2.17% for the chip's grid.
 
 12. Power
 =========

@@ -511,6 +511,19 @@ Aspect (core)       1.99:1
 Utilization         52.8% at the start
 ==================  ===============================
 
+The size of the released layout is listed below, from the whole
+sign-off run 18 of the run table (commit 4ef92c6 of the flow).
+
+==================  ===============================
+Figure              Value
+==================  ===============================
+Cells, synthesized  46,459 logic cells, 9,988 flops
+Cells, placed       49,931, of them 517 hold cells
+Cell area           8,048 um2, SRAMs 4,213 um2
+Utilization         54.5% at the end
+Signal wire         379,360 um on M2 to M7
+==================  ===============================
+
 Samples and the through bus enter on the west edge, symbols and the
 through bus leave on the east edge, and the ring, ``slot_start``, resets,
 scan and clocks are on the north edge. Signals use M1 to M7. The power
@@ -523,9 +536,13 @@ The 257 through-bus wires take M4 and M6 in bands north and south of the
 columns, kept free of cells by placement blockages.
 
 The ``clk`` tree is fed from the north center and balanced to the flops.
-The SRAM clock pins join the flop tree after it is built. ``ring_clk``
-has its own small tree. Every flop is a scan flop, with sixteen chains:
-0 to 14 in the ``clk`` domain and 15 in the ``ring_clk`` domain.
+The SRAM clock pins join the flop tree after it is built, five levels
+above the registers, so that the SRAMs are clocked about 110 ps ahead of
+the registers at SS and their 50 ps input hold needs no hold cell. ``ring_clk`` has its own small tree. Every flop is a scan flop,
+with sixteen chains: 0 to 14 in the ``clk`` domain and 15 in the
+``ring_clk`` domain. The chains are stitched by location after
+placement and again after the tree, leaf cluster by leaf cluster, so
+that a shift link rarely crosses from one leaf buffer to another.
 
 Clock gates, one for each unit enable (correlator search, estimator,
 buffer write, drain datapath), are ICG cells behind one wrapper with the

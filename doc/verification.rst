@@ -648,3 +648,38 @@ Routed, bit 100 bypassing   1,478 cycles wrong, bit 100 alone, fail as
                             start; Verilator in its place: 1,483 cycles
                             wrong, bit 100 alone)
 ==========================  =============================================
+
+8. Equivalence of the routed netlist
+====================================
+
+The sign-off run compares the final netlist with the RTL by proof, and
+leaves the compare points that its proof does not close to random
+cycles: 1,106 of 30,730 in run 18, the products of the derotators. The
+own target ``make equivalence-route`` proves the final routed netlist
+equal to the RTL with the equivalence check instead, as ``make
+equivalence-place`` does for the placed netlist. The netlist is written
+from the final DEF with its clock trees, hold cells, port buffers, taps
+and fill. ``scan_en`` is held at 0 and ``scan_out`` is taken off both the
+netlist and the reference. The stages of the synthesis run guide the
+proof. Only exit 0 passes, and an undecided proof (exit 2) fails the
+target. ``make signoff`` runs it as the first of the own checks.
+
+The results are listed below. The fault copy turns one NAND2 of the
+routed netlist into an AND2, and ``make equivalence-route-fault``
+passes only when the check then finds no proof.
+
+============================================  ==================================
+Netlist                                       Result
+============================================  ==================================
+Routed, hold-repair start (commit 38d17d5)    complete proof, exit 0, about
+                                              a minute
+Same netlist, one NAND2 made an AND2          not equivalent, exit 1, as
+                                              required
+Routed, final layout (commit 4ef92c6)         complete proof, exit 0, in
+                                              the own checks of run 18
+============================================  ==================================
+
+The proof holds in the functional mode only (``scan_en`` at 0), with the
+registers not paired one to one, and leaves glitches on clocks and
+resets unchecked. The shift mode is covered by the scan shift check of
+section 6.

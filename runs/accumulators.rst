@@ -18,22 +18,22 @@ times both loops on the final layout (``build/pnr/final.def``) at the
 slow corner (SS) in functional mode, with the sign-off run's own
 extraction (``parasitics/SS.spef``), propagated clocks, 28 ps of setup
 uncertainty and the 5% derates of the constraints. The figures below
-are from run 13 in the run table, on the final layout of commit
-fed9ebc rebuilt from a clean checkout. The paths printed further down
-are from the first report, on the layout of run 9 (commit d153664,
-before the M7 straps).
+are from run 18 in the run table, on the final layout of commit
+4ef92c6 after the hold repair, with run 13 (commit b9ee15b) beside them.
+The paths printed further down are from the first report, on the layout
+of run 9 (commit d153664, before the M7 straps).
 
 2. Results
 ==========
 
 The worst path of each loop is listed below.
 
-==============================  =========  ============  ==========  ==========
-Loop                            Registers  Arrival (ps)  Slack (ps)  Run 9 (ps)
-==============================  =========  ============  ==========  ==========
-Timing accumulator (pos_q)      35         1,046.1       +104.5      +107.4
-Phase accumulator (phase_q)     24         1,000.1       +155.6      +154.3
-==============================  =========  ============  ==========  ==========
+==============================  =========  ============  ==========  ===========  ==========
+Loop                            Registers  Arrival (ps)  Slack (ps)  Run 13 (ps)  Run 9 (ps)
+==============================  =========  ============  ==========  ===========  ==========
+Timing accumulator (pos_q)      35         1,027.3       +135.7      +104.5       +107.4
+Phase accumulator (phase_q)     24         1,003.5       +163.6      +155.6       +154.3
+==============================  =========  ============  ==========  ===========  ==========
 
 The timing loop runs from bit 3 to bit 32 of the 35-bit position through
 the carry chain of the adder:

@@ -115,6 +115,9 @@ one. The SRAM inputs needed about ten buffers for their 50 ps of hold.
 =============
 
 - Hold buffers take 3.6% of the cell area. Scan chains ordered by clock
-  gate would need fewer, but the chains are stitched at placement.
+  gate would need fewer, but the chains are stitched at placement. The
+  hold repair run (``hold_repair.rst``) later restitched the chains
+  after the tree and cut the hold cells of the final layout from 5,046
+  to 458.
 - The tree is judged here on placement estimates. The extracted figures
   and the sign-off run are in the routing record.

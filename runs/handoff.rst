@@ -167,7 +167,36 @@ hold the same extraction. They still differ by less than 1% in 166
 lines, which the rules cannot explain, so each corner keeps the file
 extracted in its own session.
 
-6. Open items
+6. Final layout
+===============
+
+The same targets ran in the own checks of run 18, on the final layout
+after the hold repair (commit 4ef92c6). The SRAM clock pins now hang
+five tree levels above the registers, so the SRAMs are the earliest
+sinks after the clock gates. The clock report gave the figures below,
+in ps.
+
+========  ======  ==========  =====  =====  =====  =====
+Clock     Corner  Sinks       Min    Mean   Max    Skew
+========  ======  ==========  =====  =====  =====  =====
+clk       SS      registers   250.6  260.9  279.3  28.7
+clk       SS      SRAMs       142.2  152.3  161.1  18.9
+clk       SS      gates       109.9  147.1  178.8  69.0
+clk       TT      registers   181.8  191.6  209.3  27.5
+clk       TT      SRAMs       104.2  112.8  121.3  17.1
+clk       FF      registers   142.0  152.7  170.1  28.1
+clk       FF      SRAMs       82.5   90.7   99.2   16.7
+ring_clk  SS      380         116.3  117.9  119.9  3.6
+ring_clk  FF      380         68.7   70.6   72.1   3.5
+========  ======  ==========  =====  =====  =====  =====
+
+The register skew is 28.7 ps at SS, against 16.7 ps before. The tree
+settings are unchanged, and the SRAM buffers now load nets higher in
+the tree. The cause was not traced further. The views
+of that run are committed in ``views/`` and were compared with the
+rebuilt ones by the sign-off run.
+
+7. Open items
 =============
 
 - The supply pins fail the layout check on their M8 stubs. Either the

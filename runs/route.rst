@@ -181,3 +181,7 @@ The sign-off run passed the same three checks, with a register skew of
   on a copy with 20 ps of extra hold uncertainty: one round added the
   hold buffers, rerouted 10,040 nets and ended with no router violation.
 - 316 output ports have no slew limit in the constraints.
+- The hold repair run (``hold_repair.rst``) changed the tree stage and
+  the hold repair of every later stage. Its kept layout has 458 hold
+  cells in place of 4,998, and its ECO stage ran one round for ends
+  under 5 ps of hold.

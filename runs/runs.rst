@@ -28,6 +28,11 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 11    fed9ebc    sign-off     +37.3     0         +7.5    0         0      12,726      ``signoff_pass.rst``
 12    b9ee15b    function     n/a       n/a       n/a     n/a       n/a    n/a         verification plan, 4, 5
 13    b9ee15b    sign-off     +37.3     0         +7.5    0         0      12,726      ``signoff_clean.rst``
+14    38d17d5    routing      +29.7     0         +6.5    0         0      12,726      ``hold_repair.rst``
+15    77da221    routing      +27.5     0         +7.7    0         0      12,366      ``hold_repair.rst``
+16    2de3fcf    sign-off     +38.2     0         +0.4    0         0      12,366      ``hold_repair.rst``
+17    4ef92c6    routing      +30.6     0         +8.4    0         0      12,369      ``hold_repair.rst``
+18    5ba4e4d    sign-off     +37.2     0         +5.9    0         0      12,369      ``hold_repair.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -47,5 +52,11 @@ passed. Run 12 is the sign-off function checks (lock, design, bench,
 coverage and mutants) with the carrier_range case added. The RTL and
 the flow are those of run 11, so it has no layout of its own. Run 13 is
 ``make signoff`` in one call from a clean checkout, which rebuilt the
-layout of run 11 exactly and passed. The DRC count of the routing runs
-is the router's own.
+layout of run 11 exactly and passed. Run 14 is the rebuild of run 13's
+layout on another machine, the start of the hold repair, and run 15
+the layout with hold repair at its causes. Run 16 is the whole sign-off
+run on it, which passed with 0.4 ps of hold on an input. Run 17 is the
+layout with the port budgets read after the wires and the ECO hold
+margin of 8 ps, and run 18 the whole sign-off run on it, in the working
+tree at commit 5ba4e4d, which passed and wrote ``signoff.csv``. The DRC count of the routing runs is the
+router's own.

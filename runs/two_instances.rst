@@ -131,7 +131,35 @@ Ideal clocks thus show the spread of the block's clock tree as hold
 slack that the abutment does not have. The integration notes, section
 4, ask the chip to time the models with propagated clocks.
 
-5. Not checked
+5. Final views
+==============
+
+Both targets ran again in the own checks of run 18, on the views of the
+final layout (commit 4ef92c6), which the sign-off run compared with the
+committed ones. The stated skew there is 84 ps (through bus) and 74 ps
+(ring) with instance 1 later, and 486 ps and 9,510 ps with it earlier.
+The worst slacks in ps are listed below. The shift mode gave the same
+hold slacks.
+
+=====  ======  =====  =========  ============  ======
+Mode   Corner  Check  Skew case  Through bus   Ring
+=====  ======  =====  =========  ============  ======
+func   SS      setup  none       +486.6        +9510.2
+func   SS      setup  early      +0.6          +0.2
+func   FF      hold   none       +84.8         +74.7
+func   FF      hold   late       +0.8          +0.7
+shift  SS      setup  early      +9059.5       +0.2
+=====  ======  =====  =========  ============  ======
+
+The fault copy failed as it must, on hold at the through bus alone:
+
+.. code-block:: text
+
+   FAIL hold slack -9.2 ps at u_bsy1/thru_in_tdata[32], skew case none
+   FAIL hold slack -93.2 ps at u_bsy1/thru_in_tdata[32], skew case late
+   two instances fault: caught, 2 hold failures at thru_in
+
+6. Not checked
 ==============
 
 - The ring's wire of about 210 um is not modelled. It only adds delay,
@@ -144,7 +172,7 @@ slack that the abutment does not have. The integration notes, section
   pins. The through bus keeps 0.1 ps at its stated late limit, so a
   model that the generator and the timer read differently fails the
   check rather than passing it.
-- The views are a snapshot of a layout that will change before release,
-  and the snapshot carries one parasitic file of the flow for all
-  corners. The clock report behind the notes' register skew was run on
-  that file at every corner.
+- Sections 2 to 4 ran on a snapshot of an earlier layout, which
+  carried one parasitic file of the flow for all corners. Section 5
+  and the integration notes use the views of the final layout, with the
+  parasitics of each corner.
