@@ -177,7 +177,10 @@ fields above their stated width read 0 and are ignored on write.
 CTRL, LEN, WSTART, WLEN, THRESH and UW read the working set. The
 ``LAST_*`` registers describe the last burst whose drain started. The
 status registers (0x20 to 0x2E) show the ``clk`` domain's values at most
-one status handshake old, about 16 ``ring_clk`` cycles.
+one status handshake old, about 16 ``ring_clk`` cycles. The three event
+counters clear with the ``clk`` domain's reset and stop at 0xFFFF.
+DROP_COUNT can count up to three drops in one cycle, and a step that
+would pass 0xFFFF ends there.
 
 4. Resets
 =========
