@@ -33,6 +33,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 16    2de3fcf    sign-off     +38.2     0         +0.4    0         0      12,366      ``hold_repair.rst``
 17    4ef92c6    routing      +30.6     0         +8.4    0         0      12,369      ``hold_repair.rst``
 18    5ba4e4d    sign-off     +37.2     0         +5.9    0         0      12,369      ``hold_repair.rst``
+19    55be6ff    release      +37.2     0         +5.9    0         0      12,369      ``signoff_release.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -58,5 +59,8 @@ the layout with hold repair at its causes. Run 16 is the whole sign-off
 run on it, which passed with 0.4 ps of hold on an input. Run 17 is the
 layout with the port budgets read after the wires and the ECO hold
 margin of 8 ps, and run 18 the whole sign-off run on it, in the working
-tree at commit 5ba4e4d, which passed and wrote ``signoff.csv``. The DRC count of the routing runs is the
+tree at commit 5ba4e4d, which passed and wrote ``signoff.csv``. Run 19
+is the release: ``make signoff`` with the release bars, in one call from
+a clean checkout of commit 55be6ff (tag v1.0), which rebuilt the layout
+of run 18 exactly and passed. The DRC count of the routing runs is the
 router's own.
