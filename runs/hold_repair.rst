@@ -125,6 +125,8 @@ Port output            0      0      n/a       n/a    n/a
 Functional             259    268    38.0      47.6   24.3
 =====================  =====  =====  ========  =====  =====
 
+The picture of the kept layout is ``layout_route.png``.
+
 Of the 517 cells, 480 are hold delay cells (144 HB1, 155 HB2, 137 HB3
 and 44 HB4) and 37 are BUFx2 and BUFx4, inserted by hold repair at
 placement or resized by setup repair.
