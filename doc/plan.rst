@@ -576,3 +576,88 @@ Edge words          ``edge_before`` and ``edge_after`` of a buffer are stable
                     from the end of its fill until it opens again.
 Active set          Changes in one cycle, when a commit or reload arrives.
 ==================  ===========================================================
+
+11. ECO provision
+=================
+
+The block is placed eight times on the demodulator, so late fixes must
+be possible in the metal layers alone. The base layers therefore carry
+spare cells and a revision value set by tie cells. Both are created by
+the flow and never changed by repair.
+
+11.1 Revision ties
+------------------
+
+The REVISION register (interface specification, section 3.3) is the
+module ``zbsy_revision`` in the ring node. Each of its eight bits has a
+TIEHI and a TIELO cell placed side by side (``u_ring.u_revision.bitN_hi``
+and ``bitN_lo``), and the bit is wired to one of them. The other cell's
+output stays open. A metal edit that moves the bit's wire to the other
+cell of its pair changes the value, and nothing in the base layers.
+
+Synthesis keeps ``zbsy_revision`` as a black box, so that every bit
+reaches the ring's read multiplexer as a live input, and the module's
+tie cells are then linked into the netlist. The flow marks the sixteen
+cells and their nets dont_touch before any repair, so tie repair
+neither duplicates nor removes them. The floorplan check fails a placed
+or final layout in which a bit is not driven by a cell of its own pair
+or a pair lacks a cell.
+
+11.2 Spare cells
+----------------
+
+Spare cells stand in groups. The mix of a group follows the changes
+that this design is most likely to need: an enable or a clear on a
+counter, a comparator or a status condition, a multiplexer select in a
+control path, and a term of the ring's read multiplexer. Each group
+holds the cells below, all LVT at drive 1 or 2, since an ECO gate drives
+a local load.
+
+=================  =====  ====================================================
+Cell               Count  Typical use
+=================  =====  ====================================================
+NAND2x1            2      enables, qualifying conditions
+NOR2x1             2      clears, status conditions
+INVx2              1      polarity, select inversion
+AOI22x1, OAI22x1   1, 1   2:1 selects and and-or terms with inversion
+AO22x1             1      read multiplexer terms
+XOR2x1             1      counter increments, comparator bits (with INVx2 as
+                          XNOR)
+SDFHx1             1      status bit, counter bit or pipeline stage
+=================  =====  ====================================================
+
+A group of ten cells has 1.37 um2, 1.41 um2 with its tie cell. Groups whose circle of 20 um holds
+at least 20 ``ring_clk`` registers get an eleventh cell, an SDFHx1 on
+``ring_clk``, for changes in the ring node.
+
+Every point of the standard-cell area lies within 20 um of a group's
+center, measured along the axes, as a route runs. An ECO wire to a
+spare and back is then at most about 40 um of M2 to M5, which adds
+about 8 fF and 10 to 15 ps at SS to the changed path. The area is
+split into regions: the west and east logic, the channel east of each
+SRAM column, and the strips of rows under the through-bus bands. Each
+region gets the smallest regular grid of groups that keeps its points
+within 20 um of a group. For the outline of section 9 that is 6 by 3
+groups in the west and in the east logic, three in each channel and
+three in each strip, 51 groups and 510 spare cells.
+
+The groups are created after global placement at their grid points and
+legalized with the other cells. Gate inputs are tied low by a TIELOx1
+of the group, and gate outputs stay open. The gates, the ties and
+their nets are dont_touch. The spare flops are left free, since a
+dont_touch flop stops the tree builder: the clock tree drives their
+clock pins from the start, their D input is tied low, and they ride
+the scan chains like every other flop, so the chain counts include
+them. A later ECO rewires only a spare flop's D input and its QN
+loads. Names start with ``spare_`` and the group number
+(``spare_12_nand2_0``, ``spare_12_flop``, ``spare_12_tie``), so that
+the flow, the floorplan check and a frozen-layout comparison can find
+them.
+
+11.3 An ECO on the base layers
+------------------------------
+
+A metal-only change runs on the routed database. It reconnects spare
+inputs and outputs, or moves a revision bit to the other cell of its
+pair, removes the wires of each touched net and routes those nets
+again. Cells, their places and the fill stay as they are.
