@@ -20,6 +20,7 @@
     "rtl/zbsy_read_seq.sv",
     "rtl/zbsy_recip.sv",
     "rtl/zbsy_reset_sync.sv",
+    "rtl/zbsy_revision.sv",
     "rtl/zbsy_ring.sv",
     "rtl/zbsy_seq_mult.sv",
     "rtl/zbsy_sine_rom.sv",

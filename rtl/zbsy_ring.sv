@@ -292,6 +292,11 @@ module zbsy_ring
   // ------------------------------------------------------------
 
   logic [7:0] read_data;
+  logic [7:0] revision;
+
+  zbsy_revision u_revision (
+    .value (revision)
+  );
 
   always_comb begin
     case (cmd_addr_q)
@@ -328,6 +333,7 @@ module zbsy_ring
       7'h2C:   read_data = last_phase_q[7:0];
       7'h2D:   read_data = last_phase_q[15:8];
       7'h2E:   read_data = {1'b0, last_slot_q};
+      7'h7F:   read_data = revision;
       default: read_data = 8'd0;
     endcase
   end
