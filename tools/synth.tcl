@@ -38,7 +38,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_po
 # --------------------------------------------------------------
 
 set_thread_count 4
-read_rtl -top zonda_bsy {*}$rtl_files
+read_rtl -top zonda_bsy -blackbox zbsy_revision {*}$rtl_files
 set_reset_inputs {rst_n ring_rst_n}
 
 # Registers keep their names and count for the RTL comparison
@@ -63,7 +63,8 @@ synthesize -stages $out_dir/eq/in/stages
 # Results
 # --------------------------------------------------------------
 
-write_netlist $out_dir/zonda_bsy.v
+# The revision module is linked in after synthesis
+write_netlist $out_dir/zonda_bsy_boxed.v
 write_reference $out_dir/eq/in/reference.v -findings $out_dir/eq/reference_findings.txt
 
 report_results               > $out_dir/results.txt

@@ -10,7 +10,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_DIR      ?= $(BUILD)/synth
 SYNTH_SDC      := constraints/$(DESIGN)_func.sdc
-SYNTH_INPUTS   := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc)
+SYNTH_INPUTS   := $(RTL_FILES) tools/synth.tcl tools/tools.mk scripts/link_revision.py \
+                  $(wildcard constraints/*.sdc)
 EQ_DIR         := $(SYNTH_DIR)/eq
 EQ_PLACE_DIR   := $(SYNTH_DIR)/eq_place
 PLACED_DEF     ?= $(BUILD)/place/2_place.def
@@ -47,6 +48,8 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/stamp/synth.sha
 	@rm -f $@
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/link_revision.py --netlist $(SYNTH_DIR)/$(DESIGN)_boxed.v \
+	  --source rtl/zbsy_revision.sv -o $@
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
 
@@ -57,10 +60,12 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/stamp/synth.sha
 equivalence: $(EQ_DIR)/pass
 
 # eqcheck refuses paths through links, so it runs in the real folder.
-# Only exit 0 is a proof: 2 (no answer) fails as well.
+# Only exit 0 is a proof: 2 (no answer) fails as well. The netlist here
+# still holds the revision box, as the reference does; the layout proofs
+# below take the linked tie cells.
 $(EQ_DIR)/pass: $(SYNTH_DIR)/$(DESIGN).v
 	@rm -f $@
-	cp $< $(EQ_DIR)/in/$(DESIGN).v
+	cp $(SYNTH_DIR)/$(DESIGN)_boxed.v $(EQ_DIR)/in/$(DESIGN).v
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' run.log; exit $$status
 	@touch $@
