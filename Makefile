@@ -9,7 +9,7 @@ DESIGN     := zonda_bsy
 PYTHON     ?= python3
 
 RTL_FILES  := $(shell $(PYTHON) scripts/design_files.py rtl)
-SIM_MODELS := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv
+SIM_MODELS := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv
 
 .PHONY: all ci model-test FORCE
 all: place
@@ -63,7 +63,7 @@ FINAL_DEF := $(BUILD)/pnr/final.def
 own-checks: final
 	$(MAKE) equivalence-route
 	$(MAKE) scan-shift gate-thru gate-thru-fault GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
-	$(MAKE) check-floorplan-final hold-report clock-report check-layout check-layout-faults views
+	$(MAKE) check-floorplan-final spare-report hold-report clock-report check-layout check-layout-faults views
 	$(MAKE) two-instances two-instances-fault mutant-proof mutant-proof-fault
 
 # From a clean checkout: every stage to the GDS, the own checks, then

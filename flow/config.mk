@@ -38,6 +38,10 @@ export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN       = 1.08
 export PLACE_SITE        = asap7sc7p5t
 
+# Outline of release 1.0, kept so that pins and SRAM columns stay in
+# place. The floorplan log prints the derived outline beside it.
+export CORE_SIZE         = 212.274 106.920
+
 # --------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------
@@ -113,6 +117,29 @@ export SCAN_STITCH        = 1
 export SCAN_ASYNC_PORTS   = rst_n ring_rst_n
 export SCAN_OUT_BUFFER    = BUFx2_ASAP7_75t_L A Y
 export SCAN_LEAF_ORDER    = arrival
+
+# --------------------------------------------------------------
+# Revision ties and spare cells
+# --------------------------------------------------------------
+
+export REVISION_TIES      = u_ring.u_revision.*
+export REVISION_BITS      = 8
+
+# Groups keep every standard-cell point within SPARE_REACH of a group
+# center along the axes. The grid is laid for 1 um less, which the
+# legalizer may take when it moves a group. Groups near the ring node
+# get a ring_clk flop.
+export SPARE_REACH        = 20
+export SPARE_GRID_REACH   = 19
+export SPARE_TIE          = TIELOx1_ASAP7_75t_L L
+export SPARE_GATES        = nand2 NAND2x1_ASAP7_75t_L 2  nor2 NOR2x1_ASAP7_75t_L 2 \
+                            inv INVx2_ASAP7_75t_L 1  aoi22 AOI22x1_ASAP7_75t_L 1 \
+                            oai22 OAI22x1_ASAP7_75t_L 1  ao22 AO22x1_ASAP7_75t_L 1 \
+                            xor2 XOR2x1_ASAP7_75t_L 1
+export SPARE_FLOP         = SDFHx1_ASAP7_75t_L
+export SPARE_CLOCK        = clk
+export SPARE_RING_CLOCK   = ring_clk
+export SPARE_RING_MIN     = 20
 
 # --------------------------------------------------------------
 # Placement and repair

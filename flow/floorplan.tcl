@@ -7,6 +7,9 @@ source flow/views.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 
+source flow/spares.tcl
+keep_revision_ties
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -99,6 +102,11 @@ for {set round 0} {$round < 4} {incr round} {
   set rows        [expr {round($core_height / $row_height)}]
   set taps_row    [expr {2 + 2 * $columns + ceil($core_width / (2.0 * $::env(TAP_DISTANCE)))}]
   set tap_area    [expr {$rows * $taps_row * [master_area $tap]}]
+}
+
+puts [format "floorplan: derived core %.3f x %.3f um" $core_width $core_height]
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
 }
 
 set margin $::env(CORE_MARGIN)

@@ -19,7 +19,8 @@ export REPORTS_DIR := $(PLACE_DIR)/reports
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 SETUP_INPUTS     := $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.sdc) flow/config.mk \
-                    flow/views.tcl flow/constraints.tcl flow/scan.tcl $(wildcard tools/flow_*)
+                    flow/views.tcl flow/constraints.tcl flow/scan.tcl flow/spares.tcl \
+                    $(wildcard tools/flow_*)
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl $(PDN_TCL)
 PLACE_INPUTS     := $(PLACE_DIR)/1_floorplan.odb $(SETUP_INPUTS) flow/place.tcl
 
@@ -78,7 +79,7 @@ check-floorplan-final: $(BUILD)/pnr/final.def
 
 # Each corrupted copy must fail, on the rule named after it
 FAULTS_DIR := $(PLACE_DIR)/faults
-FAULTS     := orientation pin_side halo band_cell chain
+FAULTS     := orientation pin_side halo band_cell chain revision spare
 
 check-floorplan-faults: $(PLACE_DIR)/2_place.odb
 	@mkdir -p $(FAULTS_DIR)
@@ -210,6 +211,22 @@ hold-report: $(HOLD_REPORT)
 	@sed -n '/hold ends/,$$p' $<
 
 .PHONY: hold-report
+
+# --------------------------------------------------------------
+# Spare cells and revision ties
+# --------------------------------------------------------------
+
+SPARE_REPORT := $(PNR_DIR)/reports/spares.rpt
+
+$(SPARE_REPORT): $(PNR_DIR)/final.def flow/spare_report.tcl
+	CORNER=TT CORNER_LIB_FILES="$(subst _SS_,_TT_,$(SLOW_LIB_FILES))" SPARE_DEF=$(PNR_DIR)/final.def \
+	  SPARE_REPORT=$@ $(PNR_RUN) -log $(PNR_DIR)/spare_report.log flow/spare_report.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(PNR_DIR)/spare_report.log; rm -f $@; exit 1; }
+
+spare-report: $(SPARE_REPORT)
+	@cat $<
+
+.PHONY: spare-report
 
 # --------------------------------------------------------------
 # Files for sign-off

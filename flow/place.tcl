@@ -7,6 +7,7 @@ source flow/views.tcl
 read_db $::env(RESULTS_DIR)/1_floorplan.odb
 source flow/constraints.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 set block [ord::get_db_block]
 
@@ -49,6 +50,13 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend options -routability_driven
 }
 global_placement {*}$options -density $::env(PLACE_DENSITY)
+
+# --------------------------------------------------------------
+# Revision pairs and spare cells
+# --------------------------------------------------------------
+
+place_revision_pairs
+set spares [create_spare_groups]
 
 # --------------------------------------------------------------
 # Scan chains
@@ -103,6 +111,7 @@ puts "start          $start_area, $start_count instances"
 puts "placed         [area_figures], [llength [$block getInsts]] instances"
 puts ""
 puts [join $chains \n]
+puts [join $spares \n]
 puts ""
 puts "before repair"
 puts -nonewline $placed_timing

@@ -578,6 +578,125 @@ def check_scan(report, config, design, masters, port_directions):
                 else f"{len(faults)} faults, first: {faults[0]}")
 
 
+def check_revision(report, config, design, masters):
+    prefix = config["REVISION_TIES"].rstrip("*")
+    bits = int(config["REVISION_BITS"])
+    gap_limit = float(config.get("REVISION_PAIR_GAP", "3"))
+    pin_net = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+
+    faults = []
+    value = 0
+    widest = 0.0
+    for bit in range(bits):
+        cells = {}
+        for side, master_prefix, pin in (("hi", "TIEHI", "H"), ("lo", "TIELO", "L")):
+            name = f"{prefix}bit{bit}_{side}"
+            entry = design.components.get(name)
+            if entry is None or not entry["master"].startswith(master_prefix):
+                faults.append(f"bit {bit} lacks its {master_prefix} cell {name}")
+                continue
+            cells[side] = (name, pin)
+        if len(cells) != 2:
+            continue
+        loaded = []
+        for side, (name, pin) in cells.items():
+            net = pin_net.get((name, pin))
+            if net is not None and len(design.nets[net]) > 1:
+                loaded.append((side, net))
+        if len(loaded) != 1:
+            faults.append(f"bit {bit} has {len(loaded)} loaded cells in its pair")
+            continue
+        side, net = loaded[0]
+        others = [(i, p) for i, p in design.nets[net]
+                  if i != "PIN" and masters[design.components[i]["master"]].pins.get(p) == "OUTPUT"
+                  and i != cells[side][0]]
+        if others:
+            faults.append(f"bit {bit} net {net} is also driven by {others[0][0]}")
+            continue
+        value |= (side == "hi") << bit
+        a = design.components[cells["hi"][0]]
+        b = design.components[cells["lo"][0]]
+        gap = (abs(a["x"] - b["x"]) + abs(a["y"] - b["y"])) / design.dbu
+        widest = max(widest, gap)
+        if gap > gap_limit:
+            faults.append(f"bit {bit} pair {gap:.2f} um apart")
+    report.rule("revision", not faults,
+                f"{bits} tie pairs, value 0x{value:02X}, cells of a pair at most {widest:.2f} um apart"
+                if not faults else f"{len(faults)} faults, first: {faults[0]}")
+
+
+def check_spares(report, config, design, masters):
+    reach = float(config["SPARE_REACH"])
+    gates = config["SPARE_GATES"].split()
+    wanted = {gates[i]: int(gates[i + 2]) for i in range(0, len(gates), 3)}
+    pin_net = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+
+    groups = defaultdict(list)
+    for name in design.components:
+        match = re.fullmatch(r"(spare_\d+)_(.+)", name)
+        if match:
+            groups[match.group(1)].append((name, match.group(2)))
+
+    faults = []
+    centers = []
+    counts = defaultdict(int)
+    for group, members in sorted(groups.items()):
+        kinds = defaultdict(int)
+        tie_net = f"{group}_tie"
+        for name, suffix in members:
+            kind = re.sub(r"_\d+$", "", suffix)
+            kinds[kind] += 1
+            master = masters[design.components[name]["master"]]
+            if kind in wanted:
+                counts[kind] += 1
+                for pin, direction in master.pins.items():
+                    net = pin_net.get((name, pin))
+                    if direction == "INPUT" and net != tie_net:
+                        faults.append(f"{name}/{pin} is not tied")
+                    elif direction == "OUTPUT" and net is not None and len(design.nets[net]) > 1:
+                        faults.append(f"{name}/{pin} drives {net}")
+            elif kind in ("flop", "ring_flop"):
+                counts[kind] += 1
+                if pin_net.get((name, "CLK")) is None:
+                    faults.append(f"{name} has no clock")
+        for kind, count in wanted.items():
+            if kinds[kind] != count:
+                faults.append(f"{group} has {kinds[kind]} {kind}, {count} wanted")
+        if kinds["tie"] != 1 or kinds["flop"] != 1:
+            faults.append(f"{group} has {kinds['tie']} ties and {kinds['flop']} flops")
+        boxes = [box_of(design, masters, name) for name, _ in members]
+        centers.append((sum(b[0] + b[2] for b in boxes) / 2 / len(boxes),
+                        sum(b[1] + b[3] for b in boxes) / 2 / len(boxes)))
+
+    # Every standard-cell point within reach of a group center, along the axes
+    worst = (0.0, None)
+    step = design.dbu
+    for row in design.rows:
+        x0, y0, count, pitch = int(row[3]), int(row[4]), int(row[7]), int(row[11])
+        height = round(SITES[row[2]][1] * design.dbu)
+        y = y0 + height / 2
+        for x in range(x0, x0 + count * pitch + 1, step):
+            nearest = min((abs(x - cx) + abs(y - cy) for cx, cy in centers), default=float("inf"))
+            if nearest > worst[0]:
+                worst = (nearest, (x, y))
+    far = worst[0] / design.dbu
+    where = f" at ({worst[1][0] / design.dbu:.1f}, {worst[1][1] / design.dbu:.1f})" if worst[1] else ""
+    if far > reach:
+        faults.append(f"a standard-cell point {far:.1f} um from the nearest group{where}")
+    cells = sum(counts.values())
+    mix = ", ".join(f"{counts[k]} {k}" for k in list(wanted) + ["flop", "ring_flop"])
+    report.rule("spares", not faults and len(groups) > 0,
+                f"{len(groups)} groups, {cells} cells ({mix}), farthest point {far:.1f} um{where}"
+                f" (limit {reach:g})" if not faults
+                else f"{len(faults)} faults, first: {faults[0]}")
+
+
 def port_directions(path):
     directions = {}
     section = False
@@ -624,6 +743,8 @@ def main():
     check_pins(report, config, design)
     check_layers(report, config, design)
     check_scan(report, config, design, masters, port_directions(args.def_path))
+    check_revision(report, config, design, masters)
+    check_spares(report, config, design, masters)
 
     print(f"{report.failures} rules failed")
     return 1 if report.failures else 0

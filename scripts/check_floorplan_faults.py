@@ -92,8 +92,40 @@ def chain(lines):
     sys.exit("no SI connection in the DEF")
 
 
+def revision(lines):
+    # Bit 0 is driven by a cell of bit 1's pair
+    for index, line in enumerate(lines):
+        for pin in ("H", "L"):
+            cell = f"( u_ring.u_revision.bit0_{'hi' if pin == 'H' else 'lo'} {pin} )"
+            if cell in line and len(re.findall(r"\( \S+ \S+ \)", line)) > 1:
+                lines[index] = line.replace(cell, f"( u_ring.u_revision.bit1_{'hi' if pin == 'H' else 'lo'} {pin} )")
+                return
+    sys.exit("no loaded net on revision bit 0")
+
+
+def spare(lines):
+    # One whole group is taken out, cells and connections
+    names = set()
+    for index, match in components(lines):
+        if match.group(2).startswith("spare_00_"):
+            names.add(match.group(2))
+            lines[index] = ""
+    if not names:
+        sys.exit("no spare group 0 in the DEF")
+    count = sum(1 for line in lines if line.startswith("COMPONENTS "))
+    for index, line in enumerate(lines):
+        if line.startswith("COMPONENTS "):
+            total = int(line.split()[1])
+            lines[index] = f"COMPONENTS {total - len(names)} ;\n"
+        elif any(f"( {name} " in line for name in names):
+            for name in names:
+                lines[index] = re.sub(rf"\( {name} \S+ \) ?", "", lines[index])
+    if count != 1:
+        sys.exit("no COMPONENTS section in the DEF")
+
+
 FAULTS = {"orientation": orientation, "pin_side": pin_side, "halo": halo,
-          "band_cell": band_cell, "chain": chain}
+          "band_cell": band_cell, "chain": chain, "revision": revision, "spare": spare}
 
 
 def main():
