@@ -1008,30 +1008,37 @@ def case_corners():
     def at(step):
         return start + 250 * step
 
-    case.write(0x01, 0xFF, at(0))
-    case.write(0x20, 0x55, at(1))
-    case.write(0x2E, 0x7F, at(2))
-    case.write(0x12, 0xA5, at(3))
-    case.write(0x7F, 0x3C, at(4))
+    # REVISION before any write to it, then a write of every bit
+    # inverted, which must change neither it nor WSTART (4 here)
+    case.read(zm.ADDR_REVISION, at(0))
+    case.write(zm.ADDR_REVISION, zm.REVISION ^ 0xFF, at(1))
+    case.read(zm.ADDR_REVISION, at(2))
+    case.read(0x04, at(3))
+
+    case.write(0x01, 0xFF, at(4))
+    case.write(0x20, 0x55, at(5))
+    case.write(0x2E, 0x7F, at(6))
+    case.write(0x12, 0xA5, at(7))
+    case.write(0x7F, 0x3C, at(8))
     for step, addr in enumerate((0x12, 0x1F, 0x2F, 0x7F, 0x01, 0x04)):
-        case.read(addr, at(5 + step))
-    case.send_run(0, 0x02, 0x40, 1, at(11))
-    case.send_run(0, 0x02, 0x40, 2, at(12))
-    case.send_run(2, 0x02, 0x40, 6, at(13))
-    case.send_run(5, 0x83, 0x11, 8, at(14))
-    case.write(0x08, 0x21, at(15))
-    case.send_run(0, 0x08, 0x21, 6, at(16))
-    case.read(0x08, at(17))
-    case.read(0x09, at(18))
-    case.read(0x02, at(19))
-    case.op(at(20), zm.OP_RING_RESET, data=4)
-    case.send_reset_run(0x02, 0x40, 6, at(21))
-    case.read(0x02, at(22))
-    case.read(0x03, at(23))
-    case.read(0x01, at(24))
+        case.read(addr, at(9 + step))
+    case.send_run(0, 0x02, 0x40, 1, at(15))
+    case.send_run(0, 0x02, 0x40, 2, at(16))
+    case.send_run(2, 0x02, 0x40, 6, at(17))
+    case.send_run(5, 0x83, 0x11, 8, at(18))
+    case.write(0x08, 0x21, at(19))
+    case.send_run(0, 0x08, 0x21, 6, at(20))
+    case.read(0x08, at(21))
+    case.read(0x09, at(22))
+    case.read(0x02, at(23))
+    case.op(at(24), zm.OP_RING_RESET, data=4)
+    case.send_reset_run(0x02, 0x40, 6, at(25))
+    case.read(0x02, at(26))
+    case.read(0x03, at(27))
+    case.read(0x01, at(28))
 
     case.expect = {"det": 9, "drop": 0, "miss": 1}
-    case.final_checks(at(25))
+    case.final_checks(at(29))
     return case
 
 

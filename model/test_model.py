@@ -272,6 +272,33 @@ class Saturation(unittest.TestCase):
         self.assertEqual(result["miss"], 65535)
 
 
+class Revision(unittest.TestCase):
+    """REVISION at 0x7F reads the release and ignores writes."""
+
+    def reads(self, ops):
+        ring = zm.RingTimeline([(0, code, addr, data) for code, addr, data in ops]
+                               + [(0, zm.OP_END, 0, 0)])
+        return [ring.reads[index] for index, op in enumerate(ops) if op[0] == zm.OP_READ]
+
+    def test_release(self):
+        self.assertEqual(zm.REVISION, 0x11)
+        self.assertEqual(self.reads([(zm.OP_READ, 0x7F, 0)]), [0x11])
+
+    def test_write_ignored(self):
+        ops = [(zm.OP_WRITE, 0x04, 0x05), (zm.OP_WRITE, 0x7F, 0xEE), (zm.OP_READ, 0x7F, 0),
+               (zm.OP_READ, 0x04, 0), (zm.OP_READ, 0x00, 0), (zm.OP_READ, 0x11, 0)]
+        self.assertEqual(self.reads(ops), [0x11, 0x05, 0x00, 0xE3])
+
+    def test_corners_case_reads(self):
+        ops = [((line >> 24) & 0xFF, (line >> 16) & 0xFF, (line >> 8) & 0xFF, line & 0xFF)
+               for line in zm.read_hex(CASES / "corners" / "ring.hex")]
+        first = next(index for index, op in enumerate(ops) if op[1] == 0x7F)
+        self.assertEqual(ops[first:first + 4], [(zm.OP_READ, 0x7F, 0, 0x11),
+                                                (zm.OP_WRITE, 0x7F, 0xEE, 0xEE),
+                                                (zm.OP_READ, 0x7F, 0, 0x11),
+                                                (zm.OP_READ, 0x04, 0, 0x04)])
+
+
 class ForcedTap(zm.Block):
     """Drops every drained burst of a 300-word fill at the tap check."""
 

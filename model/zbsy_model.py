@@ -250,6 +250,10 @@ for _byte in range(8):
 STATUS_FIELDS = {0x20: "det", 0x22: "miss", 0x24: "drop", 0x26: "delta",
                  0x28: "rate", 0x2A: "freq", 0x2C: "phase", 0x2E: "slot"}
 
+# Release 1.1 (interface specification, section 3.3)
+ADDR_REVISION = 0x7F
+REVISION = 0x11
+
 
 def write_field(cfg, addr, data):
     name, shift, width = REGISTER_FIELDS[addr]
@@ -328,6 +332,8 @@ class RingTimeline:
                     self.reads[index] = read_field(working, addr)
                 elif 0x20 <= addr <= 0x2E:
                     self.status_reads.append(index)
+                elif addr == ADDR_REVISION:
+                    self.reads[index] = REVISION
                 else:
                     self.reads[index] = 0
             elif op == OP_WAIT_IDLE:
