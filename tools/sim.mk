@@ -54,8 +54,9 @@ xcheck: $(RTL_FILES) $(SIM_MODELS) tb/zbsy_x_tb.sv
 
 COMMIT_DIR := $(BUILD)/unit/commit
 COMMIT_TB  := tests/unit/commit/tb_commit.sv
-COMMIT_RTL := $(addprefix rtl/,zbsy_pkg.sv zbsy_sync2.sv zbsy_reset_sync.sv zbsy_ring.sv \
-                zbsy_recip.sv zbsy_ingest.sv)
+COMMIT_RTL := $(addprefix rtl/,zbsy_pkg.sv zbsy_sync2.sv zbsy_reset_sync.sv zbsy_revision.sv \
+                zbsy_ring.sv zbsy_recip.sv zbsy_ingest.sv) \
+              sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv
 COMMIT_SIM := $(POPPY) sim --timescale 1ns/1fs --top tb_commit
 
 .PHONY: unit-commit unit-commit-fault
@@ -127,3 +128,31 @@ saturation-fault:
 	done; \
 	echo "saturation-fault: $$caught of 3 cases reject the wrapping counters"; \
 	test $$caught -eq 3
+
+# --------------------------------------------------------------
+# Revision ties
+# --------------------------------------------------------------
+
+REV_DIR  := $(SIM_DIR)/revision
+REV_COPY := $(REV_DIR)/zbsy_revision_bit3.sv
+
+.PHONY: revision-fault
+
+# Passes only when the corners case rejects a copy with bit 3 moved to
+# its TIEHI, which reads 0x19
+revision-fault:
+	@mkdir -p $(REV_DIR)
+	sed -e 's/bit3_hi (.H (open_tie\[3\]))/bit3_hi (.H (value[3]))/' \
+	    -e 's/bit3_lo (.L (value\[3\]))/bit3_lo (.L (open_tie[3]))/' rtl/zbsy_revision.sv > $(REV_COPY)
+	test $$(diff rtl/zbsy_revision.sv $(REV_COPY) | grep -c '^>') -eq 2
+	$(POPPY) verilate --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) \
+	  -Mdir $(REV_DIR)/obj $(subst rtl/zbsy_revision.sv,$(REV_COPY),$(BENCH_SRC)) > $(REV_DIR)/build.log 2>&1 \
+	  || { tail -20 $(REV_DIR)/build.log; exit 1; }
+	@log=$(REV_DIR)/corners.log; \
+	timeout 120 $(REV_DIR)/obj/V$(BENCH_TOP) +case=corners +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'read of 7f .*returned 19, expected 11' $$log; then \
+	  grep '^mismatch' $$log; grep '^run corners' $$log; \
+	  echo "revision-fault: REVISION 0x19 caught by corners"; \
+	else \
+	  tail -5 $$log; echo "revision-fault: REVISION 0x19 NOT caught"; exit 1; \
+	fi
