@@ -204,7 +204,8 @@ window          L = 96 with the largest window (WS 0, WL 128) and the bursts
 corners         Traffic for coverage, given in section 5: saturation of the
                 rate status, the Farrow and the derotator, the refinement's
                 corners, read-only and unmapped registers, ring runs of 1 to
-                8 bytes and a run cut by a ring reset.
+                8 bytes and a run cut by a ring reset. REVISION is read
+                before and after a write to it (section 3.3).
 carrier_range   L = 1,024 with carrier offsets at 0.99 and 0.97 of the stated
                 range (0.954 and 0.935 MHz at 2.125 Gbaud) of both signs and
                 one random within it, then L = 96 at 0.99, 0.97 and 0.5 of
@@ -241,7 +242,7 @@ commits         18,841     2,816      14         0           0
 edges           15,923     1,168      13         2           4
 rate_offsets    11,701     2,560      8          0           0
 window          15,813     864        13         3           0
-corners         18,063     432        9          1           0
+corners         19,063     432        9          1           0
 carrier_range   11,989     2,848      11         0           0
 saturate_drop   90,933     0          0          14,045      65,535
 saturate_miss   382,506    0          0          65,535      21,846
@@ -380,6 +381,62 @@ saturate_det   0x0000 read after the last slot and at the end, fail
 The eleven other cases pass on the copy, in a build with the sign-off
 options. Before these cases, no run reached the saturation of the
 counters.
+
+3.3 Revision register
+---------------------
+
+REVISION (0x7F) reads 0x11 and ignores writes (interface specification,
+section 3.3). The model holds that value, so the expected reads in the
+case files come from the specification and not from the RTL. The
+corners case reads REVISION after its last slot, writes 0xEE to it
+(every bit of 0x11 inverted), reads it again and then reads WSTART,
+which holds 4 in that part of the case. Both reads of REVISION must
+return 0x11 and WSTART must still read 0x04. A later write of 0x3C to
+0x7F among the unmapped addresses is followed by a third read of 0x11.
+These operations add 1,000 cycles to the case, which ran in 0.17 s in
+the sign-off bench check.
+
+``make revision-fault`` builds the bench on a copy of ``zbsy_revision``
+in which bit 3 is wired to its TIEHI cell and the TIELO output is left
+open, so the register reads 0x19. The target passes only when the
+corners case then fails on a read of 0x7F that returns 0x19 where 0x11
+is expected. With the previous corners case, which expected 0x00 at
+that address, the copy failed on a read of 0x19 against 0x00, and the
+target's condition rejects such a run. The runs on commit cc8e7d5 are
+listed below. The copy with the read multiplexer's term at 0x7E was
+made by hand, because neither draw of the mutant check fell in the
+REVISION logic.
+
+=================================  ==========================================
+Build                              Corners case
+=================================  ==========================================
+RTL                                74 ring operations and 432 of 432 beats
+                                   checked, no mismatch, pass
+Bit 3 on its TIEHI (0x19)          all three reads of 0x7F return 0x19, fail
+                                   as required
+Multiplexer term at 0x7E           all three reads of 0x7F return 0x00, fail
+=================================  ==========================================
+
+The sign-off checks lock, design, bench, coverage and mutants were run
+on commit cc8e7d5 with these cases, and their results are given below.
+
+=========  ===================================================================
+Check      Result
+=========  ===================================================================
+lock       pass
+design     pass, 12 bench runs
+bench      12 of 12 runs pass, 1.95 s of simulation together, 2.1254 Gbaud
+coverage   lines 100% (1,435 of 1,435), branches 100% (681 of 681), with the
+           two exclusions of section 5
+mutants    all modules 29 of 30 caught (1 equivalent, 1 set aside), control
+           logic 20 of 20 caught (1 equivalent), the survivor being the CORDIC
+           mask of section 4
+=========  ===================================================================
+
+The multiplexer term at 0x7F adds one line and one branch point, and
+the corners case reaches both. ``zbsy_revision`` holds only cell
+instances, and the coverage check counted no point in it, so it needs
+no exclusion.
 
 4. Mutants
 ==========
