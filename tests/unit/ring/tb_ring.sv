@@ -201,7 +201,8 @@ module tb_ring;
       expect_reg("UW reset", 7'(7'h0A + i), DEFAULT_UW[8*i +: 8]);
     end
     expect_reg("unlisted", 7'h12, 8'h00);
-    expect_reg("unlisted high", 7'h7F, 8'h00);
+    expect_reg("unlisted high", 7'h7E, 8'h00);
+    expect_reg("REVISION", 7'h7F, 8'h11);
     check("committed reset", cfg_committed,
           {1'b0, DEFAULT_LEN, DEFAULT_WSTART, DEFAULT_WLEN, DEFAULT_THRESH, DEFAULT_UW});
 
