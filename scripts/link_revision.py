@@ -26,14 +26,46 @@ def read_ties(path, module):
     return ties
 
 
+def unlink(args):
+    """Puts the black box back in place of the tie pairs of a layout netlist."""
+    netlist = open(args.netlist).read()
+    instance = args.instance
+    pattern = re.compile(rf"^\s*TIE(HI|LO)\w+\s+\\{re.escape(instance)}\.bit(\d+)_(hi|lo)\s*"
+                         rf"\(\s*\.(\w+)\s*\(\s*(\\\S+\s|[^)\s]*)\s*\)\s*\)\s*;\n", re.M)
+    cells = list(pattern.finditer(netlist))
+    rest = pattern.sub("", netlist)
+    bits = {}
+    for cell in cells:
+        net = cell.group(5).strip()
+        if net and re.search(rf"\({re.escape(net)}\s*\)|[{{,]\s*{re.escape(net)}\s*[,}}]", rest):
+            bits.setdefault(int(cell.group(2)), []).append(net)
+    width = len({int(c.group(2)) for c in cells})
+    if len(cells) != 2 * width or sorted(bits) != list(range(width)) or any(len(n) != 1 for n in bits.values()):
+        sys.exit(f"link_revision: {len(cells)} tie cells of {instance}, not one loaded cell in each of {width} pairs")
+    nets = ", ".join(bits[bit][0] for bit in reversed(range(width)))
+    box = f"  {args.module} \\{instance}  (\n    .{args.port}({{ {nets} }})\n  );\n"
+    first = cells[0].start()
+    boxed = pattern.sub("", netlist[:first]) + box + pattern.sub("", netlist[first:])
+    open(args.output, "w").write(boxed)
+    print(f"link_revision: {len(cells)} tie cells of {instance} replaced by its black box")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Replaces the black box of the revision module by its tie cells")
+    parser = argparse.ArgumentParser(description="Replaces the black box of the revision module by its tie cells, "
+                                                 "or with --unlink the tie cells of a layout netlist by the box")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--source", required=True)
+    parser.add_argument("--source")
     parser.add_argument("--module", default="zbsy_revision")
     parser.add_argument("--port", default="value")
+    parser.add_argument("--unlink", action="store_true")
+    parser.add_argument("--instance", default="u_ring.u_revision")
     parser.add_argument("-o", dest="output", required=True)
     args = parser.parse_args()
+    if args.unlink:
+        unlink(args)
+        return
+    if args.source is None:
+        sys.exit("link_revision: --source is needed to link")
 
     ties = read_ties(args.source, args.module)
     netlist = open(args.netlist).read()
