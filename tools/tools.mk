@@ -72,9 +72,11 @@ $(EQ_DIR)/pass: $(SYNTH_DIR)/$(DESIGN).v
 
 # A layout's netlist with scan: scan_en held at 0 and the scan outputs
 # taken off both sides. The layout must come from the current netlist,
-# whose stages guide the proof. Arguments: folder, DEF.
+# whose stages guide the proof. The revision tie pairs go back into
+# their black box, as in synthesis; the floorplan check reads their
+# value. Arguments: folder, DEF.
 define layout_equivalence
-$(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v
+$(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v scripts/link_revision.py
 	@rm -f $$@
 	@mkdir -p $(1)/in
 	printf '%s\n' "read_lef $(KIT_LEF)/asap7_tech_1x_201209.lef" \
@@ -82,9 +84,12 @@ $(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v
 	  "read_lef $(KIT_LEF)/fakeram_256x64.lef" "read_def $(2)" \
 	  "write_verilog $(1)/layout_full.v" \
 	  | openroad -no_init -no_splash -exit > $(1)/export.log 2>&1
+	@if grep -q 'ERROR' $(1)/export.log; then grep 'ERROR' $(1)/export.log | head -3; exit 1; fi
 	sed -e '/^    scan_out,$$$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-	  $(1)/layout_full.v > $(1)/in/layout.v
+	  $(1)/layout_full.v > $(1)/layout_scan.v
+	$(PYTHON) scripts/link_revision.py --unlink --netlist $(1)/layout_scan.v -o $(1)/in/layout.v
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --blackbox zbsy_revision \
 	  -o $(1)/in/reference.v --findings $(1)/reference_findings.txt \
 	  $(RTL_FILES) > $(1)/reference.log 2>&1
 	rm -rf $(1)/in/stages
