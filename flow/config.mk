@@ -124,6 +124,7 @@ export SCAN_LEAF_ORDER    = arrival
 
 export REVISION_TIES      = u_ring.u_revision.*
 export REVISION_BITS      = 8
+export REVISION_SOURCE    = rtl/zbsy_revision.sv
 
 # Groups keep every standard-cell point within SPARE_REACH of a group
 # center along the axes. The grid is laid for 1 um less, which the
@@ -184,10 +185,11 @@ export CTS_MAX_SKEW         = 25
 export MACRO_CLOCK_PIN      = clk
 export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
 
-# The SRAMs hang five tree levels above the registers, about 120 ps
-# ahead of them at SS, so that their 50 ps input hold needs no hold
-# cell. Four levels left 316 inputs short of the margin.
-export MACRO_CLOCK_LEVELS   = 5
+# The SRAMs are fed from six tree levels above the registers, through a
+# feed buffer and their own, about 120 ps ahead of the registers at SS,
+# so that their 50 ps input hold needs no hold cell. Four levels without
+# a feed buffer left 316 inputs short of the margin.
+export MACRO_CLOCK_LEVELS   = 6
 export SMALL_TREE_BUFFER    = BUFx4f_ASAP7_75t_L
 export PORT_BUFFER_CELL     = BUFx2_ASAP7_75t_L
 

@@ -146,12 +146,12 @@ foreach clock [all_clocks] {
 # SRAM clock pins on the flop tree
 # --------------------------------------------------------------
 
-# Each pin gets a buffer of its own near the nearest leaf buffer of the
-# free branch, so that its 25 fF load slows no leaf. The buffer hangs on
-# the tree net MACRO_CLOCK_LEVELS levels above that leaf's registers,
-# which clocks the SRAM ahead of the registers that drive its inputs.
-# Their 50 ps hold requirement is then met by the registers' own delay,
-# and the write paths have over 500 ps of setup slack to give.
+# Each pin gets a buffer of its own beside it, so that its 25 fF load
+# slows no leaf. The buffer is fed from the tree net MACRO_CLOCK_LEVELS
+# levels above the registers of the nearest leaf buffer of the free
+# branch, which clocks the SRAM ahead of the registers that drive its
+# inputs. Their 50 ps hold requirement is then met by the registers' own
+# delay, and the write paths have over 500 ps of setup slack to give.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -164,6 +164,36 @@ proc tree_driver {net} {
   return ""
 }
 
+# Feed buffer beside the driver of a tree net, or beside its port
+proc feed_buffer {net name} {
+  set block [ord::get_db_block]
+  set feed [odb::dbInst_create $block \
+    [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] $name]
+  set feed_net [odb::dbNet_create $block $name]
+  $feed_net setSigType CLOCK
+  [input_pin $feed] connect $net
+  [output_pin $feed] connect $feed_net
+  set x ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  if {$x eq ""} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  return $feed_net
+}
+
+# Each tree net gets one feed buffer for all the SRAMs hung on it. Hung
+# there directly, the SRAM buffers and their wire out to the columns
+# loaded a net above only part of the registers, and those came 10 to
+# 20 ps later than the rest.
+set feeds [dict create]
 set added 0
 foreach {pin root} $macro_pins {
   set leaves [free_leaf_drivers [$block findNet $root]]
@@ -183,11 +213,15 @@ foreach {pin root} $macro_pins {
     if {$driver eq ""} break
     set parent [[input_pin $driver] getNet]
   }
+  if {![dict exists $feeds [$parent getName]]} {
+    dict set feeds [$parent getName] \
+      [feed_buffer $parent macro_clock_feed_[dict size $feeds]]
+  }
   set buffer [odb::dbInst_create $block \
     [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] macro_clock_buf_$added]
   set net [odb::dbNet_create $block macro_clock_$added]
   $net setSigType CLOCK
-  [input_pin $buffer] connect $parent
+  [input_pin $buffer] connect [dict get $feeds [$parent getName]]
   [output_pin $buffer] connect $net
   $pin connect $net
   $buffer setLocation $pin_x $pin_y
@@ -245,7 +279,7 @@ write_def $::env(PNR_DIR)/3_cts.def
 estimate_parasitics -placement
 sta::redirect_file_begin $::env(PNR_DIR)/reports/3_cts.rpt
 puts "area           [area_figures]"
-puts "macro pins     $added on the flop tree"
+puts "macro pins     $added on the flop tree, [dict size $feeds] feed buffers"
 puts ""
 puts "after the tree"
 puts -nonewline $tree_timing

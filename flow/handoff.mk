@@ -112,6 +112,25 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(HANDOFF_DB) flow/handoff_abstract.tcl
 
 $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).pg.v: $(VIEWS_DIR)/$(DESIGN).lef ;
 
+# Pins against those of a released view, so that a rebuilt release fits
+# the same place on the chip. The fault copy moves one pin by a track.
+PIN_RELEASE ?= 55be6ff
+PINS_DIR    := $(VIEWS_DIR)/pins
+
+check-pins: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py
+	@mkdir -p $(PINS_DIR)
+	git show $(PIN_RELEASE):views/$(DESIGN).lef > $(PINS_DIR)/release.lef
+	$(PYTHON) scripts/compare_pins.py $(PINS_DIR)/release.lef $<
+
+check-pins-fault: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py
+	@mkdir -p $(PINS_DIR)
+	awk '/^  PIN sym_tdata\[0\]/ {pin = 1} pin && /^ *RECT / && !done {$$3 = sprintf("%.3f", $$3 + 0.144); \
+	  $$5 = sprintf("%.3f", $$5 + 0.144); done = 1} {print}' $< > $(PINS_DIR)/fault.lef
+	@if $(PYTHON) scripts/compare_pins.py $< $(PINS_DIR)/fault.lef; then \
+	  echo "compare_pins passed a moved pin"; exit 1; else echo "moved pin: caught"; fi
+
+.PHONY: check-pins check-pins-fault
+
 # Constraints of each mode, as read on the layout with the slow
 # corner's parasitics where the layout is routed
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DB) constraints/$(DESIGN)_%.sdc \

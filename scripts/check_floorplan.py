@@ -623,8 +623,16 @@ def check_revision(report, config, design, masters):
         widest = max(widest, gap)
         if gap > gap_limit:
             faults.append(f"bit {bit} pair {gap:.2f} um apart")
+    source = config.get("REVISION_SOURCE")
+    wanted = None
+    if source:
+        from link_revision import read_ties
+        wanted = sum(1 << bit for cell, _, _, wire, bit in read_ties(source, "zbsy_revision")
+                     if wire == "value" and cell.startswith("TIEHI"))
+        if value != wanted and not faults:
+            faults.append(f"value 0x{value:02X}, the RTL gives 0x{wanted:02X}")
     report.rule("revision", not faults,
-                f"{bits} tie pairs, value 0x{value:02X}, cells of a pair at most {widest:.2f} um apart"
+                f"{bits} tie pairs, value 0x{value:02X} as the RTL, cells of a pair at most {widest:.2f} um apart"
                 if not faults else f"{len(faults)} faults, first: {faults[0]}")
 
 
