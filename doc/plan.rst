@@ -536,9 +536,13 @@ The 257 through-bus wires take M4 and M6 in bands north and south of the
 columns, kept free of cells by placement blockages.
 
 The ``clk`` tree is fed from the north center and balanced to the flops.
-The SRAM clock pins join the flop tree after it is built, five levels
-above the registers, so that the SRAMs are clocked about 110 ps ahead of
-the registers at SS and their 50 ps input hold needs no hold cell. ``ring_clk`` has its own small tree. Every flop is a scan flop,
+The SRAM clock pins join the flop tree after it is built, six levels
+above the registers, so that the SRAMs are clocked about 120 ps ahead of
+the registers at SS and their 50 ps input hold needs no hold cell. Each
+tree net that feeds SRAMs drives one feed buffer beside its driver, and
+each SRAM has its own buffer beside its pin on that feed. Hung on the
+tree net directly, the SRAM buffers and their wire loaded a net above
+about 6,000 registers, which then came 10 to 20 ps later than the rest. ``ring_clk`` has its own small tree. Every flop is a scan flop,
 with sixteen chains: 0 to 14 in the ``clk`` domain and 15 in the
 ``ring_clk`` domain. The chains are stitched by location after
 placement and again after the tree, leaf cluster by leaf cluster, so
@@ -637,9 +641,12 @@ about 8 fF and 10 to 15 ps at SS to the changed path. The area is
 split into regions: the west and east logic, the channel east of each
 SRAM column, and the strips of rows under the through-bus bands. Each
 region gets the smallest regular grid of groups that keeps its points
-within 20 um of a group. For the outline of section 9 that is 6 by 3
-groups in the west and in the east logic, three in each channel and
-three in each strip, 51 groups and 510 spare cells.
+within 19 um of a group, which leaves 1 um for the legalizer to move a
+group. For the outline of section 9 that is 4 by 5 groups in the west
+and in the east logic, four in each channel and three in each strip:
+58 groups, 580 cells and ten ``ring_clk`` flops, with 58 tie cells
+(85.6 um2, 0.38% of the core). The starting utilization is 53.2%
+without them and 53.6% with them.
 
 The groups are created after global placement at their grid points and
 legalized with the other cells. Gate inputs are tied low by a TIELOx1

@@ -53,6 +53,21 @@ proc read_budgets {} {
   set_propagated_clock [all_clocks]
 }
 
+# Routed wires are extracted from the stage's DEF by OpenROAD, with the
+# rules and cut values that sign-off uses. The layout tool's own
+# extraction gave 7% more wire capacitance than sign-off's (-4% to +35%
+# by net), and input hold at FF read 2.5 ps better than at sign-off.
+# Write the DEF first.
+proc extract_def {def spef log} {
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  file delete $spef
+  exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit flow/extract.tcl > $log 2>@1
+  foreach scene [scene_names] {
+    read_spef -corner $scene $spef
+  }
+}
+
 proc scene_names {} {
   set names $::env(CORNERS)
   foreach corner $::env(CORNERS) {

@@ -21,11 +21,7 @@ proc route_signals {} {
 }
 
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::result.spef
-  foreach scene [scene_names] {
-    read_spef -corner $scene $::result.spef
-  }
+  extract_def $::result.def $::result.spef $::reports/6_eco_extract.log
   read_budgets
 }
 
@@ -64,8 +60,8 @@ proc net_shapes {} {
 # Routed design as it stands
 # --------------------------------------------------------------
 
-# Written before extraction, which drops the router's patches, so that
-# a design with nothing to mend still gives the final files
+# Written first, so that a design with nothing to mend still gives the
+# final files, and the extraction reads this DEF
 write_db  $result.odb
 write_def $result.def
 

@@ -183,7 +183,7 @@ $(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.odb flow/merge_gds.py
 # ECO
 # --------------------------------------------------------------
 
-ECO_INPUTS := $(PNR_DIR)/5_final.odb $(PNR_SETUP) flow/eco.tcl
+ECO_INPUTS := $(PNR_DIR)/5_final.odb $(PNR_SETUP) flow/eco.tcl flow/extract.tcl
 
 eco: $(PNR_DIR)/6_eco.gds
 
