@@ -64,6 +64,7 @@ own-checks: final
 	$(MAKE) equivalence-route
 	$(MAKE) scan-shift gate-thru gate-thru-fault GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
 	$(MAKE) check-floorplan-final spare-report hold-report clock-report check-layout check-layout-faults views
+	$(MAKE) check-pins check-pins-fault
 	$(MAKE) two-instances two-instances-fault mutant-proof mutant-proof-fault
 
 # From a clean checkout: every stage to the GDS, the own checks, then

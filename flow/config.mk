@@ -186,9 +186,9 @@ export MACRO_CLOCK_PIN      = clk
 export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
 
 # The SRAMs are fed from six tree levels above the registers, through a
-# feed buffer and their own, about 120 ps ahead of the registers at SS,
-# so that their 50 ps input hold needs no hold cell. Four levels without
-# a feed buffer left 316 inputs short of the margin.
+# feed buffer and their own, about 100 ps ahead of the registers at SS
+# once extracted, so that their 50 ps input hold needs no hold cell.
+# Four levels without a feed buffer left 316 inputs short of the margin.
 export MACRO_CLOCK_LEVELS   = 6
 export SMALL_TREE_BUFFER    = BUFx4f_ASAP7_75t_L
 export PORT_BUFFER_CELL     = BUFx2_ASAP7_75t_L

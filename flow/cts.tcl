@@ -165,11 +165,11 @@ proc tree_driver {net} {
 }
 
 # Feed buffer beside the driver of a tree net, or beside its port
-proc feed_buffer {net name} {
+proc feed_buffer {net index} {
   set block [ord::get_db_block]
   set feed [odb::dbInst_create $block \
-    [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] $name]
-  set feed_net [odb::dbNet_create $block $name]
+    [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] macro_clock_feed_buf_$index]
+  set feed_net [odb::dbNet_create $block macro_clock_feed_$index]
   $feed_net setSigType CLOCK
   [input_pin $feed] connect $net
   [output_pin $feed] connect $feed_net
@@ -215,7 +215,7 @@ foreach {pin root} $macro_pins {
   }
   if {![dict exists $feeds [$parent getName]]} {
     dict set feeds [$parent getName] \
-      [feed_buffer $parent macro_clock_feed_[dict size $feeds]]
+      [feed_buffer $parent [dict size $feeds]]
   }
   set buffer [odb::dbInst_create $block \
     [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] macro_clock_buf_$added]

@@ -191,7 +191,8 @@ proc create_spare_groups {} {
         set prefix [format "spare_%02d" $group]
 
         # Gates with inputs tied low and outputs open
-        set tie_net [odb::dbNet_create $block ${prefix}_tie]
+        # A net never shares a name with a cell, which netlist readers refuse
+        set tie_net [odb::dbNet_create $block ${prefix}_low]
         set tie [odb::dbInst_create $block [$db findMaster $tie_cell] ${prefix}_tie]
         [$tie findITerm $tie_pin] connect $tie_net
         set cells [list $tie]

@@ -656,7 +656,7 @@ def check_spares(report, config, design, masters):
     counts = defaultdict(int)
     for group, members in sorted(groups.items()):
         kinds = defaultdict(int)
-        tie_net = f"{group}_tie"
+        tie_net = f"{group}_low"
         for name, suffix in members:
             kind = re.sub(r"_\d+$", "", suffix)
             kinds[kind] += 1
@@ -752,6 +752,9 @@ def main():
     check_layers(report, config, design)
     check_scan(report, config, design, masters, port_directions(args.def_path))
     check_revision(report, config, design, masters)
+    shared = sorted(set(design.nets) & set(design.components))
+    report.rule("names", not shared, f"{len(shared)} nets named as a cell"
+                + (f", first {shared[0]}" if shared else ""))
     check_spares(report, config, design, masters)
 
     print(f"{report.failures} rules failed")
