@@ -62,6 +62,9 @@ resets, the scan ports and the clocks are on the north edge.
 Sample ``k`` of a ``smp_tdata`` word and the fields of ``sym_tdata`` are
 given in the interface specification, section 1.
 
+Every pin of release 1.1 has the layer and shape that it has in release
+1.0, so either release fits the same place and routing on the chip.
+
 4. Clocks
 =========
 
@@ -183,6 +186,11 @@ instance returns to the ring master, and the master addresses instance
 ``k`` (from 0, nearest first) with HOP ``k``. Frames and registers are
 given in the interface specification, section 3.
 
+Bring-up software tells the releases apart by the REVISION register at
+0x7F, which reads 0x11 in release 1.1 and 0x00 in release 1.0, where
+the address is unlisted. A metal-only revision of the block changes
+this value with its metal (section 14).
+
 10. Scan
 ========
 
@@ -225,3 +233,45 @@ The chip provides the items below.
 - ``scan_en`` held at 0 in functional operation, and the sixteen scan
   chains connected to the chip's test controller.
 - Supply straps that meet the stripes of section 11.
+
+14. ECO provision
+=================
+
+The base layers carry spare cells and the revision tie pairs, so that
+a late fix and the new REVISION value can be made in the metal layers
+alone, the same in all eight instances.
+
+The spare cells stand in 58 groups on a regular grid in each region of
+standard cells: 4 by 5 groups in the west and in the east logic, four
+in the channel east of each SRAM column, and three in each strip of
+rows under the through-bus bands. Every point of the standard-cell area
+lies within 19.6 um of a group's center, measured along the axes. The
+mix of a group is listed below.
+
+==================  =====  ===================================================
+Cell                Count  Connection in the base layers
+==================  =====  ===================================================
+NAND2x1, NOR2x1     2, 2   inputs tied low, output open
+INVx2               1      input tied low, output open
+AOI22x1, OAI22x1    1, 1   inputs tied low, output open
+AO22x1, XOR2x1      1, 1   inputs tied low, output open
+SDFHx1 on ``clk``   1      clocked by the tree, D tied low, on a scan chain
+SDFHx1 on           1      in the ten groups near the ring node, as above
+``ring_clk``
+TIELOx1             1      drives the tied inputs of its group
+==================  =====  ===================================================
+
+All cells are LVT. The gates, their tie cell and its net are kept
+unchanged by every repair. The spare flops ride the scan chains, so the
+chain counts of section 10 include them, and a change that uses one
+reconnects its D input and the loads of its QN while the chain stays as
+it is. Names start with ``spare_`` and the group number, for example
+``spare_12_nand2_0``, ``spare_12_flop`` and ``spare_12_tie``.
+
+Each of REVISION's eight bits has a TIEHI and a TIELO cell side by side
+(``u_ring.u_revision.bitN_hi`` and ``bitN_lo``), and the bit's net
+leaves from one of them. Moving that net to the other cell of the pair
+changes the bit. A metal-only change reconnects spare inputs and outputs
+or revision bits, removes the wires of each touched net and routes them
+again. Cells, their places and the fill stay as they are, and the
+block's views are then written again.

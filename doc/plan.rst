@@ -526,7 +526,10 @@ Signal wire         379,360 um on M2 to M7
 
 Samples and the through bus enter on the west edge, symbols and the
 through bus leave on the east edge, and the ring, ``slot_start``, resets,
-scan and clocks are on the north edge. Signals use M1 to M7. The power
+scan and clocks are on the north edge. From release 1.1 on, the outline
+and every pin are those of release 1.0: the floorplan holds the core
+size and places the pins from a plan written from the 1.0 view
+(``scripts/pin_plan.py``), and the scan chains keep those pins. Signals use M1 to M7. The power
 grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
 10.8 um and an M8 and M9 mesh of 1.6 um straps at 10.8 um, and the
 supply pins are on M9 alone. The SRAMs' M4 supply bars meet the M5
@@ -537,8 +540,9 @@ columns, kept free of cells by placement blockages.
 
 The ``clk`` tree is fed from the north center and balanced to the flops.
 The SRAM clock pins join the flop tree after it is built, six levels
-above the registers, so that the SRAMs are clocked about 120 ps ahead of
-the registers at SS and their 50 ps input hold needs no hold cell. Each
+above the registers, so that the SRAMs are clocked about 100 ps ahead of
+the registers at SS (run 24) and their 50 ps input hold needs no hold
+cell. Each
 tree net that feeds SRAMs drives one feed buffer beside its driver, and
 each SRAM has its own buffer beside its pin on that feed. Hung on the
 tree net directly, the SRAM buffers and their wire loaded a net above

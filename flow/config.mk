@@ -75,6 +75,9 @@ export PINS_NORTH         = ring_* slot_start rst_n scan_* clk ring_clk
 export PINS_CLOCK         = clk ring_clk
 export PIN_CLOCK_SPAN     = 4.0
 
+# Every pin, the scan pins too, as in the view of release 1.0
+export PIN_PLAN           = flow/pins_release_1_0.txt
+
 # --------------------------------------------------------------
 # Taps
 # --------------------------------------------------------------

@@ -319,6 +319,33 @@ set_io_pin_constraint -pin_names $north_other -region top:*
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 1 \
   -min_distance_in_tracks
 
+# A pin plan puts every pin where a released view has it, so that a new
+# release takes the same place on the chip
+if {$::env(PIN_PLAN) ne ""} {
+  set plan [open $::env(PIN_PLAN)]
+  set placed 0
+  foreach line [split [read $plan] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    # Shapes are set in database units, since the pin tool rounds a
+    # center of an odd width outward past the die edge
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $plan
+  if {$placed != [llength [port_names *]]} {
+    error "floorplan: the pin plan places $placed of [llength [port_names *]] pins"
+  }
+  puts "floorplan: $placed pins from $::env(PIN_PLAN)"
+}
+
 # --------------------------------------------------------------
 # Power grid
 # --------------------------------------------------------------

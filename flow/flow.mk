@@ -21,7 +21,7 @@ OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 SETUP_INPUTS     := $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.sdc) flow/config.mk \
                     flow/views.tcl flow/constraints.tcl flow/scan.tcl flow/spares.tcl \
                     $(wildcard tools/flow_*)
-FLOORPLAN_INPUTS := $(NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl $(PDN_TCL)
+FLOORPLAN_INPUTS := $(NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl $(PDN_TCL) $(PIN_PLAN)
 PLACE_INPUTS     := $(PLACE_DIR)/1_floorplan.odb $(SETUP_INPUTS) flow/place.tcl
 
 .PHONY: floorplan place place-picture check-place check-floorplan check-floorplan-faults check-floorplan-final

@@ -108,8 +108,12 @@ proc crossing_flop {inst domain_of} {
   return 0
 }
 
-# Puts a port on the north edge near a point, on a free track of its layer.
+# Puts a port on the north edge near a point, on a free track of its
+# layer. Pins of a pin plan stay where the plan puts them.
 proc move_north_pin {name x} {
+  if {$::env(PIN_PLAN) ne ""} {
+    return
+  }
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
   set layer [lindex $::env(IO_PLACER_V) 0]
