@@ -182,3 +182,87 @@ the third column.
        each load, L alternating between 96 and 1,024, and a ``clk``
        reset with ``slot_start`` in every cycle), which fails on a copy
        of the design that loads ``RD`` after the set.
+
+3. Review of the 1.0 hand-off
+=============================
+
+A production macro placed eight times must take late fixes in metal
+alone, and the integrator must be able to tell which metal revision
+sits on a chip. The 1.0 hand-off had neither spare cells nor a readable
+revision. The cases below were raised for release 1.1, together with
+two figures of 1.0 that were left untraced.
+
+.. list-table:: Findings on the 1.0 hand-off
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11
+     - high
+     - A constant REVISION folds into the ring's read multiplexer at
+       synthesis, and tie repair replaces or deletes a tie cell whose
+       output is open, so a metal edit of a tie pair would reach
+       nothing.
+     - ``zbsy_revision`` is a black box in synthesis and its tie cells
+       are linked in afterwards, so every bit reaches the multiplexer
+       as a live input. The ties and their nets are kept unchanged by
+       every repair (specification, section 11.1).
+     - Floorplan check, rule ``revision``, on the placed and the final
+       layout (value 0x11 as the RTL, each bit from its own pair, both
+       cells of each pair), with its fault copy; the corners run reads
+       0x7F on the RTL and on both netlists in sign-off's gate-level
+       runs.
+   * - R12
+     - high
+     - A spare flop with a tied clock has no clock, which the clock test
+       of the placed-design check fails, and a flop that repairs may not
+       touch stops the tree builder.
+     - Spare flops are left free on the clock roots and clocked by the
+       tree from the start. Only the gates and their ties are kept from
+       repair.
+     - Floorplan check, rule ``spares`` (every spare flop has a clock
+       net), and sign-off's clock checks on the final layout.
+   * - R13
+     - medium
+     - Spare flops on no chain fail the floorplan check's chain rule,
+       and the stitching after the tree would take them in by their
+       clock anyway.
+     - One rule: spare flops ride the chains like every other flop,
+       both stitching steps take them in, and the chain counts include
+       them (specification, section 11.2).
+     - Floorplan check, rule ``chain``, on the placed and the final
+       layout; the scan shift run through every chain of the final
+       netlist.
+   * - R14
+     - medium
+     - A revision bump tried on a branch of this release would break
+       the ECO rule of the statement of work, under which the frozen
+       design's RTL and scripts stay as they are and a change is a
+       patch with its own sign-off configuration.
+     - No trial in this release. The metal-only change comes next, as
+       an ECO on the 1.1 database.
+     - Not yet covered: the ECO of the next release.
+   * - R15
+     - medium
+     - The register skew at SS rose from 17.9 to 28.7 ps with the 1.0
+       hold repair. Hung five levels up, five SRAM clock buffers and
+       their wire loaded a tree net above about 6,000 registers (26 to
+       47 fF, slew 36 to 60 ps), and those came 10 to 17 ps later than
+       the rest.
+     - One feed buffer beside the driver of each tree net that feeds
+       SRAMs, six levels up (specification, section 9).
+     - Clock report of the final layout; sign-off's clock skew figure
+       (run table).
+   * - R16
+     - medium
+     - The flow read 8.4 ps of hold at FF on ``thru_in_tdata[84]`` of
+       the 1.0 layout and sign-off 5.9 ps. The layout tool's own
+       extraction gave 7.1% more wire capacitance than sign-off's, which
+       accounted for 2.8 ps of the gap.
+     - The ECO stage extracts its DEF as sign-off does.
+     - Flow and sign-off figures of the final layout side by side (run
+       table, release 1.1 run record).

@@ -210,7 +210,7 @@ The sixteen chains connect to the chip's test controller, and
 
 The static drop limit of 3% per rail is shared between the block and the
 chip's grid. The block's own drop was 0.83% on VSS and 0.78% on VDD in
-the whole sign-off run 18 of the run table, with the supplies ideal at
+the whole sign-off run 26 of the run table, with the supplies ideal at
 the M9 pins, which leaves 2.17% for the chip's grid.
 
 12. Power
@@ -256,7 +256,7 @@ INVx2               1      input tied low, output open
 AOI22x1, OAI22x1    1, 1   inputs tied low, output open
 AO22x1, XOR2x1      1, 1   inputs tied low, output open
 SDFHx1 on ``clk``   1      clocked by the tree, D tied low, on a scan chain
-SDFHx1 on           1      in the ten groups near the ring node, as above
+SDFHx1 on           1      in the eight groups near the ring node, as above
 ``ring_clk``
 TIELOx1             1      drives the tied inputs of its group
 ==================  =====  ===================================================

@@ -511,17 +511,19 @@ Aspect (core)       1.99:1
 Utilization         52.8% at the start
 ==================  ===============================
 
-The size of the released layout is listed below, from the whole
-sign-off run 18 of the run table (commit 4ef92c6 of the flow).
+The size of the layout of release 1.1 is listed below, from the whole
+sign-off run 26 of the run table (commit bfe0ea4). Release 1.1 keeps
+the outline and the pins of release 1.0.
 
 ==================  ===============================
 Figure              Value
 ==================  ===============================
-Cells, synthesized  46,459 logic cells, 9,988 flops
-Cells, placed       49,931, of them 517 hold cells
-Cell area           8,048 um2, SRAMs 4,213 um2
-Utilization         54.5% at the end
-Signal wire         379,360 um on M2 to M7
+Cells, synthesized  47,330 logic cells, 9,988 flops
+Cells, placed       51,006, of them 328 hold cells
+                    and 588 spare cells
+Cell area           8,128 um2, SRAMs 4,213 um2
+Utilization         54.9% at the end
+Signal wire         366,081 um on M2 to M7
 ==================  ===============================
 
 Samples and the through bus enter on the west edge, symbols and the
@@ -540,8 +542,8 @@ columns, kept free of cells by placement blockages.
 
 The ``clk`` tree is fed from the north center and balanced to the flops.
 The SRAM clock pins join the flop tree after it is built, six levels
-above the registers, so that the SRAMs are clocked about 100 ps ahead of
-the registers at SS (run 24) and their 50 ps input hold needs no hold
+above the registers, so that the SRAMs are clocked about 127 ps ahead of
+the registers at SS (run 26) and their 50 ps input hold needs no hold
 cell. Each
 tree net that feeds SRAMs drives one feed buffer beside its driver, and
 each SRAM has its own buffer beside its pin on that feed. Hung on the
@@ -648,9 +650,9 @@ region gets the smallest regular grid of groups that keeps its points
 within 19 um of a group, which leaves 1 um for the legalizer to move a
 group. For the outline of section 9 that is 4 by 5 groups in the west
 and in the east logic, four in each channel and three in each strip:
-58 groups, 580 cells and ten ``ring_clk`` flops, with 58 tie cells
-(85.6 um2, 0.38% of the core). The starting utilization is 53.2%
-without them and 53.6% with them.
+58 groups, 580 cells and eight ``ring_clk`` flops, with 58 tie cells
+(85.0 um2, 0.37% of the core, run 26). The starting utilization is
+53.2% without them and 53.6% with them.
 
 The groups are created after global placement at their grid points and
 legalized with the other cells. Gate inputs are tied low by a TIELOx1

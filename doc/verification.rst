@@ -632,17 +632,18 @@ The chains are traced through the netlist from each ``scan_in`` pin,
 following SI through any buffers or inverters to the next flop, until
 ``scan_out``. Every SDFH flop must lie on exactly one chain, and the
 lengths must agree with the placement report. Each flop stores SI and
-drives QN, so each link inverts. The chains of the placed netlist are
-listed below. No link holds an inverter, so a chain inverts when its
-length is odd.
+drives QN, so each link inverts. The spare flops ride the chains like
+the others. The chains of the final netlist of release 1.1 (own checks
+of run 26) are listed below. No link holds an inverter, so a chain
+inverts when its length is odd.
 
-===========================  ==========  =====  ================
-Chains                       Clock       Flops  ``scan_out``
-===========================  ==========  =====  ================
-0, 2, 4, 6, 8, 10, 12        clk         640    true
-1, 3, 5, 7, 9, 11, 13, 14    clk         641    inverted
-15                           ring_clk    380    true
-===========================  ==========  =====  ================
+===============================  ==========  =====  ================
+Chains                           Clock       Flops  ``scan_out``
+===============================  ==========  =====  ================
+0, 1, 3, 5, 6, 8, 10, 11, 13     clk         644    true
+2, 4, 7, 9, 12, 14               clk         645    inverted
+15                               ring_clk    388    true
+===============================  ==========  =====  ================
 
 The bench holds ``scan_en`` at 1 and both resets inactive, and clocks
 ``clk`` and ``ring_clk`` together at 100 MHz. It shifts a random bit
@@ -666,6 +667,9 @@ Placed                      16 chains, 706 to 967 bits checked each, no
                             mismatch, pass
 SI of flop 300 of chain 7   356 of 706 bits wrong on chain 7, no other
 tied low                    chain wrong, fail as required
+Final, release 1.1 (run     16 chains, 710 to 967 bits checked each, no
+26)                         mismatch, pass; chain 7 cut fails on chain 7
+                            alone, as required
 ==========================  =============================================
 
 7. Gate-level through bus
@@ -711,14 +715,19 @@ Routed, bit 100 bypassing   1,478 cycles wrong, bit 100 alone, fail as
 
 The sign-off run compares the final netlist with the RTL by proof, and
 leaves the compare points that its proof does not close to random
-cycles: 1,106 of 30,730 in run 18, the products of the derotators. The
+cycles: 1,106 of 30,730 in run 18 and 1,115 of 30,791 in run 26, the
+products of the derotators. The
 own target ``make equivalence-route`` proves the final routed netlist
 equal to the RTL with the equivalence check instead, as ``make
 equivalence-place`` does for the placed netlist. The netlist is written
 from the final DEF with its clock trees, hold cells, port buffers, taps
 and fill. ``scan_en`` is held at 0 and ``scan_out`` is taken off both the
 netlist and the reference. The stages of the synthesis run guide the
-proof. Only exit 0 passes, and an undecided proof (exit 2) fails the
+proof. Since synthesis keeps ``zbsy_revision`` as a black box, the
+layout netlist gets the box back in place of its tie pairs and the
+reference boxes it too, so the proof compares REVISION at the box's
+pins. The tie values are covered by the floorplan check of section 9
+and by sign-off's gate-level runs, whose corners case reads REVISION. Only exit 0 passes, and an undecided proof (exit 2) fails the
 target. ``make signoff`` runs it as the first of the own checks.
 
 The results are listed below. The fault copy turns one NAND2 of the
@@ -734,9 +743,55 @@ Same netlist, one NAND2 made an AND2          not equivalent, exit 1, as
                                               required
 Routed, final layout (commit 4ef92c6)         complete proof, exit 0, in
                                               the own checks of run 18
+Routed, release 1.1 (commit bfe0ea4)          complete proof, exit 0, in
+                                              the own checks of run 26
 ============================================  ==================================
 
 The proof holds in the functional mode only (``scan_en`` at 0), with the
 registers not paired one to one, and leaves glitches on clocks and
 resets unchecked. The shift mode is covered by the scan shift check of
 section 6.
+
+9. ECO provision
+================
+
+The spare cells and the revision tie pairs (specification, section 11)
+are checked by two rules of the floorplan check, on the placed layout in
+``make place`` and on the final layout in ``make
+check-floorplan-final``:
+
+- ``revision``: each of the eight bits has both cells of its pair, the
+  bit's net leaves from exactly one of them and from no other driver,
+  the cells of a pair stand within 3 um of each other, and the value
+  equals the one that ``rtl/zbsy_revision.sv`` wires.
+- ``spares``: every group has its full mix, one tie cell and one
+  ``clk`` flop, every spare gate input is on the group's tie net and no
+  output drives a load, every spare flop has a clock net, and no point of
+  a standard-cell row lies farther than 20 um from a group's center,
+  measured along the axes.
+- ``names``: no net has the name of a cell, which sign-off's netlist
+  reader refuses.
+
+``make check-floorplan-faults`` writes a copy of the placed DEF with bit
+0 driven by a cell of bit 1's pair and a copy without group 0, and the
+check must fail each on its rule. A copy with bit 3 moved to its TIEHI
+failed the revision rule with value 0x19 against 0x11; that copy was
+made by hand and is not part of the target. ``make check-pins``
+compares the pins of the rebuilt LEF with those of release 1.0 (commit
+55be6ff), and ``make check-pins-fault`` moves one pin by a track and
+must fail.
+
+The results on the layout of release 1.1 (run 26) are listed below.
+
+============================  ================================================
+Check                         Result
+============================  ================================================
+``revision``, final layout    8 pairs, value 0x11 as the RTL, cells of a
+                              pair at most 0.59 um apart, pass
+``spares``, final layout      58 groups, 588 cells, farthest point 19.6 um,
+                              pass
+``names``, final layout       no net named as a cell, pass; the layout
+                              of run 24 had 61 and failed
+Fault copies                  both caught
+Pins against release 1.0      687 pins, none moved, added or missing, pass
+============================  ================================================
