@@ -192,7 +192,8 @@ ring_clk  FF      380         68.7   70.6   72.1   3.5
 
 The register skew is 28.7 ps at SS, against 16.7 ps before. The tree
 settings are unchanged, and the SRAM buffers now load nets higher in
-the tree. The cause was not traced further. The views
+the tree. Release 1.1 traced that load as the cause and hung the SRAM
+buffers on a feed buffer (``release_1_1.rst``, section 3). The views
 of that run are committed in ``views/`` and were compared with the
 rebuilt ones by the sign-off run.
 

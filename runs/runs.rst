@@ -34,6 +34,13 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 17    4ef92c6    routing      +30.6     0         +8.4    0         0      12,369      ``hold_repair.rst``
 18    5ba4e4d    sign-off     +37.2     0         +5.9    0         0      12,369      ``hold_repair.rst``
 19    55be6ff    release      +37.2     0         +5.9    0         0      12,369      ``signoff_release.rst``
+20    59d3717    routing      +27.3     0         +8.4    0         0      12,494      ``release_1_1.rst``
+21    8c119d3    routing      +24.1     0         +8.2    0         0      12,488      ``release_1_1.rst``
+22    8c119d3    sign-off     +36.4     0         +8.5    0         n/a    12,488      ``release_1_1.rst``
+23    c77d586    routing      +36.1     0         +8.5    0         0      12,488      ``release_1_1.rst``
+24    b726497    sign-off     n/a       n/a       n/a     0         n/a    12,488      ``release_1_1.rst``
+25    bfe0ea4    routing      +50.3     0         +8.2    0         0      12,450      ``release_1_1.rst``
+26    bfe0ea4    sign-off     +54.6     0         +8.2    0         0      12,450      ``release_1_1.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -62,5 +69,13 @@ margin of 8 ps, and run 18 the whole sign-off run on it, in the working
 tree at commit 5ba4e4d, which passed and wrote ``signoff.csv``. Run 19
 is the release: ``make signoff`` with the release bars, in one call from
 a clean checkout of commit 55be6ff (tag v1.0), which rebuilt the layout
-of run 18 exactly and passed. The DRC count of the routing runs is the
-router's own.
+of run 18 exactly and passed. Runs 20 to 26 build release 1.1 with the
+REVISION register and the spare cells: run 20 is the first full layout
+with spares, run 21 adds the SRAM feed buffers, and run 22 is the
+sign-off run of the slack, electrical and clock checks on it. Run 23
+reads the ECO stage on sign-off's extraction. Run 24, the whole
+sign-off run on it, stopped in sign-off's netlist reader on nets named
+as cells. Run 25 is the layout on the pins of release 1.0, and run 26
+the whole sign-off run on it with ``--record``, which passed every
+check but ``rebuilt`` before the views were committed again. The DRC
+count of the routing runs is the router's own.
