@@ -636,8 +636,9 @@ XOR2x1             1      counter increments, comparator bits (with INVx2 as
 SDFHx1             1      status bit, counter bit or pipeline stage
 =================  =====  ====================================================
 
-A group of ten cells has 1.37 um2, 1.41 um2 with its tie cell. Groups whose circle of 20 um holds
-at least 20 ``ring_clk`` registers get an eleventh cell, an SDFHx1 on
+A group of ten cells has 1.37 um2, 1.41 um2 with its tie cell. A group
+with at least 20 ``ring_clk`` registers within 20 um of its center,
+measured along the axes, gets an eleventh cell, an SDFHx1 on
 ``ring_clk``, for changes in the ring node.
 
 Every point of the standard-cell area lies within 20 um of a group's

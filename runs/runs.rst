@@ -41,6 +41,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 24    b726497    sign-off     n/a       n/a       n/a     0         n/a    12,488      ``release_1_1.rst``
 25    bfe0ea4    routing      +50.3     0         +8.2    0         0      12,450      ``release_1_1.rst``
 26    bfe0ea4    sign-off     +54.6     0         +8.2    0         0      12,450      ``release_1_1.rst``
+27    1d48670    release      +54.6     0         +8.2    0         0      12,450      ``signoff_release_1_1.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -77,5 +78,8 @@ reads the ECO stage on sign-off's extraction. Run 24, the whole
 sign-off run on it, stopped in sign-off's netlist reader on nets named
 as cells. Run 25 is the layout on the pins of release 1.0, and run 26
 the whole sign-off run on it with ``--record``, which passed every
-check but ``rebuilt`` before the views were committed again. The DRC
-count of the routing runs is the router's own.
+check but ``rebuilt`` before the views were committed again. Run 27 is
+the release of 1.1: ``make signoff`` with the release bars in one call
+from a clean checkout of commit 1d48670 (tag v1.1), which rebuilt the
+layout of run 26 exactly and passed. The DRC count of the routing runs
+is the router's own.
