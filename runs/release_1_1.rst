@@ -31,11 +31,12 @@ figures on its own extraction unless a sign-off run is named.
   (section 3).
 - The ECO stage extracts its DEF as sign-off does (section 4).
 
-The synthesized netlist has 47,409 cells against 46,538 for 1.0. The
-REVISION multiplexer entry is a few gates; the rest is synthesis
-landing elsewhere on a changed input, and the estimate of the layout
-fell from 3 ps to spare to 30 ps short, which placement repair
-recovered (+39.5 ps at SS after placement repair, run 25).
+Synthesis counts 47,409 cells against 46,538 for 1.0 (sign-off counts
+47,418 with the linked ties). The REVISION multiplexer entry is a few
+gates, and the rest of the difference was not traced: synthesis gives a
+different netlist for a changed input. Its estimate of the layout fell
+from 3 ps to spare to 30 ps short, which placement repair recovered
+(+39.5 ps at SS after placement repair, run 25).
 
 2. Runs
 =======
@@ -53,7 +54,7 @@ Run    Commit     Change                                 Setup    Hold    Hold  
 22     8c119d3    sign-off slack, electrical, clocks     +36.4    +8.5    383     369,338   sign-off
 23     c77d586    ECO stage on sign-off's extraction     +36.1    +8.5    383     369,338   flow
 24     b726497    whole sign-off, stopped                n/a      n/a     383     369,338   sign-off
-25     bfe0ea4    pins and names of 1.0                  +50.3    +8.2    282     366,509   flow
+25     bfe0ea4    pins of 1.0, nets renamed              +50.3    +8.2    282     366,509   flow
 26     bfe0ea4    whole sign-off with record             +54.6    +8.2    328     366,081   sign-off
 =====  =========  =====================================  =======  ======  ======  ========  =========
 
