@@ -125,8 +125,15 @@ pending and the working set is valid: ``L`` even and from 96 to 1,024,
 ``WL`` at least 1, and ``WS + WL <= 2 (L - 32)`` (a window that reaches
 the earliest postamble is refused). An accepted commit copies the
 working set into the committed set, clears REFUSED and sets PENDING. A
-refused commit sets REFUSED and changes nothing else. A commit while
-PENDING is 1 is ignored.
+commit is refused when the working set is invalid or when PENDING is 1.
+A refused commit sets REFUSED and leaves PENDING, the committed set and
+the active set unchanged. Like every CTRL write, it also sets the
+working ENABLE to the written bit 0. REFUSED therefore reads 1 exactly
+when the last commit written was not taken, and a ring reset clears it.
+
+Release 1.1 ignored a commit written while PENDING was 1 and left
+REFUSED as it was, so a commit lost in the reload window of section 4.2
+left no trace. Its working ENABLE still took the write.
 
 The committed set crosses to ``clk`` by a four-phase request and
 acknowledge, each through a two-stage synchronizer, with the request
@@ -170,7 +177,7 @@ Address    Name        Access  Reset      Content
                                           saturated to 16 bits
 0x2C-0x2D  LAST_PHASE  RO      0x0000     ``phi_p`` of the last burst
 0x2E       LAST_SLOT   RO      0x00       slot number of the last burst
-0x7F       REVISION    RO      0x11       release, bits 7 to 4 major and
+0x7F       REVISION    RO      0x12       release, bits 7 to 4 major and
                                           bits 3 to 0 minor
 =========  ==========  ======  =========  ===================================
 
@@ -184,8 +191,8 @@ counters clear with the ``clk`` domain's reset and stop at 0xFFFF.
 DROP_COUNT can count up to three drops in one cycle, and a step that
 would pass 0xFFFF ends there.
 
-REVISION reads the release of the layout, 0x11 in release 1.1, and
-ignores writes. It has no reset and no register: each bit is wired to
+REVISION reads the release of the layout, 0x12 in release 1.2 (0x11 in
+release 1.1), and ignores writes. It has no reset and no register: each bit is wired to
 one of a pair of tie cells, so a later release can change the value by
 an edit of the metal layers alone (specification, section 11.1).
 
@@ -226,6 +233,20 @@ rated clocks, ENABLE is 0 and every ``slot_start`` is ignored. The
 commit testbench of the verification plan measured 44 to 57 cycles.
 The through bus is not affected.
 
+The reload holds PENDING like a commit, in a window that software does
+not see. The window opens at the ``ring_clk`` edge that captures the
+first status snapshot after the reset, which carries the reload
+request. The snapshot is loaded at edge ``B + 2`` and passes a
+two-stage synchronizer, so that edge comes 2 to 3 ``ring_clk`` cycles
+after edge ``B + 2`` (21 to 32 ``clk`` cycles at the rated clocks). The
+window closes when the acknowledge has returned to 0, 9 ``ring_clk``
+cycles after it opened at the rated clocks, that is 117 to 128 ``clk``
+cycles after edge ``B + 2``. A commit written inside the window is
+refused (section 3.2), and one written after it is taken. These bounds
+hold for a reset that keeps ``rst_n`` low for at least five
+``ring_clk`` cycles, so that the status handshake is idle when the
+reset ends.
+
 4.3 ``ring_clk`` reset alone
 ----------------------------
 
@@ -251,7 +272,13 @@ Requests                              Outcome
 ``slot_start`` with no idle buffer    The slot is dropped and counted. Its
                                       first word still becomes the after-edge
                                       word of a fill that it ends.
-Commit while one is pending           Ignored. PENDING stays 1.
+Commit while one is pending           Refused: REFUSED set, PENDING stays
+                                      1, the committed and active sets
+                                      unchanged, the working ENABLE takes
+                                      the write. Release 1.1 ignored it and
+                                      left REFUSED unchanged.
+Commit in the reload window after a   Refused in the same way (section 4.2
+``clk`` reset                         gives the window).
 Write to a register while its commit  The working set takes the write. The
 is pending                            committed and active sets keep the
                                       committed value.

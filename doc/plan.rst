@@ -675,3 +675,48 @@ A metal-only change runs on the routed database. It reconnects spare
 inputs and outputs, or moves a revision bit to the other cell of its
 pair, removes the wires of each touched net and routes those nets
 again. Cells, their places and the fill stay as they are.
+
+Release 1.2 is the first such change. Its only change of function is
+the update of REFUSED in the ring node (interface specification,
+section 3.2), which in the RTL is the enable and data of ``refused_q``:
+
+=========  ==============================  ==============================
+Release    Enable                          Data
+=========  ==============================  ==============================
+1.1        ``commit_write & ~pending_q``   ``~set_valid``
+1.2        ``commit_write``                ``pending_q | ~set_valid``
+=========  ==============================  ==============================
+
+In the 1.1 netlist the D input of ``u_ring.refused_q`` comes from one
+AO33 gate. Its first term is the reset's inverse, ``commit_write &
+~pending_q`` and ``~set_valid``, and its second is the reset's inverse,
+the complement of the enable and the register's own output. The ECO
+keeps that gate and feeds three of its inputs anew:
+
+============  ================================  ===============================
+AO33 input    1.1                               1.2, from a spare
+============  ================================  ===============================
+A2            ``commit_write & ~pending_q``     ``commit_write``, NOR2 of the
+                                                two inverted terms of the
+                                                address and write decode
+A3            ``~set_valid``                    ``pending_q | ~set_valid``,
+                                                NAND2 of the pending
+                                                register's QN and
+                                                ``set_valid``
+B2            ``~(commit_write & ~pending_q)``  ``~commit_write``, INVx2 of the
+                                                NOR2's output
+============  ================================  ===============================
+
+The 1.1 drivers of A2, A3 and B2 keep their other loads, or stay with
+no load, since no cell is removed. Each spare is taken from the group
+nearest to ``u_ring.refused_q`` (Manhattan distance from the group's
+tie cell) that still has a free cell of its type. REVISION moves bits 0
+and 1 to the other cell of their pairs, so it reads 0x12.
+
+The touched nets are those whose pins change: the three new spare
+outputs, the nets that gain a spare input, the three nets that lose an
+AO33 input, the spare group's tie nets that lose an input, and the four
+nets of the two revision bits. Only their wires are removed and routed
+again, on M1 to M4. Every other net keeps its wires, and M5 to M9 with
+their vias stay exactly as in 1.1, so the change needs new masks for
+M1 to M4 and V1 to V3 at most.
