@@ -636,8 +636,10 @@ def check_revision(report, config, design, masters):
                 if not faults else f"{len(faults)} faults, first: {faults[0]}")
 
 
-def check_spares(report, config, design, masters):
+def check_spares(report, config, design, masters, used_names=()):
     reach = float(config["SPARE_REACH"])
+    used_names = set(used_names)
+    used = []
     gates = config["SPARE_GATES"].split()
     wanted = {gates[i]: int(gates[i + 2]) for i in range(0, len(gates), 3)}
     pin_net = {}
@@ -661,7 +663,17 @@ def check_spares(report, config, design, masters):
             kind = re.sub(r"_\d+$", "", suffix)
             kinds[kind] += 1
             master = masters[design.components[name]["master"]]
-            if kind in wanted:
+            if kind in wanted and name in used_names:
+                # An ECO's spare: every input off the tie, the output loaded
+                counts[kind] += 1
+                used.append(name)
+                for pin, direction in master.pins.items():
+                    net = pin_net.get((name, pin))
+                    if direction == "INPUT" and (net is None or net == tie_net):
+                        faults.append(f"used {name}/{pin} is {'open' if net is None else 'tied'}")
+                    elif direction == "OUTPUT" and (net is None or len(design.nets[net]) < 2):
+                        faults.append(f"used {name}/{pin} drives nothing")
+            elif kind in wanted:
                 counts[kind] += 1
                 for pin, direction in master.pins.items():
                     net = pin_net.get((name, pin))
@@ -697,11 +709,20 @@ def check_spares(report, config, design, masters):
     where = f" at ({worst[1][0] / design.dbu:.1f}, {worst[1][1] / design.dbu:.1f})" if worst[1] else ""
     if far > reach:
         faults.append(f"a standard-cell point {far:.1f} um from the nearest group{where}")
+    missing = sorted(used_names - set(used))
+    if missing:
+        faults.append(f"used spare {missing[0]} not found")
     cells = sum(counts.values())
     mix = ", ".join(f"{counts[k]} {k}" for k in list(wanted) + ["flop", "ring_flop"])
+    taken = defaultdict(int)
+    for name in used:
+        taken[re.sub(r"_\d+$", "", re.fullmatch(r"spare_\d+_(.+)", name).group(1))] += 1
+    usage = (f", {len(used)} used ({', '.join(sorted(used))}), {cells - len(used)} left"
+             f" ({', '.join(f'{counts[k] - taken[k]} {k}' for k in list(wanted) + ['flop', 'ring_flop'])})"
+             if used_names else "")
     report.rule("spares", not faults and len(groups) > 0,
                 f"{len(groups)} groups, {cells} cells ({mix}), farthest point {far:.1f} um{where}"
-                f" (limit {reach:g})" if not faults
+                f" (limit {reach:g}){usage}" if not faults
                 else f"{len(faults)} faults, first: {faults[0]}")
 
 
@@ -733,9 +754,14 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--skip", nargs="+", default=[], help="rules printed but not judged")
+    parser.add_argument("--revision-source", help="RTL of the revision ties, in place of the configuration's")
+    parser.add_argument("--spares-used", help="file naming the spare cells that an ECO connected")
     args = parser.parse_args()
 
     config = read_config(args.config)
+    if args.revision_source:
+        config["REVISION_SOURCE"] = args.revision_source
+    used = open(args.spares_used).read().split() if args.spares_used else ()
     masters = read_lefs(args.lef)
     design = read_def(args.def_path)
     start = read_def(args.floorplan) if args.floorplan else None
@@ -755,7 +781,7 @@ def main():
     shared = sorted(set(design.nets) & set(design.components))
     report.rule("names", not shared, f"{len(shared)} nets named as a cell"
                 + (f", first {shared[0]}" if shared else ""))
-    check_spares(report, config, design, masters)
+    check_spares(report, config, design, masters, used)
 
     print(f"{report.failures} rules failed")
     return 1 if report.failures else 0
