@@ -124,9 +124,11 @@ early: $(SYNTH_DIR)/$(DESIGN).v
 early-place: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/place/early -j 4
 
-# Function checks: lock, design, bench, coverage and mutants
+# Function checks of release 1.1: lock, design and bench. Coverage and
+# mutants run on the patched 1.2 copy (eco-function), the released
+# function.
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function -j 4
 
 .PHONY: early-place signoff-function
 
