@@ -245,7 +245,9 @@ two figures of 1.0 that were left untraced.
        patch with its own sign-off configuration.
      - No trial in this release. The metal-only change comes next, as
        an ECO on the 1.1 database.
-     - Not yet covered: the ECO of the next release.
+     - Release 1.2: the RTL and scripts of 1.1 stay as they are, the
+       change is a patch in ``eco/`` applied to a copy, and the ECO has
+       its own sign-off configuration with a frozen table (section 4).
    * - R15
      - medium
      - The register skew at SS rose from 17.9 to 28.7 ps with the 1.0
@@ -266,3 +268,85 @@ two figures of 1.0 that were left untraced.
      - The ECO stage extracts its DEF as sign-off does.
      - Flow and sign-off figures of the final layout side by side (run
        table, release 1.1 run record).
+
+4. Review of the 1.2 change
+===========================
+
+Release 1.2 changes one rule of the ring node as a metal-only ECO on
+the 1.1 layout: a commit written while PENDING is 1 now sets REFUSED,
+and REVISION reads 0x12. The cases below were raised against the plan
+of that change before its scripts were written.
+
+.. list-table:: Findings on the 1.2 change
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E5
+     - medium
+     - A commit with ENABLE 0 written while PENDING is 1 changes the
+       working ENABLE in the RTL and in the model, so a bench written
+       from "the working set is unchanged" would fail.
+     - The interface specification, section 3.2, says that a refused
+       commit, like every CTRL write, sets the working ENABLE.
+     - The commits case reads CTRL after the refused commit.
+   * - E6
+     - medium
+     - A thirteenth bench run fails sign-off's bench limit of twelve,
+       and an extra bench does not count at a release.
+     - The new steps go into the commits, clk_reset and corners cases.
+     - The ECO configuration's design and bench checks.
+   * - E7
+     - medium
+     - With only lock, design and bench on the ECO configuration in
+       CI, a later change could drop the new read, and the mutant that
+       restores the 1.1 rule would survive unseen.
+     - CI runs coverage and mutants on the patched RTL, and ``make
+       eco-refused-fault`` builds the bench on the 1.1 rule.
+     - CI's run of the ECO configuration; the refused fault.
+   * - E8
+     - medium
+     - The own routed proof boxes REVISION, so it cannot fail on 0x11,
+       and an ECO that forgot the two bits would pass it.
+     - The proof is shown to fail on the 1.1 layout against the 1.2
+       RTL. The value is held by the floorplan check's revision rule,
+       read against the patched RTL, and by the REVISION read of the
+       corners case in the gate-level runs.
+     - Revision rule and sign-off's gatesim on the ECO layout.
+   * - E9
+     - high
+     - The reload's PENDING window starts with the ring's capture of
+       the status snapshot that carries the reload flag, 2 to 3
+       ``ring_clk`` cycles after the reset ends, not at the "about 60
+       clk cycles" of section 4.2, so a commit placed by that figure
+       can be accepted. The model's bounds then showed that a status
+       handshake in flight when the reset begins opens the window
+       inside the reset, which the 1.1 clk_reset case met at its own
+       ring phase.
+     - Both bounds of the window, the opening inside the reset among
+       them, are given in the interface specification, section 4.2,
+       and the model refuses a commit or STATUS read that falls where
+       the outcome is open. The clk_reset step that met the early
+       opening now commits just before its reset.
+     - The clk_reset case's new steps; the model's own tests.
+   * - E10
+     - medium
+     - The ECO reconnects spare gates, tie nets and revision ties that
+       the 1.1 flow marks dont_touch, which the layout database refuses.
+     - The edit clears dont_touch on exactly the cells and nets that it
+       edits and sets it again afterwards.
+     - The ECO run's log; the revision and spare rules on the ECO
+       layout.
+   * - E11
+     - medium
+     - The ECO configuration has no rows in ``runs/signoff.csv``, so its
+       first release run fails the record check, and cases regenerated
+       only in the build copy would leave the 1.2 cases out of the
+       repository.
+     - One whole recorded run is committed before the release, and the
+       regenerated cases are carried in the patch.
+     - The release run's record check; the patch's diff.

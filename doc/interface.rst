@@ -140,7 +140,8 @@ acknowledge, each through a two-stage synchronizer, with the request
 idle at 0. The ``clk`` domain computes ``RD`` from the committed ``L``
 (section 5.3 of the specification), then copies the committed set and
 ``RD`` into the active set in one cycle, and acknowledges. PENDING
-clears when the acknowledge has returned to 0. A reload (section 4.2)
+clears when the acknowledge has returned to 0, 9 ``ring_clk`` cycles
+after the edge that took the commit at the rated clocks. A reload (section 4.2)
 uses the same handshake with the unchanged committed set and also holds
 PENDING, and a commit and a reload in the same cycle make one request.
 Status crosses from
@@ -234,18 +235,31 @@ commit testbench of the verification plan measured 44 to 57 cycles.
 The through bus is not affected.
 
 The reload holds PENDING like a commit, in a window that software does
-not see. The window opens at the ``ring_clk`` edge that captures the
-first status snapshot after the reset, which carries the reload
-request. The snapshot is loaded at edge ``B + 2`` and passes a
-two-stage synchronizer, so that edge comes 2 to 3 ``ring_clk`` cycles
-after edge ``B + 2`` (21 to 32 ``clk`` cycles at the rated clocks). The
-window closes when the acknowledge has returned to 0, 9 ``ring_clk``
-cycles after it opened at the rated clocks, that is 117 to 128 ``clk``
-cycles after edge ``B + 2``. A commit written inside the window is
-refused (section 3.2), and one written after it is taken. These bounds
-hold for a reset that keeps ``rst_n`` low for at least five
-``ring_clk`` cycles, so that the status handshake is idle when the
-reset ends.
+not see. The window opens at the ``ring_clk`` edge that captures a
+status snapshot carrying the reload request, and it closes when the
+acknowledge has returned to 0. Every snapshot loaded during the reset
+carries the request. The one loaded at edge ``B + 2`` opens the window
+2 to 3 ``ring_clk`` cycles later, and the window then lasts 9
+``ring_clk`` cycles at the rated clocks. A status handshake in flight
+when the reset begins can open it already just after edge ``A + 3``,
+inside the reset, and the request then waits for the end of the reset.
+
+The bounds at the rated clocks are listed below, in ``clk`` cycles
+after edge ``B + 2``. They hold for a reset of at least 30 ns from edge
+``A + 2`` to edge ``B + 2``.
+
+===========================  ==================================
+Bound                        Time
+===========================  ==================================
+Earliest opening             just after edge ``A + 3``
+Latest opening               31.9
+Earliest closing             75.1
+Latest closing               127.5
+===========================  ==================================
+
+A commit written while PENDING is certainly 1, from 31.9 to 75.1
+cycles after edge ``B + 2``, is refused (section 3.2). One written after
+the latest closing is taken, and one in between may be either.
 
 4.3 ``ring_clk`` reset alone
 ----------------------------
