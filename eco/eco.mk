@@ -16,7 +16,7 @@ export ECO_TOP_LAYER
 # Files of the checkout that the patched copy holds
 ECO_COPIED := rtl model tb tests sim design.json
 
-.PHONY: eco-source eco-model-test eco-layout eco-function eco-own-checks eco-signoff eco-loop-report
+.PHONY: eco-source eco-model-test eco-layout eco-function eco-own-checks eco-reports eco-signoff eco-loop-report
 
 # --------------------------------------------------------------
 # Patched copy of the sources
@@ -109,7 +109,21 @@ eco-own-checks: $(ECO_FINAL_DEF) $(ECO_PNR)/final.gds $(ECO_SRC)/.patched
 	@cat $(ECO_PNR)/reports/spares.rpt
 	$(MAKE) views clock-report check-layout check-layout-faults $(ECO_OWN)
 	$(MAKE) check-pins check-pins-fault $(ECO_OWN)
-	$(MAKE) eco-refused-fault eco-revision-fault ECO_SRC=$(ECO_SRC)
+	$(MAKE) eco-refused-fault eco-revision-fault eco-gate-commits eco-reports
+
+# Wire shapes changed by layer, and the worst paths into refused_q on
+# both layouts with the extraction of each
+eco-reports: $(ECO_FINAL_DEF)
+	$(PYTHON) eco/compare_masks.py --before $(BUILD)/pnr/final.def --after $(ECO_FINAL_DEF) \
+	  --tech-lef $(TECH_LEF) | tee $(ECO_PNR)/reports/masks.rpt
+	PATH_DEF=$(PNR_DIR)/6_eco.def PATH_SPEF=$(PNR_DIR)/6_eco.spef PATH_REPORT=$(ECO_PNR)/reports/paths_1_1.rpt \
+	  $(PNR_RUN) -log $(ECO_PNR)/paths_1_1.log eco/path_report.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(ECO_PNR)/paths_1_1.log; exit 1; }
+	PATH_DEF=$(ECO_PNR)/7_eco.def PATH_SPEF=$(ECO_PNR)/7_eco.spef PATH_REPORT=$(ECO_PNR)/reports/paths_1_2.rpt \
+	  $(PNR_RUN) -log $(ECO_PNR)/paths_1_2.log eco/path_report.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(ECO_PNR)/paths_1_2.log; exit 1; }
+	@grep -H '^refused_q' $(ECO_PNR)/reports/paths_1_1.rpt $(ECO_PNR)/reports/paths_1_2.rpt
+	@grep -E '^(touched|drc|antennas|wire)' $(ECO_PNR)/reports/7_eco.rpt
 
 # Whole sign-off of the ECO layout, after that of the 1.1 layout
 eco-signoff: eco-own-checks

@@ -122,10 +122,12 @@ reason = "the table index is a step of 0 to 255 or 256 less such a step, so it n
 # Release views
 # --------------------------------------------------------------
 
+# The 1.2 views differ from those of 1.1 beyond the check's tolerance
+# (new coupling at the ring inputs), so they are committed apart
 [[rebuilt]]
-committed = "views/zonda_bsy.lef"
+committed = "eco/views/zonda_bsy.lef"
 built     = "build/eco/views/zonda_bsy.lef"
 
 [[rebuilt]]
-committed = "views/zonda_bsy_*.lib"
+committed = "eco/views/zonda_bsy_*.lib"
 built     = "build/eco/views/zonda_bsy_*.lib"
