@@ -125,3 +125,77 @@ eco-revision-fault: $(ECO_SRC)/.patched
 	fi
 
 .PHONY: eco-revision-fault
+
+# --------------------------------------------------------------
+# Commits case on the routed netlists
+# --------------------------------------------------------------
+
+# The patched commits case on the ECO netlist must pass, and on the 1.1
+# netlist it must fail at a STATUS read, where REFUSED differs. This
+# names the register that the 1.1 proof above can only leave open.
+ECO_GATE_DIR := $(ECO_DIR)/gate/cases
+
+define eco_gate_bench
+$(ECO_GATE_DIR)/$(1)/netlist.v: $(2)
+	@mkdir -p $(ECO_GATE_DIR)/$(1)
+	printf '%s\n' "read_lef $(GATE_LEF)/asap7_tech_1x_201209.lef" \
+	  "foreach vt {L SL R} { read_lef $(GATE_LEF)/asap7sc7p5t_28_\$$$${vt}_1x_220121a.lef }" \
+	  "read_lef $(GATE_LEF)/fakeram_256x64.lef" "read_def $(2)" "write_verilog $$@" \
+	  | openroad -no_init -no_splash -exit > $(ECO_GATE_DIR)/$(1)/export.log 2>&1 \
+	  || { tail -5 $(ECO_GATE_DIR)/$(1)/export.log; exit 1; }
+
+$(ECO_GATE_DIR)/$(1)/obj/V$(BENCH_TOP): $(ECO_GATE_DIR)/$(1)/netlist.v $(ECO_SRC)/.patched $(GATE_MODELS) $(GATE_TOOLS)
+	$(PYTHON) tests/scan/gate_files.py --netlist $(ECO_GATE_DIR)/$(1)/netlist.v --out $(ECO_GATE_DIR)/$(1) \
+	  --kit $(GATE_KIT) --lib $(GATE_LIB) $(addprefix --model ,$(GATE_MODELS)) --bench $(ECO_SRC)/tb/zbsy_tb.sv
+	$(GATE_VERILATE) --top-module $(BENCH_TOP) -Mdir $(ECO_GATE_DIR)/$(1)/obj -f $(ECO_GATE_DIR)/$(1)/files.f \
+	  > $(ECO_GATE_DIR)/$(1)/build.log 2>&1 || { tail -20 $(ECO_GATE_DIR)/$(1)/build.log; exit 1; }
+endef
+
+$(eval $(call eco_gate_bench,release_1_2,$(ECO_FINAL_DEF)))
+$(eval $(call eco_gate_bench,release_1_1,$(BUILD)/pnr/final.def))
+
+eco-gate-commits: $(ECO_GATE_DIR)/release_1_2/obj/V$(BENCH_TOP) $(ECO_GATE_DIR)/release_1_1/obj/V$(BENCH_TOP)
+	@for release in release_1_2 release_1_1; do \
+	  log=$(ECO_GATE_DIR)/$$release/commits.log; \
+	  timeout 600 $(ECO_GATE_DIR)/$$release/obj/V$(BENCH_TOP) +case=commits +cases=$(ECO_SRC)/tests/cases \
+	    +period_ns=$(PERIOD_NS) $(GATE_RUN_ARGS) > $$log 2>&1; \
+	  echo "$$release netlist: $$(grep -v '^- ' $$log | grep -m1 'BENCH')"; \
+	  grep -m2 '^mismatch' $$log || true; \
+	done
+	@test "$$(grep -v '^- ' $(ECO_GATE_DIR)/release_1_2/commits.log | tail -1)" = "BENCH PASS"
+	@grep -q '^BENCH FAIL' $(ECO_GATE_DIR)/release_1_1/commits.log \
+	  && grep -q '^mismatch.* read of 01 ' $(ECO_GATE_DIR)/release_1_1/commits.log \
+	  || { echo "the 1.1 netlist did not fail the commits case at a STATUS read"; exit 1; }
+
+.PHONY: eco-gate-commits
+
+# --------------------------------------------------------------
+# REFUSED term of the patched copy
+# --------------------------------------------------------------
+
+ECO_REFUSED_DIR  := $(ECO_DIR)/sim/refused
+ECO_REFUSED_COPY := $(ECO_REFUSED_DIR)/zbsy_ring.sv
+
+# Passes only when the patched commits case rejects a copy of the ring
+# node with the 1.1 rule back, in which a commit written while PENDING
+# is 1 leaves REFUSED alone and STATUS reads 01, not 03
+eco-refused-fault: $(ECO_SRC)/.patched
+	@mkdir -p $(ECO_REFUSED_DIR)
+	sed -e 's/end else if (commit_write) begin/end else if (commit_write \& ~pending_q) begin/' \
+	    -e 's/refused_q <= pending_q | ~set_valid;/refused_q <= ~set_valid;/' \
+	    $(ECO_SRC)/rtl/zbsy_ring.sv > $(ECO_REFUSED_COPY)
+	test $$(diff $(ECO_SRC)/rtl/zbsy_ring.sv $(ECO_REFUSED_COPY) | grep -c '^>') -eq 2
+	$(POPPY) verilate --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) -Mdir $(ECO_REFUSED_DIR)/obj \
+	  $(subst $(ECO_SRC)/rtl/zbsy_ring.sv,$(ECO_REFUSED_COPY),$(ECO_BENCH_SRC)) > $(ECO_REFUSED_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ECO_REFUSED_DIR)/build.log; exit 1; }
+	@log=$(ECO_REFUSED_DIR)/commits.log; \
+	timeout 120 $(ECO_REFUSED_DIR)/obj/V$(BENCH_TOP) +case=commits +cases=$(ECO_SRC)/tests/cases \
+	  +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'read of 01 .*returned 01, expected 03' $$log; then \
+	  grep '^mismatch' $$log; grep '^run commits' $$log; \
+	  echo "eco-refused-fault: release 1.1 REFUSED rule caught by commits"; \
+	else \
+	  tail -5 $$log; echo "eco-refused-fault: release 1.1 REFUSED rule NOT caught"; exit 1; \
+	fi
+
+.PHONY: eco-refused-fault
