@@ -99,7 +99,7 @@ ECO_OWN := VIEWS_DIR=$(ECO_DIR)/views HANDOFF_STAGE=$(ECO_PNR)/7_eco \
            CLOCK_SPEF=$(ECO_DIR)/views/$(DESIGN)_%.spef LAYOUT_DIR=$(ECO_DIR)/layout_check
 
 eco-own-checks: $(ECO_FINAL_DEF) $(ECO_PNR)/final.gds $(ECO_SRC)/.patched
-	$(MAKE) eco-equivalence eco-equivalence-fault
+	$(MAKE) eco-synth-equivalence eco-equivalence eco-equivalence-fault
 	$(MAKE) scan-shift gate-thru GATE_DEF=$(ECO_FINAL_DEF) GATE_DIR=$(ECO_DIR)/gate/route GATE_REPORT=
 	$(CHECK_FLOORPLAN) --def $(ECO_FINAL_DEF) --skip utilization \
 	  --revision-source $(ECO_SRC)/rtl/zbsy_revision.sv --spares-used $(ECO_PNR)/7_edit.spares
