@@ -33,6 +33,12 @@ GDS                             Final layout
 ``zonda_bsy_shift.sdc``         Shift-mode constraints as read on the layout
 ==============================  ==================================================
 
+Release 1.2 hands over the views of its ECO layout, which the
+repository keeps in ``eco/views/``, and the release 1.1 views stay in
+``views/``. The two sets have the same outline, pins and obstructions.
+Their timing differs by at most a few picoseconds at the ring inputs,
+where the ECO's wires couple.
+
 .. include:: integration_tables.rst
    :start-after: .. begin outline
    :end-before: .. end outline
@@ -187,9 +193,18 @@ instance returns to the ring master, and the master addresses instance
 given in the interface specification, section 3.
 
 Bring-up software tells the releases apart by the REVISION register at
-0x7F, which reads 0x11 in release 1.1 and 0x00 in release 1.0, where
-the address is unlisted. A metal-only revision of the block changes
-this value with its metal (section 14).
+0x7F, which reads 0x12 in release 1.2, 0x11 in release 1.1 and 0x00 in
+release 1.0, where the address is unlisted. A metal-only revision of
+the block changes this value with its metal (section 14).
+
+From release 1.2 a commit written while PENDING is 1 is refused and
+sets REFUSED, so a STATUS read after each commit tells whether it was
+taken. This covers the reload that follows every ``clk`` reset, which
+holds PENDING for a window that software does not see (interface
+specification, section 4.2). Release 1.1 ignored such a commit and left
+REFUSED as it was. Driver software for both releases reads REVISION
+once and, on 1.1, lets the reload window's latest closing pass after a
+``clk`` reset before its first commit.
 
 10. Scan
 ========
@@ -217,6 +232,10 @@ the M9 pins, which leaves 2.17% for the chip's grid.
 =========
 
 .. include:: integration_power.rst
+
+The tables above come from the layout of release 1.1. The release 1.2
+ECO changed the wires of 13 nets in the ring node, and sign-off's power
+on the workload at TT was 70.9 mW on both layouts (runs 26 and 29).
 
 13. What the integrator provides
 ================================
@@ -275,3 +294,28 @@ changes the bit. A metal-only change reconnects spare inputs and outputs
 or revision bits, removes the wires of each touched net and routes them
 again. Cells, their places and the fill stay as they are, and the
 block's views are then written again.
+
+Release 1.2 is such a change. It took one NOR2x1, one NAND2x1 and one
+INVx2 of group 19, whose tie cell stands 8.5 um from ``u_ring.refused_q``,
+and moved REVISION bits 0 and 1 to the other cells of their pairs. The
+spare cells left for later changes are listed below.
+
+==================  ==========  ===========  ========
+Cell                Release     Used by 1.2  Left
+                    1.1
+==================  ==========  ===========  ========
+NAND2x1             116         1            115
+NOR2x1              116         1            115
+INVx2               58          1            57
+AOI22x1             58          0            58
+OAI22x1             58          0            58
+AO22x1              58          0            58
+XOR2x1              58          0            58
+SDFHx1 on ``clk``   58          0            58
+SDFHx1 on           8           0            8
+``ring_clk``
+All                 588         3            585
+==================  ==========  ===========  ========
+
+Group 19 keeps one NAND2x1, one NOR2x1 and the rest of its mix. Its tie
+net now drives the inputs that remain tied.

@@ -720,3 +720,10 @@ nets of the two revision bits. Only their wires are removed and routed
 again, on M1 to M4. Every other net keeps its wires, and M5 to M9 with
 their vias stay exactly as in 1.1, so the change needs new masks for
 M1 to M4 and V1 to V3 at most.
+
+The ECO run (run 29 of the run table) took ``spare_19_nor2_0``,
+``spare_19_nand2_0`` and ``spare_19_inv_0`` of group 19, whose tie cell
+stands 8.5 um from the register. The new nets are ``eco_commit_write``,
+``eco_commit_write_n`` and ``eco_refuse_data``, and 15 nets were
+touched, of which 13 changed their wires. The changed masks are V1, M2,
+V2, M3, V3 and M4, and M1 kept its shapes.

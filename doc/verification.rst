@@ -795,3 +795,144 @@ Check                         Result
 Fault copies                  both caught
 Pins against release 1.0      687 pins, none moved, added or missing, pass
 ============================  ================================================
+
+10. Release 1.2
+===============
+
+Release 1.2 changes the REFUSED rule and the REVISION value as a
+metal-only ECO on the 1.1 layout. Sections 1 to 9 describe the bench
+and checks of release 1.1, whose sources stay unchanged. The RTL, model,
+case and unit-bench changes of 1.2 are the patch ``eco/release_1_2.patch``,
+which ``make eco-source`` applies without offset or fuzz to a copy of
+``rtl/``, ``model/``, ``tb/``, ``tests/``, ``sim/`` and ``design.json`` in
+``build/eco/src/``. The regenerated case files are carried in the patch.
+The ECO configuration ``signoff/zonda_bsy_eco.toml`` runs the bench of
+that copy through its own design file ``eco/design.json``.
+
+10.1 Model
+----------
+
+The model applies the 1.2 rule (a commit written while PENDING is 1
+sets REFUSED and leaves the sets alone, the working ENABLE takes the
+write) and reads REVISION as 0x12. It bounds every ring edge of the
+bench for any phase of ``ring_clk`` at the bench's ``clk`` period, and
+holds each PENDING window of a commit, of the reload after a ``clk``
+reset and of power-up with its earliest and latest opening and
+closing. A commit's PENDING opens at the edge that takes its DATA byte,
+42.5 to 53.1 ``clk`` cycles after the operation's cycle field, and
+closes exactly 9 ``ring_clk`` cycles later at every phase. The reload's
+bounds are those of the interface specification, section 4.2. The
+generator refuses a commit or a STATUS read that falls between the
+earliest and the latest bound, where the handshake's latency leaves
+the outcome open, and checks each commit's outcome (taken, refused
+while pending, refused as invalid).
+
+These bounds found an open step in the 1.1 clk_reset case. In its
+400-cycle reset the set was committed again just after the reset
+began, but a status handshake in flight when the reset begins can
+carry the reload flag and open PENDING inside the reset, which the RTL
+did at 19 of 100 ring phases, the bench's own among them. In release
+1.2 that commit is written just before the reset, where it is certainly
+taken and the reset holds its PENDING. The bounds were compared with
+the RTL on a copy of the bench with the ring phase as an argument: the
+three changed cases at 100 phases and the other nine at 40 all passed,
+and every PENDING rise and fall seen lay within the model's bounds.
+That copy and its script are not part of the repository.
+
+The model's own tests (``make eco-model-test``) grew to 55. The new ones
+cover a commit refused while pending, REFUSED cleared by a taken commit,
+set by an invalid set and cleared by a ring reset, CTRL's ENABLE after
+a refused commit, REVISION 0x12, the window bounds, and generation
+refused for a commit or STATUS read in an open interval, the 1.1 form
+of the clk_reset step among them.
+
+10.2 Cases
+----------
+
+Sign-off's bench takes twelve runs, so the new steps went into three
+existing cases. Every other case is unchanged byte for byte. The steps
+and their margins to the bounds of section 10.1 are listed below, in
+``clk`` cycles.
+
+==========  ==================================================================
+Case        Steps of release 1.2
+==========  ==================================================================
+commits     A commit written 4 ``ring_clk`` cycles after a taken commit
+            (field 14,481), 42.5 cycles after its PENDING opened and 53.1
+            before it closes, is refused: STATUS reads 0x03 and CTRL reads
+            0x00, the ENABLE of the refused write. After WAIT_IDLE a taken
+            commit reads STATUS 0x01, with margins of 31.9 and 63.8 cycles.
+clk_reset   A 64-cycle ``clk`` reset with a commit at edge ``B + 8``, 16.6
+            cycles after the reload's latest opening and 16.0 before its
+            earliest closing, is refused (STATUS 0x02 after WAIT_IDLE), and
+            a commit after the window is taken (0x01). In the 400-cycle
+            reset the first commit is written before the reset and the
+            second, of L = 512, is now refused (STATUS 0x02, and LEN's
+            high byte reads 0x02 from the working set) where 1.1 read
+            0x00. The last STATUS read is 0x02.
+corners     REVISION reads 0x12 before and after the writes of 0xED and
+            0x3C to 0x7F.
+==========  ==================================================================
+
+The commits case grew from 18,841 to 21,241 cycles and the clk_reset
+case from 13,275 to 14,739.
+
+The ring unit bench (``tests/unit/ring``) expects STATUS 0x03 for both
+commits written while pending where 1.1 expected 0x01, and 0x02 once
+PENDING clears where 1.1 expected 0x00. It also reads CTRL after the
+refused commit and refuses a commit written during a reload, which a
+taken commit then clears. Its 1,505 checks pass on the 1.2 ring node,
+and the 1.1 node fails five of them. The commit and configuration unit
+benches never write a commit while PENDING is 1 and need no change.
+
+10.3 Checks of release 1.2
+--------------------------
+
+The checks of the patched copy and of the ECO layout, and their results
+in run 29 and in ``make eco-own-checks`` on the same layout, are listed
+below.
+
+=================================  ===========================================
+Check                              Result
+=================================  ===========================================
+Sign-off design, bench             14 items; 12 of 12 runs pass, 2.1254 Gbaud
+Sign-off coverage                  lines 100% (1,435), branches 100% (681),
+                                   with the two exclusions of section 5
+Sign-off mutants                   all modules 29 of 30 caught, control
+                                   logic 20 of 20; the survivor is the
+                                   CORDIC mask of section 4. Neither draw
+                                   fell in the new line of ``refused_q``
+Sign-off gatesim                   24 of 24 items, the twelve runs on the
+                                   synthesized and the ECO netlists, the
+                                   corners run reading REVISION 0x12
+Sign-off equiv, rtl                ECO netlist equal to the resynthesized
+                                   patched RTL; equal to the patched RTL,
+                                   1,114 of 30,791 points on random cycles
+``make eco-refused-fault``         the 1.1 rule fails the commits case at
+                                   cycle 14,623: STATUS 01 where 03 is
+                                   expected
+``make eco-revision-fault``        bit 3 on its TIEHI fails the corners case
+                                   with 0x1A at all three reads of 0x7F
+``make eco-synth-equivalence``     patched netlist equal to the patched RTL
+``make eco-equivalence``           routed ECO netlist equal to the patched
+                                   RTL (scan_en at 0, revision box), guided
+                                   by the stages of the patched synthesis
+``make eco-equivalence-fault``     1.1 routed netlist against the patched
+                                   RTL: no proof (exit 2), as required
+``make eco-gate-commits``          commits case: 1.2 netlist passes, 1.1
+                                   netlist fails at the STATUS read of
+                                   cycle 14,623 (01 where 03 is expected)
+Floorplan check, ECO layout        every rule passes; ``revision`` reads
+                                   0x12 as the patched RTL; ``spares``
+                                   counts 3 used (group 19) and 585 left
+Scan shift, through bus            16 chains, no mismatch; 257 bits in two
+                                   cycles, no mismatch
+Pins against release 1.0           687 pins, none moved, added or missing
+=================================  ===========================================
+
+A mutant that restores the 1.1 rule was not drawn by either mutant
+draw, so ``make eco-refused-fault`` stands for it, and CI runs it with
+the ECO configuration's coverage and mutants. The own routed proof
+boxes REVISION and cannot see 0x11 against 0x12. That value is held by
+the floorplan check's revision rule and by the gate-level runs of the
+corners case.

@@ -16,7 +16,7 @@ export ECO_TOP_LAYER
 # Files of the checkout that the patched copy holds
 ECO_COPIED := rtl model tb tests sim design.json
 
-.PHONY: eco-source eco-model-test eco-layout eco-function eco-own-checks eco-reports eco-signoff eco-loop-report
+.PHONY: eco-source eco-model-test eco-layout eco-function eco-own-checks eco-reports eco-signoff eco-loop-report eco-drc-windows
 
 # --------------------------------------------------------------
 # Patched copy of the sources
@@ -128,7 +128,12 @@ eco-reports: $(ECO_FINAL_DEF)
 # Whole sign-off of the ECO layout, after that of the 1.1 layout
 eco-signoff: eco-own-checks
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/$(DESIGN)_eco -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) eco-loop-report
+	$(MAKE) eco-loop-report eco-drc-windows
+
+# Sign-off's DRC samples windows: the ECO's wires that fell in one
+eco-drc-windows:
+	$(PYTHON_EXE) eco/drc_windows.py --def $(ECO_FINAL_DEF) --nets $(ECO_PNR)/7_edit.nets \
+	  --windows $(BUILD)/signoff/$(DESIGN)_eco/drc | tee $(ECO_PNR)/reports/drc_windows.rpt
 
 eco-loop-report:
 	LOOP_DEF=$(ECO_FINAL_DEF) LOOP_SPEF=$(BUILD)/signoff/$(DESIGN)_eco/parasitics/SS.spef \
