@@ -16,7 +16,7 @@ export ECO_TOP_LAYER
 # Files of the checkout that the patched copy holds
 ECO_COPIED := rtl model tb tests sim design.json
 
-.PHONY: eco-source eco-model-test eco-layout eco-function eco-own-checks eco-reports eco-signoff eco-loop-report eco-drc-windows
+.PHONY: eco-source eco-model-test eco-layout eco-function eco-own-checks eco-reports eco-signoff eco-loop-report eco-drc-windows eco-picture
 
 # --------------------------------------------------------------
 # Patched copy of the sources
@@ -124,6 +124,18 @@ eco-reports: $(ECO_FINAL_DEF)
 	  || { tail -5 $(ECO_PNR)/paths_1_2.log; exit 1; }
 	@grep -H '^refused_q' $(ECO_PNR)/reports/paths_1_1.rpt $(ECO_PNR)/reports/paths_1_2.rpt
 	@grep -E '^(touched|drc|antennas|wire)' $(ECO_PNR)/reports/7_eco.rpt
+
+# Close view of the touched nets (M2 red, M3 green, M4 yellow) over the
+# held wires, with the edited cells filled
+ECO_PICTURE_CELLS = $$(cat $(ECO_PNR)/7_edit.spares) '_079687_' 'u_ring.refused_q$$_SDFFE_PP0P_' \
+                    $(foreach bit,0 1,$(foreach side,hi lo,u_ring.u_revision.bit$(bit)_$(side)))
+
+$(ECO_PNR)/eco_wires.png: $(ECO_FINAL_DEF) eco/picture.py eco/compare_masks.py
+	$(PYTHON_EXE) eco/picture.py --def $(ECO_FINAL_DEF) --nets $(ECO_PNR)/7_edit.nets \
+	  --cells $(ECO_PICTURE_CELLS) --lef $(SC_LEF) -o $@
+
+eco-picture: $(ECO_PNR)/eco_wires.png
+	cp $< runs/eco_wires.png
 
 # Whole sign-off of the ECO layout, after that of the 1.1 layout
 eco-signoff: eco-own-checks

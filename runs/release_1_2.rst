@@ -86,6 +86,16 @@ added 18.4 um (``net361`` and ``eco_commit_write`` to A2), 26.6 um
 (on to B2 through the inverter) and 20.3 um (``_009911_`` and
 ``eco_refuse_data`` to A3).
 
+The touched nets are drawn below over the held wires in grey (M2 red,
+M3 green, M4 yellow), with the edited cells filled: the spares of group
+19 left of center, the AO33 and ``refused_q`` at the bottom and the two
+revision tie pairs at the top right (``make eco-picture``, from the DEF
+of run 28).
+
+.. image:: eco_wires.png
+   :width: 400
+   :alt: Touched nets of the release 1.2 ECO over the held wires
+
 3. Masks
 ========
 
@@ -201,9 +211,10 @@ checker, which found no violation on the whole layout, stands alone.
 7. Tried and not kept
 =====================
 
-- Highlighting the touched nets in a close picture of the layout:
-  OpenROAD's ``select`` does not work without its GUI, so no picture of
-  the ECO was made. The layout picture of the README is that of 1.1.
+- Highlighting the touched nets with OpenROAD's ``select``, which does
+  not work without its GUI, and drawing them as SVG, which the image
+  converter rendered without colors. The picture above is drawn by
+  KLayout from the DEF's shapes instead.
 - A routed proof of the 1.1 layout against the 1.2 RTL that names
   ``refused_q``: with the reset named, with the 1.1 synthesis stages
   and with paired registers the checker either gave no proof without a
