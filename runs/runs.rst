@@ -44,6 +44,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 27    1d48670    release      +54.6     0         +8.2    0         0      12,450      ``signoff_release_1_1.rst``
 28    e006107    ECO          +50.3     0         +8.2    0         0      12,450      ``release_1_2.rst``
 29    b3791d1    sign-off     +54.6     0         +8.2    0         0      12,450      ``release_1_2.rst``
+30    b0888ed    release      +54.6     0         +8.2    0         0      12,450      ``signoff_release_1_2.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -86,4 +87,8 @@ from a clean checkout of commit 1d48670 (tag v1.1), which rebuilt the
 layout of run 26 exactly and passed. Run 28 is the metal-only ECO of
 release 1.2 on that layout (``make eco-layout``), and run 29 the whole
 sign-off run of the ECO configuration on it with ``--record``, which
-passed. The DRC count of the routing and ECO runs is the router's own.
+passed. Run 30 is the release of 1.2: ``make signoff`` with the release
+bars in one call from a clean checkout of commit b0888ed (tag v1.2),
+which rebuilt the layouts of runs 27 and 29 exactly and passed both
+sign-off runs. The DRC count of the routing and ECO runs is the
+router's own.
