@@ -124,9 +124,7 @@ early: $(SYNTH_DIR)/$(DESIGN).v
 early-place: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/place/early -j 4
 
-# Function checks of release 1.1: lock, design and bench. Coverage and
-# mutants run on the patched 1.2 copy (eco-function), the released
-# function.
+# Function checks: lock (with the testbench), design and bench
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function -j 4
 
