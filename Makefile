@@ -39,8 +39,6 @@ FORCE:
 -include flow/integration.mk
 -include flow/power.mk
 -include tools/mutant.mk
--include eco/eco.mk
--include tools/eco.mk
 
 # --------------------------------------------------------------
 # Continuous integration
@@ -49,11 +47,9 @@ FORCE:
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
-# Function checks first, of release 1.1 and of the patched 1.2 copy,
-# then the layout through placement with its equivalence, early
-# sign-off and floorplan checks
+# Function checks first, then the layout through placement with its
+# equivalence, early sign-off and floorplan checks
 ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function \
-    eco-model-test eco-function eco-refused-fault eco-revision-fault \
     place equivalence-place early-place check-floorplan-faults
 
 # --------------------------------------------------------------
@@ -72,15 +68,13 @@ own-checks: final
 	$(MAKE) check-pins check-pins-fault
 	$(MAKE) two-instances two-instances-fault mutant-proof mutant-proof-fault
 
-# From a clean checkout: every stage to the 1.1 GDS, its own checks and
-# whole sign-off run, then the 1.2 ECO on that layout with its own
-# checks and sign-off run (SIGNOFF_FLAGS=--release for the release bars)
+# From a clean checkout: every stage to the GDS, the own checks and the
+# whole sign-off run (SIGNOFF_FLAGS=--release for the release bars)
 SIGNOFF_FLAGS ?=
 
 signoff: own-checks
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) loop-report
-	$(MAKE) eco-signoff
 
 # Worst path of each accumulator loop at SS, on sign-off's extraction
 loop-report:

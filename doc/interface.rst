@@ -178,7 +178,7 @@ Address    Name        Access  Reset      Content
                                           saturated to 16 bits
 0x2C-0x2D  LAST_PHASE  RO      0x0000     ``phi_p`` of the last burst
 0x2E       LAST_SLOT   RO      0x00       slot number of the last burst
-0x7F       REVISION    RO      0x12       release, bits 7 to 4 major and
+0x7F       REVISION    RO      0x13       release, bits 7 to 4 major and
                                           bits 3 to 0 minor
 =========  ==========  ======  =========  ===================================
 
@@ -192,8 +192,8 @@ counters clear with the ``clk`` domain's reset and stop at 0xFFFF.
 DROP_COUNT can count up to three drops in one cycle, and a step that
 would pass 0xFFFF ends there.
 
-REVISION reads the release of the layout, 0x12 in release 1.2 (0x11 in
-release 1.1), and ignores writes. It has no reset and no register: each bit is wired to
+REVISION reads the release of the layout, 0x13 in release 1.3 (0x12 in
+release 1.2, 0x11 in release 1.1), and ignores writes. It has no reset and no register: each bit is wired to
 one of a pair of tie cells, so a later release can change the value by
 an edit of the metal layers alone (specification, section 11.1).
 

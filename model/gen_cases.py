@@ -22,11 +22,6 @@ ROLL_OFF = 0.35
 PULSE_SPAN = 8
 CASE_THRESH = 0x0C00
 
-# Ring operations of the bench that the model passes over, as they
-# change nothing that it predicts
-OP_RUN = 0x07
-OP_RESET_RUN = 0x08
-
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
@@ -196,6 +191,7 @@ class Case:
         self.workload_symbols = 0
         self.expect = {}
         self.phase_checks = []
+        self.outcome_checks = []
         self.window_slips = False
         self.overrides = {}
         self.zero_data = False
@@ -291,13 +287,13 @@ class Case:
         """A run of `length` bytes: HOP, CMD, DATA, then DATA + 1 onwards."""
         if hop == 0 and length >= 3 and command & 0x80:
             raise ValueError("a run that reads this node has no fixed DATA")
-        index = self.op(cycle, OP_RUN, command, data)
+        index = self.op(cycle, zm.OP_RUN, command, data)
         self.hops[index] = (length << 4) | hop
         return index
 
     def send_reset_run(self, command, data, length, cycle=0):
         """A run addressed to this node that starts as a ring reset ends."""
-        index = self.op(cycle, OP_RESET_RUN, command, data)
+        index = self.op(cycle, zm.OP_RESET_RUN, command, data)
         self.hops[index] = length << 4
         return index
 
@@ -368,6 +364,7 @@ class Case:
         self.result = Block(LANES).run(self.pins, self.ops)
         self.check_ring_rules()
         self.check_phases()
+        self.check_outcomes()
         if self.window_slips:
             self.check_window_slips()
         return self.result
@@ -389,6 +386,16 @@ class Case:
 
     def expect_phase(self, op_index, slot, phase):
         self.phase_checks.append((op_index, slot, phase))
+
+    def expect_outcome(self, op_index, outcome):
+        """A commit accepted, or refused as "pending" or "invalid"."""
+        self.outcome_checks.append((op_index, outcome))
+
+    def check_outcomes(self):
+        outcomes = self.result["ring"].outcomes
+        for index, outcome in self.outcome_checks:
+            if outcomes.get(index) != outcome:
+                raise ValueError(f"{self.name}: commit op {index} is {outcomes.get(index)}, not {outcome}")
 
     def check_phases(self):
         ring = self.result["ring"]
@@ -452,7 +459,7 @@ class Case:
             for index, (cycle, code, addr, data) in enumerate(self.ops):
                 if code == zm.OP_WRITE:
                     expected = data
-                elif code in (zm.OP_FORWARD, OP_RUN, OP_RESET_RUN):
+                elif code in (zm.OP_FORWARD, zm.OP_RUN, zm.OP_RESET_RUN):
                     expected = self.hops[index]
                 else:
                     expected = reads.get(index, 0)
@@ -814,6 +821,20 @@ def case_clk_reset():
     case.reset()
     release(1)
 
+    # A commit inside the reload's PENDING window is refused, and the
+    # next, after the window, is accepted
+    case.reset(low=64)
+    high_line = case.cycle
+    index = case.write(0x00, 0x03, high_line + 9)
+    case.expect_outcome(index, "pending")
+    case.op(0, zm.OP_WAIT_IDLE)
+    case.read(0x01)
+    index = case.write(0x00, 0x03, high_line + 870)
+    case.expect_outcome(index, "accepted")
+    case.read(0x01)
+    case.op(0, zm.OP_WAIT_IDLE)
+    case.idle_until(high_line + 1400)
+
     # In a drain
     case.slot(128, burst())
     slot = case.slot(128, burst(), gaps={1: 400})
@@ -821,13 +842,18 @@ def case_clk_reset():
     case.slot(8)
     case.idle_until(t_last + zm.EST_LATENCY + 1 + zm.BEAT_LATENCY + 40 - 3)
 
-    # The long reset holds PENDING, so the second commit is ignored
-    # whatever the latency of the handshake
+    # The set is committed again just before the long reset, which
+    # stops its load and holds PENDING until the reset has ended, so the
+    # second commit is refused whatever the latency of the handshake. A
+    # commit inside the reset could meet a reload already started by a
+    # status request in flight as the reset began.
     reset_line = case.cycle
     case.reset(low=400)
-    case.commit(reset_line + 60, wait=False)
+    index = case.commit(reset_line - 61, wait=False)
+    case.expect_outcome(index, "accepted")
     case.write(0x03, 0x02)
-    case.write(0x00, 0x03)
+    index = case.write(0x00, 0x03)
+    case.expect_outcome(index, "pending")
     case.op(0, zm.OP_WAIT_IDLE)
     case.read(0x01)
     case.read(0x03)
@@ -936,8 +962,25 @@ def case_commits():
     for gap in (300, 0, 0):
         case.slot(128, burst(256, second["uw"]), gaps={1: gap})
     case.close_slots()
+
+    # A commit while the one before is pending is refused, and its
+    # ENABLE still reaches the working set. The next commit, once
+    # PENDING has cleared, is accepted and clears REFUSED.
+    start = case.cycle + 200
+    index = case.write(0x00, 0x03, start)
+    case.expect_outcome(index, "accepted")
+    index = case.write(0x00, 0x02)
+    case.expect_outcome(index, "pending")
+    case.read(0x01)
+    case.read(0x00)
+    case.op(0, zm.OP_WAIT_IDLE)
+    index = case.write(0x00, 0x03, start + 1300)
+    case.expect_outcome(index, "accepted")
+    case.read(0x01)
+    case.op(0, zm.OP_WAIT_IDLE)
+
     case.expect = {"det": 14, "drop": 0, "miss": 0}
-    case.final_checks(case.cycle + 400)
+    case.final_checks(start + 2600)
     return case
 
 

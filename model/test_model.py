@@ -3,6 +3,7 @@
 # Self-checks of the reference model and the cases
 # ==============================================================
 
+import json
 import random
 import shutil
 import tempfile
@@ -13,7 +14,8 @@ import gen_cases
 import gen_sine_rom
 import zbsy_model as zm
 
-CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
 
 
 class Arithmetic(unittest.TestCase):
@@ -281,22 +283,183 @@ class Revision(unittest.TestCase):
         return [ring.reads[index] for index, op in enumerate(ops) if op[0] == zm.OP_READ]
 
     def test_release(self):
-        self.assertEqual(zm.REVISION, 0x11)
-        self.assertEqual(self.reads([(zm.OP_READ, 0x7F, 0)]), [0x11])
+        self.assertEqual(zm.REVISION, 0x13)
+        self.assertEqual(self.reads([(zm.OP_READ, 0x7F, 0)]), [0x13])
 
     def test_write_ignored(self):
-        ops = [(zm.OP_WRITE, 0x04, 0x05), (zm.OP_WRITE, 0x7F, 0xEE), (zm.OP_READ, 0x7F, 0),
+        ops = [(zm.OP_WRITE, 0x04, 0x05), (zm.OP_WRITE, 0x7F, 0xED), (zm.OP_READ, 0x7F, 0),
                (zm.OP_READ, 0x04, 0), (zm.OP_READ, 0x00, 0), (zm.OP_READ, 0x11, 0)]
-        self.assertEqual(self.reads(ops), [0x11, 0x05, 0x00, 0xE3])
+        self.assertEqual(self.reads(ops), [0x13, 0x05, 0x00, 0xE3])
 
     def test_corners_case_reads(self):
         ops = [((line >> 24) & 0xFF, (line >> 16) & 0xFF, (line >> 8) & 0xFF, line & 0xFF)
                for line in zm.read_hex(CASES / "corners" / "ring.hex")]
         first = next(index for index, op in enumerate(ops) if op[1] == 0x7F)
-        self.assertEqual(ops[first:first + 4], [(zm.OP_READ, 0x7F, 0, 0x11),
-                                                (zm.OP_WRITE, 0x7F, 0xEE, 0xEE),
-                                                (zm.OP_READ, 0x7F, 0, 0x11),
+        self.assertEqual(ops[first:first + 4], [(zm.OP_READ, 0x7F, 0, 0x13),
+                                                (zm.OP_WRITE, 0x7F, 0xEC, 0xEC),
+                                                (zm.OP_READ, 0x7F, 0, 0x13),
                                                 (zm.OP_READ, 0x04, 0, 0x04)])
+        later = [op for op in ops[first + 4:] if op[1] == 0x7F]
+        self.assertEqual(later, [(zm.OP_WRITE, 0x7F, 0x3C, 0x3C), (zm.OP_READ, 0x7F, 0, 0x13)])
+
+
+class Refused(unittest.TestCase):
+    """REFUSED tells whether the last commit written was taken."""
+
+    def ring(self, ops, resets=None):
+        return zm.RingTimeline(ops + [(0, zm.OP_END, 0, 0)], resets)
+
+    def status(self, ring):
+        return [ring.reads[index] for index, op in enumerate(ring.ops)
+                if op[1] == zm.OP_READ and op[2] == 0x01]
+
+    def test_refused_while_pending(self):
+        ring = self.ring([(3000, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_WRITE, 0x00, 0x03),
+                          (0, zm.OP_READ, 0x01, 0)])
+        self.assertEqual(ring.outcomes, {0: "accepted", 1: "pending"})
+        self.assertEqual(self.status(ring), [0x03])
+        self.assertEqual(len(ring.commits), 1)
+
+    def test_cleared_by_accepted_commit(self):
+        ring = self.ring([(3000, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_WRITE, 0x00, 0x03),
+                          (0, zm.OP_WAIT_IDLE, 0, 0), (0, zm.OP_READ, 0x01, 0),
+                          (0, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_READ, 0x01, 0),
+                          (0, zm.OP_WAIT_IDLE, 0, 0), (0, zm.OP_READ, 0x01, 0)])
+        self.assertEqual(self.status(ring), [0x02, 0x01, 0x00])
+
+    def test_set_by_invalid_set(self):
+        ring = self.ring([(0, zm.OP_WRITE, 0x06, 0), (3000, zm.OP_WRITE, 0x00, 0x03),
+                          (0, zm.OP_READ, 0x01, 0)])
+        self.assertEqual(ring.outcomes, {1: "invalid"})
+        self.assertEqual(self.status(ring), [0x02])
+        self.assertEqual(ring.commits, [])
+
+    def test_cleared_by_ring_reset(self):
+        ring = self.ring([(3000, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_WRITE, 0x00, 0x03),
+                          (0, zm.OP_WAIT_IDLE, 0, 0), (0, zm.OP_READ, 0x01, 0),
+                          (0, zm.OP_RING_RESET, 0, 4), (0, zm.OP_READ, 0x01, 0)])
+        self.assertEqual(self.status(ring), [0x02, 0x00])
+
+    def test_enable_of_ignored_commit(self):
+        # The working ENABLE follows every CTRL write, taken or not
+        ring = self.ring([(3000, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_WRITE, 0x00, 0x02),
+                          (0, zm.OP_READ, 0x01, 0), (0, zm.OP_READ, 0x00, 0)])
+        self.assertEqual(ring.outcomes[1], "pending")
+        self.assertEqual(ring.reads[2], 0x03)
+        self.assertEqual(ring.reads[3], 0x00)
+        self.assertEqual(ring.committed_history[-1][1]["enable"], 1)
+
+    def test_commit_near_clear_is_open(self):
+        # Commit window of nine ring cycles from about cycle 3045: a
+        # commit started 96 cycles later lands on its clear edge
+        for cycle, outcome in ((3060, "pending"), (3096, None), (3120, "accepted")):
+            ops = [(3000, zm.OP_WRITE, 0x00, 0x03), (cycle, zm.OP_WRITE, 0x00, 0x03)]
+            if outcome is None:
+                with self.assertRaises(ValueError):
+                    self.ring(ops)
+            else:
+                self.assertEqual(self.ring(ops).outcomes[1], outcome)
+
+    def test_status_near_clear_is_open(self):
+        with self.assertRaises(ValueError):
+            self.ring([(3000, zm.OP_WRITE, 0x00, 0x03), (3106, zm.OP_READ, 0x01, 0)])
+
+
+class PendingWindows(unittest.TestCase):
+    """Bounds of PENDING at the bench's clocks, for any ring phase."""
+
+    def test_bench_period(self):
+        design = json.loads((ROOT / "design.json").read_text())
+        clk = next(clock for clock in design["clocks"] if clock["port"] == "clk")
+        self.assertEqual(zm.CLK_NS, clk["period_ns"])
+
+    def test_commit_window(self):
+        # PENDING from the commit's DATA edge for nine ring cycles
+        edges = zm.RingEdges([(0, 8)])
+        self.assertEqual(edges.clear_after, (90.0, 90.0))
+        ring = zm.RingTimeline([(3000, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_END, 0, 0)])
+        window = ring.edges.windows[-1]
+        start = ring.edges.bounds(window.start)
+        clear = ring.edges.bounds(window.clear)
+        self.assertEqual(window.start.anchor, window.clear.anchor)
+        self.assertAlmostEqual(start[0] - ring.edges.clk_time(3000), 40.0)
+        self.assertAlmostEqual(start[1] - start[0], 10.0)
+        self.assertAlmostEqual(clear[0] - start[0], 90.0)
+
+    def test_reload_window(self):
+        edges = zm.RingEdges([(0, 8), (1000, 1100)])
+        window = edges.resets[1].window
+        start = edges.bounds(window.start)
+        clear = edges.bounds(window.clear)
+        clk = edges.clk_time
+        # Earliest start: a status request in flight as the reset began,
+        # captured just after edge A + 3. Latest: three ring edges after
+        # B + 2. Earliest clear: held to edge B + 24, then the
+        # acknowledge. Latest: nine ring cycles after the latest start.
+        self.assertAlmostEqual(start[0], clk(1004))
+        self.assertAlmostEqual(start[1], clk(1103) + 30.0)
+        self.assertAlmostEqual(clear[0], clk(1125) + 50.0)
+        self.assertAlmostEqual(clear[1], clk(1103) + 120.0)
+
+    def test_short_reset_wider(self):
+        edges = zm.RingEdges([(0, 8), (1000, 1006)])
+        start = edges.bounds(edges.resets[1].window.start)
+        self.assertGreater(start[1], edges.clk_time(1009) + 60.0)
+
+    def test_resets_too_close(self):
+        with self.assertRaises(ValueError):
+            zm.RingEdges([(0, 8), (1000, 1100), (1150, 1200)])
+
+    def test_commit_inside_clk_reset_is_open(self):
+        # A commit during a clk reset may meet a reload already started
+        # by a status request in flight at the reset's start
+        ops = [(3000, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_WAIT_IDLE, 0, 0),
+               (5200, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_END, 0, 0)]
+        with self.assertRaises(ValueError):
+            zm.RingTimeline(ops, [(0, 8), (5000, 5400)])
+
+    def test_commit_held_by_clk_reset(self):
+        ops = [(4939, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_WRITE, 0x00, 0x03),
+               (0, zm.OP_WAIT_IDLE, 0, 0), (0, zm.OP_READ, 0x01, 0), (0, zm.OP_END, 0, 0)]
+        ring = zm.RingTimeline(ops, [(0, 8), (5000, 5400)])
+        self.assertEqual(ring.outcomes, {0: "accepted", 1: "pending"})
+        self.assertEqual(ring.reads[3], 0x02)
+        self.assertTrue(ring.edges.resets[1].absorbed)
+        clear = ring.edges.bounds(ring.edges.windows[-1].clear)
+        self.assertAlmostEqual(clear[0], ring.edges.clk_time(5425) + 50.0)
+        # A little later, the load may come before the reset
+        ops[0] = (4920, zm.OP_WRITE, 0x00, 0x03)
+        with self.assertRaises(ValueError):
+            zm.RingTimeline(ops, [(0, 8), (5000, 5400)])
+
+    def test_generation_refused(self):
+        # The release 1.1 form of the clk_reset case's last step: the
+        # first commit lands inside the long reset
+        case = gen_cases.Case("open", 14)
+        case.power_up()
+        case.program(gen_cases.config(length=256), 2700)
+        case.idle_until(6000)
+        reset_line = case.cycle
+        case.reset(low=400)
+        case.commit(reset_line + 60, wait=False)
+        case.write(0x00, 0x03)
+        case.op(0, zm.OP_WAIT_IDLE)
+        case.read(0x01)
+        case.idle(1000)
+        with self.assertRaises(ValueError):
+            case.run()
+
+    def test_case_steps_inside(self):
+        # The new steps land inside their windows, with the margins
+        # that the listing gives
+        case = gen_cases.case_clk_reset()
+        ring = case.run()["ring"]
+        refused = [index for index, outcome in ring.outcomes.items() if outcome == "pending"]
+        self.assertEqual(len(refused), 2)
+        lines = [line for line in zm.window_lines(ring)
+                 if any(line.startswith(f"op {index} ") for index in refused)]
+        self.assertIn("inside reload line", lines[0])
+        self.assertIn("inside commit op", lines[1])
 
 
 class ForcedTap(zm.Block):

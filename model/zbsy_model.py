@@ -7,6 +7,7 @@
 import argparse
 import math
 import sys
+from collections import namedtuple
 from pathlib import Path
 
 # --------------------------------------------------------------
@@ -41,6 +42,8 @@ OP_WAIT_IDLE = 0x03
 OP_RING_RESET = 0x04
 OP_WAIT = 0x05
 OP_FORWARD = 0x06
+OP_RUN = 0x07
+OP_RESET_RUN = 0x08
 
 # Nominal ring timing in clk cycles. The bench's ring runs at 100 MHz
 # against 1.0625 GHz, and a frame with its return and gap takes about
@@ -250,9 +253,9 @@ for _byte in range(8):
 STATUS_FIELDS = {0x20: "det", 0x22: "miss", 0x24: "drop", 0x26: "delta",
                  0x28: "rate", 0x2A: "freq", 0x2C: "phase", 0x2E: "slot"}
 
-# Release 1.1 (interface specification, section 3.3)
+# Release 1.2 (interface specification, section 3.3)
 ADDR_REVISION = 0x7F
-REVISION = 0x11
+REVISION = 0x13
 
 
 def write_field(cfg, addr, data):
@@ -266,10 +269,281 @@ def read_field(cfg, addr):
     return ((cfg[name] & ((1 << width) - 1)) >> shift) & 0xFF
 
 
-class RingTimeline:
-    """Ring operations in order, with nominal and late start cycles."""
+# --------------------------------------------------------------
+# Ring edges against clk
+# --------------------------------------------------------------
 
-    def __init__(self, ops):
+# The bench's clocks (+period_ns of sim.mk and sign-off). The ring's
+# phase against clk is left open, so each ring edge is an interval of
+# times: an anchor shared by edges a whole number of ring cycles apart,
+# plus an offset.
+CLK_NS = 0.941
+RING_NS = 10.0
+
+# Handshake stages, counted in edges of the receiving clock from the
+# edge that first samples the other domain
+CAPTURE_EDGES = 2    # status request to snapshot captured
+REQUEST_EDGES = 1    # PENDING set to cfg_req raised, ring edges
+LOAD_EDGES = 22      # cfg_req to active set: sync, start, 19 steps, load
+ACK_EDGES = 2        # cfg_ack to cfg_req dropped
+DROP_EDGES = 2       # cfg_req low to cfg_ack dropped
+CLEAR_EDGES = 2      # cfg_ack low to PENDING cleared
+
+# Bench ring operations: a frame takes four ring cycles, WAIT_IDLE at
+# most 64 frames, and the rest are ns after an operation's first edge
+FRAME_EDGES = 4
+POLLS = 64
+FRAME_READY = 37.7
+RUN_READY = 7.7
+READ_EDGE = 20.0     # registers as after this edge
+DATA_EDGE = 30.0     # write or commit takes effect
+RESET_EDGE = 30.0    # edge A + 2 of a ring reset
+
+# From this length of clk reset on, the ring's half of the status
+# handshake is idle again before edge B + 2
+SETTLED_RESET_NS = 3 * RING_NS
+
+Edge = namedtuple("Edge", "anchor low high")
+
+
+def shifted(edge, low, high=None):
+    return Edge(edge.anchor, edge.low + low, edge.high + (low if high is None else high))
+
+
+def grid_after(low, high):
+    """First ring edge after a delay in (low, high] from a ring edge."""
+    return (RING_NS * (math.floor(low / RING_NS) + 1),
+            RING_NS * (math.floor(high / RING_NS) + 1))
+
+
+class Window:
+    """PENDING from its start edge to its clear edge."""
+
+    def __init__(self, kind, start, clear, source):
+        self.kind = kind
+        self.start = start
+        self.clear = clear
+        self.source = source
+        self.settled = False
+        self.settled_by = None
+        self.held_by = None
+
+    def name(self):
+        return f"{self.kind} {'line' if self.kind == 'reload' else 'op'} {self.source}"
+
+
+class ClkReset:
+    """A clk reset on lines first to high - 1, by the edges of its domain."""
+
+    def __init__(self, first, high, clk_time):
+        self.line = first
+        self.reset_edge = clk_time(first + 3)
+        self.flag_edge = clk_time(first + 4)
+        self.release_edge = clk_time(high + 3)
+        self.load_edge = clk_time(high + 3 + LOAD_EDGES)
+        self.window = None
+        self.absorbed = False
+
+
+class RingEdges:
+    """Ring edges and PENDING windows of the bench, for any ring phase."""
+
+    def __init__(self, resets, clk_ns=CLK_NS):
+        self.clk_ns = clk_ns
+        period_ps = int(round(clk_ns * 1000))
+        self.first_clk = (period_ps - period_ps // 2) / 1000
+        self.anchors = [(0.0, RING_NS)]
+        self.windows = []
+
+        load = grid_after(LOAD_EDGES * clk_ns, (LOAD_EDGES + 1) * clk_ns)
+        drop = grid_after(DROP_EDGES * clk_ns, (DROP_EDGES + 1) * clk_ns)
+        ring_part = (REQUEST_EDGES + ACK_EDGES + CLEAR_EDGES) * RING_NS
+        self.clear_after = (ring_part + load[0] + drop[0], ring_part + load[1] + drop[1])
+        ack_part = (ACK_EDGES + CLEAR_EDGES) * RING_NS
+        self.clear_after_load = (ack_part + drop[0], RING_NS + ack_part + drop[1])
+
+        self.resets = [ClkReset(first, high, self.clk_time) for first, high in resets]
+        for reset in self.resets:
+            self.reload(reset)
+        for earlier, later in zip(self.resets, self.resets[1:]):
+            if later.reset_edge <= self.bounds(earlier.window.clear)[1]:
+                raise ValueError(f"clk reset at line {later.line} during the reload of the one before")
+
+    # Times
+    def clk_time(self, cycle):
+        return self.first_clk + cycle * self.clk_ns
+
+    def cycles(self, time):
+        return (time - self.first_clk) / self.clk_ns
+
+    def anchor(self, low, high):
+        self.anchors.append((low, high))
+        return Edge(len(self.anchors) - 1, 0.0, 0.0)
+
+    def bounds(self, edge):
+        low, high = self.anchors[edge.anchor]
+        return low + edge.low, high + edge.high
+
+    def before(self, first, second):
+        """True when first is certainly earlier, False when certainly not."""
+        if first.anchor == second.anchor:
+            low, high = second.low - first.high, second.high - first.low
+        else:
+            first_low, first_high = self.bounds(first)
+            second_low, second_high = self.bounds(second)
+            low, high = second_low - first_high, second_high - first_low
+        if low > 1e-9:
+            return True
+        if high < 1e-9:
+            return False
+        return None
+
+    # Reload after a clk reset
+    def reload(self, reset):
+        if reset.line == 0:
+            # The bench releases the ring at its sixth edge, after the
+            # power-up clk reset, and the ring captures two edges later
+            if reset.release_edge >= 6 * RING_NS:
+                raise ValueError("power-up clk reset outlasts the ring's")
+            start = Edge(0, 8 * RING_NS, 8 * RING_NS)
+            clear = shifted(start, *self.clear_after)
+        else:
+            # A status request in flight at edge A + 2 can still be
+            # captured after edge A + 3, when the snapshot already holds
+            # the reload flag. That request loads at edge B + 24.
+            held = [reset.load_edge + offset for offset in self.clear_after_load]
+            if reset.release_edge - reset.reset_edge >= SETTLED_RESET_NS:
+                latest = reset.release_edge + (CAPTURE_EDGES + 1) * RING_NS
+            else:
+                # The ring may still acknowledge the request from before
+                # the reset, so the clk side drops its new one at B + 4
+                # or B + 5 and raises it again once the ring lets go. One
+                # ring cycle more is allowed for other orders of events.
+                latest = (reset.release_edge + 3 * self.clk_ns + 2 * (CAPTURE_EDGES + 1) * RING_NS
+                          + (DROP_EDGES + 1) * self.clk_ns + RING_NS)
+            start = self.anchor(reset.flag_edge, latest)
+            clear = self.anchor(held[0], max(held[1], latest + self.clear_after[1]))
+        reset.window = Window("reload", start, clear, reset.line)
+        self.windows.append(reset.window)
+
+    # PENDING
+    def pending(self, window, edge, after):
+        """PENDING of one window as after the edge, or as before it."""
+        if window.settled:
+            return False
+        if after:
+            started = self.before(edge, window.start)
+            started = None if started is None else not started
+            running = self.before(edge, window.clear)
+        else:
+            started = self.before(window.start, edge)
+            running = self.before(window.clear, edge)
+            running = None if running is None else not running
+        if started is False or running is False:
+            return False
+        if started and running:
+            return True
+        return None
+
+    def pending_any(self, edge, after):
+        states = [self.pending(window, edge, after) for window in self.windows]
+        if True in states:
+            return True
+        if None in states:
+            return None
+        return False
+
+    # Ring operations
+    def first_edge(self, cycle, ready, base):
+        """First edge of an operation, from its cycle field and the end of
+        the operation before."""
+        if cycle == 0:
+            return base
+        time = self.clk_time(cycle)
+        low, high = self.bounds(ready)
+        if time > high:
+            return self.anchor(time + RING_NS, time + 2 * RING_NS)
+        if time < low:
+            return base
+        base_low, base_high = self.bounds(base)
+        return self.anchor(min(base_low, time + RING_NS), max(base_high, time + 2 * RING_NS))
+
+    def commit(self, edge, index):
+        """Window of a commit accepted at edge."""
+        clear = shifted(edge, *self.clear_after)
+        request = self.bounds(shifted(edge, REQUEST_EDGES * RING_NS))
+        load_low = request[0] + LOAD_EDGES * self.clk_ns
+        held = None
+        for reset in self.resets:
+            window = reset.window
+            if reset.absorbed or window.settled or self.before(window.clear, edge):
+                continue
+            if reset.reset_edge > self.bounds(clear)[1]:
+                continue
+            if not held and load_low >= reset.reset_edge and self.bounds(edge)[1] < reset.flag_edge:
+                # The reset stops the load and holds the request. Its
+                # load after the reset clears the reload flag, whose
+                # captures all fall within this window.
+                clear = self.anchor(*[reset.load_edge + offset for offset in self.clear_after_load])
+                reset.absorbed = True
+                self.windows.remove(window)
+                held = reset
+                continue
+            raise ValueError(f"ring op {index}: clk reset at line {reset.line} during the commit's handshake")
+        window = Window("commit", edge, clear, index)
+        window.held_by = held
+        self.windows.append(window)
+        return window
+
+    def ring_reset(self, edge, index):
+        for window in self.windows:
+            if self.pending(window, edge, True) is not False:
+                raise ValueError(f"ring op {index}: ring reset while PENDING may be 1")
+
+    def wait_idle(self, first, index):
+        """Fewest and most STATUS polls, from edge first, before one reads
+        PENDING 0. Windows begun by the fewest are then over."""
+        fewest = most = None
+        for poll in range(POLLS):
+            state = self.pending_any(shifted(first, FRAME_EDGES * RING_NS * poll + READ_EDGE), True)
+            if fewest is None and state is not True:
+                fewest = poll
+            if state is False:
+                most = poll
+                break
+        if most is None:
+            raise ValueError(f"ring op {index}: PENDING may still be 1 after {POLLS} polls")
+        seen = shifted(first, FRAME_EDGES * RING_NS * fewest + READ_EDGE)
+        for window in self.windows:
+            if not window.settled and self.before(seen, window.start) is False:
+                window.settled = True
+                window.settled_by = index
+        return fewest, most
+
+
+def clk_resets(lines):
+    """First low line and first high line of each clk reset on the pins."""
+    resets = []
+    index = 0
+    while index < len(lines):
+        if lines[index][0]:
+            index += 1
+            continue
+        first = index
+        while index < len(lines) and not lines[index][0]:
+            index += 1
+        resets.append((first, index))
+    # The bench holds rst_n low until it drives line 0
+    if not resets or resets[0][0] != 0:
+        resets.insert(0, (0, 0))
+    return resets
+
+
+class RingTimeline:
+    """Ring operations in order, with nominal and late start cycles and
+    their ring edges."""
+
+    def __init__(self, ops, resets=None, clk_ns=CLK_NS):
         self.ops = ops
         self.starts = []
         self.late_starts = []
@@ -277,6 +551,10 @@ class RingTimeline:
         self.committed_history = [(0, dict(DEFAULT_SET))]
         self.reads = {}
         self.status_reads = []
+        self.edges = RingEdges(resets if resets is not None else [(0, 0)], clk_ns)
+        self.first_edges = []
+        self.effect_edges = {}
+        self.outcomes = {}
         self._run()
 
     def _duration(self, op, data, start, pending_until):
@@ -290,14 +568,34 @@ class RingTimeline:
             return int(data * 16 * RING_PERIOD)
         return 0
 
+    def _ring_edges(self, op, data):
+        """Offsets, low and high, from the first edge of an operation to
+        the first edge of the next and to the bench's end of it."""
+        if op in (OP_WRITE, OP_READ, OP_FORWARD):
+            return FRAME_EDGES * RING_NS, FRAME_EDGES * RING_NS, FRAME_READY, FRAME_READY
+        if op == OP_WAIT:
+            length = 16 * data * RING_NS
+            return length, length, length - RING_NS, length - RING_NS
+        if op == OP_RING_RESET:
+            hold = data or 1
+            return ((hold + 2) * RING_NS, (hold + 2) * RING_NS,
+                    (hold + 1) * RING_NS + RING_NS / 4, (hold + 1) * RING_NS + RING_NS / 4)
+        # A run's length is not in the operation
+        if op == OP_RUN:
+            return 2 * RING_NS, 9 * RING_NS, RING_NS + RUN_READY, 8 * RING_NS + RUN_READY
+        if op == OP_RESET_RUN:
+            return 8 * RING_NS, 13 * RING_NS, 7 * RING_NS + RUN_READY, 12 * RING_NS + RUN_READY
+        return 0.0, 0.0, 0.0, 0.0
+
     def _run(self):
+        edges = self.edges
         working = dict(DEFAULT_SET)
-        committed = dict(DEFAULT_SET)
         pending_until = -1
-        settled = True
         refused = 0
         now = 0
         late = 0
+        ready = Edge(0, 5 * RING_NS + RING_NS / 4, 5 * RING_NS + RING_NS / 4)
+        base = Edge(0, 6 * RING_NS, 6 * RING_NS)
         for index, (cycle, op, addr, data) in enumerate(self.ops):
             if op == OP_END:
                 break
@@ -305,29 +603,28 @@ class RingTimeline:
             late_start = max(cycle, late)
             self.starts.append(start)
             self.late_starts.append(late_start)
-            pending = 1 if start < pending_until else 0
+            first = edges.first_edge(cycle, ready, base)
+            self.first_edges.append(first)
+            span = None
             if op == OP_WRITE:
+                self.effect_edges[index] = shifted(first, DATA_EDGE)
                 if addr == 0x00:
                     working["enable"] = data & 1
-                    if data & 2 and not pending:
-                        if set_valid(working):
-                            committed = dict(working)
-                            refused = 0
+                    if data & 2:
+                        refused = self._commit(index, start, working)
+                        if not refused:
                             pending_until = start + PENDING_CLEAR
-                            settled = False
-                            self.commits.append((start + COMMIT_ARRIVAL, index, dict(committed)))
-                            self.committed_history.append((start, dict(committed)))
-                        else:
-                            refused = 1
                 elif addr in REGISTER_FIELDS:
                     write_field(working, addr, data)
             elif op == OP_READ:
+                self.effect_edges[index] = shifted(first, READ_EDGE)
                 if addr == 0x00:
                     self.reads[index] = working["enable"]
                 elif addr == 0x01:
-                    if not settled and start < pending_until + 1000:
-                        raise ValueError(f"ring op {index}: STATUS read while a commit may be pending")
-                    self.reads[index] = (0 if settled else pending) | (refused << 1)
+                    pending = edges.pending_any(self.effect_edges[index], True)
+                    if pending is None:
+                        raise ValueError(f"ring op {index}: STATUS read while PENDING may change")
+                    self.reads[index] = int(pending) | (refused << 1)
                 elif addr in REGISTER_FIELDS:
                     self.reads[index] = read_field(working, addr)
                 elif 0x20 <= addr <= 0x2E:
@@ -337,19 +634,42 @@ class RingTimeline:
                 else:
                     self.reads[index] = 0
             elif op == OP_WAIT_IDLE:
-                settled = True
-            elif op == OP_RING_RESET:
+                fewest, most = edges.wait_idle(first, index)
+                step = FRAME_EDGES * RING_NS
+                span = (step * (fewest + 1), step * (most + 1),
+                        step * fewest + FRAME_READY, step * most + FRAME_READY)
+            elif op in (OP_RING_RESET, OP_RESET_RUN):
+                self.effect_edges[index] = shifted(first, RESET_EDGE)
+                edges.ring_reset(self.effect_edges[index], index)
                 working = dict(DEFAULT_SET)
-                committed = dict(DEFAULT_SET)
                 refused = 0
-                if start < pending_until + 100:
-                    raise ValueError(f"ring op {index}: ring reset during a commit")
                 pending_until = -1
-                self.committed_history.append((start, dict(committed)))
+                self.committed_history.append((start, dict(DEFAULT_SET)))
+            elif op == OP_RUN and addr == 0x00 and data & 2:
+                raise ValueError(f"ring op {index}: a run that may commit is not modelled")
+            if span is None:
+                span = self._ring_edges(op, data)
+            base = shifted(first, span[0], span[1])
+            ready = shifted(first, span[2], span[3])
             duration = self._duration(op, data, start, pending_until)
             now = start + duration
             late = late_start + 2 * duration + (2 * PENDING_CLEAR if op == OP_WAIT_IDLE else 0)
         self.late_end = late
+
+    def _commit(self, index, start, working):
+        """REFUSED after a commit written by op index."""
+        edge = self.effect_edges[index]
+        pending = self.edges.pending_any(edge, False)
+        if pending is None:
+            raise ValueError(f"ring op {index}: commit while PENDING may change")
+        if pending or not set_valid(working):
+            self.outcomes[index] = "pending" if pending else "invalid"
+            return 1
+        self.outcomes[index] = "accepted"
+        self.edges.commit(edge, index)
+        self.commits.append((start + COMMIT_ARRIVAL, index, dict(working)))
+        self.committed_history.append((start, dict(working)))
+        return 0
 
     def committed_at(self, cycle):
         current = self.committed_history[0][1]
@@ -357,6 +677,61 @@ class RingTimeline:
             if start <= cycle:
                 current = cfg
         return current
+
+
+def window_lines(ring):
+    """PENDING windows, and the commits and STATUS reads near them, in
+    clk cycles of the run. A margin between edges that follow each other
+    exactly is exact, others hold for every ring phase."""
+    edges = ring.edges
+
+    def span(edge):
+        low, high = edges.bounds(edge)
+        return edges.cycles(low), edges.cycles(high)
+
+    def gap(first, second):
+        if first.anchor == second.anchor:
+            return (second.low - first.high) / edges.clk_ns
+        return (edges.bounds(second)[0] - edges.bounds(first)[1]) / edges.clk_ns
+
+    lines = []
+    for window in edges.windows:
+        start, clear = span(window.start), span(window.clear)
+        text = (f"{window.name()}: starts {start[0]:.1f} to {start[1]:.1f}, "
+                f"clears {clear[0]:.1f} to {clear[1]:.1f}")
+        if window.held_by is not None:
+            reset = window.held_by
+            load = edges.bounds(shifted(window.start, REQUEST_EDGES * RING_NS))[0] + LOAD_EDGES * edges.clk_ns
+            text += (f", held by the clk reset of line {reset.line}: earliest load "
+                     f"{(load - reset.reset_edge) / edges.clk_ns:.1f} after edge A + 2, commit "
+                     f"{(reset.flag_edge - edges.bounds(window.start)[1]) / edges.clk_ns:.1f} before edge A + 3")
+        lines.append(text)
+    for index, edge in sorted(ring.effect_edges.items()):
+        cycle, op, addr, data = ring.ops[index]
+        if op == OP_WRITE and addr == 0x00 and data & 2:
+            text = f"op {index} commit, {ring.outcomes[index]}"
+        elif op == OP_READ and addr == 0x01:
+            text = f"op {index} STATUS read {ring.reads[index]:02x}"
+        else:
+            continue
+        low, high = span(edge)
+        text += f", cycle field {cycle}: edge {low:.1f} to {high:.1f}"
+        for window in edges.windows:
+            if window.source == index and window.kind == "commit":
+                continue
+            if window.settled_by is not None and window.settled_by < index:
+                continue
+            if gap(edge, window.start) > 300 or gap(window.clear, edge) > 300:
+                continue
+            if gap(edge, window.start) >= 0:
+                text += f"; {window.name()} starts {gap(edge, window.start):.1f} later"
+            elif gap(window.clear, edge) >= 0:
+                text += f"; {window.name()} cleared {gap(window.clear, edge):.1f} before"
+            else:
+                text += (f"; inside {window.name()}, {gap(window.start, edge):.1f} after its latest start, "
+                         f"{gap(edge, window.clear):.1f} before its earliest clear")
+        lines.append(text)
+    return lines
 
 
 # --------------------------------------------------------------
@@ -393,10 +768,11 @@ class Fill:
 class Block:
     """Whole block at its ports, driven by pin lines and ring operations."""
 
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=2, clk_ns=CLK_NS):
         if lanes not in (1, 2):
             raise ValueError("LANES is 1 or 2")
         self.lanes = lanes
+        self.clk_ns = clk_ns
 
     # Estimate and outcome of one buffer at the end of its fill
     def finish(self, fill):
@@ -482,7 +858,7 @@ class Block:
 
     def run(self, lines, ring_ops):
         """lines: (rst_n, slot_start, tvalid, data) per cycle."""
-        ring = RingTimeline(ring_ops)
+        ring = RingTimeline(ring_ops, clk_resets(lines), self.clk_ns)
         commits = sorted((arrival, cfg) for arrival, _, cfg in ring.commits)
 
         def active_from(cfg):
@@ -734,6 +1110,7 @@ def main():
     parser.add_argument("cases", nargs="*", help="case folders with stim.hex and ring.hex")
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--out", help="write the output beats of the first case here")
+    parser.add_argument("--windows", action="store_true", help="list the PENDING windows of each case")
     args = parser.parse_args()
 
     status = 0
@@ -741,6 +1118,9 @@ def main():
         result, problems = check_case(folder, args.lanes, args.out if index == 0 else None)
         for problem in problems:
             print(f"{folder}: {problem}")
+        if args.windows:
+            for line in window_lines(result["ring"]):
+                print(f"{folder}: {line}")
         status |= bool(problems)
         print(f"{folder}: {len(result['beats'])} beats, det {result['det']}, "
               f"miss {result['miss']}, drop {result['drop']}, "

@@ -162,8 +162,8 @@ module zbsy_ring
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       refused_q <= 1'b0;
-    end else if (commit_write & ~pending_q) begin
-      refused_q <= ~set_valid;
+    end else if (commit_write) begin
+      refused_q <= pending_q | ~set_valid;
     end
   end
 

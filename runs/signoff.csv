@@ -13,17 +13,3 @@ zonda_bsy,setup_slack_ns,0.054625
 zonda_bsy,synth_cells,47418
 zonda_bsy,timed_endpoints,41634
 zonda_bsy,wire_length_um,366081
-zonda_bsy_eco,bench_gbaud,2.1254
-zonda_bsy_eco,cell_area_um2,8128.39
-zonda_bsy_eco,core_area_um2,22696.3
-zonda_bsy_eco,die_area_um2,23390.5
-zonda_bsy_eco,excepted_endpoints,1052
-zonda_bsy_eco,exceptions,18
-zonda_bsy_eco,hold_slack_ns,0.00819
-zonda_bsy_eco,max_delays_ns,10.941
-zonda_bsy_eco,period_ns,0.941
-zonda_bsy_eco,power_mw,70.8756
-zonda_bsy_eco,setup_slack_ns,0.054625
-zonda_bsy_eco,synth_cells,47533
-zonda_bsy_eco,timed_endpoints,41634
-zonda_bsy_eco,wire_length_um,366134

@@ -202,7 +202,7 @@ module tb_ring;
     end
     expect_reg("unlisted", 7'h12, 8'h00);
     expect_reg("unlisted high", 7'h7E, 8'h00);
-    expect_reg("REVISION", 7'h7F, 8'h11);
+    expect_reg("REVISION", 7'h7F, 8'h13);
     check("committed reset", cfg_committed,
           {1'b0, DEFAULT_LEN, DEFAULT_WSTART, DEFAULT_WLEN, DEFAULT_THRESH, DEFAULT_UW});
 
@@ -292,23 +292,26 @@ module tb_ring;
           {1'b1, 11'd200, 11'd300, 12'd36, 16'h1234, NEW_UW});
     check("request raised", cfg_req, 1'b1);
 
-    // Writes and commits while pending
+    // Writes and commits while pending: each commit is refused, and the
+    // working set still takes the write's ENABLE
     write_set(11'd512, 11'd0, 12'd8);
     write_reg(7'h00, 8'h02);
-    expect_reg("second commit ignored", 7'h01, 8'h01);
+    expect_reg("second commit refused", 7'h01, 8'h03);
+    expect_reg("working ENABLE of refused commit", 7'h00, 8'h00);
     expect_reg("working took write", 7'h02, 8'h00);
     check("committed kept", cfg_committed[113:103], 11'd200);
+    check("committed ENABLE kept", cfg_committed[114], 1'b1);
     write_reg(7'h04, 8'hFF);
     write_reg(7'h05, 8'h07);
     write_reg(7'h00, 8'h03);
-    expect_reg("invalid commit ignored while pending", 7'h01, 8'h01);
+    expect_reg("invalid commit refused while pending", 7'h01, 8'h03);
     write_reg(7'h04, 8'h00);
     write_reg(7'h05, 8'h00);
 
     // Release the acknowledge
     ack_release = 1'b1;
     wait_idle();
-    expect_reg("pending cleared", 7'h01, 8'h00);
+    expect_reg("pending cleared, refused kept", 7'h01, 8'h02);
     check("one load", loads, 1);
     check("loaded set", loaded_set,
           {1'b1, 11'd200, 11'd300, 12'd36, 16'h1234, NEW_UW});
@@ -389,6 +392,31 @@ module tb_ring;
     check("one reload load", loads, loads_before + 1);
     check("reload carries committed set", loaded_set, committed_before);
     expect_reg("refused kept after reload", 7'h01, 8'h02);
+
+    // Commit during a reload is refused
+    write_reg(7'h06, 8'h01);
+    write_reg(7'h00, 8'h03);
+    wait_idle();
+    expect_reg("valid commit before reload", 7'h01, 8'h00);
+    committed_before = cfg_committed;
+    loads_before = loads;
+    ack_release = 1'b0;
+    sts_req = 1'b1;
+    wait (sts_ack === 1'b1);
+    @(negedge clk);
+    sts_req = 1'b0;
+    wait (sts_ack === 1'b0);
+    expect_reg("reload pending", 7'h01, 8'h01);
+    write_reg(7'h00, 8'h02);
+    expect_reg("commit during reload refused", 7'h01, 8'h03);
+    check("committed kept during reload", cfg_committed, committed_before);
+    ack_release = 1'b1;
+    wait_idle();
+    check("reload alone loaded", loads, loads_before + 1);
+    expect_reg("refused after reload", 7'h01, 8'h02);
+    write_reg(7'h00, 8'h03);
+    expect_reg("accepted commit clears refused", 7'h01, 8'h01);
+    wait_idle();
     sts_snapshot = '0;
 
     // Ring reset in the middle of a frame
