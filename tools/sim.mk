@@ -139,7 +139,7 @@ REV_COPY := $(REV_DIR)/zbsy_revision_bit3.sv
 .PHONY: revision-fault
 
 # Passes only when the corners case rejects a copy with bit 3 moved to
-# its TIEHI, which reads 0x19
+# its TIEHI, which reads 0x1B
 revision-fault:
 	@mkdir -p $(REV_DIR)
 	sed -e 's/bit3_hi (.H (open_tie\[3\]))/bit3_hi (.H (value[3]))/' \
@@ -150,9 +150,47 @@ revision-fault:
 	  || { tail -20 $(REV_DIR)/build.log; exit 1; }
 	@log=$(REV_DIR)/corners.log; \
 	timeout 120 $(REV_DIR)/obj/V$(BENCH_TOP) +case=corners +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	if grep -q '^BENCH FAIL' $$log && grep -q 'read of 7f .*returned 19, expected 11' $$log; then \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'read of 7f .*returned 1b, expected 13' $$log; then \
 	  grep '^mismatch' $$log; grep '^run corners' $$log; \
-	  echo "revision-fault: REVISION 0x19 caught by corners"; \
+	  echo "revision-fault: REVISION 0x1B caught by corners"; \
 	else \
-	  tail -5 $$log; echo "revision-fault: REVISION 0x19 NOT caught"; exit 1; \
+	  tail -5 $$log; echo "revision-fault: REVISION 0x1B NOT caught"; exit 1; \
 	fi
+
+# --------------------------------------------------------------
+# Clock-gate faults
+# --------------------------------------------------------------
+
+# Each patch in tests/faults/ closes a gate or an isolation in a cycle
+# that the function needs, and names the bench run that must fail in a
+# line "fails: case=NAME". A fault passes only when that run ends with
+# BENCH FAIL; a crash or a time-out is no catch.
+FAULT_DIR     := $(SIM_DIR)/faults
+FAULT_PATCHES := $(sort $(wildcard tests/faults/*.patch))
+FAULT_NAMES   := $(basename $(notdir $(FAULT_PATCHES)))
+
+.PHONY: gating-faults
+
+gating-faults: $(addprefix fault-,$(FAULT_NAMES))
+	@test -n "$(FAULT_NAMES)" || { echo "gating-faults: no fault in tests/faults"; exit 1; }
+	@echo "gating-faults: $(words $(FAULT_NAMES)) of $(words $(FAULT_NAMES)) faults caught"
+
+fault-%: tests/faults/%.patch $(BENCH_SRC) FORCE
+	@rm -rf $(FAULT_DIR)/$*
+	@mkdir -p $(FAULT_DIR)/$*
+	@cp -r rtl $(FAULT_DIR)/$*/rtl
+	@run=$$(sed -n 's/^fails: case=\([a-z_]*\)$$/\1/p' $< | head -1); \
+	  test -n "$$run" || { echo "fault $*: no 'fails: case=NAME' line"; exit 1; }; \
+	  patch -s -p1 --fuzz=0 -d $(FAULT_DIR)/$* < $< || { echo "fault $*: patch does not apply"; exit 1; }; \
+	  ! diff -rq rtl $(FAULT_DIR)/$*/rtl > /dev/null || { echo "fault $*: patch changed nothing"; exit 1; }; \
+	  $(POPPY) verilate --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) \
+	    -Mdir $(FAULT_DIR)/$*/obj $(patsubst rtl/%,$(FAULT_DIR)/$*/rtl/%,$(BENCH_SRC)) \
+	    > $(FAULT_DIR)/$*/build.log 2>&1 || { tail -20 $(FAULT_DIR)/$*/build.log; exit 1; }; \
+	  log=$(FAULT_DIR)/$*/run_$$run.log; \
+	  timeout 120 $(FAULT_DIR)/$*/obj/V$(BENCH_TOP) +case=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$log; then \
+	    grep -m 2 '^mismatch' $$log || true; \
+	    echo "fault $*: caught by case=$$run"; \
+	  else \
+	    tail -3 $$log; echo "fault $*: NOT caught by case=$$run"; exit 1; \
+	  fi
