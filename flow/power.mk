@@ -146,3 +146,9 @@ $(POWER_DOC): power-reports $(POWER_DIR)/gating.tsv $(POWER_DIR)/window.txt \
 	  --signoff $(POWER_SIGNOFF)/report.json --record runs/signoff.csv --record-run $(POWER_RECORD_RUN) \
 	  $(foreach corner,$(POWER_CORNERS),--corner $(corner)=$(firstword $(call power_libs,$(corner)))) \
 	  --out $@
+
+# --------------------------------------------------------------
+# Analysis by unit, register group and Vt
+# --------------------------------------------------------------
+
+include flow/power_analysis.mk
