@@ -99,3 +99,14 @@ built     = "build/views/zonda_bsy.lef"
 [[rebuilt]]
 committed = "views/zonda_bsy_*.lib"
 built     = "build/views/zonda_bsy_*.lib"
+
+# --------------------------------------------------------------
+# Goals
+# --------------------------------------------------------------
+
+# Logic power on the workload. The SRAM model charges every clock edge
+# whatever its enables, so its power is left out of the bound.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 20.0
