@@ -554,10 +554,11 @@ with sixteen chains: 0 to 14 in the ``clk`` domain and 15 in the
 placement and again after the tree, leaf cluster by leaf cluster, so
 that a shift link rarely crosses from one leaf buffer to another.
 
-Clock gates, one for each unit enable (correlator search, estimator,
-buffer write, drain datapath), are ICG cells behind one wrapper with the
-test enable on ``scan_en`` and the synchronized reset ORed into the
-enable.
+Clock gates are ICG cells behind one wrapper with the test enable on
+``scan_en`` and the synchronized reset ORed into the enable. Release
+1.2 has eight, one for each unit enable (correlator search and unique
+word, peak search, estimator, buffer write, drain datapath). Release
+1.3 adds the gates of section 12.
 
 10. Unit interfaces
 ===================
@@ -727,3 +728,166 @@ stands 8.5 um from the register. The new nets are ``eco_commit_write``,
 ``eco_commit_write_n`` and ``eco_refuse_data``, and 15 nets were
 touched, of which 13 changed their wires. The changed masks are V1, M2,
 V2, M3, V3 and M4, and M1 kept its shapes.
+
+12. Power
+=========
+
+Release 1.3 implements the 1.2 function again with less power. The
+power of 1.2 was measured on its routed layout with the activity
+windows of the integration notes, section 12.2 (run record "Release 1.2
+Power Analysis"): the logic draws 35.16 mW on the sustained workload
+and 8.79 mW idle at TT, and sign-off's workload run reads 22.91 mW of
+logic (70.876 mW less 47.967 mW of SRAMs, run 29). Idle, nearly all of
+it is clock: register clock pins (5.86 mW) and the clock tree (2.83
+mW). On the sustained workload the correlator alone draws 10.80 mW,
+although the peak search reads its result in only about 50 of the 512
+words of a slot. The SRAM power is left out of every target, since the
+SRAM model charges each clock edge whatever its enables.
+
+The targets of 1.3 are listed below. Every target of 1.2 holds as well.
+
+=========================================  ==========  ==========
+Figure                                     1.2         1.3 target
+=========================================  ==========  ==========
+Logic, sustained workload, TT              35.16 mW    30.0 mW
+Logic, idle, TT                            8.79 mW     4.5 mW
+Logic, sign-off workload run               22.91 mW    20.0 mW
+Leakage, idle, SS                          1.02 mW     1.02 mW
+=========================================  ==========  ==========
+
+12.1 Clock gates
+----------------
+
+Every new gate is an instance of the clock gate wrapper of section 9:
+an ICG cell with its test enable on ``scan_en``, so that shift clocks
+every flop, and the synchronized reset of the ``clk`` domain ORed into
+its enable, so that a reset reaches every gated register. Each enable
+is a register output or a decode of a few gates from registers. A
+gate's registers load exactly as in 1.2 whenever their value can be
+read; the correlator stages and the older sample line (section 12.2)
+keep stale values in words that nobody reads. No gate is added in the
+``ring_clk`` domain: its working set is written by every frame between
+commits. The through bus keeps its contract (no reset, no clock gate),
+and the SRAM clock pins stay on the tree.
+
+The gates are listed below with their registers, their enable and the
+saving that the 1.2 analysis predicts at TT (sustained, idle). The
+analysis gives one figure for each candidate, so gates that serve one
+candidate share a row.
+
+=================================  ========  =================================  ===========
+Gate (instance)                    Regs      Enable                             mW saved
+=================================  ========  =================================  ===========
+``u_correlator.u_shift_gate``      928       ``word_shift``, section 12.2       9.50 / 1.32
+``u_correlator.u_stage1_gate``     364       ``word_need``, section 12.2
+``u_correlator.u_stage2_gate``     112       ``word_need`` delayed 1 cycle
+``u_correlator.u_stage3_gate``     312       ``word_need`` delayed 2 cycles
+``u_correlator.u_stage4_gate``     176       ``word_need`` delayed 3 cycles
+``u_ingest.u_limit_gate``          47        ``slot_accept``
+``u_ingest.u_open_gate``           342       ``fill_open``                      0.98 / 0.98
+``u_ingest.u_close_gate``          222       ``fill_close``
+``u_drain.u_handoff_gate``         321       ``est_valid | launch_queued``      0.48 / 0.48
+``u_drain.u_beat_gate``            138       a launch, a drain running, a       (not ranked)
+                                             token or ``sym_tvalid``
+``u_buffer.u_read_gate``, each     128       ``|rd_valid_q``                    0.47 / 0.71
+buffer
+``u_buffer.u_request_gate``, each  22        a write or read request, or a      (not ranked)
+buffer                                       chip enable or read flag still 1
+``u_estimator.u_job_gate``         90        ``cap_valid``                      0.46 / 0.46
+``u_estimator.u_est_gate`` (1.2)   +134      its 1.2 enable (busy window)
+``u_estimator.u_handoff_gate``     195       end of the wait to the fill's
+                                             close
+``u_config.u_commit_gate``         299       ``cfg_start | busy_q |             0.43 / 0.43
+                                             recip_done``
+``u_config.u_status_gate``         120       ``sts_load``
+=================================  ========  =================================  ===========
+
+The predictions add up to 12.3 mW sustained and 4.4 mW idle, which
+would take the logic to about 22.8 mW and 4.4 mW. They leave out the
+gates' own power and that of their enable logic, and the correlator's
+figure is that of the workload's search window (positions 0 to 63).
+
+Each gate is placed at the centroid of its registers after global
+placement. Before the tree is built, a gate with more than 256
+registers is copied, one copy for each location group of at most 256
+registers, with the same enable and test enable, so that each copy
+heads about four leaf clusters of the tree builder (up to 64 registers
+each) and the tree is built beneath it. Register skew at SS is
+reported against 1.2's 13.9 ps, and the enable timing of every gate
+(setup and hold at its clock pin) at SS and FF by ``make
+gating-report``.
+
+12.2 Correlator and sample line
+-------------------------------
+
+Word ``j`` of a fill (``j`` = 0 at the ``slot_start`` word) ends the
+correlation positions ``4j - 62`` to ``4j - 59``, and position ``n``
+uses samples ``n`` to ``n + 62``. The peak search reads only these
+positions of a fill with search window ``WS``, ``WL`` and length
+``L``:
+
+- the search: candidates at ``WS`` to ``WS + WL - 1``, with the
+  refinement's and the captures' neighbours, positions ``WS - 1`` to
+  ``WS + WL + 2``;
+- the postamble capture: ``q - 1`` to ``q + 1`` with ``q = p + 2L -
+  64`` and the preamble peak ``p`` at most ``WS + WL + 1``, positions
+  ``WS + 2L - 65`` to ``WS + WL + 2L - 62``. By the commit rule ``WS +
+  WL <= 2 (L - 32)`` these lie outside the search window.
+
+The correlator stages therefore load on the fill words listed below,
+each range with one word of margin at both ends, and the older part of
+the sample line (samples 0 to 57) shifts from 16 words ahead of the
+postamble range, since a position needs the 15 words before its own.
+
+===========================  ==========================================================
+Registers                    Fill words ``j`` on which they load
+===========================  ==========================================================
+Stages 1 to 4                0 to floor((WS + WL + 64) / 4) + 1, and
+                             floor((WS + 2L - 3) / 4) - 1 to floor((WS + WL + 2L) / 4) + 1
+Sample line, samples 0-57    0 to floor((WS + WL + 64) / 4) + 1, and
+                             floor((WS + 2L - 3) / 4) - 17 to floor((WS + WL + 2L) / 4) + 1
+Sample line, samples 58-61   every valid word, as in 1.2
+===========================  ==========================================================
+
+Every ``slot_start`` word and the word after it are needed as well,
+also when the slot is dropped, since the new limits load only with
+that word. The newest word of the sample line is the before-edge word
+that a fill takes when it opens (``edge_before``), at a ``slot_start``
+that nothing announces, so it keeps loading on every valid word. For
+the workload (``L`` = 1,024, ``WS`` = 0, ``WL`` = 64) the stages load
+on words 0 to 33 and 510 to 512 and the sample line shifts on words 0
+to 33 and 494 to 512. Each stage's flag (``word_need`` for stage 1,
+delayed by one cycle a stage) and ``word_shift`` come from registers
+that ingest sets one cycle ahead, from the fill's word count and four
+limit registers loaded at each accepted ``slot_start``.
+
+The peak search's window, context and word tags keep their 1.2 gate
+(``corr_valid``): a window gated by the ranges would replay old
+candidates after a gap. Outside the window keys the candidates are 0
+whatever the stale magnitude, and the estimator reads the captures only
+with ``cap_valid``.
+
+12.3 Isolation
+--------------
+
+With the stages gated, the adder trees of stage 1 still see the
+incoming word and the newest sample-line word change (samples 58 to
+65). Forcing the correlator's copy of those inputs to 0 outside the
+needed words was evaluated and is not part of 1.3: it would save an
+estimated 0.1 to 0.2 mW at TT and puts 128 AND gates on stage 1, the
+block's worst path at placement (+12.4 ps at SS after repair), where
+synthesis could not show that timing holds.
+
+12.4 Threshold recovery
+-----------------------
+
+After the fix rounds of the ECO stage, logic cells move from SLVT to
+LVT and from LVT to RVT where setup at SS in both modes keeps a margin
+of 30 ps (``VT_RECOVERY_MARGIN``). An ECO wire of up to 40 um through a
+spare costs 10 to 15 ps at SS (section 11.2), so 30 ps leaves room for
+one such change on any path. Clock-tree cells, clock gates, hold
+cells, spares, revision ties and the SRAMs are never swapped. The RVT
+logic libraries are loaded for this step alone and stay on the
+don't-use list of every repair. The analysis predicts at most 0.02 mW
+at TT, since the logic leaks only 0.085 mW there, and most of the 1.02
+mW at SS idle sits in cells with more than 100 ps of slack (0.75 mW).
