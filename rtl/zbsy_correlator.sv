@@ -16,6 +16,8 @@ module zbsy_correlator
   input  logic             word_first,
   input  logic             word_edge,
   input  logic [1:0]       word_buf,
+  input  logic             word_need,
+  input  logic             word_shift,
   input  logic [63:0]      act_uw,
   output logic [63:0]      word_before,
 
@@ -43,8 +45,26 @@ module zbsy_correlator
   // Correlator search gates
   // ------------------------------------------------------------
 
-  logic search_gclk;
-  logic uw_gclk;
+  // The stages and the older samples load only on the words that the
+  // search and the postamble capture read. A stage left unloaded keeps
+  // the magnitudes of an older word, and the search never reads those
+  // because their positions lie outside its window and captures.
+  logic       search_gclk;
+  logic       shift_gclk;
+  logic       uw_gclk;
+  logic       stage1_gclk;
+  logic       stage2_gclk;
+  logic       stage3_gclk;
+  logic       stage4_gclk;
+  logic [2:0] stage_need;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_need <= '0;
+    end else begin
+      stage_need <= {stage_need[1:0], word_need};
+    end
+  end
 
   zbsy_clock_gate u_search_gate (
     .clk     (clk),
@@ -54,12 +74,52 @@ module zbsy_correlator
     .gclk    (search_gclk)
   );
 
+  zbsy_clock_gate u_shift_gate (
+    .clk     (clk),
+    .enable  (word_shift),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (shift_gclk)
+  );
+
   zbsy_clock_gate u_uw_gate (
     .clk     (clk),
     .enable  (word_slot),
     .test_en (scan_en),
     .rst     (rst),
     .gclk    (uw_gclk)
+  );
+
+  zbsy_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .enable  (word_need),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (stage1_gclk)
+  );
+
+  zbsy_clock_gate u_stage2_gate (
+    .clk     (clk),
+    .enable  (stage_need[0]),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (stage2_gclk)
+  );
+
+  zbsy_clock_gate u_stage3_gate (
+    .clk     (clk),
+    .enable  (stage_need[1]),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (stage3_gclk)
+  );
+
+  zbsy_clock_gate u_stage4_gate (
+    .clk     (clk),
+    .enable  (stage_need[2]),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (stage4_gclk)
   );
 
   // ------------------------------------------------------------
@@ -74,13 +134,17 @@ module zbsy_correlator
   assign word_before = history[SPAN-1 -: 4];
 
   // Only the newest word is cleared: it is the before-edge word after a
-  // reset, and no capture reaches further back than sample -4.
+  // reset, and no capture reaches further back than sample -4. It loads
+  // on every word because a fill can open at any word.
   always_ff @(posedge search_gclk) begin
     if (rst) begin
       history[SPAN-1 -: 4] <= '0;
     end else begin
       history[SPAN-1 -: 4] <= samples[SPAN+3 -: 4];
     end
+  end
+
+  always_ff @(posedge shift_gclk) begin
     history[SPAN-5:0] <= samples[SPAN-1:4];
   end
 
@@ -192,7 +256,7 @@ module zbsy_correlator
   logic [5:0]                   s1_ones_a;
   logic [5:0]                   s1_ones_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_gclk) begin
     s1_a      <= group_a;
     s1_b      <= group_b;
     s1_ones_a <= uw_ones_a;
@@ -226,7 +290,7 @@ module zbsy_correlator
   logic [3:0][13:0] s2_a;
   logic [3:0][13:0] s2_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_gclk) begin
     s2_a <= sum_a;
     s2_b <= sum_b;
   end
@@ -240,7 +304,7 @@ module zbsy_correlator
   logic [3:0][13:0] s3_a;
   logic [3:0][13:0] s3_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_gclk) begin
     for (int r = 0; r < 4; r++) begin
       s3_sq_a[r] <= 25'($signed(s2_a[r]) * $signed(s2_a[r]));
       s3_sq_b[r] <= 25'($signed(s2_b[r]) * $signed(s2_b[r]));
@@ -261,7 +325,7 @@ module zbsy_correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage4_gclk) begin
     corr_mag <= magnitude;
     corr_a   <= s3_a;
     corr_b   <= s3_b;

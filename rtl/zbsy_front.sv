@@ -64,6 +64,8 @@ module zbsy_front
   logic                         word_first;
   logic                         word_edge;
   logic [1:0]                   word_buf;
+  logic                         word_need;
+  logic                         word_shift;
   logic [63:0]                  word_before;
   logic [15:0]                  fill_thresh;
   logic [10:0]                  fill_wstart;
@@ -79,6 +81,7 @@ module zbsy_front
   zbsy_ingest u_ingest (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .smp_tdata    (smp_tdata),
     .smp_tvalid   (smp_tvalid),
     .slot_start   (slot_start),
@@ -94,6 +97,8 @@ module zbsy_front
     .word_first   (word_first),
     .word_edge    (word_edge),
     .word_buf     (word_buf),
+    .word_need    (word_need),
+    .word_shift   (word_shift),
     .word_before  (word_before),
     .fill_thresh  (fill_thresh),
     .fill_wstart  (fill_wstart),
@@ -134,6 +139,8 @@ module zbsy_front
     .word_first  (word_first),
     .word_edge   (word_edge),
     .word_buf    (word_buf),
+    .word_need   (word_need),
+    .word_shift  (word_shift),
     .act_uw      (act_uw),
     .word_before (word_before),
     .corr_valid  (corr_valid),

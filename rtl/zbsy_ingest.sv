@@ -8,6 +8,7 @@ module zbsy_ingest
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic [63:0]                   smp_tdata,
   input  logic                          smp_tvalid,
@@ -27,6 +28,8 @@ module zbsy_ingest
   output logic                          word_first,
   output logic                          word_edge,
   output logic [1:0]                    word_buf,
+  output logic                          word_need,
+  output logic                          word_shift,
   input  logic [63:0]                   word_before,
 
   // Search set of the newest fill
@@ -239,5 +242,62 @@ module zbsy_ingest
   assign word_first = fill_open;
   assign word_edge  = fill_close;
   assign word_buf   = open_buf;
+
+  // ------------------------------------------------------------
+  // Correlator word needs
+  // ------------------------------------------------------------
+
+  // Word j of a fill ends positions 4j-62 to 4j-59. The search reads
+  // positions WS-1 to WS+WL+2 and the postamble captures p+2L-65 to
+  // p+2L-63 with p up to WS+WL+1, so the correlator must see fill words
+  // 0 to (WS+WL+64)/4 and (WS+2L-3)/4 to (WS+WL+2L)/4. Each range gets
+  // one word of margin at both ends, and the sample line shifts from 16
+  // words ahead of the postamble range to fill it.
+  logic               limit_gclk;
+  logic [10:0]        search_last;
+  logic signed [11:0] need_first;
+  logic signed [11:0] shift_first;
+  logic [11:0]        post_last;
+
+  zbsy_clock_gate u_limit_gate (
+    .clk     (clk),
+    .enable  (slot_accept),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (limit_gclk)
+  );
+
+  // Loaded on every accepted slot_start, which also ends the open fill
+  always_ff @(posedge limit_gclk) begin
+    search_last <= 11'((13'(act_wstart) + 13'(act_wlen) + 13'd68) >> 2);
+    need_first  <= 12'($signed(14'(act_wstart) + 14'({act_len, 1'b0}) - 14'd7) >>> 2);
+    shift_first <= 12'($signed(14'(act_wstart) + 14'({act_len, 1'b0}) - 14'd71) >>> 2);
+    post_last   <= 12'((14'(act_wstart) + 14'(act_wlen) + 14'({act_len, 1'b0}) + 14'd4) >> 2);
+  end
+
+  // Index of the next valid word in the open fill. A slot_start word
+  // and the word after it are needed whatever the limits, because the
+  // limits of a new fill load only at its slot_start word.
+  logic [9:0]         ahead;
+  logic signed [11:0] ahead_signed;
+  logic               in_search;
+  logic               in_post;
+  logic               in_lead;
+
+  assign ahead        = fill_count + 10'(in_valid);
+  assign ahead_signed = 12'(ahead);
+  assign in_search    = 11'(ahead) <= search_last;
+  assign in_post      = ahead_signed >= need_first && 12'(ahead) <= post_last;
+  assign in_lead      = ahead_signed >= shift_first && 12'(ahead) <= post_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_need  <= 1'b0;
+      word_shift <= 1'b0;
+    end else begin
+      word_need  <= smp_tvalid & (slot_start | in_start | fill_active & (in_search | in_post));
+      word_shift <= smp_tvalid & (slot_start | in_start | fill_active & (in_search | in_lead));
+    end
+  end
 
 endmodule

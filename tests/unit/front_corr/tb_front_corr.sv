@@ -34,6 +34,8 @@ module tb_front_corr;
     .word_first  (1'b0),
     .word_edge   (1'b0),
     .word_buf    (2'd0),
+    .word_need   (word_valid),
+    .word_shift  (word_valid),
     .act_uw      (act_uw),
     .word_before (word_before),
     .corr_valid  (corr_valid),
