@@ -201,8 +201,26 @@ module zbsy_ingest
   // ------------------------------------------------------------
 
   logic [NUM_BUFFERS-1:0][9:0] words_written;
+  logic                        open_gclk;
+  logic                        close_gclk;
 
-  always_ff @(posedge clk) begin
+  zbsy_clock_gate u_open_gate (
+    .clk     (clk),
+    .enable  (fill_open),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (open_gclk)
+  );
+
+  zbsy_clock_gate u_close_gate (
+    .clk     (clk),
+    .enable  (fill_close),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (close_gclk)
+  );
+
+  always_ff @(posedge open_gclk) begin
     for (int b = 0; b < NUM_BUFFERS; b++) begin
       if (fill_open && open_buf == 2'(b)) begin
         edge_before[b] <= word_before;
@@ -210,6 +228,16 @@ module zbsy_ingest
         buf_recip[b]   <= act_recip;
         buf_slot[b]    <= slot_number;
       end
+    end
+    if (fill_open) begin
+      fill_thresh <= act_thresh;
+      fill_wstart <= act_wstart;
+      fill_wlen   <= act_wlen;
+    end
+  end
+
+  always_ff @(posedge close_gclk) begin
+    for (int b = 0; b < NUM_BUFFERS; b++) begin
       if (fill_close && fill_buf == 2'(b)) begin
         edge_after[b]    <= in_data;
         words_written[b] <= fill_count;
@@ -221,14 +249,6 @@ module zbsy_ingest
     for (int b = 0; b < NUM_BUFFERS; b++) begin
       buf_filling[b] = fill_active && fill_buf == 2'(b);
       buf_words[b]   = words_written[b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fill_open) begin
-      fill_thresh <= act_thresh;
-      fill_wstart <= act_wstart;
-      fill_wlen   <= act_wlen;
     end
   end
 
