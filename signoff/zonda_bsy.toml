@@ -110,3 +110,71 @@ built     = "build/views/zonda_bsy_*.lib"
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 20.0
+
+# --------------------------------------------------------------
+# Clock-gate faults
+# --------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/buffer_read.patch"
+fails = "bench:run/case=edges"
+
+[[fault]]
+patch = "tests/faults/buffer_request.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/config_commit.patch"
+fails = "bench:run/case=commits"
+
+[[fault]]
+patch = "tests/faults/config_status.patch"
+fails = "bench:run/case=ring_reset"
+
+[[fault]]
+patch = "tests/faults/corr_post_end.patch"
+fails = "bench:run/case=edges"
+
+[[fault]]
+patch = "tests/faults/corr_post_start.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/corr_search_end.patch"
+fails = "bench:run/case=edges"
+
+[[fault]]
+patch = "tests/faults/drain_beat.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/drain_handoff.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/est_handoff.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/est_job.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/est_results.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/ingest_close.patch"
+fails = "bench:run/case=edges"
+
+[[fault]]
+patch = "tests/faults/ingest_limit.patch"
+fails = "bench:run/case=window"
+
+[[fault]]
+patch = "tests/faults/ingest_open.patch"
+fails = "bench:run/case=edges"
+
+[[fault]]
+patch = "tests/faults/line_shift_start.patch"
+fails = "bench:run/case=workload"
