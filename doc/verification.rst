@@ -936,3 +936,108 @@ the ECO configuration's coverage and mutants. The own routed proof
 boxes REVISION and cannot see 0x11 against 0x12. That value is held by
 the floorplan check's revision rule and by the gate-level runs of the
 corners case.
+
+11. Clock-gate faults
+=====================
+
+Each clock gate of release 1.3 is checked by a fault that closes it in a
+cycle in which the function needs it open. A fault is a patch in
+``tests/faults/`` whose first two lines give the fault and the locked
+bench run that must fail. ``make gating-faults`` applies each patch to a
+copy of ``rtl/``, builds the locked bench on it and passes only when the
+named run ends with ``BENCH FAIL``. The sign-off configuration plants the
+same patches as its faults. The correlator's four stages share one
+enable and are counted as one gate, with one fault at each end of their
+word ranges that a run detects.
+
+11.1 Faults
+-----------
+
+The faults, the runs that catch them and the first mismatch of each run
+are listed below. All 16 are caught.
+
+================  ===================  ===============================  ============  ==============================
+Fault             Gate                 Closed                           Run           First mismatch
+================  ===================  ===============================  ============  ==============================
+corr_search_end   stages 1 to 4        9 words before the search        edges         read of register 0x22 at
+                                       range's end                                    cycle 12,582 returns 03,
+                                                                                      expected 02
+corr_post_start   stages 1 to 4        postamble range opens 2 words    workload      beat 1 at cycle 3,676, one
+                                       late                                           data bit wrong
+corr_post_end     stages 1 to 4        11 words before the postamble    edges         beat 48 at cycle 3,276, data
+                                       range's end                                    wrong
+line_shift_start  ``u_shift_gate``     shift starts 3 words late        workload      beat 12 at cycle 3,687, one
+                                                                                      data bit wrong
+ingest_open       ``u_open_gate``      when buffer 2 opens              edges         beat 96 missing at cycle 3,491
+ingest_close      ``u_close_gate``     enable one cycle late            edges         beat 0 missing at cycle 3,211
+ingest_limit      ``u_limit_gate``     at a ``slot_start`` with no      window        beat 0 at cycle 3,211, data
+                                       fill open                                      wrong
+drain_handoff     ``u_handoff_gate``   ``est_valid`` term dropped       workload      beat 0 at cycle 3,675, data
+                  (drain)                                                             wrong
+drain_beat        ``u_beat_gate``      ``sym_tvalid`` term dropped      workload      last beat held, unexpected
+                                                                                      beat at cycle 8,795
+buffer_read       ``u_read_gate``      enable one cycle late            edges         beat 48 at cycle 3,276, data
+                                                                                      wrong
+buffer_request    ``u_request_gate``   write term dropped               workload      beat 0 at cycle 3,675, data
+                                                                                      000000a02b
+est_job           ``u_job_gate``       on preamble captures             workload      beat 0 at cycle 3,675, data
+                                                                                      wrong
+est_results       ``u_est_gate``       preamble results miss            workload      beat 0 at cycle 3,675, data
+                  registers            ``engine_finish``                              wrong
+est_handoff       ``u_handoff_gate``   enable one cycle late            workload      beat 0 at cycle 3,675, data
+                  (estimator)                                                         bd384bd384
+config_commit     ``u_commit_gate``    in the cycle of ``cfg_load``     commits       beat 0 missing at cycle 3,419
+config_status     ``u_status_gate``    enable one cycle late            ring_reset    STATUS read at cycle 4,357
+                                                                                      returns 01, expected 00
+================  ===================  ===============================  ============  ==============================
+
+11.2 Margins of the word ranges
+-------------------------------
+
+The stage and sample-line ranges carry one word of margin at each end,
+so a range one word shorter at an end is still exact and cannot fail.
+The ends were moved a word at a time until a locked run failed. The
+results are listed below, in words against the implemented bound.
+
+=========================  ===============================  ===================================
+Range end                  Last closing that passes         First closing caught
+=========================  ===============================  ===================================
+Search range, last word    8 words early                    9 words early, edges alone (still
+                                                            edges alone at 13 words)
+Postamble range, last      10 words early                   11 words early, edges alone;
+word                                                        16 words adds ring_reset and window
+Postamble range, first     1 word late (the margin-free     2 words late, eleven runs
+word                       bound)
+Sample line, first shift   2 words late                     3 words late, seven runs
+=========================  ===============================  ===================================
+
+The sample line carries two words of margin, not one. A position ended
+by word ``j`` reads samples from word ``j - 16``, which enters the older
+line with the shift at word ``j - 15``, so the shifts must start 15
+words ahead of the first needed word, and the implementation starts
+them 16 words ahead of the range with its margin.
+
+11.3 Not caught
+---------------
+
+The locked runs do not detect the following closings.
+
+- The search range and the postamble range closed early at their last
+  word, by one word or by any number up to 8 and 10 words. No locked run
+  holds a preamble whose search or capture reaches that far into its
+  range, and the window run passes even at 13 words. The smallest
+  caught closings are the faults of section 11.1.
+- The request gate without its ``rd_en1`` term, and without its
+  ``|rd_valid_q`` term. Both pass every run. Without the second term the
+  read flags hold 1 and the read gate keeps capturing the same bank
+  output, which costs power but changes no result.
+- The read gate on bank 0's flag alone passes every run.
+- The drain's hand-off gate without its ``launch_queued`` term passes
+  ten runs and stops the commits and edges runs on the buffer's
+  bank-sharing assertion before the bench's verdict, which is no catch.
+  The estimator's job gate one cycle late and the engine registers on a
+  gate without ``engine_start`` stop every run on the estimator's
+  hand-off assertion. The faults of section 11.1 close these gates
+  another way. The estimator's hand-off fault also stops the commits
+  run on the bank-sharing assertion, and workload, which it names,
+  fails by a mismatch.
