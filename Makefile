@@ -49,7 +49,7 @@ model-test:
 
 # Function checks first, then the layout through placement with its
 # equivalence, early sign-off and floorplan checks
-ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function \
+ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function gating-faults \
     place equivalence-place early-place check-floorplan-faults
 
 # --------------------------------------------------------------
