@@ -32,10 +32,6 @@ module zbsy_config
   input  logic [6:0]   last_slot
 );
 
-  // No clock gate in this unit
-  logic scan_en_unused;
-  assign scan_en_unused = scan_en;
-
   // ------------------------------------------------------------
   // Crossings
   // ------------------------------------------------------------
@@ -72,10 +68,32 @@ module zbsy_config
 
   assign cfg_start = cfg_req_sync & ~cfg_ack_q & ~busy_q;
 
+  // ------------------------------------------------------------
+  // Commit gate
+  // ------------------------------------------------------------
+
+  // The held set, the divider and the active set change only from a
+  // start to the end of the divide. A request withdrawn mid-divide
+  // halts the divider, and the next start reloads it before its result
+  // is read.
+  logic commit_enable;
+  logic commit_gclk;
+  logic recip_done;
+
+  assign commit_enable = cfg_start | busy_q | recip_done;
+
+  zbsy_clock_gate u_commit_gate (
+    .clk     (clk),
+    .enable  (commit_enable),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (commit_gclk)
+  );
+
   // The set is taken at the first sight of the request, long before
   // the ring can change it again, and kept until the reciprocal is
   // ready. A ring reset in between therefore cannot tear it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge commit_gclk) begin
     if (cfg_start) begin
       hold_q <= cfg_committed;
     end
@@ -85,11 +103,10 @@ module zbsy_config
   // Reciprocal
   // ------------------------------------------------------------
 
-  logic                  recip_done;
   logic [RECIP_BITS-1:0] recip;
 
   zbsy_recip u_recip (
-    .clk   (clk),
+    .clk   (commit_gclk),
     .rst   (rst),
     .start (cfg_start),
     .len   (cfg_committed[113:103]),
@@ -140,7 +157,7 @@ module zbsy_config
   logic [63:0] act_uw_q;
   logic        reload_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge commit_gclk) begin
     if (rst) begin
       act_enable_q <= 1'b0;
       act_len_q    <= DEFAULT_LEN;
@@ -156,7 +173,7 @@ module zbsy_config
   end
 
   // Reload request until a set arrives
-  always_ff @(posedge clk) begin
+  always_ff @(posedge commit_gclk) begin
     if (rst) begin
       reload_q <= 1'b1;
     end else if (cfg_load) begin
@@ -192,8 +209,18 @@ module zbsy_config
     end
   end
 
+  logic status_gclk;
+
+  zbsy_clock_gate u_status_gate (
+    .clk     (clk),
+    .enable  (sts_load),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (status_gclk)
+  );
+
   // Held while the request is high
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_gclk) begin
     if (sts_load) begin
       snapshot_q <= {reload_q, det_count, miss_count, drop_count, last_delta,
                      last_rate, last_freq, last_phase, last_slot};
