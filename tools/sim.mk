@@ -55,8 +55,8 @@ xcheck: $(RTL_FILES) $(SIM_MODELS) tb/zbsy_x_tb.sv
 COMMIT_DIR := $(BUILD)/unit/commit
 COMMIT_TB  := tests/unit/commit/tb_commit.sv
 COMMIT_RTL := $(addprefix rtl/,zbsy_pkg.sv zbsy_sync2.sv zbsy_reset_sync.sv zbsy_revision.sv \
-                zbsy_ring.sv zbsy_recip.sv zbsy_ingest.sv) \
-              sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv
+                zbsy_ring.sv zbsy_recip.sv zbsy_ingest.sv zbsy_clock_gate.sv) \
+              sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv sim/ICGx1_ASAP7_75t_L.sv
 COMMIT_SIM := $(POPPY) sim --timescale 1ns/1fs --top tb_commit
 
 .PHONY: unit-commit unit-commit-fault
