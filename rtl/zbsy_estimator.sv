@@ -82,6 +82,16 @@ module zbsy_estimator
 
   assign engine_start = job_pending & ~engine_busy;
 
+  logic job_gclk;
+
+  zbsy_clock_gate u_job_gate (
+    .clk     (clk),
+    .enable  (cap_valid),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (job_gclk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       job_pending <= 1'b0;
@@ -92,7 +102,7 @@ module zbsy_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_gclk) begin
     if (cap_valid) begin
       job_post <= cap_post;
       job_buf  <= cap_buf;
@@ -156,7 +166,8 @@ module zbsy_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Both loads fall inside the estimator gate's busy window
+  always_ff @(posedge est_gclk) begin
     if (engine_start) begin
       engine_post <= job_post;
       engine_buf  <= job_buf;
@@ -169,7 +180,7 @@ module zbsy_estimator
   logic [NUM_BUFFERS-1:0][15:0] pre_phase;
   logic [NUM_BUFFERS-1:0][10:0] pre_pos;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge est_gclk) begin
     for (int b = 0; b < NUM_BUFFERS; b++) begin
       if (engine_finish && !engine_post && engine_buf == 2'(b)) begin
         pre_delta[b] <= div_delta;
@@ -444,6 +455,17 @@ module zbsy_estimator
   // the tap check needs the final word count.
   assign handoff_now = wait_active && wait_count == 6'd1 && !wait_filling;
 
+  // Open from the end of the wait until the fill closes
+  logic handoff_gclk;
+
+  zbsy_clock_gate u_handoff_gate (
+    .clk     (clk),
+    .enable  (wait_active && wait_count == 6'd1),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (handoff_gclk)
+  );
+
   // First tap n - 1 >= -4, last tap n + 2 <= LAST = 4 NW + 3
   assign taps_inside = first_sample >= -14'sd3 &&
                        last_sample <= $signed({2'b00, wait_words, 2'b01});
@@ -487,7 +509,7 @@ module zbsy_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handoff_gclk) begin
     if (handoff_now) begin
       est_buf    <= wait_buf;
       tap_buf    <= wait_buf;
