@@ -55,9 +55,26 @@ module zbsy_buffer (
   logic [1:0]       ce_q;
   logic [1:0]       we_q;
   logic [1:0][63:0] wd_q;
+  logic [1:0]       rd_valid_q;
+
+  // Closed only when every pin register and read flag already holds 0
+  // and no request arrives. The addresses then keep their old value,
+  // which the banks ignore while the chip enable is 0.
+  logic request_enable;
+  logic request_gclk;
+
+  assign request_enable = wr_en | rd_en0 | rd_en1 | (|ce_q) | (|rd_valid_q);
+
+  zbsy_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (request_enable),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (request_gclk)
+  );
 
   // Write wins over read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_gclk) begin
     for (int k = 0; k < 2; k++) begin
       if (rst) begin
         ce_q[k] <= 1'b0;
@@ -103,16 +120,29 @@ module zbsy_buffer (
   // Read capture
   // ------------------------------------------------------------
 
-  logic [1:0]       rd_valid_q;
   logic [1:0][63:0] capture_q;
+  logic             read_gclk;
 
-  always_ff @(posedge clk) begin
+  zbsy_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (|rd_valid_q),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge request_gclk) begin
     for (int k = 0; k < 2; k++) begin
       if (rst) begin
         rd_valid_q[k] <= 1'b0;
       end else begin
         rd_valid_q[k] <= ce_q[k] & ~we_q[k];
       end
+    end
+  end
+
+  always_ff @(posedge read_gclk) begin
+    for (int k = 0; k < 2; k++) begin
       if (rd_valid_q[k]) begin
         capture_q[k] <= rd_out[k];
       end
