@@ -99,7 +99,23 @@ module zbsy_drain
   assign enqueue       = est_valid && !launch_direct;
   assign next          = launch_queued ? queue_q[0] : incoming;
 
-  always_ff @(posedge clk) begin
+  // ------------------------------------------------------------
+  // Hand-off gate
+  // ------------------------------------------------------------
+
+  // The queue, its count and the launch registers change only on
+  // est_valid or a launch from the queue
+  logic handoff_gclk;
+
+  zbsy_clock_gate u_handoff_gate (
+    .clk     (clk),
+    .enable  (est_valid | launch_queued),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (handoff_gclk)
+  );
+
+  always_ff @(posedge handoff_gclk) begin
     if (rst) begin
       queue_count <= 2'd0;
     end else begin
@@ -107,7 +123,7 @@ module zbsy_drain
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handoff_gclk) begin
     if (launch_queued) begin
       queue_q[0] <= queue_q[1];
     end
@@ -138,10 +154,12 @@ module zbsy_drain
   // Beat counter
   // ------------------------------------------------------------
 
+  logic beat_gclk;
+
   // The last-beat flag is registered to keep the count off the launch path
   assign next_beats = next.len >> BEAT_SHIFT;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_gclk) begin
     if (rst) begin
       run_q        <= 1'b0;
       first_q      <= 1'b0;
@@ -168,7 +186,7 @@ module zbsy_drain
   logic [DPHI_BITS-1:0]  dphi_q;
   logic [SLOT_BITS-1:0]  slot_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handoff_gclk) begin
     if (launch) begin
       phase_q <= next.phase;
       dphi_q  <= next.dphi;
@@ -185,7 +203,7 @@ module zbsy_drain
   logic [STAGES-1:0] token_first;
   logic [STAGES-1:0] token_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_gclk) begin
     if (rst) begin
       token_valid <= '0;
       token_first <= '0;
@@ -196,6 +214,22 @@ module zbsy_drain
       token_last  <= {token_last[STAGES-2:0], last_beat};
     end
   end
+
+  // ------------------------------------------------------------
+  // Beat gate
+  // ------------------------------------------------------------
+
+  // Between drains the beat counter, the tokens, the read requests and
+  // the output registers all hold 0 and no launch comes, so their clock
+  // can stop. sym_tvalid keeps it open for the edge that clears the
+  // last beat from the output.
+  zbsy_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (launch | run_q | (|token_valid) | sym_tvalid),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (beat_gclk)
+  );
 
   // ------------------------------------------------------------
   // Datapath clock gate
@@ -247,7 +281,7 @@ module zbsy_drain
   logic [NUM_BUFFERS-1:0][3:0] prime_sel;
 
   zbsy_read_seq u_read_seq (
-    .clk          (clk),
+    .clk          (beat_gclk),
     .gclk         (gclk),
     .rst          (rst),
     .launch       (launch),
@@ -346,7 +380,7 @@ module zbsy_drain
   zbsy_output #(
     .LANES (LANES)
   ) u_output (
-    .clk        (clk),
+    .clk        (beat_gclk),
     .rst        (rst),
     .valid      (token_valid[STAGES-1]),
     .first      (token_first[STAGES-1]),
