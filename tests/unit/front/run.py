@@ -90,6 +90,61 @@ def random_case(seed):
 
 
 # --------------------------------------------------------------
+# Window end
+# --------------------------------------------------------------
+
+# Length, window start and window length of each setting. The window
+# ends (WS + WL) take every remainder modulo 4, because the remainder
+# decides which of the last positions share the last needed word.
+WINDOW_END_SETS = (
+    (96, 0, 11),
+    (96, 4, 124),
+    (128, 16, 17),
+    (192, 0, 6),
+    (256, 0, 126),
+    (256, 37, 200),
+    (768, 0, 299),
+    (768, 100, 161),
+    (1024, 0, 3),
+)
+
+# Burst start against the last candidate, in samples and fractions of
+# one. The peak is narrow, so at this threshold the crossing stays at
+# the last candidate only with the peak there or half a sample later.
+WINDOW_END_STARTS = ((-1, 0.2), (0, -0.3), (0, 0.0), (0, 0.4), (1, -0.4), (1, -0.2), (1, 0.1), (2, -0.3))
+WINDOW_END_THRESH = 0x0800
+
+
+def window_end_case():
+    """Preamble crossings at the last candidates of the search window."""
+    case = gc.Case("window_end", 2313)
+    rng = case.rng
+    case.power_up()
+    for index, (length, wstart, wlen) in enumerate(WINDOW_END_SETS):
+        uw = (gc.UW_A, gc.UW_B, gc.UW_C)[index % 3]
+        cfg = gc.config(length=length, wstart=wstart, wlen=wlen, thresh=WINDOW_END_THRESH, uw=uw)
+        start = case.cycle
+        case.program(cfg, start + 2700, start)
+        case.idle_until(start + 3100)
+
+        # Room for the latest postamble, within one buffer
+        last = wstart + wlen - 1
+        words = min((last + 2 * length + 8) // 4 + 2, zm.WORDS)
+        ppm = 100 if length > 256 else 300
+        for shift, tau in WINDOW_END_STARTS:
+            burst = gc.Burst(length, uw, rng, tau=tau, rate=rng.uniform(-ppm, ppm) * 1e-6,
+                             freq=rng.uniform(-1e-4, 1e-4))
+            case.slot(words, burst, offset=last + shift)
+        case.slot(words)
+        case.idle(16)
+    case.close_slots()
+    return case
+
+
+NAMED_CASES = {"window_end": window_end_case}
+
+
+# --------------------------------------------------------------
 # Model side
 # --------------------------------------------------------------
 
@@ -163,9 +218,9 @@ def expected(case, resets):
 # Run one case
 # --------------------------------------------------------------
 
-def build():
+def build(rtl):
     BUILD.mkdir(parents=True, exist_ok=True)
-    files = [str(ROOT / "sim/ICGx1_ASAP7_75t_L.sv")] + [str(ROOT / "rtl" / f) for f in RTL]
+    files = [str(ROOT / "sim/ICGx1_ASAP7_75t_L.sv")] + [str(rtl / f) for f in RTL]
     subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "4",
                     "-Mdir", str(BUILD / "obj"), "--top-module", "tb_front", *files,
                     str(HERE / "tb_front.sv")], check=True, stdout=subprocess.DEVNULL,
@@ -234,13 +289,18 @@ def run_case(case):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Front end against the reference model")
     parser.add_argument("--random", type=int, default=20, help="number of random cases")
-    parser.add_argument("names", nargs="*", help="generator cases, all by default")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="folder of the design sources")
+    parser.add_argument("--build", type=Path, default=BUILD, help="folder of the model and the runs")
+    parser.add_argument("names", nargs="*", help="generator and named cases, all by default")
     args = parser.parse_args()
 
-    build()
-    cases = [(name, gc.CASE_LIST[name]) for name in (args.names or list(gc.CASE_LIST))]
+    BUILD = args.build.resolve()
+    build(args.rtl.resolve())
+    named = {**gc.CASE_LIST, **NAMED_CASES}
+    cases = [(name, named[name]) for name in (args.names or list(named))]
     cases += [(f"random_{seed}", lambda seed=seed: random_case(seed)) for seed in range(args.random)]
     passed = failed = 0
     for name, make in cases:
