@@ -39,6 +39,7 @@ FORCE:
 -include flow/integration.mk
 -include flow/power.mk
 -include tools/mutant.mk
+-include tests/unit/front/front.mk
 
 # --------------------------------------------------------------
 # Continuous integration
@@ -49,7 +50,7 @@ model-test:
 
 # Function checks first, then the layout through placement with its
 # equivalence, early sign-off and floorplan checks
-ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function gating-faults \
+ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function gating-faults front-window-end \
     place equivalence-place early-place check-floorplan-faults
 
 # --------------------------------------------------------------
