@@ -16,14 +16,16 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS     = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# As synthesis: LVT with its flops, SLVT logic, and RVT buffers for the
-# port drivers that the constraints name
+# As synthesis: LVT with its flops and SLVT logic. RVT logic is loaded
+# for the threshold swap of the ECO stage alone, and DONT_USE_CELLS
+# keeps it from every repair. Its INVBUF part also holds the port
+# drivers that the constraints name.
 lib_dir   = $(PLATFORM_DIR)/lib/NLDM
 lib_logic = INVBUF_$(1)_SS_nldm_220122 SIMPLE_$(1)_SS_nldm_211120 \
             AO_$(1)_SS_nldm_211120 OA_$(1)_SS_nldm_211120
 export SLOW_LIB_FILES  = \
     $(foreach group,$(call lib_logic,LVT) SEQ_LVT_SS_nldm_220123 $(call lib_logic,SLVT) \
-      INVBUF_RVT_SS_nldm_220122,$(wildcard $(lib_dir)/asap7sc7p5t_$(group).lib*)) \
+      $(call lib_logic,RVT),$(wildcard $(lib_dir)/asap7sc7p5t_$(group).lib*)) \
     $(lib_dir)/fakeram_256x64.lib
 
 export DONT_USE_CELLS  = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
@@ -253,3 +255,25 @@ export GDS_ALLOW_EMPTY   = fakeram_.*
 # hold cells were cut (7.5 ps at FF in run 13).
 export ECO_ROUNDS       = 2
 export ECO_HOLD_MARGIN  = 8
+
+# --------------------------------------------------------------
+# Threshold swap
+# --------------------------------------------------------------
+
+# After the fix rounds, logic cells move from SLVT to LVT and from LVT
+# to RVT where setup at SS in both modes keeps VT_RECOVERY_MARGIN. An
+# ECO wire of up to 40 um through a spare costs 10 to 15 ps at SS, so
+# 30 ps leaves room for one such change on any path. Each pass takes
+# cells whose slack exceeds the margin by the guard times the cell's
+# added delay, in order of leakage saved per ps, in batches that are
+# halved down to VT_RECOVERY_MIN_BATCH when they break a limit.
+export VT_RECOVERY_MARGIN    = 30
+export VT_RECOVERY_GUARDS    = 6 3 1
+export VT_RECOVERY_BATCH     = 2000
+export VT_RECOVERY_MIN_BATCH = 100
+
+# The FF views of these RVT cells have an arc that the SS views lack,
+# which the timer passes by at FF, so hold through them would go
+# unchecked
+export VT_RECOVERY_SKIP      = XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R \
+                               XNOR2x2_ASAP7_75t_R

@@ -5,6 +5,7 @@
 
 source flow/corners.tcl
 source flow/reports.tcl
+source flow/vt_recovery.tcl
 read_db $::env(PNR_DIR)/5_final.odb
 set ::clock_tree_built 1
 read_modes
@@ -113,8 +114,55 @@ while {[misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
 }
 
 # --------------------------------------------------------------
+# Threshold swap
+# --------------------------------------------------------------
+
+# The fill is laid again, so that each gap takes the implant of the
+# cells beside it
+set vt_timing [timing_summary]
+set ::vt_table [read_vt_table $::env(VT_TABLE)]
+lassign [leakage_by_class] vt_leakage vt_cells
+set vt_start [clock seconds]
+lassign [recover_vt] vt_swaps vt_undone
+if {[dict size $vt_swaps] > 0} {
+  remove_fillers
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  check_fill
+  write_db  $result.odb
+  write_def $result.def
+  extract
+}
+lassign [leakage_by_class] vt_leakage_after vt_cells_after
+
+# --------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------
+
+sta::redirect_file_begin $reports/6_vt.rpt
+puts "threshold swap, margin $::env(VT_RECOVERY_MARGIN) ps at SS, [expr {[clock seconds] - $vt_start}] s, $vt_undone batches undone"
+puts ""
+puts [format "%-14s %8s %8s %12s %12s" class before after "uW before" "uW after"]
+foreach class {SLVT LVT RVT other} {
+  puts [format "%-14s %8d %8d %12.1f %12.1f" $class [dict get $vt_cells $class] \
+    [dict get $vt_cells_after $class] [dict get $vt_leakage $class] [dict get $vt_leakage_after $class]]
+}
+set total_before [tcl::mathop::+ {*}[dict values $vt_leakage]]
+set total_after [tcl::mathop::+ {*}[dict values $vt_leakage_after]]
+puts [format "%-14s %8s %8s %12.1f %12.1f" total "" "" $total_before $total_after]
+set cells [tcl::mathop::+ {*}[dict values $vt_cells_after]]
+puts [format "SLVT share     %.1f%% of %d cells" [expr {100.0 * [dict get $vt_cells_after SLVT] / $cells}] $cells]
+puts ""
+foreach class [lsort [dict keys $vt_swaps]] {
+  puts [format "swapped        %-12s %6d" $class [llength [dict get $vt_swaps $class]]]
+}
+puts ""
+puts "before the swap"
+puts -nonewline $vt_timing
+puts "after the swap"
+puts -nonewline [timing_summary]
+sta::redirect_file_end
 
 drt::check_drc -output_file $reports/6_eco_check.rpt
 

@@ -183,14 +183,22 @@ $(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.odb flow/merge_gds.py
 # ECO
 # --------------------------------------------------------------
 
-ECO_INPUTS := $(PNR_DIR)/5_final.odb $(PNR_SETUP) flow/eco.tcl flow/extract.tcl
+# Leakage and delay of each cell at SS, for the threshold swap
+export VT_TABLE := $(PNR_DIR)/vt_table.txt
+
+$(VT_TABLE): scripts/vt_table.py flow/config.mk
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/vt_table.py $(SLOW_LIB_FILES) -o $@
+
+ECO_INPUTS := $(PNR_DIR)/5_final.odb $(PNR_SETUP) flow/eco.tcl flow/extract.tcl flow/vt_recovery.tcl \
+              $(VT_TABLE)
 
 eco: $(PNR_DIR)/6_eco.gds
 
 $(PNR_DIR)/stamp/eco.sha: $(PNR_DIR)/5_final.odb FORCE
 	$(call content_stamp,$@,$(ECO_INPUTS))
 
-$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/stamp/eco.sha
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/stamp/eco.sha $(VT_TABLE)
 	$(PNR_RUN) -log $(PNR_DIR)/6_eco.log flow/eco.tcl || (rm -f $@; exit 1)
 
 $(PNR_DIR)/6_eco.gds: $(PNR_DIR)/6_eco.odb flow/merge_gds.py
