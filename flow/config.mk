@@ -178,6 +178,21 @@ export FAST_LIB_FILES  = $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 export SHIFT_SDC_FILE  = constraints/$(DESIGN_NAME)_shift.sdc
 
 # --------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------
+
+# A gate is placed at the centroid of its registers after global
+# placement. Before the tree, a gate with more than ICG_CLONE_SINKS
+# registers is copied, one copy for each location group. The tree
+# builder fills leaf clusters with up to 64 registers, so a copy heads
+# about four leaf buffers under one driver level, about 30 um across at
+# this density. A single gate over 2,000 registers spread across the
+# die starts its branch from one point, far from most of them.
+export ICG_CELL_PATTERN     = ICG*
+export ICG_OUTPUT_PIN       = GCLK
+export ICG_CLONE_SINKS      = 256
+
+# --------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------
 

@@ -7,6 +7,7 @@ source flow/corners.tcl
 source flow/reports.tcl
 source flow/scan.tcl
 source flow/hold_classes.tcl
+source flow/clock_gates.tcl
 read_db $::env(PLACED_DB)
 set_mode func
 source flow/constraints.tcl
@@ -116,6 +117,13 @@ foreach inst [$block getInsts] {
   lappend macro_pins $pin [[$pin getNet] getName]
   $pin disconnect
 }
+
+# --------------------------------------------------------------
+# Clock gate copies
+# --------------------------------------------------------------
+
+set gates [clone_clock_gates]
+puts [join $gates \n]
 
 # --------------------------------------------------------------
 # Clock trees
@@ -280,6 +288,7 @@ estimate_parasitics -placement
 sta::redirect_file_begin $::env(PNR_DIR)/reports/3_cts.rpt
 puts "area           [area_figures]"
 puts "macro pins     $added on the flop tree, [dict size $feeds] feed buffers"
+puts [join $gates \n]
 puts ""
 puts "after the tree"
 puts -nonewline $tree_timing

@@ -19,7 +19,7 @@ export REPORTS_DIR := $(PLACE_DIR)/reports
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 SETUP_INPUTS     := $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.sdc) flow/config.mk \
-                    flow/views.tcl flow/constraints.tcl flow/scan.tcl flow/spares.tcl \
+                    flow/views.tcl flow/constraints.tcl flow/scan.tcl flow/spares.tcl flow/clock_gates.tcl \
                     $(wildcard tools/flow_*)
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl $(PDN_TCL) $(PIN_PLAN)
 PLACE_INPUTS     := $(PLACE_DIR)/1_floorplan.odb $(SETUP_INPUTS) flow/place.tcl

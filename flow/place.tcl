@@ -8,6 +8,7 @@ read_db $::env(RESULTS_DIR)/1_floorplan.odb
 source flow/constraints.tcl
 source flow/scan.tcl
 source flow/spares.tcl
+source flow/clock_gates.tcl
 
 set block [ord::get_db_block]
 
@@ -50,6 +51,12 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend options -routability_driven
 }
 global_placement {*}$options -density $::env(PLACE_DENSITY)
+
+# --------------------------------------------------------------
+# Clock gates beside their registers
+# --------------------------------------------------------------
+
+set gates [place_clock_gates]
 
 # --------------------------------------------------------------
 # Revision pairs and spare cells
@@ -112,6 +119,7 @@ puts "placed         [area_figures], [llength [$block getInsts]] instances"
 puts ""
 puts [join $chains \n]
 puts [join $spares \n]
+puts [join $gates \n]
 puts ""
 puts "before repair"
 puts -nonewline $placed_timing
