@@ -221,6 +221,35 @@ hold-report: $(HOLD_REPORT)
 .PHONY: hold-report
 
 # --------------------------------------------------------------
+# Clock gate enables
+# --------------------------------------------------------------
+
+# Setup and hold of every gate's ENA and SE at SS and FF in the func
+# mode, on the ECO stage's extraction. A negative or untimed enable
+# fails the target.
+GATING_REPORT := $(PNR_DIR)/reports/gating.rpt
+
+$(GATING_REPORT): $(PNR_DIR)/6_eco.odb flow/gating_report.tcl
+	GATING_DB=$(PNR_DIR)/6_eco.odb GATING_SPEF=$(PNR_DIR)/6_eco.spef GATING_REPORT=$@.new \
+	  $(PNR_RUN) -log $(PNR_DIR)/gating_report.log flow/gating_report.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -h 'GATING-' $(PNR_DIR)/gating_report.log; \
+	  if [ $$status -ne 0 ] || ! grep -q 'GATING-PASS' $(PNR_DIR)/gating_report.log; then \
+	    test -f $@.new && cat $@.new; tail -3 $(PNR_DIR)/gating_report.log; rm -f $@ $@.new; exit 1; fi
+	mv $@.new $@
+
+gating-report: $(GATING_REPORT)
+	@cat $<
+
+# A clock period's worth of setup uncertainty must fail it
+gating-report-fault: $(PNR_DIR)/6_eco.odb flow/gating_report.tcl
+	@GATING_DB=$(PNR_DIR)/6_eco.odb GATING_SPEF=$(PNR_DIR)/6_eco.spef GATING_REPORT=$(PNR_DIR)/reports/gating_fault.rpt \
+	  GATING_FAULT_UNCERTAINTY=941 $(PNR_RUN) -log $(PNR_DIR)/gating_fault.log flow/gating_report.tcl > /dev/null 2>&1; \
+	  if grep -q 'GATING-FAIL' $(PNR_DIR)/gating_fault.log; then echo "gating fault: caught"; \
+	  else echo "gating report passed a clock gate with negative enable setup"; exit 1; fi
+
+.PHONY: gating-report gating-report-fault
+
+# --------------------------------------------------------------
 # Spare cells and revision ties
 # --------------------------------------------------------------
 
