@@ -145,13 +145,15 @@ proc vt_candidates {guard tried} {
       set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
       if {$pin eq ""} continue
       set pin_slack [get_property $pin slack_max]
-      if {$pin_slack eq "INF" || $pin_slack eq ""} {
-        set pin_slack 1e6
-      }
+      if {![string is double -strict $pin_slack] || $pin_slack > 1e20} continue
       if {$slack eq "" || $pin_slack < $slack} {
         set slack $pin_slack
       }
     }
+
+    # A cell that no path times stays, such as the scan_en tree, which
+    # both modes hold constant. Its slew is not timed here either, and a
+    # swap there broke the slew limit at SE pins at sign-off.
     if {$slack eq "" || $slack < $::env(VT_RECOVERY_MARGIN) + $guard * $cost} continue
     lappend candidates [list $inst $from $to [expr {($leakage_from - $leakage_to) / $cost}] $slack]
   }
