@@ -84,6 +84,52 @@ proc split_sinks {sinks size} {
                  [split_sinks [lrange $sorted $first end] $size]]
 }
 
+# Nets that carry the test enable to scan flops, with the place of
+# their driver
+proc test_enable_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(SCAN_FLOP_TO)* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm $::env(ICG_TEST_PIN)] getNet]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+    set place ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set place [[$iterm getInst] getLocation]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set place [list [$box xMin] [$box yMin]]
+    }
+    if {$place ne ""} {
+      dict set nets [$net getName] [list $net {*}$place]
+    }
+  }
+  return $nets
+}
+
+# A copy far from the original gate would hang its test enable on the
+# original's local net, whose driver then misses the slew limit at
+# sign-off. The flow cannot see that slew, since both modes hold
+# scan_en. Each gate takes the test enable net of the scan flops whose
+# driver is nearest, which has the same polarity.
+proc connect_test_enable {gate nets} {
+  lassign [$gate getLocation] x y
+  set best ""
+  dict for {name entry} $nets {
+    lassign $entry net net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set pin [$gate findITerm $::env(ICG_TEST_PIN)]
+  $pin disconnect
+  $pin connect $best
+}
+
 # A gate with more sinks than ICG_CLONE_SINKS gets copies on the same
 # clock, enable and test enable, one for each location group, so that
 # the tree below each copy stays local
@@ -91,6 +137,7 @@ proc clone_clock_gates {} {
   set block [ord::get_db_block]
   set report {}
   set clones 0
+  set test_nets [test_enable_nets]
   foreach gate [clock_gates] {
     set sinks [gate_sinks $gate]
     if {[llength $sinks] <= $::env(ICG_CLONE_SINKS)} continue
@@ -128,6 +175,7 @@ proc clone_clock_gates {} {
       lassign [sink_centroid $group] x y
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
+      connect_test_enable $copy $test_nets
       $copy setDoNotTouch $kept
       lappend report [format "gates: %-52s %5d sinks" [$copy getName] [llength $group]]
       incr index

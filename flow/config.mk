@@ -190,6 +190,7 @@ export SHIFT_SDC_FILE  = constraints/$(DESIGN_NAME)_shift.sdc
 # die starts its branch from one point, far from most of them.
 export ICG_CELL_PATTERN     = ICG*
 export ICG_OUTPUT_PIN       = GCLK
+export ICG_TEST_PIN         = SE
 export ICG_CLONE_SINKS      = 256
 
 # --------------------------------------------------------------
