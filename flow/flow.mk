@@ -19,7 +19,7 @@ export REPORTS_DIR := $(PLACE_DIR)/reports
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 SETUP_INPUTS     := $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.sdc) flow/config.mk \
-                    flow/views.tcl flow/constraints.tcl flow/scan.tcl flow/spares.tcl \
+                    flow/views.tcl flow/constraints.tcl flow/scan.tcl flow/spares.tcl flow/clock_gates.tcl \
                     $(wildcard tools/flow_*)
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl $(PDN_TCL) $(PIN_PLAN)
 PLACE_INPUTS     := $(PLACE_DIR)/1_floorplan.odb $(SETUP_INPUTS) flow/place.tcl
@@ -183,14 +183,22 @@ $(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.odb flow/merge_gds.py
 # ECO
 # --------------------------------------------------------------
 
-ECO_INPUTS := $(PNR_DIR)/5_final.odb $(PNR_SETUP) flow/eco.tcl flow/extract.tcl
+# Leakage and delay of each cell at SS, for the threshold swap
+export VT_TABLE := $(PNR_DIR)/vt_table.txt
+
+$(VT_TABLE): scripts/vt_table.py flow/config.mk
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/vt_table.py $(SLOW_LIB_FILES) -o $@
+
+ECO_INPUTS := $(PNR_DIR)/5_final.odb $(PNR_SETUP) flow/eco.tcl flow/extract.tcl flow/vt_recovery.tcl \
+              $(VT_TABLE)
 
 eco: $(PNR_DIR)/6_eco.gds
 
 $(PNR_DIR)/stamp/eco.sha: $(PNR_DIR)/5_final.odb FORCE
 	$(call content_stamp,$@,$(ECO_INPUTS))
 
-$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/stamp/eco.sha
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/stamp/eco.sha $(VT_TABLE)
 	$(PNR_RUN) -log $(PNR_DIR)/6_eco.log flow/eco.tcl || (rm -f $@; exit 1)
 
 $(PNR_DIR)/6_eco.gds: $(PNR_DIR)/6_eco.odb flow/merge_gds.py
@@ -211,6 +219,35 @@ hold-report: $(HOLD_REPORT)
 	@sed -n '/hold ends/,$$p' $<
 
 .PHONY: hold-report
+
+# --------------------------------------------------------------
+# Clock gate enables
+# --------------------------------------------------------------
+
+# Setup and hold of every gate's ENA and SE at SS and FF in the func
+# mode, on the ECO stage's extraction. A negative or untimed enable
+# fails the target.
+GATING_REPORT := $(PNR_DIR)/reports/gating.rpt
+
+$(GATING_REPORT): $(PNR_DIR)/6_eco.odb flow/gating_report.tcl
+	GATING_DB=$(PNR_DIR)/6_eco.odb GATING_SPEF=$(PNR_DIR)/6_eco.spef GATING_REPORT=$@.new \
+	  $(PNR_RUN) -log $(PNR_DIR)/gating_report.log flow/gating_report.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -h 'GATING-' $(PNR_DIR)/gating_report.log; \
+	  if [ $$status -ne 0 ] || ! grep -q 'GATING-PASS' $(PNR_DIR)/gating_report.log; then \
+	    test -f $@.new && cat $@.new; tail -3 $(PNR_DIR)/gating_report.log; rm -f $@ $@.new; exit 1; fi
+	mv $@.new $@
+
+gating-report: $(GATING_REPORT)
+	@cat $<
+
+# A clock period's worth of setup uncertainty must fail it
+gating-report-fault: $(PNR_DIR)/6_eco.odb flow/gating_report.tcl
+	@GATING_DB=$(PNR_DIR)/6_eco.odb GATING_SPEF=$(PNR_DIR)/6_eco.spef GATING_REPORT=$(PNR_DIR)/reports/gating_fault.rpt \
+	  GATING_FAULT_UNCERTAINTY=941 $(PNR_RUN) -log $(PNR_DIR)/gating_fault.log flow/gating_report.tcl > /dev/null 2>&1; \
+	  if grep -q 'GATING-FAIL' $(PNR_DIR)/gating_fault.log; then echo "gating fault: caught"; \
+	  else echo "gating report passed a clock gate with negative enable setup"; exit 1; fi
+
+.PHONY: gating-report gating-report-fault
 
 # --------------------------------------------------------------
 # Spare cells and revision ties
