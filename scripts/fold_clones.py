@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+# ==============================================================
+# fold_clones.py
+# Folds clock-gate copies back into their gate
+# ==============================================================
+
+"""The layout copies a clock gate by location before the tree is built
+(<gate>_clone_N). The equivalence check pairs registers through their
+gates and gives no answer on the copies, so a copy of the netlist for
+the proof folds each one back: the copy's enable must come from the
+same net as its gate's, through buffers alone, its gated clock net is renamed to the gate's, and the copy
+is removed. A copy with another enable stops the fold."""
+
+import argparse
+import re
+import sys
+
+INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+)\s*\((.*?)\);\n", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[\w\[\]]+)\s*\)")
+CLONE = re.compile(r"^(.*)_clone_(\d+)$")
+BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_[LRS]L?$")
+
+
+def net_token(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Fold clock-gate copies for the proof")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--cell", default="ICGx1_ASAP7_75t_L")
+    parser.add_argument("-o", "--out", required=True)
+    args = parser.parse_args()
+
+    text = open(args.netlist).read()
+
+    gates = {}
+    buffered = {}
+    for match in INSTANCE.finditer(text):
+        pins = {pin: net_token(net) for pin, net in PIN.findall(match.group(3))}
+        if BUFFER.match(match.group(1)) and "A" in pins and "Y" in pins:
+            buffered[pins["Y"]] = pins["A"]
+        if match.group(1) == args.cell:
+            gates[net_token(match.group(2))] = (pins, match.span())
+
+    # Repair may buffer an enable net apart for each copy
+    def source(net):
+        seen = set()
+        while net in buffered and net not in seen:
+            seen.add(net)
+            net = buffered[net]
+        return net
+
+    clones = {name: CLONE.match(name).group(1) for name in gates if CLONE.match(name)}
+    renames = {}
+    spans = []
+    for clone, gate in sorted(clones.items()):
+        if gate not in gates:
+            sys.exit(f"fold_clones: {clone} has no gate {gate}")
+        clone_pins, span = gates[clone]
+        gate_pins = gates[gate][0]
+        if source(clone_pins.get("ENA")) != source(gate_pins.get("ENA")):
+            sys.exit(f"fold_clones: {clone} takes enable {clone_pins.get('ENA')}, "
+                     f"{gate} takes {gate_pins.get('ENA')}")
+        renames[clone_pins["GCLK"]] = gate_pins["GCLK"]
+        spans.append(span)
+
+    # Remove the copies from the end, then rename their clock nets
+    for start, end in sorted(spans, reverse=True):
+        text = text[:start] + text[end:]
+
+    def escaped(name):
+        return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+
+    for old, new in renames.items():
+        text = re.sub(rf"^ wire {re.escape(escaped(old))};\n", "", text, flags=re.M)
+        text = re.sub(rf"\({re.escape(escaped(old))}\)", f"({escaped(new)})", text)
+        if escaped(old).strip() in text:
+            sys.exit(f"fold_clones: {old} still named after the fold")
+
+    open(args.out, "w").write(text)
+    print(f"fold_clones: {len(renames)} copies folded into "
+          f"{len(set(clones.values()))} of {len(gates) - len(clones)} gates")
+
+
+if __name__ == "__main__":
+    main()
