@@ -27,6 +27,12 @@ SYNTH_LIBS := $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
                 AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz) \
               $(LIB_DIR)/fakeram_256x64.lib
 PORT_LIB   := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# The layout's threshold recovery places RVT logic, which synthesis
+# never uses
+LAYOUT_RVT_LIBS := $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+                     INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz \
+                     AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz)
 export SYNTH_LIBS PORT_LIB
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -76,7 +82,7 @@ $(EQ_DIR)/pass: $(SYNTH_DIR)/$(DESIGN).v
 # their black box, as in synthesis; the floorplan check reads their
 # value. Arguments: folder, DEF.
 define layout_equivalence
-$(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v scripts/link_revision.py
+$(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v scripts/link_revision.py scripts/fold_clones.py
 	@rm -f $$@
 	@mkdir -p $(1)/in
 	printf '%s\n' "read_lef $(KIT_LEF)/asap7_tech_1x_201209.lef" \
@@ -87,7 +93,8 @@ $(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v scripts/link_revision.py
 	@if grep -q 'ERROR' $(1)/export.log; then grep 'ERROR' $(1)/export.log | head -3; exit 1; fi
 	sed -e '/^    scan_out,$$$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
 	  $(1)/layout_full.v > $(1)/layout_scan.v
-	$(PYTHON) scripts/link_revision.py --unlink --netlist $(1)/layout_scan.v -o $(1)/in/layout.v
+	$(PYTHON) scripts/fold_clones.py --netlist $(1)/layout_scan.v -o $(1)/layout_fold.v
+	$(PYTHON) scripts/link_revision.py --unlink --netlist $(1)/layout_fold.v -o $(1)/in/layout.v
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	  --blackbox zbsy_revision \
 	  -o $(1)/in/reference.v --findings $(1)/reference_findings.txt \
@@ -95,6 +102,7 @@ $(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v scripts/link_revision.py
 	rm -rf $(1)/in/stages
 	cp -r $(EQ_DIR)/in/stages $(1)/in/stages
 	sed -e 's|in/$(DESIGN).v|in/layout.v|' -e 's|^control_rule: off|&\nconstants: {scan_en: 0}|' \
+	  -e "s|^liberty_files: \[|&$(foreach lib,$(LAYOUT_RVT_LIBS),'$(lib)', )|" \
 	  $(EQ_DIR)/job.yaml > $(1)/job.yaml
 	cd $$$$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$$$?; grep -h 'Verdict' run.log; exit $$$$status
