@@ -65,7 +65,8 @@ FINAL_DEF := $(BUILD)/pnr/final.def
 own-checks: final
 	$(MAKE) equivalence-route
 	$(MAKE) scan-shift gate-thru gate-thru-fault GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
-	$(MAKE) check-floorplan-final spare-report hold-report clock-report check-layout check-layout-faults views
+	$(MAKE) check-floorplan-final spare-report hold-report clock-report gating-report gating-report-fault \
+	  check-layout check-layout-faults views
 	$(MAKE) check-pins check-pins-fault
 	$(MAKE) two-instances two-instances-fault mutant-proof mutant-proof-fault
 
