@@ -179,3 +179,17 @@ views: $(filter-out %.spef,$(VIEW_FILES))
 	  if [ -s $$view ]; then printf '  %-40s %10d bytes\n' $$view $$(stat -c %s $$view); \
 	  else echo "  $$view missing"; missing=1; fi; \
 	done; exit $$missing
+
+# --------------------------------------------------------------
+# Against the views of release 1.2
+# --------------------------------------------------------------
+
+# Release 1.2 handed over the views of its ECO layout, which commit
+# b0888ed holds
+VIEWS_1_2_COMMIT := b0888ed
+
+.PHONY: lef-compare
+
+lef-compare: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
+	git show $(VIEWS_1_2_COMMIT):eco/views/$(DESIGN).lef > $(VIEWS_DIR)/$(DESIGN)_1_2.lef
+	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/$(DESIGN)_1_2.lef $< --names 1.2 1.3
