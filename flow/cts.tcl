@@ -272,6 +272,48 @@ repair_timing -setup -setup_margin $::env(TREE_SETUP_SLACK_MARGIN) \
 repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
+# Both modes hold scan_en, so no repair sees the slew of its tree,
+# which sign-off judges. Each inverter or buffer of the tree that drives
+# more than one pin is made at least INVx3 or BUFx4.
+proc strengthen_test_enable {} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set nets  [list [$block findNet $::env(SCAN_ENABLE)]]
+  set seen  {}
+  set swaps 0
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(INV|BUF)x} $master] || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      set out [[$inst getFirstOutput] getNet]
+      if {$out eq "NULL"} continue
+      set loads 0
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal]} { incr loads }
+      }
+      set stronger ""
+      if {$loads > 1 && [regexp {^INVx[12]_(.*)$} $master -> flavour]} {
+        set stronger INVx3_$flavour
+      } elseif {$loads > 1 && [regexp {^BUFx[23]_(.*)$} $master -> flavour]} {
+        set stronger BUFx4_$flavour
+      }
+      if {$stronger ne "" && [$db findMaster $stronger] ne "NULL"} {
+        $inst swapMaster [$db findMaster $stronger]
+        incr swaps
+      }
+      lappend nets $out
+    }
+  }
+  puts "test enable: [dict size $seen] tree cells, $swaps made stronger"
+}
+
+strengthen_test_enable
+
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
