@@ -274,7 +274,8 @@ repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_SLACK_MARGIN) \
 
 # Both modes hold scan_en, so no repair sees the slew of its tree,
 # which sign-off judges. Each inverter or buffer of the tree that drives
-# more than one pin is made at least INVx3 or BUFx4.
+# more than one pin is made at least INVx3 or BUFx4. The port cells keep
+# their dont_touch and their size.
 proc strengthen_test_enable {} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -302,7 +303,7 @@ proc strengthen_test_enable {} {
       } elseif {$loads > 1 && [regexp {^BUFx[23]_(.*)$} $master -> flavour]} {
         set stronger BUFx4_$flavour
       }
-      if {$stronger ne "" && [$db findMaster $stronger] ne "NULL"} {
+      if {$stronger ne "" && [$db findMaster $stronger] ne "NULL" && ![$inst isDoNotTouch]} {
         $inst swapMaster [$db findMaster $stronger]
         incr swaps
       }
