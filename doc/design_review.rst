@@ -350,3 +350,111 @@ of that change before its scripts were written.
      - One whole recorded run is committed before the release, and the
        regenerated cases are carried in the patch.
      - The release run's record check; the patch's diff.
+
+5. Review of the 1.3 power plan
+===============================
+
+Release 1.3 implements the 1.2 function again with less power, by
+clock gates and a threshold recovery (specification, section 12). The
+cases P1 to P5 were raised against the plan before it was written. P6
+to P9 were met while it was carried out.
+
+.. list-table:: Findings on the 1.3 power plan
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - A correlator or sample line gated by the search window alone
+       loses the postamble capture (outside the window by the commit
+       rule), the refinement's neighbours on both sides of the window
+       and the before-edge word of each fill, so an offset-0 burst of
+       the workload comes out wrong.
+     - The stages load on the word ranges of the search with its
+       neighbours and of the postamble capture, derived from the RTL
+       in section 12.2. The older sample line shifts 16 words ahead of
+       each range, and its newest word loads on every valid word.
+     - The workload, window and edges runs; the faults
+       ``corr_search_end``, ``corr_post_start``, ``corr_post_end`` and
+       ``line_shift_start``. A gate closed one needed word early at the
+       window's end passes every locked run (no locked burst peaks in
+       the last window positions), so the front unit case
+       ``window_end`` covers it, on both range ends (verification plan,
+       section 11).
+   * - P2
+     - high
+     - A fault that drops one term of an enable opens the gate more
+       often, which is 1.2's behaviour, so the bench passes and the
+       fault cannot fail.
+     - Each fault closes its gate in a cycle in which the function
+       needs it open: a term of the opening condition removed, the
+       enable one cycle late, or a range bound short.
+     - ``make gating-faults`` and sign-off's faults check: sixteen
+       faults, each failing a named run of the locked bench.
+   * - P3
+     - high
+     - Sign-off's ``power_mw`` counts the SRAM model's 2.86 mW a macro
+       on every clock edge whatever its enables, so SRAM enable work
+       cannot be measured, and gating the SRAM clocks of a waiting
+       buffer would meet a whole-power goal with no logic saved.
+     - The goal bounds ``power_mw - macro_power_mw``. The SRAM clock
+       pins stay on the tree, and the SRAM enable duties are given as
+       estimates only.
+     - The goal in ``signoff/zonda_bsy.toml``; the SRAM section of the
+       run record "Release 1.2 Power Analysis".
+   * - P4
+     - medium
+     - A goal left pending makes the release run fail, since
+       ``--release`` allows nothing open.
+     - The release run is made and recorded whatever its verdict, and
+       v1.3 is tagged. The README states whether it is signed off.
+     - The release run record of 1.3.
+   * - P5
+     - medium
+     - The ``ring_clk`` working set is written between commits, so a
+       gate on it loses configuration writes, and a gate reset from
+       the ``clk`` domain stops a ring reset alone from resetting those
+       registers.
+     - Only the ``clk``-side held sets are gated (commit gate, status
+       gate), on their load strobes, with the ``clk`` domain's reset.
+       The ring node is unchanged.
+     - The ring_reset and commits runs; the faults ``config_commit``
+       and ``config_status``.
+   * - P6
+     - medium
+     - The layout copies each gate with more than 256 registers, and
+       the routed proof gives no answer on the copies.
+     - The proof's copy of the netlist folds each copy back into its
+       gate, after checking that both take their enable from one net
+       through buffers alone.
+     - ``make equivalence-route``; ``scripts/fold_clones.py`` stops on
+       a copy with another enable.
+   * - P7
+     - medium
+     - Both modes hold ``scan_en``, so no repair sees the slew of its
+       tree. A gate copy on a far net, and an INVx1 left by timing
+       repair in front of ten spare flops, missed sign-off's slew
+       limit (0.41 and 0.367 ns against 0.32).
+     - Each copy takes the test enable net of its nearest scan flops,
+       and every inverter or buffer of the tree that drives more than
+       one pin is at least INVx3 or BUFx4.
+     - Sign-off's electrical check.
+   * - P8
+     - medium
+     - A threshold recovery that uses every picosecond of setup leaves
+       no room for a later metal-only fix.
+     - The recovery keeps 30 ps of setup at SS in both modes, room for
+       one ECO wire of up to 40 um through a spare (10 to 15 ps).
+     - The flow's threshold report; sign-off's setup slack.
+   * - P9
+     - medium
+     - The held sets of the configuration unit and the snapshot cross
+       to the ring as qualified crossings, and now run on gated clocks.
+     - The gated clocks come from the same ``clk`` through ICG cells, and
+       the registers load exactly as in 1.2.
+     - Sign-off's crossings check; the commits and ring_reset runs.

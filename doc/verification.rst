@@ -1043,3 +1043,22 @@ The locked runs do not detect the following closings.
   another way. The estimator's hand-off fault also stops the commits
   run on the bank-sharing assertion, and workload, which it names,
   fails by a mismatch.
+
+11.3 Range ends in the front unit bench
+---------------------------------------
+
+The locked bench cannot see the stages close one needed word early at
+a range's end, so the front unit bench (``tests/unit/front``, not
+locked) has a case of its own, ``window_end``. Its bursts peak at the
+last positions of the search window (``c - 1`` to ``c + 2`` with ``c =
+WS + WL - 1``) in nine settings of ``L``, ``WS`` and ``WL`` from (96,
+0, 11) to (1024, 0, 3), which cover every value of ``(WS + WL) mod
+4``. ``make front-window-end``, which CI runs, passes only when the case
+passes on the RTL and fails by a mismatch on each of the two patches
+in ``tests/unit/front/faults/``: the search range and the postamble
+range each ending one word before their margin-free bound. Ending at
+the margin-free bound itself (``tests/unit/front/margins/``) passes,
+since that word is margin. The first patch is caught by 8 of the 9
+settings and the second by 7. The case never puts the preamble peak
+at ``c + 3``: the correlation peak is too narrow for the crossing to
+stay at ``c`` with the peak three positions later.
