@@ -1059,6 +1059,6 @@ in ``tests/unit/front/faults/``: the search range and the postamble
 range each ending one word before their margin-free bound. Ending at
 the margin-free bound itself (``tests/unit/front/margins/``) passes,
 since that word is margin. The first patch is caught by 8 of the 9
-settings and the second by 7. The case never puts the preamble peak
-at ``c + 3``: the correlation peak is too narrow for the crossing to
-stay at ``c`` with the peak three positions later.
+settings and the second by 7. The case never reads position ``c +
+3``, which needs the peak two positions after a crossing at ``c``: the
+correlation peak is too narrow for that.
