@@ -1043,3 +1043,44 @@ The locked runs do not detect the following closings.
   another way. The estimator's hand-off fault also stops the commits
   run on the bank-sharing assertion, and workload, which it names,
   fails by a mismatch.
+
+12. Equivalence with release 1.2
+================================
+
+Release 1.3 must equal the 1.2 function at every port in every cycle
+after reset, with REVISION as a black box on both sides and
+``scan_en`` held at 0. The reference is the RTL of commit 9552e17. Shift
+mode is not compared.
+
+The correlator cannot be proved register by register. Its stage
+registers and older sample line keep the values of words that 1.3 does
+not load, while 1.2 overwrites them, so their contents and
+``corr_mag``, ``corr_a`` and ``corr_b`` differ in those words. Only the
+peak search's window and the postamble captures read them, and that
+rule cannot be stated at the correlator's ports. A proof of the rest
+therefore boxes ``u_front.u_correlator`` on both sides, leaves
+``word_need`` and ``word_shift`` open at the box and takes the box
+outputs as equal. For the correlator gates only the locked bench runs
+and the clock-gate faults of section 11 stand.
+
+The checks are listed below.
+
+==========================  ==================================================
+Check                       Content
+==========================  ==================================================
+equivalence-1-2             Design without the correlator, gates taken as
+                            enables, both resets held four ticks
+equivalence-1-2-fault       The same with the commit gate of the
+                            configuration unit lacking ``recip_done``, must
+                            give no proof
+equivalence-1-2-full        Synthesized netlist against the whole 1.2 design
+==========================  ==================================================
+
+No proof has been obtained. The boxed design ended without an answer
+after 939 s of its 1200 s budget (no relation between the registers was
+found), and the configuration unit alone ended the same way after about
+190 s. Paired registers failed at once, also with the 1.3 RTL as its
+own reference, so that failure is one of the check's set-up and not of
+the release. The fault check and the whole-design check have not been
+run. Until the boxed proof passes, the equivalence of release 1.3 with
+1.2 rests on the locked bench runs.
