@@ -32,6 +32,7 @@ $(BUILD)/stamp/rtl.sha: FORCE
 FORCE:
 
 -include tools/tools.mk
+-include tools/equiv_1_2.mk
 -include tools/sim.mk
 -include flow/flow.mk
 -include tests/scan/scan.mk
