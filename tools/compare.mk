@@ -1,0 +1,104 @@
+# ==============================================================
+# compare.mk
+# Port records of release 1.3 against the 1.2 function
+# ==============================================================
+
+COMPARE_DIR      := $(BUILD)/compare
+COMPARE_COMMIT   := 9552e17
+COMPARE_FAULT    := tests/faults/drain_beat.patch
+COMPARE_RECORD   := tests/compare/zbsy_port_record.sv
+COMPARE_SCRIPT   := tests/compare/compare_ports.py
+COMPARE_VERILATE  = $(POPPY) verilate --binary --timing -Wno-fatal -j 4
+COMPARE_RUNS      = $(BENCH_RUNS) +case=saturate_miss +case=saturate_det
+COMPARE_IDLE      = +ring=$(POWER_CASE)/ring.hex +period_ns=$(PERIOD_NS) \
+                    +idle_from_ns=$(word 1,$(POWER_IDLE_NS)) +idle_to_ns=$(word 2,$(POWER_IDLE_NS))
+
+.PHONY: compare-1-2 compare-1-2-fault
+
+# --------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------
+
+define compare_source_1_2
+	@git cat-file -e $(COMPARE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "compare: commit $(COMPARE_COMMIT) with the 1.2 function is missing"; exit 1; }
+	@rm -rf $(COMPARE_DIR)/1_2 && mkdir -p $(COMPARE_DIR)/1_2
+	git archive $(COMPARE_COMMIT) rtl | tar -x -C $(COMPARE_DIR)/1_2
+endef
+
+define compare_source_fault
+	@rm -rf $(COMPARE_DIR)/fault && mkdir -p $(COMPARE_DIR)/fault
+	cp -r rtl $(COMPARE_DIR)/fault/rtl
+	patch -s -p1 --fuzz=0 -d $(COMPARE_DIR)/fault < $(COMPARE_FAULT)
+	! diff -rq rtl $(COMPARE_DIR)/fault/rtl > /dev/null
+endef
+
+# --------------------------------------------------------------
+# Bench and idle runs of one design
+# --------------------------------------------------------------
+
+# Arguments: design folder name, its RTL folder, bench runs. Every run
+# and the idle run write a log and a port record, four runs at a time.
+define compare_side
+	@mkdir -p $(COMPARE_DIR)/$(1)/runs
+	$(COMPARE_VERILATE) --top-module $(BENCH_TOP) -Mdir $(COMPARE_DIR)/$(1)/bench \
+	  $(patsubst rtl/%,$(2)/%,$(BENCH_SRC)) $(COMPARE_RECORD) > $(COMPARE_DIR)/$(1)/bench.log 2>&1 \
+	  || { tail -20 $(COMPARE_DIR)/$(1)/bench.log; exit 1; }
+	$(COMPARE_VERILATE) --top-module zbsy_idle_tb -Mdir $(COMPARE_DIR)/$(1)/idle \
+	  $(patsubst rtl/%,$(2)/%,$(RTL_FILES)) $(SIM_MODELS) tb/zbsy_idle_tb.sv $(COMPARE_RECORD) \
+	  > $(COMPARE_DIR)/$(1)/idle.log 2>&1 || { tail -20 $(COMPARE_DIR)/$(1)/idle.log; exit 1; }
+	@rm -f $(COMPARE_DIR)/$(1)/runs/*
+	@{ for run in $(3); do \
+	     name=$${run#+case=}; echo "$${name//[=,+]/_} $(COMPARE_DIR)/$(1)/bench/V$(BENCH_TOP) $${run//,/ } +period_ns=$(PERIOD_NS)"; \
+	   done; \
+	   echo "idle $(COMPARE_DIR)/$(1)/idle/Vzbsy_idle_tb $(COMPARE_IDLE)"; } \
+	| xargs -P 4 -L 1 bash -c 'timeout 300 "$${@:2}" +port_record=$(COMPARE_DIR)/$(1)/runs/$$1.rec \
+	    > $(COMPARE_DIR)/$(1)/runs/$$1.log 2>&1; echo "$$?" > $(COMPARE_DIR)/$(1)/runs/$$1.exit' run
+endef
+
+# --------------------------------------------------------------
+# Verdicts and records
+# --------------------------------------------------------------
+
+# Arguments: reference design, test design. A run counts only when both
+# designs end it with BENCH PASS.
+define compare_check
+	@fails=0; \
+	for run in $(COMPARE_RUNS) idle; do \
+	  name=$${run#+case=}; name=$${name//[=,+]/_}; \
+	  for side in $(1) $(2); do \
+	    log=$(COMPARE_DIR)/$$side/runs/$$name.log; \
+	    last=$$(grep -v '^- ' $$log 2>/dev/null | tail -1); \
+	    if [ "$$last" != "BENCH PASS" ]; then \
+	      echo "FAIL $$name: $$side ends with '$$last' (exit $$(cat $(COMPARE_DIR)/$$side/runs/$$name.exit 2>/dev/null))"; \
+	      fails=$$((fails+1)); \
+	    fi; \
+	  done; \
+	  $(PYTHON) $(COMPARE_SCRIPT) --name $$name \
+	    $(COMPARE_DIR)/$(1)/runs/$$name.rec $(COMPARE_DIR)/$(2)/runs/$$name.rec || fails=$$((fails+1)); \
+	done; \
+	echo "$@: $$fails failures"; test $$fails -eq 0
+endef
+
+# --------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------
+
+compare-1-2: $(COMPARE_RECORD) $(COMPARE_SCRIPT)
+	@mkdir -p $(COMPARE_DIR) && date +%s > $(COMPARE_DIR)/start
+	$(compare_source_1_2)
+	$(call compare_side,1_2,$(COMPARE_DIR)/1_2/rtl,$(COMPARE_RUNS))
+	$(call compare_side,1_3,rtl,$(COMPARE_RUNS))
+	$(call compare_check,1_2,1_3)
+	@echo "compare-1-2: $$(( $$(date +%s) - $$(cat $(COMPARE_DIR)/start) )) s"
+
+# Passes only when the workload record of a copy whose drain beat gate
+# misses sym_tvalid differs from the 1.2 record. The fault copy is left
+# to fail the bench, so its verdict is not checked here.
+compare-1-2-fault: $(COMPARE_RECORD) $(COMPARE_SCRIPT) $(COMPARE_FAULT)
+	$(compare_source_1_2)
+	$(compare_source_fault)
+	$(call compare_side,1_2,$(COMPARE_DIR)/1_2/rtl,+case=workload)
+	$(call compare_side,fault,$(COMPARE_DIR)/fault/rtl,+case=workload)
+	@$(PYTHON) $(COMPARE_SCRIPT) --expect-difference --name workload \
+	  $(COMPARE_DIR)/1_2/runs/workload.rec $(COMPARE_DIR)/fault/runs/workload.rec
