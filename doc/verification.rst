@@ -1103,3 +1103,88 @@ own reference, so that failure is one of the check's set-up and not of
 the release. The fault check and the whole-design check have not been
 run. Until the boxed proof passes, the equivalence of release 1.3 with
 1.2 rests on the locked bench runs.
+
+12.1 Port traces against release 1.2
+------------------------------------
+
+Until a proof is obtained, the function of release 1.3 is compared with
+the 1.2 function by simulation. The locked testbench is run unchanged
+on the 1.2 RTL of commit 9552e17 and on the current RTL, and every
+output port of ``zonda_bsy`` is recorded at every rising edge of its
+clock. The records of the two designs must be equal line by line. A
+recording module (``tests/compare/zbsy_port_record.sv``) is bound into
+``zonda_bsy`` and compiled with the bench. It writes one line per edge
+to the file named by ``+port_record=`` and an end line from its final
+block, and it drives nothing, so the bench's verdict is not changed.
+Each line holds the values that the ports had just before the edge.
+
+The recorded ports are listed below.
+
+=============  =================================================================
+Clock          Ports
+=============  =================================================================
+``clk``        ``sym_tdata``, ``sym_tvalid``, ``sym_tlast``, ``sym_tuser``,
+               ``thru_out_tdata``, ``thru_out_tvalid``, ``scan_out``
+``ring_clk``   ``ring_out_data``, ``ring_out_valid``
+=============  =================================================================
+
+``make compare-1-2`` builds the bench and the idle bench for each design
+as the case bench is built, runs four runs at a time, and compares the
+records with ``tests/compare/compare_ports.py``, which reports the
+first difference (clock, edge, port and both values) and the number of
+differing edges. It passes only when every run of both designs ends
+with BENCH PASS and every pair of records is whole, non-empty and
+equal. A record without its end line, with a short line or with no
+edges of a clock fails, as does a missing commit 9552e17.
+
+The runs are the twelve runs of the case bench, the two saturation runs
+of sign-off's extra bench and the idle bench with the workload's ring
+writes (``+idle_from_ns=3000 +idle_to_ns=5000``, period 0.941 ns). The
+result of the run on the current RTL is given in the following table.
+
+=================  ============  ==============  ===================
+Run                clk edges     ring_clk edges  Differing edges
+=================  ============  ==============  ===================
+workload                 13,144           1,237  0
+short_slots               8,973             845  0
+overrun                  11,832           1,114  0
+clk_reset                14,739           1,387  0
+ring_reset               14,129           1,330  0
+commits                  21,241           1,999  0
+edges                    15,923           1,499  0
+rate_offsets             11,701           1,101  0
+window                   15,813           1,488  0
+corners                  19,063           1,794  0
+carrier_range            11,989           1,128  0
+saturate_drop            90,933           8,557  0
+saturate_miss           382,506          35,994  0
+saturate_det          3,157,033         297,077  0
+idle                      5,313             500  0
+Total                 3,794,332         357,050  0
+=================  ============  ==============  ===================
+
+All 30 runs ended with BENCH PASS and the check passed in 131 s. The
+``saturate_det`` run takes about 50 s on each design and sets the run
+time, and its records are about 290 MB each.
+
+``make compare-1-2-fault`` runs the workload case on the 1.2 RTL and on
+a copy of the current RTL with the ``drain_beat`` fault of section 11
+applied, and passes only when the records differ. That bench run fails
+and stops before the end line, so this target alone compares a cut test
+record over its whole lines. It passed with 4,348 differing ``clk``
+edges and none on ``ring_clk``, the first at edge 8,796 with
+``sym_tdata`` 0000000000 in 1.2 and ccf43d1ccf in the copy. The bench
+reports the same beat at cycle 8,795, since each line holds the values
+before its edge.
+
+The check does not cover the following:
+
+* Shift mode. The bench holds ``scan_en`` at 0, so ``scan_out`` is
+  compared in functional mode only.
+* Unknown values. The simulator runs in two states, so an X that one
+  design would drive and the other would not is not seen.
+* Internal state. Registers that differ without reaching a port within
+  a run, such as the correlator words that 1.3 does not load, are not
+  compared.
+* Stimulus outside the locked bench's runs. Equal records show that the
+  designs agree on these runs, not on every input sequence.
