@@ -34,6 +34,7 @@ FORCE:
 -include tools/tools.mk
 -include tools/equiv_1_2.mk
 -include tools/sim.mk
+-include tools/compare.mk
 -include flow/flow.mk
 -include tests/scan/scan.mk
 -include flow/handoff.mk
@@ -62,7 +63,8 @@ FINAL_DEF := $(BUILD)/pnr/final.def
 
 # Own checks on the final layout: the routed netlist proved equal to the
 # RTL, scan chains and the through bus in it, clocks at every corner,
-# the layout targets, views
+# the layout targets, views, and the RTL's ports against the 1.2
+# function (which reads commit 9552e17 from the history)
 own-checks: final
 	$(MAKE) equivalence-route
 	$(MAKE) scan-shift gate-thru gate-thru-fault GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
@@ -70,6 +72,7 @@ own-checks: final
 	  check-layout check-layout-faults views
 	$(MAKE) check-pins check-pins-fault
 	$(MAKE) two-instances two-instances-fault mutant-proof mutant-proof-fault
+	$(MAKE) compare-1-2 compare-1-2-fault
 
 # From a clean checkout: every stage to the GDS, the own checks and the
 # whole sign-off run (SIGNOFF_FLAGS=--release for the release bars)
