@@ -18,6 +18,7 @@ LIB_FAMILIES = ("AO", "OA", "INVBUF", "SIMPLE", "SEQ")
 LIB_FLAVOURS = {"_L": "LVT", "_SL": "SLVT", "_R": "RVT"}
 MODULE_RE = re.compile(r"^\s*module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;", re.M)
 PRIMITIVE_RE = re.compile(r"^\s*primitive\s+(\w+)", re.M)
+PRIMITIVE_TEXT_RE = re.compile(r"^\s*primitive\s+\w+.*?^\s*endprimitive\b", re.M | re.S)
 
 
 def split_vt(cell):
@@ -79,6 +80,18 @@ def wrapper(cell, twin, pins, kit_ports):
     return "\n".join(lines) + "\n"
 
 
+TWIN_SUFFIX = "__model"
+
+
+def renamed_model(path, name):
+    """The kit's model of one cell under a name of its own."""
+    text = Path(path).read_text()
+    match = re.search(rf"^\s*module\s+{name}\b.*?^\s*endmodule\b", text, re.M | re.S)
+    if not match:
+        sys.exit(f"gate_files: no model text for {name} in {path}")
+    return re.sub(rf"module\s+{name}\b", f"module {name}{TWIN_SUFFIX}", match.group(0), count=1) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -96,13 +109,19 @@ def main():
     own = model_modules(args.model)
     modules, primitive_files = kit_modules(args.kit)
 
-    # Cells that the kit models only by their RVT twin
+    # Every kit cell stands behind a wrapper around a renamed copy of its
+    # RVT model. The kit's models are cells to the simulator, whose
+    # activity file then holds no pins of theirs, so an RVT cell used as
+    # it is would have no activity. Cells that the kit models only by
+    # their RVT twin take that twin.
     wrapped = {}
     for cell in used:
-        if cell in own or cell in modules:
+        if cell in own:
             continue
         base, suffix = split_vt(cell)
         if base is None or base + "_R" not in modules:
+            if cell in modules:
+                continue
             sys.exit(f"gate_files: no model for cell {cell}")
         wrapped[cell] = base + "_R"
 
@@ -132,20 +151,29 @@ def main():
         if set(signal_pins) != set(kit_ports):
             sys.exit(f"gate_files: pins of {cell} in Liberty {sorted(signal_pins)} "
                      f"and of {twin} in the kit model {sorted(kit_ports)} differ")
-        text.append(wrapper(cell, twin, signal_pins, kit_ports))
+        text.append(wrapper(cell, twin + TWIN_SUFFIX, signal_pins, kit_ports))
+    for twin in sorted(set(wrapped.values())):
+        text.append(renamed_model(modules[twin][0], twin))
+
+    # The kit's primitives are copied too, since their files also hold
+    # the models that the wrappers take the names of
+    primitives = {}
+    for path in sorted(primitive_files):
+        for match in PRIMITIVE_TEXT_RE.finditer(path.read_text()):
+            primitives.setdefault(PRIMITIVE_RE.search(match.group(0)).group(1), match.group(0) + "\n")
+    text.extend(primitives[name] for name in sorted(primitives))
     (out / "cells.v").write_text("\n".join(text))
 
-    # Kit files that hold a used model, primitives first
-    kit_files = set(primitive_files)
+    # Kit files that hold a model used as it is
+    kit_files = set()
     for cell in used:
-        name = wrapped.get(cell, cell)
-        if name in modules:
-            kit_files.add(modules[name][0])
-    ordered = sorted(primitive_files) + sorted(kit_files - primitive_files)
+        if cell not in wrapped and cell in modules:
+            kit_files.add(modules[cell][0])
+    ordered = sorted(kit_files)
     files = [str(p) for p in ordered] + [str(out / "cells.v")]
     files += [os.path.relpath(p) for p in args.model + [args.netlist] + args.bench]
     (out / "files.f").write_text("\n".join(files) + "\n")
-    print(f"gate_files: {len(used)} cell types, {len(wrapped)} wrapped from their RVT models, "
+    print(f"gate_files: {len(used)} cell types, {len(wrapped)} wrapped around copies of their RVT models, "
           f"{len(ordered)} kit files")
 
 
