@@ -33,11 +33,11 @@ GDS                             Final layout
 ``zonda_bsy_shift.sdc``         Shift-mode constraints as read on the layout
 ==============================  ==================================================
 
-Release 1.2 hands over the views of its ECO layout, which the
-repository keeps in ``eco/views/``, and the release 1.1 views stay in
-``views/``. The two sets have the same outline, pins and obstructions.
-Their timing differs by at most a few picoseconds at the ring inputs,
-where the ECO's wires couple.
+Release 1.3 hands over the views of its own layout in ``views/``. Its
+LEF has the outline and every pin of release 1.2, with the same
+shapes, and its obstructions add the RVT implant layers (RVTN, RVTP),
+since the layout holds RVT cells (``make lef-compare``). The Liberty
+views were written again for each corner and mode.
 
 .. include:: integration_tables.rst
    :start-after: .. begin outline
@@ -193,8 +193,8 @@ instance returns to the ring master, and the master addresses instance
 given in the interface specification, section 3.
 
 Bring-up software tells the releases apart by the REVISION register at
-0x7F, which reads 0x12 in release 1.2, 0x11 in release 1.1 and 0x00 in
-release 1.0, where the address is unlisted. A metal-only revision of
+0x7F, which reads 0x13 in release 1.3, 0x12 in release 1.2, 0x11 in
+release 1.1 and 0x00 in release 1.0, where the address is unlisted. A metal-only revision of
 the block changes this value with its metal (section 14).
 
 From release 1.2 a commit written while PENDING is 1 is refused and
@@ -233,9 +233,11 @@ the M9 pins, which leaves 2.17% for the chip's grid.
 
 .. include:: integration_power.rst
 
-The tables above come from the layout of release 1.1. The release 1.2
-ECO changed the wires of 13 nets in the ring node, and sign-off's power
-on the workload at TT was 70.9 mW on both layouts (runs 26 and 29).
+The tables above come from the layout of release 1.3. Release 1.2 drew
+35.6 mW of logic on the sustained workload and 8.9 mW idle at TT, on
+the layout of release 1.1 with the same scripts (its ECO changed 13
+nets of the ring node). The clock gates that release 1.3 added are
+those of the specification, section 12.
 
 13. What the integrator provides
 ================================
@@ -264,7 +266,8 @@ The spare cells stand in 58 groups on a regular grid in each region of
 standard cells: 4 by 5 groups in the west and in the east logic, four
 in the channel east of each SRAM column, and three in each strip of
 rows under the through-bus bands. Every point of the standard-cell area
-lies within 19.6 um of a group's center, measured along the axes. The
+lies within 19.5 um of a group's center on the 1.3 layout, measured
+along the axes. The
 mix of a group is listed below.
 
 ==================  =====  ===================================================
@@ -275,8 +278,8 @@ INVx2               1      input tied low, output open
 AOI22x1, OAI22x1    1, 1   inputs tied low, output open
 AO22x1, XOR2x1      1, 1   inputs tied low, output open
 SDFHx1 on ``clk``   1      clocked by the tree, D tied low, on a scan chain
-SDFHx1 on           1      in the eight groups near the ring node, as above
-``ring_clk``
+SDFHx1 on           1      in the groups near the ring node (seven on the
+``ring_clk``               1.3 layout), as above
 TIELOx1             1      drives the tied inputs of its group
 ==================  =====  ===================================================
 
@@ -295,27 +298,30 @@ or revision bits, removes the wires of each touched net and routes them
 again. Cells, their places and the fill stay as they are, and the
 block's views are then written again.
 
-Release 1.2 is such a change. It took one NOR2x1, one NAND2x1 and one
-INVx2 of group 19, whose tie cell stands 8.5 um from ``u_ring.refused_q``,
-and moved REVISION bits 0 and 1 to the other cells of their pairs. The
-spare cells left for later changes are listed below.
+Release 1.2 was such a change on the layout of release 1.1: it took
+one NOR2x1, one NAND2x1 and one INVx2 of group 19 and moved REVISION
+bits 0 and 1 to the other cells of their pairs. Release 1.3 is a new
+layout, so every spare cell is free again. Its spares are listed below.
 
-==================  ==========  ===========  ========
-Cell                Release     Used by 1.2  Left
-                    1.1
-==================  ==========  ===========  ========
-NAND2x1             116         1            115
-NOR2x1              116         1            115
-INVx2               58          1            57
-AOI22x1             58          0            58
-OAI22x1             58          0            58
-AO22x1              58          0            58
-XOR2x1              58          0            58
-SDFHx1 on ``clk``   58          0            58
-SDFHx1 on           8           0            8
+==================  ======
+Cell                Count
+==================  ======
+NAND2x1             116
+NOR2x1              116
+INVx2               58
+AOI22x1             58
+OAI22x1             58
+AO22x1              58
+XOR2x1              58
+SDFHx1 on ``clk``   58
+SDFHx1 on           7
 ``ring_clk``
-All                 588         3            585
-==================  ==========  ===========  ========
+All                 587
+==================  ======
 
-Group 19 keeps one NAND2x1, one NOR2x1 and the rest of its mix. Its tie
-net now drives the inputs that remain tied.
+A ``ring_clk`` spare flop is placed only in a group with ``ring_clk``
+registers within 20 um, and seven groups qualify on the 1.3 layout
+against eight on 1.1's. Every point of the standard-cell area lies
+within 19.5 um of a group. The threshold recovery of release 1.3 keeps
+30 ps of setup at SS on every path, room for one ECO wire of up to 40
+um through a spare.

@@ -45,6 +45,10 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 28    e006107    ECO          +50.3     0         +8.2    0         0      12,450      ``release_1_2.rst``
 29    b3791d1    sign-off     +54.6     0         +8.2    0         0      12,450      ``release_1_2.rst``
 30    b0888ed    release      +54.6     0         +8.2    0         0      12,450      ``signoff_release_1_2.rst``
+31    589f8fb    routing      +53.9     0         +8.2    0         0      n/a         ``release_1_3.rst``
+32    95fa044    routing      +30.3     0         +8.6    0         0      n/a         ``release_1_3.rst``
+33    d6e8a0d    routing      +30.2     0         +8.9    0         0      12,524      ``release_1_3.rst``
+34    5ddc341    sign-off     +30.3     0         +9.2    0         0      12,524      ``release_1_3.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -90,5 +94,11 @@ sign-off run of the ECO configuration on it with ``--record``, which
 passed. Run 30 is the release of 1.2: ``make signoff`` with the release
 bars in one call from a clean checkout of commit b0888ed (tag v1.2),
 which rebuilt the layouts of runs 27 and 29 exactly and passed both
-sign-off runs. The DRC count of the routing and ECO runs is the
-router's own.
+sign-off runs. Runs 31 to 34 build release 1.3, a new layout of the 1.2
+function with clock gates and a threshold recovery: run 31 is the gated
+RTL on the 1.2 flow, run 32 adds the gate copies and the recovery, and
+run 33 makes the ``scan_en`` tree's drivers stronger after run 32's
+quick sign-off failed its slew limit. Run 34 is the whole sign-off run
+on run 33's layout with ``--record``, which passed. The area of runs 31
+and 32 was not kept, since their build folders were reused. The DRC
+count of the routing and ECO runs is the router's own.

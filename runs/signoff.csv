@@ -1,15 +1,16 @@
 name,figure,value
 zonda_bsy,bench_gbaud,2.1254
-zonda_bsy,cell_area_um2,8128.39
+zonda_bsy,cell_area_um2,8202.84
 zonda_bsy,core_area_um2,22696.3
 zonda_bsy,die_area_um2,23390.5
 zonda_bsy,excepted_endpoints,1052
 zonda_bsy,exceptions,18
-zonda_bsy,hold_slack_ns,0.00819
+zonda_bsy,hold_slack_ns,0.009249
+zonda_bsy,logic_power_mw,12.0116
 zonda_bsy,max_delays_ns,10.941
 zonda_bsy,period_ns,0.941
-zonda_bsy,power_mw,70.8756
-zonda_bsy,setup_slack_ns,0.054625
-zonda_bsy,synth_cells,47418
-zonda_bsy,timed_endpoints,41634
-zonda_bsy,wire_length_um,366081
+zonda_bsy,power_mw,59.9958
+zonda_bsy,setup_slack_ns,0.030337
+zonda_bsy,synth_cells,47145
+zonda_bsy,timed_endpoints,41924
+zonda_bsy,wire_length_um,397791
