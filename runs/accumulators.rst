@@ -18,42 +18,44 @@ times both loops on the final layout (``build/pnr/final.def``) at the
 slow corner (SS) in functional mode, with the sign-off run's own
 extraction (``parasitics/SS.spef``), propagated clocks, 28 ps of setup
 uncertainty and the 5% derates of the constraints. The figures below
-are from run 26 in the run table, the whole sign-off run on the layout
-of release 1.1 (commit bfe0ea4), with runs 18 (release 1.0), 13 and 9
-beside them. The paths printed further down are those of run 26.
+are from run 34 in the run table, the whole sign-off run on the layout
+of release 1.3 (commit 5ddc341), with runs 26 (releases 1.1 and 1.2),
+18 (release 1.0) and 13 beside them. The paths printed further down are
+those of run 34.
 
 2. Results
 ==========
 
 The worst path of each loop is listed below.
 
-==============================  =========  ============  ==========  ==========  ===========  ==========
-Loop                            Registers  Arrival (ps)  Slack (ps)  Run 18      Run 13 (ps)  Run 9 (ps)
-                                                                     (ps)
-==============================  =========  ============  ==========  ==========  ===========  ==========
-Timing accumulator (pos_q)      35         968.2         +167.1      +135.7      +104.5       +107.4
-Phase accumulator (phase_q)     24         994.1         +144.2      +163.6      +155.6       +154.3
-==============================  =========  ============  ==========  ==========  ===========  ==========
+==============================  =========  ============  ==========  ==========  ==========  ===========
+Loop                            Registers  Arrival (ps)  Slack (ps)  Run 26      Run 18      Run 13 (ps)
+                                                                     (ps)        (ps)
+==============================  =========  ============  ==========  ==========  ==========  ===========
+Timing accumulator (pos_q)      35         1,139.6       +30.7       +167.1      +135.7      +104.5
+Phase accumulator (phase_q)     24         1,125.4       +47.9       +144.2      +163.6      +155.6
+==============================  =========  ============  ==========  ==========  ==========  ===========
 
-The timing loop runs from bit 1 to bit 34 of the 35-bit position
+The timing loop runs from bit 1 to bit 32 of the 35-bit position
 through the carry chain of the adder:
 
 .. code-block:: text
 
    Startpoint: u_drain.u_timing_acc.pos_q[1]$_DFF_P_
-   Endpoint: u_drain.u_timing_acc.pos_q[34]$_DFF_P_
-                         260.5  260.5   clock network delay (propagated)
-        87.2  347.7 v u_drain.u_timing_acc.pos_q[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-        38.9  425.6 ^ _064945_/CON (FAx1_ASAP7_75t_L)
-        46.4  645.7 v _078686_/Y (OA33x2_ASAP7_75t_SL)
-        27.2  891.2 v _082527_/Y (OR2x2_ASAP7_75t_SL)
-        28.8  968.1 ^ _085462_/Y (AO32x1_ASAP7_75t_L)
-                                968.2   data arrival time
-                         217.9 1158.9   clock network delay (propagated)
-                         -28.0 1130.9   clock uncertainty
-                          27.8 1158.7   clock reconvergence pessimism
-                         -23.4 1135.3   library setup time
-                                167.1   slack (MET)
+   Endpoint: u_drain.u_timing_acc.pos_q[32]$_DFF_P_
+                         304.7  304.7   clock network delay (propagated)
+        87.0  391.6 v u_drain.u_timing_acc.pos_q[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        26.8  457.8 ^ _086541_/CON (FAx1_ASAP7_75t_L)
+        36.6  494.4 v _086543_/Y (INVx1_ASAP7_75t_R)
+        39.3  829.3 v _086656_/Y (OA331x1_ASAP7_75t_L)
+        33.9  895.2 ^ _086658_/CON (FAx1_ASAP7_75t_L)
+        27.1 1139.6 ^ _086682_/Y (AO32x1_ASAP7_75t_L)
+                               1139.6   data arrival time
+                         261.9 1202.9   clock network delay (propagated)
+                         -28.0 1174.9   clock uncertainty
+                          18.9 1193.9   clock reconvergence pessimism
+                         -23.6 1170.3   library setup time
+                                 30.7   slack (MET)
 
 The phase loop runs from bit 0 to bit 23 of the 24-bit phase:
 
@@ -61,25 +63,25 @@ The phase loop runs from bit 0 to bit 23 of the 24-bit phase:
 
    Startpoint: u_drain.u_phase_acc.phase_q[0]$_DFF_P_
    Endpoint: u_drain.u_phase_acc.phase_q[23]$_DFF_P_
-                         262.0  262.0   clock network delay (propagated)
-        77.9  339.9 v u_drain.u_phase_acc.phase_q[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-        34.5  410.7 ^ _071774_/CON (FAx1_ASAP7_75t_L)
-        57.4  673.1 v _080898_/Y (OA331x1_ASAP7_75t_L)
-        63.0  975.8 v _081129_/SN (FAx1_ASAP7_75t_L)
-        18.3  994.1 ^ _084406_/Y (OAI22x1_ASAP7_75t_L)
-                                994.1   data arrival time
-                         218.0 1159.0   clock network delay (propagated)
-                         -28.0 1131.0   clock uncertainty
-                          35.2 1166.1   clock reconvergence pessimism
-                         -27.8 1138.3   library setup time
-                                144.2   slack (MET)
+                         308.9  308.9   clock network delay (propagated)
+        80.3  389.1 v u_drain.u_phase_acc.phase_q[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        35.9  476.3 ^ _082004_/CON (FAx1_ASAP7_75t_L)
+        38.3  514.6 v _082009_/CON (FAx1_ASAP7_75t_L)
+        29.5  943.3 v _082111_/CON (FAx1_ASAP7_75t_L)
+        36.9 1032.7 ^ _082117_/CON (FAx1_ASAP7_75t_L)
+                               1125.4   data arrival time
+                         259.1 1200.1   clock network delay (propagated)
+                         -28.0 1172.1   clock uncertainty
+                          18.9 1191.0   clock reconvergence pessimism
+                         -17.7 1173.3   library setup time
+                                 47.9   slack (MET)
 
 Some of the cells between the lines shown are left out. Both loops
-carry no timing exception. Their slack moves by up to 32 ps between
-layouts, because synthesis builds the adders anew for each netlist.
-
-At placement the same loops had +108.5 ps and +153.7 ps of slack on
-estimated wires (``place.rst``), so routing moved them by 4 ps or
-less.
-Neither loop is among the worst paths of the block, whose worst setup
-slack at SS is in the correlator and the Farrow multipliers.
+carry no timing exception. Against run 26, the logic of the timing loop
+takes 127 ps more (835 against 708 ps from the launch clock to the
+arrival): the threshold recovery moved its cells with slack to RVT and
+slower flavours, down to its 30 ps margin at SS, and synthesis built
+the adders anew. Both loops launch about 45 ps later than they capture
+(305 and 309 ps against 262 and 259 ps of clock delay), as in run 26
+(261 against 218 ps). The recovery's margin keeps both loops in one
+cycle.
