@@ -140,7 +140,7 @@ def main():
         if cell not in cells and twin not in cells:
             if kit_ports or connected.get(cell):
                 sys.exit(f"gate_files: {cell} has pins but no Liberty entry")
-            text.append(wrapper(cell, twin, {}, []))
+            text.append(wrapper(cell, twin + TWIN_SUFFIX, {}, []))
             continue
         if cell not in cells or twin not in cells:
             sys.exit(f"gate_files: Liberty lacks {cell if cell not in cells else twin}")
