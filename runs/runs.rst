@@ -49,6 +49,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 32    95fa044    routing      +30.3     0         +8.6    0         0      n/a         ``release_1_3.rst``
 33    d6e8a0d    routing      +30.2     0         +8.9    0         0      12,524      ``release_1_3.rst``
 34    5ddc341    sign-off     +30.3     0         +9.2    0         0      12,524      ``release_1_3.rst``
+35    229f407    release      n/a       n/a       n/a     0         n/a    12,524      ``release_1_3.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -99,6 +100,11 @@ function with clock gates and a threshold recovery: run 31 is the gated
 RTL on the 1.2 flow, run 32 adds the gate copies and the recovery, and
 run 33 makes the ``scan_en`` tree's drivers stronger after run 32's
 quick sign-off failed its slew limit. Run 34 is the whole sign-off run
-on run 33's layout with ``--record``, which passed. The area of runs 31
-and 32 was not kept, since their build folders were reused. The DRC
+on run 33's layout with ``--record``, which passed. Run 35, the first
+release call from a clean checkout of commit 229f407, rebuilt the
+layout and stopped in the own checks, before sign-off: the gate-level
+file list made a fill cell instantiate itself and left a tap cell
+without a model, after the list was changed to wrap RVT cells for the
+power runs. The area of runs 31 and 32 was not kept, since their build
+folders were reused. The DRC
 count of the routing and ECO runs is the router's own.
