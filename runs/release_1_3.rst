@@ -185,3 +185,23 @@ its fault caught; two abutted instances meet their timing. ``make
 compare-1-2`` found every output port equal to the 1.2 function's at
 every clock edge of the fifteen runs (3,794,332 ``clk`` and 357,050
 ``ring_clk`` edges), and its fault copy differs from cycle 8,796 on.
+
+5. Release
+==========
+
+The first release call (run 35), ``make signoff SIGNOFF_FLAGS=--release``
+in a fresh clone of commit 229f407, rebuilt the layout and stopped in
+the own checks before sign-off. The gate-level file list, changed to
+wrap RVT cells for the power runs, gave cells without pins (fill and
+tap cells) a wrapper that named the unrenamed model, so a fill cell
+instantiated itself and the tap cell had no model, and the scan-shift
+bench did not build. Commit e3e54eb mends it; scan shift, the cut-chain
+fault, the through bus and its fault passed again on run 33's layout.
+The final DEF of run 35 is byte-identical to that of run 33, and its
+GDS differs only in the dates of its header.
+
+The release call was made again from a fresh clone of commit 8b44d0b,
+tagged v1.3 (run 36, ``runs/signoff_release_1_3.rst``). It rebuilt run
+33's final DEF byte for byte, ran the own checks and the whole sign-off
+run with the release bars, and passed with nothing open in 78 min 16
+s.

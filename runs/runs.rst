@@ -50,6 +50,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 33    d6e8a0d    routing      +30.2     0         +8.9    0         0      12,524      ``release_1_3.rst``
 34    5ddc341    sign-off     +30.3     0         +9.2    0         0      12,524      ``release_1_3.rst``
 35    229f407    release      n/a       n/a       n/a     0         n/a    12,524      ``release_1_3.rst``
+36    8b44d0b    release      +30.3     0         +9.2    0         0      12,524      ``signoff_release_1_3.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -105,6 +106,8 @@ release call from a clean checkout of commit 229f407, rebuilt the
 layout and stopped in the own checks, before sign-off: the gate-level
 file list made a fill cell instantiate itself and left a tap cell
 without a model, after the list was changed to wrap RVT cells for the
-power runs. The area of runs 31 and 32 was not kept, since their build
-folders were reused. The DRC
+power runs. Run 36 is the release of 1.3: ``make signoff`` with the
+release bars in one call from a clean checkout of commit 8b44d0b (tag
+v1.3), which rebuilt the layout of run 33 exactly and passed. The area
+of runs 31 and 32 was not kept, since their build folders were reused. The DRC
 count of the routing and ECO runs is the router's own.
