@@ -4,9 +4,20 @@
 # ==============================================================
 
 SHELL      := /bin/bash
-BUILD      := build
 DESIGN     := zonda_bsy
 PYTHON     ?= python3
+
+# --------------------------------------------------------------
+# Grade
+# --------------------------------------------------------------
+
+# The 1,062.5 MHz grade unless GRADE=1200 is given. Each grade builds
+# into its own folder with its own sign-off configuration.
+GRADE ?= 1062
+ifeq ($(wildcard flow/grade_$(GRADE).mk),)
+  $(error no grade $(GRADE): flow/grade_$(GRADE).mk is missing)
+endif
+include flow/grade_$(GRADE).mk
 
 RTL_FILES  := $(shell $(PYTHON) scripts/design_files.py rtl)
 SIM_MODELS := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv
@@ -79,12 +90,12 @@ own-checks: final
 SIGNOFF_FLAGS ?=
 
 signoff: own-checks
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(GRADE_CONFIG).toml --out $(BUILD)/signoff/$(GRADE_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) loop-report
 
 # Worst path of each accumulator loop at SS, on sign-off's extraction
 loop-report:
-	LOOP_DEF=$(FINAL_DEF) LOOP_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef \
+	LOOP_DEF=$(FINAL_DEF) LOOP_SDC=$(MODE_SDC_func) LOOP_SPEF=$(BUILD)/signoff/$(GRADE_CONFIG)/parasitics/SS.spef \
 	  openroad -no_splash -exit scripts/loop_report.tcl > $(BUILD)/pnr/reports/loops.rpt 2>&1
 	grep -E '^loop|slack' $(BUILD)/pnr/reports/loops.rpt
 

@@ -12,13 +12,14 @@ PLACE_DIR := $(BUILD)/place
 
 export NUM_CORES   := 4
 export NETLIST     ?= $(BUILD)/synth/$(DESIGN).v
-export SDC_FILE    ?= constraints/$(DESIGN)_func.sdc
+export SDC_FILE    ?= $(MODE_SDC_func)
 export RESULTS_DIR := $(PLACE_DIR)
 export REPORTS_DIR := $(PLACE_DIR)/reports
 
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-SETUP_INPUTS     := $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.sdc) flow/config.mk \
+SETUP_INPUTS     := $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_func_body.sdc) \
+                    flow/config.mk flow/grade_$(GRADE).mk \
                     flow/views.tcl flow/constraints.tcl flow/scan.tcl flow/spares.tcl flow/clock_gates.tcl \
                     $(wildcard tools/flow_*)
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl $(PDN_TCL) $(PIN_PLAN)
@@ -243,7 +244,7 @@ gating-report: $(GATING_REPORT)
 # A clock period's worth of setup uncertainty must fail it
 gating-report-fault: $(PNR_DIR)/6_eco.odb flow/gating_report.tcl
 	@GATING_DB=$(PNR_DIR)/6_eco.odb GATING_SPEF=$(PNR_DIR)/6_eco.spef GATING_REPORT=$(PNR_DIR)/reports/gating_fault.rpt \
-	  GATING_FAULT_UNCERTAINTY=941 $(PNR_RUN) -log $(PNR_DIR)/gating_fault.log flow/gating_report.tcl > /dev/null 2>&1; \
+	  GATING_FAULT_UNCERTAINTY=$(PERIOD_PS) $(PNR_RUN) -log $(PNR_DIR)/gating_fault.log flow/gating_report.tcl > /dev/null 2>&1; \
 	  if grep -q 'GATING-FAIL' $(PNR_DIR)/gating_fault.log; then echo "gating fault: caught"; \
 	  else echo "gating report passed a clock gate with negative enable setup"; exit 1; fi
 
@@ -297,3 +298,23 @@ route-picture: $(PNR_DIR)/layout_route.png
 	cp $< runs/layout_route.png
 
 .PHONY: route-picture
+
+# --------------------------------------------------------------
+# Path classes
+# --------------------------------------------------------------
+
+# Failing setup and hold ends by path class at one stage (SPEED_STAGE:
+# place, cts, grt or routed), with the worst path of each class and the
+# loops' clock delays
+SPEED_STAGE ?= place
+SPEED_DIR   := $(BUILD)/speed
+SPEED_DB    ?= $(if $(filter place,$(SPEED_STAGE)),$(PLACE_DIR)/2_place.odb,$(PNR_DIR)/3_cts.odb)
+
+speed-classes:
+	@mkdir -p $(SPEED_DIR)
+	SPEED_DB=$(SPEED_DB) SPEED_STAGE=$(SPEED_STAGE) SPEED_OUT=$(SPEED_DIR) SPEED_SPEF=$(SPEED_SPEF) \
+	  $(PNR_RUN) -log $(SPEED_DIR)/classes_$(SPEED_STAGE).log flow/speed_classes.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(SPEED_DIR)/classes_$(SPEED_STAGE).log; exit 1; }
+	@cat $(SPEED_DIR)/classes_$(SPEED_STAGE).rpt
+
+.PHONY: speed-classes

@@ -42,12 +42,12 @@ clock_spef  = $(strip $(subst %,$(1),$(CLOCK_SPEF)))
 CLOCK_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_DIR)/clock_$(corner).rpt)
 
 $(CLOCK_DIR)/clock_%.rpt: $(CLOCK_DEF) $(call clock_spef,%) scripts/clock_report.tcl \
-                          scripts/clock_network.tcl constraints/$(DESIGN)_func.sdc
+                          scripts/clock_network.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $@
 	@echo "clock report $* on $(CLOCK_DEF)"
 	@CORNER=$* CORNER_LIB_FILES="$(call corner_libs,$*)" CLOCK_DEF=$(CLOCK_DEF) \
-	  SDC_FILE=constraints/$(DESIGN)_func.sdc SPEF_FILE=$(call clock_spef,$*) CLOCK_REPORT_FILE=$@ \
+	  SDC_FILE=$(MODE_SDC_func) SPEF_FILE=$(call clock_spef,$*) CLOCK_REPORT_FILE=$@ \
 	  $(PNR_RUN) -log $(CLOCK_DIR)/clock_$*.log scripts/clock_report.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -h 'CLOCK-FAIL' $(CLOCK_DIR)/clock_$*.log; \
 	  if [ $$status -ne 0 ] || [ ! -s $@ ]; then \
@@ -133,28 +133,27 @@ check-pins-fault: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py
 
 # Constraints of each mode, as read on the layout with the slow
 # corner's parasitics where the layout is routed
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DB) constraints/$(DESIGN)_%.sdc \
-                              constraints/$(DESIGN)_common.sdc flow/handoff_mode.tcl \
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DB) $(wildcard constraints/*.sdc) flow/handoff_mode.tcl \
                               $(VIEWS_DIR)/$(DESIGN)_SS.lib
 	@mkdir -p $(VIEWS_DIR)
 	@echo "constraints of mode $* on $(HANDOFF_DB)"
 	@HANDOFF_DB=$(HANDOFF_DB) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_MODE=$* \
-	  HANDOFF_SDC=constraints/$(DESIGN)_$*.sdc HANDOFF_SPEF=$(VIEWS_DIR)/$(DESIGN)_SS.spef \
+	  HANDOFF_SDC=$(MODE_SDC_$*) HANDOFF_SPEF=$(VIEWS_DIR)/$(DESIGN)_SS.spef \
 	  $(PNR_RUN) -log $(VIEWS_DIR)/mode_$*.log flow/handoff_mode.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/mode_$*.log; rm -f $@; exit 1; }
 
 # Copy of the constraints without driving cells, for the timing models
-$(MODEL_SDC)/$(DESIGN)_func.sdc: $(wildcard constraints/*.sdc) scripts/sdc_without_drivers.py
+$(MODEL_SDC)/$(notdir $(MODE_SDC_func)): $(wildcard constraints/*.sdc) scripts/sdc_without_drivers.py
 	$(PYTHON) scripts/sdc_without_drivers.py --out $(MODEL_SDC) $(wildcard constraints/*.sdc)
 
 # Parasitics and timing model, one corner a session
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(MODEL_SDC)/$(DESIGN)_func.sdc flow/handoff_corner.tcl \
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(MODEL_SDC)/$(notdir $(MODE_SDC_func)) flow/handoff_corner.tcl \
                               scripts/clock_network.tcl
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(VIEWS_DIR)/$(DESIGN)_$*.spef
 	@echo "parasitics and timing model $* of $(HANDOFF_DB)"
 	@CORNER=$* CORNER_LIB_FILES="$(call corner_libs,$*)" HANDOFF_DB=$(HANDOFF_DB) \
-	  VIEWS_DIR=$(VIEWS_DIR) MODEL_SDC=$(MODEL_SDC)/$(DESIGN)_func.sdc MODEL_MODE=func \
+	  VIEWS_DIR=$(VIEWS_DIR) MODEL_SDC=$(MODEL_SDC)/$(notdir $(MODE_SDC_func)) MODEL_MODE=func \
 	  $(PNR_RUN) -log $(VIEWS_DIR)/corner_$*.log flow/handoff_corner.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/corner_$*.log; rm -f $@; exit 1; }
 	@$(call view_header,$@)
@@ -167,7 +166,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/$(DESIGN)_%.lib ;
 $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib
 	@echo "shift-mode timing model $* of $(HANDOFF_DB)"
 	@CORNER=$* CORNER_LIB_FILES="$(call corner_libs,$*)" HANDOFF_DB=$(HANDOFF_DB) \
-	  VIEWS_DIR=$(VIEWS_DIR) MODEL_SDC=$(MODEL_SDC)/$(DESIGN)_shift.sdc MODEL_MODE=shift \
+	  VIEWS_DIR=$(VIEWS_DIR) MODEL_SDC=$(MODEL_SDC)/$(notdir $(MODE_SDC_shift)) MODEL_MODE=shift \
 	  $(PNR_RUN) -log $(VIEWS_DIR)/corner_shift_$*.log flow/handoff_corner.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/corner_shift_$*.log; rm -f $@; exit 1; }
 	@$(call view_header,$@)

@@ -12,7 +12,7 @@ POWER_DIR      ?= $(BUILD)/power
 POWER_DEF      ?= $(BUILD)/pnr/final.def
 POWER_VIEWS    ?= $(BUILD)/views
 POWER_SPEF     ?= $(POWER_VIEWS)/$(DESIGN)_%.spef
-POWER_SIGNOFF  ?= $(BUILD)/signoff/$(DESIGN)
+POWER_SIGNOFF  ?= $(BUILD)/signoff/$(GRADE_CONFIG)
 POWER_RUN_ID   ?= RUN_ID
 POWER_SECTION  ?= 12
 POWER_DOC      ?= doc/integration_power.rst
@@ -63,10 +63,10 @@ $(POWER_DIR)/sim/files.f: $(POWER_DIR)/netlist.v tests/scan/gate_files.py tb/zbs
 	  --bench tb/zbsy_tb.sv --bench tb/zbsy_idle_tb.sv
 
 # Period, then the sustained stretch in ps and in cycles
-$(POWER_DIR)/window.txt: scripts/power_window.py design.json $(POWER_CASE)/stim.hex \
+$(POWER_DIR)/window.txt: scripts/power_window.py $(GRADE_DESIGN) $(POWER_CASE)/stim.hex \
                          $(POWER_CASE)/expect.hex $(POWER_CASE)/info.hex
 	@mkdir -p $(POWER_DIR)
-	$(PYTHON) scripts/power_window.py $(POWER_CASE) > $@ || { rm -f $@; exit 1; }
+	$(PYTHON) scripts/power_window.py --design $(GRADE_DESIGN) $(POWER_CASE) > $@ || { rm -f $@; exit 1; }
 
 power_window = $(word $(1),$(file < $(POWER_DIR)/window.txt))
 
@@ -138,11 +138,11 @@ $(POWER_DIR)/gates.tsv: $(POWER_DIR)/gating.tsv ;
 # --------------------------------------------------------------
 
 $(POWER_DOC): power-reports $(POWER_DIR)/gating.tsv $(POWER_DIR)/window.txt \
-              scripts/power_datasheet.py signoff/$(DESIGN).limits.toml
+              scripts/power_datasheet.py signoff/$(GRADE_CONFIG).limits.toml
 	$(PYTHON) scripts/power_datasheet.py --run $(POWER_RUN_ID) --section $(POWER_SECTION) \
 	  --layout $(POWER_DEF) --parasitics $(POWER_SPEF) --reports $(REPORT_DIR) --gating $(POWER_DIR)/gating.tsv --gates $(POWER_DIR)/gates.tsv \
 	  --window $(POWER_DIR)/window.txt \
-	  --idle-ns $(POWER_IDLE_NS) --limits signoff/$(DESIGN).limits.toml --macro $(MACRO_MASTER) \
+	  --idle-ns $(POWER_IDLE_NS) --limits signoff/$(GRADE_CONFIG).limits.toml --macro $(MACRO_MASTER) \
 	  --signoff $(POWER_SIGNOFF)/report.json --record runs/signoff.csv --record-run $(POWER_RECORD_RUN) \
 	  $(foreach corner,$(POWER_CORNERS),--corner $(corner)=$(firstword $(call power_libs,$(corner)))) \
 	  --out $@

@@ -11,7 +11,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(LOOP_DEF)
-read_sdc constraints/zonda_bsy_func.sdc
+read_sdc $::env(LOOP_SDC)
 read_spef $::env(LOOP_SPEF)
 set_propagated_clock [all_clocks]
 
