@@ -8,7 +8,6 @@ SIM_DIR    := $(BUILD)/sim
 BENCH_TOP  := zbsy_tb
 BENCH_RUNS := $(shell $(PYTHON) scripts/design_files.py runs)
 BENCH_SRC  := $(RTL_FILES) $(SIM_MODELS) $(shell $(PYTHON) scripts/design_files.py bench)
-PERIOD_NS  := 0.941
 
 .PHONY: bench xcheck
 

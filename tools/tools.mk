@@ -9,13 +9,13 @@ SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_DIR      ?= $(BUILD)/synth
-SYNTH_SDC      := constraints/$(DESIGN)_func.sdc
+SYNTH_SDC      := $(MODE_SDC_func)
 SYNTH_INPUTS   := $(RTL_FILES) tools/synth.tcl tools/tools.mk scripts/link_revision.py \
                   $(wildcard constraints/*.sdc)
 EQ_DIR         := $(SYNTH_DIR)/eq
 EQ_PLACE_DIR   := $(SYNTH_DIR)/eq_place
 PLACED_DEF     ?= $(BUILD)/place/2_place.def
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(GRADE_CONFIG).toml
 
 # Slow corner, LVT first; the SRAM comes last
 LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
