@@ -103,13 +103,14 @@ module tb_buffer;
   endtask
 
   // ------------------------------------------------------------
-  // Sequence
+  // Basic case
   // ------------------------------------------------------------
 
   logic [63:0] held0;
   logic [63:0] held1;
 
-  initial begin
+  task automatic basic_case();
+    rst = 1'b1;
     repeat (3) tick();
     check("ce low in reset", dut.ce_q, 2'b00);
     rst = 1'b0;
@@ -244,8 +245,219 @@ module tb_buffer;
     check("write replaces", ram_rd_out, 64'h0F0F_0000_0000_00F0);
     ram_ce = 1'b0;
     tick();
+  endtask
 
-    $display("buffer: %0d passed, %0d failed", passed, failed);
+  // ------------------------------------------------------------
+  // Gates case
+  // ------------------------------------------------------------
+
+  // Reference model, the buffer without its clock gates
+  bit               model_run = 1'b0;
+  logic [63:0]      model_mem [512];
+  logic [1:0]       issue_valid = '0;
+  logic [1:0][63:0] issue_data;
+  logic [1:0]       flight_valid = '0;
+  logic [1:0][63:0] flight_data;
+  logic [1:0]       expect_valid = '0;
+  logic [1:0][63:0] expect_data;
+  logic [1:0][63:0] rd_data;
+
+  assign rd_data = {rd_data1, rd_data0};
+
+  always @(posedge clk) begin
+    if (model_run) begin
+      for (int k = 0; k < 2; k++) begin
+        if (flight_valid[k]) begin
+          expect_valid[k] <= 1'b1;
+          expect_data[k]  <= flight_data[k];
+        end
+      end
+      flight_valid <= issue_valid;
+      flight_data  <= issue_data;
+      issue_valid  <= {rd_en1, rd_en0};
+      issue_data   <= {model_mem[{rd_addr1, 1'b1}], model_mem[{rd_addr0, 1'b0}]};
+      if (wr_en) begin
+        model_mem[wr_addr] <= wr_data;
+      end
+    end
+  end
+
+  // Both outputs in every cycle once their bank has been read
+  int cycle = 0;
+  int gate_checks = 0;
+  int mismatches = 0;
+
+  always @(negedge clk) begin
+    if (model_run) begin
+      cycle++;
+      for (int k = 0; k < 2; k++) begin
+        if (expect_valid[k]) begin
+          gate_checks++;
+          if (rd_data[k] !== expect_data[k]) begin
+            mismatches++;
+            if (mismatches <= 8) begin
+              $display("FAIL gates cycle %0d bank %0d: got %h want %h", cycle, k, rd_data[k], expect_data[k]);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Stimulus
+  logic [1:0][7:0] next_addr = '0;
+
+  function automatic logic [63:0] word_data(input int word, input int pass);
+    return {16'hC0DE ^ 16'(pass), 16'(word), 16'(word * 13 + pass), ~16'(word)};
+  endfunction
+
+  function automatic bit chance(input int permille);
+    return $urandom_range(999) < permille;
+  endfunction
+
+  // Addresses wander while idle, as nothing must load them
+  task automatic idle(input int cycles);
+    wr_en  = 1'b0;
+    rd_en0 = 1'b0;
+    rd_en1 = 1'b0;
+    repeat (cycles) begin
+      rd_addr0 = 8'($urandom);
+      rd_addr1 = 8'($urandom);
+      wr_addr  = 9'($urandom);
+      tick();
+    end
+  endtask
+
+  // Each read takes the next address of its bank, so every read
+  // returns a word other than the one the output holds
+  task automatic read(input logic [1:0] banks);
+    wr_en    = 1'b0;
+    rd_en0   = banks[0];
+    rd_en1   = banks[1];
+    rd_addr0 = next_addr[0];
+    rd_addr1 = next_addr[1];
+    for (int k = 0; k < 2; k++) begin
+      if (banks[k]) begin
+        next_addr[k]++;
+      end
+    end
+    tick();
+  endtask
+
+  task automatic gates_case();
+    int word;
+    int density;
+
+    model_run    = 1'b0;
+    issue_valid  = '0;
+    flight_valid = '0;
+    expect_valid = '0;
+    wr_en        = 1'b0;
+    rd_en0       = 1'b0;
+    rd_en1       = 1'b0;
+    rst          = 1'b1;
+    repeat (3) tick();
+    rst       = 1'b0;
+    model_run = 1'b1;
+
+    // Fill
+    for (int w = 0; w < 512; w++) begin
+      wr_en   = 1'b1;
+      wr_addr = 9'(w);
+      wr_data = word_data(w, 2);
+      tick();
+    end
+
+    // Reads of one or both banks after an idle spell, a gap of 0 to 4
+    // cycles, a second read and another idle spell
+    for (int gap = 0; gap < 5; gap++) begin
+      for (int first = 1; first < 4; first++) begin
+        for (int second = 0; second < 4; second++) begin
+          idle(4);
+          read(2'(first));
+          idle(gap);
+          if (second != 0) begin
+            read(2'(second));
+          end
+          idle(4);
+        end
+      end
+    end
+
+    // Writes after an idle spell, read back after a gap
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int k = 0; k < 2; k++) begin
+        word = 2 * int'(next_addr[k]) + k;
+        idle(4);
+        wr_en   = 1'b1;
+        wr_addr = 9'(word);
+        wr_data = word_data(word, 3 + gap);
+        tick();
+        idle(gap);
+        read(2'(1 << k));
+        idle(4);
+      end
+    end
+
+    // Random traffic, sparse to dense, with no write and read of one
+    // bank in the same cycle
+    for (int segment = 0; segment < 16; segment++) begin
+      density = (segment % 4 == 0) ? 50 : (segment % 4 == 1) ? 200 : (segment % 4 == 2) ? 500 : 900;
+      repeat (250) begin
+        wr_en    = chance(density / 2);
+        wr_addr  = 9'($urandom);
+        wr_data  = {$urandom, $urandom} | 64'd1;
+        rd_en0   = chance(density) && !(wr_en && !wr_addr[0]);
+        rd_en1   = chance(density) && !(wr_en && wr_addr[0]);
+        rd_addr0 = 8'($urandom);
+        rd_addr1 = 8'($urandom);
+        tick();
+      end
+    end
+
+    idle(6);
+    model_run = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------
+  // Case selection
+  // ------------------------------------------------------------
+
+  string case_name;
+  int    cases_passed = 0;
+  int    cases_failed = 0;
+
+  task automatic tally(input bit good);
+    if (good) begin
+      cases_passed++;
+    end else begin
+      cases_failed++;
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "all";
+    end
+
+    if (case_name == "all" || case_name == "basic") begin
+      basic_case();
+      $display("basic: %0d checks, %0d mismatches", passed + failed, failed);
+      tally(failed == 0);
+    end
+
+    if (case_name == "all" || case_name == "gates") begin
+      gates_case();
+      $display("gates: %0d checks, %0d mismatches", gate_checks, mismatches);
+      tally(mismatches == 0 && gate_checks > 0);
+    end
+
+    if (cases_passed + cases_failed == 0) begin
+      $display("no case named %s", case_name);
+      tally(1'b0);
+    end
+
+    $display("buffer: %0d passed, %0d failed", cases_passed, cases_failed);
     $finish;
   end
 
