@@ -1044,7 +1044,7 @@ The locked runs do not detect the following closings.
   run on the bank-sharing assertion, and workload, which it names,
   fails by a mismatch.
 
-11.3 Range ends in the front unit bench
+11.4 Range ends in the front unit bench
 ---------------------------------------
 
 The locked bench cannot see the stages close one needed word early at
@@ -1062,6 +1062,48 @@ since that word is margin. The first patch is caught by 8 of the 9
 settings and the second by 7. The case never reads position ``c +
 3``, which needs the peak two positions after a crossing at ``c``: the
 correlation peak is too narrow for that.
+
+11.5 Gate terms in the buffer unit bench
+----------------------------------------
+
+The three buffer faults of section 11.3 pass the locked runs, but each
+removed term is needed at the buffer's ports. The ``gates`` case of the
+buffer unit bench (``tests/unit/buffer``, not locked) compares both read
+outputs in every cycle with a model of the buffer without its clock
+gates. It fills both banks, reads one bank or both after an idle spell
+of four cycles, with a gap of 0 to 4 cycles before a second read, reads
+back words written after an idle spell, and ends with 4,000 cycles of
+random traffic from sparse to dense. ``make buffer-gates`` passes only
+when every case of the bench passes on the RTL and the ``gates`` case
+fails by a mismatch on each patch in ``tests/unit/buffer/faults/``.
+
+The sequence that each fault needs and its first mismatch, in cycles
+after the release of reset, are listed below.
+
+==================  =====================  ==========================  ==========================
+Fault               Gate                   Sequence that needs the     First mismatch
+                                           term
+==================  =====================  ==========================  ==========================
+request_rd_en1      ``u_request_gate``     a bank 1 read with no       cycle 559, bank 1 keeps
+                    without ``rd_en1``     other request in its        its previous word
+                                           cycle or the cycle before
+                                           and no read two cycles
+                                           before
+request_read_flags  ``u_request_gate``     a read followed by two      cycle 521, bank 0 reads
+                    without                cycles with no request      0 for ``c0dc00000002ffff``
+                    ``|rd_valid_q``
+read_bank0          ``u_read_gate`` on     a bank 1 read with no       cycle 540, bank 1 is
+                    ``rd_valid_q[0]``      bank 0 read in the same     never captured
+                                           cycle
+==================  =====================  ==========================  ==========================
+
+Without the ``|rd_valid_q`` term the read flag stays set after its read,
+so the read gate captures the bank output again in the next cycle. The
+bank drives no data while its chip enable is low (the SRAM model gives
+X, which the simulator holds as 0), and the output loses the word read.
+The faults fail 1,417, 3,881 and 3,057 of the case's 9,572 checks, and
+the four builds and runs take 36 s. The bench's ``basic`` case fails on
+each of the three faults as well.
 
 12. Equivalence with release 1.2
 ================================
