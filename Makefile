@@ -53,6 +53,7 @@ FORCE:
 -include flow/power.mk
 -include tools/mutant.mk
 -include tests/unit/front/front.mk
+-include tests/unit/buffer/buffer.mk
 
 # --------------------------------------------------------------
 # Continuous integration
@@ -62,9 +63,11 @@ model-test:
 	$(PYTHON) -m unittest discover -s model
 
 # Function checks first, then the layout through placement with its
-# equivalence, early sign-off and floorplan checks
-ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function gating-faults front-window-end \
+# equivalence, early sign-off and floorplan checks. The 1,200 MHz grade
+# follows with its lock, bench and placement.
+ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function gating-faults front-window-end buffer-gates \
     place equivalence-place early-place check-floorplan-faults
+	$(MAKE) GRADE=1200 signoff-function place equivalence-place early-place
 
 # --------------------------------------------------------------
 # Sign-off

@@ -1030,10 +1030,11 @@ The locked runs do not detect the following closings.
   range, and the window run passes even at 13 words. The smallest
   caught closings are the faults of section 11.1.
 - The request gate without its ``rd_en1`` term, and without its
-  ``|rd_valid_q`` term. Both pass every run. Without the second term the
-  read flags hold 1 and the read gate keeps capturing the same bank
-  output, which costs power but changes no result.
-- The read gate on bank 0's flag alone passes every run.
+  ``|rd_valid_q`` term, pass every locked run, and so does the read gate
+  on bank 0's flag alone. Each term is needed at the buffer's ports, and
+  the buffer unit bench catches all three (section 11.5). Without the
+  ``|rd_valid_q`` term a read flag can stay at 1, so the read gate
+  captures the bank output while its chip enable is low.
 - The drain's hand-off gate without its ``launch_queued`` term passes
   ten runs and stops the commits and edges runs on the buffer's
   bank-sharing assertion before the bench's verdict, which is no catch.

@@ -5,18 +5,22 @@
 
 source flow/corners.tcl
 source flow/reports.tcl
-read_db $::env(SPEED_DB)
+if {[string match *.def $::env(SPEED_DB)]} {
+  read_def $::env(SPEED_DB)
+} else {
+  read_db $::env(SPEED_DB)
+}
 
 # Ideal clocks and the functional mode alone before the tree, as the
 # placement stage times them
 set placed [expr {$::env(SPEED_STAGE) eq "place"}]
 if {$placed} {
   source flow/constraints.tcl
-  set checks {max slow 0 min fast 0}
+  set checks [list max slow $::env(SPEED_LIMIT) min fast 0]
 } else {
   set ::clock_tree_built 1
   read_modes
-  set checks {max slow 0 min fast 0 max shift_slow 0 min shift_fast 0}
+  set checks [list max slow $::env(SPEED_LIMIT) min fast 0 max shift_slow 0 min shift_fast 0]
 }
 
 # --------------------------------------------------------------
@@ -105,7 +109,7 @@ proc class_of {start end} {
 # Failing ends
 # --------------------------------------------------------------
 
-set out [open $::env(SPEED_OUT)/classes_$::env(SPEED_STAGE).rpt w]
+set out [open $::env(SPEED_OUT)/$::env(SPEED_NAME).rpt w]
 set vt_counts [dict create]
 
 proc vt_of {master} {
