@@ -126,9 +126,9 @@ def unfold_beats(beats, start, length, count):
 class Block(zm.Block):
     """The model, reusing the beats of a drain that it has computed before."""
 
-    def __init__(self, lanes=2):
-        super().__init__(lanes)
-        self.drains = {}
+    def __init__(self, lanes=2, clk_ns=zm.CLK_NS, drains=None):
+        super().__init__(lanes, clk_ns)
+        self.drains = {} if drains is None else drains
 
     def beats(self, fill):
         est = fill.est
@@ -139,15 +139,15 @@ class Block(zm.Block):
         return self.drains[key]
 
 
-def check_folder(folder):
+def check_folder(folder, clk_ns=zm.CLK_NS):
     """As the model's check_case, for a case folder that may repeat a block."""
     folder = Path(folder)
     info = zm.read_hex(folder / "info.hex")
     if len(info) < 7:
-        return zm.check_case(folder, LANES)
+        return zm.check_case(folder, LANES, clk_ns=clk_ns)
     first, length, count, beat_start = info[3:7]
     lines, ops, expected = zm.load_case(folder)
-    result = Block(LANES).run(expand(lines, (first, length, count)), ops)
+    result = Block(LANES, clk_ns).run(expand(lines, (first, length, count)), ops)
     problems = []
     wanted = [(line >> 51, (line >> 49) & 1, (line >> 41) & 0xFF, line & ((1 << 41) - 1))
               for line in zm.read_hex(folder / "expect.hex")[:-1]]
@@ -357,20 +357,32 @@ class Case:
             pins.append((rst_n, slot_start, valid, data))
         return pins
 
-    def run(self):
+    def run(self, grades=None):
+        """Runs the model at every speed grade. The files are written from
+        the standard grade, and every other grade must agree with them."""
         self.stim = self.render()
         self.pins = expand(self.stim, self.repeat)
         self.op(0, zm.OP_END)
-        self.result = Block(LANES).run(self.pins, self.ops)
-        self.check_ring_rules()
-        self.check_phases()
-        self.check_outcomes()
+        grades = list(zm.GRADE_PERIODS_NS) if grades is None else list(grades)
+        drains = {}
+        self.results = {}
+        for grade in grades:
+            try:
+                result = Block(LANES, zm.GRADE_PERIODS_NS[grade], drains).run(self.pins, self.ops)
+                self.check_ring_rules(result)
+                self.check_phases(result)
+                self.check_outcomes(result)
+            except ValueError as error:
+                raise ValueError(f"{self.name} at {grade} MHz: {error}") from error
+            self.results[grade] = result
+        self.result = self.results.get(zm.STANDARD_GRADE, self.results[grades[0]])
         if self.window_slips:
             self.check_window_slips()
+        self.check_grades()
         return self.result
 
-    def phase_at(self, slot, cycle):
-        for fill in self.result["fills"]:
+    def phase_at(self, result, slot, cycle):
+        for fill in result["fills"]:
             if fill.open_cycle != slot.open_cycle:
                 continue
             if fill.after_cycle is None or cycle < fill.after_cycle:
@@ -391,20 +403,22 @@ class Case:
         """A commit accepted, or refused as "pending" or "invalid"."""
         self.outcome_checks.append((op_index, outcome))
 
-    def check_outcomes(self):
-        outcomes = self.result["ring"].outcomes
+    def check_outcomes(self, result):
+        outcomes = result["ring"].outcomes
         for index, outcome in self.outcome_checks:
             if outcomes.get(index) != outcome:
                 raise ValueError(f"{self.name}: commit op {index} is {outcomes.get(index)}, not {outcome}")
 
-    def check_phases(self):
-        ring = self.result["ring"]
+    def check_phases(self, result):
+        ring = result["ring"]
         arrivals = {index: arrival for arrival, index, _ in ring.commits}
         for index, slot, phase in self.phase_checks:
             if index not in arrivals:
                 raise ValueError(f"{self.name}: ring op {index} is no accepted commit")
-            for cycle in (ring.starts[index] + 30, arrivals[index], ring.late_starts[index] + 130):
-                seen = self.phase_at(slot, cycle)
+            # The ring rules have placed every accepted commit at its field
+            field = self.ops[index][0]
+            for cycle in (field + 30, arrivals[index], field + 130):
+                seen = self.phase_at(result, slot, cycle)
                 if seen != phase:
                     raise ValueError(f"{self.name}: commit op {index} at cycle {cycle} meets {seen}, not {phase}")
 
@@ -421,16 +435,48 @@ class Case:
             if steps == {1}:
                 raise ValueError(f"{self.name}: slot {fill.slot} never moves the window by 0 or 2 words")
 
-    def check_ring_rules(self):
-        ring = self.result["ring"]
+    def check_ring_rules(self, result):
+        ring = result["ring"]
+        edges = ring.edges
         starts = [line + 1 for line, (_, s, v, _) in enumerate(self.pins) if s and v]
         for arrival, index, _ in ring.commits:
             field = self.ops[index][0]
-            if ring.late_starts[index] != field:
+            if not ring.on_field.get(index):
                 raise ValueError(f"{self.name}: commit op {index} may start after cycle {field}")
             for cycle in starts:
                 if field <= cycle < field + 300:
                     raise ValueError(f"{self.name}: slot_start at {cycle} within 300 cycles of a commit")
+
+        # The model takes the reload a fixed 40 cycles after a clk reset,
+        # and the handshake at any time within its bounds, so no
+        # slot_start may fall between the two
+        for reset in edges.resets:
+            model = reset.release_edge + zm.RELOAD_LATENCY * edges.clk_ns
+            earliest, latest = edges.reload_arrival(reset)
+            low = math.floor(edges.cycles(min(earliest, model))) - 2
+            high = math.ceil(edges.cycles(max(latest, model))) + 2
+            for cycle in starts:
+                if low <= cycle <= high:
+                    raise ValueError(f"{self.name}: slot_start at {cycle} while the reload after "
+                                     f"the clk reset of line {reset.line} may arrive")
+
+    def check_grades(self):
+        """Every grade decides the same beats, reads and commit outcomes,
+        and its ring operations end within the run that info.hex gives."""
+        keys = ("beats", "reads", "det", "miss", "drop", "slots", "dropped_slots")
+        for grade, result in self.results.items():
+            if result is self.result:
+                continue
+            for key in keys:
+                if result[key] != self.result[key]:
+                    raise ValueError(f"{self.name}: {key} at {grade} MHz differ from the standard grade")
+            if result["ring"].outcomes != self.result["ring"].outcomes:
+                raise ValueError(f"{self.name}: commit outcomes at {grade} MHz differ from the standard grade")
+        for grade, result in self.results.items():
+            end = result["ring"].latest_end()
+            if end >= self.cycles_to_run():
+                raise ValueError(f"{self.name}: ring operations at {grade} MHz may run to cycle {end}, "
+                                 f"past the run of {self.cycles_to_run()}")
 
     # Output files
     def cycles_to_run(self):

@@ -372,6 +372,7 @@ class PendingWindows(unittest.TestCase):
         design = json.loads((ROOT / "design.json").read_text())
         clk = next(clock for clock in design["clocks"] if clock["port"] == "clk")
         self.assertEqual(zm.CLK_NS, clk["period_ns"])
+        self.assertEqual(zm.GRADE_PERIODS_NS[zm.STANDARD_GRADE], clk["period_ns"])
 
     def test_commit_window(self):
         # PENDING from the commit's DATA edge for nine ring cycles
@@ -460,6 +461,106 @@ class PendingWindows(unittest.TestCase):
                  if any(line.startswith(f"op {index} ") for index in refused)]
         self.assertIn("inside reload line", lines[0])
         self.assertIn("inside commit op", lines[1])
+
+
+class Grades(unittest.TestCase):
+    """Both speed grades run the same cases."""
+
+    def test_fast_design_file(self):
+        # Present only once the 1,200 MHz design file is in the tree
+        path = ROOT / "design_1200.json"
+        if not path.exists():
+            self.skipTest("no design_1200.json")
+        design = json.loads(path.read_text())
+        clk = next(clock for clock in design["clocks"] if clock["port"] == "clk")
+        self.assertEqual(zm.GRADE_PERIODS_NS["1200"], clk["period_ns"])
+
+    def check_figures(self, clk_ns, pending, bounds):
+        figures = zm.handshake_figures(clk_ns)
+        self.assertEqual(figures["pending_ring_cycles"], (pending, pending))
+        got = [round(figures[key], 1) for key in ("latest_opening", "earliest_closing", "latest_closing")]
+        self.assertEqual(got, bounds)
+
+    def test_figures_standard(self):
+        self.check_figures(0.941, 9, [31.9, 75.1, 127.5])
+        figures = zm.handshake_figures(0.941)
+        self.assertEqual(round(figures["latest_reload"], 1), 65.5)
+
+    def test_figures_1200(self):
+        self.check_figures(0.833, 8, [36.0, 82.0, 132.1])
+        figures = zm.handshake_figures(0.833)
+        self.assertEqual(round(figures["latest_reload"], 1), 71.0)
+
+    def test_commit_window_1200(self):
+        ring = zm.RingTimeline([(3000, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_END, 0, 0)],
+                               clk_ns=zm.GRADE_PERIODS_NS["1200"])
+        window = ring.edges.windows[-1]
+        start = ring.edges.bounds(window.start)
+        clear = ring.edges.bounds(window.clear)
+        self.assertAlmostEqual(start[0] - ring.edges.clk_time(3000), 40.0)
+        self.assertAlmostEqual(clear[0] - start[0], 80.0)
+
+    def status_case(self, read_cycle):
+        case = gen_cases.Case("two_grades", 15)
+        case.power_up()
+        case.program(gen_cases.config(length=256), 2700)
+        case.idle_until(4000)
+        case.write(0x00, 0x03, 4000)
+        index = case.read(0x01, read_cycle)
+        case.idle(600)
+        return case, index
+
+    def test_status_open_at_1200(self):
+        # The commit's PENDING clears 130 to 140 ns after its cycle field
+        # at 0.941 ns and 120 to 130 ns at 0.833 ns. A STATUS read with
+        # the field 119 cycles later takes PENDING 142 to 152 ns after
+        # the commit's field at the first grade and 129 to 139 ns at the
+        # second.
+        case, index = self.status_case(4119)
+        result = case.run([zm.STANDARD_GRADE])
+        self.assertEqual(result["reads"][index], 0x00)
+        case, index = self.status_case(4119)
+        with self.assertRaisesRegex(ValueError, "at 1200 MHz"):
+            case.run()
+
+    def test_status_decided_at_both(self):
+        case, index = self.status_case(4140)
+        result = case.run()
+        self.assertEqual(set(case.results), set(zm.GRADE_PERIODS_NS))
+        self.assertEqual(result["reads"][index], 0x00)
+        self.assertEqual(case.results["1200"]["reads"], result["reads"])
+
+    def test_grades_differ(self):
+        # A second grade whose beats differ is refused
+        case, _ = self.status_case(4140)
+        case.run()
+        other = dict(case.results["1200"])
+        other["beats"] = other["beats"] + [(9999, 1, 0, 0)]
+        case.results["1200"] = other
+        with self.assertRaisesRegex(ValueError, "beats at 1200 MHz"):
+            case.check_grades()
+
+    def test_slot_start_near_reload(self):
+        # The model reloads 40 cycles after a clk reset, the handshake
+        # 22 to 65.5 cycles after edge B + 2 at 0.941 ns and 22 to 71.0
+        # at 0.833 ns
+        case = gen_cases.Case("reload", 16)
+        case.power_up()
+        case.program(gen_cases.config(length=256), 2700)
+        case.idle_until(5000)
+        case.reset(low=64)
+        case.idle(60)
+        case.slot(128)
+        case.idle(600)
+        with self.assertRaisesRegex(ValueError, "reload"):
+            case.run()
+
+    def test_bench_cases_at_1200(self):
+        design = json.loads((ROOT / "design.json").read_text())
+        for run in design["bench"]["plusargs"]:
+            name = run.split("=")[1]
+            _, problems = gen_cases.check_folder(CASES / name, zm.GRADE_PERIODS_NS["1200"])
+            self.assertEqual(problems, [], name)
 
 
 class ForcedTap(zm.Block):

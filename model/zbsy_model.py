@@ -45,9 +45,10 @@ OP_FORWARD = 0x06
 OP_RUN = 0x07
 OP_RESET_RUN = 0x08
 
-# Nominal ring timing in clk cycles. The bench's ring runs at 100 MHz
-# against 1.0625 GHz, and a frame with its return and gap takes about
-# seven ring cycles.
+# Nominal ring timing in clk cycles of the standard grade. The bench's
+# ring runs at 100 MHz against 1.0625 GHz, and a frame with its return
+# and gap takes about seven ring cycles. Another grade scales them by
+# the ratio of the periods.
 RING_PERIOD = 10.625
 FRAME_CYCLES = 75
 COMMIT_ARRIVAL = 64
@@ -276,8 +277,11 @@ def read_field(cfg, addr):
 # The bench's clocks (+period_ns of sim.mk and sign-off). The ring's
 # phase against clk is left open, so each ring edge is an interval of
 # times: an anchor shared by edges a whole number of ring cycles apart,
-# plus an offset.
-CLK_NS = 0.941
+# plus an offset. Both speed grades run the same cases, keyed by clk
+# frequency in MHz.
+GRADE_PERIODS_NS = {"1062": 0.941, "1200": 0.833}
+STANDARD_GRADE = "1062"
+CLK_NS = GRADE_PERIODS_NS[STANDARD_GRADE]
 RING_NS = 10.0
 
 # Handshake stages, counted in edges of the receiving clock from the
@@ -426,6 +430,14 @@ class RingEdges:
         reset.window = Window("reload", start, clear, reset.line)
         self.windows.append(reset.window)
 
+    def reload_arrival(self, reset):
+        """Earliest and latest time at which the reload after a clk reset
+        reaches the active set."""
+        if reset.absorbed:
+            return reset.load_edge, reset.load_edge + self.clk_ns
+        latest = self.bounds(reset.window.start)[1] + REQUEST_EDGES * RING_NS
+        return reset.load_edge, latest + (LOAD_EDGES + 1) * self.clk_ns
+
     # PENDING
     def pending(self, window, edge, after):
         """PENDING of one window as after the edge, or as before it."""
@@ -545,6 +557,7 @@ class RingTimeline:
 
     def __init__(self, ops, resets=None, clk_ns=CLK_NS):
         self.ops = ops
+        self.scale = CLK_NS / clk_ns
         self.starts = []
         self.late_starts = []
         self.commits = []
@@ -553,19 +566,24 @@ class RingTimeline:
         self.status_reads = []
         self.edges = RingEdges(resets if resets is not None else [(0, 0)], clk_ns)
         self.first_edges = []
+        self.on_field = {}
         self.effect_edges = {}
         self.outcomes = {}
         self._run()
 
+    def nominal(self, cycles):
+        """A nominal duration of the standard grade in clk cycles of this one."""
+        return int(cycles * self.scale)
+
     def _duration(self, op, data, start, pending_until):
         if op in (OP_WRITE, OP_READ, OP_FORWARD):
-            return FRAME_CYCLES
+            return self.nominal(FRAME_CYCLES)
         if op == OP_WAIT_IDLE:
-            return max(0, pending_until - start) + FRAME_CYCLES
+            return max(0, pending_until - start) + self.nominal(FRAME_CYCLES)
         if op == OP_RING_RESET:
-            return int((data + 4) * RING_PERIOD)
+            return self.nominal((data + 4) * RING_PERIOD)
         if op == OP_WAIT:
-            return int(data * 16 * RING_PERIOD)
+            return self.nominal(data * 16 * RING_PERIOD)
         return 0
 
     def _ring_edges(self, op, data):
@@ -605,6 +623,8 @@ class RingTimeline:
             self.late_starts.append(late_start)
             first = edges.first_edge(cycle, ready, base)
             self.first_edges.append(first)
+            if cycle:
+                self.on_field[index] = edges.clk_time(cycle) > edges.bounds(ready)[1]
             span = None
             if op == OP_WRITE:
                 self.effect_edges[index] = shifted(first, DATA_EDGE)
@@ -613,7 +633,7 @@ class RingTimeline:
                     if data & 2:
                         refused = self._commit(index, start, working)
                         if not refused:
-                            pending_until = start + PENDING_CLEAR
+                            pending_until = start + self.nominal(PENDING_CLEAR)
                 elif addr in REGISTER_FIELDS:
                     write_field(working, addr, data)
             elif op == OP_READ:
@@ -653,8 +673,9 @@ class RingTimeline:
             ready = shifted(first, span[2], span[3])
             duration = self._duration(op, data, start, pending_until)
             now = start + duration
-            late = late_start + 2 * duration + (2 * PENDING_CLEAR if op == OP_WAIT_IDLE else 0)
+            late = late_start + 2 * duration + (2 * self.nominal(PENDING_CLEAR) if op == OP_WAIT_IDLE else 0)
         self.late_end = late
+        self.end = ready
 
     def _commit(self, index, start, working):
         """REFUSED after a commit written by op index."""
@@ -667,7 +688,7 @@ class RingTimeline:
             return 1
         self.outcomes[index] = "accepted"
         self.edges.commit(edge, index)
-        self.commits.append((start + COMMIT_ARRIVAL, index, dict(working)))
+        self.commits.append((start + self.nominal(COMMIT_ARRIVAL), index, dict(working)))
         self.committed_history.append((start, dict(working)))
         return 0
 
@@ -677,6 +698,51 @@ class RingTimeline:
             if start <= cycle:
                 current = cfg
         return current
+
+    def latest_end(self):
+        """Last clk cycle in which the bench may still run a ring operation."""
+        return math.ceil(self.edges.cycles(self.edges.bounds(self.end)[1]))
+
+
+# --------------------------------------------------------------
+# Handshake figures of a speed grade
+# --------------------------------------------------------------
+
+def handshake_figures(clk_ns):
+    """PENDING of a commit in ring_clk cycles, and the reload's bounds in
+    clk cycles after edge B + 2 of a long clk reset, at any ring phase."""
+    edges = RingEdges([(0, 8), (1000, 1100)], clk_ns)
+    reset = edges.resets[1]
+    window = reset.window
+
+    def after(time):
+        return (time - reset.release_edge) / clk_ns
+
+    arrival = edges.reload_arrival(reset)
+    return {
+        "pending_ring_cycles": tuple(value / RING_NS for value in edges.clear_after),
+        "latest_opening": after(edges.bounds(window.start)[1]),
+        "earliest_closing": after(edges.bounds(window.clear)[0]),
+        "latest_closing": after(edges.bounds(window.clear)[1]),
+        "earliest_reload": after(arrival[0]),
+        "latest_reload": after(arrival[1]),
+    }
+
+
+def figure_lines():
+    lines = []
+    for grade, clk_ns in GRADE_PERIODS_NS.items():
+        figures = handshake_figures(clk_ns)
+        low, high = figures["pending_ring_cycles"]
+        pending = f"{low:g}" if low == high else f"{low:g} to {high:g}"
+        lines += [
+            f"{grade} MHz grade, clk {clk_ns:.3f} ns",
+            f"  PENDING after the commit's edge   {pending} ring_clk cycles",
+            f"  reload, clk cycles after B + 2    latest opening {figures['latest_opening']:.1f}, "
+            f"closing {figures['earliest_closing']:.1f} to {figures['latest_closing']:.1f}, "
+            f"arrival {figures['earliest_reload']:.1f} to {figures['latest_reload']:.1f}",
+        ]
+    return lines
 
 
 def window_lines(ring):
@@ -1075,11 +1141,11 @@ def beat_line(beat):
     return (cycle << 51) | (last << 49) | (tuser << 41) | tdata
 
 
-def check_case(folder, lanes=2, out=None):
+def check_case(folder, lanes=2, out=None, clk_ns=CLK_NS):
     """Runs a case folder and lists where its files disagree with the model."""
     folder = Path(folder)
     lines, ops, expected = load_case(folder)
-    result = Block(lanes).run(lines, ops)
+    result = Block(lanes, clk_ns).run(lines, ops)
     got = [beat_line(b) for b in result["beats"]] + [(1 << 84) - 1]
     if out:
         Path(out).write_text("".join(f"{value:021x}\n" for value in got))
@@ -1111,11 +1177,19 @@ def main():
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--out", help="write the output beats of the first case here")
     parser.add_argument("--windows", action="store_true", help="list the PENDING windows of each case")
+    parser.add_argument("--grade", choices=sorted(GRADE_PERIODS_NS), default=STANDARD_GRADE,
+                        help="clk grade in MHz")
+    parser.add_argument("--figures", action="store_true",
+                        help="print PENDING and the reload bounds of every grade")
     args = parser.parse_args()
+
+    if args.figures:
+        print("\n".join(figure_lines()))
 
     status = 0
     for index, folder in enumerate(args.cases):
-        result, problems = check_case(folder, args.lanes, args.out if index == 0 else None)
+        result, problems = check_case(folder, args.lanes, args.out if index == 0 else None,
+                                      GRADE_PERIODS_NS[args.grade])
         for problem in problems:
             print(f"{folder}: {problem}")
         if args.windows:
