@@ -41,6 +41,10 @@ scan_in                16     in   north            shift mode, 4 ns
 scan_out               16     out  north            shift mode, 4 ns
 =====================  =====  ===  =====  ========  ========================
 
+The budgets and the ``clk`` period above are those of the 1,062.5 MHz
+grade. The 1,200 MHz grade is the same design with a ``clk`` period of
+0.833 ns, and ``ring_clk`` stays at 10 ns in both.
+
 Sample ``k`` of a ``smp_tdata`` word (``k = 0`` oldest) holds I in bits
 ``16k + 7`` to ``16k`` and Q in bits ``16k + 15`` to ``16k + 8``, two's
 complement. ``sym_tdata`` is described in the specification, section
@@ -140,14 +144,27 @@ acknowledge, each through a two-stage synchronizer, with the request
 idle at 0. The ``clk`` domain computes ``RD`` from the committed ``L``
 (section 5.3 of the specification), then copies the committed set and
 ``RD`` into the active set in one cycle, and acknowledges. PENDING
-clears when the acknowledge has returned to 0, 9 ``ring_clk`` cycles
-after the edge that took the commit at the rated clocks. A reload (section 4.2)
-uses the same handshake with the unchanged committed set and also holds
-PENDING, and a commit and a reload in the same cycle make one request.
-Status crosses from
-``clk`` to the ring domain by a second four-phase handshake that
-repeats continuously, each time carrying a snapshot of the counters and
-last estimates.
+clears when the acknowledge has returned to 0, a fixed number of
+``ring_clk`` cycles after the edge that took the commit. A reload
+(section 4.2) uses the same handshake with the unchanged committed set
+and also holds PENDING, and a commit and a reload in the same cycle make
+one request. Status crosses from ``clk`` to the ring domain by a second
+four-phase handshake that repeats continuously, each time carrying a
+snapshot of the counters and last estimates.
+
+The time PENDING stays 1 depends on the ``clk`` period, because the
+``clk`` half of the handshake is rounded up to whole ``ring_clk``
+cycles. It is listed below for each grade and holds at every phase of
+``ring_clk``. The model computes it and the reload bounds of section
+4.2 for any period (``handshake_figures`` in ``model/zbsy_model.py``,
+printed by its option ``--figures``).
+
+===============================  ================  ================
+Figure                           1,062.5 MHz       1,200 MHz
+===============================  ================  ================
+``clk`` period                   0.941 ns          0.833 ns
+PENDING after the commit's edge  9 ``ring_clk``    8 ``ring_clk``
+===============================  ================  ================
 
 3.3 Register map
 ----------------
@@ -229,9 +246,7 @@ edge ``A + 2``, and the active set returns to its defaults (ENABLE 0).
 A burst being drained is abandoned and never resumed. After the reset
 the ``clk`` domain sets a reload request in its status, and the ring
 domain answers it with a commit of the unchanged committed set. Until
-that commit arrives, about 60 ``clk`` cycles after edge ``B + 2`` at the
-rated clocks, ENABLE is 0 and every ``slot_start`` is ignored. The
-commit testbench of the verification plan measured 44 to 57 cycles.
+that commit arrives, ENABLE is 0 and every ``slot_start`` is ignored.
 The through bus is not affected.
 
 The reload holds PENDING like a commit, in a window that software does
@@ -239,27 +254,32 @@ not see. The window opens at the ``ring_clk`` edge that captures a
 status snapshot carrying the reload request, and it closes when the
 acknowledge has returned to 0. Every snapshot loaded during the reset
 carries the request. The one loaded at edge ``B + 2`` opens the window
-2 to 3 ``ring_clk`` cycles later, and the window then lasts 9
-``ring_clk`` cycles at the rated clocks. A status handshake in flight
-when the reset begins can open it already just after edge ``A + 3``,
-inside the reset, and the request then waits for the end of the reset.
+2 to 3 ``ring_clk`` cycles later, and the window then lasts as long as
+a commit's PENDING (section 3.2). A status handshake in flight when the
+reset begins can open it already just after edge ``A + 3``, inside the
+reset, and the request then waits for the end of the reset.
 
-The bounds at the rated clocks are listed below, in ``clk`` cycles
-after edge ``B + 2``. They hold for a reset of at least 30 ns from edge
-``A + 2`` to edge ``B + 2``.
+The bounds of each grade are listed below, in ``clk`` cycles after edge
+``B + 2``, for every phase of ``ring_clk``. They hold for a reset of at
+least 30 ns from edge ``A + 2`` to edge ``B + 2``, and the model computes
+them (``handshake_figures``, section 3.2). The commit testbench of the
+verification plan, which runs at 1,062.5 MHz only, measured the reload's
+arrival at 44 to 57 cycles.
 
-===========================  ==================================
-Bound                        Time
-===========================  ==================================
-Earliest opening             just after edge ``A + 3``
-Latest opening               31.9
-Earliest closing             75.1
-Latest closing               127.5
-===========================  ==================================
+=============================  =====================  =====================
+Bound                          1,062.5 MHz            1,200 MHz
+=============================  =====================  =====================
+Earliest opening               just after ``A + 3``   just after ``A + 3``
+Latest opening                 31.9                   36.0
+Earliest closing               75.1                   82.0
+Latest closing                 127.5                  132.1
+Reload arrives, earliest       22.0                   22.0
+Reload arrives, latest         65.5                   71.0
+=============================  =====================  =====================
 
-A commit written while PENDING is certainly 1, from 31.9 to 75.1
-cycles after edge ``B + 2``, is refused (section 3.2). One written after
-the latest closing is taken, and one in between may be either.
+A commit written while PENDING is certainly 1, from the latest opening
+to the earliest closing, is refused (section 3.2). One written after the
+latest closing is taken, and one in between may be either.
 
 4.3 ``ring_clk`` reset alone
 ----------------------------

@@ -17,6 +17,20 @@ writes every output beat with the cycle in which it leaves. The case
 generator writes the stimulus and expected outputs of each case into
 ``tests/cases/``, and every file there is generated.
 
+The bench runs the same case files at both speed grades, with ``clk`` at
+0.941 ns and at 0.833 ns. The generator therefore runs the model at
+both periods and refuses a case in which a commit's outcome, a STATUS
+read, the start of a commit at its cycle field or a ``slot_start`` near
+the reload after a ``clk`` reset is open at either period, or in which
+the beats, register reads, counts or commit outcomes of the two differ.
+The files are written from the 0.941 ns run. All fourteen cases passed
+this check without a change to their stimulus. The smallest margin at
+0.833 ns is that of the STATUS read after the refused commit in the
+commits case, 12.0 ``clk`` cycles before the earliest clearing of
+PENDING (21.3 at 0.941 ns). A unit test of the model builds a STATUS
+read that is decided at 0.941 ns and open at 0.833 ns, and the
+generator refuses it.
+
 2. Case files
 =============
 
