@@ -241,6 +241,65 @@ foreach {pin root} $macro_pins {
 global_connect
 
 # --------------------------------------------------------------
+# Loop leaves
+# --------------------------------------------------------------
+
+# Each group of LOOP_LEAF_GROUPS (a register pattern) gets one leaf
+# buffer of its own, a sibling of the leaf that held most of its
+# registers, so that a loop launches and captures on one leaf net. Spread
+# over the builder's leaves, a loop's registers launched up to 50 ps after
+# their capture.
+proc share_loop_leaf {pattern index} {
+  set block [ord::get_db_block]
+  set pins {}
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    lappend pins $iterm
+    dict incr leaves [[$iterm getNet] getName]
+  }
+  if {[llength $pins] == 0} {
+    error "loop leaf: no register matches $pattern"
+  }
+  set most ""
+  dict for {net count} $leaves {
+    if {$most eq "" || $count > [dict get $leaves $most]} {
+      set most $net
+    }
+  }
+  set sibling [tree_driver [$block findNet $most]]
+  set parent [[input_pin $sibling] getNet]
+  set buffer [odb::dbInst_create $block [$sibling getMaster] loop_leaf_buf_$index]
+  set net [odb::dbNet_create $block loop_leaf_$index]
+  $net setSigType CLOCK
+  [input_pin $buffer] connect $parent
+  [output_pin $buffer] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  return [format "loop leaf %s: %d registers from %d leaves onto %s beside %s" $pattern \
+    [llength $pins] [dict size $leaves] [$buffer getName] [$sibling getName]]
+}
+
+set loop_leaves {}
+foreach pattern [expr {[info exists ::env(LOOP_LEAF_GROUPS)] ? $::env(LOOP_LEAF_GROUPS) : ""}] {
+  lappend loop_leaves [share_loop_leaf $pattern [llength $loop_leaves]]
+  puts "cts: [lindex $loop_leaves end]"
+}
+if {[llength $loop_leaves] > 0} {
+  global_connect
+}
+
+# --------------------------------------------------------------
 # Port budgets on the tree
 # --------------------------------------------------------------
 
@@ -331,6 +390,9 @@ estimate_parasitics -placement
 sta::redirect_file_begin $::env(PNR_DIR)/reports/3_cts.rpt
 puts "area           [area_figures]"
 puts "macro pins     $added on the flop tree, [dict size $feeds] feed buffers"
+foreach line $loop_leaves {
+  puts $line
+}
 puts [join $gates \n]
 puts ""
 puts "after the tree"

@@ -16,3 +16,10 @@ MODE_SDC_shift := constraints/zonda_bsy_shift.sdc
 # Bench clock, ns and ps
 PERIOD_NS      := 0.833
 PERIOD_PS      := 833
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+# Each accumulator loop on one leaf buffer of its own
+export LOOP_LEAF_GROUPS = u_drain.u_timing_acc.pos_q* u_drain.u_phase_acc.phase_q*

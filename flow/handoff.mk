@@ -180,15 +180,15 @@ views: $(filter-out %.spef,$(VIEW_FILES))
 	done; exit $$missing
 
 # --------------------------------------------------------------
-# Against the views of release 1.2
+# Against the views of release 1.3
 # --------------------------------------------------------------
 
-# Release 1.2 handed over the views of its ECO layout, which commit
-# b0888ed holds
-VIEWS_1_2_COMMIT := b0888ed
+# Footprint and pins must equal those of the 1.3 abstract, which
+# commit 8b44d0b holds; other differences are listed
+VIEWS_1_3_COMMIT := 8b44d0b
 
 .PHONY: lef-compare
 
 lef-compare: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
-	git show $(VIEWS_1_2_COMMIT):eco/views/$(DESIGN).lef > $(VIEWS_DIR)/$(DESIGN)_1_2.lef
-	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/$(DESIGN)_1_2.lef $< --names 1.2 1.3
+	git show $(VIEWS_1_3_COMMIT):views/$(DESIGN).lef > $(VIEWS_DIR)/$(DESIGN)_1_3.lef
+	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/$(DESIGN)_1_3.lef $< --names 1.3 "$(GRADE_TITLE)"

@@ -136,8 +136,12 @@ foreach {check scene limit} $checks {
     if {![dict exists $stats $class,tns]} {
       dict set stats $class,tns 0.0
       dict set stats $class,wns $path_slack
+      dict set stats $class,failing 0
     }
-    dict set stats $class,tns [expr {[dict get $stats $class,tns] + $path_slack}]
+    if {$path_slack < 0} {
+      dict incr stats $class,failing
+      dict set stats $class,tns [expr {[dict get $stats $class,tns] + $path_slack}]
+    }
     if {$path_slack < [dict get $stats $class,wns]} {
       dict set stats $class,wns $path_slack
     }
@@ -153,11 +157,11 @@ foreach {check scene limit} $checks {
     }
   }
   puts $out "== $check $scene: [llength $ends] ends at or below $limit ps"
-  puts $out [format "%-14s %7s %10s %12s" class ends worst tns]
+  puts $out [format "%-14s %7s %7s %10s %12s" class ends failing worst tns]
   foreach {name side pattern} [concat $::classes {other end *}] {
     if {[dict exists $stats $name,count]} {
-      puts $out [format "%-14s %7d %10.1f %12.1f" $name [dict get $stats $name,count] \
-        [dict get $stats $name,wns] [dict get $stats $name,tns]]
+      puts $out [format "%-14s %7d %7d %10.1f %12.1f" $name [dict get $stats $name,count] \
+        [dict get $stats $name,failing] [dict get $stats $name,wns] [dict get $stats $name,tns]]
     }
   }
 
@@ -203,19 +207,25 @@ foreach {check scene limit} $checks {
 # Loop clock delays
 # --------------------------------------------------------------
 
+# The launch and capture clock network delays of the worst path of each
+# loop, as report_checks prints them. They differ by the derates on the
+# shared part of the tree too, which the pessimism credit gives back, so
+# the skew is what remains.
 foreach {name pattern} {timing u_drain.u_timing_acc.pos_q* phase u_drain.u_phase_acc.phase_q*} {
   set registers [get_cells $pattern]
-  set ends [find_timing_paths -path_delay max -scenes slow -from $registers -to $registers \
-              -group_path_count 1]
-  foreach end $ends {
-    set points [get_property $end points]
-    set launch [get_property [lindex $points 0] arrival]
-    set capture_pin [get_pins -of_objects [get_property [get_property $end endpoint] instance] \
-                       -filter "is_register_clock"]
-    set capture [get_property $capture_pin arrival_max]
-    puts $out [format "loop %-6s slack %7.1f  launch clock %7.1f  capture clock %7.1f  start %s" $name \
-      [get_property $end slack] $launch $capture [get_full_name [get_property $end startpoint]]]
-  }
+  sta::redirect_string_begin
+  report_checks -path_delay max -scenes slow -from $registers -to $registers -digits 1
+  set text [sta::redirect_string_end]
+  set delays [regexp -all -inline {(-?[\d.]+)\s+-?[\d.]+\s+clock network delay} $text]
+  set credit 0.0
+  regexp {(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} $text -> credit
+  regexp {\n\s*(-?[\d.]+)\s+slack} $text -> loop_slack
+  regexp {Startpoint: (\S+)} $text -> loop_start
+  regexp {Endpoint: (\S+)} $text -> loop_end
+  set launch [lindex $delays 1]
+  set capture [lindex $delays 3]
+  puts $out [format "loop %-6s slack %7.1f  launch clock %7.1f  capture clock %7.1f  pessimism credit %5.1f  skew %5.1f  %s to %s" \
+    $name $loop_slack $launch $capture $credit [expr {$launch - $capture - $credit}] $loop_start $loop_end]
 }
 
 if {!$placed} {
