@@ -554,6 +554,9 @@ with sixteen chains: 0 to 14 in the ``clk`` domain and 15 in the
 placement and again after the tree, leaf cluster by leaf cluster, so
 that a shift link rarely crosses from one leaf buffer to another.
 
+The 1,200 MHz grade keeps this floorplan and tree, and hangs each
+accumulator loop on a leaf buffer of its own (section 13.3).
+
 Clock gates are ICG cells behind one wrapper with the test enable on
 ``scan_en`` and the synchronized reset ORed into the enable. Release
 1.2 has eight, one for each unit enable (correlator search and unique
@@ -891,3 +894,99 @@ logic libraries are loaded for this step alone and stay on the
 don't-use list of every repair. The analysis predicts at most 0.02 mW
 at TT, since the logic leaks only 0.085 mW there, and most of the 1.02
 mW at SS idle sits in cells with more than 100 ps of slack (0.75 mW).
+
+13. 1,200 MHz grade
+===================
+
+The 1,200 MHz grade is the 1.3 function closed with ``clk`` at 833 ps
+in the same outline, pins, SRAM sites, ports and REVISION. Both grades
+are built from one RTL. The grade's own limits set the figures below,
+and every other limit is that of the 1,062.5 MHz grade.
+
+=============================  =================  =================
+Figure                         1,062.5 MHz        1,200 MHz
+=============================  =================  =================
+``clk`` period                 941 ps             833 ps
+Samples in (``smp_*``)         420 ps             372 ps
+Through bus in and out         470 ps             416 ps
+Soft symbols out (``sym_*``)   375 ps             332 ps
+Other functional ports         470 ps             416 ps
+Throughput                     2.125 Gbaud        2.40 Gbaud
+SRAM power, each               5.0 mW             5.7 mW
+Logic power, sign-off run      20.0 mW            15.0 mW
+Logic, sustained, TT           30.0 mW            26.0 mW
+Logic, idle, TT                4.5 mW             4.5 mW
+=============================  =================  =================
+
+The port budgets keep the share of the period that those of the
+1,062.5 MHz grade take. The ring handshake's figures in clk cycles
+move with the period (interface specification, sections 3.2 and 4.2).
+
+13.1 Timing by path class
+-------------------------
+
+The implementation of 1.3 was timed at 833 ps before any change (run
+record "1,200 MHz Grade Timing Analysis"). The routed 1.3 layout misses
+setup at SS by up to 77.8 ps on 1,170 ends of every datapath class,
+because its threshold recovery left each path 30 ps at 941 ps. The 1.3
+flow run again with the grade's constraints meets setup at every stage,
+with 19.8 ps left at global route and 33.5 ps on the extracted layout
+before the recovery, at 15.6% SLVT.
+
+The means of the grade follow from that, class by class:
+
+==========================  ===========================  ======================
+Class                       Means                        Predicted slack at SS
+==========================  ===========================  ======================
+Correlator, peak search,    synthesis and repair at      from -77.8 to the
+estimator, arctangent       833 ps, SLVT within its      recovery's margin
+                            share
+Farrow taps, window offset  the same                     the same
+Derotators, drain           the same                     the same
+Accumulator loops           the same, one leaf buffer    skew under 5 ps,
+                            each (section 13.3)          one cycle
+SRAM reads, gate enables,   the same                     met before any
+ports                                                    repair
+==========================  ===========================  ======================
+
+No RTL change is made, since no class fails once the flow repairs at
+the grade's period. The loops stay one cycle with no exception.
+
+13.2 Floorplan
+--------------
+
+The grade keeps the floorplan of section 9: the outline, the 687 pins
+of release 1.0, the six SRAM sites and the through-bus bands. No SRAM
+read path comes near the clock (none within 30 ps at global route), so
+the SRAMs stay at their 1.3 sites. Regions for the loops, the Farrow
+taps or the correlator were not needed.
+
+13.3 Clock tree
+---------------
+
+The tree is that of section 9, built to the same skew target. In
+addition, each accumulator loop's registers hang on one leaf buffer of
+their own, a sibling of the leaf that held most of them, added after
+the tree is built (``LOOP_LEAF_GROUPS``). The target is a loop skew
+under 5 ps at SS once the reconvergence pessimism credit is counted.
+Spread over the builder's leaves, the timing loop launched its worst
+path 25.9 ps after its capture at 833 ps.
+
+13.4 Threshold mix
+------------------
+
+Synthesis maps to LVT and SLVT for the grade's period, and the repairs
+may use SLVT up to a quarter of the cells. The threshold recovery of
+section 12.4 is kept with its margin of 30 ps at SS, for the same
+reason: one ECO wire through a spare costs 10 to 15 ps there.
+
+13.5 Build
+----------
+
+``GRADE=1200`` on a make target selects the grade: its settings in
+``flow/grade_1200.mk``, its functional constraints in
+``constraints/zonda_bsy_1200_func.sdc`` (the shift mode's are shared),
+its sign-off configuration ``signoff/zonda_bsy_1200.toml`` with its
+design file ``design_1200.json``, its build folder ``build/1200`` and
+its views in ``views/1200``. Without ``GRADE`` every target builds the
+1,062.5 MHz grade of release 1.3 unchanged.
