@@ -19,6 +19,9 @@ ifeq ($(wildcard flow/grade_$(GRADE).mk),)
 endif
 include flow/grade_$(GRADE).mk
 
+# Files of the other grades carry the grade in their names
+GRADE_SUFFIX := $(if $(filter-out 1062,$(GRADE)),_$(GRADE))
+
 RTL_FILES  := $(shell $(PYTHON) scripts/design_files.py rtl)
 SIM_MODELS := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv
 

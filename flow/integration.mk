@@ -13,7 +13,7 @@
 DATASHEET_RUN   ?= RUN_ID
 DATASHEET_VIEWS ?= $(VIEWS_DIR)
 DATASHEET_CLOCK ?= $(CLOCK_DIR)
-DATASHEET_OUT   ?= doc/integration_tables.rst
+DATASHEET_OUT   ?= doc/integration_tables$(GRADE_SUFFIX).rst
 
 datasheet_libs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(DESIGN)_$(corner).lib $(1)/$(DESIGN)_shift_$(corner).lib)
 datasheet_sdcs = $(foreach mode,$(HANDOFF_MODES),$(1)/$(DESIGN)_$(mode).sdc)

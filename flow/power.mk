@@ -15,7 +15,7 @@ POWER_SPEF     ?= $(POWER_VIEWS)/$(DESIGN)_%.spef
 POWER_SIGNOFF  ?= $(BUILD)/signoff/$(GRADE_CONFIG)
 POWER_RUN_ID   ?= RUN_ID
 POWER_SECTION  ?= 12
-POWER_DOC      ?= doc/integration_power.rst
+POWER_DOC      ?= doc/integration_power$(GRADE_SUFFIX).rst
 
 # Run of the power figure recorded for the last whole sign-off, which
 # serves when the sign-off folder holds no report

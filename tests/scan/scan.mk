@@ -15,6 +15,9 @@ GATE_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 GATE_MODELS := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv
 GATE_TOOLS  := tests/scan/netlist.py tests/scan/gate_files.py tools/sim_gate.mk
 
+# The grade's clock period
+GATE_RUN_ARGS += +period_ns=$(PERIOD_NS)
+
 # Faults that the checks must catch
 SCAN_CUT    ?= 7 300
 THRU_BYPASS ?= 100
