@@ -8,8 +8,9 @@
 (<gate>_clone_N). The equivalence check pairs registers through their
 gates and gives no answer on the copies, so a copy of the netlist for
 the proof folds each one back: the copy's enable must come from the
-same net as its gate's, through buffers alone, its gated clock net is renamed to the gate's, and the copy
-is removed. A copy with another enable stops the fold."""
+same net as its gate's, through buffers and inverters of the same
+parity, its gated clock net is renamed to the gate's, and the copy is
+removed. A copy with another enable stops the fold."""
 
 import argparse
 import re
@@ -19,6 +20,7 @@ INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+)\s*\((.*?)\);\n", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[\w\[\]]+)\s*\)")
 CLONE = re.compile(r"^(.*)_clone_(\d+)$")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_[LRS]L?$")
+INVERTER = re.compile(r"^INVx\w*_ASAP7_75t_[LRS]L?$")
 
 
 def net_token(name):
@@ -40,17 +42,23 @@ def main():
     for match in INSTANCE.finditer(text):
         pins = {pin: net_token(net) for pin, net in PIN.findall(match.group(3))}
         if BUFFER.match(match.group(1)) and "A" in pins and "Y" in pins:
-            buffered[pins["Y"]] = pins["A"]
+            buffered[pins["Y"]] = (pins["A"], 0)
+        if INVERTER.match(match.group(1)) and "A" in pins and "Y" in pins:
+            buffered[pins["Y"]] = (pins["A"], 1)
         if match.group(1) == args.cell:
             gates[net_token(match.group(2))] = (pins, match.span())
 
-    # Repair may buffer an enable net apart for each copy
+    # Repair may buffer an enable net apart for each copy, or copy the
+    # inverter that drives it, so a net is traced to its first driver
+    # that is neither, with the parity of the inverters on the way
     def source(net):
         seen = set()
+        parity = 0
         while net in buffered and net not in seen:
             seen.add(net)
-            net = buffered[net]
-        return net
+            net, flip = buffered[net]
+            parity ^= flip
+        return net, parity
 
     clones = {name: CLONE.match(name).group(1) for name in gates if CLONE.match(name)}
     renames = {}
