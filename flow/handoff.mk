@@ -141,6 +141,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DB) $(wildcard constraints/*.sdc) flow/h
 	  HANDOFF_SDC=$(MODE_SDC_$*) HANDOFF_SPEF=$(VIEWS_DIR)/$(DESIGN)_SS.spef \
 	  $(PNR_RUN) -log $(VIEWS_DIR)/mode_$*.log flow/handoff_mode.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/mode_$*.log; rm -f $@; exit 1; }
+	@$(call view_header,$@)
 
 # Copy of the constraints without driving cells, for the timing models
 $(MODEL_SDC)/$(notdir $(MODE_SDC_func)): $(wildcard constraints/*.sdc) scripts/sdc_without_drivers.py
@@ -160,6 +161,10 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(MODEL_SDC)/$(notdir $(MODE_SDC_fun
 	@grep -h 'HANDOFF-OPEN' $(VIEWS_DIR)/corner_$*.log || true
 
 $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/$(DESIGN)_%.lib ;
+
+# Written beside each model, and read later by the clock and power
+# reports, so make must not remove them as intermediate files
+.PRECIOUS: $(VIEWS_DIR)/$(DESIGN)_%.spef
 
 # Shift-mode timing model on the functional model's parasitics, also
 # one corner a session

@@ -100,6 +100,14 @@ built     = "build/1200/views/zonda_bsy.lef"
 committed = "views/1200/zonda_bsy_*.lib"
 built     = "build/1200/views/zonda_bsy_*.lib"
 
+[[rebuilt]]
+committed = "views/1200/zonda_bsy.v"
+built     = "build/1200/views/zonda_bsy.v"
+
+[[rebuilt]]
+committed = "views/1200/zonda_bsy_*.sdc"
+built     = "build/1200/views/zonda_bsy_*.sdc"
+
 # --------------------------------------------------------------
 # Goals
 # --------------------------------------------------------------
