@@ -1245,3 +1245,34 @@ The check does not cover the following:
   compared.
 * Stimulus outside the locked bench's runs. Equal records show that the
   designs agree on these runs, not on every input sequence.
+
+13. The 1,200 MHz grade
+=======================
+
+The 1,200 MHz grade is the same RTL with ``clk`` at 833 ps, so every
+function check of the 1,062.5 MHz grade is repeated at the grade's
+period. Sign-off passes the period of the grade's design file
+(``design_1200.json``) to every bench run, which keeps the run names
+that the sixteen clock-gate faults name. The checks that run at 833 ps
+are listed below.
+
+==============================  ==============================================
+Check                           Where
+==============================  ==============================================
+Twelve locked runs and the two  sign-off bench, gatesim, coverage and mutants
+saturation runs                 of ``signoff/zonda_bsy_1200.toml``
+Sixteen clock-gate faults       sign-off faults check of the same
+Cases decided at both periods   the case generator (section 1), model tests
+Through bus in two cycles       ``make gate-thru GRADE=1200`` on the routed
+                                netlist, with ``+period_ns=0.833``
+Scan shift through each chain   ``make scan-shift GRADE=1200``
+Routed netlist against the RTL  ``make equivalence-route GRADE=1200``
+Ports against the 1.2 function  ``make compare-1-2 GRADE=1200``
+Lock, design and bench in CI    ``make signoff-function GRADE=1200``
+==============================  ==============================================
+
+The cases are the same files for both grades. The generator writes them
+from the 0.941 ns run and refuses a case whose outcome differs or is
+open at 0.833 ns, so the expected outputs hold at both periods. The
+commit timing bench (``make unit-commit``) runs at 0.941 ns alone, and
+its figures at 0.833 ns come from the model only.

@@ -18,6 +18,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gating_share import read_liberty, read_netlist  # noqa: E402
 
 CASES = ("sustained", "idle")
+# clk takes the period of the window file, the grade's
 CLOCK_PORTS = {"clk": 0.941e-9, "ring_clk": 10e-9}
 VT_CLASSES = (("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT"))
 SLACK_BINS = ((25, "< 25"), (50, "25-50"), (100, "50-100"), (200, "100-200"), (None, "> 200"))
@@ -345,6 +346,7 @@ def main():
     totals = {case: json.loads((reports / f"{case}_TT.json").read_text()) for case in CASES}
     window = Path(args.window).read_text().split()
     period = float(window[0]) * 1e-9
+    CLOCK_PORTS["clk"] = period
     out = []
 
     def cell_power(case, name, part="total"):
