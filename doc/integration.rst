@@ -158,7 +158,8 @@ released at any time, and are synchronized inside the block by two
 stages in their own domain. A reset of one domain leaves the other
 running. The sequence is listed below, with ``A`` the first rising edge
 of the domain's clock that samples the pin low and ``B`` the first that
-samples it high again (interface specification, section 4).
+samples it high again (interface specification, section 4, which
+gives the reload's bounds for both grades).
 
 ==========================================  ==================================
 Event                                       Cycle of the domain's clock
@@ -167,9 +168,9 @@ Registers take their reset values           edge ``A + 2``
 Outputs at reset values                     after edge ``A + 2``
 Reset in effect                             edges ``A + 2`` to ``B + 1``
 First transfer accepted                     edge ``B + 2``
-``clk`` domain enabled again after its      about 60 cycles after ``B + 2``
-own reset, by the reload of the committed
-set
+``clk`` domain enabled again after its      22.0 to 65.5 cycles after ``B + 2``
+own reset, by the reload of the committed   (22.0 to 71.0 in the 1,200 MHz
+set                                         grade)
 ==========================================  ==================================
 
 A transfer at edges ``A`` and ``A + 1`` may be accepted, but its effect
@@ -325,3 +326,41 @@ against eight on 1.1's. Every point of the standard-cell area lies
 within 19.5 um of a group. The threshold recovery of release 1.3 keeps
 30 ps of setup at SS on every path, room for one ECO wire of up to 40
 um through a spare.
+
+15. The 1,200 MHz grade
+=======================
+
+The 1,200 MHz grade is the same block closed with ``clk`` at 833 ps. Its
+outline, pins, pin shapes, ports, function, REVISION, supply stripes,
+scan chains, reset sequence and ECO provision are those of the
+1,062.5 MHz grade, and its LEF equals release 1.3's
+(``make lef-compare GRADE=1200``). Its own views stand in
+``views/1200/``: the timing models at 833 ps in both modes and at each
+corner, the netlist and the constraints as read on its layout. Its
+parasitics are written by ``make views GRADE=1200``. The ring handshake
+moves with the period (interface specification, sections 3.2 and 4.2):
+PENDING clears 8 ``ring_clk`` cycles after a commit's edge, not 9.
+
+The chip drives ``clk`` at 1.2 GHz, with the same driver and neighbor
+rules as in section 13. Two abutted instances of the grade were timed
+from its views (``make two-instances GRADE=1200``), with the skew of
+the grade's clock table. Its clock pins and port timing are listed below,
+and its power in the subsections that follow.
+
+.. include:: integration_tables_1200.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+.. include:: integration_tables_1200.rst
+   :start-after: .. begin inputs
+   :end-before: .. end inputs
+
+.. include:: integration_tables_1200.rst
+   :start-after: .. begin outputs
+   :end-before: .. end outputs
+
+.. include:: integration_tables_1200.rst
+   :start-after: .. begin abutment
+   :end-before: .. end abutment
+
+.. include:: integration_power_1200.rst

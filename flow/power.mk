@@ -143,7 +143,7 @@ $(POWER_DOC): power-reports $(POWER_DIR)/gating.tsv $(POWER_DIR)/window.txt \
 	  --layout $(POWER_DEF) --parasitics $(POWER_SPEF) --reports $(REPORT_DIR) --gating $(POWER_DIR)/gating.tsv --gates $(POWER_DIR)/gates.tsv \
 	  --window $(POWER_DIR)/window.txt \
 	  --idle-ns $(POWER_IDLE_NS) --limits signoff/$(GRADE_CONFIG).limits.toml --macro $(MACRO_MASTER) \
-	  --signoff $(POWER_SIGNOFF)/report.json --record runs/signoff.csv --record-run $(POWER_RECORD_RUN) \
+	  --signoff $(POWER_SIGNOFF)/report.json --record runs/signoff.csv --record-run $(POWER_RECORD_RUN) --record-config $(GRADE_CONFIG) \
 	  $(foreach corner,$(POWER_CORNERS),--corner $(corner)=$(firstword $(call power_libs,$(corner)))) \
 	  --out $@
 

@@ -85,3 +85,48 @@ the adders anew. Both loops launch about 45 ps later than they capture
 (305 and 309 ps against 262 and 259 ps of clock delay), as in run 26
 (261 against 218 ps). The recovery's margin keeps both loops in one
 cycle.
+
+3. The 1,200 MHz grade
+======================
+
+``make loop-report GRADE=1200`` times both loops on the grade's final
+layout at 833 ps, with the parasitics of its whole sign-off run 39 and
+the same uncertainty and derates. Each loop hangs on one leaf buffer of
+its own (specification, section 13.3), so launch and capture share the
+whole tree path, and the pessimism credit returns the derate on it. The
+worst paths are listed below, with the skew that remains after the
+credit.
+
+============================  =========  ============  ==========  ======  =======  ======  ====
+Loop                          Registers  Arrival (ps)  Slack (ps)  Launch  Capture  Credit  Skew
+============================  =========  ============  ==========  ======  =======  ======  ====
+Timing accumulator (pos_q)    35         1,015.8       +41.5       268.4   224.3    43.2    0.9
+Phase accumulator (phase_q)   24         957.0         +80.6       263.2   219.7    43.5    0.0
+============================  =========  ============  ==========  ======  =======  ======  ====
+
+In run 34 of the 1,062.5 MHz grade the same figures were 304.7 and
+261.9 ps with a credit of 18.9 ps for the timing loop, 23.9 ps of skew,
+and 308.9 and 259.1 ps with 18.9 ps for the phase loop, 30.9 ps of
+skew. The timing loop runs from bit 1 to bit 34 through the carry chain:
+
+.. code-block:: text
+
+   Startpoint: u_drain.u_timing_acc.pos_q[1]$_DFF_P_
+   Endpoint: u_drain.u_timing_acc.pos_q[34]$_DFF_P_
+                         268.4  268.4   clock network delay (propagated)
+        71.7  340.1 v u_drain.u_timing_acc.pos_q[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        42.3  382.3 v rebuffer4701/Y (BUFx2_ASAP7_75t_L)
+        38.9  467.6 ^ _062127_/CON (FAx1_ASAP7_75t_L)
+        84.3  689.9 v _062191_/Y (OA331x1_ASAP7_75t_R)
+        52.2 1015.8 v _062268_/Y (AO32x1_ASAP7_75t_R)
+                               1015.8   data arrival time
+                         224.3 1057.3   clock network delay (propagated)
+                         -28.0 1029.3   clock uncertainty
+                          43.2 1072.5   clock reconvergence pessimism
+                         -15.1 1057.3   library setup time
+                                 41.5   slack (MET)
+
+Some of the cells between the lines shown are left out. Neither loop
+carries a timing exception. The threshold recovery moved loop cells
+with more than 30 ps of slack to RVT, so the loop slack follows its
+margin rather than the tree.

@@ -51,6 +51,9 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 34    5ddc341    sign-off     +30.3     0         +9.2    0         0      12,524      ``release_1_3.rst``
 35    229f407    release      n/a       n/a       n/a     0         n/a    12,524      ``release_1_3.rst``
 36    8b44d0b    release      +30.3     0         +9.2    0         0      12,524      ``signoff_release_1_3.rst``
+37    c5b1533    routing      +30.1     0         +8.8    0         0      12,606      ``speed_1200.rst``
+38    0c548c6    routing      +30.0     0         +8.4    0         0      12,612      ``release_1_4.rst``
+39    5216b25    sign-off     +30.1     0         +8.4    0         0      12,612      ``release_1_4.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -110,4 +113,9 @@ power runs. Run 36 is the release of 1.3: ``make signoff`` with the
 release bars in one call from a clean checkout of commit 8b44d0b (tag
 v1.3), which rebuilt the layout of run 33 exactly and passed. The area
 of runs 31 and 32 was not kept, since their build folders were reused. The DRC
-count of the routing and ECO runs is the router's own.
+count of the routing and ECO runs is the router's own. Runs 37 to 39
+build the 1,200 MHz grade, timed at 833 ps (``GRADE=1200``): run 37 is
+the 1.3 flow with the grade's constraints, the analysis layout of
+``speed_1200.rst``, run 38 adds a leaf buffer of its own for each
+accumulator loop, and run 39 is the grade's whole sign-off run on run
+38's layout with ``--record``, which passed.

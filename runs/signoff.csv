@@ -14,3 +14,18 @@ zonda_bsy,setup_slack_ns,0.030337
 zonda_bsy,synth_cells,47145
 zonda_bsy,timed_endpoints,41924
 zonda_bsy,wire_length_um,397791
+zonda_bsy_1200,bench_gbaud,2.401
+zonda_bsy_1200,cell_area_um2,8290.71
+zonda_bsy_1200,core_area_um2,22696.3
+zonda_bsy_1200,die_area_um2,23390.5
+zonda_bsy_1200,excepted_endpoints,1052
+zonda_bsy_1200,exceptions,18
+zonda_bsy_1200,hold_slack_ns,0.00841
+zonda_bsy_1200,logic_power_mw,13.8574
+zonda_bsy_1200,max_delays_ns,10.833
+zonda_bsy_1200,period_ns,0.833
+zonda_bsy_1200,power_mw,68.2544
+zonda_bsy_1200,setup_slack_ns,0.030065
+zonda_bsy_1200,synth_cells,47862
+zonda_bsy_1200,timed_endpoints,41924
+zonda_bsy_1200,wire_length_um,392366

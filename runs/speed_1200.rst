@@ -179,18 +179,59 @@ those of release 1.3. The plan (specification, section 13) keeps the
 1.3 flow with the grade's constraints and adds the loop leaves, with
 these predictions:
 
-==============  =======================================  =============  ==========
-Class           Means                                    Predicted      Measured
-==============  =======================================  =============  ==========
-Every class     synthesis and repair at 833 ps, SLVT     -77.8 to over  see below
-                within its share                         +30 ps
-Loops           one leaf buffer each                     skew 25.9 and  0.9 and
-                                                         8.0 to under   0.0 ps
-                                                         5 ps           (run 38)
-Recovery        margin of 30 ps kept                     +30 ps at SS   see below
-==============  =======================================  =============  ==========
+==============  =======================================  =================
+Class           Means                                    Predicted
+==============  =======================================  =================
+Every class     synthesis and repair at 833 ps, SLVT     from -77.8 ps to
+                within its share                         over +30 ps
+Loops           one leaf buffer each                     skew 25.9 and 8.0
+                                                         ps to under 5 ps
+Recovery        margin of 30 ps kept                     +30 ps at SS
+==============  =======================================  =================
 
 Regions for the loops and for the Farrow taps with their window-offset
 fan-out, and the correlator near the ingest, were not tried: no class
 of run 37 came within 19 ps of failing at global route, and the SLVT
 share after the recovery was 9.2%, well within the limit.
+
+6. Measured
+===========
+
+The grade's layout (run 38, commit 0c548c6) was timed by class on the
+slow-corner parasitics of its whole sign-off run 39, with ends listed
+down to +40 ps. No end fails. The worst slack of each class is listed
+below against the 1.3 layout at 833 ps (section 2).
+
+==============  ===============  ===============  ======
+Class           1.3 layout (ps)  Run 39 (ps)      Gain
+==============  ===============  ===============  ======
+Correlator      -77.8            +31.5            109.3
+Derotators      -77.5            +30.3            107.8
+Timing loop     -77.4            +41.5            118.9
+Ingest          -77.3            +34.6            111.9
+Estimator       -77.2            +31.2            108.4
+Drain, other    -77.2            +31.8            109.0
+Window offset   -77.1            +39.6            116.7
+Farrow taps     -74.5            +30.0            104.5
+Peak search     -74.2            +30.5            104.7
+Arctangent      -69.9            +31.9            101.8
+Phase loop      -60.0            +80.6            140.6
+Configuration   -16.6            over +40         over 56
+==============  ===============  ===============  ======
+
+The loop figures are those of the loop report of run 39
+(``runs/accumulators.rst``). Every class ends near the recovery's
+margin of 30 ps, as predicted, since the recovery slows the cells of
+any path that keeps more. Sign-off gave +30.1 ps of setup at SS and
++8.4 ps of hold at FF over both modes. The recovery left 7.6% of the
+cells at SLVT (3,989 of 52,417), against 15.6% before it, and the loop
+skew fell to 0.9 and 0.0 ps.
+
+7. Tried and not kept
+=====================
+
+Nothing was tried and dropped in the grade's layout: the flow of run 37
+with the loop leaves of run 38 is the grade's flow. The analysis of
+sections 2 to 4 was run on commit c5b1533, before the loop leaves came
+in, and this record was committed after them (commit a751fc6 follows
+0c548c6).

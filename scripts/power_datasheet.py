@@ -149,7 +149,7 @@ def read_signoff_split(report, srams):
     return logic * 1e3, liberty * 1e3
 
 
-def read_signoff(report, record, layout):
+def read_signoff(report, record, layout, config):
     """Sign-off's power figures, where they come from, and whether its
     run read the same layout."""
     if report and Path(report).is_file():
@@ -160,7 +160,7 @@ def read_signoff(report, record, layout):
             return figures, "report", digest in data.get("inputs", {}).values()
     with open(record) as table:
         for row in csv.DictReader(table):
-            if row["figure"] == "power_mw":
+            if row["name"] == config and row["figure"] == "power_mw":
                 return {"power_mw": float(row["value"])}, "record", False
     sys.exit(f"power_datasheet: no sign-off power in {report} or {record}")
 
@@ -225,6 +225,7 @@ def main():
     parser.add_argument("--signoff", help="report of a sign-off run, if there is one")
     parser.add_argument("--record", required=True, help="recorded sign-off figures")
     parser.add_argument("--record-run", required=True, help="run of the recorded figures")
+    parser.add_argument("--record-config", default="zonda_bsy", help="configuration of the recorded figures")
     parser.add_argument("--corner", action="append", required=True, help="NAME=Liberty of that corner")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -352,7 +353,7 @@ def main():
     # Sign-off
     # ----------------------------------------------------------
 
-    figures, source, same = read_signoff(args.signoff, args.record, args.layout)
+    figures, source, same = read_signoff(args.signoff, args.record, args.layout, args.record_config)
     signoff_mw = figures["power_mw"]
     named = {("report", True): run, ("report", False): "its last run, on another layout",
              ("record", False): f"run {args.record_run}"}[(source, same)]
