@@ -37,7 +37,9 @@ Release 1.3 hands over the views of its own layout in ``views/``. Its
 LEF has the outline and every pin of release 1.2, with the same
 shapes, and its obstructions add the RVT implant layers (RVTN, RVTP),
 since the layout holds RVT cells (``make lef-compare``). The Liberty
-views were written again for each corner and mode.
+views were written again for each corner and mode. Release 1.4 hands
+over these views unchanged for the 1,062.5 MHz grade, and those of the
+1,200 MHz grade in ``views/1200/`` (section 15).
 
 .. include:: integration_tables.rst
    :start-after: .. begin outline

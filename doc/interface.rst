@@ -43,7 +43,10 @@ scan_out               16     out  north            shift mode, 4 ns
 
 The budgets and the ``clk`` period above are those of the 1,062.5 MHz
 grade. The 1,200 MHz grade is the same design with a ``clk`` period of
-0.833 ns, and ``ring_clk`` stays at 10 ns in both.
+0.833 ns, and ``ring_clk`` stays at 10 ns in both. Its port budgets keep
+the same share of the period: 372 ps on ``smp_*``, 416 ps on the
+through bus in and out and on the other ``clk`` ports, and 332 ps on
+``sym_*`` (specification, section 13).
 
 Sample ``k`` of a ``smp_tdata`` word (``k = 0`` oldest) holds I in bits
 ``16k + 7`` to ``16k`` and Q in bits ``16k + 15`` to ``16k + 8``, two's

@@ -68,10 +68,14 @@ it, as two altered netlists showed. The second call passed:
   0x13;
 - the gating report passes for all 50 gates, the worst enable at
   +86.1 ps setup at SS and +84.8 ps hold at FF;
+- two abutted instances timed from the grade's views at 833 ps keep
+  +330.8 ps of through-bus setup at SS and +82.5 ps of hold at FF with
+  no neighbor skew, and the check passes over the skew window of the
+  grade's notes (82 ps late to 330 ps early);
 - the layout check and its faults, the views, the pins against
-  release 1.0 (687 of 687), the two-instance check and its fault, the
-  CORDIC mask mutant proof and the port comparison with the 1.2
-  function (fifteen runs at 833 ps, no difference) pass.
+  release 1.0 (687 of 687), the two-instance fault, the CORDIC mask
+  mutant proof and the port comparison with the 1.2 function (fifteen
+  runs at 833 ps, no difference) pass.
 
 The hold cells by class (``make hold-report``) and the register skew
 (``make clock-report``) against release 1.3's are listed below.
