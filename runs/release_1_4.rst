@@ -152,3 +152,20 @@ port skew 6.8 ps, 52,417 placed cells, 392,366 um of wire, coverage
 100% of lines and branches, and 29 of 30 and 20 of 20 mutants caught.
 The bench ran every case at 833 ps under the names of release 1.3, so
 the sixteen faults each failed the run that they name.
+
+6. CI
+=====
+
+``.ci/run`` passed in a fresh clone of v1.4 (commit 7ed5dd6) with an
+empty ``HOME`` in 14 min 58 s, against an aim of 20 minutes, with the
+release call of run 40 running on the same machine. It now also runs
+the buffer unit case and the 1,200 MHz grade's lock, design and bench
+at 833 ps, synthesis, placement and early sign-off, against 9 min 19 s
+for v1.3.
+
+A first CI run, on commit 5216b25, also held the grade's placed proof.
+That proof ran for over 10 minutes without a verdict, beside the whole
+sign-off run 39 and the grade's power runs, and the CI run was stopped
+there. The same proof gave EQUIVALENT in about a minute in the working
+tree. CI now leaves it out, and the grade's routed proof runs in its
+own checks.

@@ -54,6 +54,8 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 37    c5b1533    routing      +30.1     0         +8.8    0         0      12,606      ``speed_1200.rst``
 38    0c548c6    routing      +30.0     0         +8.4    0         0      12,612      ``release_1_4.rst``
 39    5216b25    sign-off     +30.1     0         +8.4    0         0      12,612      ``release_1_4.rst``
+40    7ed5dd6    release      +30.1     0         +8.4    0         0      12,612      ``signoff_release_1_4.rst``
+41    7ed5dd6    release      +30.3     0         +9.2    0         0      12,524      ``signoff_release_1_4.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -118,4 +120,9 @@ build the 1,200 MHz grade, timed at 833 ps (``GRADE=1200``): run 37 is
 the 1.3 flow with the grade's constraints, the analysis layout of
 ``speed_1200.rst``, run 38 adds a leaf buffer of its own for each
 accumulator loop, and run 39 is the grade's whole sign-off run on run
-38's layout with ``--record``, which passed.
+38's layout with ``--record``, which passed. Runs 40 and 41 are the
+release of 1.4, one after the other in one clean checkout of commit
+7ed5dd6 (tag v1.4): run 40 is ``make signoff GRADE=1200`` with the
+release bars, which rebuilt the layout of run 38 exactly and passed,
+and run 41 ``make signoff`` with the release bars, which rebuilt the
+layout of run 33 exactly and passed.
