@@ -990,3 +990,167 @@ its sign-off configuration ``signoff/zonda_bsy_1200.toml`` with its
 design file ``design_1200.json``, its build folder ``build/1200`` and
 its views in ``views/1200``. Without ``GRADE`` every target builds the
 1,062.5 MHz grade of release 1.3 unchanged.
+
+14. 256x128 derivative
+======================
+
+The derivative holds each sample buffer in one fakeram_256x128 in
+place of the two fakeram_256x64 banks, for chips whose memory test and
+repair plan carries 256x128 instances. It keeps the outline, the 687
+pins, the ports, the clocks, the modes, the function and REVISION
+(0x13) of the 1,062.5 MHz block, and every output equals that of the
+1,062.5 MHz block at every ``clk`` and ``ring_clk`` edge. Only the
+sample buffer differs. It keeps the buffer interfaces of section 10,
+so the ingest, the read sequencer and the window of section 6.2 are
+those of 1.3. A chip library holds one of the two blocks, since both
+are the cell ``zonda_bsy``.
+
+The fakeram_256x128 is 16.72 x 84 um, the footprint of a stacked pair
+of 256x64, with its 267 pins on one edge: the read data on the lower
+36.6 um, the write data above it, and the address, enables and clock
+at the far end. It has no write mask. With ``ce_in`` high it reads the
+addressed word and, with ``we_in`` high as well, writes all 128 bits.
+Its Liberty view has the access and setup figures of the 256x64.
+
+14.1 Word layout and fill
+-------------------------
+
+Word ``w`` of a slot is stored in pair ``w div 2``, the even word in
+bits 63:0 and the odd word in bits 127:64. Every word is written in
+the cycle in which 1.3 writes it (section 10), one write per accepted
+word:
+
+==========  =================================================  ==============
+Word        Written into pair ``w div 2``                      Held word
+==========  =================================================  ==============
+Even ``w``  word ``w`` in both halves                          loads ``w``
+Odd ``w``   the held word (``w - 1``) and word ``w``           kept
+==========  =================================================  ==============
+
+The even word is held until its odd partner arrives, which then writes
+the pair whole. The even word is also written at once, because the
+SRAM has no write mask and the buffer does not see where a fill ends.
+A fill of an odd number of words therefore writes its last word
+``NW - 1`` in its own cycle, into both halves of pair ``(NW - 1) div 2``.
+The odd half of that pair then holds a copy of word ``NW - 1``, which
+is never read, since word ``NW`` is the after-edge word. This holds
+for ``NW = 1`` (pair 0 holds word 0 twice) and for a fill ended by
+``slot_start`` after any word, since nothing is written when a fill
+ends. Pairs above the last written pair keep older contents and are
+never read. The price is one extra write for each even word.
+
+14.2 Reads and the pair window
+------------------------------
+
+The read sequencer asks for words ``wb + 1`` and ``wb + 2`` in each
+position cycle and for words ``wb0`` and ``wb0 + 1`` in the priming
+read, each as an even or odd word with its pair address, and asks for
+no word outside 0 to ``NW - 1`` (section 6.2). The buffer answers from
+its pair window. The window holds the newest pair read and the odd
+word of the pair read before it, with the pair address of each as a
+tag. A write or a ``clk`` reset clears both tags.
+
+A read takes the pair of the requested words that is not in the window.
+If both requested words miss and lie in two pairs, the buffer reads the
+lower pair. With ``P = wb div 2`` (floor, so ``P = -1`` for ``wb = -1``),
+the reads are those below.
+
+==================  ===========================  ===================================
+Request             Words asked for              Pair read
+==================  ===========================  ===================================
+Priming, ``wb0``    ``wb0``, ``wb0 + 1``         ``P0 = wb0 div 2``
+even
+Priming, ``wb0``    ``wb0`` (odd, pair ``P0``),  ``P0``, which holds ``wb0``
+odd                 ``wb0 + 1`` (pair ``P0+1``)
+Position, ``wb``    ``wb + 1``, ``wb + 2``,      ``P + 1``, or none if it is the
+odd                 both in pair ``P + 1``       newest pair
+Position, ``wb``    odd word of ``P``, even      ``P + 1``, or none if it is the
+even                word of ``P + 1``            newest pair
+==================  ===========================  ===================================
+
+The window keeps only word ``wb0`` of the priming read (section 6.2),
+so the lower pair is the one needed. For example, with ``wb0 = 5`` the
+priming read takes pair 2, and the first position reads pair 3 for
+words 6 and 7. Words outside the SRAM are not asked for, so with
+``wb0 = -1`` (a negative first tap) the priming read asks for word 0
+alone and takes pair 0.
+
+Because ``wb`` advances by at most two words a cycle, ``P`` advances by
+at most one pair, so one read a cycle is enough. When ``wb`` is even,
+pair ``P`` is the newest pair as the request arrives: the previous
+position was ``wb - 2`` (which read ``P``), ``wb - 1`` (which needed
+only ``P``), or the priming read of ``wb0 = wb`` (which read ``P``).
+After the read of ``P + 1``, the odd word of ``P`` stands in the older
+slot. A repeated position (``wb`` unchanged) reads nothing, and the
+window does not shift. The even word of an older pair is never asked
+for again, since positions only advance, so the window does not keep
+it.
+
+The read path keeps the stages of 1.3: the sequencer's request
+register, the buffer's address register (the read cycle), the SRAM
+access and the pair window in place of the capture register. A word
+asked for in cycle ``t`` is on the buffer's output from cycle
+``t + 3`` until the buffer's next request is answered, as in section
+10. The taps of every position therefore stand in the window in the
+same cycle as in 1.3, and ``E = 48``, ``R = 6`` and ``G = 14`` hold.
+The odd output selects the newest pair's odd word or the older odd
+word by a select that follows the request through three registers.
+
+14.3 Access schedule
+--------------------
+
+A cycle below is the cycle in which an address stands in the address
+register beside the SRAM pins (section 3). A word accepted in cycle
+``a`` is written in cycle ``a + 2``. Each buffer makes at most one
+access a cycle in every state:
+
+================================  ==============================================
+State or boundary                 Accesses of the buffer's SRAM
+================================  ==============================================
+Filling                           One write in cycle ``a_w + 2`` for each word
+                                  ``w``, and none at the after-edge word ``a_e``
+Waiting                           None
+Priming read                      One read at ``max(t_last + E, a_e + 4)``,
+                                  at least three cycles after the fill's last
+                                  write
+Position cycles ``t0`` to         At most one read each
+``t0 + B - 1``
+Drain queued behind another       The priming read of the next drain shares its
+                                  cycle with the previous drain's last read, in
+                                  another buffer
+Fill opening after a drain's      A ``slot_start`` accepted at ``t0 + B`` writes
+last read                         word 0 in cycle ``t0 + B + 2``
+``clk`` reset during a fill or    The chip enable is 0 from the cycle after the
+a drain                           reset acts, and no access follows until a new
+                                  fill opens. The tags are cleared, the held
+                                  word is rewritten by the next fill's word 0
+================================  ==============================================
+
+A write and a read of one buffer never meet in one cycle, which the
+buffer asserts. Write wins over read in its address register, as in
+1.3.
+
+14.4 Clock gates
+----------------
+
+Every register of the buffer except the three-bit odd-word select is
+behind a gate of the wrapper of section 12.1. The gates are listed
+below for each buffer.
+
+============================  ====  ===========================================
+Gate (instance)               Regs  Enable
+============================  ====  ===========================================
+``u_buffer.u_wr_gate``        64    a write (odd half of the write data)
+``u_buffer.u_held_gate``      64    a write of an even word (the held word)
+``u_buffer.u_request_gate``   29    a write or read request, or a chip enable
+                                    or read flag still 1 (address, enables,
+                                    read flag, tags)
+``u_buffer.u_read_gate``      192   the read flag (newest pair and older odd
+                                    word)
+============================  ====  ===========================================
+
+The pair window shifts only when a read is captured, which is exactly
+when its gate opens. The SRAM's ``ce_in`` is low in every cycle
+without an access. The sign-off model of the SRAM charges the same
+energy on every clock edge whatever its enables, so the macro power is
+that of three macros clocked in every cycle.
