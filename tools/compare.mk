@@ -1,6 +1,6 @@
 # ==============================================================
 # compare.mk
-# Port records of release 1.3 against the 1.2 function
+# Port records against the 1.2 and 1.3 functions
 # ==============================================================
 
 COMPARE_DIR      := $(BUILD)/compare
@@ -13,7 +13,7 @@ COMPARE_RUNS      = $(BENCH_RUNS) +case=saturate_miss +case=saturate_det
 COMPARE_IDLE      = +ring=$(POWER_CASE)/ring.hex +period_ns=$(PERIOD_NS) \
                     +idle_from_ns=$(word 1,$(POWER_IDLE_NS)) +idle_to_ns=$(word 2,$(POWER_IDLE_NS))
 
-.PHONY: compare-1-2 compare-1-2-fault
+.PHONY: compare-1-2 compare-1-2-fault compare-1-3 compare-1-3-fault
 
 # --------------------------------------------------------------
 # Sources
@@ -40,15 +40,21 @@ endef
 # Arguments: design folder name, its RTL folder, bench runs. Every run
 # and the idle run write a log and a port record, four runs at a time.
 define compare_side
+	$(call compare_side_files,$(1),$(patsubst rtl/%,$(2)/%,$(BENCH_SRC)),$(patsubst rtl/%,$(2)/%,$(RTL_FILES)) $(SIM_MODELS),$(3))
+endef
+
+# Arguments: design folder name, bench sources, design sources with
+# their models, bench runs
+define compare_side_files
 	@mkdir -p $(COMPARE_DIR)/$(1)/runs
 	$(COMPARE_VERILATE) --top-module $(BENCH_TOP) -Mdir $(COMPARE_DIR)/$(1)/bench \
-	  $(patsubst rtl/%,$(2)/%,$(BENCH_SRC)) $(COMPARE_RECORD) > $(COMPARE_DIR)/$(1)/bench.log 2>&1 \
+	  $(2) $(COMPARE_RECORD) > $(COMPARE_DIR)/$(1)/bench.log 2>&1 \
 	  || { tail -20 $(COMPARE_DIR)/$(1)/bench.log; exit 1; }
 	$(COMPARE_VERILATE) --top-module zbsy_idle_tb -Mdir $(COMPARE_DIR)/$(1)/idle \
-	  $(patsubst rtl/%,$(2)/%,$(RTL_FILES)) $(SIM_MODELS) tb/zbsy_idle_tb.sv $(COMPARE_RECORD) \
+	  $(3) tb/zbsy_idle_tb.sv $(COMPARE_RECORD) \
 	  > $(COMPARE_DIR)/$(1)/idle.log 2>&1 || { tail -20 $(COMPARE_DIR)/$(1)/idle.log; exit 1; }
 	@rm -f $(COMPARE_DIR)/$(1)/runs/*
-	@{ for run in $(3); do \
+	@{ for run in $(4); do \
 	     name=$${run#+case=}; echo "$${name//[=,+]/_} $(COMPARE_DIR)/$(1)/bench/V$(BENCH_TOP) $${run//,/ } +period_ns=$(PERIOD_NS)"; \
 	   done; \
 	   echo "idle $(COMPARE_DIR)/$(1)/idle/Vzbsy_idle_tb $(COMPARE_IDLE)"; } \
@@ -102,3 +108,34 @@ compare-1-2-fault: $(COMPARE_RECORD) $(COMPARE_SCRIPT) $(COMPARE_FAULT)
 	$(call compare_side,fault,$(COMPARE_DIR)/fault/rtl,+case=workload)
 	@$(PYTHON) $(COMPARE_SCRIPT) --expect-difference --name workload \
 	  $(COMPARE_DIR)/1_2/runs/workload.rec $(COMPARE_DIR)/fault/runs/workload.rec
+
+# --------------------------------------------------------------
+# Against the 1.3 RTL
+# --------------------------------------------------------------
+
+# The RTL and SRAM model of design.json, the 1,062.5 MHz block of
+# release 1.3, against those of this build (VARIANT=w128: the 256x128
+# derivative), on the same bench, runs and period
+COMPARE_1_3_RTL    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+COMPARE_1_3_MODELS := $(filter-out sim/fakeram_%,$(SIM_MODELS)) sim/fakeram_256x64.sv
+COMPARE_1_3_BENCH  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+COMPARE_1_3_FAULT  := tests/faults/w128/buffer_read.patch
+
+compare-1-3: $(COMPARE_RECORD) $(COMPARE_SCRIPT)
+	@mkdir -p $(COMPARE_DIR) && date +%s > $(COMPARE_DIR)/start
+	$(call compare_side_files,1_3,$(COMPARE_1_3_RTL) $(COMPARE_1_3_MODELS) $(COMPARE_1_3_BENCH),$(COMPARE_1_3_RTL) $(COMPARE_1_3_MODELS),$(COMPARE_RUNS))
+	$(call compare_side_files,this,$(BENCH_SRC),$(RTL_FILES) $(SIM_MODELS),$(COMPARE_RUNS))
+	$(call compare_check,1_3,this)
+	@echo "compare-1-3: $$(( $$(date +%s) - $$(cat $(COMPARE_DIR)/start) )) s"
+
+# Passes only when the workload record of a copy of this build's RTL
+# with a late read gate in the buffer differs from the 1.3 record
+compare-1-3-fault: $(COMPARE_RECORD) $(COMPARE_SCRIPT) $(COMPARE_1_3_FAULT)
+	@rm -rf $(COMPARE_DIR)/fault_1_3 && mkdir -p $(COMPARE_DIR)/fault_1_3
+	cp -r rtl $(COMPARE_DIR)/fault_1_3/rtl
+	patch -s -p1 --fuzz=0 -d $(COMPARE_DIR)/fault_1_3 < $(COMPARE_1_3_FAULT)
+	! diff -rq rtl $(COMPARE_DIR)/fault_1_3/rtl > /dev/null
+	$(call compare_side_files,1_3,$(COMPARE_1_3_RTL) $(COMPARE_1_3_MODELS) $(COMPARE_1_3_BENCH),$(COMPARE_1_3_RTL) $(COMPARE_1_3_MODELS),+case=workload)
+	$(call compare_side_files,fault_1_3,$(patsubst rtl/%,$(COMPARE_DIR)/fault_1_3/rtl/%,$(BENCH_SRC)),$(patsubst rtl/%,$(COMPARE_DIR)/fault_1_3/rtl/%,$(RTL_FILES)) $(SIM_MODELS),+case=workload)
+	@$(PYTHON) $(COMPARE_SCRIPT) --expect-difference --name workload \
+	  $(COMPARE_DIR)/1_3/runs/workload.rec $(COMPARE_DIR)/fault_1_3/runs/workload.rec
