@@ -1085,12 +1085,20 @@ The three buffer faults of section 11.3 pass the locked runs, but each
 removed term is needed at the buffer's ports. The ``gates`` case of the
 buffer unit bench (``tests/unit/buffer``, not locked) compares both read
 outputs in every cycle with a model of the buffer without its clock
-gates. It fills both banks, reads one bank or both after an idle spell
+gates. It fills both banks and reads both once, so that each output
+holds a known word. It then reads one bank or both after an idle spell
 of four cycles, with a gap of 0 to 4 cycles before a second read, reads
 back words written after an idle spell, and ends with 4,000 cycles of
 random traffic from sparse to dense. ``make buffer-gates`` passes only
 when every case of the bench passes on the RTL and the ``gates`` case
 fails by a mismatch on each patch in ``tests/unit/buffer/faults/``.
+
+The bench uses the unit benches' SRAM model
+(``tests/unit/sram/fakeram_256x64.sv``) in place of the released one.
+While its chip enable is low it drives the complement of the last word
+that it read, where the released model drives X. A capture in a cycle
+without a read therefore gives a wrong word in every bit, which the
+two-state simulator cannot hide as it hides X.
 
 The sequence that each fault needs and its first mismatch, in cycles
 after the release of reset, are listed below.
@@ -1099,26 +1107,28 @@ after the release of reset, are listed below.
 Fault               Gate                   Sequence that needs the     First mismatch
                                            term
 ==================  =====================  ==========================  ==========================
-request_rd_en1      ``u_request_gate``     a bank 1 read with no       cycle 559, bank 1 keeps
+request_rd_en1      ``u_request_gate``     a bank 1 read with no       cycle 564, bank 1 keeps
                     without ``rd_en1``     other request in its        its previous word
                                            cycle or the cycle before
                                            and no read two cycles
                                            before
 request_read_flags  ``u_request_gate``     a read followed by two      cycle 521, bank 0 reads
-                    without                cycles with no request      0 for ``c0dc00000002ffff``
-                    ``|rd_valid_q``
-read_bank0          ``u_read_gate`` on     a bank 1 read with no       cycle 540, bank 1 is
-                    ``rd_valid_q[0]``      bank 0 read in the same     never captured
+                    without                cycles with no request      ``3f23fffffffd0000``, the
+                    ``|rd_valid_q``                                    complement of
+                                                                       ``c0dc00000002ffff``
+read_bank0          ``u_read_gate`` on     a bank 1 read with no       cycle 545, bank 1 keeps
+                    ``rd_valid_q[0]``      bank 0 read in the same     its previous word
                                            cycle
 ==================  =====================  ==========================  ==========================
 
 Without the ``|rd_valid_q`` term the read flag stays set after its read,
-so the read gate captures the bank output again in the next cycle. The
-bank drives no data while its chip enable is low (the SRAM model gives
-X, which the simulator holds as 0), and the output loses the word read.
-The faults fail 1,417, 3,881 and 3,057 of the case's 9,572 checks, and
-the four builds and runs take 36 s. The bench's ``basic`` case fails on
-each of the three faults as well.
+so the read gate captures the bank output again in the next cycle,
+while the chip enable is low. The output then holds the complement of
+the word read. Every fault is caught by a reported word, none by an X
+or an assertion. The faults fail 1,524, 4,012 and 3,036 of the case's
+9,602 checks, and the four builds and runs take 32 s. The bench's
+``basic`` case fails on each of the three faults as well, also by a
+reported word.
 
 12. Equivalence with release 1.2
 ================================

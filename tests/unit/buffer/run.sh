@@ -26,7 +26,7 @@ cd "$root"
 if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
   -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   -I"$rtl" "$rtl/zbsy_pkg.sv" "$rtl/zbsy_clock_gate.sv" "$rtl/zbsy_buffer.sv" \
-  sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv \
+  tests/unit/sram/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv \
   tests/unit/buffer/tb_buffer.sv --top-module tb_buffer -Mdir "$work" > "$work/build.log" 2>&1; then
   tail -5 "$work/build.log"
   echo "buffer: build failed"

@@ -368,6 +368,12 @@ module tb_buffer;
       tick();
     end
 
+    // Both outputs hold a word read before the sequences start, so a
+    // missed capture shows the previous word and not a register never
+    // loaded (X in a four-state simulator)
+    idle(4);
+    read(2'b11);
+
     // Reads of one or both banks after an idle spell, a gap of 0 to 4
     // cycles, a second read and another idle spell
     for (int gap = 0; gap < 5; gap++) begin
