@@ -57,6 +57,7 @@ FORCE:
 -include tools/mutant.mk
 -include tests/unit/front/front.mk
 -include tests/unit/buffer/buffer.mk
+-include tests/unit/buffer_w128/buffer_w128.mk
 
 # --------------------------------------------------------------
 # Continuous integration

@@ -15,6 +15,13 @@ module fakeram_256x64 (
   logic [63:0] mem [256];
   logic [63:0] last_out = '0;
 
+  // Words never written read as a pattern of their address, not X
+  initial begin
+    for (int address = 0; address < 256; address++) begin
+      mem[address] = {8{8'(address) ^ 8'h5a}};
+    end
+  end
+
   // While disabled the output is the complement of the last word read,
   // not X, which a two-state simulator turns into a plausible value. A
   // capture in a cycle without a read then gives a word wrong in every
