@@ -69,7 +69,7 @@ model-test:
 # Function checks first, then the layout through placement with its
 # equivalence, early sign-off and floorplan checks. The 1,200 MHz grade
 # follows with its lock, bench, placement and early sign-off.
-ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function gating-faults front-window-end buffer-gates \
+ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function gating-faults front-window-end buffer-gates buffer-w128 \
     place equivalence-place early-place check-floorplan-faults
 	$(MAKE) GRADE=1200 signoff-function place early-place
 
