@@ -1126,9 +1126,209 @@ so the read gate captures the bank output again in the next cycle,
 while the chip enable is low. The output then holds the complement of
 the word read. Every fault is caught by a reported word, none by an X
 or an assertion. The faults fail 1,524, 4,012 and 3,036 of the case's
-9,602 checks, and the four builds and runs take 32 s. The bench's
+9,602 checks, and the four builds and runs took 41 s. The bench's
 ``basic`` case fails on each of the three faults as well, also by a
 reported word.
+
+11.6 Buffer unit bench of the 256x128 derivative
+------------------------------------------------
+
+The derivative's sample buffer (specification, section 14) has a unit
+bench of its own (``tests/unit/buffer_w128``, not locked). It holds
+three instances of ``rtl/w128/zbsy_buffer.sv`` with the read sequencer
+and the window of release 1.3, and stands in for the ingest and the
+drain control. The ingest part turns each accepted word into a write
+request of the open buffer one cycle after its accept cycle, on write
+address and data lines shared by the three buffers, and keeps the edge
+words as the ingest does. The drain part launches hand-offs in slot
+order when the drain is free or on its last beat, and its timing
+accumulator adds ``2T`` in every cycle (specification, section 6.1).
+The SRAM model is the unit benches' copy
+(``tests/unit/sram/fakeram_256x128.sv``). While its chip enable is low
+it drives the complement of the last word read, and a word never
+written reads as a pattern of its address, so neither a capture without
+a read nor a read of an unwritten pair can pass as X.
+
+In every position cycle ``t`` the bench takes ``wb`` from the position
+by the rounding of section 6.1 of the specification. In cycle ``t + 5``,
+one stage before the taps (``R = 6``), it compares the window's word
+registers (``u_window.window_q``, word ``wb + k`` in register ``k``,
+four samples of 16 bits each) with the words of the slot as the bench
+sent them. The expected words are listed below. They come
+from the fill stream and not from a copy of the SRAM, so a read of the
+wrong pair fails even where a memory at the same address would agree.
+
+==============  ========================================================
+Word            Expected value
+==============  ========================================================
+-1              ``edge_before`` of the buffer
+0 to NW - 1     the word written by the fill
+NW              ``edge_after`` of the buffer
+above NW        zero, which the window gives a word with no source
+==============  ========================================================
+
+The bench also keeps the pair window of section 14.2 of the
+specification for each buffer. From each cycle's requests it derives
+the one SRAM access that the next cycle may hold (a write of pair
+``w div 2``, a read of the missing pair, or none) and compares it with
+the model's ``ce_in``, ``we_in`` and ``addr_in`` in every cycle. It
+reports a write request and a read request of one buffer in one cycle,
+a request that needs two pairs other than the priming read of an odd
+``wb0``, an even word asked for from the older pair, and a
+``drain_done`` outside the cycle of the last read. A second access of
+one macro in one cycle therefore fails at the pins or at the requests.
+With ``+handoff_at_open`` the bench hands each drain off as its fill
+opens, and the access check must fail. That run has the simulator's
+assertions off, because the buffer's own assertion would otherwise stop
+it first.
+
+The cases are listed below. A case passes only when every check
+passes and the events it exists for have occurred.
+
+=========  ==============================================  ================================
+Case       Stimulus                                        Events counted
+=========  ==============================================  ================================
+fills      28 fills of 1 to 13, 31 to 33, 64, 100, 101,    15 odd and 13 even fills, two of
+           255 to 257 and 510 to 512 words, ended by the   one word, two of two words and
+           next ``slot_start``, by an after-edge word      one of 512. Words -1, NW and
+           alone or at 512 words, two thirds of them with  beyond NW compared 28, 48 and 21
+           pauses in the stream. Each drain starts at      times
+           ``wb0 = -1`` and runs to the last beat that
+           ``LAST`` allows
+priming    67 fills of 40 words, drains of 1 to 6 beats    ``wb0 = -1`` 4 times, odd 31
+           from ``wb0`` of -1 to 11 and 36 to 39 at each   times, even 32 times
+           sample of the first word
+rates      8 full fills drained at the slowest and         wb repeated 8 times at odd and 8
+           fastest periods, ``2^23 - 2^16`` and ``2^23 +   at even wb, advanced by two 8
+           2^16``                                          times at each
+queued     6 rounds of three fills handed off together     12 priming reads in the cycle of
+                                                           another buffer's last read
+reopen     6 rounds of a drain, the next buffer's drain    6 first writes three cycles after
+           queued behind it, and a new fill of the first   the buffer's last read, 12
+           buffer opened in its first idle cycle           shared priming cycles
+resets     ``clk`` resets in a fill, in a drain, and in a  2 resets in a fill, 2 in a drain
+           fill while another buffer drains, each
+           followed by fills that are drained
+stream     60 random slots (1 to 512 words, ``wb0``,       25 odd and 35 even fills, 30 odd
+           period, beats, hand-off delay of 0 to 40        and 28 even ``wb0``, 14 queued
+           cycles, pauses and endings)                     drains
+=========  ==============================================  ================================
+
+``make buffer-w128``, which CI runs, passes only when every case passes
+on the RTL, the early hand-off fails the access check, and each patch
+in ``tests/unit/buffer_w128/faults/`` fails the case that it names by a
+wrong window word. An access error alone, an assertion, a crash or a
+time-out is no catch. The faults, the case that catches each and its
+first mismatch, in cycles after the release of reset, are listed below.
+
+==================  ================================  ========  ====================================
+Fault               Change                            Case      First mismatch
+==================  ================================  ========  ====================================
+held_half           held word and odd word swap       fills     cycle 13, word 0 of buffer 1 reads
+                    halves in the write data                    word 1
+even_held_only      an even word is only held and     fills     cycle 11, word 0 of a one-word fill
+                    written with its odd partner                reads the unwritten pattern
+                                                                ``5a5a5a5a5a5a5a5a``
+repeat_shift        the even word is never matched    rates     cycle 697, word 173 at a repeated
+                    against the newest pair, so a               ``wb`` of 172 reads another odd
+                    repeated even ``wb`` reads and              word
+                    shifts
+prime_upper_pair    with two pairs missing the upper  priming   cycle 379, word 1 at ``wb0 = 1``
+                    one is read                                 wrong
+held_gate_late      ``u_held_gate`` enable one cycle  fills     cycle 11, word 0 of buffer 0 wrong
+                    late
+write_gate_late     ``u_wr_gate`` enable one cycle    fills     cycle 41, word 5 of buffer 2, the
+                    late                                        first after a pause, wrong
+read_gate_late      ``u_read_gate`` enable one cycle  fills     cycle 11, word 0 reads
+                    late                                        ``3028733dbfaaeba7``, the
+                                                                complement of ``cfd78cc240551458``
+request_read_flag   ``u_request_gate`` without        fills     cycle 11, word 0 reads
+                    ``rd_valid_q``                              ``3028733dbfaaeba7``, the
+                                                                complement of ``cfd78cc240551458``
+==================  ================================  ========  ====================================
+
+The mismatch counts of the named cases are listed below with their
+access errors.
+
+==================  =========  ===============  =============
+Fault               Case       Mismatches       Access errors
+==================  =========  ===============  =============
+held_half           fills      8,184 of 8,322   0
+even_held_only      fills      41 of 8,322      1,387
+repeat_shift        rates      16 of 12,231     2,035
+prime_upper_pair    priming    28 of 603        56
+held_gate_late      fills      4,121 of 8,322   0
+write_gate_late     fills      368 of 8,322     0
+read_gate_late      fills      8,204 of 8,322   0
+request_read_flag   fills      30 of 8,322      0
+==================  =========  ===============  =============
+
+Five faults leave every access as the specification gives it and are
+seen only in the words. Some need a particular sequence.
+``write_gate_late`` needs a pause in the stream before a write,
+``request_read_flag`` a drain whose last position reads no pair, and
+``repeat_shift`` a ``wb`` that stays at an even word, which only a
+period below nominal gives. With the released SRAM model,
+``read_gate_late`` and ``request_read_flag`` were caught only by words
+read as 0, the X of the disabled macro in a two-state simulator.
+
+The record run of ``make buffer-gates buffer-w128`` took 112 s and
+printed the lines below for the derivative's bench. A run of
+``make buffer-w128`` alone took 94 s, nearly all of it in the nine
+builds, since every run takes under a second.
+
+.. code-block:: text
+
+   fills: 8322 checks, 0 mismatches
+   fills access: 10905 cycles, 0 errors
+   priming: 609 checks, 0 mismatches
+   priming access: 8304 cycles, 0 errors
+   rates: 12225 checks, 0 mismatches
+   rates access: 13890 cycles, 0 errors
+   queued: 3174 checks, 0 mismatches
+   queued access: 6789 cycles, 0 errors
+   reopen: 3279 checks, 0 mismatches
+   reopen access: 5562 cycles, 0 errors
+   resets: 1326 checks, 0 mismatches
+   resets access: 3618 cycles, 0 errors
+   stream: 11565 checks, 0 mismatches
+   stream access: 34416 cycles, 0 errors
+   clean: passes, as it must
+   FAIL fills access cycle 9 buffer 2: write and read requested in one cycle
+   early hand-off: caught by the access check
+   FAIL fills cycle 11 buffer 0 wb -1 word 0: got 5a5a5a5a5a5a5a5a want cfd78cc240551458
+   even_held_only: caught by fills
+   FAIL fills cycle 11 buffer 0 wb -1 word 0: got 3eee9734a81897be want cfd78cc240551458
+   held_gate_late: caught by fills
+   FAIL fills cycle 13 buffer 1 wb -1 word 0: got 1c759a8993a2c163 want f96f5ca2e091bd9d
+   held_half: caught by fills
+   FAIL priming cycle 379 buffer 2 wb 1 word 1: got f66f358f3b74b993 want 915295aec61a685c
+   prime_upper_pair: caught by priming
+   FAIL fills cycle 11 buffer 0 wb -1 word 0: got 3028733dbfaaeba7 want cfd78cc240551458
+   read_gate_late: caught by fills
+   FAIL rates cycle 697 buffer 0 wb 172 word 173: got 432c49e8f7ddc3d6 want 6f84d34328cd2b6d
+   repeat_shift: caught by rates
+   FAIL fills cycle 11 buffer 0 wb -1 word 0: got 3028733dbfaaeba7 want cfd78cc240551458
+   request_read_flag: caught by fills
+   FAIL fills cycle 41 buffer 2 wb 3 word 5: got 1a720e4eaf2e51d9 want 9c2df2dea564b1d4
+   write_gate_late: caught by fills
+   buffer-w128: 0 wrong
+
+The RTL passed every case, and neither the bench nor the buffer's
+assertions found a fault in it. The bench does not cover the following:
+
+* Shift mode. ``scan_en`` is held at 0.
+* The clock gates of the read sequencer and the window, which run on
+  the free clock in the bench.
+* The ingest's choice of buffer and the estimator's hand-off times. The
+  bench names the buffer of each fill and hands off at ``a_e + 2`` or
+  later.
+* Unknown values. The simulator runs in two states, so the bench's SRAM
+  model and address pattern stand in for X.
+
+Some drains are shorter than any burst that the chip hands off (1 to 6
+beats, and fills of one and two words), which the buffer's
+specification allows.
 
 12. Equivalence with release 1.2
 ================================
