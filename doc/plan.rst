@@ -1090,8 +1090,10 @@ The read path keeps the stages of 1.3: the sequencer's request
 register, the buffer's address register (the read cycle), the SRAM
 access and the pair window in place of the capture register. A word
 asked for in cycle ``t`` is on the buffer's output from cycle
-``t + 3`` until the buffer's next request is answered, as in section
-10. The taps of every position therefore stand in the window in the
+``t + 3`` until the buffer's next request is answered. That is shorter
+than the rule of section 10 (until the next read of that bank), since
+the even output changes with every pair read, but the window takes
+each word in cycle ``t + 3`` alone. The taps of every position therefore stand in the window in the
 same cycle as in 1.3, and ``E = 48``, ``R = 6`` and ``G = 14`` hold.
 The odd output selects the newest pair's odd word or the older odd
 word by a select that follows the request through three registers.
