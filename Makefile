@@ -67,10 +67,11 @@ model-test:
 
 # Function checks first, then the layout through placement with its
 # equivalence, early sign-off and floorplan checks. The 1,200 MHz grade
-# follows with its lock, bench, placement and early sign-off.
+# follows with its lock, bench, commit timing at 833 ps, placement and
+# early sign-off.
 ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function gating-faults front-window-end buffer-gates \
     place equivalence-place early-place check-floorplan-faults
-	$(MAKE) GRADE=1200 signoff-function place early-place
+	$(MAKE) GRADE=1200 signoff-function unit-commit unit-commit-fault place early-place
 
 # --------------------------------------------------------------
 # Sign-off
@@ -81,8 +82,10 @@ FINAL_DEF := $(BUILD)/pnr/final.def
 # Own checks on the final layout: the routed netlist proved equal to the
 # RTL, scan chains and the through bus in it, clocks at every corner,
 # the layout targets, views, and the RTL's ports against the 1.2
-# function (which reads commit 9552e17 from the history)
+# function (which reads commit 9552e17 from the history). Commit timing
+# runs at the grade's period.
 own-checks: final
+	$(MAKE) unit-commit unit-commit-fault
 	$(MAKE) equivalence-route
 	$(MAKE) scan-shift gate-thru gate-thru-fault GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
 	$(MAKE) check-floorplan-final spare-report hold-report clock-report gating-report gating-report-fault \

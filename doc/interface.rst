@@ -169,6 +169,9 @@ Figure                           1,062.5 MHz       1,200 MHz
 PENDING after the commit's edge  9 ``ring_clk``    8 ``ring_clk``
 ===============================  ================  ================
 
+The commit testbench of the verification plan measures the same lengths
+at each period, for commits and reloads alike.
+
 3.3 Register map
 ----------------
 
@@ -266,8 +269,10 @@ The bounds of each grade are listed below, in ``clk`` cycles after edge
 ``B + 2``, for every phase of ``ring_clk``. They hold for a reset of at
 least 30 ns from edge ``A + 2`` to edge ``B + 2``, and the model computes
 them (``handshake_figures``, section 3.2). The commit testbench of the
-verification plan, which runs at 1,062.5 MHz only, measured the reload's
-arrival at 44 to 57 cycles.
+verification plan runs at both periods with resets of five ``clk``
+cycles, shorter than that, for which the model's latest arrival is 114.0
+cycles at 0.941 ns and 125.0 at 0.833 ns. Its reloads arrived 44 to 55
+cycles after edge ``B + 2`` at 0.941 ns and 41 to 89 at 0.833 ns.
 
 =============================  =====================  =====================
 Bound                          1,062.5 MHz            1,200 MHz

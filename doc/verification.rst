@@ -293,8 +293,11 @@ and after the release. It checks the following.
 
 ``make unit-commit`` runs it, and ``make unit-commit-fault`` runs it on
 a copy of the configuration unit that loads the set at the first sight
-of the request and ``RD`` only when the divider is done. The results of
-both runs on the RTL of commit fed9ebc, unchanged since, are given
+of the request and ``RD`` only when the divider is done. Both run at the
+grade's ``clk`` period (``+period_ns``), 0.941 ns or, with
+``GRADE=1200``, 0.833 ns. The testbench also prints how many
+``ring_clk`` cycles each PENDING window lasts. The results of both runs
+at 0.941 ns on the RTL of commit fed9ebc, unchanged since, are given
 below.
 
 =====================================  =============  ==============
@@ -306,6 +309,12 @@ No fill before the reload              47 pass        60 fail
 All checks                             40,506 pass    820 fail
 Fills within 3 cycles of a load        117 of 117
 =====================================  =============  ==============
+
+At 0.833 ns the design passes all 44,692 checks, among them 17,108 of
+the active ``RD``, 3,467 of the latched ``RD`` and 52 with no fill
+before the reload, and the copy fails 820 (380, 380 and 60 in those
+three). PENDING lasts 9 ``ring_clk`` cycles at 0.941 ns and 8 at
+0.833 ns, as the interface gives.
 
 3.2 Counter saturation
 ----------------------

@@ -13,8 +13,6 @@ module tb_commit;
   // Clocks and resets
   // ------------------------------------------------------------
 
-  localparam realtime CLK_HALF  = 0.4705;
-  localparam realtime CLK_CYCLE = 2 * CLK_HALF;
   localparam realtime RING_HALF = 5.0;
 
   logic    clk        = 1'b0;
@@ -22,8 +20,21 @@ module tb_commit;
   logic    rst_n      = 1'b0;
   logic    ring_rst_n = 1'b0;
   realtime ring_slip  = 0.0;
+  realtime clk_cycle  = 0.941;
 
-  always #CLK_HALF clk = ~clk;
+  // The period is read before the first edge, so that no edge runs at
+  // the default when +period_ns= gives another
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_cycle = period_ns;
+    end
+    $display("clk period %0.3f ns", clk_cycle);
+    forever begin
+      #(clk_cycle / 2);
+      clk = ~clk;
+    end
+  end
 
   // A slip set by the sequence stretches one low phase of ring_clk,
   // which moves every later ring edge against clk
@@ -448,6 +459,32 @@ module tb_commit;
   end
 
   // ------------------------------------------------------------
+  // PENDING length
+  // ------------------------------------------------------------
+
+  // Ring edges from the one that sets PENDING to the one that clears
+  // it, by what raised it
+  string pending_kind = "reload";
+  int    pending_edges = 0;
+  int    pending_low[string];
+  int    pending_high[string];
+
+  always @(posedge ring_clk) begin
+    if (u_ring.pending_q === 1'b1) begin
+      pending_edges++;
+    end else if (pending_edges != 0) begin
+      $display("  PENDING %0d ring_clk cycles (%s)", pending_edges, pending_kind);
+      if (!pending_low.exists(pending_kind) || pending_edges < pending_low[pending_kind]) begin
+        pending_low[pending_kind] = pending_edges;
+      end
+      if (!pending_high.exists(pending_kind) || pending_edges > pending_high[pending_kind]) begin
+        pending_high[pending_kind] = pending_edges;
+      end
+      pending_edges = 0;
+    end
+  end
+
+  // ------------------------------------------------------------
   // Ring access
   // ------------------------------------------------------------
 
@@ -545,6 +582,7 @@ module tb_commit;
     len_after  = set.len;
     committed  = set;
     repeat (3) @(negedge ring_clk);
+    pending_kind = "commit";
     write_reg(7'h00, 8'h03);
 
     fork
@@ -572,6 +610,7 @@ module tb_commit;
   // clk reset alone, the ring left untouched until the reload is in
   task automatic clk_reset(input int index, input realtime offset);
     $display("clk reset %0d: committed L %0d", index, len_after);
+    pending_kind = "reload";
     dense      = 1'b1;
     first_load = loads.size();
     wait_clk_cycles(40);
@@ -621,7 +660,7 @@ module tb_commit;
 
     foreach (lengths[k]) begin
       // Slip by 0.382 of a clk cycle more each time
-      commit(k, lengths[k], CLK_CYCLE * ((0.382 * k) - $floor(0.382 * k)));
+      commit(k, lengths[k], clk_cycle * ((0.382 * k) - $floor(0.382 * k)));
       if (k == 2 || k == 6 || k == 14) begin
         clk_reset(k, 0.137 * (k % 5));
       end
@@ -640,6 +679,10 @@ module tb_commit;
              slots_dropped);
     $display("d  %0d fills within 3 cycles of %0d active-set loads (%0d possible)",
              fills_near_loads, loads_counted, fills_possible);
+    foreach (pending_low[kind]) begin
+      $display("d  PENDING of a %s %0d to %0d ring_clk cycles", kind, pending_low[kind],
+               pending_high[kind]);
+    end
     $display("commit bench: %0d passed, %0d failed", total_passed, total_failed);
     if (total_failed != 0) begin
       $error("commit bench: %0d checks failed", total_failed);
