@@ -17,6 +17,9 @@ GRADE ?= 1062
 ifeq ($(wildcard flow/grade_$(GRADE).mk),)
   $(error no grade $(GRADE): flow/grade_$(GRADE).mk is missing)
 endif
+# A make of another grade started from this one inherits every exported
+# setting, so the settings that only one grade exports start undefined
+undefine LOOP_LEAF_GROUPS
 include flow/grade_$(GRADE).mk
 
 # Files of the other grades carry the grade in their names
@@ -67,11 +70,11 @@ model-test:
 
 # Function checks first, then the layout through placement with its
 # equivalence, early sign-off and floorplan checks. The 1,200 MHz grade
-# follows with its lock, bench, commit timing at 833 ps, placement and
-# early sign-off.
+# follows with its lock, bench, commit timing at 833 ps, synthesis,
+# placement, placed equivalence and early sign-off.
 ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function gating-faults front-window-end buffer-gates \
     place equivalence-place early-place check-floorplan-faults
-	$(MAKE) GRADE=1200 signoff-function unit-commit unit-commit-fault place early-place
+	$(MAKE) GRADE=1200 signoff-function unit-commit unit-commit-fault place equivalence-place early-place
 
 # --------------------------------------------------------------
 # Sign-off

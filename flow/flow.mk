@@ -10,9 +10,13 @@ include flow/config.mk
 
 PLACE_DIR := $(BUILD)/place
 
+# The grade's files are set here and never taken from the environment.
+# A make of another grade started from this one (as CI starts the
+# 1,200 MHz grade) inherits every exported variable, and with ?= it
+# placed this grade's netlist under its constraints.
 export NUM_CORES   := 4
-export NETLIST     ?= $(BUILD)/synth/$(DESIGN).v
-export SDC_FILE    ?= $(MODE_SDC_func)
+export NETLIST     := $(BUILD)/synth/$(DESIGN).v
+export SDC_FILE    := $(MODE_SDC_func)
 export RESULTS_DIR := $(PLACE_DIR)
 export REPORTS_DIR := $(PLACE_DIR)/reports
 
@@ -116,8 +120,8 @@ check-place: $(PLACE_DIR)/2_place.odb
 
 # Each reads the database of the stage before, so that it can be run
 # again on its own
-PNR_DIR   ?= $(BUILD)/pnr
-PLACED_DB ?= $(PLACE_DIR)/2_place.odb
+PNR_DIR   := $(BUILD)/pnr
+PLACED_DB := $(PLACE_DIR)/2_place.odb
 export PNR_DIR PLACED_DB
 
 PNR_SETUP  := $(SETUP_INPUTS) $(SHIFT_SDC_FILE) flow/corners.tcl flow/reports.tcl flow/hold_classes.tcl
