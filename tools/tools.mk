@@ -81,10 +81,17 @@ $(EQ_DIR)/pass: $(SYNTH_DIR)/$(DESIGN).v
 # whose stages guide the proof. The revision tie pairs go back into
 # their black box, as in synthesis; the floorplan check reads their
 # value. Arguments: folder, DEF.
+#
+# The floorplan log must name the grade's own netlist. Placed from the
+# other grade's netlist, the 1,200 MHz layout took eqcheck 767 s to
+# prove, against 44 s placed from its own.
 define layout_equivalence
 $(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v scripts/link_revision.py scripts/fold_clones.py
 	@rm -f $$@
 	@mkdir -p $(1)/in
+	@grep -qF 'read $(SYNTH_DIR)/$(DESIGN).v generated-by' $$(PLACE_DIR)/1_floorplan.log \
+	  || { echo "$(2): its floorplan did not read $(SYNTH_DIR)/$(DESIGN).v, whose stages guide the proof"; \
+	       grep -h '^read .*generated-by: gatesyn' $$(PLACE_DIR)/1_floorplan.log; exit 1; }
 	printf '%s\n' "read_lef $(KIT_LEF)/asap7_tech_1x_201209.lef" \
 	  "foreach vt {L SL R} { read_lef $(KIT_LEF)/asap7sc7p5t_28_\$$$${vt}_1x_220121a.lef }" \
 	  "read_lef $(KIT_LEF)/fakeram_256x64.lef" "read_def $(2)" \
