@@ -1278,10 +1278,14 @@ Scan shift through each chain   ``make scan-shift GRADE=1200``
 Routed netlist against the RTL  ``make equivalence-route GRADE=1200``
 Ports against the 1.2 function  ``make compare-1-2 GRADE=1200``
 Lock, design and bench in CI    ``make signoff-function GRADE=1200``
+Commit timing and its fault     ``make unit-commit unit-commit-fault
+                                GRADE=1200``, in CI and the own checks
+Placed netlist against the RTL  ``make equivalence-place GRADE=1200``, in CI
 ==============================  ==============================================
 
 The cases are the same files for both grades. The generator writes them
 from the 0.941 ns run and refuses a case whose outcome differs or is
 open at 0.833 ns, so the expected outputs hold at both periods. The
-commit timing bench (``make unit-commit``) runs at 0.941 ns alone, and
-its figures at 0.833 ns come from the model only.
+commit timing bench runs at both periods (section 3.1), with resets of
+five ``clk`` cycles, so the interface's reload bounds for longer resets
+come from the model only.

@@ -169,3 +169,8 @@ sign-off run 39 and the grade's power runs, and the CI run was stopped
 there. The same proof gave EQUIVALENT in about a minute in the working
 tree. CI now leaves it out, and the grade's routed proof runs in its
 own checks.
+
+CI's 1,200 MHz part inherited the 1,062.5 MHz netlist and constraints
+from the first make, so in both runs it placed that netlist, and the
+second never synthesized the grade. The proof is back in CI since that
+was mended (Release 1.4 Findings, section 1).
