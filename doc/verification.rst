@@ -293,8 +293,11 @@ and after the release. It checks the following.
 
 ``make unit-commit`` runs it, and ``make unit-commit-fault`` runs it on
 a copy of the configuration unit that loads the set at the first sight
-of the request and ``RD`` only when the divider is done. The results of
-both runs on the RTL of commit fed9ebc, unchanged since, are given
+of the request and ``RD`` only when the divider is done. Both run at the
+grade's ``clk`` period (``+period_ns``), 0.941 ns or, with
+``GRADE=1200``, 0.833 ns. The testbench also prints how many
+``ring_clk`` cycles each PENDING window lasts. The results of both runs
+at 0.941 ns on the RTL of commit fed9ebc, unchanged since, are given
 below.
 
 =====================================  =============  ==============
@@ -306,6 +309,12 @@ No fill before the reload              47 pass        60 fail
 All checks                             40,506 pass    820 fail
 Fills within 3 cycles of a load        117 of 117
 =====================================  =============  ==============
+
+At 0.833 ns the design passes all 44,692 checks, among them 17,108 of
+the active ``RD``, 3,467 of the latched ``RD`` and 52 with no fill
+before the reload, and the copy fails 820 (380, 380 and 60 in those
+three). PENDING lasts 9 ``ring_clk`` cycles at 0.941 ns and 8 at
+0.833 ns, as the interface gives.
 
 3.2 Counter saturation
 ----------------------
@@ -1479,10 +1488,14 @@ Scan shift through each chain   ``make scan-shift GRADE=1200``
 Routed netlist against the RTL  ``make equivalence-route GRADE=1200``
 Ports against the 1.2 function  ``make compare-1-2 GRADE=1200``
 Lock, design and bench in CI    ``make signoff-function GRADE=1200``
+Commit timing and its fault     ``make unit-commit unit-commit-fault
+                                GRADE=1200``, in CI and the own checks
+Placed netlist against the RTL  ``make equivalence-place GRADE=1200``, in CI
 ==============================  ==============================================
 
 The cases are the same files for both grades. The generator writes them
 from the 0.941 ns run and refuses a case whose outcome differs or is
 open at 0.833 ns, so the expected outputs hold at both periods. The
-commit timing bench (``make unit-commit``) runs at 0.941 ns alone, and
-its figures at 0.833 ns come from the model only.
+commit timing bench runs at both periods (section 3.1), with resets of
+five ``clk`` cycles, so the interface's reload bounds for longer resets
+come from the model only.
