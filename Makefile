@@ -22,8 +22,32 @@ include flow/grade_$(GRADE).mk
 # Files of the other grades carry the grade in their names
 GRADE_SUFFIX := $(if $(filter-out 1062,$(GRADE)),_$(GRADE))
 
-RTL_FILES  := $(shell $(PYTHON) scripts/design_files.py rtl)
-SIM_MODELS := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv
+# --------------------------------------------------------------
+# Variant
+# --------------------------------------------------------------
+
+# VARIANT=w128 builds the derivative with one 256x128 SRAM a buffer.
+# Its file holds every setting that differs from the 1,062.5 MHz grade
+# and is read before the layout settings, which keep their own values
+# only where it sets none.
+VARIANT ?=
+VARIANT_FILE := $(if $(VARIANT),flow/variant_$(VARIANT).mk)
+ifneq ($(VARIANT),)
+  ifneq ($(GRADE),1062)
+    $(error VARIANT=$(VARIANT) derives from the 1,062.5 MHz grade and takes no GRADE=$(GRADE))
+  endif
+  ifeq ($(wildcard $(VARIANT_FILE)),)
+    $(error no variant $(VARIANT): $(VARIANT_FILE) is missing)
+  endif
+  include $(VARIANT_FILE)
+endif
+
+# Layout settings, read here since the rules below name the SRAM
+include flow/config.mk
+
+DESIGN_FILES = $(PYTHON) scripts/design_files.py --design $(GRADE_DESIGN)
+RTL_FILES  := $(shell $(DESIGN_FILES) rtl)
+SIM_MODELS := $(MACRO_MODEL) sim/ICGx1_ASAP7_75t_L.sv sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv
 
 .PHONY: all ci model-test FORCE
 all: place

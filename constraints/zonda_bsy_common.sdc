@@ -32,9 +32,9 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM has only a typical view, so it takes twice the derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The SRAMs have only a typical view, so they take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
 # --------------------------------------------------------------
 # Reset pins

@@ -62,8 +62,9 @@ foreach inst [$block getInsts] {
   lappend boxes $name $box
 }
 
-if {[llength $boxes] != 12} {
-  lappend failures "macros: [expr {[llength $boxes] / 2}] found, 6 expected"
+set expected [expr {$::env(MACRO_COLUMNS) * $::env(MACRO_STACK)}]
+if {[llength $boxes] != 2 * $expected} {
+  lappend failures "macros: [expr {[llength $boxes] / 2}] found, $expected expected"
 }
 
 # --------------------------------------------------------------

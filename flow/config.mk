@@ -12,7 +12,7 @@ export PLATFORM        = asap7
 export PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF          = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LEFS = $(MACRO_LEF)
 export SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS     = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
@@ -26,7 +26,7 @@ lib_logic = INVBUF_$(1)_SS_nldm_220122 SIMPLE_$(1)_SS_nldm_211120 \
 export SLOW_LIB_FILES  = \
     $(foreach group,$(call lib_logic,LVT) SEQ_LVT_SS_nldm_220123 $(call lib_logic,SLVT) \
       $(call lib_logic,RVT),$(wildcard $(lib_dir)/asap7sc7p5t_$(group).lib*)) \
-    $(lib_dir)/fakeram_256x64.lib
+    $(MACRO_LIB)
 
 export DONT_USE_CELLS  = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
@@ -48,16 +48,22 @@ export CORE_SIZE         = 212.274 106.920
 # Macros
 # --------------------------------------------------------------
 
-# Banks stand in three columns, mirrored so that their pins face east
-export MACRO_MASTER       = fakeram_256x64
-export MACRO_COLUMNS      = 3
-export MACRO_ORIENTATION  = MY
-export MACRO_PLACE_HALO   = 1 1
-export MACRO_CHANNEL      = 9
-export MACRO_BAND_MIN     = 80
-export MACRO_BAND_CENTER  = 0.5
-export MACRO_GRID_X       = 0.432
-export MACRO_GRID_Y       = 0.048
+# Banks stand in three columns of two, mirrored so that their pins
+# face east. A variant may set its own SRAM and arrangement first.
+export MACRO_MASTER      ?= fakeram_256x64
+MACRO_LEF                ?= $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+MACRO_LIB                ?= $(lib_dir)/$(MACRO_MASTER).lib
+MACRO_MODEL              ?= sim/$(MACRO_MASTER).sv
+export MACRO_COLUMNS     ?= 3
+export MACRO_STACK       ?= 2
+export MACRO_ORIENTATION ?= MY
+export MACRO_PIN_SIDE    ?= east
+export MACRO_PLACE_HALO  ?= 1 1
+export MACRO_CHANNEL     ?= 9
+export MACRO_BAND_MIN    ?= 80
+export MACRO_BAND_CENTER ?= 0.5
+export MACRO_GRID_X      ?= 0.432
+export MACRO_GRID_Y      ?= 0.048
 
 # Through bus on M4 and M6, half of the tracks, above and below the columns
 export THRU_BUS_PORTS     = thru_in_*

@@ -5,7 +5,6 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-include flow/config.mk
 -include tools/flow_pnr.mk
 
 PLACE_DIR := $(BUILD)/place
@@ -19,7 +18,7 @@ export REPORTS_DIR := $(PLACE_DIR)/reports
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 SETUP_INPUTS     := $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_func_body.sdc) \
-                    flow/config.mk flow/grade_$(GRADE).mk \
+                    flow/config.mk flow/grade_$(GRADE).mk $(VARIANT_FILE) \
                     flow/views.tcl flow/constraints.tcl flow/scan.tcl flow/spares.tcl flow/clock_gates.tcl \
                     $(wildcard tools/flow_*)
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl $(PDN_TCL) $(PIN_PLAN)
@@ -66,7 +65,7 @@ place-picture: $(PLACE_DIR)/layout_place.png
 # Floorplan check
 # --------------------------------------------------------------
 
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config $(VARIANT_FILE) flow/config.mk \
                   --lef $(SC_LEF) $(ADDITIONAL_LEFS) --floorplan $(PLACE_DIR)/1_floorplan.def
 
 check-floorplan: $(PLACE_DIR)/2_place.odb

@@ -60,7 +60,7 @@ clock-report: $(CLOCK_REPORTS)
 # Layout check
 # --------------------------------------------------------------
 
-CHECK_LAYOUT = $(PYTHON) scripts/check_layout.py --config flow/config.mk --tech-lef $(TECH_LEF) \
+CHECK_LAYOUT = $(PYTHON) scripts/check_layout.py --config $(VARIANT_FILE) flow/config.mk --tech-lef $(TECH_LEF) \
                --lef $(SC_LEF) $(ADDITIONAL_LEFS) --floorplan $(BUILD)/place/1_floorplan.def
 
 check-layout: $(HANDOFF_DEF)

@@ -25,7 +25,7 @@ POWER_CASE     := tests/cases/workload
 POWER_IDLE_NS  := 3000 5000
 POWER_CORNERS  := TT SS
 POWER_KIT      := $(PLATFORM_DIR)/verilog/stdcell
-POWER_MODELS   := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv
+POWER_MODELS   := $(MACRO_MODEL) sim/ICGx1_ASAP7_75t_L.sv
 
 power_libs  = $(subst _SS_,_$(1)_,$(SLOW_LIB_FILES))
 power_spef  = $(subst %,$(1),$(POWER_SPEF))

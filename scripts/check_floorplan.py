@@ -13,13 +13,15 @@ from collections import defaultdict
 # Settings
 # --------------------------------------------------------------
 
-def read_config(path):
+def read_config(paths):
+    """Settings files in make's order: a later ?= keeps an earlier value."""
     values = {}
-    lines = open(path).read().replace("\\\n", " ").splitlines()
-    for line in lines:
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
-        if match:
-            values[match.group(1)] = match.group(2)
+    for path in [paths] if isinstance(paths, str) else paths:
+        lines = open(path).read().replace("\\\n", " ").splitlines()
+        for line in lines:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*?)\s*(#.*)?$", line)
+            if match and not (match.group(2) == "?" and match.group(1) in values):
+                values[match.group(1)] = match.group(3)
     return values
 
 
@@ -43,6 +45,7 @@ class Master:
         self.block = False
         self.pins = {}
         self.pin_x = []
+        self.pin_y = []
 
 
 def read_lefs(paths):
@@ -82,6 +85,7 @@ def read_lefs(paths):
                 use = words[1]
             elif words[0] == "RECT" and pin and use in ("SIGNAL", "CLOCK"):
                 master.pin_x.append((float(words[1]) + float(words[3])) / 2)
+                master.pin_y.append((float(words[2]) + float(words[4])) / 2)
             elif words[0] == "END" and len(words) > 1:
                 if pin and words[1] == pin:
                     if use in ("SIGNAL", "CLOCK"):
@@ -281,29 +285,56 @@ def check_outline(report, config, design, masters, start):
                 + (", height set by the columns" if at_floor else ""))
 
 
+# A point of a master after a DEF orientation, with the placed box's
+# lower left corner at the origin
+ORIENTED = {
+    "N": lambda x, y, w, h: (x, y),
+    "S": lambda x, y, w, h: (w - x, h - y),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+    "W": lambda x, y, w, h: (h - y, x),
+    "E": lambda x, y, w, h: (y, w - x),
+    "FW": lambda x, y, w, h: (y, x),
+    "FE": lambda x, y, w, h: (h - y, w - x),
+}
+
+
+def pin_sides(master, orient):
+    """Edges that the master's signal pins lie on after the orientation"""
+    w, h = master.width, master.height
+    placed_w, placed_h = (h, w) if orient in ("W", "E", "FW", "FE") else (w, h)
+    sides = set()
+    for x, y in zip(master.pin_x, master.pin_y):
+        x, y = ORIENTED[orient](x, y, w, h)
+        distance = {"west": x, "east": placed_w - x, "south": y, "north": placed_h - y}
+        sides.add(min(distance, key=distance.get) if min(distance.values()) < 0.1 else "inside")
+    return sides
+
+
 def check_macros(report, config, design, masters):
     dbu = design.dbu
     halo = [round(float(v) * dbu) for v in config["MACRO_PLACE_HALO"].split()]
     name = config["MACRO_MASTER"]
     macros = {n: e for n, e in design.components.items() if e["master"] == name}
     columns = int(config["MACRO_COLUMNS"])
-    report.rule("macros", len(macros) == 2 * columns,
-                f"{len(macros)} {name}, {2 * columns} expected")
+    stack = int(config["MACRO_STACK"])
+    side = config["MACRO_PIN_SIDE"]
+    lying = side in ("north", "south")
+    report.rule("macros", len(macros) == stack * columns,
+                f"{len(macros)} {name}, {stack * columns} expected")
     if not macros:
         return []
 
-    # Pins face east after the orientation
+    # Pins on the channel side after the orientation
     master = masters[name]
     wrong = []
     for macro, entry in macros.items():
-        flipped = entry["orient"] in ("FN", "S")
-        xs = [master.width - x if flipped else x for x in master.pin_x]
-        if entry["orient"] not in ("N", "FN", "S", "FS") or min(xs) < master.width - 0.1:
+        if entry["orient"] not in ORIENTED or pin_sides(master, entry["orient"]) != {side}:
             wrong.append(f"{macro} {entry['orient']}")
         if entry["status"] != "FIXED":
             wrong.append(f"{macro} not fixed")
     report.rule("orientation", not wrong,
-                "signal pins on the east edge" if not wrong else ", ".join(wrong))
+                f"signal pins on the {side} edge" if not wrong else ", ".join(wrong))
 
     grid_x = round(float(config["MACRO_GRID_X"]) * dbu)
     grid_y = round(float(config["MACRO_GRID_Y"]) * dbu)
@@ -311,32 +342,47 @@ def check_macros(report, config, design, masters):
     report.rule("grid", not off, "macro origins on the track grid" if not off
                 else ", ".join(off))
 
-    # Columns, bank 0 south of bank 1
-    by_x = defaultdict(list)
-    for macro in macros:
-        by_x[macros[macro]["x"]].append(macro)
-    stacks = [sorted(by_x[x], key=lambda m: macros[m]["y"]) for x in sorted(by_x)]
-    good = len(stacks) == columns and all(
-        len(s) == 2 and "bank0" in s[0] and "bank1" in s[1] for s in stacks)
-    report.rule("columns", good, f"{len(stacks)} columns, bank 0 south of bank 1"
-                if good else f"stacks {stacks}")
+    # Standing: columns west to east, bank 0 south of bank 1. Lying: rows
+    # south to north, one buffer each.
+    def buffer(macro):
+        found = re.search(r"\[(\d+)\\?\]", macro)
+        return int(found.group(1)) if found else -1
 
     boxes = {m: box_of(design, masters, m) for m in macros}
     channel = float(config["MACRO_CHANNEL"])
     gaps = []
-    for left, right in zip(stacks, stacks[1:]):
-        gaps.append((boxes[right[0]][0] - boxes[left[0]][2]) / dbu
-                    - (halo[0] + halo[0]) / dbu)
+    if lying:
+        rows = sorted(macros, key=lambda m: macros[m]["y"])
+        xs = {macros[m]["x"] for m in rows}
+        good = len(rows) == columns and len(xs) == 1 and [buffer(m) for m in rows] == list(range(columns))
+        report.rule("columns", good, f"{len(rows)} rows, buffer 0 south" if good else f"rows {rows}")
+        for lower, upper in zip(rows, rows[1:]):
+            gaps.append((boxes[upper][1] - boxes[lower][3]) / dbu - (halo[1] + halo[1]) / dbu)
+    else:
+        by_x = defaultdict(list)
+        for macro in macros:
+            by_x[macros[macro]["x"]].append(macro)
+        stacks = [sorted(by_x[x], key=lambda m: macros[m]["y"]) for x in sorted(by_x)]
+        good = len(stacks) == columns and all(
+            len(s) == stack and (stack == 1 or all(f"bank{k}" in m for k, m in enumerate(s)))
+            for s in stacks)
+        report.rule("columns", good, f"{len(stacks)} columns"
+                    + (", bank 0 south of bank 1" if stack > 1 else f" of one {name}")
+                    if good else f"stacks {stacks}")
+        for left, right in zip(stacks, stacks[1:]):
+            gaps.append((boxes[right[0]][0] - boxes[left[0]][2]) / dbu
+                        - (halo[0] + halo[0]) / dbu)
     report.rule("channel", all(g >= channel - 1e-6 for g in gaps),
                 "channels " + ", ".join(f"{g:.2f}" for g in gaps)
                 + f" um between halos, at least {channel}")
 
     band = (max(b[2] for b in boxes.values()) - min(b[0] for b in boxes.values())) / dbu
-    band += (2 * halo[0]) / dbu + channel
+    band += (2 * halo[0]) / dbu + (0 if lying else channel)
     least = float(config["MACRO_BAND_MIN"])
     report.rule("band", band >= least, f"middle band {band:.1f} um, at least {least}")
-    return [(b[0] - halo[0], b[1] - halo[1], b[2] + halo[0], b[3] + halo[1])
-            for b in boxes.values()]
+    keepouts = [(b[0] - halo[0], b[1] - halo[1], b[2] + halo[0], b[3] + halo[1])
+                for b in boxes.values()]
+    return keepouts
 
 
 def check_keepouts(report, config, design, masters, keepouts):
@@ -347,10 +393,17 @@ def check_keepouts(report, config, design, masters, keepouts):
         north = max(k[3] for k in keepouts)
         west = min(k[0] for k in keepouts)
         east = max(k[2] for k in keepouts)
-        below = [b for b in hard if b[3] == south and b[3] - b[1] >= least
-                 and b[0] <= west and b[2] >= east]
-        above = [b for b in hard if b[1] == north and b[3] - b[1] >= least
-                 and b[0] <= west and b[2] >= east]
+        # Lying macros keep their channel between the halo and the band,
+        # whose edge then stands off the grid-snapped rows by up to 0.1 um
+        side = config["MACRO_PIN_SIDE"]
+        channel = round(float(config["MACRO_CHANNEL"]) * design.dbu)
+        south_edge = south - (channel if side == "south" else 0)
+        north_edge = north + (channel if side == "north" else 0)
+        slack = 0.1 * design.dbu if side in ("north", "south") else 0
+        below = [b for b in hard if abs(b[3] - south_edge) <= slack and b[3] <= south
+                 and b[3] - b[1] >= least and b[0] <= west and b[2] >= east]
+        above = [b for b in hard if abs(b[1] - north_edge) <= slack and b[1] >= north
+                 and b[3] - b[1] >= least and b[0] <= west and b[2] >= east]
         report.rule("bands", bool(below and above),
                     "through-bus blockages south and north of the columns"
                     if below and above else f"blockages {hard}")
@@ -751,7 +804,8 @@ def main():
     parser = argparse.ArgumentParser(description="Checks a placed DEF against floorplan and scan targets")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--floorplan")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True,
+                        help="settings files in make's order, a variant's before flow/config.mk")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--skip", nargs="+", default=[], help="rules printed but not judged")
     parser.add_argument("--revision-source", help="RTL of the revision ties, in place of the configuration's")

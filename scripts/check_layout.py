@@ -254,7 +254,7 @@ def main():
     parser = argparse.ArgumentParser(description="Checks the final DEF against the layout targets")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--slvt-max", type=float, default=25.0)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================
 # design_files.py
-# Prints file lists from design.json
+# Prints file lists from a design file
 # ==============================================================
 
 import json
@@ -9,7 +9,14 @@ import sys
 from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
-design_path = root / "design.json"
+arguments = sys.argv[1:]
+design_name = "design.json"
+if arguments[:1] == ["--design"]:
+    design_name = arguments[1]
+    arguments = arguments[2:]
+design_path = root / design_name
+if design_name != "design.json" and not design_path.exists():
+    sys.exit(f"no design file {design_name}")
 if design_path.exists():
     design = json.loads(design_path.read_text())
 else:
@@ -19,7 +26,7 @@ else:
     design = {"top": "zonda_bsy", "files": ["rtl/zbsy_pkg.sv"] + units,
               "bench": {"files": []}}
 
-kind = sys.argv[1] if len(sys.argv) > 1 else "rtl"
+kind = arguments[0] if arguments else "rtl"
 if kind == "rtl":
     print(" ".join(design["files"]))
 elif kind == "bench":

@@ -12,7 +12,7 @@ GATE_REPORT ?= $(BUILD)/place/reports/2_place.rpt
 GATE_LEF    := $(FLOW_HOME)/platforms/asap7/lef
 GATE_KIT    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATE_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-GATE_MODELS := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_L.sv
+GATE_MODELS := $(MACRO_MODEL) sim/ICGx1_ASAP7_75t_L.sv
 GATE_TOOLS  := tests/scan/netlist.py tests/scan/gate_files.py tools/sim_gate.mk
 
 # The grade's clock period
@@ -32,7 +32,7 @@ $(GATE_DIR)/netlist.v: $(GATE_DEF)
 	@mkdir -p $(GATE_DIR)
 	printf '%s\n' "read_lef $(GATE_LEF)/asap7_tech_1x_201209.lef" \
 	  "foreach vt {L SL R} { read_lef $(GATE_LEF)/asap7sc7p5t_28_\$${vt}_1x_220121a.lef }" \
-	  "read_lef $(GATE_LEF)/fakeram_256x64.lef" "read_def $<" "write_verilog $@" \
+	  "read_lef $(MACRO_LEF)" "read_def $<" "write_verilog $@" \
 	  | openroad -no_init -no_splash -exit > $(GATE_DIR)/export.log 2>&1 \
 	  || { tail -5 $(GATE_DIR)/export.log; exit 1; }
 
