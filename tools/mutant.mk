@@ -8,7 +8,7 @@ MUTANT_CPUS     ?= 0-3
 MUTANT_GEN      := scripts/cordic_mask_mutant.py
 CORDIC_RTL      := rtl/zbsy_cordic_atan.sv
 CORDIC_TOP      := zbsy_cordic_atan
-CORDIC_LIBS     := $(filter-out %fakeram_256x64.lib,$(SYNTH_LIBS))
+CORDIC_LIBS     := $(filter-out $(MACRO_LIB),$(SYNTH_LIBS))
 MUTANT_COMMA    := ,
 CORDIC_LIB_LIST := $(subst ' ','$(MUTANT_COMMA) ',$(patsubst %,'%',$(CORDIC_LIBS)))
 

@@ -6,8 +6,8 @@
 POPPY      ?= poppy
 SIM_DIR    := $(BUILD)/sim
 BENCH_TOP  := zbsy_tb
-BENCH_RUNS := $(shell $(PYTHON) scripts/design_files.py runs)
-BENCH_SRC  := $(RTL_FILES) $(SIM_MODELS) $(shell $(PYTHON) scripts/design_files.py bench)
+BENCH_RUNS := $(shell $(DESIGN_FILES) runs)
+BENCH_SRC  := $(RTL_FILES) $(SIM_MODELS) $(shell $(DESIGN_FILES) bench)
 
 .PHONY: bench xcheck
 

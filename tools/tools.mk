@@ -17,7 +17,7 @@ EQ_PLACE_DIR   := $(SYNTH_DIR)/eq_place
 PLACED_DEF     ?= $(BUILD)/place/2_place.def
 SIGNOFF_CONFIG := signoff/$(GRADE_CONFIG).toml
 
-# Slow corner, LVT first; the SRAM comes last
+# Slow corner, LVT first; the SRAM of the build comes last
 LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS := $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
                 INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz \
@@ -25,7 +25,7 @@ SYNTH_LIBS := $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
                 SEQ_LVT_SS_nldm_220123.lib \
                 INVBUF_SLVT_SS_nldm_220122.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz \
                 AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz) \
-              $(LIB_DIR)/fakeram_256x64.lib
+              $(MACRO_LIB)
 PORT_LIB   := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
 # The layout's threshold recovery places RVT logic, which synthesis
@@ -87,7 +87,7 @@ $(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v scripts/link_revision.py scripts/fold_c
 	@mkdir -p $(1)/in
 	printf '%s\n' "read_lef $(KIT_LEF)/asap7_tech_1x_201209.lef" \
 	  "foreach vt {L SL R} { read_lef $(KIT_LEF)/asap7sc7p5t_28_\$$$${vt}_1x_220121a.lef }" \
-	  "read_lef $(KIT_LEF)/fakeram_256x64.lef" "read_def $(2)" \
+	  "read_lef $(MACRO_LEF)" "read_def $(2)" \
 	  "write_verilog $(1)/layout_full.v" \
 	  | openroad -no_init -no_splash -exit > $(1)/export.log 2>&1
 	@if grep -q 'ERROR' $(1)/export.log; then grep 'ERROR' $(1)/export.log | head -3; exit 1; fi
