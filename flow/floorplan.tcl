@@ -70,10 +70,27 @@ set macro_master [$db findMaster $::env(MACRO_MASTER)]
 set macro_width  [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 set columns      $::env(MACRO_COLUMNS)
-set column_pitch [expr {$macro_width + 2 * $halo_x + $::env(MACRO_CHANNEL)}]
-set column_pitch [snap $column_pitch $::env(MACRO_GRID_X)]
-set band_width   [expr {max($columns * $column_pitch, $::env(MACRO_BAND_MIN))}]
-set column_height [expr {2 * $macro_height + 4 * $halo_y}]
+set stack        $::env(MACRO_STACK)
+set pin_side     $::env(MACRO_PIN_SIDE)
+set channel      $::env(MACRO_CHANNEL)
+
+# With the pins north or south the macros lie on their side, one buffer
+# a row, each row with its channel on the pin side
+set lying [expr {$pin_side in {north south}}]
+if {$lying} {
+  lassign [list $macro_height $macro_width] macro_width macro_height
+  if {$stack != 1} {
+    error "floorplan: macros with pins $pin_side stand one a row, not $stack"
+  }
+  set row_pitch    [snap [expr {$macro_height + 2 * $halo_y + $channel}] $::env(MACRO_GRID_Y)]
+  set band_width   [expr {max($macro_width + 2 * $halo_x, $::env(MACRO_BAND_MIN))}]
+  set column_height [expr {$columns * $row_pitch}]
+} else {
+  set column_pitch [expr {$macro_width + 2 * $halo_x + $channel}]
+  set column_pitch [snap $column_pitch $::env(MACRO_GRID_X)]
+  set band_width   [expr {max($columns * $column_pitch, $::env(MACRO_BAND_MIN))}]
+  set column_height [expr {$stack * $macro_height + 2 * $stack * $halo_y}]
+}
 
 # Through-bus bands on their share of the horizontal tracks
 set thru_ports 0
@@ -126,31 +143,78 @@ puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, through-bus ba
 # Macro columns
 # --------------------------------------------------------------
 
-# One buffer a column, bank 0 south and bank 1 north
+# Standing macros: one buffer a column, bank 0 south of bank 1. Lying
+# macros: one buffer a row, buffer 0 south.
 set core_ymid [expr {$margin + $core_height / 2.0}]
 set band_x0 [expr {$margin + $::env(MACRO_BAND_CENTER) * $core_width - $band_width / 2.0}]
 set band_x0 [snap $band_x0 $::env(MACRO_GRID_X)]
 set band_x1 [expr {$band_x0 + $band_width}]
-set bank_y(0) [snap [expr {$core_ymid - $halo_y - $macro_height}] $::env(MACRO_GRID_Y)]
-set bank_y(1) [expr {$bank_y(0) + $macro_height + 2 * $halo_y}]
-set bank_y(1) [snap $bank_y(1) $::env(MACRO_GRID_Y)]
+if {$lying} {
+  set below [expr {$halo_y + ($pin_side eq "south" ? $channel : 0)}]
+  set row_y0 [snap [expr {$core_ymid - $column_height / 2.0 + $below}] $::env(MACRO_GRID_Y)]
+  set column_y0 [expr {$row_y0 - $below}]
+  set column_y1 [expr {$column_y0 + $column_height}]
+} else {
+  set bank_y(0) [snap [expr {$core_ymid - $column_height / 2.0 + $halo_y}] $::env(MACRO_GRID_Y)]
+  for {set bank 1} {$bank < $stack} {incr bank} {
+    set bank_y($bank) [expr {$bank_y([expr {$bank - 1}]) + $macro_height + 2 * $halo_y}]
+    set bank_y($bank) [snap $bank_y($bank) $::env(MACRO_GRID_Y)]
+  }
+  set column_y0 [expr {$bank_y(0) - $halo_y}]
+  set column_y1 [expr {$bank_y([expr {$stack - 1}]) + $macro_height + $halo_y}]
+}
 
-if {[llength $macros] != 2 * $columns} {
-  error "floorplan: [llength $macros] $::env(MACRO_MASTER) instances, [expr {2 * $columns}] expected"
+# The placer leaves a turned macro off the tracks. It is moved by less
+# than a pitch, so that its M4 pins lie on an M4 track and under M5
+# tracks, or the router finds no access point.
+proc onto_tracks {inst} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} break
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set rows    [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+  set columns [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+  set pitch_y [expr {[lindex $rows 1] - [lindex $rows 0]}]
+  set pitch_x [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set dy [expr {([lindex $rows 0] - $pin_y) % $pitch_y}]
+  set dx [expr {([lindex $columns 0] - $pin_x) % $pitch_x}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+}
+
+if {[llength $macros] != $stack * $columns} {
+  error "floorplan: [llength $macros] $::env(MACRO_MASTER) instances, [expr {$stack * $columns}] expected"
 }
 foreach inst $macros {
-  if {![regexp {(\d+)\\?\].*bank(\d+)} [$inst getName] -> column bank]} {
-    error "floorplan: no buffer and bank in [$inst getName]"
+  if {![regexp {(\d+)\\?\].*bank(\d*)} [$inst getName] -> column bank]} {
+    error "floorplan: no buffer in [$inst getName]"
   }
-  set x [expr {[snap [expr {$band_x0 + $halo_x}] $::env(MACRO_GRID_X)] + $column * $column_pitch}]
-  place_macro -macro_name [$inst getName] -location [list $x $bank_y($bank)] \
+  if {$bank eq ""} {
+    set bank 0
+  }
+  if {$lying} {
+    set x [snap [expr {$band_x0 + $halo_x}] $::env(MACRO_GRID_X)]
+    set y [expr {$row_y0 + $column * $row_pitch}]
+  } else {
+    set west [expr {$pin_side eq "west" ? $channel : 0}]
+    set x [expr {[snap [expr {$band_x0 + $halo_x + $west}] $::env(MACRO_GRID_X)] + $column * $column_pitch}]
+    set y $bank_y($bank)
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] \
     -orientation $::env(MACRO_ORIENTATION)
+  if {$lying} {
+    onto_tracks $inst
+  }
+  if {$pin_side ne "east"} {
+    # Snapping can move the last halo past the band, which then ends there
+    set band_x1 [expr {max($band_x1, [um [[$inst getBBox] xMax]] + $halo_x)}]
+  }
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst [dbu $halo_x] [dbu $halo_y] [dbu $halo_x] [dbu $halo_y]
 }
-
-set column_y0 [expr {$bank_y(0) - $halo_y}]
-set column_y1 [expr {$bank_y(1) + $macro_height + $halo_y}]
 
 # --------------------------------------------------------------
 # Through-bus bands

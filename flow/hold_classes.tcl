@@ -29,6 +29,12 @@ proc clock_gate_of {pin} {
   return free
 }
 
+# Clock pin of a register or of an SRAM, whose paths can start there
+proc clock_pin {cell} {
+  set pin [expr {[get_property $cell ref_name] eq $::env(MACRO_MASTER) ? $::env(MACRO_CLOCK_PIN) : "CLK"}]
+  return [get_pins [get_full_name $cell]/$pin]
+}
+
 proc is_hold_cell {name} {
   return [string match hold* $name]
 }
@@ -108,7 +114,7 @@ proc hold_class_table {scenes {rows_file ""}} {
       set launch [get_property [lindex $points 0] arrival]
       set skew nan
     } else {
-      set launch [get_property [get_pins [get_full_name [get_cells -of_objects $start]]/CLK] arrival_min_rise]
+      set launch [get_property [clock_pin [get_cells -of_objects $start]] arrival_min_rise]
       set skew [expr {([$worst target_clk_arrival] + [$worst check_crpr]) * 1e12 - $launch}]
     }
     set required [expr {[$worst data_required_time] * 1e12 - $launch}]

@@ -43,7 +43,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_V8_CUT_PITCH)
 # SRAM grid
 # --------------------------------------------------------------
 
-# The core straps on M5 cross the SRAMs and take their M4 supply bars
+# The core straps on M5 cross the SRAMs and take their M4 supply bars.
+# A macro lying on its side turns its bars north to south, beside the
+# M5 straps, so there the M6 straps take them through stacked vias.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_MASTER) \
   -halo $::env(MACRO_PLACE_HALO)
-add_pdn_connect -grid sram -layers {M4 M5}
+if {$::env(MACRO_PIN_SIDE) in {north south}} {
+  add_pdn_connect -grid sram -layers {M4 M6}
+} else {
+  add_pdn_connect -grid sram -layers {M4 M5}
+}

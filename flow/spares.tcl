@@ -84,13 +84,17 @@ proc spare_regions {} {
   lassign [lindex $bands 1] - north_y0 - north_y1
 
   set columns {}
+  set rows {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set halo [$inst getHalo]
     set x0 [expr {[$box xMin] - ($halo eq "NULL" ? 0 : [$halo xMin])}]
     set x1 [expr {[$box xMax] + ($halo eq "NULL" ? 0 : [$halo xMax])}]
+    set y0 [expr {[$box yMin] - ($halo eq "NULL" ? 0 : [$halo yMin])}]
+    set y1 [expr {[$box yMax] + ($halo eq "NULL" ? 0 : [$halo yMax])}]
     dict set columns $x0 $x1
+    dict set rows $y0 $y1
   }
 
   set regions {}
@@ -102,17 +106,34 @@ proc spare_regions {} {
   if {$north_y1 < [$core yMax]} {
     lappend regions [list north $band_x0 $north_y1 $band_x1 [$core yMax]]
   }
-  set edge $band_x0
+
   set index 0
-  foreach x0 [lsort -integer [dict keys $columns]] {
-    if {$x0 - $edge > [ord::microns_to_dbu 1.0]} {
-      lappend regions [list channel$index $edge $south_y1 $x0 $north_y0]
-      incr index
+  if {[dict size $columns] == 1} {
+    # Macros that lie on their side stand in one column, with a channel
+    # beside each row
+    set edge $south_y1
+    foreach y0 [lsort -integer [dict keys $rows]] {
+      if {$y0 - $edge > [ord::microns_to_dbu 1.0]} {
+        lappend regions [list channel$index $band_x0 $edge $band_x1 $y0]
+        incr index
+      }
+      set edge [dict get $rows $y0]
     }
-    set edge [dict get $columns $x0]
-  }
-  if {$band_x1 - $edge > [ord::microns_to_dbu 1.0]} {
-    lappend regions [list channel$index $edge $south_y1 $band_x1 $north_y0]
+    if {$north_y0 - $edge > [ord::microns_to_dbu 1.0]} {
+      lappend regions [list channel$index $band_x0 $edge $band_x1 $north_y0]
+    }
+  } else {
+    set edge $band_x0
+    foreach x0 [lsort -integer [dict keys $columns]] {
+      if {$x0 - $edge > [ord::microns_to_dbu 1.0]} {
+        lappend regions [list channel$index $edge $south_y1 $x0 $north_y0]
+        incr index
+      }
+      set edge [dict get $columns $x0]
+    }
+    if {$band_x1 - $edge > [ord::microns_to_dbu 1.0]} {
+      lappend regions [list channel$index $edge $south_y1 $band_x1 $north_y0]
+    }
   }
   return $regions
 }
