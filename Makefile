@@ -52,7 +52,7 @@ DESIGN_FILES = $(PYTHON) scripts/design_files.py --design $(GRADE_DESIGN)
 RTL_FILES  := $(shell $(DESIGN_FILES) rtl)
 SIM_MODELS := $(MACRO_MODEL) sim/ICGx1_ASAP7_75t_L.sv sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv
 
-.PHONY: all ci model-test FORCE
+.PHONY: all model-test FORCE
 all: place
 
 # --------------------------------------------------------------
@@ -93,13 +93,54 @@ FORCE:
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
-# Function checks first, then the layout through placement with its
-# equivalence, early sign-off and floorplan checks. The 1,200 MHz grade
-# follows with its lock, bench, commit timing at 833 ps, synthesis,
-# placement, placed equivalence and early sign-off.
-ci: model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault signoff-function gating-faults front-window-end buffer-gates buffer-w128 \
-    place equivalence-place early-place check-floorplan-faults
-	$(MAKE) GRADE=1200 signoff-function unit-commit unit-commit-fault place equivalence-place early-place
+# Function checks beside three chains, one for each level in its own
+# build folder: lock and bench, synthesis, placement, placed proof and
+# early sign-off. Each part logs to build/ci and adds its time to
+# build/ci/times.txt, which ends the run; a failed part prints its log's
+# tail.
+CI_DIR := build/ci
+
+define ci_part
+	@start=$$(date +%s); \
+	$(2) > $(CI_DIR)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_DIR)/times.txt; \
+	if [ $$status -eq 0 ]; then echo "ci: $(1) passed"; else tail -40 $(CI_DIR)/$(1).log; echo "ci: $(1) FAILED"; fi; \
+	exit $$status
+endef
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) -j 4 --no-print-directory ci-function ci-1062 ci-1200 ci-w128; status=$$?; \
+	echo "all $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_DIR)/times.txt; \
+	cat $(CI_DIR)/times.txt; exit $$status
+
+ci-function:
+	$(call ci_part,function,$(MAKE) -j 1 model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault \
+	  gating-faults front-window-end buffer-gates buffer-w128 check-floorplan-faults)
+
+ci-1062:
+	$(call ci_part,1062-function,$(MAKE) -j 1 signoff-function)
+	$(call ci_part,1062-synth,$(MAKE) -j 1 synth)
+	$(call ci_part,1062-place,$(MAKE) -j 1 place)
+	$(call ci_part,1062-proof,$(MAKE) -j 1 equivalence-place)
+	$(call ci_part,1062-early,$(MAKE) -j 1 early-place)
+
+ci-1200:
+	$(call ci_part,1200-function,$(MAKE) -j 1 GRADE=1200 signoff-function unit-commit unit-commit-fault)
+	$(call ci_part,1200-synth,$(MAKE) -j 1 GRADE=1200 synth)
+	$(call ci_part,1200-place,$(MAKE) -j 1 GRADE=1200 place)
+	$(call ci_part,1200-proof,$(MAKE) -j 1 GRADE=1200 equivalence-place)
+	$(call ci_part,1200-early,$(MAKE) -j 1 GRADE=1200 early-place)
+
+ci-w128:
+	$(call ci_part,w128-function,$(MAKE) -j 1 VARIANT=w128 signoff-function)
+	$(call ci_part,w128-synth,$(MAKE) -j 1 VARIANT=w128 synth)
+	$(call ci_part,w128-place,$(MAKE) -j 1 VARIANT=w128 place)
+	$(call ci_part,w128-proof,$(MAKE) -j 1 VARIANT=w128 equivalence-place)
+	$(call ci_part,w128-early,$(MAKE) -j 1 VARIANT=w128 early-place)
+
+.PHONY: ci ci-function ci-1062 ci-1200 ci-w128
 
 # --------------------------------------------------------------
 # Sign-off
@@ -111,7 +152,8 @@ FINAL_DEF := $(BUILD)/pnr/final.def
 # RTL, scan chains and the through bus in it, clocks at every corner,
 # the layout targets, views, and the RTL's ports against the 1.2
 # function (which reads commit 9552e17 from the history). Commit timing
-# runs at the grade's period.
+# runs at the grade's period. A variant is also compared with the 1.3
+# RTL and abstract, and runs its buffer bench.
 own-checks: final
 	$(MAKE) unit-commit unit-commit-fault
 	$(MAKE) equivalence-route
@@ -121,6 +163,7 @@ own-checks: final
 	$(MAKE) check-pins check-pins-fault
 	$(MAKE) two-instances two-instances-fault mutant-proof mutant-proof-fault
 	$(MAKE) compare-1-2 compare-1-2-fault
+	$(if $(VARIANT),$(MAKE) compare-1-3 compare-1-3-fault lef-compare buffer-w128)
 
 # From a clean checkout: every stage to the GDS, the own checks and the
 # whole sign-off run (SIGNOFF_FLAGS=--release for the release bars)

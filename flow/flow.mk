@@ -190,9 +190,11 @@ $(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.odb flow/merge_gds.py
 # Leakage and delay of each cell at SS, for the threshold swap
 export VT_TABLE := $(PNR_DIR)/vt_table.txt
 
+# Rewritten only when its content changes, since the ECO stage follows it
 $(VT_TABLE): scripts/vt_table.py flow/config.mk
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/vt_table.py $(SLOW_LIB_FILES) -o $@
+	$(PYTHON) scripts/vt_table.py $(SLOW_LIB_FILES) -o $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 ECO_INPUTS := $(PNR_DIR)/5_final.odb $(PNR_SETUP) flow/eco.tcl flow/extract.tcl flow/vt_recovery.tcl \
               $(VT_TABLE)
