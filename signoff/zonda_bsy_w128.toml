@@ -123,9 +123,9 @@ max    = 13.0
 # Clock-gate faults
 # --------------------------------------------------------------
 
-# The two buffer faults patch rtl/zbsy_buffer.sv, which this design
-# does not read. The faults of rtl/w128/zbsy_buffer.sv belong in the
-# section below.
+# The two buffer faults of the 1,062.5 MHz block patch
+# rtl/zbsy_buffer.sv, which this design does not read. Those of its own
+# buffer close the file.
 
 [[fault]]
 patch = "tests/faults/config_commit.patch"
@@ -186,3 +186,19 @@ fails = "bench:run/case=workload"
 # --------------------------------------------------------------
 # Buffer faults of the derivative
 # --------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/w128/buffer_held.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/w128/buffer_read.patch"
+fails = "bench:run/case=edges"
+
+[[fault]]
+patch = "tests/faults/w128/buffer_request.patch"
+fails = "bench:run/case=workload"
+
+[[fault]]
+patch = "tests/faults/w128/buffer_write.patch"
+fails = "bench:run/case=edges"
