@@ -313,13 +313,14 @@ route-picture: $(PNR_DIR)/layout_route.png
 # loops' clock delays
 SPEED_STAGE ?= place
 SPEED_LIMIT ?= 0
+SPEED_HOLD_LIMIT ?= 0
 SPEED_NAME  ?= classes_$(SPEED_STAGE)
 SPEED_DIR   := $(BUILD)/speed
 SPEED_DB    ?= $(if $(filter place,$(SPEED_STAGE)),$(PLACE_DIR)/2_place.odb,$(PNR_DIR)/3_cts.odb)
 
 speed-classes:
 	@mkdir -p $(SPEED_DIR)
-	SPEED_DB=$(SPEED_DB) SPEED_STAGE=$(SPEED_STAGE) SPEED_OUT=$(SPEED_DIR) SPEED_SPEF=$(SPEED_SPEF) SPEED_LIMIT=$(SPEED_LIMIT) SPEED_NAME=$(SPEED_NAME) \
+	SPEED_DB=$(SPEED_DB) SPEED_STAGE=$(SPEED_STAGE) SPEED_OUT=$(SPEED_DIR) SPEED_SPEF=$(SPEED_SPEF) SPEED_LIMIT=$(SPEED_LIMIT) SPEED_HOLD_LIMIT=$(SPEED_HOLD_LIMIT) SPEED_NAME=$(SPEED_NAME) \
 	  $(PNR_RUN) -log $(SPEED_DIR)/$(SPEED_NAME).log flow/speed_classes.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(SPEED_DIR)/$(SPEED_NAME).log; exit 1; }
 	@cat $(SPEED_DIR)/$(SPEED_NAME).rpt

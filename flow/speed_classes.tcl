@@ -13,14 +13,19 @@ if {[string match *.def $::env(SPEED_DB)]} {
 
 # Ideal clocks and the functional mode alone before the tree, as the
 # placement stage times them
+# Hold ends are listed below SPEED_HOLD_LIMIT, 0 unless given
+set hold_limit 0
+if {[info exists ::env(SPEED_HOLD_LIMIT)] && $::env(SPEED_HOLD_LIMIT) ne ""} {
+  set hold_limit $::env(SPEED_HOLD_LIMIT)
+}
 set placed [expr {$::env(SPEED_STAGE) eq "place"}]
 if {$placed} {
   source flow/constraints.tcl
-  set checks [list max slow $::env(SPEED_LIMIT) min fast 0]
+  set checks [list max slow $::env(SPEED_LIMIT) min fast $hold_limit]
 } else {
   set ::clock_tree_built 1
   read_modes
-  set checks [list max slow $::env(SPEED_LIMIT) min fast 0 max shift_slow 0 min shift_fast 0]
+  set checks [list max slow $::env(SPEED_LIMIT) min fast $hold_limit max shift_slow 0 min shift_fast $hold_limit]
 }
 
 # --------------------------------------------------------------
