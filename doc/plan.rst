@@ -1156,3 +1156,57 @@ when its gate opens. The SRAM's ``ce_in`` is low in every cycle
 without an access. The sign-off model of the SRAM charges the same
 energy on every clock edge whatever its enables, so the macro power is
 that of three macros clocked in every cycle.
+
+14.5 Floorplan and clocking
+---------------------------
+
+The derivative keeps the floorplan of section 9 with one macro in each
+of the three SRAM columns, mirrored so that its pins face east, with
+the channel of at least 9 um east of each column. A column of the
+stacked pair stood 88 um tall with its 1 um halos, so the macro has
+halos of 1 um east and west and 2 um north and south, which keeps the
+through-bus bands where the pins of release 1.0 put them. The pin
+registers and the pair window stand in the channel, on the drain's
+side, as in 1.3.
+
+Three sites were tried with synthesis, placement, the tree and global
+and detailed routing (run record "256x128 Derivative Floorplan and
+Timing", section 2):
+
+=====================  ============================  =============================
+Site                   Result                        Reason
+=====================  ============================  =============================
+A, 1.3 columns, pins   chosen                        best setup at global route
+east                                                 and on the SRAM paths, routes
+                                                     clean
+B, macros lying, pins  not routable                  every pin's M4 landing lies
+north, writes west,                                  inside the macro's M4
+reads east                                           obstruction
+C, 1.3 columns, pins   routes clean                  10.5 ps less setup at global
+west                                                 route than A
+=====================  ============================  =============================
+
+The power grid is that of section 9. Each macro's M4 supply bars meet
+the M5 straps that cross it, with 327 VDD and 330 VSS vias a macro (a
+stacked 256x64 pair had 330 and 330), and M6, M7 and the M8 and M9 mesh
+pass over it. With 10 mW charged for each macro, the static drop was
+estimated at 0.68% of the supply (sign-off's drop check alone, on the
+chosen layout), against 3% allowed.
+
+The SRAM clock pins join the flop tree six levels above the registers,
+as in section 9, and are clocked about 139 ps ahead of the registers at
+SS. The read data go straight into the pair window with no enable
+multiplexer in front, since the read gate is their only enable, so the
+hold of those paths is repaired by hold cells.
+
+14.6 Build
+----------
+
+``VARIANT=w128`` on a make target selects the derivative: its settings
+in ``flow/variant_w128.mk``, its design file ``design_w128.json`` (the
+1.3 file list with ``rtl/w128/zbsy_buffer.sv`` in place of
+``rtl/zbsy_buffer.sv``), its sign-off configuration
+``signoff/zonda_bsy_w128.toml``, its build folder ``build/w128`` and its
+views in ``views/w128``. Constraints, modes and clocks are those of the
+1,062.5 MHz grade. ``flow/variant_w128b.mk`` and
+``flow/variant_w128c.mk`` hold sites B and C of the trial.
