@@ -552,3 +552,109 @@ against the grade's plan.
      - CI aims at 20 minutes, as the requirements say.
      - The grade's placement and early sign-off join CI.
      - The CI time recorded in ``runs/release_1_4.rst``.
+
+7. Review of the 256x128 derivative
+===================================
+
+Release 1.5 adds a derivative of the 1,062.5 MHz block with one
+fakeram_256x128 for each sample buffer (specification, section 14). H1
+to H5 come from the reading of release 1.4, and D1 to D5 were raised
+against the derivative's plan.
+
+.. list-table:: Findings on release 1.4 and the 256x128 derivative
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - medium
+     - The 1,200 MHz grade's placed proof ran for over 10 minutes in CI
+       without a verdict and was taken out of CI.
+     - The grade's make in CI is started by the 1,062.5 MHz make and
+       inherited its exported netlist, constraints and layout folders,
+       so CI placed the wrong netlist and the proof compared it with
+       the grade's synthesis. The flow now sets those names outright,
+       and the layout proofs stop when the floorplan read another
+       netlist than the grade's own.
+     - CI proves the grade's placed layout again, in 28 to 44 s
+       (``runs/findings_1_4.rst``, section 1).
+   * - H2
+     - medium
+     - The 1,200 MHz grade has 462 hold cells, 83 more on port inputs
+       than 1.3, cause not traced.
+     - Traced by port group: +97 on ``thru_in_*`` and -16 on ``smp_*``.
+       At 833 ps the placer put 67 first-stage through-bus registers
+       within 60 um of the west pins, where their short wires need hold
+       cells. The flow is unchanged.
+     - The hold report's port groups (``runs/findings_1_4.rst``,
+       section 2). The cause rests on the placement read, not on an
+       experiment.
+   * - H3
+     - medium
+     - The commit timing bench ran at 941 ps alone.
+     - The bench takes the grade's period, and the grade's own checks
+       and CI run it and its fault at 833 ps.
+     - ``make GRADE=1200 unit-commit``: PENDING 8 ring_clk cycles and
+       22 clk cycles to the load, as the model gives
+       (``runs/findings_1_4.rst``, section 3).
+   * - H4
+     - medium
+     - The buffer gates case caught the read-flag fault only through
+       the SRAM model's X output while disabled.
+     - The unit benches' SRAM models drive the complement of their last
+       output while disabled.
+     - ``make buffer-gates``: each fault is caught by a wrong word
+       (verification plan, section 11.5).
+   * - H5
+     - low
+     - Documents changed after the v1.4 tag, so the tag's documents
+       differ from the main line's.
+     - The 1.5 release commit carries the final documents; only run
+       records follow it.
+     - ``runs/signoff_release_1_5.rst``.
+   * - D1
+     - high
+     - An SRAM model that keeps its last word while disabled hides the
+       read-flag gate fault, since a capture again gives the right word.
+     - The unit benches' SRAM models drive the complement of their last
+       output while disabled.
+     - ``make buffer-gates`` and ``make buffer-w128``: every listed
+       fault is caught by a wrong word (verification plan, sections
+       11.5 and 11.6).
+   * - D2
+     - medium
+     - Comparing the buffer's outputs with a reference memory at the
+       same address cannot see the priming read of the wrong pair nor a
+       window that shifts on a repeated pair.
+     - The derivative's unit bench compares the window's words ``wb``
+       to ``wb + 2`` with the fill stream in every position cycle.
+     - ``make buffer-w128``: the wrong priming pair and the shift on a
+       repeated pair are caught (verification plan, section 11.6).
+   * - D3
+     - high
+     - Hand-off views renamed to another cell would not be the block
+       that sign-off read, and no RTL module would match them.
+     - The derivative's views keep the cell ``zonda_bsy``. Their folder
+       ``views/w128``, the file names of the integration notes and the
+       notes tell the blocks apart, and a chip library holds one of
+       them.
+     - The ``[[rebuilt]]`` entries of the derivative's sign-off and the
+       integration notes, section 16.
+   * - D4
+     - medium
+     - CI with the derivative's chain in sequence would take about 21
+       minutes and leave its placed proof out.
+     - The three levels' chains run side by side in their own build
+       folders, each with its placed proof, and CI records each part's
+       time.
+     - The CI record in ``runs/release_1_5.rst``.
+   * - D5
+     - low
+     - A release commit cannot name its own hash.
+     - The README names the release by its tag, and the release run
+       record gives the commit and the command that sets the tag.
+     - README and ``runs/signoff_release_1_5.rst``.
