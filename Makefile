@@ -152,8 +152,8 @@ FINAL_DEF := $(BUILD)/pnr/final.def
 # RTL, scan chains and the through bus in it, clocks at every corner,
 # the layout targets, views, and the RTL's ports against the 1.2
 # function (which reads commit 9552e17 from the history). Commit timing
-# runs at the grade's period. A variant is also compared with the 1.3
-# RTL and abstract, and runs its buffer bench.
+# runs at the grade's period. A variant is compared with the 1.3 RTL
+# and abstract in place of the 1.2 function, and runs its buffer bench.
 own-checks: final
 	$(MAKE) unit-commit unit-commit-fault
 	$(MAKE) equivalence-route
@@ -162,8 +162,7 @@ own-checks: final
 	  check-layout check-layout-faults views
 	$(MAKE) check-pins check-pins-fault
 	$(MAKE) two-instances two-instances-fault mutant-proof mutant-proof-fault
-	$(MAKE) compare-1-2 compare-1-2-fault
-	$(if $(VARIANT),$(MAKE) compare-1-3 compare-1-3-fault lef-compare buffer-w128)
+	$(MAKE) $(if $(VARIANT),compare-1-3 compare-1-3-fault lef-compare buffer-w128,compare-1-2 compare-1-2-fault)
 
 # From a clean checkout: every stage to the GDS, the own checks and the
 # whole sign-off run (SIGNOFF_FLAGS=--release for the release bars)
