@@ -29,3 +29,18 @@ zonda_bsy_1200,setup_slack_ns,0.030065
 zonda_bsy_1200,synth_cells,47862
 zonda_bsy_1200,timed_endpoints,41924
 zonda_bsy_1200,wire_length_um,392366
+zonda_bsy_w128,bench_gbaud,2.1254
+zonda_bsy_w128,cell_area_um2,8338.99
+zonda_bsy_w128,core_area_um2,22696.3
+zonda_bsy_w128,die_area_um2,23390.5
+zonda_bsy_w128,excepted_endpoints,1052
+zonda_bsy_w128,exceptions,18
+zonda_bsy_w128,hold_slack_ns,0.008161
+zonda_bsy_w128,logic_power_mw,11.9583
+zonda_bsy_w128,max_delays_ns,10.941
+zonda_bsy_w128,period_ns,0.941
+zonda_bsy_w128,power_mw,50.9604
+zonda_bsy_w128,setup_slack_ns,0.030799
+zonda_bsy_w128,synth_cells,48004
+zonda_bsy_w128,timed_endpoints,42756
+zonda_bsy_w128,wire_length_um,390312
