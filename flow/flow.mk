@@ -326,3 +326,13 @@ speed-classes:
 	@cat $(SPEED_DIR)/$(SPEED_NAME).rpt
 
 .PHONY: speed-classes
+
+# Worst setup at SS and hold at FF of the SRAM read data and of the
+# SRAM inputs on the final layout, by the flow's own extraction
+sram-paths: $(PNR_DIR)/6_eco.odb
+	SRAM_DB=$(PNR_DIR)/6_eco.odb SRAM_SPEF=$(PNR_DIR)/6_eco.spef \
+	  $(PNR_RUN) -log $(PNR_DIR)/sram_paths.log flow/sram_paths.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(PNR_DIR)/sram_paths.log; exit 1; }
+	@grep -h 'SRAM-PATH' $(PNR_DIR)/sram_paths.log
+
+.PHONY: sram-paths
