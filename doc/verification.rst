@@ -1499,3 +1499,49 @@ open at 0.833 ns, so the expected outputs hold at both periods. The
 commit timing bench runs at both periods (section 3.1), with resets of
 five ``clk`` cycles, so the interface's reload bounds for longer resets
 come from the model only.
+
+14. The 256x128 derivative
+==========================
+
+The derivative differs from the 1,062.5 MHz block in its sample buffer
+alone (specification, section 14), and its ports must equal the
+block's at every clock edge. So the locked bench runs unchanged on it,
+its ports are compared with the 1.3 RTL's, and its buffer has a unit
+bench and clock-gate faults of its own. The checks are listed below.
+
+==============================  ==============================================
+Check                           Where
+==============================  ==============================================
+Twelve locked runs and the two  sign-off bench, gatesim, coverage and mutants
+saturation runs, 941 ps         of ``signoff/zonda_bsy_w128.toml``
+Ports against the 1.3 RTL       ``make compare-1-3 VARIANT=w128``: every
+                                output at every ``clk`` and ``ring_clk``
+                                edge of the fifteen runs; its fault case
+                                ``compare-1-3-fault`` expects a difference
+Buffer, sequencer and window    ``make buffer-w128`` (section 11.6), in CI
+Fourteen clock-gate faults of   sign-off faults check of the derivative
+the shared files
+Four clock-gate faults of its   the same, each failing a named run
+own buffer
+Through bus in two cycles       ``make gate-thru VARIANT=w128`` on the routed
+                                netlist
+Scan shift through each chain   ``make scan-shift VARIANT=w128``
+Routed netlist against the RTL  ``make equivalence-route VARIANT=w128``
+Placed netlist against the RTL  ``make equivalence-place VARIANT=w128``, in CI
+Lock, design and bench in CI    ``make signoff-function VARIANT=w128``
+==============================  ==============================================
+
+The derivative's own faults patch ``rtl/w128/zbsy_buffer.sv``: its read
+gate opened one cycle late (caught by the edges run), its request gate
+without the write term (workload), its held-word gate opened one cycle
+late (workload) and its write gate opened one cycle late (edges). A
+write gate that opens only for odd words was tried first and is no
+fault: the odd half that an even word writes is rewritten by its
+partner or never read, so every run passed, as the specification's
+section 14.1 predicts. The two buffer faults of the 1,062.5 MHz block
+patch ``rtl/zbsy_buffer.sv``, which the derivative does not read, so
+its faults check runs eighteen faults, not sixteen.
+
+The port comparison covers the locked bench's stimuli only, two-state,
+in the functional mode. No proof of equivalence between the two RTLs
+was attempted, since their SRAMs differ in width and address.

@@ -56,6 +56,10 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 39    5216b25    sign-off     +30.1     0         +8.4    0         0      12,612      ``release_1_4.rst``
 40    7ed5dd6    release      +30.1     0         +8.4    0         0      12,612      ``signoff_release_1_4.rst``
 41    7ed5dd6    release      +30.3     0         +9.2    0         0      12,524      ``signoff_release_1_4.rst``
+42    9384216    routing      +30.5     0         +8.5    0         0      12,660      ``derivative_w128.rst``
+43    9384216    routing      +27.7     0         +10.3   0         1,815  12,558      ``derivative_w128.rst``
+44    9384216    routing      +26.4     0         +10.2   0         0      12,589      ``derivative_w128.rst``
+45    8c6756a    sign-off     +30.8     0         +8.2    0         0      12,660      ``release_1_5.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -125,4 +129,10 @@ release of 1.4, one after the other in one clean checkout of commit
 7ed5dd6 (tag v1.4): run 40 is ``make signoff GRADE=1200`` with the
 release bars, which rebuilt the layout of run 38 exactly and passed,
 and run 41 ``make signoff`` with the release bars, which rebuilt the
-layout of run 33 exactly and passed.
+layout of run 33 exactly and passed. Runs 42 to 45 build the 256x128 derivative
+(``VARIANT=w128``): runs 42 to 44 are the floorplan trial of its sites
+A, B and C, with the variant files of sites B and C committed after the
+runs (commit 1755e8f), and run 42, site A, is carried on to the ECO stage
+and the GDS. Run 43 ends in the router with 1,815 violations, and its
+figures are those of the flow's report after routing. Run 45 is the
+whole sign-off run on run 42's layout with ``--record``, which passed.
