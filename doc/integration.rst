@@ -366,3 +366,51 @@ and its power in the subsections that follow.
    :end-before: .. end abutment
 
 .. include:: integration_power_1200.rst
+
+16. The 256x128 derivative
+==========================
+
+The derivative is the 1,062.5 MHz block with each of its three sample
+buffers held in one fakeram_256x128 in place of two fakeram_256x64,
+for chips whose memory test and repair plan carries 256x128 instances
+(specification, section 14). Its outline, pins, pin shapes, ports,
+clocks, modes, function, REVISION (0x13), supply stripes, scan chains,
+reset sequence and ECO provision are those of the 1,062.5 MHz block:
+its LEF equals release 1.3's in footprint, pins and obstructions
+(``make lef-compare VARIANT=w128``), and every output equals that of
+the 1,062.5 MHz block at every ``clk`` and ``ring_clk`` edge of the
+fifteen port-record runs (``make compare-1-3 VARIANT=w128``). The
+abstract obstructs every layer over the whole die, so the macros' own
+obstructions do not show in it.
+
+Its views stand in ``views/w128/``. Every one of them describes the
+cell ``zonda_bsy``, as sign-off read it, so the chip's library holds
+either the views of ``views/`` or those of ``views/w128/``, never both.
+The folder, the file names of these notes and this section tell the two
+blocks apart. Its parasitics are written by ``make views VARIANT=w128``.
+
+The three SRAMs stand in the three columns of the 1,062.5 MHz block,
+pins east, and the chip charges 10 mW to each for its supply, as the
+derivative's limits state. The block's own static drop was 0.68% on
+VSS and 0.64% on VDD with the supplies ideal at the M9 pins (sign-off's
+drop check, run 45). Two abutted instances were timed from its views
+(``make two-instances VARIANT=w128``). Its clock pins and port timing
+are listed below, and its power in the subsections that follow.
+
+.. include:: integration_tables_w128.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+.. include:: integration_tables_w128.rst
+   :start-after: .. begin inputs
+   :end-before: .. end inputs
+
+.. include:: integration_tables_w128.rst
+   :start-after: .. begin outputs
+   :end-before: .. end outputs
+
+.. include:: integration_tables_w128.rst
+   :start-after: .. begin abutment
+   :end-before: .. end abutment
+
+.. include:: integration_power_w128.rst

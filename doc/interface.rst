@@ -46,7 +46,10 @@ grade. The 1,200 MHz grade is the same design with a ``clk`` period of
 0.833 ns, and ``ring_clk`` stays at 10 ns in both. Its port budgets keep
 the same share of the period: 372 ps on ``smp_*``, 416 ps on the
 through bus in and out and on the other ``clk`` ports, and 332 ps on
-``sym_*`` (specification, section 13).
+``sym_*`` (specification, section 13). The 256x128 derivative has the
+ports, budgets, clocks and cycle behaviour of the 1,062.5 MHz grade
+(specification, section 14), so everything in this document holds for
+it unchanged.
 
 Sample ``k`` of a ``smp_tdata`` word (``k = 0`` oldest) holds I in bits
 ``16k + 7`` to ``16k`` and Q in bits ``16k + 15`` to ``16k + 8``, two's

@@ -229,9 +229,14 @@ Logic, sustained, TT                 21.55              21.54
 Logic, idle, TT                      3.11               3.14
 ===================================  =================  =================
 
-The SRAM model of the kit charges the same energy on every clock edge,
-whatever its enables, so the SRAM figures follow the macro count and
-size alone. The logic power came out 0.05 mW below 1.3's on the
+Sign-off counts each SRAM at the limits' figure (10 mW, 5 mW in 1.3)
+plus the power that the kit's Liberty model of the SRAM states, which
+charges the same energy on every clock edge whatever the enables: 3.0 mW
+for each macro at TT, of either size (integration notes, section
+16.1.3). The SRAM figures therefore follow the macro count and the
+limits alone. Of the derivative's 9,940 ``clk`` registers, 8,864 (89.2%)
+stand behind a gate; in the buffers 1,047 of 1,056, all but the three
+odd-word select bits of each. The logic power came out 0.05 mW below 1.3's on the
 workload, against the prediction of a clear saving: the pair window's
 and the write data's fewer loads were offset by the 315 hold cells and
 the older odd word's registers.

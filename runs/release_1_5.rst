@@ -131,3 +131,19 @@ layout: the flow now sets those names outright and the proof is back in
 CI. The 1,200 MHz grade's extra hold cells are on the through bus's
 first stage, which the placer put near the west pins. The commit timing
 bench runs at the grade's period.
+
+6. Older releases
+=================
+
+The lock now holds the derivative's limits file, which the checkouts
+of releases 1.0 to 1.4 lack (1.0 to 1.3 lack the 1,200 MHz grade's as
+well). On fresh clones of v1.4 (7ed5dd6) and v1.3 (8b44d0b),
+``signoff lock`` failed before the README's copy step:
+
+::
+
+  fail files: 1 of 7 locked files are missing or changed: signoff/zonda_bsy_w128.limits.toml
+  fail files: 2 of 7 locked files are missing or changed: signoff/zonda_bsy_1200.limits.toml, signoff/zonda_bsy_w128.limits.toml
+
+and passed after it (``LOCK PASS``) in both. Their whole rebuilds were
+not run again for 1.5.
