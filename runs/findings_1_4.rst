@@ -30,14 +30,9 @@ of CI therefore read the 1,062.5 MHz netlist and placed it under the
 941 ps constraints. The placed proof then synthesized the 1,200 MHz
 grade and compared that layout with the RTL under the stages of the
 1,200 MHz synthesis, which do not describe it. The first CI run of the
-grade shows it in its floorplan log:
-
-::
-
-  make GRADE=1200 signoff-function place equivalence-place early-place
-  read build/synth/zonda_bsy.v generated-by: gatesyn 0.19.0 source=058d8684d804
-  read constraints/zonda_bsy_func.sdc generated-by: unknown
-  make[1]: *** [tools/tools.mk:126: build/1200/synth/eq_place/pass] Terminated
+grade shows it in its floorplan log, which read
+``build/synth/zonda_bsy.v`` and ``constraints/zonda_bsy_func.sdc``
+before the proof was stopped (excerpt in ``tools/log/findings_1_4.txt``).
 
 The empty ``HOME`` and the environment did not matter, and every proof
 ran on four threads. The same commands run as one make from a fresh clone with
@@ -105,12 +100,12 @@ input of synthesis (the netlist came out the same):
 ::
 
   build/1200/place/2_place.def: its floorplan did not read build/1200/synth/zonda_bsy.v, whose stages guide the proof
-  read build/synth/zonda_bsy.v generated-by: gatesyn 0.19.0 source=058d8684d804
 
 ``.ci/run`` then passed once in a fresh clone of commit 579d3fe with an
 empty ``HOME``, in 13 min 35 s. Its 1,200 MHz part synthesized the
 grade, placed ``build/1200/synth/zonda_bsy.v``, passed the commit timing
-bench and its fault at 833 ps, and proved the placed layout in 28.2 s:
+bench and its fault at 833 ps, and proved the placed layout in 28.2 s
+(the proof's verdict line is in ``tools/log/findings_1_4.txt``):
 
 ::
 
@@ -118,8 +113,6 @@ bench and its fault at 833 ps, and proved the placed layout in 28.2 s:
   clk period 0.833 ns
   commit bench: 44692 passed, 0 failed
   unit-commit-fault: split load caught
-  read build/1200/synth/zonda_bsy.v generated-by: gatesyn 0.19.0 source=058d8684d804
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
   SIGNOFF PARTIAL zonda_bsy_1200 (not signed off): 4 passed; not applicable: lock; ...
 
 2. Hold cells of the 1,200 MHz grade
