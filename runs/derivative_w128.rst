@@ -199,7 +199,8 @@ Functional              320          125          423          440
 All                     564          356          581          661
 ======================  ===========  ===========  ===========  ===========
 
-The functional class grew by 315 cells. Its ends' average skew is
+1.3's report counts 363 hold cells, 7 of which lie on no end's worst
+path and stand in no class. The functional class grew by 315 cells. Its ends' average skew is
 67.9 ps (1.3: 7.7 ps), the lead of the SRAM clock over the pair
 window's registers. The SRAMs are clocked 83 ps ahead of the registers
 at FF, against 64 ps in 1.3: the derivative's tree reaches the

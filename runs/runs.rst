@@ -60,6 +60,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 43    9384216    routing      +27.7     0         +10.3   0         1,815  12,558      ``derivative_w128.rst``
 44    9384216    routing      +26.4     0         +10.2   0         0      12,589      ``derivative_w128.rst``
 45    8c6756a    sign-off     +30.8     0         +8.2    0         0      12,660      ``release_1_5.rst``
+46    b872a39    release      +30.8     0         +8.2    0         0      12,660      ``signoff_release_1_5.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -135,4 +136,9 @@ A, B and C, with the variant files of sites B and C committed after the
 runs (commit 1755e8f), and run 42, site A, is carried on to the ECO stage
 and the GDS. Run 43 ends in the router with 1,815 violations, and its
 figures are those of the flow's report after routing. Run 45 is the
-whole sign-off run on run 42's layout with ``--record``, which passed.
+whole sign-off run on run 42's layout with ``--record``, which passed. Run
+46 is the release of 1.5: ``make signoff VARIANT=w128`` with the
+release bars in one clean checkout of commit b872a39 (tag v1.5), which
+rebuilt the layout of run 42 exactly and passed; ``make final`` and
+``make GRADE=1200 final`` in the same checkout rebuilt the layouts of
+runs 33 and 38 exactly.
