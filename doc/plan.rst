@@ -1210,3 +1210,146 @@ in ``flow/variant_w128.mk``, its design file ``design_w128.json`` (the
 views in ``views/w128``. Constraints, modes and clocks are those of the
 1,062.5 MHz grade. ``flow/variant_w128b.mk`` and
 ``flow/variant_w128c.mk`` hold sites B and C of the trial.
+
+15. Compact outline
+===================
+
+The compact outline is the 1,062.5 MHz block of release 1.3 (its RTL,
+six fakeram_256x64, ports, clocks, modes, function and REVISION 0x13)
+laid out in a narrower slot of the same height, for chips that stack
+eight instances in a column of at most 183.3 um. Its floorplan, north
+pins, power grid, placement, tree and routing are its own. It is the
+cell ``zonda_bsy`` like the other layouts, so a chip library holds one
+of them.
+
+For this level alone, the aspect and the starting utilization below
+replace the 2:1 and 53% of section 9; the floorplan check takes them
+from the level's settings.
+
+15.1 Outline
+------------
+
+==================  ==================================================
+Figure              Value
+==================  ==================================================
+Die                 183.222 x 109.080 um (19,986 um2), against at most
+                    183.3 um and 20,000 um2
+Core                181.062 x 106.920 um: 3,353 placement sites of
+                    0.054 um and 396 rows of 0.270 um, the margin of
+                    1.08 um of section 9 on every side
+Aspect (core)       1.69:1
+Utilization         62% at the start: 8,203 um2 of cells (the placed
+                    cell area of release 1.3), taps and the SRAMs'
+                    4,213 um2 over the core
+==================  ==================================================
+
+The die is the widest that the site grid allows under 183.3 um, since
+the width decides the density of the standard-cell rows.
+
+15.2 Pins
+---------
+
+Every west and east pin keeps its layer, its size and its distance
+from the south edge as in release 1.0, in the same order. The west
+pins are where release 1.0 has them; the east pins stand on the new
+east edge, 31.212 um further west. The 72 north pins keep release
+1.0's order and layers and are re-spaced on the shorter edge:
+
+- the ring pins, ``slot_start``, ``rst_n``, ``clk``, ``ring_clk`` and
+  the scan pins between them (release 1.0's x from 51.0 to 106.0 um)
+  keep their spacing and move west by 15.552 um, a multiple of both
+  the M5 and the M7 track pitch, so that the clock pins stay at the
+  middle of the north edge and the ring pins above the ring node;
+- the scan pins west of them are spaced in proportion over 0 to
+  35.448 um, and those east of them over 90.448 to 183.222 um, each
+  on a track of its layer.
+
+The plan is written by ``scripts/pin_plan_compact.py`` from release
+1.0's plan. ``make check-pins VARIANT=compact`` compares every pin
+with release 1.0's by these rules, and the LEF is compared with
+release 1.3's: its size, the extent of its obstruction, the x of the
+east pins and the x of the north pins differ, and nothing else.
+
+15.3 Macros, channels and bands
+-------------------------------
+
+Release 1.3's placed cells stand by unit and by side as below (placed
+area of run 33, cells outside the SRAM band west or east of it, or in
+its channels; unnamed cells counted with the unit that most of their
+neighbours belong to).
+
+=====================  ========  ========  ========
+Unit                   West      Channels  East
+=====================  ========  ========  ========
+Correlator             2,083     207       7
+Estimator              603       113       246
+Ingest and search      338       402       98
+Configuration, ring    440       71        0
+Buffers                0         458       37
+Through bus            10        109       137
+Drain and Farrow       63        102       2,423
+Other                  125       81        48
+All                    3,662     1,544     2,997
+=====================  ========  ========  ========
+
+Release 1.3 stood at 53% of the west rows and 43% of the east rows
+outside the band. In the compact core, a centred band of 1.3's width
+(84.24 um) leaves 48.4 um on each side, which the west's cells would
+fill to 71% and the east's to 58%. The band is therefore placed east
+of the middle, so that both sides stand at the same density, and the
+channels are sized from what leaves them:
+
+- each column's 278 signal pins leave its east edge on M4, one pin
+  every 0.288 um, and turn to M5 for at most a few um before M6 takes
+  them over the macros, so the channel's tracks are not the bound;
+- the channels hold the read multiplexers and capture registers of
+  the buffers and the SRAM inputs' hold cells, 1,544 um2 in release
+  1.3 at 62% of its 9.36 um channels.
+
+The trial (section 15.6) decides the channel and the band's place.
+The through-bus bands keep section 9's share: half of the M4 and M6
+tracks, 7.3 um north and south of the columns, over the band's width.
+
+15.4 Power grid
+---------------
+
+The grid is that of section 9 on the new outline: M1 and M2 rails, M5
+and M6 straps at 5.4 um, M7 straps at 10.8 um and the M8 and M9 mesh
+of 1.6 um straps at 10.8 um, with the supply pins on M9. The SRAMs'
+M4 supply bars meet the M5 straps that cross them. The static drop at
+5 mW for each SRAM is given in section 15.6 from sign-off's drop
+check.
+
+15.5 Clock tree
+---------------
+
+The SRAM clock pins stay at release 1.3's level in the tree, six
+levels above the registers with a feed buffer and their own buffer,
+unless the trial shows both the SRAM read data and the SRAM inputs
+better at FF by slack and by hold cells. In 1.3 the read data reach a
+multiplexer ahead of each capture register and need no hold cells,
+while the SRAM inputs hold +28.2 ps with the SRAM clocks 64 ps ahead,
+so a later SRAM clock would move hold repair onto the inputs. The
+clock gates are those of section 12.1. The register skew target is
+release 1.3's tree target of 25 ps; release 1.3 reached 15.6 ps at SS.
+
+15.6 Floorplan trial
+--------------------
+
+Two floorplans from one synthesis, each through placement, the tree
+and global route, are compared by timing class, global-route
+overflow, wire use beside the SRAM pin edges and in the through-bus
+bands, and hold cells after the tree. The predictions and the results
+are in the run record "Compact Outline".
+
+15.7 Build
+----------
+
+``VARIANT=compact`` on a make target selects the compact outline: its
+settings in ``flow/variant_compact.mk``, its sign-off configuration
+``signoff/zonda_bsy_compact.toml`` with the 1,062.5 MHz design file
+``design.json``, its build folder ``build/compact`` and its views in
+``views/compact``. Constraints, modes and clocks are those of the
+1,062.5 MHz grade. The synthesized netlist is the 1,062.5 MHz one,
+since the RTL, the constraints and the synthesis script are the same;
+the compact reads it from ``build/synth``.
