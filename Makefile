@@ -17,9 +17,17 @@ GRADE ?= 1062
 ifeq ($(wildcard flow/grade_$(GRADE).mk),)
   $(error no grade $(GRADE): flow/grade_$(GRADE).mk is missing)
 endif
-# A make of another grade started from this one inherits every exported
-# setting, so the settings that only one grade exports start undefined
-undefine LOOP_LEAF_GROUPS
+# A make of another grade or variant started from this one inherits
+# every exported setting. The settings that only one grade exports, and
+# the layout settings that a variant may set ahead of flow/config.mk,
+# therefore start undefined, so that each level takes its own.
+LEVEL_SETTINGS := LOOP_LEAF_GROUPS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE PIN_PLAN PIN_CLOCK_SPAN \
+                  MACRO_MASTER MACRO_LEF MACRO_LIB MACRO_MODEL MACRO_COLUMNS MACRO_STACK \
+                  MACRO_ORIENTATION MACRO_PIN_SIDE MACRO_PLACE_HALO MACRO_CHANNEL MACRO_BAND_MIN \
+                  MACRO_BAND_CENTER MACRO_GRID_X MACRO_GRID_Y THRU_TRACK_SHARE THRU_BAND_MIN \
+                  PDN_MESH_PITCH PDN_MESH_WIDTH PDN_M7_WIDTH PLACE_DENSITY GPL_ROUTABILITY_DRIVEN \
+                  ROUTING_LAYER_ADJUSTMENT SYNTH_DIR PROOF_DIR
+$(foreach setting,$(LEVEL_SETTINGS),$(eval undefine $(setting)))
 include flow/grade_$(GRADE).mk
 
 # Files of the other grades carry the grade in their names
@@ -29,10 +37,11 @@ GRADE_SUFFIX := $(if $(filter-out 1062,$(GRADE)),_$(GRADE))
 # Variant
 # --------------------------------------------------------------
 
-# VARIANT=w128 builds the derivative with one 256x128 SRAM a buffer.
-# Its file holds every setting that differs from the 1,062.5 MHz grade
-# and is read before the layout settings, which keep their own values
-# only where it sets none.
+# VARIANT=w128 builds the derivative with one 256x128 SRAM a buffer,
+# VARIANT=compact the 1,062.5 MHz block in the compact outline. A
+# variant's file holds every setting that differs from the 1,062.5 MHz
+# grade and is read before the layout settings, which keep their own
+# values only where it sets none.
 VARIANT ?=
 VARIANT_FILE := $(if $(VARIANT),flow/variant_$(VARIANT).mk)
 ifneq ($(VARIANT),)

@@ -35,14 +35,14 @@ export DONT_USE_CELLS  = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx
 # --------------------------------------------------------------
 
 # Core area covers cells after the scan swap, taps and macros
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 0.5
+export CORE_UTILIZATION  ?= 53
+export CORE_ASPECT_RATIO ?= 0.5
 export CORE_MARGIN       = 1.08
 export PLACE_SITE        = asap7sc7p5t
 
 # Outline of release 1.0, kept so that pins and SRAM columns stay in
 # place. The floorplan log prints the derived outline beside it.
-export CORE_SIZE         = 212.274 106.920
+export CORE_SIZE         ?= 212.274 106.920
 
 # --------------------------------------------------------------
 # Macros
@@ -68,8 +68,8 @@ export MACRO_GRID_Y      ?= 0.048
 # Through bus on M4 and M6, half of the tracks, above and below the columns
 export THRU_BUS_PORTS     = thru_in_*
 export THRU_BUS_LAYERS    = M4 M6
-export THRU_TRACK_SHARE   = 0.5
-export THRU_BAND_MIN      = 4.32
+export THRU_TRACK_SHARE   ?= 0.5
+export THRU_BAND_MIN      ?= 4.32
 
 # --------------------------------------------------------------
 # Pins
@@ -81,10 +81,10 @@ export PINS_WEST          = smp_* thru_in_*
 export PINS_EAST          = sym_* thru_out_*
 export PINS_NORTH         = ring_* slot_start rst_n scan_* clk ring_clk
 export PINS_CLOCK         = clk ring_clk
-export PIN_CLOCK_SPAN     = 4.0
+export PIN_CLOCK_SPAN     ?= 4.0
 
 # Every pin, the scan pins too, as in the view of release 1.0
-export PIN_PLAN           = flow/pins_release_1_0.txt
+export PIN_PLAN           ?= flow/pins_release_1_0.txt
 
 # --------------------------------------------------------------
 # Taps
@@ -100,9 +100,9 @@ export TAP_REACH          = 30
 
 export PDN_TCL            = flow/pdn.tcl
 export PDN_PIN_LAYER      = M9
-export PDN_MESH_PITCH     = 10.8
-export PDN_MESH_WIDTH     = 1.6
-export PDN_M7_WIDTH       = 0.544
+export PDN_MESH_PITCH     ?= 10.8
+export PDN_MESH_WIDTH     ?= 1.6
+export PDN_M7_WIDTH       ?= 0.544
 export PDN_V6_CUT_PITCH   = 0.078
 export PDN_V8_CUT_PITCH   = 0.114
 
@@ -157,9 +157,9 @@ export SPARE_RING_MIN     = 20
 # Placement and repair
 # --------------------------------------------------------------
 
-export PLACE_DENSITY       = 0.62
+export PLACE_DENSITY       ?= 0.62
 export GPL_TIMING_DRIVEN   = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
 export TIE_SEPARATION      = 1.08
 export SETUP_SLACK_MARGIN  = 0
 export TNS_END_PERCENT     = 100
@@ -247,7 +247,7 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L 
 
 # Full track capacity. At the platform's 0.25, global routing left 548
 # tracks over on M6 between the banks, where detailed routing had room.
-export ROUTING_LAYER_ADJUSTMENT     = M2-M7 0
+export ROUTING_LAYER_ADJUSTMENT     ?= M2-M7 0
 export DETAILED_ROUTE_END_ITERATION = 64
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

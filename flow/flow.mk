@@ -14,7 +14,7 @@ PLACE_DIR := $(BUILD)/place
 # 1,200 MHz grade) inherits every exported variable, and with ?= it
 # placed this grade's netlist under its constraints.
 export NUM_CORES   := 4
-export NETLIST     := $(BUILD)/synth/$(DESIGN).v
+export NETLIST     := $(SYNTH_DIR)/$(DESIGN).v
 export SDC_FILE    := $(MODE_SDC_func)
 export RESULTS_DIR := $(PLACE_DIR)
 export REPORTS_DIR := $(PLACE_DIR)/reports

@@ -1,0 +1,50 @@
+# ==============================================================
+# variant_compact.mk
+# Settings of the compact outline
+# ==============================================================
+
+# --------------------------------------------------------------
+# Names and folders
+# --------------------------------------------------------------
+
+GRADE_TITLE    := 1,062.5 MHz compact
+GRADE_CONFIG   := zonda_bsy_compact
+GRADE_DESIGN   := design.json
+GRADE_VIEWS    := views/compact
+GRADE_SUFFIX   := _compact
+BUILD          := build/compact
+
+# The RTL, constraints and synthesis script are the 1,062.5 MHz grade's,
+# so its netlist is read from its folder; the layout proofs and early
+# runs stay in this level's folder
+SYNTH_DIR      := build/synth
+PROOF_DIR      := $(BUILD)/synth
+
+# --------------------------------------------------------------
+# Outline and pins
+# --------------------------------------------------------------
+
+# 3,353 sites and 396 rows, the widest core on the site grid within the
+# slot of 183.3 um with the 1.08 um margin (specification, section 15.1)
+export CORE_SIZE         := 181.062 106.920
+export CORE_UTILIZATION  := 62
+export CORE_ASPECT_RATIO := 0.59
+export PIN_PLAN          := flow/pins_compact.txt
+
+# --------------------------------------------------------------
+# SRAM band
+# --------------------------------------------------------------
+
+# Release 1.3's columns, pins east, with the channel east of each
+# column cut from 9 to 7.5 um, and the band east of the middle so that
+# the west and east rows stand at the same density (section 15.3)
+export MACRO_CHANNEL     := 7.5
+export MACRO_BAND_CENTER := 0.527
+
+# --------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------
+
+# The rows outside the band hold about 64% of cells, against 53% in
+# release 1.3, whose target density was 0.62
+export PLACE_DENSITY     := 0.72
