@@ -9,11 +9,14 @@ SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_DIR      ?= $(BUILD)/synth
+# Layout proofs and early runs go to the level's own folder, since a
+# level may reuse another's synthesis
+PROOF_DIR      ?= $(SYNTH_DIR)
 SYNTH_SDC      := $(MODE_SDC_func)
 SYNTH_INPUTS   := $(RTL_FILES) tools/synth.tcl tools/tools.mk scripts/link_revision.py \
                   $(wildcard constraints/*.sdc)
 EQ_DIR         := $(SYNTH_DIR)/eq
-EQ_PLACE_DIR   := $(SYNTH_DIR)/eq_place
+EQ_PLACE_DIR   := $(PROOF_DIR)/eq_place
 PLACED_DEF     ?= $(BUILD)/place/2_place.def
 SIGNOFF_CONFIG := signoff/$(GRADE_CONFIG).toml
 
@@ -116,7 +119,7 @@ $(1)/pass: $(2) $(SYNTH_DIR)/$(DESIGN).v scripts/link_revision.py scripts/fold_c
 	@touch $$@
 endef
 
-EQ_ROUTE_DIR := $(SYNTH_DIR)/eq_route
+EQ_ROUTE_DIR := $(PROOF_DIR)/eq_route
 ROUTED_DEF   ?= $(BUILD)/pnr/final.def
 
 $(eval $(call layout_equivalence,$(EQ_PLACE_DIR),$(PLACED_DEF)))
@@ -133,7 +136,7 @@ equivalence-route: $(EQ_ROUTE_DIR)/pass
 
 # Constraints of every mode on the synthesized netlist
 early: $(SYNTH_DIR)/$(DESIGN).v
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SYNTH_DIR)/early -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(PROOF_DIR)/early -j 4
 
 # Constraints of every mode and the taps on the placed layout
 early-place: $(PLACED_DEF)
@@ -147,7 +150,7 @@ signoff-function:
 
 # The routed proof on a copy of the netlist with one NAND2 turned into
 # an AND2 must end without a proof
-EQ_ROUTE_FAULT_DIR := $(SYNTH_DIR)/eq_route_fault
+EQ_ROUTE_FAULT_DIR := $(PROOF_DIR)/eq_route_fault
 
 equivalence-route-fault: $(EQ_ROUTE_DIR)/pass
 	rm -rf $(EQ_ROUTE_FAULT_DIR)
