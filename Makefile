@@ -21,7 +21,7 @@ endif
 # every exported setting. The settings that only one grade exports, and
 # the layout settings that a variant may set ahead of flow/config.mk,
 # therefore start undefined, so that each level takes its own.
-LEVEL_SETTINGS := LOOP_LEAF_GROUPS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE PIN_PLAN PIN_CLOCK_SPAN \
+LEVEL_SETTINGS := LOOP_LEAF_GROUPS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE DIE_SLOT PIN_PLAN PIN_CLOCK_SPAN \
                   MACRO_MASTER MACRO_LEF MACRO_LIB MACRO_MODEL MACRO_COLUMNS MACRO_STACK \
                   MACRO_ORIENTATION MACRO_PIN_SIDE MACRO_PLACE_HALO MACRO_CHANNEL MACRO_BAND_MIN \
                   MACRO_BAND_CENTER MACRO_GRID_X MACRO_GRID_Y THRU_TRACK_SHARE THRU_BAND_MIN \

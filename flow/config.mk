@@ -44,6 +44,11 @@ export PLACE_SITE        = asap7sc7p5t
 # place. The floorplan log prints the derived outline beside it.
 export CORE_SIZE         ?= 212.274 106.920
 
+# Slot that the die must fit, as a name (height, width or area) followed
+# by its least and most value in um or um2. Release 1.0's outline, to
+# the nm, so that a level that keeps it fails if the die moves.
+export DIE_SLOT          ?= height 109.08 109.08 width 214.434 214.434
+
 # --------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------

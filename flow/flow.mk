@@ -28,7 +28,8 @@ SETUP_INPUTS     := $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.sdc cons
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl $(PDN_TCL) $(PIN_PLAN)
 PLACE_INPUTS     := $(PLACE_DIR)/1_floorplan.odb $(SETUP_INPUTS) flow/place.tcl
 
-.PHONY: floorplan place place-picture check-place check-floorplan check-floorplan-faults check-floorplan-final
+.PHONY: floorplan place place-picture check-place check-floorplan check-floorplan-faults check-floorplan-final \
+        check-floorplan-slot-fault
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 place: $(PLACE_DIR)/2_place.odb check-place check-floorplan
@@ -98,6 +99,22 @@ check-floorplan-faults: $(PLACE_DIR)/2_place.odb
 	    echo "fault $$fault: caught"; \
 	  fi; \
 	done
+
+# Both DEFs take the other outline's die, release 1.3's on the compact
+# outline and the compact's on the others, since the slot rule reads
+# the floorplan's
+check-floorplan-slot-fault: $(PLACE_DIR)/2_place.odb
+	@mkdir -p $(FAULTS_DIR)
+	@$(PYTHON) scripts/check_floorplan_faults.py slot $(PLACE_DIR)/1_floorplan.def $(FAULTS_DIR)/slot_floorplan.def
+	@$(PYTHON) scripts/check_floorplan_faults.py slot $(PLACE_DIR)/2_place.def $(FAULTS_DIR)/slot.def
+	@if $(CHECK_FLOORPLAN) --floorplan $(FAULTS_DIR)/slot_floorplan.def --def $(FAULTS_DIR)/slot.def \
+	    > $(FAULTS_DIR)/slot.log 2>&1; then \
+	  echo "check_floorplan passed a layout with a slot fault"; exit 1; \
+	elif ! grep -q "^FAIL slot" $(FAULTS_DIR)/slot.log; then \
+	  echo "check_floorplan missed the slot fault"; cat $(FAULTS_DIR)/slot.log; exit 1; \
+	else \
+	  echo "fault slot: caught, $$(grep '^FAIL slot' $(FAULTS_DIR)/slot.log)"; \
+	fi
 
 # --------------------------------------------------------------
 # Placed design check

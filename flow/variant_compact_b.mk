@@ -31,6 +31,9 @@ export CORE_UTILIZATION  := 62
 export CORE_ASPECT_RATIO := 0.59
 export PIN_PLAN          := flow/pins_compact.txt
 
+# Slot of a column of eight instances
+export DIE_SLOT          := height 109.07 109.09 width 0 183.3 area 0 20000
+
 # --------------------------------------------------------------
 # SRAM band
 # --------------------------------------------------------------

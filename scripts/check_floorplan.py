@@ -285,6 +285,44 @@ def check_outline(report, config, design, masters, start):
                 + (", height set by the columns" if at_floor else ""))
 
 
+def check_slot(report, config, design):
+    """Die against the level's slot, and the core margin on every side"""
+    dbu = design.dbu
+    x0, y0, x1, y1 = design.die
+    width, height = x1 - x0, y1 - y0
+    area = width * height / dbu ** 2
+    core = core_box(design)
+    margin = round(float(config["CORE_MARGIN"]) * dbu)
+    insets = (core[0] - x0, core[1] - y0, x1 - core[2], y1 - core[3])
+
+    words = config.get("DIE_SLOT", "").split()
+    bounds = {}
+    for index in range(0, len(words) - 2, 3):
+        bounds[words[index]] = (float(words[index + 1]), float(words[index + 2]))
+    faults = []
+    if not bounds or len(words) % 3 or set(bounds) - {"height", "width", "area"}:
+        faults.append(f"DIE_SLOT '{config.get('DIE_SLOT', '')}' is not name, least and most in turn")
+    for name, value in (("height", height), ("width", width)):
+        if name in bounds:
+            low, high = (round(v * dbu) for v in bounds[name])
+            if not low <= value <= high:
+                faults.append(f"{name} {value / dbu:.3f} um outside {bounds[name][0]:g} to {bounds[name][1]:g}")
+    if "area" in bounds:
+        low, high = bounds["area"]
+        if not low - 1e-6 <= area <= high + 1e-6:
+            faults.append(f"area {area:,.0f} um2 outside {low:g} to {high:g}")
+    if any(inset != margin for inset in insets):
+        faults.append("core margins " + " ".join(f"{v / dbu:.3f}" for v in insets)
+                      + f" um, {margin / dbu:g} wanted")
+
+    slot = ", ".join(f"{name} {low:g} to {high:g}" for name, (low, high) in bounds.items())
+    detail = (f"die {width / dbu:.3f} x {height / dbu:.3f} um ({area:,.0f} um2), "
+              f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um "
+              f"at {margin / dbu:g} um")
+    report.rule("slot", not faults, f"{detail}, within {slot}" if not faults
+                else f"{detail}: " + "; ".join(faults))
+
+
 # A point of a master after a DEF orientation, with the placed box's
 # lower left corner at the origin
 ORIENTED = {
@@ -376,10 +414,19 @@ def check_macros(report, config, design, masters):
                 "channels " + ", ".join(f"{g:.2f}" for g in gaps)
                 + f" um between halos, at least {channel}")
 
-    band = (max(b[2] for b in boxes.values()) - min(b[0] for b in boxes.values())) / dbu
-    band += (2 * halo[0]) / dbu + (0 if lying else channel)
+    # Past columns narrower than MACRO_BAND_MIN the floorplan widens the
+    # band, and the through-bus blockages then span the whole band
+    west = min(b[0] for b in boxes.values()) - halo[0]
+    east = max(b[2] for b in boxes.values()) + halo[0]
+    if not lying:
+        west -= round(channel * dbu) if side == "west" else 0
+        east += round(channel * dbu) if side != "west" else 0
+    spans = [b[2] - b[0] for b, soft in design.blockages if not soft and b[0] <= west and b[2] >= east]
+    columns_width = (east - west) / dbu
+    band = max([columns_width] + [s / dbu for s in spans])
     least = float(config["MACRO_BAND_MIN"])
-    report.rule("band", band >= least, f"middle band {band:.1f} um, at least {least}")
+    report.rule("band", band >= least, f"middle band {band:.1f} um (columns {columns_width:.1f}), "
+                f"at least {least}")
     keepouts = [(b[0] - halo[0], b[1] - halo[1], b[2] + halo[0], b[3] + halo[1])
                 for b in boxes.values()]
     return keepouts
@@ -824,6 +871,7 @@ def main():
         sys.exit(f"no LEF for {sorted(unknown)[:3]}")
 
     report = Report(args.skip)
+    check_slot(report, config, start or design)
     check_outline(report, config, design, masters, start)
     keepouts = check_macros(report, config, design, masters)
     check_keepouts(report, config, design, masters, keepouts)

@@ -124,8 +124,41 @@ def spare(lines):
         sys.exit("no COMPONENTS section in the DEF")
 
 
+# Die widths of release 1.3 and of the compact outline, in DEF units
+OUTLINE_WIDTHS = (214434, 183222)
+
+
+def slot(lines):
+    # The other outline's die: its east edge, with the rows that end at the
+    # core's east edge moved along
+    for index, line in enumerate(lines):
+        found = re.match(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+        if found:
+            break
+    else:
+        sys.exit("no DIEAREA in the DEF")
+    x0, y0, x1, y1 = (int(v) for v in found.groups())
+    width = next(w for w in OUTLINE_WIDTHS if w != x1 - x0)
+    move = width - (x1 - x0)
+    lines[index] = f"DIEAREA ( {x0} {y0} ) ( {x0 + width} {y1} ) ;\n"
+
+    row = re.compile(r"^(ROW \S+ \S+ (-?\d+) \S+ \S+ DO )(\d+)( BY 1 STEP (\d+) 0 ;.*)$")
+    rows = [(i, row.match(l)) for i, l in enumerate(lines) if row.match(l)]
+    if not rows:
+        sys.exit("no ROW in the DEF")
+    core_x1 = max(int(m.group(2)) + int(m.group(3)) * int(m.group(5)) for _, m in rows)
+    for index, match in rows:
+        step = int(match.group(5))
+        if int(match.group(2)) + int(match.group(3)) * step != core_x1:
+            continue
+        if move % step or int(match.group(3)) + move // step <= 0:
+            sys.exit(f"the rows cannot follow a move of {move} to the east edge")
+        lines[index] = f"{match.group(1)}{int(match.group(3)) + move // step}{match.group(4)}\n"
+
+
 FAULTS = {"orientation": orientation, "pin_side": pin_side, "halo": halo,
-          "band_cell": band_cell, "chain": chain, "revision": revision, "spare": spare}
+          "band_cell": band_cell, "chain": chain, "revision": revision, "spare": spare,
+          "slot": slot}
 
 
 def main():
