@@ -114,8 +114,12 @@ $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).pg.v: $(VIEWS_DIR)/$(DESIGN).lef
 
 # Pins against those of a released view, so that a rebuilt release fits
 # the same place on the chip. The fault copy moves one pin by a track.
+# A level with its own outline holds each edge's pins to the rule that
+# PIN_RULES gives it (compare_pins.py), with the north plan PIN_PLAN.
 PIN_RELEASE ?= 55be6ff
 PINS_DIR    := $(VIEWS_DIR)/pins
+
+ifeq ($(PIN_RULES),)
 
 check-pins: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py
 	@mkdir -p $(PINS_DIR)
@@ -128,6 +132,34 @@ check-pins-fault: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py
 	  $$5 = sprintf("%.3f", $$5 + 0.144); done = 1} {print}' $< > $(PINS_DIR)/fault.lef
 	@if $(PYTHON) scripts/compare_pins.py $< $(PINS_DIR)/fault.lef; then \
 	  echo "compare_pins passed a moved pin"; exit 1; else echo "moved pin: caught"; fi
+
+else
+
+COMPARE_PINS_BY_EDGE = $(PYTHON) scripts/compare_pins.py $(PINS_DIR)/release.lef $(1) \
+                       --rules $(PIN_RULES) --plan $(PIN_PLAN)
+
+check-pins: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py $(PIN_PLAN)
+	@mkdir -p $(PINS_DIR)
+	git show $(PIN_RELEASE):views/$(DESIGN).lef > $(PINS_DIR)/release.lef
+	$(call COMPARE_PINS_BY_EDGE,$<)
+
+# The east pin is judged against release 1.0 by its edge's rule, and
+# must be the one pin reported
+check-pins-fault: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py $(PIN_PLAN)
+	@mkdir -p $(PINS_DIR)
+	git show $(PIN_RELEASE):views/$(DESIGN).lef > $(PINS_DIR)/release.lef
+	awk '/^  PIN sym_tdata\[0\]/ {pin = 1} pin && /^ *RECT / && !done {$$3 = sprintf("%.3f", $$3 + 0.144); \
+	  $$5 = sprintf("%.3f", $$5 + 0.144); done = 1} {print}' $< > $(PINS_DIR)/fault.lef
+	@if $(call COMPARE_PINS_BY_EDGE,$(PINS_DIR)/fault.lef) > $(PINS_DIR)/fault.log; then \
+	  echo "compare_pins passed a moved east pin"; exit 1; \
+	elif [ "$$(grep -c '^\(missing\|added\|wrong\) ' $(PINS_DIR)/fault.log)" != 1 ] \
+	     || ! grep -q '^wrong sym_tdata\[0\]: east pin' $(PINS_DIR)/fault.log; then \
+	  echo "compare_pins did not name the moved east pin alone"; cat $(PINS_DIR)/fault.log; exit 1; \
+	else \
+	  echo "moved east pin: caught, $$(grep '^wrong' $(PINS_DIR)/fault.log)"; \
+	fi
+
+endif
 
 .PHONY: check-pins check-pins-fault
 
@@ -189,11 +221,12 @@ views: $(filter-out %.spef,$(VIEW_FILES))
 # --------------------------------------------------------------
 
 # Footprint and pins must equal those of the 1.3 abstract, which
-# commit 8b44d0b holds; other differences are listed
+# commit 8b44d0b holds; other differences are listed. A level with its
+# own outline names the differences it expects in LEF_ALLOWED.
 VIEWS_1_3_COMMIT := 8b44d0b
 
 .PHONY: lef-compare
 
 lef-compare: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_lef.py
 	git show $(VIEWS_1_3_COMMIT):views/$(DESIGN).lef > $(VIEWS_DIR)/$(DESIGN)_1_3.lef
-	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/$(DESIGN)_1_3.lef $< --names 1.3 "$(GRADE_TITLE)"
+	$(PYTHON) scripts/compare_lef.py $(VIEWS_DIR)/$(DESIGN)_1_3.lef $< --names 1.3 "$(GRADE_TITLE)"$(if $(LEF_ALLOWED), --allow $(LEF_ALLOWED))

@@ -34,6 +34,11 @@ export PIN_PLAN          := flow/pins_compact.txt
 # Slot of a column of eight instances
 export DIE_SLOT          := height 109.07 109.09 width 0 183.3 area 0 20000
 
+# Pins against release 1.0's by edge, and the abstract's differences
+# from release 1.3's. The M9 straps east of the new edge are gone.
+PIN_RULES   := west:same east:edge north:plan supply:inside
+LEF_ALLOWED := size obstruction_extent east_pin_x north_pin_x supply_cut
+
 # --------------------------------------------------------------
 # SRAM band
 # --------------------------------------------------------------
