@@ -159,10 +159,19 @@ FINAL_DEF := $(BUILD)/pnr/final.def
 
 # Own checks on the final layout: the routed netlist proved equal to the
 # RTL, scan chains and the through bus in it, clocks at every corner,
-# the layout targets, views, and the RTL's ports against the 1.2
-# function (which reads commit 9552e17 from the history). Commit timing
-# runs at the grade's period. A variant is compared with the 1.3 RTL
-# and abstract in place of the 1.2 function, and runs its buffer bench.
+# the layout targets, views, and the level's own set below. Commit
+# timing runs at the grade's period.
+#
+# Set of each level, by its file suffix: the RTL's ports against the
+# 1.2 function (which reads commit 9552e17 from the history) where the
+# RTL is 1.3's; the derivative against the 1.3 RTL and abstract, with
+# its buffer bench; the compact outline's abstract against 1.3's and
+# its slot fault.
+LEVEL_CHECKS         := compare-1-2 compare-1-2-fault
+LEVEL_CHECKS_1200    := compare-1-2 compare-1-2-fault
+LEVEL_CHECKS_w128    := compare-1-3 compare-1-3-fault lef-compare buffer-w128
+LEVEL_CHECKS_compact := compare-1-2 compare-1-2-fault lef-compare check-floorplan-slot-fault
+
 own-checks: final
 	$(MAKE) unit-commit unit-commit-fault
 	$(MAKE) equivalence-route
@@ -171,7 +180,7 @@ own-checks: final
 	  check-layout check-layout-faults views
 	$(MAKE) check-pins check-pins-fault
 	$(MAKE) two-instances two-instances-fault mutant-proof mutant-proof-fault
-	$(MAKE) $(if $(VARIANT),compare-1-3 compare-1-3-fault lef-compare buffer-w128,compare-1-2 compare-1-2-fault)
+	$(MAKE) $(or $(LEVEL_CHECKS$(GRADE_SUFFIX)),$(error no LEVEL_CHECKS$(GRADE_SUFFIX) for this level))
 
 # From a clean checkout: every stage to the GDS, the own checks and the
 # whole sign-off run (SIGNOFF_FLAGS=--release for the release bars)
