@@ -1246,13 +1246,20 @@ Utilization         62% at the start: 8,203 um2 of cells (the placed
 The die is the widest that the site grid allows under 183.3 um, since
 the width decides the density of the standard-cell rows.
 
+The floorplan check holds the die to the level's slot (``DIE_SLOT``),
+read from the floorplan DEF with the core's margin on every side. Every
+other level keeps release 1.0's die of exactly 214.434 x 109.080 um.
+The compact outline must stay between 109.07 and 109.09 um high, at
+most 183.3 um wide and at most 20,000 um2, so that release 1.3's die
+fails it (``make check-floorplan-slot-fault``).
+
 15.2 Pins
 ---------
 
 Every west and east pin keeps its layer, its size and its distance
 from the south edge as in release 1.0, in the same order. The west
 pins are where release 1.0 has them; the east pins stand on the new
-east edge, 31.212 um further west. The 72 north pins keep release
+east edge, 31.212 um further west. The 56 north pins keep release
 1.0's order and layers and are re-spaced on the shorter edge:
 
 - the ring pins, ``slot_start``, ``rst_n``, ``clk``, ``ring_clk`` and
@@ -1266,9 +1273,25 @@ east edge, 31.212 um further west. The 72 north pins keep release
 
 The plan is written by ``scripts/pin_plan_compact.py`` from release
 1.0's plan. ``make check-pins VARIANT=compact`` compares every pin
-with release 1.0's by these rules, and the LEF is compared with
-release 1.3's: its size, the extent of its obstruction, the x of the
-east pins and the x of the north pins differ, and nothing else.
+with release 1.0's by these rules (``PIN_RULES``). The supply pins are
+the M9 straps of section 15.4, which keep release 1.0's x, so the
+straps east of the new edge are gone and the others must be release
+1.0's. The LEF is compared with release 1.3's, and only the
+differences listed below are allowed (``LEF_ALLOWED``).
+
+======================  ================================================
+Difference              Allowed change
+======================  ================================================
+``size``                the new width and height
+``obstruction_extent``  each obstruction shape stretched from 1.3's die
+                        to the new one, on the same layers
+``east_pin_x``          every east pin moved in x by exactly the change
+                        of width (-31.212 um)
+``north_pin_x``         a new x for each north pin, with its layer, y
+                        and size unchanged
+``supply_cut``          release 1.3's supply shapes that lie inside the
+                        new die, and no others
+======================  ================================================
 
 15.3 Macros, channels and bands
 -------------------------------
@@ -1307,6 +1330,11 @@ channels are sized from what leaves them:
   1.3 at 62% of its 9.36 um channels.
 
 The trial (section 15.6) decides the channel and the band's place.
+With 7.5 um channels the columns and their halos span 78.9 um, and
+the floorplan widens the band to its least width of 80 um
+(``MACRO_BAND_MIN``). The through-bus blockages span the whole band,
+so the floorplan check measures the band by them where they are wider
+than the columns.
 The through-bus bands keep section 9's share: half of the M4 and M6
 tracks, 7.3 um north and south of the columns, over the band's width.
 

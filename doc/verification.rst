@@ -802,7 +802,9 @@ failed the revision rule with value 0x19 against 0x11; that copy was
 made by hand and is not part of the target. ``make check-pins``
 compares the pins of the rebuilt LEF with those of release 1.0 (commit
 55be6ff), and ``make check-pins-fault`` moves one pin by a track and
-must fail.
+must fail. The compact outline's pins are held to the rules of each
+edge (specification, section 15.2), and its fault copy moves the east
+pin ``sym_tdata[0]`` by a track, which must be the one pin reported.
 
 The results on the layout of release 1.1 (run 26) are listed below.
 
