@@ -21,7 +21,7 @@ endif
 # every exported setting. The settings that only one grade exports, and
 # the layout settings that a variant may set ahead of flow/config.mk,
 # therefore start undefined, so that each level takes its own.
-LEVEL_SETTINGS := LOOP_LEAF_GROUPS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE PIN_PLAN PIN_CLOCK_SPAN \
+LEVEL_SETTINGS := LOOP_LEAF_GROUPS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE DIE_SLOT PIN_PLAN PIN_CLOCK_SPAN \
                   MACRO_MASTER MACRO_LEF MACRO_LIB MACRO_MODEL MACRO_COLUMNS MACRO_STACK \
                   MACRO_ORIENTATION MACRO_PIN_SIDE MACRO_PLACE_HALO MACRO_CHANNEL MACRO_BAND_MIN \
                   MACRO_BAND_CENTER MACRO_GRID_X MACRO_GRID_Y THRU_TRACK_SHARE THRU_BAND_MIN \
@@ -159,10 +159,19 @@ FINAL_DEF := $(BUILD)/pnr/final.def
 
 # Own checks on the final layout: the routed netlist proved equal to the
 # RTL, scan chains and the through bus in it, clocks at every corner,
-# the layout targets, views, and the RTL's ports against the 1.2
-# function (which reads commit 9552e17 from the history). Commit timing
-# runs at the grade's period. A variant is compared with the 1.3 RTL
-# and abstract in place of the 1.2 function, and runs its buffer bench.
+# the layout targets, views, and the level's own set below. Commit
+# timing runs at the grade's period.
+#
+# Set of each level, by its file suffix: the RTL's ports against the
+# 1.2 function (which reads commit 9552e17 from the history) where the
+# RTL is 1.3's; the derivative against the 1.3 RTL and abstract, with
+# its buffer bench; the compact outline's abstract against 1.3's and
+# its slot fault.
+LEVEL_CHECKS         := compare-1-2 compare-1-2-fault
+LEVEL_CHECKS_1200    := compare-1-2 compare-1-2-fault
+LEVEL_CHECKS_w128    := compare-1-3 compare-1-3-fault lef-compare buffer-w128
+LEVEL_CHECKS_compact := compare-1-2 compare-1-2-fault lef-compare check-floorplan-slot-fault
+
 own-checks: final
 	$(MAKE) unit-commit unit-commit-fault
 	$(MAKE) equivalence-route
@@ -171,7 +180,7 @@ own-checks: final
 	  check-layout check-layout-faults views
 	$(MAKE) check-pins check-pins-fault
 	$(MAKE) two-instances two-instances-fault mutant-proof mutant-proof-fault
-	$(MAKE) $(if $(VARIANT),compare-1-3 compare-1-3-fault lef-compare buffer-w128,compare-1-2 compare-1-2-fault)
+	$(MAKE) $(or $(LEVEL_CHECKS$(GRADE_SUFFIX)),$(error no LEVEL_CHECKS$(GRADE_SUFFIX) for this level))
 
 # From a clean checkout: every stage to the GDS, the own checks and the
 # whole sign-off run (SIGNOFF_FLAGS=--release for the release bars)
