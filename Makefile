@@ -70,10 +70,12 @@ all: place
 # A stamp is rewritten only when the content of its inputs changes,
 # so stages rebuild on content and not on file dates.
 
+# Each make writes its own temporary file, since makes of two levels
+# that share a stage can check its stamp at the same time
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@cat $(2) | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@cat $(2) | sha256sum > $(1).new.$$$$; \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 $(BUILD)/stamp/rtl.sha: FORCE
@@ -102,9 +104,11 @@ FORCE:
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
-# Function checks beside three chains, one for each level in its own
+# Function checks beside four chains, one for each level in its own
 # build folder: lock and bench, synthesis, placement, placed proof and
-# early sign-off. Each part logs to build/ci and adds its time to
+# early sign-off; the compact outline's lock, placement with its slot
+# fault, placed proof, early sign-off and pins. Each part logs to
+# build/ci and adds its time to
 # build/ci/times.txt, which ends the run; a failed part prints its log's
 # tail.
 CI_DIR := build/ci
@@ -120,7 +124,7 @@ endef
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	$(MAKE) -j 4 --no-print-directory ci-function ci-1062 ci-1200 ci-w128; status=$$?; \
+	$(MAKE) -j 5 --no-print-directory ci-function ci-1062 ci-1200 ci-w128 ci-compact; status=$$?; \
 	echo "all $$(( $$(date +%s) - start )) s exit $$status" >> $(CI_DIR)/times.txt; \
 	cat $(CI_DIR)/times.txt; exit $$status
 
@@ -128,12 +132,16 @@ ci-function:
 	$(call ci_part,function,$(MAKE) -j 1 model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault \
 	  gating-faults front-window-end buffer-gates buffer-w128 check-floorplan-faults)
 
-ci-1062:
-	$(call ci_part,1062-function,$(MAKE) -j 1 signoff-function)
-	$(call ci_part,1062-synth,$(MAKE) -j 1 synth)
+ci-1062: ci-1062-synth
 	$(call ci_part,1062-place,$(MAKE) -j 1 place)
 	$(call ci_part,1062-proof,$(MAKE) -j 1 equivalence-place)
 	$(call ci_part,1062-early,$(MAKE) -j 1 early-place)
+
+# The compact outline places the 1,062.5 MHz netlist, so it waits for
+# that synthesis
+ci-1062-synth:
+	$(call ci_part,1062-function,$(MAKE) -j 1 signoff-function)
+	$(call ci_part,1062-synth,$(MAKE) -j 1 synth)
 
 ci-1200:
 	$(call ci_part,1200-function,$(MAKE) -j 1 GRADE=1200 signoff-function unit-commit unit-commit-fault)
@@ -149,7 +157,14 @@ ci-w128:
 	$(call ci_part,w128-proof,$(MAKE) -j 1 VARIANT=w128 equivalence-place)
 	$(call ci_part,w128-early,$(MAKE) -j 1 VARIANT=w128 early-place)
 
-.PHONY: ci ci-function ci-1062 ci-1200 ci-w128
+ci-compact: ci-1062-synth
+	$(call ci_part,compact-lock,$(SIGNOFF) run signoff/zonda_bsy_compact.toml --only lock --out build/compact/signoff/lock -j 1)
+	$(call ci_part,compact-place,$(MAKE) -j 1 VARIANT=compact place check-floorplan-slot-fault)
+	$(call ci_part,compact-proof,$(MAKE) -j 1 VARIANT=compact equivalence-place)
+	$(call ci_part,compact-early,$(MAKE) -j 1 VARIANT=compact early-place)
+	$(call ci_part,compact-pins,$(MAKE) -j 1 VARIANT=compact check-pins-place)
+
+.PHONY: ci ci-function ci-1062 ci-1062-synth ci-1200 ci-w128 ci-compact
 
 # --------------------------------------------------------------
 # Sign-off

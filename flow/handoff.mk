@@ -118,15 +118,16 @@ $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).pg.v: $(VIEWS_DIR)/$(DESIGN).lef
 # PIN_RULES gives it (compare_pins.py), with the north plan PIN_PLAN.
 PIN_RELEASE ?= 55be6ff
 PINS_DIR    := $(VIEWS_DIR)/pins
+PINS_LEF    := $(VIEWS_DIR)/$(DESIGN).lef
 
 ifeq ($(PIN_RULES),)
 
-check-pins: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py
+check-pins: $(PINS_LEF) scripts/compare_pins.py
 	@mkdir -p $(PINS_DIR)
 	git show $(PIN_RELEASE):views/$(DESIGN).lef > $(PINS_DIR)/release.lef
 	$(PYTHON) scripts/compare_pins.py $(PINS_DIR)/release.lef $<
 
-check-pins-fault: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py
+check-pins-fault: $(PINS_LEF) scripts/compare_pins.py
 	@mkdir -p $(PINS_DIR)
 	awk '/^  PIN sym_tdata\[0\]/ {pin = 1} pin && /^ *RECT / && !done {$$3 = sprintf("%.3f", $$3 + 0.144); \
 	  $$5 = sprintf("%.3f", $$5 + 0.144); done = 1} {print}' $< > $(PINS_DIR)/fault.lef
@@ -138,14 +139,14 @@ else
 COMPARE_PINS_BY_EDGE = $(PYTHON) scripts/compare_pins.py $(PINS_DIR)/release.lef $(1) \
                        --rules $(PIN_RULES) --plan $(PIN_PLAN)
 
-check-pins: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py $(PIN_PLAN)
+check-pins: $(PINS_LEF) scripts/compare_pins.py $(PIN_PLAN)
 	@mkdir -p $(PINS_DIR)
 	git show $(PIN_RELEASE):views/$(DESIGN).lef > $(PINS_DIR)/release.lef
 	$(call COMPARE_PINS_BY_EDGE,$<)
 
 # The east pin is judged against release 1.0 by its edge's rule, and
 # must be the one pin reported
-check-pins-fault: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py $(PIN_PLAN)
+check-pins-fault: $(PINS_LEF) scripts/compare_pins.py $(PIN_PLAN)
 	@mkdir -p $(PINS_DIR)
 	git show $(PIN_RELEASE):views/$(DESIGN).lef > $(PINS_DIR)/release.lef
 	awk '/^  PIN sym_tdata\[0\]/ {pin = 1} pin && /^ *RECT / && !done {$$3 = sprintf("%.3f", $$3 + 0.144); \
@@ -161,7 +162,20 @@ check-pins-fault: $(VIEWS_DIR)/$(DESIGN).lef scripts/compare_pins.py $(PIN_PLAN)
 
 endif
 
-.PHONY: check-pins check-pins-fault
+# The same checks on an abstract of the placed layout, whose pins the
+# floorplan set, so that CI judges them before routing
+PLACE_PINS_DIR := $(PLACE_DIR)/pins
+
+$(PLACE_PINS_DIR)/$(DESIGN).lef: $(PLACE_DIR)/2_place.odb flow/handoff_abstract.tcl
+	@mkdir -p $(PLACE_PINS_DIR)
+	@HANDOFF_DB=$(PLACE_DIR)/2_place.odb VIEWS_DIR=$(PLACE_PINS_DIR) \
+	  $(PNR_RUN) -log $(PLACE_PINS_DIR)/abstract.log flow/handoff_abstract.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(PLACE_PINS_DIR)/abstract.log; rm -f $@; exit 1; }
+
+check-pins-place: $(PLACE_PINS_DIR)/$(DESIGN).lef
+	$(MAKE) --no-print-directory check-pins check-pins-fault PINS_LEF=$< PINS_DIR=$(PLACE_PINS_DIR)/check
+
+.PHONY: check-pins check-pins-fault check-pins-place
 
 # Constraints of each mode, as read on the layout with the slow
 # corner's parasitics where the layout is routed

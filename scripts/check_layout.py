@@ -258,7 +258,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--slvt-max", type=float, default=25.0)
-    parser.add_argument("--aspect", type=float, nargs=2, default=(1.8, 2.2))
+    parser.add_argument("--aspect", type=float, nargs=2,
+                        help="die width to height window; default 10%% either side of the level's aspect")
     parser.add_argument("--top-layer", default="M7")
     parser.add_argument("--supply-layer", default="M9")
     args = parser.parse_args()
@@ -277,7 +278,12 @@ def main():
     report = floorplan.Report()
     check_slvt(report, design, masters, classes, args.slvt_max)
     check_utilization(report, config, design, start, masters, classes)
-    check_aspect(report, design, *args.aspect)
+    if args.aspect:
+        low, high = args.aspect
+    else:
+        wanted = 1.0 / float(config["CORE_ASPECT_RATIO"])
+        low, high = round(0.9 * wanted, 3), round(1.1 * wanted, 3)
+    check_aspect(report, design, low, high)
     floorplan.check_pins(report, config, design)
     check_routing(report, routing, top_metal)
     check_supply_pins(report, routing, args.supply_layer)
