@@ -43,9 +43,14 @@ LEF_ALLOWED := size obstruction_extent east_pin_x north_pin_x supply_cut
 # SRAM band
 # --------------------------------------------------------------
 
-# Release 1.3's columns, pins east, with the channel east of each
-# column cut from 9 to 7.5 um, and the band east of the middle so that
-# the west and east rows stand at the same density (section 15.3)
+# The columns of release 1.3 turned so that their pins face west,
+# towards the ingest that writes them, with a 7.5 um channel west of
+# each column and the band east of the middle so that the west and east
+# rows stand at the same density (section 15.3). The read data cross
+# their column eastward on M6. Trial B of the record, chosen over trial
+# A (pins east, flow/variant_compact_a.mk) for its hold cells.
+export MACRO_PIN_SIDE    := west
+export MACRO_ORIENTATION := R0
 export MACRO_CHANNEL     := 7.5
 export MACRO_BAND_CENTER := 0.527
 

@@ -51,3 +51,100 @@ Wire                            About 15% below 1.3's 397,791 um
 Hold cells after the tree       More than 1.3 in both, from the port inputs
                                 and SRAM inputs on shorter wires
 ==============================  =============================================
+
+3. Floorplan trial
+==================
+
+3.1 Floorplans
+--------------
+
+Both floorplans place the netlist of the 1,062.5 MHz grade (the
+synthesis of release 1.3, unchanged) in the 183.222 x 109.080 um die,
+with the three columns at a 26.352 um pitch (7.5 um channels), the band
+centred at 0.527 of the core and a target density of 0.72:
+
+- A, release 1.3's arrangement with the channels resized: columns
+  mirrored, pins and channels east (``flow/variant_compact_a.mk``).
+- B, the columns turned so that their pins and channels face west,
+  towards the ingest that writes them, which is also the denser side
+  (``flow/variant_compact.mk``). The read data then cross their own
+  column eastward on M6, over the macro.
+
+Each was built with ``make VARIANT=NAME final`` from one synthesis and
+read at placement, after the tree, at global route and routed.
+
+3.2 Results
+-----------
+
+Setup at SS and hold at FF are in ps. The placed and global-route
+figures by class come from ``make speed-classes`` (40 ps limit), the
+hold cells from the tree stage's log and from the hold report of the
+final layout, and the pin-edge usage from ``scripts/edge_usage.py`` on
+the routed DEF (signal wire in a 5 um strip along each macro's pin edge,
+as a share of the tracks, listed by macro from buffer 0 bank 0 to
+buffer 2 bank 1). The band usage is the signal wire in the two
+through-bus bands, by layer, with the same script. The last rows come
+from sign-off's slack, electrical, power, drop and clock checks run on
+each final layout alone (``signoff run --only``).
+
+=========================================  ==================  ==================
+Figure                                     A (pins east)       B (pins west)
+=========================================  ==================  ==================
+Placed, worst setup after repair           +20.4               +28.4
+Placed, ends within 40 ps, worst class     66, Farrow +20.4    3, correlator
+                                                               +28.4
+Tree stage, setup after repair             +25.6               +25.1
+Global route, worst setup before repair    +25.5 (correlator)  +11.9 (correlator)
+Global route overflow, first / final       4,439 / 0           6,331 / 0
+Usage beside the pin edges                 20.2, 17.8, 21.9,   15.7, 11.1, 29.4,
+                                           20.1, 21.4, 24.3%   19.2, 32.3, 24.3%
+Through-bus bands, M4 / M6, south          27.8 / 19.8%        40.1 / 23.6%
+Through-bus bands, M4 / M6, north          51.7 / 38.4%        54.4 / 34.1%
+Hold cells after the tree                  405                 257
+Routed wire, router violations             359,509 um, 0       366,249 um, 0
+Final setup at SS / hold at FF             +32.0 / +8.5        +30.5 / +8.5
+Final hold cells (functional / port /      572 (282 / 242 /    385 (153 / 179 /
+scan)                                      47)                 52)
+Register skew at SS                        14.9                20.5
+SRAM read data, setup / hold               +693.3 / +102.2     +691.6 / +102.7
+SRAM inputs, setup / hold                  +471.6 / +35.5      +439.8 / +45.6
+Logic power on the workload, mW            11.44               11.36
+Static drop                                0.78%               0.88%
+=========================================  ==================  ==================
+
+Release 1.3 for comparison: placed +27.3, global route +22.2 with a
+first overflow of 8,669, routed wire 397,787 um, 363 hold cells (233
+after the tree), register skew 15.6 ps, band usage M4 / M6 26.0 /
+19.9% south and 44.4 / 30.7% north, pin-edge usage 18.9 to 21.8%.
+
+3.3 Choice
+----------
+
+B is chosen. Both floorplans route clean with no final overflow, meet
+setup with the threshold recovery's margin and stay under the power
+goal, so the hold cells decide: B had 257 after the tree and 385 in
+the end, against 405 and 572 for A. A is the better floorplan for
+setup at global route, for overflow and for wire, by margins that the
+repairs absorbed in both.
+
+The hold cells of both concentrate on direct transfers between the
+branches of two clock gates, which the tree builder balances against
+the free tree but not against each other. The hold report's
+functional ends, sorted by the gates of their launch and capture
+registers (run on each final layout), show it:
+
+==========================================  =============  =============  =============
+Launch gate to capture gate                 Release 1.3    A              B
+==========================================  =============  =============  =============
+Correlator stage 4 to search window         46 (17.7 ps)   125 (19.5 ps)  58 (14.8 ps)
+Estimator to estimator handoff              22 (20.7 ps)   60 (24.6 ps)   33 (22.4 ps)
+Drain to drain                              19 (15.2 ps)   28 (15.1 ps)   37 (20.6 ps)
+Free to free                                14 (2.6 ps)    40 (4.5 ps)    2
+==========================================  =============  =============  =============
+
+Each cell is listed with the mean skew of its ends (capture clock
+after launch clock, at FF). The correlator's 112 window bits pass from
+one register to the next through an inverter alone, so a few ps of
+skew more or less decide for each bit whether it needs a cell. The
+count follows where the builder's clusters fall more than the
+floorplan.

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # ==============================================================
 # edge_usage.py
-# Signal wire beside SRAM pin edges, by layer
+# Signal wire beside SRAM pin edges or in bands, by layer
 # ==============================================================
 
-# Usage: edge_usage.py ROUTED.def east|west|north DEPTH_UM MASTER
+# Usage: edge_usage.py ROUTED.def east|west|north|bands DEPTH_UM MASTER
+# bands: the placement blockages of the DEF (the through-bus bands);
+# DEPTH_UM is then unused
 
 import re, sys
 from collections import defaultdict
@@ -23,7 +25,14 @@ def main(path, side, depth, master):
         w, h = (size[1], size[0]) if o in ("W", "E", "FW", "FE") else size
         macros.append((m.group(1), x, y, w, h))
     windows = []
-    for name, x, y, w, h in macros:
+    if side == "bands":
+        blockages = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
+        for k, m in enumerate(re.finditer(r"PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", blockages)):
+            x0, y0, x1, y1 = (int(v) / dbu for v in m.groups())
+            windows.append((f"band{k}", x0, y0, x1, y1))
+        if not windows:
+            sys.exit("edge_usage: the DEF has no placement blockage")
+    for name, x, y, w, h in (macros if side != "bands" else []):
         if side == "east":
             windows.append((name, x + w, y, x + w + depth, y + h))
         elif side == "west":

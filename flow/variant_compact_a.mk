@@ -1,6 +1,6 @@
 # ==============================================================
-# variant_compact_b.mk
-# Floorplan trial B of the compact outline
+# variant_compact_a.mk
+# Floorplan trial A of the compact outline
 # ==============================================================
 
 # --------------------------------------------------------------
@@ -12,7 +12,7 @@ GRADE_CONFIG   := zonda_bsy_compact
 GRADE_DESIGN   := design.json
 GRADE_VIEWS    := views/compact
 GRADE_SUFFIX   := _compact
-BUILD          := build/compact_b
+BUILD          := build/compact_a
 
 # The RTL, constraints and synthesis script are the 1,062.5 MHz grade's,
 # so its netlist is read from its folder; the layout proofs and early
@@ -43,12 +43,9 @@ LEF_ALLOWED := size obstruction_extent east_pin_x north_pin_x supply_cut
 # SRAM band
 # --------------------------------------------------------------
 
-# Trial B: the columns turned so that their pins face west, towards
-# the ingest that writes them, with the channel west of each column
-# and the band placed as in trial A. The read data cross the column
-# eastward on M6.
-export MACRO_PIN_SIDE    := west
-export MACRO_ORIENTATION := R0
+# Trial A: release 1.3's columns, pins east, with the channel east of
+# each column cut from 9 to 7.5 um, and the band east of the middle so
+# that the west and east rows stand at the same density
 export MACRO_CHANNEL     := 7.5
 export MACRO_BAND_CENTER := 0.527
 
