@@ -1322,9 +1322,10 @@ fill to 71% and the east's to 58%. The band is therefore placed east
 of the middle, so that both sides stand at the same density, and the
 channels are sized from what leaves them:
 
-- each column's 278 signal pins leave its east edge on M4, one pin
+- each column's 278 signal pins leave its pin edge on M4, one pin
   every 0.288 um, and turn to M5 for at most a few um before M6 takes
-  them over the macros, so the channel's tracks are not the bound;
+  those that cross the macros, so the channel's tracks are not the
+  bound;
 - the channels hold the read multiplexers and capture registers of
   the buffers and the SRAM inputs' hold cells, 1,544 um2 in release
   1.3 at 62% of its 9.36 um channels.
@@ -1364,11 +1365,31 @@ release 1.3's tree target of 25 ps; release 1.3 reached 15.6 ps at SS.
 15.6 Floorplan trial
 --------------------
 
-Two floorplans from one synthesis, each through placement, the tree
-and global route, are compared by timing class, global-route
-overflow, wire use beside the SRAM pin edges and in the through-bus
-bands, and hold cells after the tree. The predictions and the results
-are in the run record "Compact Outline".
+Two floorplans from one synthesis were taken through placement, the
+tree, global and detailed routing and the ECO stage, and compared by
+timing class, global-route overflow, wire use beside the SRAM pin
+edges and in the through-bus bands, and hold cells (run record
+"Compact Outline", section 3). Both have 7.5 um channels and the band
+centred at 0.527 of the core (x 56.6 to 136.6 um), which leaves 55.5
+um of rows west of the band and 45.5 um east of it.
+
+=====================  =========================  ===========================
+Floorplan              Result                     Reason
+=====================  =========================  ===========================
+A, 1.3's columns,      routes clean, 572 hold     best setup at global route
+pins and channels      cells                      (+25.5 ps before repair) and
+east                                              least overflow, but 405 hold
+                                                  cells after the tree
+B, columns turned,     chosen: routes clean, 385  fewest hold cells, 257 after
+pins and channels      hold cells                 the tree; setup met with the
+west                                              recovery's margin
+=====================  =========================  ===========================
+
+In the chosen floorplan each column is placed unmirrored (R0), so its
+pins face west, towards the ingest that writes the SRAMs, and the
+channel west of each column holds its pin registers, read
+multiplexers and capture registers. The read data cross their own
+column eastward on M6 towards the drain.
 
 15.7 Build
 ----------
