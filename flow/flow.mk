@@ -350,6 +350,6 @@ sram-paths: $(PNR_DIR)/6_eco.odb
 	SRAM_DB=$(PNR_DIR)/6_eco.odb SRAM_SPEF=$(PNR_DIR)/6_eco.spef \
 	  $(PNR_RUN) -log $(PNR_DIR)/sram_paths.log flow/sram_paths.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(PNR_DIR)/sram_paths.log; exit 1; }
-	@grep -h 'SRAM-PATH' $(PNR_DIR)/sram_paths.log
+	@grep -h "SRAM-PATH\|SRAM-CLOCK" $(PNR_DIR)/sram_paths.log
 
 .PHONY: sram-paths

@@ -148,3 +148,49 @@ one register to the next through an inverter alone, so a few ps of
 skew more or less decide for each bit whether it needs a cell. The
 count follows where the builder's clusters fall more than the
 floorplan.
+
+4. Finding W2: read-path hold cells of the derivative's site C
+==============================================================
+
+Site A of the 256x128 derivative's trial had 247 hold cells on its
+SRAM read paths after the tree, and site C none. Both databases of
+the tree stage were read again (site A from the derivative's release
+build, whose tree stage is that of the trial, and site C from the
+trial), with the placement estimate of the parasitics, and the read
+paths were timed with their hold cells taken out in memory (nothing
+was written back).
+
+These paths are short of hold at SS, not at FF. The SRAM has one
+typical view, so its clock-to-output (196.2 ps with the early derate)
+is the same at both corners, while the lead of the SRAM clock over the
+pair window grows with the tree's delay, from 80 to 95 ps at FF to 140
+to 160 ps at SS. Both sites feed the SRAM clocks through three buffers
+from the root and clock the window six or seven levels down, but site
+C's flop tree reaches its registers about 25 ps sooner at SS (mean
+register arrival 233.8 ps against 259.9 ps), so its leads are about
+20 ps shorter.
+
+====  ======  =========  =========  ==============  ==============  ==========
+Site  Buffer  Lead, FF   Lead, SS   Hold FF, no     Hold SS, no     Hold cells
+                                    cells           cells
+====  ======  =========  =========  ==============  ==============  ==========
+A     0       94.4       161.1      +75.2           -2.0            119
+A     1       70.2       125.0      +99.2           +33.5           0
+A     2       91.8       159.8      +77.5           -1.2            128
+C     0       79.6       137.8      +88.4           +19.5           0
+C     1       84.8       142.4      +80.7           +13.2           0
+C     2       82.4       138.0      +85.9           +19.6           0
+====  ======  =========  =========  ==============  ==============  ==========
+
+In site A the number of read paths under the 10 ps margin at SS equals
+the number of cells on them. Site C's west-facing pins put its window
+registers 1 to 3 ps further away on average, too little to matter. The
+derivative's record says that these paths fall short at FF before
+repair; these runs show that they fall short at SS. The flow keeps no
+slack from before hold repair, so the figures without cells are
+estimates on the repaired databases, and site C's routed database was
+not read.
+
+The compact outline reads its SRAMs through 1.3's multiplexers ahead
+of each capture register, and its read data hold +102.7 ps at FF on
+its own extraction (``make sram-paths``).
