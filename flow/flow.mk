@@ -317,7 +317,7 @@ $(PNR_DIR)/layout_route.png: $(PNR_DIR)/4_route.odb
 	convert $(PNR_DIR)/layout_route_full.png -colors 16 PNG8:$@
 
 route-picture: $(PNR_DIR)/layout_route.png
-	cp $< runs/layout_route.png
+	cp $< runs/layout_route$(GRADE_SUFFIX).png
 
 .PHONY: route-picture
 
