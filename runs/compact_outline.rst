@@ -194,3 +194,172 @@ not read.
 The compact outline reads its SRAMs through 1.3's multiplexers ahead
 of each capture register, and its read data hold +102.7 ps at FF on
 its own extraction (``make sram-paths``).
+
+5. Measured against the predictions
+===================================
+
+The figures of section 3.2 are set against the predictions of section
+2 below. Trial A was built again for this record from its committed
+variant file. It came out with section 3.2's routed wire (359,509 um),
+no router violation and the same 572 hold cells (final DEF SHA-256
+``4cde636b...``); its sign-off checks were not run again. Trial B's
+rebuild gave views byte-identical to those committed in
+``views/compact/`` (final DEF SHA-256 ``46e80e78...``).
+
+==============================  ==========================  ===========================
+Prediction                      Measured                    Held
+==============================  ==========================  ===========================
+A within 10 ps of 1.3's +22.2   +25.5 ps                    yes
+ps at global route
+B about 10 ps below A at        +11.9 ps, 13.6 ps below A   in figure, not in cause:
+global route                                                B's worst path there is
+                                                            the correlator's, not an
+                                                            SRAM read path
+No overflow at full capacity    0 final overflow in both    yes, and B also routed
+in A; B may crowd               (first 4,439 and 6,331;     clean
+                                1.3: 8,669)
+Wire about 15% below 1.3's      router: A 359,509 um        no: about half of the
+397,791 um                      (9.6% less), B 366,249 um   width's 14.6%; the cause
+                                (7.9%); sign-off: B         was not traced
+                                366,252 um
+Hold cells after the tree       A 405, B 257 (1.3: 233)     yes
+above 1.3 in both
+==============================  ==========================  ===========================
+
+The densities by side (``scripts/side_density.py`` on the placed and
+final DEFs of run 48, cells and taps without fill, over the rows west
+of the band, inside it and east of it; the floorplan cuts the rows at
+the macros, their halos and the through-bus blockages) came out as
+below. The estimate of section 1 gave about 64% on each side.
+
+==============  ============  ============  ============
+Layout          West          Band          East
+==============  ============  ============  ============
+Placed          63.5%         65.8%         56.4%
+                (3,768 um2)   (1,577 um2)   (2,748 um2)
+Final           64.6%         67.7%         57.2%
+                (3,833 um2)   (1,622 um2)   (2,785 um2)
+Rows            5,935 um2     2,397 um2     4,870 um2
+==============  ============  ============  ============
+
+The east side stands 7 points below the west. In the final layout the
+west holds 3,833 um2 of cells and taps, the band 1,622 um2 and the east
+2,785 um2, against 3,662, 1,544 and 2,997 um2 by side in release 1.3
+(section 1): the east holds about 210 um2 less, and the west and the
+band that much more. Which units' cells moved was not measured.
+
+6. Final figures and the hold cells
+===================================
+
+The chosen floorplan B is run 48 of the run table. Its whole sign-off
+run 49 (``--record``, commit a467e35) gave SIGNOFF PASS, 30 checks, 54 minutes, with the
+die's goals at 109.080 um high, 183.222 um wide and 19,986 um2. Its
+figures against release 1.3's are given in the README, section 2.4,
+and in the integration notes, section 17.
+
+Hold cells stay above the target of release 1.3's 363 (``make
+hold-report`` on run 48, ends and cells at FF in both modes):
+
+======================  ===========  ===========  ===========  ===========
+Class                   Ends, 1.3    Cells, 1.3   Ends         Cells
+======================  ===========  ===========  ===========  ===========
+Scan                    64           67           51           52
+Port input              180          164          126          179
+Functional              320          125          151          153
+On no worst path                     7                         1
+All                     564          363          328          385
+======================  ===========  ===========  ===========  ===========
+
+By port group, the compact has 106 cells on ``smp_*`` (1.3: 110), 47
+on ``thru_in_*`` (26), none on ``ring_*`` (1) and 26 on the other
+inputs (27). The through bus's first-stage registers stand nearer the
+west pins in the narrower die, where their short input wires need
+hold cells, as in the 1,200 MHz grade (Release 1.4 Findings, section
+2). The functional cells sit on the transfers between gate branches of
+section 3.3.
+
+The SRAM clocks and the registers that launch into their inputs and
+capture their read data arrive at FF as below (``make sram-paths``,
+mean arrival of each register group in ps, on the flow's extraction,
+with the number of registers of each SRAM's groups in the header).
+No hold cell stands on a read path; the inputs hold +45.6 ps at worst
+(1.3: +28.2 ps) and the read data +102.7 ps (1.3: +111.7 ps).
+
+========================  ==========  ===============  ===============
+SRAM                      Clock pin   Launch (74)      Capture (64)
+========================  ==========  ===============  ===============
+buffer 0, bank 0          68.8        132.4            131.0
+buffer 0, bank 1          58.0        131.4            132.5
+buffer 1, bank 0          67.4        130.5            130.8
+buffer 1, bank 1          55.9        130.6            131.7
+buffer 2, bank 0          69.3        132.1            131.7
+buffer 2, bank 1          58.7        131.3            132.5
+========================  ==========  ===============  ===============
+
+Release 1.3 clocks its SRAMs at 87.8 to 106.8 ps and their registers
+at 152.7 to 156.7 ps at FF.
+
+Three attempts were made on the hold cells, each from a cause read in
+the reports:
+
+==========================================  ==================================
+Attempt                                     Result
+==========================================  ==================================
+Floorplan: trial A against trial B          572 against 385 final; B kept
+Clocks of two gates shifted in the tree     657 hold cells after the tree
+(correlator stage 4 later, estimator        against 405 (trial A). Not kept
+hand-off earlier)                           or committed; where the added
+                                            cells fell was not traced
+A skew target of 15 ps for the tree         the tree came out unchanged (the
+builder, in place of 25 ps (trial B)        builder's skew was 11.1 ps
+                                            already) and 385 cells again. Not
+                                            kept
+==========================================  ==================================
+
+The target is therefore listed as not met, with the best figure, 385
+cells (28.8 um2), and what limits it: direct transfers between the
+branches of clock gates, which the tree builder does not balance
+against each other, and the through bus's first stage near its pins.
+Sign-off's limits do not hold the number of hold cells, and the layout
+meets hold at FF with +8.5 ps.
+
+7. Own checks
+=============
+
+``make own-checks VARIANT=compact`` ran on run 48's layout and ended
+with exit 0 in 23 min 9 s. Its results are listed below.
+
+================================  ================================================
+Check                             Result
+================================  ================================================
+Routed netlist against the RTL    EQUIVALENT, ``scan_en`` at 0, clock-gate copies
+                                  folded
+Scan shift                        16 chains (15 of 647 or 648 flops, 1 of 387),
+                                  no mismatch; a cut chain fails
+Through bus in the netlist        2,998 cycles, 257 bits, no mismatch; a bit
+                                  that skips its first stage fails
+Floorplan on the final layout     every rule passes: die in the slot, core 1.69:1
+                                  against 1.7:1, 6 fakeram_256x64 in 3 columns,
+                                  pins west, channels 7.63 um, band 80.0 um
+Spare cells                       487 in 48 groups (0.96% of 50,772 cells),
+                                  farthest point 19.4 um
+Revision ties                     8 pairs, 0x13
+Hold cells                        385 (section 6)
+Register skew at SS               20.5 ps
+Clock-gate enables                50 gates, worst +81.5 ps (hold at FF)
+Layout targets                    SLVT 4.6% of cells (3.6% of area), start 62.3%
+                                  and final 64.3% utilization, die 1.68:1,
+                                  pins and layers as planned; each fault caught
+Pins against release 1.0          687 of 687 by rule; the east pin moved by a
+                                  track is caught
+Two abutted instances             257 through-bus pins meet at the shared edge
+                                  in every session; the fault copy fails hold at
+                                  ``thru_in``
+CORDIC mask mutants               each proof as expected (EQUIVALENT, and
+                                  NOT-EQUIVALENT on the fault)
+Ports against the 1.2 function    15 runs, no differing cycle; the fault differs
+                                  from ``clk`` cycle 8796
+LEF against release 1.3           no difference besides the 5 allowed kinds
+                                  (supply shapes 57 to 51 on VDD, 60 to 51 on VSS)
+Slot fault                        release 1.3's die fails the slot rule
+================================  ================================================

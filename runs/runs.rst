@@ -61,6 +61,9 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 44    9384216    routing      +26.4     0         +10.2   0         0      12,589      ``derivative_w128.rst``
 45    8c6756a    sign-off     +30.8     0         +8.2    0         0      12,660      ``release_1_5.rst``
 46    b872a39    release      +30.8     0         +8.2    0         0      12,660      ``signoff_release_1_5.rst``
+47    b6371ce    routing      +30.5     0         +8.5    0         0      12,465      ``compact_outline.rst``
+48    b6371ce    routing      +30.0     0         +8.5    0         0      12,454      ``compact_outline.rst``
+49    a467e35    sign-off     +30.5     0         +8.5    0         0      12,454      ``release_1_6.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -141,4 +144,11 @@ whole sign-off run on run 42's layout with ``--record``, which passed. Run
 release bars in one clean checkout of commit b872a39 (tag v1.5), which
 rebuilt the layout of run 42 exactly and passed; ``make final`` and
 ``make GRADE=1200 final`` in the same checkout rebuilt the layouts of
-runs 33 and 38 exactly.
+runs 33 and 38 exactly. Runs 47 to 49 build the compact outline
+(``VARIANT=compact``): runs 47 and 48 are the floorplan trial of its
+columns with pins east (trial A, ``flow/variant_compact_a.mk``) and
+with pins west (trial B, ``flow/variant_compact.mk``), both from the
+1,062.5 MHz synthesis and both rebuilt from commit b6371ce's variant
+files, which were committed after the trial's first runs with the same
+figures. Run 48, trial B, is the chosen layout. Run 49 is the whole
+sign-off run on run 48's layout with ``--record``, at commit a467e35.

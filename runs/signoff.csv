@@ -29,6 +29,21 @@ zonda_bsy_1200,setup_slack_ns,0.030065
 zonda_bsy_1200,synth_cells,47862
 zonda_bsy_1200,timed_endpoints,41924
 zonda_bsy_1200,wire_length_um,392366
+zonda_bsy_compact,bench_gbaud,2.1254
+zonda_bsy_compact,cell_area_um2,8138.44
+zonda_bsy_compact,core_area_um2,19359.1
+zonda_bsy_compact,die_area_um2,19985.9
+zonda_bsy_compact,excepted_endpoints,1052
+zonda_bsy_compact,exceptions,18
+zonda_bsy_compact,hold_slack_ns,0.008503
+zonda_bsy_compact,logic_power_mw,11.3617
+zonda_bsy_compact,max_delays_ns,10.941
+zonda_bsy_compact,period_ns,0.941
+zonda_bsy_compact,power_mw,59.3454
+zonda_bsy_compact,setup_slack_ns,0.030471
+zonda_bsy_compact,synth_cells,47145
+zonda_bsy_compact,timed_endpoints,41904
+zonda_bsy_compact,wire_length_um,366252
 zonda_bsy_w128,bench_gbaud,2.1254
 zonda_bsy_w128,cell_area_um2,8338.99
 zonda_bsy_w128,core_area_um2,22696.3
