@@ -22,7 +22,11 @@ GATE_RUN_ARGS += +period_ns=$(PERIOD_NS)
 SCAN_CUT    ?= 7 300
 THRU_BYPASS ?= 100
 
-.PHONY: scan-shift gate-thru gate-thru-fault
+.PHONY: scan-shift gate-thru gate-thru-fault gate-extra gate-extra-fault
+
+# Sign-off's two extra runs, whose counters pass 65,535 only after 0.38
+# and 3.16 million cycles, too long for sign-off's netlist runs
+GATE_EXTRA_CASES ?= saturate_miss saturate_det
 
 # --------------------------------------------------------------
 # Netlists
@@ -64,6 +68,8 @@ $(eval $(call gate_build,scan,$(GATE_DIR)/netlist.v,tests/scan/zbsy_scan_tb.sv,z
 $(eval $(call gate_build,scan_cut,$(GATE_DIR)/netlist_cut.v,tests/scan/zbsy_scan_tb.sv,zbsy_scan_tb))
 $(eval $(call gate_build,thru,$(GATE_DIR)/netlist.v,tb/zbsy_gate_thru_tb.sv,zbsy_gate_thru_tb))
 $(eval $(call gate_build,thru_bypass,$(GATE_DIR)/netlist_bypass.v,tb/zbsy_gate_thru_tb.sv,zbsy_gate_thru_tb))
+$(eval $(call gate_build,bench,$(GATE_DIR)/netlist.v,tb/zbsy_tb.sv,zbsy_tb))
+$(eval $(call gate_build,bench_bypass,$(GATE_DIR)/netlist_bypass.v,tb/zbsy_tb.sv,zbsy_tb))
 
 # --------------------------------------------------------------
 # Checks
@@ -100,3 +106,24 @@ gate-thru-fault: $(GATE_DIR)/thru_bypass/obj/Vzbsy_gate_thru_tb
 	  last=$$(grep -v '^- ' $(GATE_DIR)/thru_bypass/run.log | grep -m1 'BENCH'); \
 	  echo "bit $(THRU_BYPASS) bypassed: $$last, wrong bits: $$failing"; \
 	  test "$$last" = "BENCH FAIL" && test "$$failing" = "$(THRU_BYPASS)"
+
+# The locked bench's extra runs on the netlist, at the grade's period:
+# each must end in BENCH PASS
+gate-extra: $(GATE_DIR)/bench/obj/Vzbsy_tb
+	@status=0; for case in $(GATE_EXTRA_CASES); do \
+	  start=$$(date +%s); \
+	  timeout 7200 $(GATE_DIR)/bench/obj/Vzbsy_tb +case=$$case $(GATE_RUN_ARGS) > $(GATE_DIR)/bench/$$case.log 2>&1; \
+	  last=$$(grep -v '^- ' $(GATE_DIR)/bench/$$case.log | tail -1); \
+	  echo "$$case on the netlist: $$last ($$(( $$(date +%s) - start )) s)"; \
+	  grep -h '^run ' $(GATE_DIR)/bench/$$case.log; \
+	  test "$$last" = "BENCH PASS" || status=1; \
+	done; exit $$status
+
+# The same bench on the copy whose through-bus bit skips its first stage
+# must fail
+gate-extra-fault: $(GATE_DIR)/bench_bypass/obj/Vzbsy_tb
+	@timeout 7200 $(GATE_DIR)/bench_bypass/obj/Vzbsy_tb +case=$(firstword $(GATE_EXTRA_CASES)) $(GATE_RUN_ARGS) \
+	  > $(GATE_DIR)/bench_bypass/run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(GATE_DIR)/bench_bypass/run.log | grep -m1 'BENCH'); \
+	  echo "bit $(THRU_BYPASS) bypassed, $(firstword $(GATE_EXTRA_CASES)): $$last"; \
+	  test "$$last" = "BENCH FAIL"
