@@ -658,3 +658,118 @@ against the derivative's plan.
      - The README names the release by its tag, and the release run
        record gives the commit and the command that sets the tag.
      - README and ``runs/signoff_release_1_5.rst``.
+
+8. Review of the compact outline
+================================
+
+Release 1.6 lays out the 1,062.5 MHz block in a compact outline of at
+most 183.3 x 109.08 um (specification, section 15). W1 to W3 come from
+the reading of release 1.5, and C1 to C5 were raised against the
+compact outline's plan.
+
+.. list-table:: Findings on release 1.5 and the compact outline
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - medium
+     - The 256x128 derivative's SRAM clocks lead its registers by 83 ps
+       at FF (1.3: 64 ps), and its functional hold cells rose from 125
+       to 440 (661 in all against 363), with leakage at SS from 0.706
+       to 0.764 mW. A tree with the SRAM clocks one level lower gave
+       351 against 556 hold cells after the tree in one trial run and
+       was not carried through.
+     - None for the derivative: its released layout stays as released,
+       and the finding stays open for it in the README. The compact
+       outline keeps release 1.3's read path, with a multiplexer ahead
+       of each capture register, so it is not the derivative's case.
+     - Open for the derivative. The compact outline reports its SRAM
+       clocks' arrival at FF beside their launch and capture registers
+       and its hold cells by class (``make sram-paths``, ``make
+       hold-report``; run record "Compact Outline", section 6).
+   * - W2
+     - low
+     - Site C of the derivative's floorplan trial had no hold cells on
+       its SRAM read paths, against 247 at site A, and why was not
+       traced.
+     - Traced on the tree-stage databases of both sites, with the
+       read paths timed without their hold cells in memory: the paths
+       are short of hold at SS, where the SRAM clock leads the pair
+       window by 125 to 161 ps, not at FF. Site C's flop tree reaches
+       its registers about 25 ps sooner at SS, so its leads are about
+       20 ps shorter and its read paths keep +13 to +20 ps.
+     - Run record "Compact Outline", section 4. The figures without
+       cells are estimates on the repaired databases; site C's routed
+       database was not read.
+   * - W3
+     - low
+     - The derivative's port comparison covers the locked bench's
+       stimuli only, with no proof between the two buffers.
+     - None: the two RTLs' SRAMs differ in width and address, and no
+       proof was attempted.
+     - Listed in the README's open items.
+   * - C1
+     - medium
+     - Lowering the SRAM clocks, the derivative's cure, would take
+       about 15 to 20 ps off release 1.3's +28.2 ps of SRAM input hold
+       and move repair onto 444 inputs.
+     - The compact outline keeps release 1.3's SRAM clock level in the
+       tree (specification, section 15.5), since the trial gave no
+       floorplan whose read data and inputs were both better at FF.
+     - ``make sram-paths VARIANT=compact``: read data +102.7 ps and
+       inputs +45.6 ps of hold at FF (1.3: +111.7 and +28.2 ps), no
+       hold cell on a read path.
+   * - C2
+     - high
+     - The variant file is read before ``flow/config.mk``, which set the
+       outline, pin plan, density and grid with ``=``, so both trial
+       floorplans would come out at release 1.3's die.
+     - Every setting that a level changes is set with ``?=`` in
+       ``flow/config.mk``, and the floorplan check fails a die outside
+       the level's slot (``DIE_SLOT``), read from the floorplan's DEF.
+     - ``make check-floorplan-slot-fault`` fails release 1.3's die
+       built as the compact (in CI); the final DEFs of runs 33, 38 and
+       42 rebuilt byte for byte after the change, in the working tree
+       and in the release checkout (``runs/signoff_release_1_6.rst``).
+   * - C3
+     - medium
+     - A pin and LEF comparison written as "only the north pins move"
+       fails all 307 east pins, and the floorplan check held 2:1 and
+       53%.
+     - The pin check takes rules by edge (``PIN_RULES``: west pins the
+       same, east pins on the new edge, north pins by the plan) and the
+       LEF comparison a list of allowed differences (``LEF_ALLOWED``),
+       the east pins' x among them. The floorplan check takes the
+       level's aspect and utilization, and the specification's section
+       15 states them.
+     - ``make check-pins VARIANT=compact`` passes and fails on one
+       moved east pin; ``make lef-compare VARIANT=compact`` finds no
+       difference outside the five allowed kinds.
+   * - C4
+     - medium
+     - A release made after a missed die goal would hand over a
+       ``zonda_bsy`` LEF that overlaps the next slot, and the two-instance
+       check of compact with compact would still pass.
+     - No tag and no hand-off views unless the die's height, width and
+       area goals pass. The locked limits hold the height and the
+       width as well as the area, and the floorplan check holds the
+       slot from the floorplan on.
+     - The goals of the whole sign-off run 49 (height 109.080, width
+       183.222 um, area 19,986 um2) and the floorplan check's slot
+       fault.
+   * - C5
+     - medium
+     - With the bus bands blocked, the cells fill about 63% of the
+       placeable rows and about 70% outside the band, and a centred
+       band leaves the west near 80%.
+     - The specification gives release 1.3's placed area by unit and
+       side, and the band stands east of the middle (0.527 of the
+       core), so that the west and east rows stand at about the same
+       density.
+     - Specification, section 15.3; the placed densities by side in the
+       run record "Compact Outline", section 5.

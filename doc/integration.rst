@@ -39,7 +39,10 @@ shapes, and its obstructions add the RVT implant layers (RVTN, RVTP),
 since the layout holds RVT cells (``make lef-compare``). The Liberty
 views were written again for each corner and mode. Release 1.4 hands
 over these views unchanged for the 1,062.5 MHz grade, and those of the
-1,200 MHz grade in ``views/1200/`` (section 15).
+1,200 MHz grade in ``views/1200/`` (section 15). Release 1.5 adds those
+of the 256x128 derivative in ``views/w128/`` (section 16), and release
+1.6 those of the compact outline in ``views/compact/`` (section 17). A
+chip library holds the views of one of the four.
 
 .. include:: integration_tables.rst
    :start-after: .. begin outline
@@ -414,3 +417,88 @@ are listed below, and its power in the subsections that follow.
    :end-before: .. end abutment
 
 .. include:: integration_power_w128.rst
+
+17. The compact outline
+=======================
+
+The compact outline is the 1,062.5 MHz block laid out in a narrower
+slot of the same height, for chips that stack eight instances in a
+column of at most 183.3 um (specification, section 15). Its RTL, six
+fakeram_256x64, ports, clocks, modes, function, REVISION (0x13),
+constraints, scan chains, reset sequence, port timing budgets and ECO
+provision are those of the 1,062.5 MHz block; its floorplan, north
+pins, power grid, placement, tree and routing are its own.
+
+Its die is 183.222 x 109.080 um (19,986 um2), 31.212 um narrower than
+the 1,062.5 MHz block's 214.434 um at the same height. Each west and
+east pin keeps its layer, its size, its distance from the south edge
+and its order, so the channelizer's pins and the neighbour's meet them
+as before: the west pins stand where release 1.0 has them and the east
+pins on the new east edge. The 56 north pins keep release 1.0's order
+and layers on the shorter edge; the ring, ``slot_start``, reset and
+clock pins keep their spacing 15.552 um further west, and the scan pins
+on either side of them are spaced anew (specification, section 15.2).
+``make check-pins VARIANT=compact`` compares every pin with release
+1.0's by these rules.
+
+The abstract differs from release 1.3's in its size, in the extent of
+its obstructions (the whole new outline, on the same layers), in the x
+of each east pin (31.212 um further west), in the x of each north pin,
+and in the M9 supply stripes, of which those east of the new edge are
+gone and the others keep release 1.3's x; nothing else differs
+(``make lef-compare VARIANT=compact``). A chip laid out for the
+1,062.5 MHz block therefore needs a new slot and new north wiring, and
+its through-bus abutment holds as in section 2.
+
+Its views stand in ``views/compact/``. Every one of them describes the
+cell ``zonda_bsy``, as sign-off read it, so a chip library holds the
+views of one block only: those of ``views/``, ``views/1200/``,
+``views/w128/`` or ``views/compact/``. The folder, the file names of
+these notes and this section tell them apart. Its parasitics are
+written by ``make views VARIANT=compact``.
+
+The six SRAMs stand in three columns east of the middle, turned so that
+their pins face west, towards the ingest that writes them; the read
+data cross their own column eastward on M6 towards the drain. The chip
+charges 5 mW to each SRAM for its supply, as the limits state. The
+block's own static drop was 0.88% on VSS and 0.81% on VDD with the supplies ideal at the
+M9 pins (sign-off's drop check, run 49), against 0.83% for the
+1,062.5 MHz block. The grid is that of section 11 on the new outline,
+with M9 stripes at the same pitch and offset.
+
+Its timing was signed off in both modes at SS, TT and FF with the
+1,062.5 MHz limits: setup +30.5 ps at SS and hold +8.5 ps at FF
+(run 49). Two abutted instances were timed from its views (``make
+two-instances VARIANT=compact``). Its outline, pins, supply stripes,
+clock pins and port timing are listed below, and its power in the
+subsections that follow.
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin inputs
+   :end-before: .. end inputs
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin outputs
+   :end-before: .. end outputs
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin abutment
+   :end-before: .. end abutment
+
+.. include:: integration_power_compact.rst

@@ -1346,8 +1346,10 @@ The grid is that of section 9 on the new outline: M1 and M2 rails, M5
 and M6 straps at 5.4 um, M7 straps at 10.8 um and the M8 and M9 mesh
 of 1.6 um straps at 10.8 um, with the supply pins on M9. The SRAMs'
 M4 supply bars meet the M5 straps that cross them. The static drop at
-5 mW for each SRAM is given in section 15.6 from sign-off's drop
-check.
+5 mW for each SRAM, with the supplies ideal at the M9 pins, was
+0.88% on VSS and 0.81% on VDD in sign-off's drop check of the chosen floorplan (whole
+sign-off run 49), against the limit of 3% on each rail and release
+1.3's 0.83%.
 
 15.5 Clock tree
 ---------------

@@ -1547,3 +1547,63 @@ its faults check runs eighteen faults, not sixteen.
 The port comparison covers the locked bench's stimuli only, two-state,
 in the functional mode. No proof of equivalence between the two RTLs
 was attempted, since their SRAMs differ in width and address.
+
+15. The compact outline
+=======================
+
+The compact outline is the 1,062.5 MHz block's RTL, constraints and
+synthesized netlist in another layout (specification, section 15).
+Nothing that the function checks read changed: the RTL has not changed
+since commit 589f8fb, before release 1.3. Coverage, mutants and the
+RTL faults therefore stand as released, as the whole sign-off run 34
+measured them on commit 5ddc341 (lines and branches 100%, mutants 29
+of 30 over all modules and 20 of 20 in control logic, the sixteen
+clock-gate faults each failing the run that it names). The compact's
+own sign-off configuration runs them again on the same RTL, and its
+whole sign-off run 49 gave lines 100% (1,456 of 1,456), branches 100% (685 of 685), mutants 29 of 30 and 20 of 20, the survivor being the CORDIC mask of section 4, and the sixteen faults each caught in its run.
+
+The checks on the compact's own netlists and layout are listed below.
+
+==============================  ==============================================
+Check                           Where
+==============================  ==============================================
+Twelve locked runs, 941 ps, on  sign-off gatesim of
+the synthesized and final       ``signoff/zonda_bsy_compact.toml``, from four
+netlists                        start states each; sign-off bench on the RTL
+The two extra runs              ``make gate-extra VARIANT=compact``, in the
+(``saturate_miss``,             netlist bench of the scan checks; sign-off
+``saturate_det``), 941 ps, on   runs them on the RTL only, since they take
+the final netlist               0.38 and 3.16 million cycles. Its fault case
+                                ``gate-extra-fault`` runs the first on a copy
+                                whose through-bus bit 100 skips its first
+                                stage, and must fail
+Sixteen clock-gate faults       sign-off faults check of the same
+Placed netlist against the RTL  ``make equivalence-place VARIANT=compact``,
+                                in CI
+Final netlist against the RTL   ``make equivalence-route VARIANT=compact``,
+                                clock-gate copies folded, and sign-off's
+                                equivalence check
+Scan shift through each chain   ``make scan-shift VARIANT=compact``
+Through bus in two cycles       ``make gate-thru VARIANT=compact`` on the
+                                routed netlist
+Two abutted instances           ``make two-instances VARIANT=compact`` on the
+                                compact views, through bus pin for pin, and
+                                its fault case ``two-instances-fault``
+Ports against the 1.2 function  ``make compare-1-2 VARIANT=compact`` and its
+                                fault case
+Pins and abstract               ``make check-pins VARIANT=compact`` with its
+                                moved-pin fault, ``make lef-compare
+                                VARIANT=compact``
+Slot of the die                 ``make check-floorplan-slot-fault``: release
+                                1.3's die built as the compact fails the
+                                floorplan check, in CI
+Lock, placement and early       CI, in ``build/compact``
+sign-off
+==============================  ==============================================
+
+The results of the own checks are given in the run record "Compact
+Outline", section 7, from ``make own-checks VARIANT=compact`` on the
+layout of run 48, and those of ``make gate-extra`` and its fault case
+on the same layout in ``runs/release_1_6.rst``, section 2. The two
+extra runs are not part of the own checks, since the second takes
+about an hour on the netlist.
