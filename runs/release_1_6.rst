@@ -46,6 +46,23 @@ and the slot fault caught. ``make sram-paths VARIANT=compact`` and the
 power runs (``make power-reports VARIANT=compact``) ran on the same
 layout.
 
+``make gate-extra VARIANT=compact`` then ran sign-off's two extra runs
+on the final netlist of the same layout at 941 ps (commit 02682c0),
+beside the release run, and passed:
+
+::
+
+  saturate_miss on the netlist: BENCH PASS (236 s)
+  run saturate_miss: 0 of 0 beats checked, 42 ring operations (43 frames), 382504 through-bus cycles checked, 3161 reset cycles checked (3161 clk, 0 ring), 0 mismatches
+  saturate_det on the netlist: BENCH PASS (4607 s)
+  run saturate_det: 3145728 of 3145728 beats checked, 42 ring operations (43 frames), 3157031 through-bus cycles checked, 3161 reset cycles checked (3161 clk, 0 ring), 0 mismatches
+
+Its fault case, ``make gate-extra-fault VARIANT=compact``, ran
+``saturate_miss`` on the copy whose through-bus bit 100 skips its first
+stage and ended in BENCH FAIL, from through-bus cycle 5, as it must.
+The second run took 77 minutes on the netlist, more than the hour that
+the README and the verification plan give.
+
 3. Whole sign-off of the compact outline
 ========================================
 
@@ -108,6 +125,25 @@ Pins             n/a         n/a         n/a         5 s
 
 The function checks took 463 s beside the chains, and the whole run
 464 s.
+
+On a fresh clone of the tag v1.6 (commit 105f0f5) with an empty HOME,
+``.ci/run`` passed in 8 min 6 s, beside the release run of the compact
+outline. Each part's time:
+
+===============  ==========  ==========  ==========  ==========
+Part             1,062.5     1,200       256x128     Compact
+===============  ==========  ==========  ==========  ==========
+Lock and bench   28 s        28 s        28 s        1 s (lock)
+Synthesis        18 s        18 s        19 s        the 1,062.5
+                                                     MHz one
+Placement        56 s        56 s        57 s        65 s (with
+                                                     slot fault)
+Placed proof     54 s        59 s        55 s        56 s
+Early sign-off   308 s       289 s       309 s       311 s
+Pins             n/a         n/a         n/a         5 s
+===============  ==========  ==========  ==========  ==========
+
+The function checks took 476 s, and the whole run 485 s.
 
 5. Older releases
 =================

@@ -64,6 +64,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 47    b6371ce    routing      +30.5     0         +8.5    0         0      12,465      ``compact_outline.rst``
 48    b6371ce    routing      +30.0     0         +8.5    0         0      12,454      ``compact_outline.rst``
 49    a467e35    sign-off     +30.5     0         +8.5    0         0      12,454      ``release_1_6.rst``
+50    105f0f5    release      +30.5     0         +8.5    0         0      12,454      ``signoff_release_1_6.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -152,3 +153,8 @@ with pins west (trial B, ``flow/variant_compact.mk``), both from the
 files, which were committed after the trial's first runs with the same
 figures. Run 48, trial B, is the chosen layout. Run 49 is the whole
 sign-off run on run 48's layout with ``--record``, at commit a467e35.
+Run 50 is the release of 1.6: ``make signoff VARIANT=compact`` with the
+release bars in one clean checkout of commit 105f0f5 (tag v1.6), which
+rebuilt the layout of run 48 exactly and passed; ``make final``, ``make
+GRADE=1200 final`` and ``make VARIANT=w128 final`` in the same checkout
+rebuilt the layouts of runs 33, 38 and 42 exactly.
