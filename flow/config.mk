@@ -221,7 +221,11 @@ export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
 # feed buffer and their own, about 100 ps ahead of the registers at SS
 # once extracted, so that their 50 ps input hold needs no hold cell.
 # Four levels without a feed buffer left 316 inputs short of the margin.
-export MACRO_CLOCK_LEVELS   = 6
+# A level can take single SRAMs by pattern pairs in MACRO_CLOCK_FEEDS
+# (a level or a tree net), and a delay cell by MACRO_CLOCK_DELAY.
+export MACRO_CLOCK_LEVELS   ?= 6
+export MACRO_CLOCK_FEEDS    ?=
+export MACRO_CLOCK_DELAY    ?=
 export SMALL_TREE_BUFFER    = BUFx4f_ASAP7_75t_L
 export PORT_BUFFER_CELL     = BUFx2_ASAP7_75t_L
 

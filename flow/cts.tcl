@@ -197,6 +197,22 @@ proc feed_buffer {net index} {
   return $feed_net
 }
 
+# MACRO_CLOCK_FEEDS gives single SRAMs, by an instance pattern, a level
+# of their own or a named tree net, and MACRO_CLOCK_DELAY a cell between
+# an SRAM's own buffer and its pin. SRAMs that neither names take
+# MACRO_CLOCK_LEVELS and no delay cell.
+proc macro_setting {name inst_name} {
+  if {![info exists ::env($name)]} {
+    return ""
+  }
+  foreach {pattern value} $::env($name) {
+    if {[string match $pattern $inst_name]} {
+      return $value
+    }
+  }
+  return ""
+}
+
 # Each tree net gets one feed buffer for all the SRAMs hung on it. Hung
 # there directly, the SRAM buffers and their wire out to the columns
 # loaded a net above only part of the registers, and those came 10 to
@@ -204,6 +220,12 @@ proc feed_buffer {net index} {
 set feeds [dict create]
 set added 0
 foreach {pin root} $macro_pins {
+  set macro_name [[$pin getInst] getName]
+  set feed [macro_setting MACRO_CLOCK_FEEDS $macro_name]
+  set levels $::env(MACRO_CLOCK_LEVELS)
+  if {[string is integer -strict $feed]} {
+    set levels $feed
+  }
   set leaves [free_leaf_drivers [$block findNet $root]]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
@@ -216,10 +238,16 @@ foreach {pin root} $macro_pins {
     }
   }
   set parent [[input_pin $best] getNet]
-  for {set level 1} {$level < $::env(MACRO_CLOCK_LEVELS)} {incr level} {
+  for {set level 1} {$level < $levels} {incr level} {
     set driver [tree_driver $parent]
     if {$driver eq ""} break
     set parent [[input_pin $driver] getNet]
+  }
+  if {$feed ne "" && ![string is integer -strict $feed]} {
+    set parent [$block findNet $feed]
+    if {$parent eq "NULL"} {
+      error "cts: no tree net $feed to feed $macro_name"
+    }
   }
   if {![dict exists $feeds [$parent getName]]} {
     dict set feeds [$parent getName] \
@@ -231,11 +259,26 @@ foreach {pin root} $macro_pins {
   $net setSigType CLOCK
   [input_pin $buffer] connect [dict get $feeds [$parent getName]]
   [output_pin $buffer] connect $net
+  set delay_cell [macro_setting MACRO_CLOCK_DELAY $macro_name]
+  if {$delay_cell ne ""} {
+    set master [[ord::get_db] findMaster $delay_cell]
+    if {$master eq "NULL"} {
+      error "cts: no cell $delay_cell for the clock of $macro_name"
+    }
+    set delay [odb::dbInst_create $block $master macro_clock_delay_$added]
+    [input_pin $delay] connect $net
+    set net [odb::dbNet_create $block macro_clock_delayed_$added]
+    $net setSigType CLOCK
+    [output_pin $delay] connect $net
+    $delay setLocation $pin_x $pin_y
+    $delay setPlacementStatus PLACED
+    puts "cts: $delay_cell ahead of the clock of $macro_name"
+  }
   $pin connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s beside %s, %.1f um away" [[$pin getInst] getName] \
-    [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "cts: %s on %s beside %s, %.1f um away, level %s" $macro_name \
+    [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance] $levels]
   incr added
 }
 global_connect
@@ -317,6 +360,9 @@ set tree_timing [timing_summary]
 # --------------------------------------------------------------
 
 set chains [restitch_scan_chains]
+
+# The tree before any repair, for the SRAM clock windows
+write_db $::env(PNR_DIR)/3_cts_tree.odb
 
 # --------------------------------------------------------------
 # Repair
