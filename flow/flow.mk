@@ -353,3 +353,18 @@ sram-paths: $(PNR_DIR)/6_eco.odb
 	@grep -h "SRAM-PATH\|SRAM-CLOCK" $(PNR_DIR)/sram_paths.log
 
 .PHONY: sram-paths
+
+# Hold window of each SRAM clock on the tree before repair, by the
+# placement estimate: the terms of the worst read and input paths at SS
+# and FF, and how far the SRAM clock may move either way
+WINDOW_DB ?= $(PNR_DIR)/3_cts_tree.odb
+WINDOW_DRIFT ?= 0 0
+WINDOW_SPEF  ?=
+
+sram-window: $(PNR_DIR)/3_cts.odb
+	WINDOW_DB=$(WINDOW_DB) WINDOW_SPEF=$(WINDOW_SPEF) WINDOW_DRIFT="$(WINDOW_DRIFT)" \
+	  $(PNR_RUN) -log $(PNR_DIR)/sram_window.log flow/sram_window.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(PNR_DIR)/sram_window.log; exit 1; }
+	@grep -h "^SRAM-WINDOW\|^SRAM-FEED" $(PNR_DIR)/sram_window.log
+
+.PHONY: sram-window
