@@ -1211,6 +1211,149 @@ views in ``views/w128``. Constraints, modes and clocks are those of the
 1,062.5 MHz grade. ``flow/variant_w128b.mk`` and
 ``flow/variant_w128c.mk`` hold sites B and C of the trial.
 
+14.7 Respin for hold cells and leakage
+--------------------------------------
+
+Release 1.7 lays the derivative out again with the RTL, macros, ports,
+clocks, modes, REVISION (0x13), outline, pins and abstract of release
+1.5. Only the macro sites, the clock tree, placement, the threshold
+recovery and routing may change, and the repair margins stay as
+released (10 ps functional and 4 ps shift hold, 8 ps at the ECO stage,
+30 ps of setup kept by the threshold recovery). Its targets are listed
+below beside release 1.5's figures (run 42, sign-off run 45).
+
+==============================  =====================  =================
+Figure                          Target                 Release 1.5
+==============================  =====================  =================
+Hold cells, hold report         at most 363            661
+Hold cells on SRAM read paths   none, or each counted  about 250
+Leakage at SS, idle             at most 0.720 mW       0.764 mW
+Logic power, sign-off workload  at most 11.90 mW       11.96 mW
+SLVT share of cells             at most 25%            4.5%
+Setup at SS                     the 30 ps margin kept  +30.8 ps
+==============================  =====================  =================
+
+14.7.1 SRAM clock windows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM has one typical view, so its clock-to-output and its input
+setup and hold are the same at SS and FF, while the lead of its clock
+over the registers grows with the tree's delay. The read data reach
+the pair window with no logic between, so they are the paths that the
+lead can break, and at SS rather than FF. For an SRAM whose clock
+arrives at ``A_m`` and a capture register clocked at ``A_c``, the read
+path holds its margin while the lead ``A_c - A_m`` stays at or below
+
+``B_read = t_co + t_read - t_hold - u - p - M - D_read``
+
+with ``t_co`` the SRAM's clock-to-output with its early derate
+(196.2 ps), ``t_read`` the read wire, ``t_hold`` the capture register's
+hold, ``u`` the 8 ps hold uncertainty, ``p`` the reconvergence credit
+(negative), ``M`` the repair's 10 ps margin and ``D_read`` the drift
+from the tree stage's estimate to the final extraction. An input
+launched by a register clocked at ``A_l`` holds its margin while the
+lead ``A_l - A_m`` stays at or above
+
+``B_input = t_pin + u + p - t_cq - t_path + M + D_input``
+
+with ``t_pin`` the SRAM pin's hold (50 ps), ``t_cq`` the launch
+register's clock-to-output and ``t_path`` the input wire and cells.
+Moving an SRAM clock later by ``d`` adds ``d`` to its read paths' hold
+slack and takes ``d`` from its inputs', so ``d`` must lie between the
+read side's need and the input side's room at both corners.
+
+``make sram-window`` gives the terms of the worst read and input path
+of each SRAM on the tree stage's database before any repair, with the
+placement estimate, and the arrival of each tree net from the SRAM's
+nearest leaf to the root. The drift was read on release 1.5's layout
+(run 42) by comparing the same paths on its tree stage and on its
+final extraction. The read slack of buffer 1 (no hold cell) rose by
+4.7 ps at SS and 3.6 ps at FF, and the input slacks fell by up to
+7.8 ps at SS and 7.3 ps at FF. The windows therefore take
+``D_read = 0`` (no credit for the rise) and ``D_input = 8 ps``.
+
+Release 1.5's site A gives the terms below at SS for the read paths
+and at FF for the inputs, on the tree of run 42 before repair (ps).
+
+=======  ======  =====  ======  ======  =======  ======  ======  ========
+Buffer   Path    Lead   t_co    Wire    t_hold   p       Slack   Bound
+=======  ======  =====  ======  ======  =======  ======  ======  ========
+0        read    192.2  196.2   0.2     5.9      -6.7    -3.0    179.2
+1        read    162.0  196.2   1.6     6.5      -11.9   +33.2   185.2
+2        read    190.5  196.2   0.1     6.4      -6.7    -1.9    178.6
+0        input   83.7   30.9    15.1    50.0     -3.0    +74.7   27.0
+1        input   56.2   30.2    15.0    50.0     -5.9    +49.3   24.9
+2        input   81.4   30.7    15.4    50.0     -3.0    +72.5   26.9
+=======  ======  =====  ======  ======  =======  ======  ======  ========
+
+For inputs, ``t_co`` is the launch register's clock-to-output and
+``t_hold`` the SRAM pin's hold. The SRAM clocks of buffers 0 and 2 hang
+on the root net (``clknet_0_clk``), since their nearest leaves lie five
+levels below it, and lead the window by 13.0 and 11.9 ps more than
+their bound at SS. Buffer 1 hangs one level lower and keeps 23.2 ps.
+The windows of the shift ``d`` and the feeds chosen are listed below
+for both sites of the trial (ps, SS and FF).
+
+====  ======  ===============  ===============  =====  ==============  ==================
+Site  Buffer  Window, SS       Window, FF       Level  Shift, SS / FF  Margin, SS / FF
+====  ======  ===============  ===============  =====  ==============  ==================
+A     0       13.0 to 152.1    -64.4 to 56.7    5      +34.0 / +20.3   21.0 / 36.4
+A     1       -23.2 to 115.8   -88.6 to 31.3    6      0 / 0           23.2 / 31.3
+A     2       11.9 to 150.7    -66.9 to 54.5    5      +34.0 / +20.3   22.1 / 34.2
+C     0       7.1 to 142.2     -68.2 to 47.6    5      +33.3 / +20.2   26.2 / 27.4
+C     1       8.5 to 143.4     -68.6 to 51.5    5      +33.3 / +20.2   24.8 / 31.3
+C     2       9.4 to 145.3     -64.5 to 47.6    5      +33.3 / +20.2   23.9 / 27.4
+====  ======  ===============  ===============  =====  ==============  ==================
+
+The margin is the distance of the chosen shift from the read side's
+need at SS and from the input side's room at FF. One more level down
+would leave site A's buffers 0 and 2 9.4 and 10.2 ps inside their FF
+room, and site C's 8.2 to 12.1 ps, too little for a tree that is
+built again at every run. Every chosen feed
+is the net ``clknet_1_0_0_clk``, one level below the root, so the three
+SRAMs share one feed buffer. No delay cell is needed.
+
+14.7.2 Clock gate branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact outline's functional hold cells lie mostly on transfers
+between the branches of two clock gates (correlator stage 4 to the
+search window, the estimator's hand-off, drain to drain). The tree
+builder balances each gate's branch against the free tree, not against
+the other gates' branches, so a capture branch can end later than the
+launch branch that feeds it. With the 8 ps uncertainty and the 10 ps
+margin, a direct transfer between two registers needs its capture
+clock no later than its launch clock. The flow already places each gate
+at its sinks' centre. One attempt is made on the chosen site, which
+changes what the tree does for the gate pairs that the hold report
+names (``make hold-report``, table by launch and capture gate), and its
+hold cells by pair are reported before and after beside run 42's.
+
+14.7.3 Trial and choice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two arrangements are laid out from one synthesis, each through
+placement, the tree, global and detailed routing and the ECO stage
+with its threshold recovery: site A of release 1.5 with the feeds of
+section 14.7.1 (``flow/variant_w128ra.mk``) and site C, the columns with
+their pins west, with every SRAM one level lower
+(``flow/variant_w128rc.mk``). The choice weighs the hold cells and the
+leakage at SS beside setup at global route, overflow, the SRAM slacks
+at both corners and register skew. Site C stood about 10 ps lower in
+setup at global route in release 1.5's trial, which the threshold
+recovery may pay for in SLVT cells.
+
+14.7.4 Threshold mix
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 holds 4.5% SLVT cells against 3.2% in release 1.3, and an
+SLVT cell leaks about 95 nW at SS, so the 720 extra cells carry most of
+the 0.058 mW gap. The hold cells carry about 0.001 mW of it. The SLVT
+cells are listed by unit and by setup slack at SS (``make
+power-analysis``), and one attempt is made on the paths that hold the
+cells that release 1.3 did without, on the chosen site and with the
+recovery's 30 ps margin kept.
+
 15. Compact outline
 ===================
 
