@@ -231,12 +231,24 @@ $(PNR_DIR)/6_eco.gds: $(PNR_DIR)/6_eco.odb flow/merge_gds.py
 # Hold cells by class
 # --------------------------------------------------------------
 
-HOLD_REPORT := $(PNR_DIR)/reports/hold_classes.rpt
+# The final database by default, made first when it is out of date.
+# HOLD_DB can name another stage's database, such as the tree stage's
+# (HOLD_DB=$(PNR_DIR)/3_cts.odb), which is read as it stands and never
+# rebuilt from here. Its wires take the placement estimate unless
+# HOLD_SPEF names an extraction, and its report carries its name.
+HOLD_FINAL  := $(PNR_DIR)/6_eco.odb
+HOLD_DB     ?= $(HOLD_FINAL)
+HOLD_SPEF   ?= $(if $(filter $(HOLD_FINAL),$(HOLD_DB)),$(PNR_DIR)/6_eco.spef)
+HOLD_SUFFIX := $(if $(filter-out $(HOLD_FINAL),$(HOLD_DB)),_$(basename $(notdir $(HOLD_DB))))
+HOLD_REPORT := $(PNR_DIR)/reports/hold_classes$(HOLD_SUFFIX).rpt
+HOLD_LOG    := $(PNR_DIR)/hold_report$(HOLD_SUFFIX).log
 
-$(HOLD_REPORT): $(PNR_DIR)/6_eco.odb flow/hold_report.tcl flow/hold_classes.tcl
-	HOLD_DB=$(PNR_DIR)/6_eco.odb HOLD_SPEF=$(PNR_DIR)/6_eco.spef HOLD_REPORT=$@ \
-	  $(PNR_RUN) -log $(PNR_DIR)/hold_report.log flow/hold_report.tcl > /dev/null 2>&1 \
-	  || { tail -5 $(PNR_DIR)/hold_report.log; rm -f $@; exit 1; }
+$(HOLD_REPORT): $(if $(HOLD_SUFFIX),FORCE,$(HOLD_DB)) flow/hold_report.tcl flow/hold_classes.tcl \
+                flow/hold_gates.tcl flow/clock_gates.tcl
+	@test -s $(HOLD_DB) || { echo "hold report: no database $(HOLD_DB)"; exit 1; }
+	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_REPORT=$@ \
+	  $(PNR_RUN) -log $(HOLD_LOG) flow/hold_report.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(HOLD_LOG); rm -f $@ $@.ends; exit 1; }
 
 hold-report: $(HOLD_REPORT)
 	@sed -n '/hold ends/,$$p' $<
@@ -344,13 +356,14 @@ speed-classes:
 
 .PHONY: speed-classes
 
-# Worst setup at SS and hold at FF of the SRAM read data and of the
-# SRAM inputs on the final layout, by the flow's own extraction
+# Worst setup and hold at SS and FF of the SRAM read data and of the
+# SRAM inputs on the final layout, by the flow's own extraction, over
+# all SRAMs and for each, and the SRAM clock arrivals at both corners
 sram-paths: $(PNR_DIR)/6_eco.odb
 	SRAM_DB=$(PNR_DIR)/6_eco.odb SRAM_SPEF=$(PNR_DIR)/6_eco.spef \
 	  $(PNR_RUN) -log $(PNR_DIR)/sram_paths.log flow/sram_paths.tcl > /dev/null 2>&1 \
 	  || { tail -5 $(PNR_DIR)/sram_paths.log; exit 1; }
-	@grep -h "SRAM-PATH\|SRAM-CLOCK" $(PNR_DIR)/sram_paths.log
+	@grep -h "SRAM-PATH\|SRAM-SLACK\|SRAM-CLOCK\|SRAM-ARRIVAL" $(PNR_DIR)/sram_paths.log
 
 .PHONY: sram-paths
 

@@ -6,21 +6,27 @@
 source flow/corners.tcl
 source flow/reports.tcl
 source flow/hold_classes.tcl
+source flow/hold_gates.tcl
 read_db $::env(HOLD_DB)
 set ::clock_tree_built 1
 read_modes
 
+# A database without its own extraction, such as the tree stage's,
+# takes the placement estimate
 if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
   foreach scene [scene_names] {
     read_spef -corner $scene $::env(HOLD_SPEF)
   }
+  set parasitics $::env(HOLD_SPEF)
 } else {
   estimate_parasitics -placement
+  set parasitics "placement estimate"
 }
 read_budgets
 
 sta::redirect_file_begin $::env(HOLD_REPORT)
 puts "database       $::env(HOLD_DB)"
+puts "parasitics     $parasitics"
 puts "area           [area_figures]"
 puts ""
 puts -nonewline [timing_summary]
@@ -82,4 +88,13 @@ foreach group $groups {
   puts [format "%-20s %6d %7d %10.1f %10.1f %10.1f %10.1f" $group $count $group_cells \
     [expr {$required / $count}] [expr {$own / $count}] [expr {$added / $count}] $worst]
 }
+
+# --------------------------------------------------------------
+# Register and SRAM ends by clock gate
+# --------------------------------------------------------------
+
+puts ""
+puts "hold ends by launch and capture clock gate, ports left out"
+puts [hold_gate_table $::env(HOLD_REPORT).ends \
+  {"scan, one leaf" "scan, two leaves" "scan, across a gate" "SRAM input" functional}]
 sta::redirect_file_end
