@@ -97,6 +97,7 @@ FORCE:
 -include tests/unit/front/front.mk
 -include tests/unit/buffer/buffer.mk
 -include tests/unit/buffer_w128/buffer_w128.mk
+-include tests/unit/buffer_compare/buffer_compare.mk
 
 # --------------------------------------------------------------
 # Continuous integration
@@ -131,7 +132,7 @@ ci:
 
 ci-function:
 	$(call ci_part,function,$(MAKE) -j 1 model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault \
-	  gating-faults front-window-end buffer-gates buffer-w128 check-floorplan-faults)
+	  gating-faults front-window-end buffer-gates buffer-w128 buffer-compare check-floorplan-faults)
 
 ci-1062: ci-1062-synth
 	$(call ci_part,1062-place,$(MAKE) -j 1 place)
