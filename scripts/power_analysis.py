@@ -770,6 +770,32 @@ def main():
     out.append(rst_table("Cells and leakage (mW) by worst setup slack at SS, ps:",
                          ["Vt"] + labels, rows))
 
+    # SLVT cells by unit and slack, where the recovery stopped
+    by_unit = defaultdict(lambda: {"bins": Counter(), "leakage": 0.0})
+    for name, (master, value) in slack.items():
+        if not master.endswith("_SL"):
+            continue
+        label = "unconstrained" if value is None else \
+            next(text for limit, text in SLACK_BINS if limit is None or value < limit)
+        kind = kinds.get(name)
+        if kind == "tree":
+            unit = "clock tree"
+        elif kind == "register":
+            unit = unit_of(group_of(name))
+        elif name in design.label:
+            unit = unit_of(design.label[name])
+        else:
+            unit = unit_of(name)
+        entry = by_unit[unit]
+        entry["bins"][label] += 1
+        entry["leakage"] += leakage.get(name, {}).get("leakage", 0.0)
+    rows = []
+    for unit, entry in sorted(by_unit.items(), key=lambda item: -sum(item[1]["bins"].values())):
+        rows.append([unit, sum(entry["bins"].values())] + [entry["bins"][label] for label in labels]
+                    + [fmt(mw(entry["leakage"]), 3)])
+    out.append(rst_table("SLVT cells by unit and worst setup slack at SS, ps, with their leakage (mW):",
+                         ["Unit", "Cells"] + labels + ["Leakage"], rows))
+
     worst = min((value for _, value in slack.values() if value is not None), default=None)
     out.append(f"Worst setup slack over all cells at SS: {worst:.1f} ps.\n")
 
