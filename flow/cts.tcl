@@ -200,13 +200,18 @@ proc feed_buffer {net index} {
 # MACRO_CLOCK_FEEDS gives single SRAMs, by an instance pattern, a level
 # of their own or a named tree net, and MACRO_CLOCK_DELAY a cell between
 # an SRAM's own buffer and its pin. SRAMs that neither names take
-# MACRO_CLOCK_LEVELS and no delay cell.
+# MACRO_CLOCK_LEVELS and no delay cell. Patterns match the name without
+# its escapes (g_buffer[0].u_buffer.u_bank), and one that matches no
+# SRAM stops the stage.
+set ::macro_patterns_used {}
 proc macro_setting {name inst_name} {
   if {![info exists ::env($name)]} {
     return ""
   }
+  set plain [string map {\\ ""} $inst_name]
   foreach {pattern value} $::env($name) {
-    if {[string match $pattern $inst_name]} {
+    if {[string match $pattern $plain]} {
+      lappend ::macro_patterns_used $name:$pattern
       return $value
     }
   }
@@ -280,6 +285,13 @@ foreach {pin root} $macro_pins {
   puts [format "cts: %s on %s beside %s, %.1f um away, level %s" $macro_name \
     [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance] $levels]
   incr added
+}
+foreach name {MACRO_CLOCK_FEEDS MACRO_CLOCK_DELAY} {
+  foreach {pattern value} [expr {[info exists ::env($name)] ? $::env($name) : ""}] {
+    if {"$name:$pattern" ni $::macro_patterns_used} {
+      error "cts: $name pattern $pattern matches no SRAM"
+    }
+  }
 }
 global_connect
 
