@@ -226,6 +226,10 @@ export MACRO_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
 export MACRO_CLOCK_LEVELS   ?= 6
 export MACRO_CLOCK_FEEDS    ?=
 export MACRO_CLOCK_DELAY    ?=
+
+# Leaf buffers whose registers arrive later than the mean by more than
+# this many ps at FF are hung one tree level higher; empty for none
+export TREE_LATE_LIMIT      ?=
 export SMALL_TREE_BUFFER    = BUFx4f_ASAP7_75t_L
 export PORT_BUFFER_CELL     = BUFx2_ASAP7_75t_L
 
@@ -301,7 +305,7 @@ export ECO_HOLD_MARGIN  = 8
 export VT_RECOVERY_MARGIN    = 30
 export VT_RECOVERY_GUARDS    = 6 3 1
 export VT_RECOVERY_BATCH     = 2000
-export VT_RECOVERY_MIN_BATCH = 100
+export VT_RECOVERY_MIN_BATCH ?= 100
 
 # The FF views of these RVT cells have an arc that the SS views lack,
 # which the timer passes by at FF, so hold through them would go

@@ -296,6 +296,98 @@ foreach name {MACRO_CLOCK_FEEDS MACRO_CLOCK_DELAY} {
 global_connect
 
 # --------------------------------------------------------------
+# Late leaves
+# --------------------------------------------------------------
+
+# The builder balances each gate's branch against the free tree by its
+# mean, but leaves of one branch can differ by a buffer level, and a
+# direct transfer into a late leaf takes a hold cell. A leaf buffer,
+# gated or free, whose registers' mean early clock arrival lies more than
+# TREE_LATE_LIMIT ps after the mean over every register is hung one level
+# higher, on the net ahead of the buffer that drives it, and stays behind
+# its gate. With no limit set, no leaf moves.
+proc leaf_registers {buffer} {
+  set pins {}
+  foreach iterm [[[output_pin $buffer] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock]
+        && ![string match $::env(ICG_CELL_PATTERN) [$master getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc early_arrivals {iterms} {
+  return [lmap iterm $iterms {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_min_rise
+  }]
+}
+
+set leaf_moves {}
+if {[info exists ::env(TREE_LATE_LIMIT)] && $::env(TREE_LATE_LIMIT) ne ""} {
+  estimate_parasitics -placement
+
+  # Buffers of the SRAMs' clock tree, through its gates
+  set buffers {}
+  set nets [list [$block findNet [lindex $macro_pins 1]]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[lsearch -exact $::env(CTS_BUF_LIST) $master] >= 0} {
+        lappend buffers $inst
+        lappend nets [[output_pin $inst] getNet]
+      } elseif {[string match $::env(ICG_CELL_PATTERN) $master]} {
+        lappend nets [[$inst findITerm $::env(ICG_OUTPUT_PIN)] getNet]
+      }
+    }
+  }
+
+  set leaves [dict create]
+  set all {}
+  foreach inst $buffers {
+    set registers [leaf_registers $inst]
+    if {[llength $registers] == 0} continue
+    set arrivals [early_arrivals $registers]
+    foreach arrival $arrivals {
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "cts: no clock arrival at a register of [$inst getName]"
+      }
+    }
+    dict set leaves [$inst getName] [list $inst [llength $arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    lappend all {*}$arrivals
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set late {}
+  dict for {name entry} $leaves {
+    lassign $entry inst count arrival
+    if {$arrival - $mean > $::env(TREE_LATE_LIMIT)} {
+      lappend late $entry
+    }
+  }
+  foreach entry $late {
+    lassign $entry leaf count arrival
+    set input [input_pin $leaf]
+    set net [$input getNet]
+    set driver [tree_driver $net]
+    if {$driver eq ""} continue
+    set parent [[input_pin $driver] getNet]
+    $input disconnect
+    $input connect $parent
+    lappend leaf_moves [format "late leaf %s: %d registers %.1f ps after the mean %.1f, from %s onto %s" \
+      [$leaf getName] $count [expr {$arrival - $mean}] $mean [$net getName] [$parent getName]]
+    puts "cts: [lindex $leaf_moves end]"
+  }
+  puts "cts: [llength $leaf_moves] of [dict size $leaves] leaves more than $::env(TREE_LATE_LIMIT) ps late moved"
+}
+
+# --------------------------------------------------------------
 # Loop leaves
 # --------------------------------------------------------------
 
@@ -448,7 +540,7 @@ estimate_parasitics -placement
 sta::redirect_file_begin $::env(PNR_DIR)/reports/3_cts.rpt
 puts "area           [area_figures]"
 puts "macro pins     $added on the flop tree, [dict size $feeds] feed buffers"
-foreach line $loop_leaves {
+foreach line [concat $loop_leaves $leaf_moves] {
   puts $line
 }
 puts [join $gates \n]
