@@ -230,6 +230,11 @@ export MACRO_CLOCK_DELAY    ?=
 # Leaf buffers whose registers arrive later than the mean by more than
 # this many ps at FF are hung one tree level higher; empty for none
 export TREE_LATE_LIMIT      ?=
+
+# Pairs of a capture gate pattern and a launch register pattern, each
+# gate hung where it shares the launch registers' clock path; empty for
+# none
+export GATE_SHARED_FEEDS    ?=
 export SMALL_TREE_BUFFER    = BUFx4f_ASAP7_75t_L
 export PORT_BUFFER_CELL     = BUFx2_ASAP7_75t_L
 

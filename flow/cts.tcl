@@ -306,6 +306,27 @@ global_connect
 # TREE_LATE_LIMIT ps after the mean over every register is hung one level
 # higher, on the net ahead of the buffer that drives it, and stays behind
 # its gate. With no limit set, no leaf moves.
+proc branch_registers {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[lsearch -exact $::env(CTS_BUF_LIST) [$master getName]] >= 0} {
+        lappend nets [[output_pin $inst] getNet]
+      } elseif {[$master isSequential] && ![$master isBlock]
+                && ![string match $::env(ICG_CELL_PATTERN) [$master getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
 proc leaf_registers {buffer} {
   set pins {}
   foreach iterm [[[output_pin $buffer] getNet] getITerms] {
@@ -385,6 +406,104 @@ if {[info exists ::env(TREE_LATE_LIMIT)] && $::env(TREE_LATE_LIMIT) ne ""} {
     puts "cts: [lindex $leaf_moves end]"
   }
   puts "cts: [llength $leaf_moves] of [dict size $leaves] leaves more than $::env(TREE_LATE_LIMIT) ps late moved"
+}
+
+# --------------------------------------------------------------
+# Shared feeds of gates
+# --------------------------------------------------------------
+
+# Hold between two branches loses the early and late derates on every
+# clock cell below the node where the branches part. GATE_SHARED_FEEDS
+# names pairs of a capture gate pattern and a launch register pattern.
+# Each matching gate copy is hung on the ancestor of the launch
+# registers' most common leaf whose arrival best puts its registers at
+# theirs, so the two share the clock path down to that node.
+proc early_arrival_of {pin} {
+  return [get_property [get_pins $pin] arrival_min_rise]
+}
+
+set shared_moves {}
+set shared_feeds [expr {[info exists ::env(GATE_SHARED_FEEDS)] ? $::env(GATE_SHARED_FEEDS) : ""}]
+if {[llength $shared_feeds] > 0} {
+  estimate_parasitics -placement
+  foreach {gate_pattern launch_pattern} $shared_feeds {
+    set launch {}
+    set leaf_count [dict create]
+    foreach inst [$block getInsts] {
+      if {![string match $launch_pattern [string map {\\ ""} [$inst getName]]]} continue
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+      lappend launch [$inst getName]/CLK
+      set driver [tree_driver [$clock getNet]]
+      if {$driver ne ""} {
+        dict incr leaf_count [$driver getName]
+      }
+    }
+    if {[dict size $leaf_count] == 0} {
+      error "cts: GATE_SHARED_FEEDS launch pattern $launch_pattern matches no register on the tree"
+    }
+    set leaf ""
+    dict for {name count} $leaf_count {
+      if {$leaf eq "" || $count > [dict get $leaf_count $leaf]} {
+        set leaf $name
+      }
+    }
+    set launch_arrival [expr {[tcl::mathop::+ {*}[lmap pin $launch {early_arrival_of $pin}]] / [llength $launch]}]
+    set gates [lmap gate [clock_gates] {
+      if {![string match $gate_pattern [string map {\\ ""} [$gate getName]]]} continue
+      set gate
+    }]
+    if {[llength $gates] == 0} {
+      error "cts: GATE_SHARED_FEEDS gate pattern $gate_pattern matches no gate"
+    }
+    foreach gate $gates {
+      set registers [branch_registers [[$gate findITerm $::env(ICG_OUTPUT_PIN)] getNet]]
+      set clock [$gate findITerm CLK]
+      set gate_arrival [early_arrival_of [$gate getName]/CLK]
+      set branch [expr {[tcl::mathop::+ {*}[early_arrivals $registers]] / [llength $registers] - $gate_arrival}]
+      set target [expr {$launch_arrival - $branch}]
+      # The tree nets from the leaf up to the root, through gates. Only
+      # those above the launch registers' last gate qualify, so that no
+      # gate comes behind another.
+      set chain {}
+      set net [[input_pin [$block findInst $leaf]] getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match $::env(ICG_CELL_PATTERN) $master]} {
+          set chain {}
+          set net [[$driver findITerm CLK] getNet]
+          continue
+        }
+        if {[lsearch -exact $::env(CTS_BUF_LIST) $master] < 0} break
+        lappend chain [list $net $driver]
+        set net [[input_pin $driver] getNet]
+      }
+      set best ""
+      foreach link $chain {
+        lassign $link net driver
+        set arrival [early_arrival_of [$driver getName]/[[[output_pin $driver] getMTerm] getName]]
+        if {$best eq "" || abs($arrival - $target) < $best_error} {
+          set best $net
+          set best_error [expr {abs($arrival - $target)}]
+          set best_arrival $arrival
+        }
+      }
+      if {$best eq ""} continue
+      set old [$clock getNet]
+      $clock disconnect
+      $clock connect $best
+      lappend shared_moves [format "shared feed %s: branch %.1f ps, launch %s at %.1f, from %s onto %s at %.1f" \
+        [$gate getName] $branch $launch_pattern $launch_arrival [$old getName] [$best getName] $best_arrival]
+      puts "cts: [lindex $shared_moves end]"
+    }
+  }
 }
 
 # --------------------------------------------------------------
@@ -540,7 +659,7 @@ estimate_parasitics -placement
 sta::redirect_file_begin $::env(PNR_DIR)/reports/3_cts.rpt
 puts "area           [area_figures]"
 puts "macro pins     $added on the flop tree, [dict size $feeds] feed buffers"
-foreach line [concat $loop_leaves $leaf_moves] {
+foreach line [concat $loop_leaves $leaf_moves $shared_moves] {
   puts $line
 }
 puts [join $gates \n]
