@@ -218,8 +218,13 @@ counters clear with the ``clk`` domain's reset and stop at 0xFFFF.
 DROP_COUNT can count up to three drops in one cycle, and a step that
 would pass 0xFFFF ends there.
 
-REVISION reads the release of the layout, 0x13 in release 1.3 (0x12 in
-release 1.2, 0x11 in release 1.1), and ignores writes. It has no reset and no register: each bit is wired to
+REVISION reads the release of the function, and ignores writes. It
+changes only when the function at the ports changes: 0x11 in release
+1.1, 0x12 in release 1.2 and 0x13 from release 1.3 on. Releases 1.4 to
+1.7 keep 0x13, since they add layouts (the 1,200 MHz grade, the 256x128
+derivative and its respin, the compact outline) with the function of
+release 1.3. A new value would change the RTL and the netlist of every
+layout. It has no reset and no register: each bit is wired to
 one of a pair of tie cells, so a later release can change the value by
 an edit of the metal layers alone (specification, section 11.1).
 

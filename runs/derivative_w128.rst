@@ -207,10 +207,14 @@ at FF, against 64 ps in 1.3: the derivative's tree reaches the
 registers 20 ps sooner (144.4 against 164.6 ps at FF), and six levels
 above their nearest leaf two of its three SRAM clock pins reach the
 root net. Together with the read data's missing multiplexer, that
-leaves the read paths short of their hold at FF before repair (247
-hold cells on the pair window after the tree in the trial). Site C,
-whose SRAM clocks also hang on the root net, had none there after the
-tree; that difference was not traced. The port-input cells are 115 on
+leaves the read paths short of their hold before repair (247 hold cells
+on the pair window after the tree in the trial). Those paths fall short
+at SS, not at FF as this record first said: the SRAM's one typical view
+gives the same clock-to-output at both corners, while the lead of its
+clock grows with the tree's delay (compact outline record, section 4,
+and the respin record, section 2). Site C, whose SRAM clocks also hang
+on the root net, had none there after the tree; that difference was
+not traced. The port-input cells are 115 on
 ``smp_*`` and 31 on the other controls, with none on ``thru_in_*``
 (1.3: 26). The hold cells take 46.2 um2.
 
