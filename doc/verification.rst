@@ -1545,8 +1545,101 @@ patch ``rtl/zbsy_buffer.sv``, which the derivative does not read, so
 its faults check runs eighteen faults, not sixteen.
 
 The port comparison covers the locked bench's stimuli only, two-state,
-in the functional mode. No proof of equivalence between the two RTLs
-was attempted, since their SRAMs differ in width and address.
+in the functional mode. The two buffers are compared at their own ports
+by the unit bench of section 14.1.
+
+14.1 Port comparison of the two sample buffers
+----------------------------------------------
+
+The two sample buffers (specification, section 14) are compared at
+their ports by a unit bench (``make buffer-compare``, in CI). Both
+modules are named ``zbsy_buffer``, so the bench's script compiles the
+derivative from a copy renamed ``zbsy_buffer_w128``. Three buffers of
+each kind take the same inputs, each with the unit benches' SRAM model.
+The bench generates fills, hand-offs and drains by the rules of the
+specification (sections 3, 10 and 14.2), with random word counts,
+pauses, first words, beat counts, hand-off delays and resets, and the
+read addresses of ports without a read wander, as the read sequencer's
+can.
+
+Every output port is compared in every cycle after the first reset. A
+word requested in cycle ``t`` must be equal on both buffers in cycle
+``t + 3``, when the window takes it, and the 1,062.5 MHz buffer must
+return the written word. The even word of a priming read at odd
+``wb0`` is not compared, because the derivative reads only the lower
+pair (specification, section 14.2). In other cycles the outputs may
+differ, since the derivative holds a word for a shorter time. A second
+run with steady addresses and another seed also requires each word to
+stay on its port until the next request is answered. The bench makes
+no write and read of one buffer in one cycle, which the derivative
+asserts against (specification, section 14.3), and covers the nearest
+cases instead.
+
+An equivalence proof of the two modules with their SRAM models was
+attempted: the derivative was synthesized with its model as registers
+and checked from two ticks of ``rst`` with ``scan_en`` at 0. It ended
+after 596 s with NOT-EQUIVALENT at ``rd_data0[12]`` in frame 12, on a
+witness that requests a write and a read in one cycle and reads words
+never written since the reset, both outside the protocol. The checker
+holds inputs at constants only, so no proof under the protocol was
+possible, and none is claimed. The bench is what stands.
+
+The run of 1,000,000 stimulus cycles (seed 1) reached the cases below,
+and it fails if any count is 0.
+
+=============================================  ======================
+Case                                           Count
+=============================================  ======================
+Fill, wait, drain of buffer 0                  843, 671, 737
+Fill, wait, drain of buffer 1                  845, 663, 756
+Fill, wait, drain of buffer 2                  851, 696, 751
+Wait without drain                             243
+Slot ended early, odd and even word count      840, 839
+Slot of one word                               31
+Fill of 512 words                              830
+Longest burst, 512 beats reading word 511      82
+Priming read at wb0 = -1, odd, even            258, 930, 1,076
+Position repeated, advanced by two             29,427, 31,513
+Read in the cycle after a write                477
+Write in the cycle after a read                38
+Write beside another buffer's read             275,893
+Priming read in another drain's last cycle     588
+Reset in a fill, in a drain                    30, 20
+=============================================  ======================
+
+Its comparisons are listed below.
+
+==================================  ============  =====================
+Cycles                              Port cycles   Differ
+==================================  ============  =====================
+Due (``t + 3``)                     801,044       0
+Held until the next request         2,050,401     760,447, on
+                                                  ``rd_data1`` only
+Other                               3,148,777     911,596
+==================================  ============  =====================
+
+The held differences come from read addresses that move without a
+read, which the derivative's odd-word select follows (specification,
+section 14.2). In the run with steady addresses (seed 2), 0 of
+2,045,102 held port cycles and 0 of 797,537 due words differed.
+
+The target passes only when both clean runs pass and each patch in
+``tests/unit/buffer_compare/faults/`` ends with a reported mismatch,
+made without assertions, so that a build error, a crash or a time-out
+is no catch. The faults are listed below, with each one's first
+mismatch counted from the start of the run.
+
+======================  ==========================  ===================  ==========
+Fault                   Change                      First mismatch       Mismatches
+======================  ==========================  ===================  ==========
+``odd_select_early``    the odd output takes its    cycle 681, buffer    339,190
+                        select one register early   0, word 9
+``tags_kept_on_write``  a write leaves the pair     cycle 8,380, buffer  118
+                        window's tags set           2, word 5
+======================  ==========================  ===================  ==========
+
+The record run of ``make buffer-compare`` took 40.5 s, nearly all of it
+in the three builds.
 
 15. The compact outline
 =======================
