@@ -29,8 +29,30 @@ MACRO_MODEL          = sim/fakeram_256x128.sv
 # Floorplan
 # --------------------------------------------------------------
 
-# The three columns of release 1.3, one macro each, pins east. A column
-# of the pair stood 88 um tall with its halos, so 2 um halos north and
-# south keep the through-bus bands level with the pins of release 1.0.
-export MACRO_STACK      := 1
-export MACRO_PLACE_HALO := 1 2
+# The three columns of release 1.3, one macro each, pins west with the
+# channel west of each column (release 1.7; release 1.5 faced them
+# east). A column of the pair stood 88 um tall with its halos, so 2 um
+# halos north and south keep the through-bus bands level with the pins
+# of release 1.0.
+export MACRO_STACK       := 1
+export MACRO_PLACE_HALO  := 1 2
+export MACRO_PIN_SIDE    := west
+export MACRO_ORIENTATION := R0
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+# Every SRAM clock one level lower than the default, on the net one
+# level below the root, which puts each inside its hold window
+# (specification, section 14.7.1)
+export MACRO_CLOCK_LEVELS := 5
+
+# --------------------------------------------------------------
+# Threshold recovery
+# --------------------------------------------------------------
+
+# Failing batches are halved down to 25 cells rather than 100, so that
+# fewer cells beside a swap that breaks the margin stay SLVT
+# (specification, section 14.7.4)
+export VT_RECOVERY_MIN_BATCH := 25

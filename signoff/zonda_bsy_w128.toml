@@ -112,12 +112,13 @@ built     = "build/w128/views/zonda_bsy_*.sdc"
 # Goals
 # --------------------------------------------------------------
 
-# Logic power on the workload. The SRAM model charges every clock edge
-# whatever its enables, so its power is left out of the bound.
+# Logic power on the workload, at most release 1.5's 11.96 mW less the
+# respin's saving. The SRAM model charges every clock edge whatever its
+# enables, so its power is left out of the bound.
 [[goal]]
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 13.0
+max    = 11.90
 
 # --------------------------------------------------------------
 # Clock-gate faults
