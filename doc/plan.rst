@@ -1090,10 +1090,12 @@ The read path keeps the stages of 1.3: the sequencer's request
 register, the buffer's address register (the read cycle), the SRAM
 access and the pair window in place of the capture register. A word
 asked for in cycle ``t`` is on the buffer's output from cycle
-``t + 3`` until the buffer's next request is answered. That is shorter
-than the rule of section 10 (until the next read of that bank), since
-the even output changes with every pair read, but the window takes
-each word in cycle ``t + 3`` alone. The taps of every position therefore stand in the window in the
+``t + 3`` until the buffer's next request is answered, while the read
+addresses hold. That is shorter than the rule of section 10 (until the
+next read of that bank), since the even output changes with every pair
+read, and the odd output's select follows the odd read address in
+cycles without a read as well, so a moving address changes it sooner.
+The window takes each word in cycle ``t + 3`` alone. The taps of every position therefore stand in the window in the
 same cycle as in 1.3, and ``E = 48``, ``R = 6`` and ``G = 14`` hold.
 The odd output selects the newest pair's odd word or the older odd
 word by a select that follows the request through three registers.
@@ -1161,8 +1163,10 @@ that of three macros clocked in every cycle.
 ---------------------------
 
 The derivative keeps the floorplan of section 9 with one macro in each
-of the three SRAM columns, mirrored so that its pins face east, with
-the channel of at least 9 um east of each column. A column of the
+of the three SRAM columns. In release 1.5 the macros were mirrored so
+that their pins faced east, with the channel of at least 9 um east of
+each column. Release 1.7 faces them west, with the channel west of each
+column (site C of section 14.7.3). A column of the
 stacked pair stood 88 um tall with its 1 um halos, so the macro has
 halos of 1 um east and west and 2 um north and south, which keeps the
 through-bus bands where the pins of release 1.0 put them. The pin
@@ -1193,11 +1197,13 @@ pass over it. With 10 mW charged for each macro, the static drop was
 estimated at 0.68% of the supply (sign-off's drop check alone, on the
 chosen layout), against 3% allowed.
 
-The SRAM clock pins join the flop tree six levels above the registers,
-as in section 9, and are clocked about 139 ps ahead of the registers at
-SS. The read data go straight into the pair window with no enable
-multiplexer in front, since the read gate is their only enable, so the
-hold of those paths is repaired by hold cells.
+In release 1.5 the SRAM clock pins joined the flop tree six levels above
+the registers, as in section 9, and were clocked about 139 ps ahead of
+the registers at SS. The read data go straight into the pair window
+with no enable multiplexer in front, since the read gate is their only
+enable, so the hold of those paths was repaired by hold cells. Release
+1.7 feeds every SRAM clock one level lower, inside its hold window
+(section 14.7.1), and its read paths take no hold cell.
 
 14.6 Build
 ----------
@@ -1329,6 +1335,17 @@ changes what the tree does for the gate pairs that the hold report
 names (``make hold-report``, table by launch and capture gate), and its
 hold cells by pair are reported before and after beside run 42's.
 
+On the chosen site the early arrivals of the pairs' registers lie within
+5 ps of each other at FF, and what the hold report calls skew is mostly
+the early and late derates on the clock path below the node where the
+two branches part. A rule that hangs late leaves one level higher
+found no leaf more than 12 ps late. Hanging the estimator's job gate
+and correlator stage 4 on nodes that they share with their launch
+registers raised the hold cells from 228 to 330, since the new wire to
+each gate put its registers about 8 ps later than the node's arrival
+predicted. Neither change was kept (run record "256x128 Derivative
+Respin for Hold Cells and Leakage", section 7).
+
 14.7.3 Trial and choice
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1343,6 +1360,28 @@ at both corners and register skew. Site C stood about 10 ps lower in
 setup at global route in release 1.5's trial, which the threshold
 recovery may pay for in SLVT cells.
 
+The trial's figures are listed below (run record "256x128 Derivative
+Respin for Hold Cells and Leakage", section 4). Leakage is the ECO
+stage's sum of the SS Liberty leakage, which gives 769.0 uW for release
+1.5's layout.
+
+====================================  ==================  ==================
+Figure                                A, pins east        C, pins west
+====================================  ==================  ==================
+Global route, worst setup             +23.7 ps            +27.1 ps
+First overflow, final overflow        10,207, 0           7,162, 0
+Hold cells after the tree             305                 175
+Hold cells, final                     371                 228
+Read hold at SS, final, worst         +48.3 ps            +53.9 ps
+Input hold at FF, final, worst        +38.1 ps            +32.4 ps
+SLVT cells after the recovery         2,439               2,124
+Leakage at SS                         751.2 uW            729.3 uW
+====================================  ==================  ==================
+
+Site C was chosen, for its fewer hold cells and lower leakage, with
+more setup at global route and less overflow. Its SRAM inputs keep
+22 ps over the repair's margin at FF.
+
 14.7.4 Threshold mix
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1353,6 +1392,18 @@ cells are listed by unit and by setup slack at SS (``make
 power-analysis``), and one attempt is made on the paths that hold the
 cells that release 1.3 did without, on the chosen site and with the
 recovery's 30 ps margin kept.
+
+Release 1.5 holds 739 more SLVT cells than release 1.3, 560 of them in
+the Farrow interpolators and the derotators, on paths of 25 to 100 ps.
+Its setup repair left 5,376 SLVT cells before the recovery against
+4,290 in release 1.3, and the recovery undid 397 batches. A batch that
+breaks the margin is halved until it holds 100 cells or fewer and is
+then left whole, so every cell beside a swap that breaks the margin
+stays SLVT. The derivative halves failing batches down to 25 cells
+(``VT_RECOVERY_MIN_BATCH``). On site C this took the SLVT cells from
+2,124 to 1,591 (3.1%) and the SS leakage sum from 729.3 to 682.6 uW,
+with setup at SS at +30.1 ps and the recovery's time from 349 to
+307 s.
 
 15. Compact outline
 ===================
