@@ -65,6 +65,12 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 48    b6371ce    routing      +30.0     0         +8.5    0         0      12,454      ``compact_outline.rst``
 49    a467e35    sign-off     +30.5     0         +8.5    0         0      12,454      ``release_1_6.rst``
 50    105f0f5    release      +30.5     0         +8.5    0         0      12,454      ``signoff_release_1_6.rst``
+51    a7cf7f1    routing      +30.5     0         +8.2    0         0      12,642      ``respin_w128.rst``
+52    526d591    routing      +30.0     0         +8.8    0         0      12,590      ``respin_w128.rst``
+53    aa2717c    routing      +30.0     0         +8.8    0         0      12,590      ``respin_w128.rst``
+54    aa2717c    routing      +30.1     0         +8.8    0         0      12,590      ``respin_w128.rst``
+55    26ff8d8    routing      +30.0     0         +8.2    0         0      12,591      ``respin_w128.rst``
+56    adf4c1f    routing      +30.1     0         +8.8    0         0      12,590      ``respin_w128.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -157,4 +163,15 @@ Run 50 is the release of 1.6: ``make signoff VARIANT=compact`` with the
 release bars in one clean checkout of commit 105f0f5 (tag v1.6), which
 rebuilt the layout of run 48 exactly and passed; ``make final``, ``make
 GRADE=1200 final`` and ``make VARIANT=w128 final`` in the same checkout
-rebuilt the layouts of runs 33, 38 and 42 exactly.
+rebuilt the layouts of runs 33, 38 and 42 exactly. Runs 51 to 56 lay
+out the 256x128 derivative again for release 1.7, all from its one
+synthesis: run 51 is the respin's trial A (site A with buffers 0 and 2
+fed one level lower, ``flow/variant_w128ra.mk``), run 52 trial C,
+site C with every SRAM one level lower (``flow/variant_w128rc.mk``),
+run 53 site C with the late-leaf rule (``flow/variant_w128rt.mk``,
+byte for byte run 52), run 54 site C with recovery batches down to 25
+cells (``flow/variant_w128rv.mk``) and run 55 run 54 with shared feeds
+for two gates (``flow/variant_w128rg.mk``). Run 56 is the chosen
+layout, ``make final VARIANT=w128`` with run 54's settings in the
+derivative's variant file, byte for byte run 54. Run 51's first build
+matched no SRAM with its feed patterns and is not counted.
