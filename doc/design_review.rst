@@ -773,3 +773,114 @@ compact outline's plan.
        density.
      - Specification, section 15.3; the placed densities by side in the
        run record "Compact Outline", section 5.
+
+9. Review of the derivative's respin
+====================================
+
+Release 1.7 lays out the 256x128 derivative again with the RTL,
+outline and pins of release 1.5 (specification, section 14.7). K1 to K4
+come from the reading of release 1.6, and V1 to V5 were raised against
+the respin's plan.
+
+.. list-table:: Findings on release 1.6 and the respin's plan
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - medium
+     - The compact outline's 385 hold cells had three attempts, but the
+       gate-clock shift ran on its trial A, not on the chosen B, where
+       its added cells fell was not traced, and the skew target changed
+       nothing on a tree already at 11.1 ps. The cause that the record
+       names, transfers between gate branches, had no attempt on the
+       chosen layout.
+     - Two attempts on the derivative's chosen site, with the hold
+       cells by launch and capture gate before and after. The early
+       arrivals of the pairs' registers lie within 5 ps, so the cells
+       come from the derates below the node where two branches part. A
+       late-leaf rule moved nothing, and shared feeds for two gates
+       raised the cells from 228 to 330. The compact's layout and its
+       385 cells stay as released.
+     - ``make hold-report`` (table by gate), run record "256x128
+       Derivative Respin for Hold Cells and Leakage", section 7, which
+       gives the compact's next step.
+   * - K2
+     - low
+     - The derivative's run record says that its read paths fall short
+       of hold at FF before repair, where the compact's trace shows SS.
+     - The record is corrected, and the windows are taken at both
+       corners.
+     - Run record "256x128 Derivative Floorplan and Timing", section
+       3.2; ``make sram-window`` and ``make sram-paths`` at SS and FF.
+   * - K3
+     - low
+     - The README had grown to 887 lines, a history of six releases.
+     - The README is a short hand-off page, and each release's history
+       moves to the release notes.
+     - README; Zonda-BSY Release Notes.
+   * - K4
+     - low
+     - The generated integration documents gave their generator's
+       command with the installed kit's absolute path for each corner's
+       library.
+     - The documents name each kit file by its file name, and the
+       generators take the paths from the flow's settings.
+     - The headers of the generated integration documents.
+   * - V1
+     - high
+     - The tree fed all three SRAM clocks from one
+       ``MACRO_CLOCK_LEVELS``, set with ``=`` outside
+       ``LEVEL_SETTINGS``, so a variant's value would be replaced. One
+       level for all three would cost buffer 1 its input lead, the flow
+       already placed each gate at its sinks' centre, and no report gave
+       hold cells by gate.
+     - A feed level or net per SRAM and an optional delay cell, every
+       moved setting overridable and in ``LEVEL_SETTINGS``, the four
+       final DEFs of runs 33, 38, 42 and 48 rebuilt byte for byte before
+       the trial, the report-only additions, and gate attempts that
+       change the tree.
+     - Commits 919ffbd and a7cf7f1, whose pattern check stops the tree
+       stage on a pattern that matches no SRAM; ``make hold-report``;
+       the respin record, section 7.
+   * - V2
+     - high
+     - A read bound of clock-to-output less hold and uncertainty would
+       leave out the repair's 10 ps margin and the drift from the tree's
+       estimate to the extraction, so buffer 0 would keep its cells.
+       ``make sram-paths`` timed FF only, and 363 could be reached by
+       trimming the hold margins.
+     - Both bounds take the margin and a drift read on run 42 (none on
+       the read side, 8 ps on the inputs), their terms are taken before
+       repair (``3_cts_tree.odb``), and the margins stay as released.
+     - Specification, section 14.7.1; ``make sram-window``; ``make
+       sram-paths`` at SS and FF.
+   * - V3
+     - medium
+     - The leakage target assumed that the hold cells leak. They carry
+       about 0.001 mW of the 0.058 mW gap, and the SLVT cells carry it.
+     - The baseline by threshold class, unit and slack, leakage as a
+       criterion of the choice, and one attempt on the SLVT cells:
+       recovery batches halved down to 25 cells.
+     - Specification, section 14.7.4; the respin record, sections 1 and
+       6; ``make power-analysis`` with the SLVT table by unit.
+   * - V4
+     - high
+     - With the respin in the variant file, the main line would no
+       longer rebuild run 42, the committed views would fail the
+       rebuilt check, and 1.5's 11.96 mW fails an 11.90 mW goal.
+     - The new layout replaces 1.5's only if it passes every limit with
+       fewer hold cells and no more leakage or logic power. Release
+       1.5's layout is rebuilt from a clean checkout of b872a39.
+     - The release record of 1.7 with the SHA-256 of both final DEFs.
+   * - V5
+     - medium
+     - "REVISION reads the release of the layout" would give 0x17, an
+       RTL change that moves every level's netlist.
+     - REVISION stays 0x13, and the interface specification says that
+       it reads the release of the function.
+     - Interface specification, section 3.3; the corners case.
