@@ -393,10 +393,11 @@ The folder, the file names of these notes and this section tell the two
 blocks apart. Its parasitics are written by ``make views VARIANT=w128``.
 
 The three SRAMs stand in the three columns of the 1,062.5 MHz block,
-pins east, and the chip charges 10 mW to each for its supply, as the
-derivative's limits state. The block's own static drop was 0.68% on
-VSS and 0.64% on VDD with the supplies ideal at the M9 pins (sign-off's
-drop check, run 45). Two abutted instances were timed from its views
+pins west since release 1.7 (east in release 1.5), and the chip
+charges 10 mW to each for its supply, as the derivative's limits
+state. The block's own static drop was 1.18% on VDD and 0.78% on VSS
+with the supplies ideal at the M9 pins (sign-off's drop check, run 57;
+release 1.5: 0.64% and 0.68%, run 45). Two abutted instances were timed from its views
 (``make two-instances VARIANT=w128``). Its clock pins and port timing
 are listed below, and its power in the subsections that follow.
 
@@ -502,3 +503,54 @@ subsections that follow.
    :end-before: .. end abutment
 
 .. include:: integration_power_compact.rst
+
+18. The derivative of release 1.7
+=================================
+
+Release 1.7 replaces release 1.5's layout of the 256x128 derivative
+with a new one of the same RTL, SRAMs, ports, clocks, modes, function,
+REVISION (0x13), outline, pins and abstract (specification, section
+14.7). A chip that took the views of release 1.5 keeps its floorplan
+and its wiring to the block, and takes the new netlist, timing models
+and constraints. The views of ``views/w128/`` are listed below against
+release 1.5's.
+
+==========================  =============================================
+View                        Against release 1.5
+==========================  =============================================
+``zonda_bsy.lef``           byte for byte the same
+``zonda_bsy.v``             new netlist, the same ports
+``zonda_bsy_*.lib`` (six)   new timing models, the same pins and arcs
+``zonda_bsy_func.sdc``,     the same constraints, with new reference
+``zonda_bsy_shift.sdc``     registers for the port budgets
+==========================  =============================================
+
+Sign-off ran on the new layout as on release 1.5's, and its timing and
+power are listed below beside release 1.5's (sign-off runs 57 and 45,
+the power runs at TT on each layout's hand-off extraction, and the
+clock report of each).
+
+=====================================  ================  ================
+Figure                                 Release 1.7       Release 1.5
+=====================================  ================  ================
+Setup at SS, hold at FF                +30.3, +8.8 ps    +30.8, +8.2 ps
+Logic power, sign-off's workload       11.54 mW          11.96 mW
+Logic power at TT, sustained and idle  20.9, 2.9 mW      21.5, 3.1 mW
+Logic leakage at SS, idle              0.68 mW           0.76 mW
+Cell area                              8,269 um2         8,339 um2
+Wire                                   390,315 um        390,312 um
+Register skew at SS                    17.3 ps           19.3 ps
+``clk`` pin capacitance, SS            3.43 to 4.00 fF   2.49 to 3.06 fF
+``clk`` insertion, SS, min to max      127.7 to 246.7    84.6 to 253.1 ps
+                                       ps
+Abutment hold margin, through bus      102 ps            94 ps
+Static drop, VDD and VSS               1.18, 0.78%       0.64, 0.68%
+=====================================  ================  ================
+
+The shortest insertion delay is now that of the SRAM clocks, which hang
+one tree level lower. The port budgets change by a few ps in either
+direction (section 16 gives them in full), and every input and output
+still meets the budgets of section 5. A chip timed with release 1.5's
+models must be timed again with the new ones, since its hold at the
+through bus and the ring rests on the block's clock insertion. The
+``clk`` pin loads 0.9 fF more, which the chip's clock tree takes.

@@ -45,17 +45,17 @@ zonda_bsy_compact,synth_cells,47145
 zonda_bsy_compact,timed_endpoints,41904
 zonda_bsy_compact,wire_length_um,366252
 zonda_bsy_w128,bench_gbaud,2.1254
-zonda_bsy_w128,cell_area_um2,8338.99
+zonda_bsy_w128,cell_area_um2,8269.27
 zonda_bsy_w128,core_area_um2,22696.3
 zonda_bsy_w128,die_area_um2,23390.5
 zonda_bsy_w128,excepted_endpoints,1052
 zonda_bsy_w128,exceptions,18
-zonda_bsy_w128,hold_slack_ns,0.008161
-zonda_bsy_w128,logic_power_mw,11.9583
+zonda_bsy_w128,hold_slack_ns,0.008803
+zonda_bsy_w128,logic_power_mw,11.5381
 zonda_bsy_w128,max_delays_ns,10.941
 zonda_bsy_w128,period_ns,0.941
-zonda_bsy_w128,power_mw,50.9604
-zonda_bsy_w128,setup_slack_ns,0.030799
+zonda_bsy_w128,power_mw,50.5585
+zonda_bsy_w128,setup_slack_ns,0.030315
 zonda_bsy_w128,synth_cells,48004
-zonda_bsy_w128,timed_endpoints,42756
-zonda_bsy_w128,wire_length_um,390312
+zonda_bsy_w128,timed_endpoints,42758
+zonda_bsy_w128,wire_length_um,390315
