@@ -491,9 +491,10 @@ against the grade's plan.
      - low
      - The README says that the tags are kept in the repository, but a
        clone of main carries none.
-     - The README names each release by its commit and gives the
-       command that sets its tag.
-     - README, section 1.
+     - The README named each release by its commit and gave the
+       command that sets its tag. Since release 1.7 the release notes
+       do.
+     - Release notes, the table of releases.
    * - G3
      - medium
      - At 833 ps the loops launch about 44 ps later than they capture,
@@ -543,8 +544,10 @@ against the grade's plan.
      - medium
      - The new locked limits file is absent from the checkouts of v1.0
        to v1.3, so their lock check fails on a rebuild.
-     - The README's rebuild steps copy that file from the main line
-       into the older checkout first, which changes none of its inputs.
+     - The rebuild steps (in the README until release 1.6, in the
+       release notes, section 7.4, since) copy that file from the main
+       line into the older checkout first, which changes none of its
+       inputs.
      - The steps run on a fresh clone of v1.3: ``signoff lock`` failed
        before the copy and passed after it (``runs/release_1_4.rst``).
    * - G8

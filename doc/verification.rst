@@ -1546,7 +1546,10 @@ its faults check runs eighteen faults, not sixteen.
 
 The port comparison covers the locked bench's stimuli only, two-state,
 in the functional mode. The two buffers are compared at their own ports
-by the unit bench of section 14.1.
+by the unit bench of section 14.1. Release 1.7's new layout of the
+derivative passed every check of the list above, with ``make
+gate-extra`` on its final netlist (run record "256x128 Derivative
+Respin for Hold Cells and Leakage", section 9).
 
 14.1 Port comparison of the two sample buffers
 ----------------------------------------------

@@ -254,8 +254,9 @@ band that much more. Which units' cells moved was not measured.
 The chosen floorplan B is run 48 of the run table. Its whole sign-off
 run 49 (``--record``, commit a467e35) gave SIGNOFF PASS, 30 checks, 54 minutes, with the
 die's goals at 109.080 um high, 183.222 um wide and 19,986 um2. Its
-figures against release 1.3's are given in the README, section 2.4,
-and in the integration notes, section 17.
+figures against release 1.3's are given in the release notes, section
+7.2 (in the README, section 2.4, until release 1.6), and in the
+integration notes, section 17.
 
 Hold cells stay above the target of release 1.3's 363 (``make
 hold-report`` on run 48, ends and cells at FF in both modes):

@@ -301,3 +301,123 @@ builder's own balance of the gates that exchange data, or their
 registers' clock pins hung on one leaf where the pairs are small, with
 the reconvergence credit measured before and after. A moved gate must
 be timed on the wires to its new node before the node is chosen.
+
+8. The released layout
+======================
+
+Run 56 is ``make final VARIANT=w128`` with site C, the SRAM clocks one
+level lower and the recovery's batches down to 25 cells, byte for byte
+run 54 (final DEF SHA-256 ``bf7b370c...``). Run 57 is the whole sign-off
+run on it with ``--record``, at commit adf4c1f: SIGNOFF PASS, 30 checks
+passed with nothing open, in 64 minutes with the own checks. Its
+figures are listed below beside release 1.5's (run 42, sign-off run 45)
+and release 1.3's (run 33, sign-off run 34). Hold cells come from
+``make hold-report``, the SRAM paths from ``make sram-paths``, the
+leakage and SLVT table from ``make power-analysis``, the TT power from
+``make power-reports`` on the hand-off extraction, and the skew from
+``make clock-report``.
+
+=====================================  ===============  ===============  ===============
+Figure                                 Release 1.7      Release 1.5      Release 1.3
+=====================================  ===============  ===============  ===============
+Setup at SS, hold at FF                +30.3, +8.8 ps   +30.8, +8.2 ps   +30.3, +9.2 ps
+Timing and phase loops at SS           +47.1, +37.6 ps  +42.0, +55.0 ps  +30.7, +47.9 ps
+Hold cells, scan / port / functional   48 / 101 / 79    75 / 146 / 440   67 / 164 / 125
+Hold cells                             228              661              363
+Hold cells on SRAM read paths          0                271              0
+Read hold, worst, SS / FF              +53.9 / +111.7   +27.8 / +93.7    n/a
+Input hold, worst, SS / FF             +114.2 / +32.4   +132.0 / +48.2   n/a
+SRAM clock lead over its read          90.2 to 93.7 /   108.5 to 140.7   n/a
+captures, SS / FF                      50.8 to 52.2 ps  / 62.0 to 83.4
+Leakage at SS, idle                    0.675 mW         0.764 mW         0.706 mW
+SLVT cells                             1,591 (3.1%)     2,388 (4.5%)     1,649 (3.2%)
+Logic power, sign-off's workload       11.54 mW         11.96 mW         12.01 mW
+Logic at TT, sustained and idle        20.9, 2.9 mW     21.5, 3.1 mW     21.5, 3.1 mW
+Cell area                              8,269 um2        8,339 um2        8,203 um2
+Wire                                   390,315 um       390,312 um       397,791 um
+Register skew at SS                    17.3 ps          19.3 ps          15.6 ps
+Sign-off clock / port skew             18.9 / 7.3 ps    16.8 / 8.0 ps    13.6 / 6.2 ps
+Static drop, VDD / VSS                 1.18 / 0.78%     0.64 / 0.68%     0.83% (VSS)
+Spare cells, farthest point            587, 19.0 um     586, 19.6 um     587, 19.5 um
+=====================================  ===============  ===============  ===============
+
+The SS leakage falls by 0.089 mW, of which the SLVT class gives 0.064
+(0.149 against 0.213 mW) and the LVT class 0.027, with 2,654 LVT cells
+fewer and 2,518 RVT cells more. The SLVT cells left lie in the
+derotators and Farrow interpolators (469 each) and in the correlator
+(421), nearly all on paths of under 50 ps. The drop on VDD rose from
+0.64 to 1.18% with the SRAMs' pins turned west, and was not traced
+further. It stays under the 3% that the limits allow.
+
+The predictions of section 3 are set against the results below.
+
+==============================  ================================  ===========================
+Prediction for site C           Result                            Held
+==============================  ================================  ===========================
+Read hold at SS before repair,  +48.7 to +50.8 ps                 no, 15 ps better: the
+about +34 to +36 ps                                               shared feed gives more
+                                                                  reconvergence credit
+Input hold at FF before         +34.6 to +42.2 ps                 no, 7 to 11 ps worse: one
+repair, about +45 to +49 ps                                       feed buffer drives three
+Hold cells after the tree,      175, none on a read path          yes
+about 230, no read path
+Hold cells, final, about 330    228                               better by 100
+Setup at global route about     +27.1 against +23.7 ps            no, C stood higher
+10 ps below site A
+More SLVT than A                2,124 against 2,439 before the    no
+                                threshold attempt
+Overflow about 6,700 / 0        7,162 / 0                         yes
+==============================  ================================  ===========================
+
+9. Verification
+===============
+
+The RTL is that of release 1.5, with no change to ``rtl/`` since its
+derivative buffer (commit 3eaa051), so coverage, mutants and the RTL
+faults stand as release 1.5's whole sign-off run 45 measured them on
+commit 8c6756a, and sign-off run 57 measured them again: 100% of lines and branches, 29 of 30 mutants over all modules
+and 20 of 20 in control logic, and 18 of 18 clock-gate faults caught.
+The checks on the new layout are listed below, from ``make own-checks
+VARIANT=w128`` inside run 57 and from ``make gate-extra``.
+
+==================================  ==============================================
+Check                               Result
+==================================  ==============================================
+Placed netlist against the RTL      EQUIVALENT (``make equivalence-place``, in CI)
+Final netlist against the RTL       EQUIVALENT (``make equivalence-route``), and
+                                    sign-off's equivalence check passed
+Twelve locked runs on the netlist   sign-off gatesim, 24 of 24 items passed
+Two extra runs on the final         ``saturate_miss`` BENCH PASS in 186 s,
+netlist (``make gate-extra``)       ``saturate_det`` BENCH PASS in 3,647 s
+                                    (3,145,728 beats)
+Scan shift                          16 chains, 0 mismatches, a cut chain fails
+Through bus on the routed netlist   257 bits in two cycles, 0 mismatches, the
+                                    bypass copy fails
+Clock-gate faults                   18 of 18 caught (sign-off faults check)
+Ports against the 1.3 RTL           fifteen runs, 0 differing cycles, and the
+                                    fault copy differs in 5,120 cycles
+Buffer unit bench                   every case passes, eight faults caught
+Pins                                687 of 687 as release 1.0's, a moved pin
+                                    caught
+LEF against release 1.3             0 differences
+Two abutted instances               met in every session, the fault caught
+==================================  ==============================================
+
+The two buffers were also compared at their own ports (verification
+plan, section 14.1). An equivalence proof was attempted and ended
+NOT-EQUIVALENT on a witness outside the protocol, so the unit bench
+stands in, and it fails on both of its fault copies.
+
+10. Open
+========
+
+- The gate-branch attempts gave no fewer hold cells. The cells between
+  gate branches come from the derates below the node where the
+  branches part (section 7), and the next step is given there.
+- Why site C needs 43 fewer port-input cells than site A was not
+  traced, nor the rise of the VDD drop to 1.18%.
+- The SRAM inputs hold +32.4 ps at FF, against +48.2 ps in release
+  1.5, with the SRAM clocks one level lower. The repair's 10 ps margin
+  stays clear by 22 ps.
+- The SRAM model and views are the kit's: their timing is typical only,
+  and their power is what their Liberty and the limits state.

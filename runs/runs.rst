@@ -71,6 +71,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 54    aa2717c    routing      +30.1     0         +8.8    0         0      12,590      ``respin_w128.rst``
 55    26ff8d8    routing      +30.0     0         +8.2    0         0      12,591      ``respin_w128.rst``
 56    adf4c1f    routing      +30.1     0         +8.8    0         0      12,590      ``respin_w128.rst``
+57    adf4c1f    sign-off     +30.3     0         +8.8    0         0      12,590      ``respin_w128.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -174,4 +175,6 @@ cells (``flow/variant_w128rv.mk``) and run 55 run 54 with shared feeds
 for two gates (``flow/variant_w128rg.mk``). Run 56 is the chosen
 layout, ``make final VARIANT=w128`` with run 54's settings in the
 derivative's variant file, byte for byte run 54. Run 51's first build
-matched no SRAM with its feed patterns and is not counted.
+matched no SRAM with its feed patterns and is not counted. Run 57 is
+the whole sign-off run on run 56's layout with ``--record``, at commit
+adf4c1f, which passed.
