@@ -833,7 +833,11 @@ the respin's plan.
        library.
      - The documents name each kit file by its file name, and the
        generators take the paths from the flow's settings.
-     - The headers of the generated integration documents.
+     - The headers of six of the eight generated integration
+       documents. The power documents of the 1,062.5 MHz and 1,200 MHz
+       grades keep their old headers: the generator also reads the
+       sign-off report of their recorded runs (34 and 39), which were
+       not run again, and without it their text changes too.
    * - V1
      - high
      - The tree fed all three SRAM clocks from one

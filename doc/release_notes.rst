@@ -1123,6 +1123,11 @@ record "Zonda-BSY Release 1.7 Runs" gives the results.
   gate's own wire timed.
 - Site C needs 43 fewer port-input cells than site A, and the drop on
   VDD rose to 1.18%. Neither was traced.
+- The power documents of the integration notes for the 1,062.5 MHz and
+  1,200 MHz grades still give their generator's command with the kit's
+  absolute paths, since regenerating them needs the sign-off reports of
+  runs 34 and 39, which were not run again. The other six generated
+  documents name the kit files by their file names.
 - The two sample buffers are compared by the unit bench of the
   verification plan, section 14.1. The proof between them ended
   NOT-EQUIVALENT on stimuli that the protocol forbids.
