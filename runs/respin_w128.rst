@@ -419,5 +419,9 @@ stands in, and it fails on both of its fault copies.
 - The SRAM inputs hold +32.4 ps at FF, against +48.2 ps in release
   1.5, with the SRAM clocks one level lower. The repair's 10 ps margin
   stays clear by 22 ps.
+- The tree stage's delay cell on an SRAM clock (``MACRO_CLOCK_DELAY``)
+  was not needed by any window and has not been run. Its pattern check
+  is shared with the feeds', which stopped the stage on a pattern that
+  matched no SRAM.
 - The SRAM model and views are the kit's: their timing is typical only,
   and their power is what their Liberty and the limits state.

@@ -72,6 +72,7 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 55    26ff8d8    routing      +30.0     0         +8.2    0         0      12,591      ``respin_w128.rst``
 56    adf4c1f    routing      +30.1     0         +8.8    0         0      12,590      ``respin_w128.rst``
 57    adf4c1f    sign-off     +30.3     0         +8.8    0         0      12,590      ``respin_w128.rst``
+58    ec7fc42    release      +30.3     0         +8.8    0         0      12,590      ``release_1_7.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -177,4 +178,9 @@ layout, ``make final VARIANT=w128`` with run 54's settings in the
 derivative's variant file, byte for byte run 54. Run 51's first build
 matched no SRAM with its feed patterns and is not counted. Run 57 is
 the whole sign-off run on run 56's layout with ``--record``, at commit
-adf4c1f, which passed.
+adf4c1f, which passed. Run 58 is the release of 1.7: ``make signoff
+VARIANT=w128`` with the release bars in one clean checkout of commit
+ec7fc42 (tag v1.7), which rebuilt the layout of run 56 exactly and
+passed; ``make final``, ``make GRADE=1200 final`` and ``make
+VARIANT=compact final`` in the same checkout rebuilt the layouts of
+runs 33, 38 and 48 exactly.
