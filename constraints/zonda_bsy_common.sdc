@@ -67,6 +67,13 @@ set_max_delay $clk_period -ignore_clock_latency \
 set_false_path -hold \
   -from [get_cells u_ring.sts_ack_q*] -to [get_pins u_config.u_sts_ack_sync.meta_q*/D]
 
+# The ring domain's reset into the first stage of its clk synchronizer,
+# which resets the clk half of the status handshake
+set_max_delay $clk_period -ignore_clock_latency \
+  -from [get_cells u_reset_ring.u_sync.sync_q*] -to [get_pins u_config.u_ring_rst_sync.meta_q*/D]
+set_false_path -hold \
+  -from [get_cells u_reset_ring.u_sync.sync_q*] -to [get_pins u_config.u_ring_rst_sync.meta_q*/D]
+
 # The committed set is held while the request is high and is taken
 # only after the synchronized request, so one clk period bounds it.
 set_max_delay $clk_period -ignore_clock_latency \
@@ -89,8 +96,10 @@ set_max_delay $ring_period -ignore_clock_latency \
 set_false_path -hold \
   -from [get_cells u_config.sts_req_q*] -to [get_pins u_ring.u_sts_req_sync.meta_q*/D]
 
-# The status snapshot is held while the request is high and is taken
-# only after the synchronized request, so one ring_clk period bounds it.
+# The status snapshot changes only in the clk edge that raises the
+# request, once the ring has dropped its acknowledge of the last one,
+# and it is taken only after the synchronized request, so one ring_clk
+# period bounds it.
 set_max_delay $ring_period -ignore_clock_latency \
   -from [get_cells u_config.snapshot_q*] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells u_config.snapshot_q*] -to [get_clocks ring_clk]

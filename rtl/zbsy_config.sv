@@ -8,6 +8,7 @@ module zbsy_config
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         ring_rst_async,
   input  logic         scan_en,
   input  logic         cfg_req_async,
   output logic         cfg_ack,
@@ -48,11 +49,27 @@ module zbsy_config
     .q   (cfg_req_sync)
   );
 
+  // The status handshake's clk half is reset with the ring domain, not
+  // by a clk reset: a request in flight then always completes, and the
+  // snapshot never changes while the ring side may still capture it.
+  // The ring's reset reaches it by a synchronizer of its own, which has
+  // no reset.
+  logic sts_rst;
+
+  zbsy_sync2 #(
+    .WIDTH (1)
+  ) u_ring_rst_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (ring_rst_async),
+    .q   (sts_rst)
+  );
+
   zbsy_sync2 #(
     .WIDTH (1)
   ) u_sts_ack_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (sts_rst),
     .d   (sts_ack_async),
     .q   (sts_ack_sync)
   );
@@ -197,10 +214,15 @@ module zbsy_config
   logic         sts_load;
   logic [119:0] snapshot_q;
 
-  assign sts_load = ~sts_req_q & ~sts_ack_sync;
+  // The snapshot is loaded only as the request rises, after the ring
+  // has seen the last request fall, and never while the ring domain is
+  // in reset. A clk reset changes none of these, so every snapshot
+  // loaded from edge A + 3 of one carries its reload request, and the
+  // first of them follows the handshake in flight.
+  assign sts_load = ~sts_rst & ~sts_req_q & ~sts_ack_sync;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (sts_rst) begin
       sts_req_q <= 1'b0;
     end else if (sts_load) begin
       sts_req_q <= 1'b1;
@@ -219,7 +241,8 @@ module zbsy_config
     .gclk    (status_gclk)
   );
 
-  // Held while the request is high
+  // Held while the request is high and until the ring's acknowledge
+  // of it has fallen
   always_ff @(posedge status_gclk) begin
     if (sts_load) begin
       snapshot_q <= {reload_q, det_count, miss_count, drop_count, last_delta,

@@ -12,15 +12,15 @@ module zbsy_revision (
 
   wire [7:0] open_tie;
 
-  // 0x13: major 1, minor 3
-  TIEHIx1_ASAP7_75t_L bit0_hi (.H (value[0]));
-  TIELOx1_ASAP7_75t_L bit0_lo (.L (open_tie[0]));
-  TIEHIx1_ASAP7_75t_L bit1_hi (.H (value[1]));
-  TIELOx1_ASAP7_75t_L bit1_lo (.L (open_tie[1]));
+  // 0x18: major 1, minor 8
+  TIEHIx1_ASAP7_75t_L bit0_hi (.H (open_tie[0]));
+  TIELOx1_ASAP7_75t_L bit0_lo (.L (value[0]));
+  TIEHIx1_ASAP7_75t_L bit1_hi (.H (open_tie[1]));
+  TIELOx1_ASAP7_75t_L bit1_lo (.L (value[1]));
   TIEHIx1_ASAP7_75t_L bit2_hi (.H (open_tie[2]));
   TIELOx1_ASAP7_75t_L bit2_lo (.L (value[2]));
-  TIEHIx1_ASAP7_75t_L bit3_hi (.H (open_tie[3]));
-  TIELOx1_ASAP7_75t_L bit3_lo (.L (value[3]));
+  TIEHIx1_ASAP7_75t_L bit3_hi (.H (value[3]));
+  TIELOx1_ASAP7_75t_L bit3_lo (.L (open_tie[3]));
   TIEHIx1_ASAP7_75t_L bit4_hi (.H (value[4]));
   TIELOx1_ASAP7_75t_L bit4_lo (.L (open_tie[4]));
   TIEHIx1_ASAP7_75t_L bit5_hi (.H (open_tie[5]));

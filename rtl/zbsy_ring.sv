@@ -39,7 +39,7 @@ module zbsy_ring
   logic       cmd_read_q;
   logic [6:0] cmd_addr_q;
 
-  // A run still going when reset ends is forwarded without effect
+  // A run still going at the last reset edge is not framed
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       byte_pos_q <= ring_in_valid ? BYTE_TRAIL : BYTE_HOP;
@@ -47,6 +47,18 @@ module zbsy_ring
       byte_pos_q <= BYTE_HOP;
     end else if (byte_pos_q != BYTE_TRAIL) begin
       byte_pos_q <= byte_pos_q + 2'd1;
+    end
+  end
+
+  // Nor is it forwarded, so that the next node never sees its rest as
+  // a run of its own: its bytes are dropped until ring_in_valid is low
+  logic drop_q;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      drop_q <= ring_in_valid;
+    end else if (!ring_in_valid) begin
+      drop_q <= 1'b0;
     end
   end
 
@@ -346,9 +358,13 @@ module zbsy_ring
   logic [7:0] ring_out_data_q;
   logic       ring_out_valid_q;
 
+  logic out_valid;
+
+  assign out_valid = ring_in_valid & ~drop_q;
+
   always_comb begin
     out_data = ring_in_data;
-    if (!ring_in_valid) begin
+    if (!out_valid) begin
       out_data = 8'd0;
     end else if (byte_pos_q == BYTE_HOP) begin
       out_data = ring_in_data - 8'd1;
@@ -362,7 +378,7 @@ module zbsy_ring
       ring_out_valid_q <= 1'b0;
       ring_out_data_q  <= '0;
     end else begin
-      ring_out_valid_q <= ring_in_valid;
+      ring_out_valid_q <= out_valid;
       ring_out_data_q  <= out_data;
     end
   end

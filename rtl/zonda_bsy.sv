@@ -115,6 +115,7 @@ module zonda_bsy #(
   zbsy_config u_config (
     .clk            (clk),
     .rst            (rst),
+    .ring_rst_async (ring_rst),
     .scan_en        (scan_en),
     .cfg_req_async  (cfg_req),
     .cfg_ack        (cfg_ack),

@@ -53,13 +53,13 @@ reason = "asynchronous reset pins, each into a two-stage synchronizer of its dom
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.cfg_req_q", "u_config.cfg_ack_q", "u_config.sts_req_q", "u_ring.sts_ack_q"]
-reason = "four-phase request and acknowledge of the configuration and status handshakes"
+from   = ["u_ring.cfg_req_q", "u_config.cfg_ack_q", "u_config.sts_req_q", "u_ring.sts_ack_q", "u_reset_ring.u_sync.sync_q"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes, and the ring domain's reset into the clk half of the status handshake"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.comm_*", "u_config.snapshot_q*"]
-reason = "committed set and status snapshot are held while their request is high and taken after the synchronized request"
+reason = "the committed set is held while its request is high; the status snapshot changes only as its request rises, once the ring has dropped the acknowledge of the last one; each is taken only after its synchronized request"
 
 # --------------------------------------------------------------
 # Extra bench
