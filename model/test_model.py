@@ -283,24 +283,24 @@ class Revision(unittest.TestCase):
         return [ring.reads[index] for index, op in enumerate(ops) if op[0] == zm.OP_READ]
 
     def test_release(self):
-        self.assertEqual(zm.REVISION, 0x13)
-        self.assertEqual(self.reads([(zm.OP_READ, 0x7F, 0)]), [0x13])
+        self.assertEqual(zm.REVISION, 0x18)
+        self.assertEqual(self.reads([(zm.OP_READ, 0x7F, 0)]), [0x18])
 
     def test_write_ignored(self):
         ops = [(zm.OP_WRITE, 0x04, 0x05), (zm.OP_WRITE, 0x7F, 0xED), (zm.OP_READ, 0x7F, 0),
                (zm.OP_READ, 0x04, 0), (zm.OP_READ, 0x00, 0), (zm.OP_READ, 0x11, 0)]
-        self.assertEqual(self.reads(ops), [0x13, 0x05, 0x00, 0xE3])
+        self.assertEqual(self.reads(ops), [0x18, 0x05, 0x00, 0xE3])
 
     def test_corners_case_reads(self):
         ops = [((line >> 24) & 0xFF, (line >> 16) & 0xFF, (line >> 8) & 0xFF, line & 0xFF)
                for line in zm.read_hex(CASES / "corners" / "ring.hex")]
         first = next(index for index, op in enumerate(ops) if op[1] == 0x7F)
-        self.assertEqual(ops[first:first + 4], [(zm.OP_READ, 0x7F, 0, 0x13),
-                                                (zm.OP_WRITE, 0x7F, 0xEC, 0xEC),
-                                                (zm.OP_READ, 0x7F, 0, 0x13),
+        self.assertEqual(ops[first:first + 4], [(zm.OP_READ, 0x7F, 0, 0x18),
+                                                (zm.OP_WRITE, 0x7F, 0xE7, 0xE7),
+                                                (zm.OP_READ, 0x7F, 0, 0x18),
                                                 (zm.OP_READ, 0x04, 0, 0x04)])
         later = [op for op in ops[first + 4:] if op[1] == 0x7F]
-        self.assertEqual(later, [(zm.OP_WRITE, 0x7F, 0x3C, 0x3C), (zm.OP_READ, 0x7F, 0, 0x13)])
+        self.assertEqual(later, [(zm.OP_WRITE, 0x7F, 0x3C, 0x3C), (zm.OP_READ, 0x7F, 0, 0x18)])
 
 
 class Refused(unittest.TestCase):
@@ -393,31 +393,37 @@ class PendingWindows(unittest.TestCase):
         start = edges.bounds(window.start)
         clear = edges.bounds(window.clear)
         clk = edges.clk_time
-        # Earliest start: a status request in flight as the reset began,
-        # captured just after edge A + 3. Latest: three ring edges after
-        # B + 2. Earliest clear: held to edge B + 24, then the
-        # acknowledge. Latest: nine ring cycles after the latest start.
-        self.assertAlmostEqual(start[0], clk(1004))
-        self.assertAlmostEqual(start[1], clk(1103) + 30.0)
+        # Earliest start: a snapshot loaded at edge A + 3, captured two
+        # ring edges later. Latest: a load at edge A + 2 without the
+        # flag, a whole status loop (60 ns and three clk cycles) to the
+        # next, and three ring edges to its capture. Earliest clear:
+        # held to edge B + 24, then the acknowledge. Latest: nine ring
+        # cycles after the latest start.
+        self.assertAlmostEqual(start[0], clk(1004) + 20.0)
+        self.assertAlmostEqual(start[1], clk(1006) + 90.0)
         self.assertAlmostEqual(clear[0], clk(1125) + 50.0)
-        self.assertAlmostEqual(clear[1], clk(1103) + 120.0)
+        self.assertAlmostEqual(clear[1], clk(1006) + 180.0)
 
-    def test_short_reset_wider(self):
-        edges = zm.RingEdges([(0, 8), (1000, 1006)])
-        start = edges.bounds(edges.resets[1].window.start)
-        self.assertGreater(start[1], edges.clk_time(1009) + 60.0)
+    def test_opening_independent_of_length(self):
+        short = zm.RingEdges([(0, 8), (1000, 1001)])
+        long = zm.RingEdges([(0, 8), (1000, 1400)])
+        self.assertEqual(short.bounds(short.resets[1].window.start),
+                         long.bounds(long.resets[1].window.start))
 
     def test_resets_too_close(self):
         with self.assertRaises(ValueError):
             zm.RingEdges([(0, 8), (1000, 1100), (1150, 1200)])
 
-    def test_commit_inside_clk_reset_is_open(self):
-        # A commit during a clk reset may meet a reload already started
-        # by a status request in flight at the reset's start
+    def test_commit_inside_clk_reset(self):
+        # Inside a long clk reset, a commit near the reload window's
+        # opening is open, and one after its latest opening is refused
         ops = [(3000, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_WAIT_IDLE, 0, 0),
-               (5200, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_END, 0, 0)]
+               (5030, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_END, 0, 0)]
         with self.assertRaises(ValueError):
             zm.RingTimeline(ops, [(0, 8), (5000, 5400)])
+        ops[2] = (5200, zm.OP_WRITE, 0x00, 0x03)
+        ring = zm.RingTimeline(ops, [(0, 8), (5000, 5400)])
+        self.assertEqual(ring.outcomes, {0: "accepted", 2: "pending"})
 
     def test_commit_held_by_clk_reset(self):
         ops = [(4939, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_WRITE, 0x00, 0x03),
@@ -478,18 +484,15 @@ class Grades(unittest.TestCase):
     def check_figures(self, clk_ns, pending, bounds):
         figures = zm.handshake_figures(clk_ns)
         self.assertEqual(figures["pending_ring_cycles"], (pending, pending))
-        got = [round(figures[key], 1) for key in ("latest_opening", "earliest_closing", "latest_closing")]
-        self.assertEqual(got, bounds)
+        keys = ("earliest_opening", "latest_opening", "earliest_closing", "latest_closing_short",
+                "latest_closing_long", "earliest_reload", "latest_reload_short", "latest_reload_long")
+        self.assertEqual([round(figures[key], 1) for key in keys], bounds)
 
     def test_figures_standard(self):
-        self.check_figures(0.941, 9, [31.9, 75.1, 127.5])
-        figures = zm.handshake_figures(0.941)
-        self.assertEqual(round(figures["latest_reload"], 1), 65.5)
+        self.check_figures(0.941, 9, [21.3, 97.6, 75.1, 194.3, 85.8, 22.0, 132.3, 22.0])
 
     def test_figures_1200(self):
-        self.check_figures(0.833, 8, [36.0, 82.0, 132.1])
-        figures = zm.handshake_figures(0.833)
-        self.assertEqual(round(figures["latest_reload"], 1), 71.0)
+        self.check_figures(0.833, 8, [24.0, 110.0, 82.0, 207.1, 94.0, 22.0, 146.0, 22.0])
 
     def test_commit_window_1200(self):
         ring = zm.RingTimeline([(3000, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_END, 0, 0)],

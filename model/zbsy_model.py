@@ -254,9 +254,9 @@ for _byte in range(8):
 STATUS_FIELDS = {0x20: "det", 0x22: "miss", 0x24: "drop", 0x26: "delta",
                  0x28: "rate", 0x2A: "freq", 0x2C: "phase", 0x2E: "slot"}
 
-# Release 1.2 (interface specification, section 3.3)
+# Interface specification, section 3.3
 ADDR_REVISION = 0x7F
-REVISION = 0x13
+REVISION = 0x18
 
 
 def write_field(cfg, addr, data):
@@ -303,9 +303,14 @@ READ_EDGE = 20.0     # registers as after this edge
 DATA_EDGE = 30.0     # write or commit takes effect
 RESET_EDGE = 30.0    # edge A + 2 of a ring reset
 
-# From this length of clk reset on, the ring's half of the status
-# handshake is idle again before edge B + 2
-SETTLED_RESET_NS = 3 * RING_NS
+# The status handshake runs on through a clk reset. From one snapshot
+# load to the next: the ring's first sampling edge, CAPTURE_EDGES to the
+# capture, the acknowledge through clk (three edges to the dropped
+# request), the next ring edge, CAPTURE_EDGES to the dropped
+# acknowledge, and three clk edges to the next load.
+def status_loop(clk_ns):
+    ring_part = (2 * CAPTURE_EDGES + 2) * RING_NS
+    return ring_part - RING_NS + 2 * clk_ns, ring_part + 3 * clk_ns
 
 Edge = namedtuple("Edge", "anchor low high")
 
@@ -412,20 +417,14 @@ class RingEdges:
             start = Edge(0, 8 * RING_NS, 8 * RING_NS)
             clear = shifted(start, *self.clear_after)
         else:
-            # A status request in flight at edge A + 2 can still be
-            # captured after edge A + 3, when the snapshot already holds
-            # the reload flag. That request loads at edge B + 24.
+            # Snapshots load from edge A + 3 on with the reload flag. The
+            # first follows the load before A + 3 by one status loop, and
+            # the ring captures it two or three ring edges later.
             held = [reset.load_edge + offset for offset in self.clear_after_load]
-            if reset.release_edge - reset.reset_edge >= SETTLED_RESET_NS:
-                latest = reset.release_edge + (CAPTURE_EDGES + 1) * RING_NS
-            else:
-                # The ring may still acknowledge the request from before
-                # the reset, so the clk side drops its new one at B + 4
-                # or B + 5 and raises it again once the ring lets go. One
-                # ring cycle more is allowed for other orders of events.
-                latest = (reset.release_edge + 3 * self.clk_ns + 2 * (CAPTURE_EDGES + 1) * RING_NS
-                          + (DROP_EDGES + 1) * self.clk_ns + RING_NS)
-            start = self.anchor(reset.flag_edge, latest)
+            first_load = reset.flag_edge + status_loop(self.clk_ns)[1] - self.clk_ns
+            earliest = reset.flag_edge + CAPTURE_EDGES * RING_NS
+            latest = first_load + (CAPTURE_EDGES + 1) * RING_NS
+            start = self.anchor(earliest, latest)
             clear = self.anchor(held[0], max(held[1], latest + self.clear_after[1]))
         reset.window = Window("reload", start, clear, reset.line)
         self.windows.append(reset.window)
@@ -435,8 +434,9 @@ class RingEdges:
         reaches the active set."""
         if reset.absorbed:
             return reset.load_edge, reset.load_edge + self.clk_ns
+        # A request raised before edge B + 2 is first sampled there
         latest = self.bounds(reset.window.start)[1] + REQUEST_EDGES * RING_NS
-        return reset.load_edge, latest + (LOAD_EDGES + 1) * self.clk_ns
+        return reset.load_edge, max(reset.load_edge, latest + (LOAD_EDGES + 1) * self.clk_ns)
 
     # PENDING
     def pending(self, window, edge, after):
@@ -710,22 +710,34 @@ class RingTimeline:
 
 def handshake_figures(clk_ns):
     """PENDING of a commit in ring_clk cycles, and the reload's bounds in
-    clk cycles after edge B + 2 of a long clk reset, at any ring phase."""
-    edges = RingEdges([(0, 8), (1000, 1100)], clk_ns)
-    reset = edges.resets[1]
-    window = reset.window
+    clk cycles, at any ring phase. The window opens at a time after edge
+    A + 3 that does not depend on the reset's length. The shortest reset
+    (one cycle low) gives the latest closing and arrival, counted from
+    edge A + 2; a long one gives them counted from edge B + 2."""
+    def figures(low_lines):
+        edges = RingEdges([(0, 8), (1000, 1000 + low_lines)], clk_ns)
+        reset = edges.resets[1]
+        opening = edges.bounds(reset.window.start)
+        closing = edges.bounds(reset.window.clear)
+        arrival = edges.reload_arrival(reset)
+        return edges, reset, opening, closing, arrival
 
-    def after(time):
-        return (time - reset.release_edge) / clk_ns
+    edges, short, opening, closing, arrival = figures(1)
+    _, long, _, long_closing, long_arrival = figures(400)
 
-    arrival = edges.reload_arrival(reset)
+    def cycles(time, edge):
+        return (time - edge) / clk_ns
+
     return {
         "pending_ring_cycles": tuple(value / RING_NS for value in edges.clear_after),
-        "latest_opening": after(edges.bounds(window.start)[1]),
-        "earliest_closing": after(edges.bounds(window.clear)[0]),
-        "latest_closing": after(edges.bounds(window.clear)[1]),
-        "earliest_reload": after(arrival[0]),
-        "latest_reload": after(arrival[1]),
+        "earliest_opening": cycles(opening[0], short.flag_edge),
+        "latest_opening": cycles(opening[1], short.flag_edge),
+        "earliest_closing": cycles(long_closing[0], long.release_edge),
+        "latest_closing_short": cycles(closing[1], short.reset_edge),
+        "latest_closing_long": cycles(long_closing[1], long.release_edge),
+        "earliest_reload": cycles(long_arrival[0], long.release_edge),
+        "latest_reload_short": cycles(arrival[1], short.reset_edge),
+        "latest_reload_long": cycles(long_arrival[1], long.release_edge),
     }
 
 
@@ -738,9 +750,14 @@ def figure_lines():
         lines += [
             f"{grade} MHz grade, clk {clk_ns:.3f} ns",
             f"  PENDING after the commit's edge   {pending} ring_clk cycles",
-            f"  reload, clk cycles after B + 2    latest opening {figures['latest_opening']:.1f}, "
-            f"closing {figures['earliest_closing']:.1f} to {figures['latest_closing']:.1f}, "
-            f"arrival {figures['earliest_reload']:.1f} to {figures['latest_reload']:.1f}",
+            f"  reload window opens               {figures['earliest_opening']:.1f} to "
+            f"{figures['latest_opening']:.1f} clk cycles after A + 3",
+            f"  reload window closes              {figures['earliest_closing']:.1f} after B + 2 at the earliest, "
+            f"at the latest {figures['latest_closing_short']:.1f} after A + 2 "
+            f"or {figures['latest_closing_long']:.1f} after B + 2, whichever is later",
+            f"  reload arrives                    {figures['earliest_reload']:.1f} after B + 2 at the earliest, "
+            f"at the latest {figures['latest_reload_short']:.1f} after A + 2 "
+            f"or {figures['latest_reload_long']:.1f} after B + 2, whichever is later",
         ]
     return lines
 
