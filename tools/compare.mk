@@ -10,6 +10,10 @@ COMPARE_RECORD   := tests/compare/zbsy_port_record.sv
 COMPARE_SCRIPT   := tests/compare/compare_ports.py
 COMPARE_VERILATE  = $(POPPY) verilate --binary --timing -Wno-fatal -j 4
 COMPARE_RUNS      = $(BENCH_RUNS) +case=saturate_miss +case=saturate_det
+# The corners case reads REVISION and cuts a ring run by a ring reset,
+# both of which changed from the 1.3 function in release 1.8, so the
+# older function is compared on the other runs
+COMPARE_RUNS_1_2  = $(filter-out +case=corners,$(COMPARE_RUNS))
 COMPARE_IDLE      = +ring=$(POWER_CASE)/ring.hex +period_ns=$(PERIOD_NS) \
                     +idle_from_ns=$(word 1,$(POWER_IDLE_NS)) +idle_to_ns=$(word 2,$(POWER_IDLE_NS))
 
@@ -66,11 +70,11 @@ endef
 # Verdicts and records
 # --------------------------------------------------------------
 
-# Arguments: reference design, test design. A run counts only when both
-# designs end it with BENCH PASS.
+# Arguments: reference design, test design, runs (all by default). A
+# run counts only when both designs end it with BENCH PASS.
 define compare_check
 	@fails=0; \
-	for run in $(COMPARE_RUNS) idle; do \
+	for run in $(or $(3),$(COMPARE_RUNS)) idle; do \
 	  name=$${run#+case=}; name=$${name//[=,+]/_}; \
 	  for side in $(1) $(2); do \
 	    log=$(COMPARE_DIR)/$$side/runs/$$name.log; \
@@ -93,9 +97,9 @@ endef
 compare-1-2: $(COMPARE_RECORD) $(COMPARE_SCRIPT)
 	@mkdir -p $(COMPARE_DIR) && date +%s > $(COMPARE_DIR)/start
 	$(compare_source_1_2)
-	$(call compare_side,1_2,$(COMPARE_DIR)/1_2/rtl,$(COMPARE_RUNS))
-	$(call compare_side,1_3,rtl,$(COMPARE_RUNS))
-	$(call compare_check,1_2,1_3)
+	$(call compare_side,1_2,$(COMPARE_DIR)/1_2/rtl,$(COMPARE_RUNS_1_2))
+	$(call compare_side,1_3,rtl,$(COMPARE_RUNS_1_2))
+	$(call compare_check,1_2,1_3,$(COMPARE_RUNS_1_2))
 	@echo "compare-1-2: $$(( $$(date +%s) - $$(cat $(COMPARE_DIR)/start) )) s"
 
 # Passes only when the workload record of a copy whose drain beat gate

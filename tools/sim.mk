@@ -133,27 +133,27 @@ saturation-fault:
 # --------------------------------------------------------------
 
 REV_DIR  := $(SIM_DIR)/revision
-REV_COPY := $(REV_DIR)/zbsy_revision_bit3.sv
+REV_COPY := $(REV_DIR)/zbsy_revision_bit2.sv
 
 .PHONY: revision-fault
 
-# Passes only when the corners case rejects a copy with bit 3 moved to
-# its TIEHI, which reads 0x1B
+# Passes only when the corners case rejects a copy with bit 2 moved to
+# its TIEHI, which reads 0x1C
 revision-fault:
 	@mkdir -p $(REV_DIR)
-	sed -e 's/bit3_hi (.H (open_tie\[3\]))/bit3_hi (.H (value[3]))/' \
-	    -e 's/bit3_lo (.L (value\[3\]))/bit3_lo (.L (open_tie[3]))/' rtl/zbsy_revision.sv > $(REV_COPY)
+	sed -e 's/bit2_hi (.H (open_tie\[2\]))/bit2_hi (.H (value[2]))/' \
+	    -e 's/bit2_lo (.L (value\[2\]))/bit2_lo (.L (open_tie[2]))/' rtl/zbsy_revision.sv > $(REV_COPY)
 	test $$(diff rtl/zbsy_revision.sv $(REV_COPY) | grep -c '^>') -eq 2
 	$(POPPY) verilate --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) \
 	  -Mdir $(REV_DIR)/obj $(subst rtl/zbsy_revision.sv,$(REV_COPY),$(BENCH_SRC)) > $(REV_DIR)/build.log 2>&1 \
 	  || { tail -20 $(REV_DIR)/build.log; exit 1; }
 	@log=$(REV_DIR)/corners.log; \
 	timeout 120 $(REV_DIR)/obj/V$(BENCH_TOP) +case=corners +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	if grep -q '^BENCH FAIL' $$log && grep -q 'read of 7f .*returned 1b, expected 13' $$log; then \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'read of 7f .*returned 1c, expected 18' $$log; then \
 	  grep '^mismatch' $$log; grep '^run corners' $$log; \
-	  echo "revision-fault: REVISION 0x1B caught by corners"; \
+	  echo "revision-fault: REVISION 0x1C caught by corners"; \
 	else \
-	  tail -5 $$log; echo "revision-fault: REVISION 0x1B NOT caught"; exit 1; \
+	  tail -5 $$log; echo "revision-fault: REVISION 0x1C NOT caught"; exit 1; \
 	fi
 
 # --------------------------------------------------------------
