@@ -107,6 +107,9 @@ FORCE:
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
+unit-ring:
+	bash tests/unit/ring/run.sh
+
 # Function checks beside four chains, one for each level in its own
 # build folder: lock and bench, synthesis, placement, placed proof and
 # early sign-off; the compact outline's lock, placement with its slot
@@ -132,7 +135,7 @@ ci:
 	cat $(CI_DIR)/times.txt; exit $$status
 
 ci-function:
-	$(call ci_part,function,$(MAKE) -j 1 model-test xcheck unit-commit unit-commit-fault saturation-fault revision-fault \
+	$(call ci_part,function,$(MAKE) -j 1 model-test xcheck unit-commit unit-commit-fault unit-ring saturation-fault revision-fault \
 	  gating-faults front-window-end buffer-gates buffer-w128 buffer-compare check-floorplan-faults)
 
 ci-1062: ci-1062-synth
@@ -167,7 +170,7 @@ ci-compact: ci-1062-synth
 	$(call ci_part,compact-early,$(MAKE) -j 1 VARIANT=compact early-place)
 	$(call ci_part,compact-pins,$(MAKE) -j 1 VARIANT=compact check-pins-place)
 
-.PHONY: ci ci-function ci-1062 ci-1062-synth ci-1200 ci-w128 ci-compact
+.PHONY: unit-ring ci ci-function ci-1062 ci-1062-synth ci-1200 ci-w128 ci-compact
 
 # --------------------------------------------------------------
 # Sign-off

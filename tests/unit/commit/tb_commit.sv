@@ -104,31 +104,40 @@ module tb_commit;
   logic [15:0] act_thresh;
   logic [63:0] act_uw;
 
+  // The status inputs step at every edge, so that every snapshot load
+  // changes the snapshot
+  logic [15:0] status_count = '0;
+
+  always @(posedge clk) begin
+    status_count <= status_count + 16'd1;
+  end
+
   zbsy_config u_config (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (1'b0),
-    .cfg_req_async (cfg_req),
-    .cfg_ack       (cfg_ack),
-    .cfg_committed (cfg_committed),
-    .sts_req       (sts_req),
-    .sts_ack_async (sts_ack),
-    .sts_snapshot  (sts_snapshot),
-    .act_enable    (act_enable),
-    .act_len       (act_len),
-    .act_recip     (act_recip),
-    .act_wstart    (act_wstart),
-    .act_wlen      (act_wlen),
-    .act_thresh    (act_thresh),
-    .act_uw        (act_uw),
-    .det_count     (16'd0),
-    .miss_count    (16'd0),
-    .drop_count    (16'd0),
-    .last_delta    (16'd0),
-    .last_rate     (16'd0),
-    .last_freq     (16'd0),
-    .last_phase    (16'd0),
-    .last_slot     (7'd0)
+    .clk            (clk),
+    .rst            (rst),
+    .ring_rst_async (ring_rst),
+    .scan_en        (1'b0),
+    .cfg_req_async  (cfg_req),
+    .cfg_ack        (cfg_ack),
+    .cfg_committed  (cfg_committed),
+    .sts_req        (sts_req),
+    .sts_ack_async  (sts_ack),
+    .sts_snapshot   (sts_snapshot),
+    .act_enable     (act_enable),
+    .act_len        (act_len),
+    .act_recip      (act_recip),
+    .act_wstart     (act_wstart),
+    .act_wlen       (act_wlen),
+    .act_thresh     (act_thresh),
+    .act_uw         (act_uw),
+    .det_count      (status_count),
+    .miss_count     (~status_count),
+    .drop_count     (status_count),
+    .last_delta     (~status_count),
+    .last_rate      (status_count),
+    .last_freq      (~status_count),
+    .last_phase     (status_count),
+    .last_slot      (status_count[6:0])
   );
 
   // ------------------------------------------------------------
@@ -267,7 +276,8 @@ module tb_commit;
   localparam int RESET_HOLD  = 5;
   localparam int RESET_FIRST = 6;
   localparam int RING        = 7;
-  localparam int CHECKS      = 8;
+  localparam int SNAPSHOT    = 8;
+  localparam int CHECKS      = 9;
   localparam int SHOWN       = 10;
 
   string check_name[CHECKS] = '{
@@ -278,7 +288,8 @@ module tb_commit;
     "b  latched set as active     ",
     "c  reset set, no early fill  ",
     "c  first fill after reload   ",
-    "   ring commits and status   "
+    "   ring commits and status   ",
+    "e  snapshot steady in request"
   };
 
   int passed[CHECKS];
@@ -310,9 +321,35 @@ module tb_commit;
   int          request_cycle = 0;
   realtime     request_phase = 0.0;
 
+  // Status request and the ring's two stages of it at the last edge.
+  // The stages are unknown until the ring's power-up reset, so changes
+  // are judged from then on.
+  logic [119:0] snapshot_last;
+  logic [2:0]   handshake_last = 3'b000;
+  bit           ring_reset_seen = 1'b0;
+  bit           judged_last = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst === 1'b1) begin
+      ring_reset_seen = 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     cycle++;
     last_clk_rise = $realtime;
+
+    // A snapshot that differs now was loaded at the last edge
+    if (judged_last && u_config.snapshot_q !== snapshot_last) begin
+      tally(SNAPSHOT, handshake_last === 3'b000,
+            $sformatf("cycle %0d snapshot changed with the status request %b and the ring's stages %b %b",
+                      cycle - 1, handshake_last[2], handshake_last[1], handshake_last[0]));
+    end
+    snapshot_last  = u_config.snapshot_q;
+    handshake_last = {u_config.sts_req_q, u_ring.u_sts_req_sync.meta_q,
+                      u_ring.u_sts_req_sync.sync_q};
+    judged_last    = ring_reset_seen;
+
     open_seen     = (rst === 1'b0) && (word_first === 1'b1);
     open_buffer   = word_buf;
     open_active   = active;
@@ -644,7 +681,168 @@ module tb_commit;
     wait_not_pending($sformatf("clk reset %0d", index));
   endtask
 
+  // ------------------------------------------------------------
+  // Resets across the status handshake
+  // ------------------------------------------------------------
+
+  realtime ring_rise_last = 0.0;
+
+  always @(posedge ring_clk) begin
+    ring_rise_last = $realtime;
+  end
+
+  // Returns at the clk edge that raises the status request, with the
+  // time since the ring edge before it
+  task automatic wait_status_request(input string what, output bit risen,
+                                     output realtime after_ring);
+    risen = 1'b0;
+    fork
+      begin
+        @(posedge u_config.sts_req_q);
+        risen = 1'b1;
+      end
+      begin
+        repeat (500) @(negedge clk);
+      end
+    join_any
+    disable fork;
+    after_ring = $realtime - ring_rise_last;
+    if (!risen) begin
+      tally(RING, 1'b0, $sformatf("%s: no status request within 500 cycles", what));
+    end
+  endtask
+
+  // Longest of four status loops, rise to rise
+  task automatic measure_status_loop(output int longest);
+    bit      risen;
+    realtime after_ring;
+    int      rise_cycle;
+    longest = 0;
+    wait_status_request("status loop", risen, after_ring);
+    rise_cycle = cycle;
+    repeat (4) begin
+      wait_status_request("status loop", risen, after_ring);
+      if (!risen) begin
+        longest = 70;
+        return;
+      end
+      if (cycle - rise_cycle > longest) begin
+        longest = cycle - rise_cycle;
+      end
+      rise_cycle = cycle;
+    end
+  endtask
+
+  // By the length of the clk reset. The request rises a few clk edges
+  // after a ring edge, so the position kept is the ring edge's place
+  // within a clk cycle, in tenths.
+  int swept_resets[int];
+  int swept_torn[int];
+  int swept_reload_low[int];
+  int swept_reload_high[int];
+  int swept_start_high[int];
+  bit swept_position[int][int];
+  int swept_count = 0;
+
+  // clk reset whose first low edge follows the status request's rise
+  // by offset + 1 cycles. Each one slips ring_clk by its own fraction
+  // of a clk cycle, so the ring edges fall at other points of the loop.
+  task automatic swept_reset(input int low, input int offset);
+    bit      risen;
+    realtime after_ring;
+    int      latency;
+    int      start_cycle;
+    int      failed_before;
+    string   what;
+    what = $sformatf("clk reset of %0d cycles at +%0d", low, offset + 1);
+    if (!swept_resets.exists(low)) begin
+      swept_resets[low] = 0;
+      swept_torn[low]   = 0;
+    end
+    swept_resets[low]++;
+    failed_before = failed[SNAPSHOT];
+
+    @(negedge ring_clk);
+    ring_slip = clk_cycle * ((0.618 * swept_count) - $floor(0.618 * swept_count));
+    swept_count++;
+    pending_kind = "reload";
+    wait_status_request(what, risen, after_ring);
+    if (!risen) begin
+      return;
+    end
+    swept_position[low][int'($floor(10.0 * (after_ring / clk_cycle - $floor(after_ring / clk_cycle))))] = 1'b1;
+
+    repeat (offset + 1) @(negedge clk);
+    rst_n       = 1'b0;
+    start_cycle = cycle;
+    wait_clk_cycles(low);
+    rst_n = 1'b1;
+
+    fork
+      begin
+        wait (rst === 1'b1);
+        wait (rst === 1'b0);
+        wait (reload_wait === 1'b0);
+      end
+      begin
+        repeat (2000) @(negedge clk);
+      end
+    join_any
+    disable fork;
+    if (reload_wait) begin
+      tally(RESET_HOLD, 1'b0, $sformatf("%s: no reload within 2000 cycles", what));
+      return;
+    end
+
+    // Edge A is start_cycle + 1 and edge B is release_cycle
+    latency = reload_cycle - release_cycle - 2;
+    if (!swept_reload_low.exists(low)) begin
+      swept_reload_low[low]  = latency;
+      swept_reload_high[low] = latency;
+      swept_start_high[low]  = 0;
+    end
+    if (reload_cycle - start_cycle - 3 > swept_start_high[low]) begin
+      swept_start_high[low] = reload_cycle - start_cycle - 3;
+    end
+    if (latency < swept_reload_low[low]) begin
+      swept_reload_low[low] = latency;
+    end
+    if (latency > swept_reload_high[low]) begin
+      swept_reload_high[low] = latency;
+    end
+    wait_not_pending(what);
+    if (failed[SNAPSHOT] != failed_before) begin
+      swept_torn[low]++;
+    end
+  endtask
+
+  // Ring reset alone, its first low edge near a given point of the
+  // status loop. The ring's committed set returns to the defaults and
+  // the active set stays.
+  task automatic ring_reset_at(input int index, input int offset, input int hold);
+    bit      risen;
+    realtime after_ring;
+    string   what;
+    what = $sformatf("ring reset %0d of %0d cycles at +%0d", index, hold, offset + 1);
+
+    wait_status_request(what, risen, after_ring);
+    if (!risen) begin
+      return;
+    end
+    repeat (offset + 1) @(negedge clk);
+    ring_rst_n = 1'b0;
+    repeat (hold) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    committed  = DEFAULT_SET;
+    repeat (20) @(negedge ring_clk);
+    wait_not_pending(what);
+    $display("%s: status request %0.3f ns after a ring edge", what, after_ring);
+  endtask
+
   int lengths[] = '{96, 1024, 96, 1024, 350, 96, 1022, 98, 1024, 512, 96, 1024, 200, 1024, 96, 640};
+  int sweep_lows[] = '{1, 5, 80};
+  int loop_cycles;
   int total_passed;
   int total_failed;
 
@@ -666,6 +864,28 @@ module tb_commit;
       end
     end
 
+    // clk resets starting at every cycle of one status loop, three
+    // times over with the ring edges elsewhere
+    measure_status_loop(loop_cycles);
+    $display("status loop at most %0d clk cycles, clk resets swept over it", loop_cycles);
+    dense = 1'b1;
+    repeat (3) begin
+      foreach (sweep_lows[i]) begin
+        for (int offset = 0; offset < loop_cycles; offset++) begin
+          swept_reset(sweep_lows[i], offset);
+        end
+      end
+    end
+    dense = 1'b0;
+
+    // Ring resets over the loop, then a commit and a clk reset after
+    // them
+    for (int i = 0; i < 8; i++) begin
+      ring_reset_at(i, (loop_cycles * i) / 8, 1 + i % 3);
+    end
+    commit(lengths.size(), 400, 0.5 * clk_cycle);
+    clk_reset(lengths.size(), 0.3);
+
     // Totals
     total_passed = 0;
     total_failed = 0;
@@ -679,6 +899,11 @@ module tb_commit;
              slots_dropped);
     $display("d  %0d fills within 3 cycles of %0d active-set loads (%0d possible)",
              fills_near_loads, loads_counted, fills_possible);
+    foreach (swept_resets[low]) begin
+      $display("d  clk resets of %0d cycles: %0d swept, %0d changed the snapshot in a request, reload %0d to %0d cycles after edge B + 2 and at most %0d after A + 2, ring edge at %0d of 10 tenths of a clk cycle",
+               low, swept_resets[low], swept_torn[low], swept_reload_low[low],
+               swept_reload_high[low], swept_start_high[low], swept_position[low].size());
+    end
     foreach (pending_low[kind]) begin
       $display("d  PENDING of a %s %0d to %0d ring_clk cycles", kind, pending_low[kind],
                pending_high[kind]);

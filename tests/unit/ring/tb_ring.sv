@@ -170,6 +170,205 @@ module tb_ring;
   endtask
 
   // ------------------------------------------------------------
+  // Next node
+  // ------------------------------------------------------------
+
+  // Frames ring_out as the following node frames its input: a run of
+  // ring_out_valid after a low cycle, its first three bytes a frame.
+  // Each frame keeps the ring edge that sent its first byte.
+  typedef struct {
+    int         first_edge;
+    logic [7:0] hop;
+    logic [7:0] cmd;
+    logic [7:0] data;
+  } next_frame_t;
+
+  int          ring_edges = 0;
+  int          next_position = 0;
+  logic [7:0]  next_bytes[3];
+  next_frame_t next_frames[$];
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_out_valid === 1'b1) begin
+      if (next_position < 3) begin
+        next_bytes[next_position] = ring_out_data;
+        next_position++;
+        if (next_position == 3) begin
+          next_frames.push_back('{ring_edges - 2, next_bytes[0], next_bytes[1], next_bytes[2]});
+        end
+      end
+    end else begin
+      next_position = 0;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Runs cut by a ring reset
+  // ------------------------------------------------------------
+
+  localparam int CUT_START = 6;
+  localparam int CUT_SHOWN = 12;
+
+  int cut_cases = 0;
+  int cut_failed = 0;
+
+  // Counted like check, with only the first failures shown
+  task automatic cut_check(input string what, input bit ok, input string detail);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      cut_failed++;
+      if (cut_failed <= CUT_SHOWN) begin
+        $display("FAIL %s: %s", what, detail);
+      end
+    end
+  endtask
+
+  function automatic string edge_name(input string anchor, input int distance);
+    if (distance < 0) begin
+      return $sformatf("%s - %0d", anchor, -distance);
+    end
+    return $sformatf("%s + %0d", anchor, distance);
+  endfunction
+
+  // Patterns 0 to 2 repeat 00 00 01, each from another of its bytes,
+  // so that a node taking the rest of a run as a frame from any byte
+  // writes CTRL with ENABLE 1 in one of them. Pattern 3 is 05 and then
+  // zeros.
+  function automatic logic [7:0] cut_byte(input int pattern, input int index);
+    if (pattern == 3) begin
+      return (index == 0) ? 8'h05 : 8'h00;
+    end
+    return ((index + pattern) % 3 == 2) ? 8'h01 : 8'h00;
+  endfunction
+
+  // A run of `length` bytes from edge CUT_START, with ring_rst_n low
+  // at `hold` edges from edge A = CUT_START + offset. Bytes sampled up
+  // to A + 1 leave as usual, and no other byte of the run may leave.
+  // A read of CTRL follows at the first edge it can: after a low cycle
+  // that ends the run, and not before B + 2.
+  task automatic cut_run(input int length, input int hold, input int offset, input int pattern);
+    int          a_edge;
+    int          b_edge;
+    int          read_edge;
+    int          last_edge;
+    int          base;
+    int          frames_before;
+    int          leaving;
+    logic        want_valid;
+    logic [7:0]  want_data;
+    logic [7:0]  read_bytes[3];
+    string       name;
+    string       early;
+    string       late;
+    string       read;
+    next_frame_t frame_seen;
+
+    a_edge    = CUT_START + offset;
+    b_edge    = a_edge + hold;
+    read_edge = ((CUT_START + length > b_edge + 1) ? CUT_START + length : b_edge + 1) + 1;
+    last_edge = read_edge + 4;
+    leaving   = (a_edge + 2 - CUT_START < length) ? a_edge + 2 - CUT_START : length;
+    if (leaving < 0) begin
+      leaving = 0;
+    end
+    read_bytes = '{8'h00, 8'h80, 8'h5A};
+    name  = $sformatf("run of %0d bytes, pattern %0d, ring reset of %0d cycles from byte %0d",
+                      length, pattern, hold, offset);
+    early = "";
+    late  = "";
+    read  = "";
+    frames_before = next_frames.size();
+    cut_cases++;
+
+    // Output of edge e - 1 checked before the inputs of edge e
+    for (int e = 0; e <= last_edge; e++) begin
+      @(negedge ring_clk);
+      if (e == 0) begin
+        base = ring_edges + 1;
+      end else begin
+        want_valid = 1'b0;
+        want_data  = 8'h00;
+        if (e - 1 >= CUT_START && e - 1 < CUT_START + leaving) begin
+          want_valid = 1'b1;
+          want_data  = cut_byte(pattern, e - 1 - CUT_START) - ((e - 1 == CUT_START) ? 8'd1 : 8'd0);
+        end else if (e - 1 >= read_edge && e - 1 < read_edge + 3) begin
+          want_valid = 1'b1;
+          want_data  = (e - 1 == read_edge) ? 8'hFF : read_bytes[e - 1 - read_edge];
+        end
+
+        if (e - 1 <= a_edge + 1) begin
+          if (ring_out_valid !== want_valid || (want_valid && ring_out_data !== want_data)) begin
+            early = {early, $sformatf(" edge %s valid %b data %h, want %b %h",
+                                      edge_name("A", e - 1 - a_edge), ring_out_valid,
+                                      ring_out_data, want_valid, want_data)};
+          end
+        end else if (e - 1 < read_edge) begin
+          if (ring_out_valid !== 1'b0) begin
+            late = {late, $sformatf(" edge %s valid %b data %h", edge_name("B", e - 1 - b_edge),
+                                    ring_out_valid, ring_out_data)};
+          end
+        end else if (e - 1 == read_edge + 2) begin
+          cut_check("cut run not acted on", ring_out_valid === 1'b1 && ring_out_data === 8'h00,
+                    $sformatf("%s: CTRL read back valid %b data %h after the reset", name,
+                              ring_out_valid, ring_out_data));
+        end else if (ring_out_valid !== want_valid || (want_valid && ring_out_data !== want_data)) begin
+          read = {read, $sformatf(" edge %s valid %b data %h, want %b %h",
+                                  edge_name("B", e - 1 - b_edge), ring_out_valid,
+                                  ring_out_data, want_valid, want_data)};
+        end
+      end
+
+      ring_rst_n    = !(e >= a_edge && e < b_edge);
+      ring_in_valid = 1'b0;
+      ring_in_data  = 8'h00;
+      if (e >= CUT_START && e < CUT_START + length) begin
+        ring_in_valid = 1'b1;
+        ring_in_data  = cut_byte(pattern, e - CUT_START);
+      end else if (e >= read_edge && e < read_edge + 3) begin
+        ring_in_valid = 1'b1;
+        ring_in_data  = read_bytes[e - read_edge];
+      end
+    end
+
+    cut_check("cut run bytes before A + 2 forwarded", early == "", {name, ":", early});
+    cut_check("cut run leaves nothing after A + 2", late == "", {name, ":", late});
+    cut_check("first run after the reset forwarded", read == "", {name, ":", read});
+
+    // Frames the next node took: the run's first three bytes if they
+    // left before the reset, then the read
+    for (int i = frames_before; i < next_frames.size(); i++) begin
+      frame_seen = next_frames[i];
+      if (frame_seen.first_edge == base + read_edge) begin
+        continue;
+      end
+      if (leaving >= 3 && frame_seen.first_edge == base + CUT_START &&
+          frame_seen.hop == cut_byte(pattern, 0) - 8'd1 && frame_seen.cmd == cut_byte(pattern, 1) &&
+          frame_seen.data == cut_byte(pattern, 2)) begin
+        continue;
+      end
+      cut_check("next node takes no frame from the cut run", 1'b0,
+                $sformatf("%s: frame HOP %h CMD %h DATA %h from edge %s", name, frame_seen.hop,
+                          frame_seen.cmd, frame_seen.data,
+                          edge_name("B", frame_seen.first_edge - base - b_edge)));
+    end
+    cut_check("next node frames the run before the reset",
+              leaving < 3 || (next_frames.size() > frames_before &&
+                              next_frames[frames_before].first_edge == base + CUT_START),
+              $sformatf("%s: %0d bytes left before A + 2 and the next node took no frame of them",
+                        name, leaving));
+    cut_check("next node frames the read after the reset",
+              next_frames.size() > frames_before &&
+              next_frames[next_frames.size() - 1].first_edge == base + read_edge,
+              $sformatf("%s: the next node did not take the read as a frame", name));
+  endtask
+
+  // ------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------
 
@@ -202,7 +401,7 @@ module tb_ring;
     end
     expect_reg("unlisted", 7'h12, 8'h00);
     expect_reg("unlisted high", 7'h7E, 8'h00);
-    expect_reg("REVISION", 7'h7F, 8'h13);
+    expect_reg("REVISION", 7'h7F, 8'h18);
     check("committed reset", cfg_committed,
           {1'b0, DEFAULT_LEN, DEFAULT_WSTART, DEFAULT_WLEN, DEFAULT_THRESH, DEFAULT_UW});
 
@@ -445,8 +644,7 @@ module tb_ring;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data  = 8'h00;
-    check("continued run forwarded", ring_out_valid, 1'b1);
-    check("continued run unchanged", ring_out_data, 8'h55);
+    check("continued run dropped", ring_out_valid, 1'b0);
     @(negedge ring_clk);
     check("run ends", ring_out_valid, 1'b0);
     expect_reg("LEN default after reset", 7'h03, 8'h04);
@@ -479,6 +677,21 @@ module tb_ring;
     check("load after stale acknowledge", loads, loads_before + 1);
     check("enabled default set loaded", loaded_set,
           {1'b1, DEFAULT_LEN, DEFAULT_WSTART, DEFAULT_WLEN, DEFAULT_THRESH, DEFAULT_UW});
+
+    // Runs of 4 to 12 bytes cut by ring resets of 1 to 3 cycles, from a
+    // reset whose edge B + 1 takes the first byte to one whose edge A
+    // takes the last
+    wait_ring(4);
+    for (int length = 4; length <= 12; length++) begin
+      for (int hold = 1; hold <= 3; hold++) begin
+        for (int offset = -(hold + 1); offset < length; offset++) begin
+          for (int pattern = 0; pattern < 4; pattern++) begin
+            cut_run(length, hold, offset, pattern);
+          end
+        end
+      end
+    end
+    $display("ring: %0d cut runs, %0d of their checks failed", cut_cases, cut_failed);
 
     $display("ring: %0d passed, %0d failed", passed, failed);
     $finish;
