@@ -173,9 +173,12 @@ Registers take their reset values           edge ``A + 2``
 Outputs at reset values                     after edge ``A + 2``
 Reset in effect                             edges ``A + 2`` to ``B + 1``
 First transfer accepted                     edge ``B + 2``
-``clk`` domain enabled again after its      22.0 to 65.5 cycles after ``B + 2``
-own reset, by the reload of the committed   (22.0 to 71.0 in the 1,200 MHz
-set                                         grade)
+``clk`` domain enabled again after its      22.0 cycles after ``B + 2`` at the
+own reset, by the reload of the committed   earliest, and at the latest 132.3
+set                                         after ``A + 2`` or 22.0 after
+                                            ``B + 2``, whichever is later
+                                            (146.0 after ``A + 2`` in the
+                                            1,200 MHz grade)
 ==========================================  ==================================
 
 A transfer at edges ``A`` and ``A + 1`` may be accepted, but its effect
@@ -185,7 +188,10 @@ because the ``clk`` domain reloads the committed set from it.
 
 A ``ring_clk`` reset returns the working and committed sets to their
 defaults, while the ``clk`` domain keeps its active set and traffic
-continues. The ring master must therefore write and commit the
+continues. It also resets the ``clk`` half of the status handshake,
+which a ``clk`` reset leaves running, so both pins must be asserted
+together at power-up. A run on the ring that is still high when the
+ring reset ends is dropped, and the next instance never sees its rest. The ring master must therefore write and commit the
 configuration again after a ring reset, or a later ``clk`` reset
 reloads the defaults. The through bus carries unknown values in its
 first two cycles after power-up.
@@ -199,9 +205,13 @@ instance returns to the ring master, and the master addresses instance
 given in the interface specification, section 3.
 
 Bring-up software tells the releases apart by the REVISION register at
-0x7F, which reads 0x13 in release 1.3, 0x12 in release 1.2, 0x11 in
-release 1.1 and 0x00 in release 1.0, where the address is unlisted. A metal-only revision of
-the block changes this value with its metal (section 14).
+0x7F, which reads 0x18 from release 1.8, 0x13 in releases 1.3 to 1.7,
+0x12 in release 1.2, 0x11 in release 1.1 and 0x00 in release 1.0,
+where the address is unlisted. A metal-only revision of the block
+changes this value with its metal (section 14). Release 1.8 changes
+the reset behaviour of the interface specification, sections 4.2 and
+4.3, so its reload after a ``clk`` reset can take longer than that of
+1.7 (section 8).
 
 From release 1.2 a commit written while PENDING is 1 is refused and
 sets REFUSED, so a STATUS read after each commit tells whether it was
@@ -377,7 +387,7 @@ The derivative is the 1,062.5 MHz block with each of its three sample
 buffers held in one fakeram_256x128 in place of two fakeram_256x64,
 for chips whose memory test and repair plan carries 256x128 instances
 (specification, section 14). Its outline, pins, pin shapes, ports,
-clocks, modes, function, REVISION (0x13), supply stripes, scan chains,
+clocks, modes, function, REVISION, supply stripes, scan chains,
 reset sequence and ECO provision are those of the 1,062.5 MHz block:
 its LEF equals release 1.3's in footprint, pins and obstructions
 (``make lef-compare VARIANT=w128``), and every output equals that of
@@ -425,7 +435,7 @@ are listed below, and its power in the subsections that follow.
 The compact outline is the 1,062.5 MHz block laid out in a narrower
 slot of the same height, for chips that stack eight instances in a
 column of at most 183.3 um (specification, section 15). Its RTL, six
-fakeram_256x64, ports, clocks, modes, function, REVISION (0x13),
+fakeram_256x64, ports, clocks, modes, function, REVISION,
 constraints, scan chains, reset sequence, port timing budgets and ECO
 provision are those of the 1,062.5 MHz block; its floorplan, north
 pins, power grid, placement, tree and routing are its own.

@@ -156,7 +156,12 @@ clears when the acknowledge has returned to 0, a fixed number of
 and also holds PENDING, and a commit and a reload in the same cycle make
 one request. Status crosses from ``clk`` to the ring domain by a second
 four-phase handshake that repeats continuously, each time carrying a
-snapshot of the counters and last estimates.
+snapshot of the counters and last estimates. The snapshot is loaded
+only as its request rises, once the ring domain has dropped the
+acknowledge of the last one. The ``clk`` half of this handshake is reset
+with the ring domain, through a synchronizer of the ring's reset, and
+runs on through a ``clk`` reset, so the ring domain never captures a
+snapshot while it changes.
 
 The time PENDING stays 1 depends on the ``clk`` period, because the
 ``clk`` half of the handshake is rounded up to whole ``ring_clk``
@@ -204,7 +209,7 @@ Address    Name        Access  Reset      Content
                                           saturated to 16 bits
 0x2C-0x2D  LAST_PHASE  RO      0x0000     ``phi_p`` of the last burst
 0x2E       LAST_SLOT   RO      0x00       slot number of the last burst
-0x7F       REVISION    RO      0x13       release, bits 7 to 4 major and
+0x7F       REVISION    RO      0x18       release, bits 7 to 4 major and
                                           bits 3 to 0 minor
 =========  ==========  ======  =========  ===================================
 
@@ -220,13 +225,14 @@ would pass 0xFFFF ends there.
 
 REVISION reads the release of the function, and ignores writes. It
 changes only when the function at the ports changes: 0x11 in release
-1.1, 0x12 in release 1.2 and 0x13 from release 1.3 on. Releases 1.4 to
-1.7 keep 0x13, since they add layouts (the 1,200 MHz grade, the 256x128
-derivative and its respin, the compact outline) with the function of
-release 1.3. A new value would change the RTL and the netlist of every
-layout. It has no reset and no register: each bit is wired to
-one of a pair of tie cells, so a later release can change the value by
-an edit of the metal layers alone (specification, section 11.1).
+1.1, 0x12 in release 1.2, 0x13 in releases 1.3 to 1.7 and 0x18 from
+release 1.8 on. Releases 1.4 to 1.7 added layouts (the 1,200 MHz grade,
+the 256x128 derivative and its respin, the compact outline) with the
+function of release 1.3. Release 1.8 changes the reset behaviour of
+sections 4.2 and 4.3 in every layout. REVISION has no reset and no
+register: each bit is wired to one of a pair of tie cells, so a later
+release can change the value by an edit of the metal layers alone
+(specification, section 11.1).
 
 4. Resets
 =========
@@ -264,33 +270,34 @@ that commit arrives, ENABLE is 0 and every ``slot_start`` is ignored.
 The through bus is not affected.
 
 The reload holds PENDING like a commit, in a window that software does
-not see. The window opens at the ``ring_clk`` edge that captures a
-status snapshot carrying the reload request, and it closes when the
-acknowledge has returned to 0. Every snapshot loaded during the reset
-carries the request. The one loaded at edge ``B + 2`` opens the window
-2 to 3 ``ring_clk`` cycles later, and the window then lasts as long as
-a commit's PENDING (section 3.2). A status handshake in flight when the
-reset begins can open it already just after edge ``A + 3``, inside the
-reset, and the request then waits for the end of the reset.
+not see. The window opens at the ``ring_clk`` edge that captures the
+first status snapshot carrying the reload request, and it closes when
+the acknowledge has returned to 0. The status handshake runs on through
+the reset, and every snapshot loaded from edge ``A + 3`` on carries the
+request. The first of them follows the handshake that was in flight when
+the reset began, so the window opens at a time after edge ``A + 3`` that
+does not depend on the reset's length. It can open inside the reset,
+and the request then waits for edge ``B + 2``.
 
-The bounds of each grade are listed below, in ``clk`` cycles after edge
-``B + 2``, for every phase of ``ring_clk``. They hold for a reset of at
-least 30 ns from edge ``A + 2`` to edge ``B + 2``, and the model computes
-them (``handshake_figures``, section 3.2). The commit testbench of the
-verification plan runs at both periods with resets of five ``clk``
-cycles, shorter than that, for which the model's latest arrival is 114.0
-cycles at 0.941 ns and 125.0 at 0.833 ns. Its reloads arrived 44 to 55
-cycles after edge ``B + 2`` at 0.941 ns and 41 to 89 at 0.833 ns.
+The bounds of each grade are listed below, in ``clk`` cycles, for every
+phase of ``ring_clk`` and every length of reset. Where a bound names two
+edges, the later of the two applies, and a short reset reaches the one
+after edge ``A + 2``. The model computes them (``handshake_figures``,
+section 3.2).
 
 =============================  =====================  =====================
 Bound                          1,062.5 MHz            1,200 MHz
 =============================  =====================  =====================
-Earliest opening               just after ``A + 3``   just after ``A + 3``
-Latest opening                 31.9                   36.0
-Earliest closing               75.1                   82.0
-Latest closing                 127.5                  132.1
-Reload arrives, earliest       22.0                   22.0
-Reload arrives, latest         65.5                   71.0
+Earliest opening               21.3 after ``A + 3``   24.0 after ``A + 3``
+Latest opening                 97.6 after ``A + 3``   110.0 after ``A + 3``
+Earliest closing               75.1 after ``B + 2``   82.0 after ``B + 2``
+Latest closing                 194.3 after ``A + 2``  207.1 after ``A + 2``
+                               or 85.8 after          or 94.0 after
+                               ``B + 2``              ``B + 2``
+Reload arrives, earliest       22.0 after ``B + 2``   22.0 after ``B + 2``
+Reload arrives, latest         132.3 after ``A + 2``  146.0 after ``A + 2``
+                               or 22.0 after          or 22.0 after
+                               ``B + 2``              ``B + 2``
 =============================  =====================  =====================
 
 A commit written while PENDING is certainly 1, from the latest opening
@@ -302,10 +309,16 @@ latest closing is taken, and one in between may be either.
 
 The working and committed sets return to their defaults, PENDING and
 REFUSED clear, the status registers clear, a frame in progress is
-abandoned, and ``ring_out_valid`` is 0 after edge ``A + 2`` and until
-the first byte accepted after the reset. The ``clk`` domain keeps its
-active set, because a withdrawn request never starts a copy, and
-traffic continues unchanged.
+abandoned, and ``ring_out_valid`` is 0 after edge ``A + 2``. A run that
+is still high at edge ``B + 1`` is neither acted on nor forwarded, so
+``ring_out_valid`` stays 0 until the first run that begins after the
+reset. The next node therefore sees only runs that this node framed.
+
+The ``clk`` domain keeps its active set, because a withdrawn request
+never starts a copy, and traffic continues unchanged. The ring's reset
+also resets the ``clk`` half of the status handshake through two
+``clk`` stages, and the status registers take a new snapshot at edge
+``B + 4``.
 
 5. Meeting requests
 ===================

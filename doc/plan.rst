@@ -998,7 +998,7 @@ The derivative holds each sample buffer in one fakeram_256x128 in
 place of the two fakeram_256x64 banks, for chips whose memory test and
 repair plan carries 256x128 instances. It keeps the outline, the 687
 pins, the ports, the clocks, the modes, the function and REVISION
-(0x13) of the 1,062.5 MHz block, and every output equals that of the
+of the 1,062.5 MHz block, and every output equals that of the
 1,062.5 MHz block at every ``clk`` and ``ring_clk`` edge. Only the
 sample buffer differs. It keeps the buffer interfaces of section 10,
 so the ingest, the read sequencer and the window of section 6.2 are
@@ -1408,8 +1408,8 @@ with setup at SS at +30.1 ps and the recovery's time from 349 to
 15. Compact outline
 ===================
 
-The compact outline is the 1,062.5 MHz block of release 1.3 (its RTL,
-six fakeram_256x64, ports, clocks, modes, function and REVISION 0x13)
+The compact outline is the 1,062.5 MHz block (its RTL, six
+fakeram_256x64, ports, clocks, modes, function and REVISION)
 laid out in a narrower slot of the same height, for chips that stack
 eight instances in a column of at most 183.3 um. Its floorplan, north
 pins, power grid, placement, tree and routing are its own. It is the

@@ -24,11 +24,13 @@ read, the start of a commit at its cycle field or a ``slot_start`` near
 the reload after a ``clk`` reset is open at either period, or in which
 the beats, register reads, counts or commit outcomes of the two differ.
 The files are written from the 0.941 ns run. All fourteen cases passed
-this check without a change to their stimulus. The smallest margin at
-0.833 ns is that of the STATUS read after the refused commit in the
-commits case, 12.0 ``clk`` cycles before the earliest clearing of
-PENDING (21.3 at 0.941 ns). A unit test of the model builds a STATUS
-read that is decided at 0.941 ns and open at 0.833 ns, and the
+this check without a change to their stimulus. With the reload bounds
+of release 1.8, the smallest margin is that of the commit refused in
+the 64-cycle ``clk`` reset of the clk_reset case, 7.0 ``clk`` cycles
+after the latest opening of the reload's PENDING at 0.833 ns and 13.9
+at 0.941 ns, as ``python3 model/zbsy_model.py --windows`` lists it
+(with ``--grade 1200`` for 0.833 ns). A unit test of the model builds a
+STATUS read that is decided at 0.941 ns and open at 0.833 ns, and the
 generator refuses it.
 
 2. Case files
@@ -269,19 +271,42 @@ The self-checks of the model run every case again from its
 unfolded by the generator's own reading of the files first, because the
 model's command reads ``stim.hex`` line by line.
 
-3.1 Commit timing
------------------
+3.1 Commit timing and status snapshot
+-------------------------------------
 
 The cases place commits far from every ``slot_start``, so a unit
-testbench covers the cycles around each load of the active set. It
-connects the ring node, the configuration unit, both reset synchronizers
-and the sample ingest as the top level does, and releases each buffer in
-the cycle after its fill closes, so that a fill opens in every cycle
-with ``slot_start``. Sixteen commits alternate L mostly between 96 and
-1,024 at varying phases of ``ring_clk``, with ``slot_start`` in every
-cycle from well before the request arrives to well after the load.
-Three ``clk`` resets follow with ``slot_start`` in every cycle before
-and after the release. It checks the following.
+testbench (``tests/unit/commit``) covers the cycles around each load of
+the active set and of the status snapshot. It connects the ring node,
+the configuration unit, both reset synchronizers and the sample ingest
+as the top level does, and releases each buffer in the cycle after its
+fill closes, so that a fill opens in every cycle with ``slot_start``.
+The counters and last estimates that feed the snapshot step in every
+``clk`` cycle, so every load of the snapshot changes it. The bench runs
+the scenarios below in order.
+
+================  ============================================================
+Scenario          Stimulus
+================  ============================================================
+Commits           Sixteen commits, L mostly alternating between 96 and 1,024,
+                  at varying phases of ``ring_clk``, with ``slot_start`` in
+                  every cycle from well before the request arrives to well
+                  after the load. Three ``clk`` resets of five cycles fall
+                  among them, with ``slot_start`` in every cycle before and
+                  after the release.
+Swept resets      ``clk`` resets of 1, 5 and 80 cycles, the first low edge 1
+                  to N cycles after a rise of the status request, where N is
+                  the longest of four measured status loops (64 cycles at
+                  0.941 ns, 72 at 0.833 ns). The sweep runs three times, and
+                  each reset shifts ``ring_clk`` by its own fraction of a
+                  ``clk`` cycle, so that for each length the ring edges fall
+                  in all ten tenths of a ``clk`` cycle. That makes 576 resets
+                  at 0.941 ns and 648 at 0.833 ns.
+Ring resets       Eight ``ring_clk`` resets of 1 to 3 cycles, their first low
+                  edges spread over one status loop, followed by a commit and
+                  a ``clk`` reset.
+================  ============================================================
+
+It checks the following.
 
 - At every edge out of reset, the active ``RD`` is that of the active
   ``L``, and the active set is one committed set.
@@ -290,31 +315,81 @@ and after the release. It checks the following.
   set equals the active set.
 - During and after a ``clk`` reset, no fill opens before the reload, and
   the first fill after it latches the committed set.
+- Every commit loads the active set, and STATUS shows it taken once
+  PENDING clears.
+- At every ``clk`` edge from the ring's power-up reset on, the snapshot
+  (``u_config.snapshot_q``) changes only if the status request
+  (``sts_req_q``) and both stages of the ring's synchronizer of it
+  (``u_ring.u_sts_req_sync``) were 0 at the edge before, so that the
+  ring domain never captures a snapshot while it changes.
 
 ``make unit-commit`` runs it, and ``make unit-commit-fault`` runs it on
 a copy of the configuration unit that loads the set at the first sight
 of the request and ``RD`` only when the divider is done. Both run at the
 grade's ``clk`` period (``+period_ns``), 0.941 ns or, with
-``GRADE=1200``, 0.833 ns. The testbench also prints how many
-``ring_clk`` cycles each PENDING window lasts. The results of both runs
-at 0.941 ns on the RTL of commit fed9ebc, unchanged since, are given
-below.
+``GRADE=1200``, 0.833 ns, in CI and in the own checks. The checks that
+each run passed on the RTL and bench of commit 841bd83 are given below,
+with those that the copy failed. Each run takes about 2.3 s.
 
-=====================================  =============  ==============
-Check                                  Design         Copy, late RD
-=====================================  =============  ==============
-Active ``RD`` of active ``L``          15,325 pass    380 fail
-Latched ``RD`` of latched ``L``        3,262 pass     380 fail
-No fill before the reload              47 pass        60 fail
-All checks                             40,506 pass    820 fail
-Fills within 3 cycles of a load        117 of 117
-=====================================  =============  ==============
+=====================================  ========  ========  ==================
+Check                                  0.941 ns  0.833 ns  Copy, failed at
+                                                           0.941 and 0.833 ns
+=====================================  ========  ========  ==================
+Active ``RD`` of active ``L``          152,496   192,056   11,940 and 13,380
+Active set is one committed set        152,496   192,056   none
+Latched ``RD`` of latched ``L``        95,709    122,740   11,940 and 13,380
+Latched ``L`` before or after commit   95,709    122,740   none
+Latched set equals active set          95,709    122,740   none
+No fill before the reload              16,564    18,633    11,600 and 13,040
+First fill after the reload            580       652       none
+Commits loaded and taken               606       678       none
+Snapshot steady in a request           2,647     2,921     none
+All checks                             612,516   775,216   35,480 and 39,800
+=====================================  ========  ========  ==================
 
-At 0.833 ns the design passes all 44,692 checks, among them 17,108 of
-the active ``RD``, 3,467 of the latched ``RD`` and 52 with no fill
-before the reload, and the copy fails 820 (380, 380 and 60 in those
-three). PENDING lasts 9 ``ring_clk`` cycles at 0.941 ns and 8 at
-0.833 ns, as the interface gives.
+In both runs 127 fills opened within three cycles of the 21 loads of
+the active set, every one that could. The snapshot row counts every
+change of the snapshot. A copy of the bench without the unit's new port
+was run once on the configuration unit of release 1.7 (commit 9a84de9),
+whose ``clk`` reset clears the status request. It ended with BENCH FAIL
+and 3,052 failed checks at 0.941 ns, the first at cycle 3,222, where
+the snapshot changed with the request at 0 and the ring's stages at 0
+and 1. There 133, 131 and 125 of the 192 swept resets of 1, 5 and 80
+cycles changed the snapshot during a request. At 0.833 ns it failed
+3,572 checks, the first at cycle 7,802 with both stages at 1. That copy
+is not part of the repository, and no target repeats the run.
+
+The bench also displays the latency of each reload and the length of
+each PENDING window, without checking them. The reload latencies of the
+swept resets in the runs above are listed below, in ``clk`` cycles.
+
+=========  ===============  ===============  ===============  ===============
+Reset      0.941 ns, after  0.941 ns, at     0.833 ns, after  0.833 ns, at
+           ``B + 2``        most after       ``B + 2``        most after
+                            ``A + 2``                         ``A + 2``
+=========  ===============  ===============  ===============  ===============
+1 cycle    63 to 125        126              68 to 139        140
+5 cycles   59 to 121        126              64 to 136        141
+80 cycles  22 to 46         126              22 to 60         140
+=========  ===============  ===============  ===============  ===============
+
+All of them lie within the model's bounds (interface specification,
+section 4.2). PENDING of a commit lasted 9 ``ring_clk`` cycles at 0.941
+ns and 8 at 0.833 ns, as the interface gives. That of a reload lasted 9
+to 12 and 8 to 11 cycles, the longer ones where the window opened
+inside the reset and the request waited for its end.
+
+The bench does not cover the following:
+
+* Metastability. The simulator resolves each synchronizer the same way
+  every time, so the snapshot check cannot explore an early or late
+  resolution of the ring's reset in ``u_config.u_ring_rst_sync``
+  against the acknowledge in ``u_config.u_sts_ack_sync``.
+* Loads that leave the snapshot unchanged. The check sees changes, not
+  loads, and relies on the stepping status inputs to make every load a
+  change. No other bench checks the snapshot.
+* The reload bounds. The latencies are displayed, not checked against
+  the model's bounds.
 
 3.2 Counter saturation
 ----------------------
@@ -408,37 +483,36 @@ counters.
 3.3 Revision register
 ---------------------
 
-REVISION (0x7F) reads 0x11 and ignores writes (interface specification,
+REVISION (0x7F) reads 0x18 and ignores writes (interface specification,
 section 3.3). The model holds that value, so the expected reads in the
 case files come from the specification and not from the RTL. The
-corners case reads REVISION after its last slot, writes 0xEE to it
-(every bit of 0x11 inverted), reads it again and then reads WSTART,
+corners case reads REVISION after its last slot, writes 0xE7 to it
+(every bit of 0x18 inverted), reads it again and then reads WSTART,
 which holds 4 in that part of the case. Both reads of REVISION must
-return 0x11 and WSTART must still read 0x04. A later write of 0x3C to
-0x7F among the unmapped addresses is followed by a third read of 0x11.
+return 0x18 and WSTART must still read 0x04. A later write of 0x3C to
+0x7F among the unmapped addresses is followed by a third read of 0x18.
 These operations add 1,000 cycles to the case, which ran in 0.17 s in
 the sign-off bench check.
 
 ``make revision-fault`` builds the bench on a copy of ``zbsy_revision``
-in which bit 3 is wired to its TIEHI cell and the TIELO output is left
-open, so the register reads 0x19. The target passes only when the
-corners case then fails on a read of 0x7F that returns 0x19 where 0x11
-is expected. With the previous corners case, which expected 0x00 at
-that address, the copy failed on a read of 0x19 against 0x00, and the
-target's condition rejects such a run. The runs on commit cc8e7d5 are
-listed below. The copy with the read multiplexer's term at 0x7E was
-made by hand, because neither draw of the mutant check fell in the
-REVISION logic.
+in which bit 2 is wired to its TIEHI cell and the TIELO output is left
+open, so the register reads 0x1C. The target passes only when the
+corners case then fails on a read of 0x7F that returns 0x1C where 0x18
+is expected, so a run that fails in another way is no catch. The copy
+with the read multiplexer's term at 0x7E was made by hand, because
+neither draw of the mutant check fell in the REVISION logic. The runs
+are listed below, with the commit of each.
 
-=================================  ==========================================
-Build                              Corners case
-=================================  ==========================================
-RTL                                74 ring operations and 432 of 432 beats
-                                   checked, no mismatch, pass
-Bit 3 on its TIEHI (0x19)          all three reads of 0x7F return 0x19, fail
-                                   as required
-Multiplexer term at 0x7E           all three reads of 0x7F return 0x00, fail
-=================================  ==========================================
+=================================  =======  ==================================
+Build                              Commit   Corners case
+=================================  =======  ==================================
+RTL                                841bd83  74 ring operations and 432 of 432
+                                            beats checked, no mismatch, pass
+Bit 2 on its TIEHI (0x1C)          841bd83  all three reads of 0x7F return
+                                            0x1C, fail as required
+Multiplexer term at 0x7E           cc8e7d5  all three reads of 0x7F return
+                                            0x00, fail
+=================================  =======  ==================================
 
 The sign-off checks lock, design, bench, coverage and mutants were run
 on commit cc8e7d5 with these cases, and their results are given below.
@@ -460,6 +534,71 @@ The multiplexer term at 0x7F adds one line and one branch point, and
 the corners case reaches both. ``zbsy_revision`` holds only cell
 instances, and the coverage check counted no point in it, so it needs
 no exclusion.
+
+3.4 Ring node
+-------------
+
+The ring node has a unit bench of its own (``tests/unit/ring``). It
+drives ``ring_in_*`` directly and answers the node's requests with a
+responder on the ``clk`` side. It checks forwarding to other nodes,
+writes and reads of the register map, short runs, refused and accepted
+commits, the status handshake, reloads, and ring resets in the middle
+of a frame and during a request. ``make unit-ring`` builds and runs it,
+in the function part of CI.
+
+The bench also cuts runs by ring resets, 1,188 runs in all, with the
+parameters below.
+
+=============  ================================================================
+Parameter      Values
+=============  ================================================================
+Run length     4 to 12 bytes
+Ring reset     1 to 3 cycles low
+Alignment      every position of edge ``A``, from the one whose edge ``B + 1``
+               samples the first byte to the one where ``A`` samples the
+               last
+Bytes          three rotations of 00 00 01, so that a node framing the rest of
+               the run from any byte writes CTRL with ENABLE 1 in one of
+               them, and 05 followed by zeros
+=============  ================================================================
+
+A model of the next node frames ``ring_out`` as that node would, taking
+the first three bytes of each run of ``ring_out_valid`` after a low
+cycle as a frame. For each cut run the bench requires the following.
+
+- Every byte sampled up to edge ``A + 1`` leaves as usual.
+- Nothing leaves from edge ``A + 2`` until the run has ended.
+- The next node takes no frame from the cut run, other than its first
+  three bytes where all three left before the reset.
+- A read of CTRL at the earliest edge it may start, after the low cycle
+  that ends the run and not before ``B + 2``, returns 0x00 and reaches
+  the next node as a frame.
+
+On the RTL of commit 841bd83, ``make unit-ring`` printed the lines
+below. Six checks belong to each cut run, 7,128 in all, and the rest
+are the node's other checks. The bench builds in about 65 s and runs in
+0.3 s.
+
+.. code-block:: text
+
+   ring: 1188 cut runs, 0 of their checks failed
+   ring: 8632 passed, 0 failed
+
+With the ring node of release 1.7 (commit 9a84de9) in its place, the
+bench passed 7,875 checks and failed 1,297. In one failure a 12-byte
+run of the last pattern had its first byte sampled at edge ``B + 1`` of
+a one-cycle reset, the node forwarded the rest, and the next node took
+HOP 00, CMD 00 and DATA 00 from edge ``B + 2`` as a frame, a write of
+CTRL. That run was made once, and no target repeats it.
+
+The bench does not cover the following:
+
+* Bytes at edges ``A`` and ``A + 1`` that are dropped. The bench
+  requires them to leave, which the interface specification, section
+  4.1, allows but does not require.
+* Action on a cut run other than through CTRL. A node that acted on
+  one is seen only by the read of CTRL, which the patterns write with
+  ENABLE 1.
 
 4. Mutants
 ==========
@@ -567,8 +706,8 @@ Register map corners            writes to STATUS, DET_COUNT, LAST_SLOT and
 Runs of 1, 2, 6 and 8 bytes     short runs without effect, bytes after the
                                 third forwarded unchanged, a write in a long
                                 run taken once
-Run cut by a ring reset         the rest of the run forwarded unchanged and
-                                without effect
+Run cut by a ring reset         a run still high at edge ``B + 1`` neither
+                                acted on nor forwarded
 ==============================  ==============================================
 
 The spikes give the symbols whose taps they reach the signs that they
@@ -587,12 +726,28 @@ Code  Name         Action
 0x07  RUN          Send a run of 1 to 8 bytes: HOP, the address byte as CMD,
                    DATA, then DATA + 1 onwards. Each byte must return one ring
                    cycle later, HOP less one and the others unchanged. A run
-                   of three bytes or more may not read this node.
+                   of three bytes or more may not read this node, and the next
+                   node must take exactly one frame from it (HOP less one,
+                   CMD, DATA), and none from a shorter run.
 0x08  RESET_RUN    Hold ``ring_rst_n`` low for 4 ``ring_clk`` cycles and start a
-                   run of 3 to 8 bytes with HOP 0 as it rises. The first two
-                   bytes fall within the reset and return nothing, and the
-                   rest must return unchanged.
+                   run of 1 to 8 bytes with HOP 0 as it rises, so that bytes 0
+                   and 1 are sampled at edges ``B`` and ``B + 1``. No byte may
+                   return, ``ring_out_valid`` must stay 0 until the run has
+                   ended, and the next node may take no frame from it.
 ====  ===========  =============================================================
+
+The bench frames ``ring_out`` as the next node would, taking the first
+three bytes of each run of ``ring_out_valid`` after a low cycle as a
+frame. The corners case holds the one RESET_RUN, a write of LEN in six
+bytes, and reads LEN and STATUS after it. All twelve runs pass on the
+RTL of commit 841bd83 with ``make bench`` at 0.941 ns and with ``make
+bench GRADE=1200`` at 0.833 ns. On the RTL of release 1.7 (commit
+9a84de9) the corners case fails with 9 mismatches, among them "the next
+node took 1 frames from a run of 6 bytes high at edge B + 1, the last
+HOP 40 CMD 41 DATA 42" for ring operation 53. The ring_reset case holds
+no RESET_RUN and passes there. The case bench cuts a run at this one
+alignment only. Other alignments, with ring resets of 1 to 3 cycles,
+are checked by the ring unit bench alone (section 3.4).
 
 The figures below were measured before and after the corners case, with
 the exclusions that follow, and with the carrier_range case added (run
@@ -797,14 +952,15 @@ check-floorplan-final``:
 
 ``make check-floorplan-faults`` writes a copy of the placed DEF with bit
 0 driven by a cell of bit 1's pair and a copy without group 0, and the
-check must fail each on its rule. A copy with bit 3 moved to its TIEHI
-failed the revision rule with value 0x19 against 0x11; that copy was
-made by hand and is not part of the target. ``make check-pins``
-compares the pins of the rebuilt LEF with those of release 1.0 (commit
-55be6ff), and ``make check-pins-fault`` moves one pin by a track and
-must fail. The compact outline's pins are held to the rules of each
-edge (specification, section 15.2), and its fault copy moves the east
-pin ``sym_tdata[0]`` by a track, which must be the one pin reported.
+check must fail each on its rule. A copy of the release 1.1 layout with
+bit 3 moved to its TIEHI failed the revision rule with value 0x19
+against 0x11; that copy was made by hand and is not part of the target.
+``make check-pins`` compares the pins of the rebuilt LEF with those of
+release 1.0 (commit 55be6ff), and ``make check-pins-fault`` moves one
+pin by a track and must fail. The compact outline's pins are held to
+the rules of each edge (specification, section 15.2), and its fault
+copy moves the east pin ``sym_tdata[0]`` by a track, which must be the
+one pin reported.
 
 The results on the layout of release 1.1 (run 26) are listed below.
 
@@ -888,8 +1044,9 @@ commits     A commit written 4 ``ring_clk`` cycles after a taken commit
             0x00, the ENABLE of the refused write. After WAIT_IDLE a taken
             commit reads STATUS 0x01, with margins of 31.9 and 63.8 cycles.
 clk_reset   A 64-cycle ``clk`` reset with a commit at edge ``B + 8``, 16.6
-            cycles after the reload's latest opening and 16.0 before its
-            earliest closing, is refused (STATUS 0x02 after WAIT_IDLE), and
+            cycles after the reload's latest opening (13.9 with the bounds
+            of release 1.8, section 1) and 16.0 before its earliest
+            closing, is refused (STATUS 0x02 after WAIT_IDLE), and
             a commit after the window is taken (0x01). In the 400-cycle
             reset the first commit is written before the reset and the
             second, of L = 512, is now refused (STATUS 0x02, and LEN's
@@ -1385,9 +1542,9 @@ run. Until the boxed proof passes, the equivalence of release 1.3 with
 12.1 Port traces against release 1.2
 ------------------------------------
 
-Until a proof is obtained, the function of release 1.3 is compared with
-the 1.2 function by simulation. The locked testbench is run unchanged
-on the 1.2 RTL of commit 9552e17 and on the current RTL, and every
+Until a proof is obtained, the current RTL is compared with the 1.2
+function by simulation. The locked testbench is run unchanged on the
+1.2 RTL of commit 9552e17 and on the current RTL, and every
 output port of ``zonda_bsy`` is recorded at every rising edge of its
 clock. The records of the two designs must be equal line by line. A
 recording module (``tests/compare/zbsy_port_record.sv``) is bound into
@@ -1415,10 +1572,13 @@ with BENCH PASS and every pair of records is whole, non-empty and
 equal. A record without its end line, with a short line or with no
 edges of a clock fails, as does a missing commit 9552e17.
 
-The runs are the twelve runs of the case bench, the two saturation runs
-of sign-off's extra bench and the idle bench with the workload's ring
-writes (``+idle_from_ns=3000 +idle_to_ns=5000``, period 0.941 ns). The
-result of the run on the current RTL is given in the following table.
+The runs are those of the case bench other than corners, the two
+saturation runs of sign-off's extra bench and the idle bench with the
+workload's ring writes (``+idle_from_ns=3000 +idle_to_ns=5000``, period
+0.941 ns). The target runs in the own checks of the 1,062.5 MHz,
+1,200 MHz and compact sign-offs, and it has not yet been run on the RTL
+of release 1.8. The result of its run on the RTL of release 1.3, with
+the corners case still compared, is given in the following table.
 
 =================  ============  ==============  ===================
 Run                clk edges     ring_clk edges  Differing edges
@@ -1466,6 +1626,8 @@ The check does not cover the following:
   compared.
 * Stimulus outside the locked bench's runs. Equal records show that the
   designs agree on these runs, not on every input sequence.
+* REVISION and ring runs cut by a ring reset. Release 1.8 changes both,
+  so the corners case, the only run that holds them, is left out.
 
 13. The 1,200 MHz grade
 =======================
@@ -1498,9 +1660,9 @@ Placed netlist against the RTL  ``make equivalence-place GRADE=1200``, in CI
 The cases are the same files for both grades. The generator writes them
 from the 0.941 ns run and refuses a case whose outcome differs or is
 open at 0.833 ns, so the expected outputs hold at both periods. The
-commit timing bench runs at both periods (section 3.1), with resets of
-five ``clk`` cycles, so the interface's reload bounds for longer resets
-come from the model only.
+commit timing bench runs at both periods (section 3.1), with ``clk``
+resets of 1, 5 and 80 cycles. It displays the reload latencies without
+checking them, so the interface's reload bounds rest on the model.
 
 14. The 256x128 derivative
 ==========================
