@@ -488,11 +488,19 @@ class Grades(unittest.TestCase):
                 "latest_closing_long", "earliest_reload", "latest_reload_short", "latest_reload_long")
         self.assertEqual([round(figures[key], 1) for key in keys], bounds)
 
+    def check_commit_figures(self, clk_ns, arrival, held):
+        figures = zm.handshake_figures(clk_ns)
+        self.assertEqual([round(value, 1) for value in figures["commit_arrival"]], arrival)
+        self.assertEqual([round(value, 1) for value in figures["held_commit_clear"]], held)
+        self.assertEqual(figures["status_age_ring_cycles"], 9)
+
     def test_figures_standard(self):
         self.check_figures(0.941, 9, [21.3, 97.6, 75.1, 194.3, 85.8, 22.0, 132.3, 22.0])
+        self.check_commit_figures(0.941, [32.6, 33.6], [75.1, 85.8])
 
     def test_figures_1200(self):
         self.check_figures(0.833, 8, [24.0, 110.0, 82.0, 207.1, 94.0, 22.0, 146.0, 22.0])
+        self.check_commit_figures(0.833, [34.0, 35.0], [82.0, 94.0])
 
     def test_commit_window_1200(self):
         ring = zm.RingTimeline([(3000, zm.OP_WRITE, 0x00, 0x03), (0, zm.OP_END, 0, 0)],

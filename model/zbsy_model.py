@@ -728,7 +728,25 @@ def handshake_figures(clk_ns):
     def cycles(time, edge):
         return (time - edge) / clk_ns
 
+    # A commit's request rises one ring edge after the edge that took it,
+    # and the active set loads LOAD_EDGES after the first clk edge that
+    # samples it. A commit taken inside a long clk reset loads at edge
+    # B + 2 + LOAD_EDGES instead, and clears like a held reload.
+    request = REQUEST_EDGES * RING_NS
+    held_clear = [LOAD_EDGES * clk_ns + offset for offset in edges.clear_after_load]
+
+    # Status: three clk cycles are shorter than a ring cycle, so the ring
+    # captures a snapshot every 2 (CAPTURE_EDGES + 1) ring edges, each
+    # loaded up to CAPTURE_EDGES + 1 ring edges before its capture
+    if 3 * clk_ns >= RING_NS:
+        raise ValueError("the status figures assume three clk cycles within one ring cycle")
+    status_age = 3 * (CAPTURE_EDGES + 1)
+
     return {
+        "commit_arrival": ((request + LOAD_EDGES * clk_ns) / clk_ns,
+                           (request + (LOAD_EDGES + 1) * clk_ns) / clk_ns),
+        "held_commit_clear": tuple(value / clk_ns for value in held_clear),
+        "status_age_ring_cycles": status_age,
         "pending_ring_cycles": tuple(value / RING_NS for value in edges.clear_after),
         "earliest_opening": cycles(opening[0], short.flag_edge),
         "latest_opening": cycles(opening[1], short.flag_edge),
@@ -758,6 +776,12 @@ def figure_lines():
             f"  reload arrives                    {figures['earliest_reload']:.1f} after B + 2 at the earliest, "
             f"at the latest {figures['latest_reload_short']:.1f} after A + 2 "
             f"or {figures['latest_reload_long']:.1f} after B + 2, whichever is later",
+            f"  commit arrives                    {figures['commit_arrival'][0]:.1f} to "
+            f"{figures['commit_arrival'][1]:.1f} clk cycles after the ring_clk edge that took it",
+            f"  commit taken in a long clk reset  PENDING clears {figures['held_commit_clear'][0]:.1f} to "
+            f"{figures['held_commit_clear'][1]:.1f} clk cycles after B + 2",
+            f"  status registers                  at most {figures['status_age_ring_cycles']} ring_clk cycles old "
+            f"at the edge that samples a read's DATA byte",
         ]
     return lines
 
