@@ -117,7 +117,9 @@ Byte   Name       Content
 Every node forwards HOP less one (modulo 256), so the eight instances
 need no strapping and a frame addressed to the first node carries HOP
 0. The addressed node writes DATA into the register, or replaces DATA
-with the register's value on a read, and forwards the frame. Other
+with the register's value on a read, and forwards the frame. A read
+returns the register as it stands before the ``ring_clk`` edge that
+samples its DATA byte. Other
 nodes forward CMD and DATA unchanged. Bytes after the third in one run
 of ``ring_in_valid`` are forwarded unchanged. A run shorter than three
 bytes is forwarded and has no effect.
@@ -128,13 +130,16 @@ bytes is forwarded and has no effect.
 The ring domain holds a working set, written by frames, and a committed
 set, written only by a commit. The ``clk`` domain holds the active set,
 which the datapath uses, and latches parts of it per buffer when a fill
-opens.
+opens. A set arrives at the first ``clk`` edge whose sampled
+``slot_start`` uses it, and every arrival in this document has that
+sense.
 
 A commit (CTRL bit 1 written with 1) is accepted when no commit is
 pending and the working set is valid: ``L`` even and from 96 to 1,024,
 ``WL`` at least 1, and ``WS + WL <= 2 (L - 32)`` (a window that reaches
 the earliest postamble is refused). An accepted commit copies the
-working set into the committed set, clears REFUSED and sets PENDING. A
+working set, with ENABLE as written in the same CTRL byte, into the
+committed set, clears REFUSED and sets PENDING. A
 commit is refused when the working set is invalid or when PENDING is 1.
 A refused commit sets REFUSED and leaves PENDING, the committed set and
 the active set unchanged. Like every CTRL write, it also sets the
@@ -165,20 +170,32 @@ snapshot while it changes.
 
 The time PENDING stays 1 depends on the ``clk`` period, because the
 ``clk`` half of the handshake is rounded up to whole ``ring_clk``
-cycles. It is listed below for each grade and holds at every phase of
-``ring_clk``. The model computes it and the reload bounds of section
+cycles. A STATUS read whose DATA byte is sampled 1 to 9 ``ring_clk``
+edges after the commit's DATA byte reads PENDING 1 (1 to 8 in the
+1,200 MHz grade). A commit taken while the ``clk`` domain is in reset
+is the exception. Its request waits for edge ``B + 2``, and PENDING
+stays 1 through the reset and clears after the load that follows it.
+The bound below holds where the request stands before edge ``B + 2``,
+and a later request keeps the usual length.
+
+The figures are listed below for each grade and hold at every phase of
+``ring_clk``. The model computes them and the reload bounds of section
 4.2 for any period (``handshake_figures`` in ``model/zbsy_model.py``,
 printed by its option ``--figures``).
 
-===============================  ================  ================
-Figure                           1,062.5 MHz       1,200 MHz
-===============================  ================  ================
-``clk`` period                   0.941 ns          0.833 ns
-PENDING after the commit's edge  9 ``ring_clk``    8 ``ring_clk``
-===============================  ================  ================
+================================  ==================  ==================
+Figure                            1,062.5 MHz         1,200 MHz
+================================  ==================  ==================
+``clk`` period                    0.941 ns            0.833 ns
+PENDING after the commit's edge   9 ``ring_clk``      8 ``ring_clk``
+Commit arrives after that edge    32.6 to 33.6        34.0 to 35.0
+                                  ``clk`` cycles      ``clk`` cycles
+PENDING of a commit taken in a    until 75.1 to 85.8  until 82.0 to 94.0
+``clk`` reset                     after ``B + 2``     after ``B + 2``
+================================  ==================  ==================
 
-The commit testbench of the verification plan measures the same lengths
-at each period, for commits and reloads alike.
+The commit testbench of the verification plan measures PENDING at each
+period for commits and reloads.
 
 3.3 Register map
 ----------------
@@ -216,10 +233,22 @@ Address    Name        Access  Reset      Content
 The unique word resets to ``0xE3A51B6C4D2798F0``. Bits of the register
 fields above their stated width read 0 and are ignored on write.
 CTRL, LEN, WSTART, WLEN, THRESH and UW read the working set. The
-``LAST_*`` registers describe the last burst whose drain started. The
-status registers (0x20 to 0x2E) show the ``clk`` domain's values at most
-one status handshake old, about 16 ``ring_clk`` cycles. The three event
-counters clear with the ``clk`` domain's reset and stop at 0xFFFF.
+preamble search takes the first position at or above THR
+(specification, section 4.3), so THR must lie above the side lobes of
+the unique word's autocorrelation and above the noise. A lower THR
+finds a burst early, and the burst is then delivered wrong with its
+usual tags.
+
+The ``LAST_*`` registers describe the last burst whose drain started.
+The status registers (0x20 to 0x2E) show the ``clk`` domain's values as
+they stood at most 9 ``ring_clk`` cycles before the edge that samples
+the read's DATA byte, in both grades (section 3.2 gives the model that
+computes it). Each byte is read in its own frame, so the two bytes of a
+16-bit field can come from different snapshots. While a field changes,
+a read across a step of its upper byte (DROP_COUNT passing a multiple of
+256, for example) can show a value that the field never held. The
+three event counters clear with the ``clk`` domain's reset and stop at
+0xFFFF.
 DROP_COUNT can count up to three drops in one cycle, and a step that
 would pass 0xFFFF ends there.
 
@@ -257,11 +286,17 @@ first transfer accepted                  edge ``B + 2``
 A transfer at edges ``A`` and ``A + 1`` may be accepted but its effect is
 cleared at ``A + 2``.
 
+``sym_*`` is an AXI4-Stream reset by ``rst_n`` as synchronized in the
+block (edges ``A + 2`` to ``B + 1``), and beats still leave after edges
+``A`` and ``A + 1``. A consumer must therefore not take ``rst_n`` itself
+as its ARESETn.
+
 4.2 ``clk`` reset alone
 -----------------------
 
 The buffers return to idle, the correlator, estimator and drain are
-cleared, the counters and slot number clear, ``sym_tvalid`` is 0 after
+cleared, the counters, the ``LAST_*`` registers and the slot number
+clear, ``sym_tvalid`` is 0 after
 edge ``A + 2``, and the active set returns to its defaults (ENABLE 0).
 A burst being drained is abandoned and never resumed. After the reset
 the ``clk`` domain sets a reload request in its status, and the ring
@@ -349,8 +384,11 @@ Commit arriving while a fill is open  The active set changes. The open fill
 or a buffer waits or drains           keeps the values latched when it
                                       opened, and the unique word changes at
                                       the next slot (specification, 4.2).
-Commit arriving in the cycle of a     The fill latches the active set as it
-``slot_start``                        was before that cycle.
+Commit arriving one edge after the    That slot's fill latches the active
+one that samples a ``slot_start``     set as it was before the commit. A
+                                      ``slot_start`` sampled at the arrival
+                                      edge latches the new set (section
+                                      3.2).
 Reload after a ``clk`` reset during   The ``clk`` domain takes the committed
 a commit                              set when it sees the request, whichever
                                       of the commit and the reload comes

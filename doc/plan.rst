@@ -99,8 +99,8 @@ An accepted ``slot_start`` opens the first idle buffer in the order that
 starts after the most recently opened buffer (0, 1, 2, 0, ...). A slot
 that finds no idle buffer is dropped and counted, and the buffers in use
 are not disturbed. Every accepted ``slot_start`` while enabled gets the
-next slot number (7 bits, 0 after a ``clk`` reset), dropped slots
-included. Words after the after-edge word of a fill that has reached 512
+next slot number (7 bits, and the first slot after a ``clk`` reset
+gets 0), dropped slots included. Words after the after-edge word of a fill that has reached 512
 words are discarded until the next ``slot_start``.
 
 2.3 Drop and count rules
@@ -132,7 +132,8 @@ together give. Drains need ``L/2`` cycles each, so with ``S >= L/2`` they
 never queue beyond one slot. With ``E = 48`` the condition holds for
 every ``L`` from 96 to 1,024 at ``S = L/2``. At ``L = 96`` and ``S = 48``
 the buffer is idle in exactly the cycle that slot ``k + 3`` opens, with
-no cycle to spare.
+no cycle to spare. These figures hold for two lanes. With one lane,
+drains take ``L`` cycles and no burst is dropped when ``S >= L``.
 
 Back-to-back 512-cycle slots with 1,024-symbol bursts at offset 0 start
 one drain every 512 cycles, each of 512 beats, so the output carries
@@ -210,11 +211,13 @@ effect for that word.
 4.2 Unique word update
 ----------------------
 
-The correlator's unique word is loaded from the active set for every
-word after a ``slot_start`` word, so the correlations that end in the
-``slot_start`` word itself (the after-edge word of the previous fill)
-still use the old word. At that point no postamble capture is pending,
-since every postamble must end by its buffer's after-edge word.
+The correlator takes the unique word from the active set at each
+accepted ``slot_start``, together with the values that the fill
+latches, and uses it from the next word on. The correlations that end
+in the ``slot_start`` word itself (the after-edge word of the previous
+fill) therefore still use the old word. At that point no postamble
+capture is pending, since every postamble must end by its buffer's
+after-edge word.
 
 4.3 Preamble search
 -------------------
