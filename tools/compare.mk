@@ -10,10 +10,13 @@ COMPARE_RECORD   := tests/compare/zbsy_port_record.sv
 COMPARE_SCRIPT   := tests/compare/compare_ports.py
 COMPARE_VERILATE  = $(POPPY) verilate --binary --timing -Wno-fatal -j 4
 COMPARE_RUNS      = $(BENCH_RUNS) +case=saturate_miss +case=saturate_det
-# The corners case reads REVISION and cuts a ring run by a ring reset,
-# both of which changed from the 1.3 function in release 1.8, so the
-# older function is compared on the other runs
-COMPARE_RUNS_1_2  = $(filter-out +case=corners,$(COMPARE_RUNS))
+# Release 1.8 changed the function in three places that two cases
+# reach: corners reads REVISION and cuts a ring run by a ring reset, and
+# clk_reset polls STATUS through the reload window, which now closes at
+# other times (its first difference is a poll at ring_clk cycle 591 that
+# reads PENDING 0 against 1). The older function is compared on the
+# other runs.
+COMPARE_RUNS_1_2  = $(filter-out +case=corners +case=clk_reset,$(COMPARE_RUNS))
 COMPARE_IDLE      = +ring=$(POWER_CASE)/ring.hex +period_ns=$(PERIOD_NS) \
                     +idle_from_ns=$(word 1,$(POWER_IDLE_NS)) +idle_to_ns=$(word 2,$(POWER_IDLE_NS))
 
