@@ -13,9 +13,9 @@ COMPARE_RUNS      = $(BENCH_RUNS) +case=saturate_miss +case=saturate_det
 # Release 1.8 changed the function in three places that two cases
 # reach: corners reads REVISION and cuts a ring run by a ring reset, and
 # clk_reset polls STATUS through the reload window, which now closes at
-# other times (its first difference is a poll at ring_clk cycle 591 that
-# reads PENDING 0 against 1). The older function is compared on the
-# other runs.
+# other times (its first difference is a poll that reads PENDING 0
+# against 1, at ring_clk cycle 591 at 0.941 ns and 524 at 0.833 ns).
+# The older function is compared on the other runs.
 COMPARE_RUNS_1_2  = $(filter-out +case=corners +case=clk_reset,$(COMPARE_RUNS))
 COMPARE_IDLE      = +ring=$(POWER_CASE)/ring.hex +period_ns=$(PERIOD_NS) \
                     +idle_from_ns=$(word 1,$(POWER_IDLE_NS)) +idle_to_ns=$(word 2,$(POWER_IDLE_NS))
