@@ -43,10 +43,10 @@ export MACRO_ORIENTATION := R0
 # Clock tree
 # --------------------------------------------------------------
 
-# Every SRAM clock one level lower than the default, on the net one
-# level below the root, which puts each inside its hold window
-# (specification, section 14.7.1)
-export MACRO_CLOCK_LEVELS := 5
+# Every SRAM clock at the default level, six above the registers. With
+# the release 1.8 placement one level lower left the inputs under 15 ps
+# of hold at FF and the reads over 100 ps (specification, section 14.7.5)
+export MACRO_CLOCK_LEVELS := 6
 
 # --------------------------------------------------------------
 # Threshold recovery
