@@ -506,8 +506,10 @@ are listed below, with the commit of each.
 =================================  =======  ==================================
 Build                              Commit   Corners case
 =================================  =======  ==================================
-RTL                                841bd83  74 ring operations and 432 of 432
-                                            beats checked, no mismatch, pass
+RTL                                54a910b  all three reads of 0x7F return
+                                            0x18; the case fails only on the
+                                            8 pending mismatches of ring
+                                            operation 53 (section 5)
 Bit 2 on its TIEHI (0x1C)          841bd83  all three reads of 0x7F return
                                             0x1C, fail as required
 Multiplexer term at 0x7E           cc8e7d5  all three reads of 0x7F return
@@ -706,8 +708,9 @@ Register map corners            writes to STATUS, DET_COUNT, LAST_SLOT and
 Runs of 1, 2, 6 and 8 bytes     short runs without effect, bytes after the
                                 third forwarded unchanged, a write in a long
                                 run taken once
-Run cut by a ring reset         a run still high at edge ``B + 1`` neither
-                                acted on nor forwarded
+Run cut by a ring reset         the rest of the run forwarded unchanged and
+                                without effect (the bench's rule, which
+                                interface 4.3 no longer holds)
 ==============================  ==============================================
 
 The spikes give the symbols whose taps they reach the signs that they
@@ -726,28 +729,28 @@ Code  Name         Action
 0x07  RUN          Send a run of 1 to 8 bytes: HOP, the address byte as CMD,
                    DATA, then DATA + 1 onwards. Each byte must return one ring
                    cycle later, HOP less one and the others unchanged. A run
-                   of three bytes or more may not read this node, and the next
-                   node must take exactly one frame from it (HOP less one,
-                   CMD, DATA), and none from a shorter run.
+                   of three bytes or more may not read this node.
 0x08  RESET_RUN    Hold ``ring_rst_n`` low for 4 ``ring_clk`` cycles and start a
-                   run of 1 to 8 bytes with HOP 0 as it rises, so that bytes 0
-                   and 1 are sampled at edges ``B`` and ``B + 1``. No byte may
-                   return, ``ring_out_valid`` must stay 0 until the run has
-                   ended, and the next node may take no frame from it.
+                   run of 3 to 8 bytes with HOP 0 as it rises, so that bytes 0
+                   and 1 are sampled at edges ``B`` and ``B + 1``. Bytes 0 and
+                   1 may not return, and the rest must return unchanged.
 ====  ===========  =============================================================
 
-The bench frames ``ring_out`` as the next node would, taking the first
-three bytes of each run of ``ring_out_valid`` after a low cycle as a
-frame. The corners case holds the one RESET_RUN, a write of LEN in six
-bytes, and reads LEN and STATUS after it. All twelve runs pass on the
-RTL of commit 841bd83 with ``make bench`` at 0.941 ns and with ``make
-bench GRADE=1200`` at 0.833 ns. On the RTL of release 1.7 (commit
-9a84de9) the corners case fails with 9 mismatches, among them "the next
-node took 1 frames from a run of 6 bytes high at edge B + 1, the last
-HOP 40 CMD 41 DATA 42" for ring operation 53. The ring_reset case holds
-no RESET_RUN and passes there. The case bench cuts a run at this one
-alignment only. Other alignments, with ring resets of 1 to 3 cycles,
-are checked by the ring unit bench alone (section 3.4).
+The case bench is a locked file, and its RESET_RUN still holds the rule
+of releases 1.0 to 1.7, under which the rest of a run cut by a ring
+reset returns. Interface 4.3 now drops every byte of a run that is still
+high at edge ``B + 1``, and the RESET_RUN's run always is. The corners
+case, which holds the one RESET_RUN (a write of LEN in six bytes, with
+reads of LEN and STATUS after it), therefore fails on the release 1.8
+RTL with 8 mismatches, all at that operation: bytes 2 to 5 of ring
+operation 53 return with ``ring_out_valid`` 0 where the bench expects
+them, and the monitor sees ``ring_out_valid`` 0 at ring cycles 1317 to
+1320. Every other check of the case passes, and the other eleven runs
+pass (``make bench``, commit 54a910b). The failure stands in
+``tb/pending``, so sign-off's bench check reads OPEN, and the new rule is
+checked by the ring unit bench alone (section 3.4), at every alignment
+and with ring resets of 1 to 3 cycles. The case bench does not frame
+``ring_out`` as the next node would.
 
 The figures below were measured before and after the corners case, with
 the exclusions that follow, and with the carrier_range case added (run
