@@ -93,16 +93,21 @@ def main():
     parser.add_argument("--name", default="run")
     parser.add_argument("--expect-difference", action="store_true",
                         help="pass only when the records differ")
+    parser.add_argument("--cut", action="store_true",
+                        help="both runs failed the bench, so both records may be cut off, at the same edge")
     args = parser.parse_args()
 
     try:
-        ports, counts = check_record(args.reference)
-        test_ports, test_counts = check_record(args.test, args.expect_difference)
+        ports, counts = check_record(args.reference, args.cut)
+        test_ports, test_counts = check_record(args.test, args.expect_difference or args.cut)
     except RecordError as error:
         print(f"FAIL {args.name}: {error}")
         return 1
     if ports != test_ports:
         print(f"FAIL {args.name}: the records list different ports")
+        return 1
+    if args.cut and counts != test_counts:
+        print(f"FAIL {args.name}: the cut records end at different edges")
         return 1
 
     # A failing bench stops before the end line, so a cut test record is
