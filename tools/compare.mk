@@ -76,7 +76,8 @@ endef
 # Arguments: reference design, test design, runs (all by default). A
 # run counts only when both designs end it with BENCH PASS, except a
 # run of COMPARE_OPEN, which the bench's pending list holds: both
-# designs must then end it with the same mismatch lines.
+# designs must then end it with the same mismatch lines, and their port
+# records, cut off where the bench stopped, must be equal.
 COMPARE_OPEN := +case=corners
 
 define compare_check
@@ -91,7 +92,7 @@ define compare_check
 	    else \
 	      echo "FAIL $$name: an open run whose mismatch lines differ or are missing"; fails=$$((fails+1)); \
 	    fi; \
-	    $(PYTHON) $(COMPARE_SCRIPT) --name $$name \
+	    $(PYTHON) $(COMPARE_SCRIPT) --cut --name $$name \
 	      $(COMPARE_DIR)/$(1)/runs/$$name.rec $(COMPARE_DIR)/$(2)/runs/$$name.rec || fails=$$((fails+1)); \
 	    continue; \
 	  fi; \
