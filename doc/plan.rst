@@ -1408,6 +1408,22 @@ stays SLVT. The derivative halves failing batches down to 25 cells
 with setup at SS at +30.1 ps and the recovery's time from 349 to
 307 s.
 
+14.7.5 SRAM clock level of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 lays every layout out again from its new RTL, so the
+derivative's placement and tree move. With every SRAM clock one level
+lower, as in release 1.7, the windows of section 14.7.1 on the new tree
+(``make sram-window``, before repair) left the read paths 124 to 139 ps
+of hold at FF and the SRAM inputs only 14.1, 15.0 and -1.9 ps, and the
+routed layout took 123 hold cells on the SRAM inputs, 422 in all. The
+SRAM clocks therefore hang at the default level again, six above the
+registers, which moves them 20 to 22 ps earlier at FF and 34 to 37 ps
+at SS. The trial from the same synthesis (``flow/variant_w128l6.mk``)
+took no hold cell on the SRAM inputs and 267 in all, with read
+hold of +34.9 ps at SS and +97.4 ps at FF and input hold of +30.6 ps at
+FF, and the derivative's settings took it over byte for byte.
+
 15. Compact outline
 ===================
 
