@@ -32,8 +32,10 @@ Release  Commit   Tag   What ``make signoff`` does there
                         derivative (run 46)
 1.6      105f0f5  v1.6  the same, and with ``VARIANT=compact`` the
                         compact outline (run 50)
-1.7      by tag   v1.7  the same, with the respun 256x128 derivative
+1.7      ec7fc42  v1.7  the same, with the respun 256x128 derivative
                         (``VARIANT=w128``)
+1.8      none     none  builds the four layouts of section 9 and runs
+                        sign-off on each, which reads OPEN or FAIL
 =======  =======  ====  ================================================
 
 1. Release 1.0
@@ -1136,4 +1138,86 @@ record "Zonda-BSY Release 1.7 Runs" gives the results.
 
 Nothing is open in the sign-off sense, so ``signoff/pending`` and
 ``tb/pending`` hold no row.
+
+9. Release 1.8
+==============
+
+9.1 Changes
+-----------
+
+Release 1.8 mends two faults at the ends of a reset and reads REVISION
+0x18. Both change the RTL of every layout, so all four are laid out
+again from one set of sources (run record "Zonda-BSY Reset Crossing
+Fixes").
+
+- The ``clk`` half of the status handshake is reset with the ring
+  domain, through a synchronizer of the ring's reset, and runs on
+  through a ``clk`` reset. A ``clk`` reset no longer reloads the status
+  snapshot while the ring may still capture it, and the reload window
+  after a ``clk`` reset opens 21.3 to 97.6 cycles after edge ``A + 3``
+  (interface specification, section 4.2).
+- A ring run still high at the last edge of a ring reset is neither
+  acted on nor forwarded, so the next node never takes its rest as a
+  frame (interface specification, section 4.3).
+- The commit bench checks that the snapshot never changes while the
+  request or either stage of the ring's request synchronizer is 1,
+  under clk resets swept over a whole status loop, and the ring node's
+  bench (``make unit-ring``, now in CI) cuts 1,188 runs. Both fail on
+  the RTL of release 1.7.
+- The derivative's SRAM clocks hang at the default tree level again
+  (specification, section 14.7.5).
+- The interface specification defines when a set arrives, and gives a
+  commit's arrival, the PENDING of a commit taken inside a ``clk``
+  reset and the status registers' age from the model, with other
+  clarifications of its sections 3 and 4.
+
+9.2 Figures
+-----------
+
+The figures of the four layouts are listed below, beside those of
+release 1.7's layouts (runs 33, 38, 56 and 48), from their layout runs
+and whole sign-off runs. Power is at TT on the sustained workload and
+idle, with the SRAMs left out.
+
+==================  =====================  =====================  =====================  =====================
+Figure              1,062.5 MHz            1,200 MHz              256x128                Compact
+==================  =====================  =====================  =====================  =====================
+Layout, sign-off    59, 65                 60, 66                 64, 68                 62, 67
+Setup SS, hold FF   +30.2, +8.3 ps         +30.5, +8.0 ps         +30.2, +8.2 ps         +31.5, +8.4 ps
+Logic, workload     12.14 mW               13.62 mW               11.96 mW               11.42 mW
+Sustained, idle     21.7, 3.1 mW           24.6, 3.5 mW           21.5, 3.2 mW           20.8, 3.0 mW
+Leakage SS, idle    0.703 mW               0.856 mW               0.694 mW               0.683 mW
+Hold cells          591 (363)              448 (462)              267 (228)              321 (385)
+SLVT                3.7%                   6.6%                   3.5%                   3.1%
+Loops, SS           +67.9, +34.7 ps        +36.9, +62.9 ps        +32.1, +43.0 ps        +83.4, +60.7 ps
+==================  =====================  =====================  =====================  =====================
+
+Sign-off runs 65 to 67 passed 26 checks and read SIGNOFF OPEN on four:
+the bench, the gate-level runs, coverage and the mutant check (section
+9.3). Run 68 passed 25, held the same four open and failed the
+derivative's goal on logic power (11.96 mW against 11.90 mW). Hold
+cells give release 1.7's count in parentheses.
+
+9.3 Open items
+--------------
+
+- The case bench is a locked file whose RESET_RUN operation still
+  holds the old ring rule, so the corners case fails at that operation
+  on the RTL and on both netlists, and coverage and the mutant check do
+  not run. ``tb/pending`` lists the four rows. A scratch copy with the
+  operation turned into a plain ring reset passed coverage and the
+  mutant check. No release run was made and no tag set, because the
+  release bars admit no open item.
+- The derivative misses its goal on logic power, 11.96 mW against
+  11.90 mW. Its clock network draws 4.04 mW on the sustained workload
+  against 3.5 mW in release 1.7, and the cause was not traced further.
+  The miss stands in ``tb/pending``.
+- The 1,062.5 MHz grade takes 591 hold cells, 228 more than release
+  1.3, all on port inputs, mostly ``thru_in_*``.
+- The reload latencies that the commit bench prints are not checked
+  against the model's bounds.
+- The open items of release 1.7 (section 8.4) stand otherwise, besides
+  the compact outline's hold cells, now 321 against the target of 363,
+  and the power documents' absolute paths, which the regenerated
+  documents no longer give.
 

@@ -73,6 +73,16 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 56    adf4c1f    routing      +30.1     0         +8.8    0         0      12,590      ``respin_w128.rst``
 57    adf4c1f    sign-off     +30.3     0         +8.8    0         0      12,590      ``respin_w128.rst``
 58    ec7fc42    release      +30.3     0         +8.8    0         0      12,590      ``release_1_7.rst``
+59    32daee6    routing      +30.1     0         +8.3    0         0      12,556      ``reset_crossings.rst``
+60    32daee6    routing      +30.4     0         +8.1    0         0      12,601      ``reset_crossings.rst``
+61    32daee6    routing      +30.0     0         +9.1    0         0      12,631      ``reset_crossings.rst``
+62    32daee6    routing      +30.2     0         +8.9    0         0      12,468      ``reset_crossings.rst``
+63    357396a    routing      +30.0     0         +8.1    0         0      12,618      ``reset_crossings.rst``
+64    357396a    routing      +30.0     0         +8.1    0         0      12,618      ``reset_crossings.rst``
+65    92807d0    sign-off     +30.2     0         +8.3    0         0      12,556      ``reset_crossings.rst``
+66    5638cef    sign-off     +30.5     0         +8.0    0         0      12,601      ``reset_crossings.rst``
+67    5638cef    sign-off     +31.5     0         +8.4    0         0      12,468      ``reset_crossings.rst``
+68    1637df2    sign-off     +30.2     0         +8.2    0         0      12,618      ``reset_crossings.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -184,3 +194,14 @@ ec7fc42 (tag v1.7), which rebuilt the layout of run 56 exactly and
 passed; ``make final``, ``make GRADE=1200 final`` and ``make
 VARIANT=compact final`` in the same checkout rebuilt the layouts of
 runs 33, 38 and 48 exactly.
+Runs 59 to 68 lay out and sign off the four layouts of release 1.8
+from its new RTL: run 59 the 1,062.5 MHz grade, run 60 the 1,200 MHz
+grade, run 61 the 256x128 derivative with its SRAM clocks one level
+lower as in release 1.7, and run 62 the compact outline. Run 63 is the
+derivative's trial at the default level (``flow/variant_w128l6.mk``,
+from run 61's synthesis), and run 64, ``make final VARIANT=w128`` with
+that setting in the derivative's variant file, is run 63 byte for byte.
+Runs 65 to 68 are the whole sign-off runs with ``--record`` on runs 59,
+60, 62 and 64. Each holds open the four items of the locked case bench
+and its pending list, and run 68 also fails the derivative's goal on
+logic power, so it reads SIGNOFF FAIL and the others SIGNOFF OPEN.
