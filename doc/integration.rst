@@ -42,7 +42,10 @@ over these views unchanged for the 1,062.5 MHz grade, and those of the
 1,200 MHz grade in ``views/1200/`` (section 15). Release 1.5 adds those
 of the 256x128 derivative in ``views/w128/`` (section 16), and release
 1.6 those of the compact outline in ``views/compact/`` (section 17). A
-chip library holds the views of one of the four.
+chip library holds the views of one of the four. Release 1.8 hands over
+new views of all four layouts, laid out again from its RTL. Their
+abstracts equal those of release 1.7 byte for byte, and their
+netlists, timing models and constraints are new.
 
 .. include:: integration_tables.rst
    :start-after: .. begin outline
@@ -188,13 +191,14 @@ because the ``clk`` domain reloads the committed set from it.
 
 A ``ring_clk`` reset returns the working and committed sets to their
 defaults, while the ``clk`` domain keeps its active set and traffic
-continues. It also resets the ``clk`` half of the status handshake,
-which a ``clk`` reset leaves running, so both pins must be asserted
-together at power-up. A run on the ring that is still high when the
-ring reset ends is dropped, and the next instance never sees its rest. The ring master must therefore write and commit the
+continues. The ring master must therefore write and commit the
 configuration again after a ring reset, or a later ``clk`` reset
-reloads the defaults. The through bus carries unknown values in its
-first two cycles after power-up.
+reloads the defaults. A ring reset also resets the ``clk`` half of the
+status handshake, which a ``clk`` reset leaves running, so both pins
+must be asserted together at power-up. A run on the ring that is still
+high when the ring reset ends is dropped, and the next instance never
+sees its rest. The through bus carries unknown values in its first two
+cycles after power-up.
 
 9. Configuration ring
 =====================
@@ -240,8 +244,8 @@ The sixteen chains connect to the chip's test controller, and
    :end-before: .. end supply
 
 The static drop limit of 3% per rail is shared between the block and the
-chip's grid. The block's own drop was 0.83% on VSS and 0.78% on VDD in
-the whole sign-off run 26 of the run table, with the supplies ideal at
+chip's grid. The block's own drop was 0.83% on VSS and 0.79% on VDD in
+the whole sign-off run 65 of the run table, with the supplies ideal at
 the M9 pins, which leaves 2.17% for the chip's grid.
 
 12. Power
@@ -282,8 +286,8 @@ The spare cells stand in 58 groups on a regular grid in each region of
 standard cells: 4 by 5 groups in the west and in the east logic, four
 in the channel east of each SRAM column, and three in each strip of
 rows under the through-bus bands. Every point of the standard-cell area
-lies within 19.5 um of a group's center on the 1.3 layout, measured
-along the axes. The
+lies within 19.7 um of a group's center on the 1.8 layout of the
+1,062.5 MHz grade, measured along the axes. The
 mix of a group is listed below.
 
 ==================  =====  ===================================================
@@ -317,7 +321,8 @@ block's views are then written again.
 Release 1.2 was such a change on the layout of release 1.1: it took
 one NOR2x1, one NAND2x1 and one INVx2 of group 19 and moved REVISION
 bits 0 and 1 to the other cells of their pairs. Release 1.3 is a new
-layout, so every spare cell is free again. Its spares are listed below.
+layout, so every spare cell is free again, and so is release 1.8's.
+The spares of release 1.8's 1,062.5 MHz layout are listed below.
 
 ==================  ======
 Cell                Count
@@ -330,15 +335,16 @@ OAI22x1             58
 AO22x1              58
 XOR2x1              58
 SDFHx1 on ``clk``   58
-SDFHx1 on           7
+SDFHx1 on           8
 ``ring_clk``
-All                 587
+All                 588
 ==================  ======
 
 A ``ring_clk`` spare flop is placed only in a group with ``ring_clk``
-registers within 20 um, and seven groups qualify on the 1.3 layout
-against eight on 1.1's. Every point of the standard-cell area lies
-within 19.5 um of a group. The threshold recovery of release 1.3 keeps
+registers within 20 um, and eight groups qualify on the 1.8 layout,
+against seven on 1.3's and eight on 1.1's. Every point of the
+standard-cell area lies within 19.7 um of a group. The threshold
+recovery of release 1.3 keeps
 30 ps of setup at SS on every path, room for one ECO wire of up to 40
 um through a spare.
 
@@ -405,9 +411,9 @@ blocks apart. Its parasitics are written by ``make views VARIANT=w128``.
 The three SRAMs stand in the three columns of the 1,062.5 MHz block,
 pins west since release 1.7 (east in release 1.5), and the chip
 charges 10 mW to each for its supply, as the derivative's limits
-state. The block's own static drop was 1.18% on VDD and 0.78% on VSS
-with the supplies ideal at the M9 pins (sign-off's drop check, run 57;
-release 1.5: 0.64% and 0.68%, run 45). Two abutted instances were timed from its views
+state. The block's own static drop was 0.65% on VDD and 0.69% on VSS
+with the supplies ideal at the M9 pins (sign-off's drop check, run 68;
+release 1.7: 1.18% and 0.78%, run 57). Two abutted instances were timed from its views
 (``make two-instances VARIANT=w128``). Its clock pins and port timing
 are listed below, and its power in the subsections that follow.
 
@@ -472,14 +478,15 @@ The six SRAMs stand in three columns east of the middle, turned so that
 their pins face west, towards the ingest that writes them; the read
 data cross their own column eastward on M6 towards the drain. The chip
 charges 5 mW to each SRAM for its supply, as the limits state. The
-block's own static drop was 0.88% on VSS and 0.81% on VDD with the supplies ideal at the
-M9 pins (sign-off's drop check, run 49), against 0.83% for the
+block's own static drop was 0.81% on VSS and 0.78% on VDD with the
+supplies ideal at the M9 pins (sign-off's drop check, run 67), against
+0.83% for the
 1,062.5 MHz block. The grid is that of section 11 on the new outline,
 with M9 stripes at the same pitch and offset.
 
 Its timing was signed off in both modes at SS, TT and FF with the
-1,062.5 MHz limits: setup +30.5 ps at SS and hold +8.5 ps at FF
-(run 49). Two abutted instances were timed from its views (``make
+1,062.5 MHz limits: setup +31.5 ps at SS and hold +8.4 ps at FF
+(run 67). Two abutted instances were timed from its views (``make
 two-instances VARIANT=compact``). Its outline, pins, supply stripes,
 clock pins and port timing are listed below, and its power in the
 subsections that follow.
@@ -517,8 +524,9 @@ subsections that follow.
 18. The derivative of release 1.7
 =================================
 
-Release 1.7 replaces release 1.5's layout of the 256x128 derivative
-with a new one of the same RTL, SRAMs, ports, clocks, modes, function,
+Release 1.8 lays the derivative out again (section 1), so a chip
+takes its views whole. Release 1.7 replaced release 1.5's layout of
+the 256x128 derivative with a new one of the same RTL, SRAMs, ports, clocks, modes, function,
 REVISION (0x13), outline, pins and abstract (specification, section
 14.7). A chip that took the views of release 1.5 keeps its floorplan
 and its wiring to the block, and takes the new netlist, timing models
