@@ -1673,7 +1673,8 @@ checking them, so the interface's reload bounds rest on the model.
 The derivative differs from the 1,062.5 MHz block in its sample buffer
 alone (specification, section 14), and its ports must equal the
 block's at every clock edge. So the locked bench runs unchanged on it,
-its ports are compared with the 1.3 RTL's, and its buffer has a unit
+its ports are compared with those of the 1,062.5 MHz RTL of the same
+commit (the files that ``design.json`` names), and its buffer has a unit
 bench and clock-gate faults of its own. The checks are listed below.
 
 ==============================  ==============================================
@@ -1681,10 +1682,13 @@ Check                           Where
 ==============================  ==============================================
 Twelve locked runs and the two  sign-off bench, gatesim, coverage and mutants
 saturation runs, 941 ps         of ``signoff/zonda_bsy_w128.toml``
-Ports against the 1.3 RTL       ``make compare-1-3 VARIANT=w128``: every
-                                output at every ``clk`` and ``ring_clk``
-                                edge of the fifteen runs; its fault case
-                                ``compare-1-3-fault`` expects a difference
+Ports against the 1,062.5 MHz   ``make compare-1-3 VARIANT=w128``: every
+RTL                             output at every ``clk`` and ``ring_clk``
+                                edge of the fifteen runs, the corners run
+                                cut where the locked bench stops it and
+                                both ending with the same mismatch lines;
+                                its fault case ``compare-1-3-fault``
+                                expects a difference
 Buffer, sequencer and window    ``make buffer-w128`` (section 11.6), in CI
 Fourteen clock-gate faults of   sign-off faults check of the derivative
 the shared files
