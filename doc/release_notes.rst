@@ -1214,8 +1214,8 @@ cells give release 1.7's count in parentheses.
   The miss stands in ``tb/pending``.
 - The 1,062.5 MHz grade takes 591 hold cells, 228 more than release
   1.3, all on port inputs, mostly ``thru_in_*``.
-- The reload latencies that the commit bench prints are not checked
-  against the model's bounds.
+- The commit bench holds only its swept resets' reloads to the model's
+  bounds.
 - The open items of release 1.7 (section 8.4) stand otherwise, besides
   the compact outline's hold cells, now 321 against the target of 363,
   and the power documents' absolute paths, which the regenerated

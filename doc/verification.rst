@@ -329,7 +329,9 @@ of the request and ``RD`` only when the divider is done. Both run at the
 grade's ``clk`` period (``+period_ns``), 0.941 ns or, with
 ``GRADE=1200``, 0.833 ns, in CI and in the own checks. The checks that
 each run passed on the RTL and bench of commit 841bd83 are given below,
-with those that the copy failed. Each run takes about 2.3 s.
+with those that the copy failed, from commit 841bd83 and, for the
+reload row and the totals, from the commit that added that row. Each
+run takes about 2.3 s.
 
 =====================================  ========  ========  ==================
 Check                                  0.941 ns  0.833 ns  Copy, failed at
@@ -344,7 +346,8 @@ No fill before the reload              16,564    18,633    11,600 and 13,040
 First fill after the reload            580       652       none
 Commits loaded and taken               606       678       none
 Snapshot steady in a request           2,647     2,921     none
-All checks                             612,516   775,216   35,480 and 39,800
+Reload within its bounds               576       648       none
+All checks                             613,092   775,864   35,480 and 39,800
 =====================================  ========  ========  ==================
 
 In both runs 127 fills opened within three cycles of the 21 loads of
@@ -359,9 +362,16 @@ cycles changed the snapshot during a request. At 0.833 ns it failed
 3,572 checks, the first at cycle 7,802 with both stages at 1. That copy
 is not part of the repository, and no target repeats the run.
 
-The bench also displays the latency of each reload and the length of
-each PENDING window, without checking them. The reload latencies of the
-swept resets in the runs above are listed below, in ``clk`` cycles.
+Each reload of a swept reset must arrive no earlier than the model's
+earliest arrival after edge ``B + 2`` and no later than its latest
+after edge ``A + 2`` or after edge ``B + 2`` (interface specification,
+section 4.2). ``make unit-commit`` takes the bounds of the grade from
+the model (``--reload-plusargs``), and a run without them fails every
+reload. With the latest arrival set to 120.0 cycles after ``A + 2`` in
+place of 132.3, the bench failed 56 of the 576 reloads, the first 123
+cycles after ``A + 2``. The bench also displays the length of each
+PENDING window without checking it. The reload latencies of the swept
+resets are listed below, in ``clk`` cycles.
 
 =========  ===============  ===============  ===============  ===============
 Reset      0.941 ns, after  0.941 ns, at     0.833 ns, after  0.833 ns, at
@@ -388,8 +398,8 @@ The bench does not cover the following:
 * Loads that leave the snapshot unchanged. The check sees changes, not
   loads, and relies on the stepping status inputs to make every load a
   change. No other bench checks the snapshot.
-* The reload bounds. The latencies are displayed, not checked against
-  the model's bounds.
+* The reload bounds of the other clk resets. Only the swept resets are
+  held to them.
 
 3.2 Counter saturation
 ----------------------

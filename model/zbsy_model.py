@@ -1222,10 +1222,17 @@ def main():
                         help="clk grade in MHz")
     parser.add_argument("--figures", action="store_true",
                         help="print PENDING and the reload bounds of every grade")
+    parser.add_argument("--reload-plusargs", action="store_true",
+                        help="print the reload bounds of the grade as the commit bench's plusargs")
     args = parser.parse_args()
 
     if args.figures:
         print("\n".join(figure_lines()))
+    if args.reload_plusargs:
+        figures = handshake_figures(GRADE_PERIODS_NS[args.grade])
+        print(f"+reload_earliest_b2={figures['earliest_reload']:.1f} "
+              f"+reload_latest_a2={figures['latest_reload_short']:.1f} "
+              f"+reload_latest_b2={figures['latest_reload_long']:.1f}")
 
     status = 0
     for index, folder in enumerate(args.cases):

@@ -195,11 +195,15 @@ The lines of run 65's summary read:
 - No release run was made, and release 1.8 has no tag, since the
   release bars admit no open item.
 - The 1,062.5 MHz grade's port-input hold cells were not reduced.
+- The derivative's logic power was not brought back under its goal,
+  and its clock network was not compared level by level with release
+  1.7's, whose analysis tables are not kept.
 - The scratch copy that passed coverage and the mutant check differs
   from the project in one line of the corners case's ring file, and
   was not committed.
-- The commit bench prints the reload latencies after a ``clk`` reset
-  but does not check them against the model's bounds.
+- The commit bench holds the reloads of its 576 and 648 swept resets to
+  the model's bounds (added after the sign-off runs, check f, 0
+  failed), but not those of its other ``clk`` resets.
 
 6. CI
 =====

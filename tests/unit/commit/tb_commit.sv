@@ -277,7 +277,8 @@ module tb_commit;
   localparam int RESET_FIRST = 6;
   localparam int RING        = 7;
   localparam int SNAPSHOT    = 8;
-  localparam int CHECKS      = 9;
+  localparam int RELOAD      = 9;
+  localparam int CHECKS      = 10;
   localparam int SHOWN       = 10;
 
   string check_name[CHECKS] = '{
@@ -289,7 +290,8 @@ module tb_commit;
     "c  reset set, no early fill  ",
     "c  first fill after reload   ",
     "   ring commits and status   ",
-    "e  snapshot steady in request"
+    "e  snapshot steady in request",
+    "f  reload within its bounds  "
   };
 
   int passed[CHECKS];
@@ -738,6 +740,19 @@ module tb_commit;
   // within a clk cycle, in tenths.
   int swept_resets[int];
   int swept_torn[int];
+
+  // Reload bounds of the grade from the model (+reload_* plusargs); a
+  // run without them fails every reload check
+  real reload_earliest_b2 = 0.0;
+  real reload_latest_a2   = 0.0;
+  real reload_latest_b2   = 0.0;
+  bit  reload_bounds_given;
+
+  initial begin
+    reload_bounds_given = $value$plusargs("reload_earliest_b2=%f", reload_earliest_b2) &&
+                          $value$plusargs("reload_latest_a2=%f", reload_latest_a2) &&
+                          $value$plusargs("reload_latest_b2=%f", reload_latest_b2);
+  end
   int swept_reload_low[int];
   int swept_reload_high[int];
   int swept_start_high[int];
@@ -796,6 +811,11 @@ module tb_commit;
 
     // Edge A is start_cycle + 1 and edge B is release_cycle
     latency = reload_cycle - release_cycle - 2;
+    tally(RELOAD, reload_bounds_given && latency >= reload_earliest_b2 &&
+                  (reload_cycle - start_cycle - 3 <= reload_latest_a2 || latency <= reload_latest_b2),
+          $sformatf("%s: reload %0d cycles after edge B + 2 and %0d after A + 2, bounds %0.1f after B + 2 at the earliest, %0.1f after A + 2 or %0.1f after B + 2 at the latest%s",
+                    what, latency, reload_cycle - start_cycle - 3, reload_earliest_b2, reload_latest_a2,
+                    reload_latest_b2, reload_bounds_given ? "" : " (no bounds given)"));
     if (!swept_reload_low.exists(low)) begin
       swept_reload_low[low]  = latency;
       swept_reload_high[low] = latency;
