@@ -58,12 +58,15 @@ COMMIT_RTL := $(addprefix rtl/,zbsy_pkg.sv zbsy_sync2.sv zbsy_reset_sync.sv zbsy
               sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv sim/ICGx1_ASAP7_75t_L.sv
 COMMIT_SIM := $(POPPY) sim --timescale 1ns/1fs --top tb_commit
 
+# The reload bounds of the grade, as the model computes them
+COMMIT_BOUNDS = $(shell $(PYTHON) model/zbsy_model.py --grade $(GRADE) --reload-plusargs)
+
 .PHONY: unit-commit unit-commit-fault
 
 unit-commit:
 	@mkdir -p $(COMMIT_DIR)
 	printf '%s\n' $(COMMIT_RTL) rtl/zbsy_config.sv $(COMMIT_TB) > $(COMMIT_DIR)/good.f
-	$(COMMIT_SIM) -f $(COMMIT_DIR)/good.f +period_ns=$(PERIOD_NS) > $(COMMIT_DIR)/good.log 2>&1; \
+	$(COMMIT_SIM) -f $(COMMIT_DIR)/good.f +period_ns=$(PERIOD_NS) $(COMMIT_BOUNDS) > $(COMMIT_DIR)/good.log 2>&1; \
 	  status=$$?; last=$$(tail -1 $(COMMIT_DIR)/good.log); \
 	  grep -E '^(clk period|check|d |commit bench)' $(COMMIT_DIR)/good.log; echo "$$last"; \
 	  test $$status -eq 0 && test "$$last" = "BENCH PASS"
@@ -73,7 +76,7 @@ unit-commit-fault:
 	@mkdir -p $(COMMIT_DIR)
 	$(PYTHON) tests/unit/commit/split_load.py rtl/zbsy_config.sv $(COMMIT_DIR)/zbsy_config_split.sv
 	printf '%s\n' $(COMMIT_RTL) $(COMMIT_DIR)/zbsy_config_split.sv $(COMMIT_TB) > $(COMMIT_DIR)/fault.f
-	$(COMMIT_SIM) -f $(COMMIT_DIR)/fault.f +period_ns=$(PERIOD_NS) > $(COMMIT_DIR)/fault.log 2>&1; \
+	$(COMMIT_SIM) -f $(COMMIT_DIR)/fault.f +period_ns=$(PERIOD_NS) $(COMMIT_BOUNDS) > $(COMMIT_DIR)/fault.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q 'latched pair L' $(COMMIT_DIR)/fault.log; then \
 	    grep -m 3 'latched pair L' $(COMMIT_DIR)/fault.log; \
