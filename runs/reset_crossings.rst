@@ -213,3 +213,7 @@ passed in 10 min 5 s (``all 603 s exit 0``), beside the last sign-off
 checks of the derivative. Its function part, which now builds and runs
 the ring node's bench, took 601 s, and each level's early sign-off
 about 335 s.
+
+After the reload bounds joined the commit bench, a fresh clone of
+commit 876155d passed in 7 min 12 s (``all 431 s exit 0``), with the
+machine otherwise idle.
