@@ -163,6 +163,12 @@ module zbsy_tb;
   logic       ring_seen_valid [8];
   logic [7:0] ring_seen_data  [8];
 
+  // next node's framing of ring_out
+  int         next_position   = 0;
+  int         next_frames     = 0;
+  int         next_frame_at   = 0;
+  logic [7:0] next_frame      [3];
+
   // ------------------------------------------------------------
   // Error reporting
   // ------------------------------------------------------------
@@ -426,6 +432,22 @@ module zbsy_tb;
       #(RING_PERIOD / 2.0 - 0.1);
       ring_seen_valid[ring_cycle % 8] = ring_out_valid;
       ring_seen_data[ring_cycle % 8]  = ring_out_data;
+
+      // The next node takes the first three bytes of each run of
+      // ring_out_valid that follows a low cycle as a frame
+      if (ring_out_valid === 1'b1) begin
+        if (next_position < 3) begin
+          next_frame[next_position] = ring_out_data;
+          next_position++;
+          if (next_position == 3) begin
+            next_frames++;
+            next_frame_at = ring_cycle - 2;
+          end
+        end
+      end else begin
+        next_position = 0;
+      end
+
       if (ring_cycle >= ring_judge_from) begin
         if (ring_cycle >= ring_quiet_from) begin
           ring_quiet_checked++;
@@ -479,17 +501,22 @@ module zbsy_tb;
 
   // Sends a run of 1 to 8 bytes: HOP, CMD, DATA, then DATA + 1 onwards.
   // Each byte returns one ring cycle later, HOP less one and the rest
-  // unchanged. After a reset the run starts as ring_rst_n rises, so its
-  // first two bytes fall within the reset and return nothing, and the
-  // rest pass unchanged with no effect.
+  // unchanged, and the next node takes the first three as a frame.
+  //
+  // After a reset the run starts as ring_rst_n rises, a quarter period
+  // after the edge taken as start. Edge B is start + 1 and byte k is
+  // sampled at B + k, so bytes 0 and 1 fall within the reset and a run
+  // of two or more bytes is still high at B + 1. No byte of it returns,
+  // ring_out_valid stays 0 until it has ended, and the next node takes
+  // no frame.
   task automatic ring_run(int op_index, logic [7:0] hop, logic [7:0] command, logic [7:0] data,
                           int length, bit after_reset);
     logic [7:0] bytes [8];
     logic [7:0] want;
     int start;
-    int swallowed = after_reset ? 2 : 0;
+    int frames_before;
 
-    if (length < swallowed + 1 || length > 8) begin
+    if (length < 1 || length > 8) begin
       mismatch($sformatf("ring operation %0d: run of %0d bytes", op_index, length));
       return;
     end
@@ -498,6 +525,7 @@ module zbsy_tb;
     for (int k = 2; k < 8; k++) bytes[k] = data + 8'(k - 2);
 
     ring_step();
+    frames_before = next_frames;
     if (after_reset) begin
       ring_quiet_from = ring_cycle + 3;
       ring_rst_n = 1'b0;
@@ -508,10 +536,9 @@ module zbsy_tb;
     end
     start = ring_cycle;
 
-    // The output is valid again from the first byte accepted
+    // After a reset the monitor's quiet window runs on through the run
     for (int k = 0; k <= length; k++) begin
       if (k > 0) ring_step();
-      if (ring_cycle == start + swallowed + 1) ring_quiet_from = 1 << 30;
       ring_in_valid = (k < length);
       ring_in_data  = (k < length) ? bytes[k] : 8'h00;
     end
@@ -519,9 +546,11 @@ module zbsy_tb;
 
     ring_frames++;
     for (int k = 0; k < length; k++) begin
-      if (k < swallowed) begin
+      if (after_reset) begin
         if (ring_seen_valid[(start + 1 + k) % 8] !== 1'b0)
-          mismatch($sformatf("ring operation %0d: byte %0d of the run returned during the reset", op_index, k));
+          mismatch($sformatf("ring operation %0d: byte %0d of a run high at edge B + 1 returned valid %b data %h, expected nothing",
+                             op_index, k, ring_seen_valid[(start + 1 + k) % 8],
+                             ring_seen_data[(start + 1 + k) % 8]));
         continue;
       end
       want = (k == 0) ? hop - 8'd1 : bytes[k];
@@ -529,6 +558,20 @@ module zbsy_tb;
         mismatch($sformatf("ring operation %0d: byte %0d of the run returned valid %b data %h, expected %h",
                            op_index, k, ring_seen_valid[(start + 1 + k) % 8],
                            ring_seen_data[(start + 1 + k) % 8], want));
+    end
+
+    // Frames the next node took from the run
+    if (after_reset || length < 3) begin
+      if (next_frames != frames_before)
+        mismatch($sformatf("ring operation %0d: the next node took %0d frames from a run of %0d bytes%s, the last HOP %h CMD %h DATA %h",
+                           op_index, next_frames - frames_before, length,
+                           after_reset ? " high at edge B + 1" : "", next_frame[0], next_frame[1],
+                           next_frame[2]));
+    end else if (next_frames != frames_before + 1 || next_frame_at != start + 1 ||
+                 next_frame[0] !== hop - 8'd1 || next_frame[1] !== command || next_frame[2] !== data) begin
+      mismatch($sformatf("ring operation %0d: the next node took %0d frames from a run of %0d bytes, the last HOP %h CMD %h DATA %h at ring cycle %0d, expected one frame %h %h %h at %0d",
+                         op_index, next_frames - frames_before, length, next_frame[0], next_frame[1],
+                         next_frame[2], next_frame_at, hop - 8'd1, command, data, start + 1));
     end
   endtask
 
