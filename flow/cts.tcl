@@ -131,8 +131,22 @@ puts [join $gates \n]
 
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+# Without CTS_CLUSTER_SIZE and CTS_CLUSTER_DIAMETER the builder picks
+# the leaf clusters itself, and its pick can flip between leaves of about
+# 16 and of about 23 registers when the placement changes a little. A
+# level that sets them fills its leaves up to that many registers within
+# that span in um.
+set cluster_args {}
+if {[info exists ::env(CTS_CLUSTER_SIZE)] && $::env(CTS_CLUSTER_SIZE) ne ""} {
+  lappend cluster_args -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)] && $::env(CTS_CLUSTER_DIAMETER) ne ""} {
+  lappend cluster_args -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+puts "cts: leaf clusters [expr {[llength $cluster_args] ? $cluster_args : {picked by the builder}}]"
+
 clock_tree_synthesis -root_buf $::env(CTS_BUF_CELL) -buf_list $::env(CTS_BUF_LIST) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) {*}$cluster_args
 
 # A clock whose port still drives registers got no tree
 foreach clock [all_clocks] {

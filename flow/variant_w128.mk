@@ -48,6 +48,12 @@ export MACRO_ORIENTATION := R0
 # of hold at FF and the reads over 100 ps (specification, section 14.7.5)
 export MACRO_CLOCK_LEVELS := 6
 
+# Leaves filled up to 40 registers. Left to its own pick on the release
+# 1.8 placement, the builder made 655 leaves of 16 registers on average
+# and a ninth level, against 449 of 23 in release 1.7, and the clock
+# network drew 0.54 mW more (specification, section 14.7.6)
+export CTS_CLUSTER_SIZE := 40
+
 # --------------------------------------------------------------
 # Threshold recovery
 # --------------------------------------------------------------
