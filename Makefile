@@ -107,6 +107,10 @@ FORCE:
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
+# Cases of the clock-gate copy fold that the routed proof runs
+fold-test:
+	$(PYTHON) -m unittest discover -s tests/fold
+
 unit-ring:
 	bash tests/unit/ring/run.sh
 
@@ -135,7 +139,7 @@ ci:
 	cat $(CI_DIR)/times.txt; exit $$status
 
 ci-function:
-	$(call ci_part,function,$(MAKE) -j 1 model-test xcheck unit-commit unit-commit-fault unit-ring saturation-fault revision-fault \
+	$(call ci_part,function,$(MAKE) -j 1 model-test fold-test xcheck unit-commit unit-commit-fault unit-ring saturation-fault revision-fault \
 	  gating-faults front-window-end buffer-gates buffer-w128 buffer-compare check-floorplan-faults)
 
 ci-1062: ci-1062-synth
@@ -170,7 +174,7 @@ ci-compact: ci-1062-synth
 	$(call ci_part,compact-early,$(MAKE) -j 1 VARIANT=compact early-place)
 	$(call ci_part,compact-pins,$(MAKE) -j 1 VARIANT=compact check-pins-place)
 
-.PHONY: unit-ring ci ci-function ci-1062 ci-1062-synth ci-1200 ci-w128 ci-compact
+.PHONY: unit-ring fold-test ci ci-function ci-1062 ci-1062-synth ci-1200 ci-w128 ci-compact
 
 # --------------------------------------------------------------
 # Sign-off
@@ -195,7 +199,7 @@ LEVEL_CHECKS_compact := compare-1-2 compare-1-2-fault lef-compare check-floorpla
 
 own-checks: final
 	$(MAKE) unit-commit unit-commit-fault
-	$(MAKE) equivalence-route
+	$(MAKE) fold-test equivalence-route
 	$(MAKE) scan-shift gate-thru gate-thru-fault GATE_DEF=$(FINAL_DEF) GATE_DIR=$(BUILD)/gate/route GATE_REPORT=
 	$(MAKE) check-floorplan-final spare-report hold-report clock-report gating-report gating-report-fault \
 	  check-layout check-layout-faults views

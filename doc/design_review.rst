@@ -431,9 +431,11 @@ to P9 were met while it was carried out.
        the routed proof gives no answer on the copies.
      - The proof's copy of the netlist folds each copy back into its
        gate, after checking that both take their enable from one net
-       through buffers alone.
+       through buffers, or from copies of one cell whose inputs come
+       from the same nets, which timing repair makes.
      - ``make equivalence-route``; ``scripts/fold_clones.py`` stops on
-       a copy with another enable.
+       a copy with another enable, and ``make fold-test`` gives it
+       eight cases, five of which must stop.
    * - P7
      - medium
      - Both modes hold ``scan_en``, so no repair sees the slew of its

@@ -10,7 +10,11 @@ gates and gives no answer on the copies, so a copy of the netlist for
 the proof folds each one back: the copy's enable must come from the
 same net as its gate's, through buffers and inverters of the same
 parity, its gated clock net is renamed to the gate's, and the copy is
-removed. A copy with another enable stops the fold."""
+removed. Repair may also copy the cell that drives an enable, so two
+enables also count as one where their drivers are cells of one
+function (drive and threshold aside) whose inputs come from the same
+nets, pin by pin, or as the same set for an AND, OR, NAND, NOR, XOR or
+XNOR. A copy with another enable stops the fold."""
 
 import argparse
 import re
@@ -21,6 +25,8 @@ PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[\w\[\]]+)\s*\)")
 CLONE = re.compile(r"^(.*)_clone_(\d+)$")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_[LRS]L?$")
 INVERTER = re.compile(r"^INVx\w*_ASAP7_75t_[LRS]L?$")
+FUNCTION = re.compile(r"^([A-Za-z0-9]+?)(?:x\d+|xp\d+)\w*_ASAP7_75t_[LRS]L?$")
+SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d$")
 
 
 def net_token(name):
@@ -39,8 +45,12 @@ def main():
 
     gates = {}
     buffered = {}
+    drivers = {}
     for match in INSTANCE.finditer(text):
         pins = {pin: net_token(net) for pin, net in PIN.findall(match.group(3))}
+        function = FUNCTION.match(match.group(1))
+        if function and "Y" in pins:
+            drivers[pins["Y"]] = (function.group(1), pins)
         if BUFFER.match(match.group(1)) and "A" in pins and "Y" in pins:
             buffered[pins["Y"]] = (pins["A"], 0)
         if INVERTER.match(match.group(1)) and "A" in pins and "Y" in pins:
@@ -60,6 +70,25 @@ def main():
             parity ^= flip
         return net, parity
 
+    # Two enables are one where they trace to one net, or to two cells of
+    # one function whose inputs trace to the same nets
+    def same_enable(first, second):
+        (net_a, parity_a), (net_b, parity_b) = source(first), source(second)
+        if parity_a != parity_b:
+            return False
+        if net_a == net_b:
+            return True
+        if net_a not in drivers or net_b not in drivers:
+            return False
+        (function_a, pins_a), (function_b, pins_b) = drivers[net_a], drivers[net_b]
+        if function_a != function_b or set(pins_a) != set(pins_b):
+            return False
+        inputs_a = {pin: source(net) for pin, net in pins_a.items() if pin != "Y"}
+        inputs_b = {pin: source(net) for pin, net in pins_b.items() if pin != "Y"}
+        if SYMMETRIC.match(function_a):
+            return sorted(inputs_a.values()) == sorted(inputs_b.values())
+        return inputs_a == inputs_b
+
     clones = {name: CLONE.match(name).group(1) for name in gates if CLONE.match(name)}
     renames = {}
     spans = []
@@ -68,7 +97,7 @@ def main():
             sys.exit(f"fold_clones: {clone} has no gate {gate}")
         clone_pins, span = gates[clone]
         gate_pins = gates[gate][0]
-        if source(clone_pins.get("ENA")) != source(gate_pins.get("ENA")):
+        if not same_enable(clone_pins.get("ENA"), gate_pins.get("ENA")):
             sys.exit(f"fold_clones: {clone} takes enable {clone_pins.get('ENA')}, "
                      f"{gate} takes {gate_pins.get('ENA')}")
         renames[clone_pins["GCLK"]] = gate_pins["GCLK"]
