@@ -16,3 +16,9 @@ MODE_SDC_shift := constraints/zonda_bsy_shift.sdc
 # Bench clock, ns and ps
 PERIOD_NS      := 0.941
 PERIOD_PS      := 941
+
+# Clock tree leaves filled up to 40 registers, which the derivative
+# takes over too. Left to its own pick, the builder made 612 leaves of
+# 16 registers on average for this grade, and with 40 it makes 435,
+# for 0.22 mW less logic power (specification, section 14.7.6)
+export CTS_CLUSTER_SIZE := 40

@@ -55,6 +55,14 @@ export MACRO_CHANNEL     := 7.5
 export MACRO_BAND_CENTER := 0.527
 
 # --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+
+# The builder's own pick of leaf clusters, 456 leaves of 22 registers on
+# average, and not the 1,062.5 MHz grade's leaves of up to 40
+export CTS_CLUSTER_SIZE :=
+
+# --------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------
 
