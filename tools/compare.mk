@@ -74,28 +74,13 @@ endef
 # --------------------------------------------------------------
 
 # Arguments: reference design, test design, runs (all by default). A
-# run counts only when both designs end it with BENCH PASS, except a
-# run of COMPARE_OPEN, which the bench's pending list holds: both
-# designs must then end it with the same mismatch lines, and their port
-# records, cut off where the bench stopped, must be equal.
-COMPARE_OPEN := +case=corners
+# run counts only when both designs end it with BENCH PASS and their
+# port records are equal.
 
 define compare_check
 	@fails=0; \
 	for run in $(or $(3),$(COMPARE_RUNS)) idle; do \
 	  name=$${run#+case=}; name=$${name//[=,+]/_}; \
-	  if [[ " $(COMPARE_OPEN) " == *" $$run "* ]]; then \
-	    if cmp -s <(grep '^mismatch' $(COMPARE_DIR)/$(1)/runs/$$name.log) \
-	              <(grep '^mismatch' $(COMPARE_DIR)/$(2)/runs/$$name.log) \
-	       && grep -q '^mismatch' $(COMPARE_DIR)/$(1)/runs/$$name.log; then \
-	      echo "OPEN $$name: both designs end with the same $$(grep -c '^mismatch' $(COMPARE_DIR)/$(1)/runs/$$name.log) mismatch lines"; \
-	    else \
-	      echo "FAIL $$name: an open run whose mismatch lines differ or are missing"; fails=$$((fails+1)); \
-	    fi; \
-	    $(PYTHON) $(COMPARE_SCRIPT) --cut --name $$name \
-	      $(COMPARE_DIR)/$(1)/runs/$$name.rec $(COMPARE_DIR)/$(2)/runs/$$name.rec || fails=$$((fails+1)); \
-	    continue; \
-	  fi; \
 	  for side in $(1) $(2); do \
 	    log=$(COMPARE_DIR)/$$side/runs/$$name.log; \
 	    last=$$(grep -v '^- ' $$log 2>/dev/null | tail -1); \
