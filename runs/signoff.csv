@@ -1,19 +1,19 @@
 name,figure,value
 zonda_bsy,bench_gbaud,2.1254
-zonda_bsy,cell_area_um2,8235.19
+zonda_bsy,cell_area_um2,8194.88
 zonda_bsy,core_area_um2,22696.3
 zonda_bsy,die_area_um2,23390.5
 zonda_bsy,excepted_endpoints,1056
 zonda_bsy,exceptions,20
-zonda_bsy,hold_slack_ns,0.008294
-zonda_bsy,logic_power_mw,12.1422
+zonda_bsy,hold_slack_ns,0.008408
+zonda_bsy,logic_power_mw,11.9239
 zonda_bsy,max_delays_ns,10.941
 zonda_bsy,period_ns,0.941
-zonda_bsy,power_mw,60.122
-zonda_bsy,setup_slack_ns,0.030217
+zonda_bsy,power_mw,59.9035
+zonda_bsy,setup_slack_ns,0.030592
 zonda_bsy,synth_cells,47509
 zonda_bsy,timed_endpoints,41938
-zonda_bsy,wire_length_um,386568
+zonda_bsy,wire_length_um,384457
 zonda_bsy_1200,bench_gbaud,2.401
 zonda_bsy_1200,cell_area_um2,8279.63
 zonda_bsy_1200,core_area_um2,22696.3
@@ -45,17 +45,17 @@ zonda_bsy_compact,synth_cells,47509
 zonda_bsy_compact,timed_endpoints,41914
 zonda_bsy_compact,wire_length_um,360411
 zonda_bsy_w128,bench_gbaud,2.1254
-zonda_bsy_w128,cell_area_um2,8297.29
+zonda_bsy_w128,cell_area_um2,8246.4
 zonda_bsy_w128,core_area_um2,22696.3
 zonda_bsy_w128,die_area_um2,23390.5
 zonda_bsy_w128,excepted_endpoints,1056
 zonda_bsy_w128,exceptions,20
-zonda_bsy_w128,hold_slack_ns,0.00816
-zonda_bsy_w128,logic_power_mw,11.9591
+zonda_bsy_w128,hold_slack_ns,0.009008
+zonda_bsy_w128,logic_power_mw,11.6093
 zonda_bsy_w128,max_delays_ns,10.941
 zonda_bsy_w128,period_ns,0.941
-zonda_bsy_w128,power_mw,50.9692
-zonda_bsy_w128,setup_slack_ns,0.030203
+zonda_bsy_w128,power_mw,50.6191
+zonda_bsy_w128,setup_slack_ns,0.029938
 zonda_bsy_w128,synth_cells,47742
 zonda_bsy_w128,timed_endpoints,42772
-zonda_bsy_w128,wire_length_um,387326
+zonda_bsy_w128,wire_length_um,386295
