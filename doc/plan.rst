@@ -1424,6 +1424,55 @@ took no hold cell on the SRAM inputs and 267 in all, with read
 hold of +34.9 ps at SS and +97.4 ps at FF and input hold of +30.6 ps at
 FF, and the derivative's settings took it over byte for byte.
 
+14.7.6 Leaf clusters of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder groups the registers into leaf clusters, one buffer
+each. Unless a level sets the cluster size (``CTS_CLUSTER_SIZE``, which
+the clock tree stage passes on as ``-sink_clustering_size``), the
+builder picks the clusters itself, and its pick falls into one of two
+kinds of tree whichever the placement. On release 1.7's derivative it
+made 449 leaves of 23 registers on average (at most 51), with slews up
+to 39.4 ps at the registers on placement estimates. On release 1.8's
+placement it made 655 leaves of 16 (at most 37), whose slews stay at
+25.4 ps on average, well inside the builder's aim of 32.6 ps, 797
+buffers in place of 539, and a ninth level of 76 buffers. On the
+sign-off workload at TT the clock network then drew 4.04 mW against
+3.5 mW, and the logic power was 11.96 mW against the goal of 11.90 mW.
+Which kind the builder picks does not follow from any setting: the tree
+step alone, run again on release 1.7's placement with a cluster span of
+80 um, gave 654 leaves, and on release 1.8's 449.
+
+The derivative and the 1,062.5 MHz grade therefore fill their leaves
+up to 40 registers. Trials from the same synthesis and placement gave:
+
+=========================  ===========  ===========  ===========  ============
+Figure                     Own pick     30, 100 um   40           1,062.5 MHz,
+                           (run 64)     (run 69)     (run 70)     40 (run 71)
+=========================  ===========  ===========  ===========  ============
+Leaf buffers               655          523          470          435
+Tree buffers               797          631          576          538
+Levels to a register       8 to 9       7 to 8       7 to 9       8 to 9
+SRAM read hold at SS,      +25.4 ps     -2.6 ps      +24.6 ps     n/a
+before repair
+Hold cells                 267          655          215          601
+Setup at SS, flow          +30.0 ps     +30.2 ps     +30.0 ps     +30.3 ps
+Logic power, sign-off      11.96 mW     n/a          11.61 mW     11.92 mW
+=========================  ===========  ===========  ===========  ============
+
+With clusters of up to 30 registers within 100 um the tree was a level
+shallower, so the SRAM clocks, six levels above the registers, came 39
+ps after the root at SS and their reads missed hold before repair;
+490 of its 655 hold cells were on functional ends, against 24 in the
+trial at 40, and it was dropped. The
+1,062.5 MHz grade's own pick had made 612 leaves of 16 registers in
+release 1.8 and 608 in release 1.7, so it never changed kind there, but
+it cost that grade 0.22 mW of logic power as well, against 12.14 mW in
+sign-off run 65. The 1,200 MHz grade (446 leaves) and the compact
+outline (456 leaves of 22 registers) got the coarse kind by their own
+pick and keep it. Logic power in this table was measured by the
+sign-off power check alone on each trial's final files.
+
 15. Compact outline
 ===================
 

@@ -516,30 +516,28 @@ are listed below, with the commit of each.
 =================================  =======  ==================================
 Build                              Commit   Corners case
 =================================  =======  ==================================
-RTL                                54a910b  all three reads of 0x7F return
-                                            0x18; the case fails only on the
-                                            8 pending mismatches of ring
-                                            operation 53 (section 5)
+RTL                                4250107  all three reads of 0x7F return
+                                            0x18, and the case passes
 Bit 2 on its TIEHI (0x1C)          841bd83  all three reads of 0x7F return
                                             0x1C, fail as required
 Multiplexer term at 0x7E           cc8e7d5  all three reads of 0x7F return
                                             0x00, fail
 =================================  =======  ==================================
 
-The sign-off checks lock, design, bench, coverage and mutants were run
-on commit cc8e7d5 with these cases, and their results are given below.
+The sign-off checks design, bench, coverage and mutants were run on
+commit 4250107, with the locked case bench of release 1.8, and their
+results are given below.
 
 =========  ===================================================================
 Check      Result
 =========  ===================================================================
-lock       pass
 design     pass, 12 bench runs
-bench      12 of 12 runs pass, 1.95 s of simulation together, 2.1254 Gbaud
-coverage   lines 100% (1,435 of 1,435), branches 100% (681 of 681), with the
+bench      12 of 12 runs pass, 2.1254 Gbaud
+coverage   lines 100% (1,461 of 1,461), branches 100% (688 of 688), with the
            two exclusions of section 5
-mutants    all modules 29 of 30 caught (1 equivalent, 1 set aside), control
-           logic 20 of 20 caught (1 equivalent), the survivor being the CORDIC
-           mask of section 4
+mutants    all modules 29 of 30 caught (1 proved equivalent), control logic
+           20 of 20 caught (2 proved equivalent), the survivor being the
+           CORDIC mask of section 4
 =========  ===================================================================
 
 The multiplexer term at 0x7F adds one line and one branch point, and
@@ -718,9 +716,9 @@ Register map corners            writes to STATUS, DET_COUNT, LAST_SLOT and
 Runs of 1, 2, 6 and 8 bytes     short runs without effect, bytes after the
                                 third forwarded unchanged, a write in a long
                                 run taken once
-Run cut by a ring reset         the rest of the run forwarded unchanged and
-                                without effect (the bench's rule, which
-                                interface 4.3 no longer holds)
+Run cut by a ring reset         no byte forwarded, ``ring_out_valid`` 0
+                                until the run has ended and no frame taken
+                                by the next node (interface 4.3)
 ==============================  ==============================================
 
 The spikes give the symbols whose taps they reach the signs that they
@@ -738,29 +736,26 @@ Code  Name         Action
 ====  ===========  =============================================================
 0x07  RUN          Send a run of 1 to 8 bytes: HOP, the address byte as CMD,
                    DATA, then DATA + 1 onwards. Each byte must return one ring
-                   cycle later, HOP less one and the others unchanged. A run
+                   cycle later, HOP less one and the others unchanged, and the
+                   next node's frame of ``ring_out`` must be the first three
+                   bytes as returned, or none for a run shorter than three
+                   bytes. A run
                    of three bytes or more may not read this node.
 0x08  RESET_RUN    Hold ``ring_rst_n`` low for 4 ``ring_clk`` cycles and start a
-                   run of 3 to 8 bytes with HOP 0 as it rises, so that bytes 0
-                   and 1 are sampled at edges ``B`` and ``B + 1``. Bytes 0 and
-                   1 may not return, and the rest must return unchanged.
+                   run of 1 to 8 bytes with HOP 0 as it rises, so that bytes 0
+                   and 1 are sampled at edges ``B`` and ``B + 1``. No byte may
+                   return, ``ring_out_valid`` must stay 0 until the run has
+                   ended, and the next node may take no frame.
 ====  ===========  =============================================================
 
-The case bench is a locked file, and its RESET_RUN still holds the rule
-of releases 1.0 to 1.7, under which the rest of a run cut by a ring
-reset returns. Interface 4.3 now drops every byte of a run that is still
-high at edge ``B + 1``, and the RESET_RUN's run always is. The corners
-case, which holds the one RESET_RUN (a write of LEN in six bytes, with
-reads of LEN and STATUS after it), therefore fails on the release 1.8
-RTL with 8 mismatches, all at that operation: bytes 2 to 5 of ring
-operation 53 return with ``ring_out_valid`` 0 where the bench expects
-them, and the monitor sees ``ring_out_valid`` 0 at ring cycles 1317 to
-1320. Every other check of the case passes, and the other eleven runs
-pass (``make bench``, commit 54a910b). The failure stands in
-``tb/pending``, so sign-off's bench check reads OPEN, and the new rule is
-checked by the ring unit bench alone (section 3.4), at every alignment
-and with ring resets of 1 to 3 cycles. The case bench does not frame
-``ring_out`` as the next node would.
+The bench frames ``ring_out`` as the next node would: it takes the
+first three bytes of each run of ``ring_out_valid`` that follows a low
+cycle, and each RUN and RESET_RUN checks the frames that it caused. The
+RESET_RUN holds the rule of interface 4.3, under which a run still high
+at edge ``B + 1`` is neither acted on nor forwarded. The ring unit bench
+(section 3.4) checks the same rule at every alignment and with ring
+resets of 1 to 3 cycles, where the case bench cuts a run at one
+alignment only.
 
 The figures below were measured before and after the corners case, with
 the exclusions that follow, and with the carrier_range case added (run
@@ -1585,13 +1580,13 @@ with BENCH PASS and every pair of records is whole, non-empty and
 equal. A record without its end line, with a short line or with no
 edges of a clock fails, as does a missing commit 9552e17.
 
-The runs are those of the case bench other than corners, the two
-saturation runs of sign-off's extra bench and the idle bench with the
-workload's ring writes (``+idle_from_ns=3000 +idle_to_ns=5000``, period
-0.941 ns). The target runs in the own checks of the 1,062.5 MHz,
-1,200 MHz and compact sign-offs, and it has not yet been run on the RTL
-of release 1.8. The result of its run on the RTL of release 1.3, with
-the corners case still compared, is given in the following table.
+The runs are those of the case bench other than corners and clk_reset,
+the two saturation runs of sign-off's extra bench and the idle bench
+with the workload's ring writes (``+idle_from_ns=3000
++idle_to_ns=5000``, period 0.941 ns). The target runs in the own checks
+of the 1,062.5 MHz, 1,200 MHz and compact sign-offs. Its result in the
+own checks of sign-off run 72, on the RTL of release 1.8, is given in
+the following table.
 
 =================  ============  ==============  ===================
 Run                clk edges     ring_clk edges  Differing edges
@@ -1599,24 +1594,22 @@ Run                clk edges     ring_clk edges  Differing edges
 workload                 13,144           1,237  0
 short_slots               8,973             845  0
 overrun                  11,832           1,114  0
-clk_reset                14,739           1,387  0
 ring_reset               14,129           1,330  0
 commits                  21,241           1,999  0
 edges                    15,923           1,499  0
 rate_offsets             11,701           1,101  0
 window                   15,813           1,488  0
-corners                  19,063           1,794  0
 carrier_range            11,989           1,128  0
 saturate_drop            90,933           8,557  0
 saturate_miss           382,506          35,994  0
 saturate_det          3,157,033         297,077  0
 idle                      5,313             500  0
-Total                 3,794,332         357,050  0
+Total                 3,760,530         353,869  0
 =================  ============  ==============  ===================
 
-All 30 runs ended with BENCH PASS and the check passed in 131 s. The
-``saturate_det`` run takes about 50 s on each design and sets the run
-time, and its records are about 290 MB each.
+All 26 runs ended with BENCH PASS and the check passed in 87 s. The
+``saturate_det`` run sets the run time, and its records are about
+290 MB each.
 
 ``make compare-1-2-fault`` runs the workload case on the 1.2 RTL and on
 a copy of the current RTL with the ``drain_beat`` fault of section 11
@@ -1639,8 +1632,9 @@ The check does not cover the following:
   compared.
 * Stimulus outside the locked bench's runs. Equal records show that the
   designs agree on these runs, not on every input sequence.
-* REVISION and ring runs cut by a ring reset. Release 1.8 changes both,
-  so the corners case, the only run that holds them, is left out.
+* REVISION, ring runs cut by a ring reset and STATUS polls through the
+  reload window. Release 1.8 changes all three, so the corners and
+  clk_reset cases, the runs that reach them, are left out.
 
 13. The 1,200 MHz grade
 =======================
@@ -1694,9 +1688,8 @@ Twelve locked runs and the two  sign-off bench, gatesim, coverage and mutants
 saturation runs, 941 ps         of ``signoff/zonda_bsy_w128.toml``
 Ports against the 1,062.5 MHz   ``make compare-1-3 VARIANT=w128``: every
 RTL                             output at every ``clk`` and ``ring_clk``
-                                edge of the fifteen runs, the corners run
-                                cut where the locked bench stops it and
-                                both ending with the same mismatch lines;
+                                edge of the fifteen runs, each ending
+                                with BENCH PASS on both designs;
                                 its fault case ``compare-1-3-fault``
                                 expects a difference
 Buffer, sequencer and window    ``make buffer-w128`` (section 11.6), in CI
