@@ -244,8 +244,8 @@ The sixteen chains connect to the chip's test controller, and
    :end-before: .. end supply
 
 The static drop limit of 3% per rail is shared between the block and the
-chip's grid. The block's own drop was 0.83% on VSS and 0.79% on VDD in
-the whole sign-off run 65 of the run table, with the supplies ideal at
+chip's grid. The block's own drop was 0.83% on VSS and 0.77% on VDD in
+the whole sign-off run 72 of the run table, with the supplies ideal at
 the M9 pins, which leaves 2.17% for the chip's grid.
 
 12. Power
@@ -411,8 +411,8 @@ blocks apart. Its parasitics are written by ``make views VARIANT=w128``.
 The three SRAMs stand in the three columns of the 1,062.5 MHz block,
 pins west since release 1.7 (east in release 1.5), and the chip
 charges 10 mW to each for its supply, as the derivative's limits
-state. The block's own static drop was 0.65% on VDD and 0.69% on VSS
-with the supplies ideal at the M9 pins (sign-off's drop check, run 68;
+state. The block's own static drop was 0.65% on VDD and 0.81% on VSS
+with the supplies ideal at the M9 pins (sign-off's drop check, run 74;
 release 1.7: 1.18% and 0.78%, run 57). Two abutted instances were timed from its views
 (``make two-instances VARIANT=w128``). Its clock pins and port timing
 are listed below, and its power in the subsections that follow.

@@ -1166,6 +1166,17 @@ Fixes").
   the RTL of release 1.7.
 - The derivative's SRAM clocks hang at the default tree level again
   (specification, section 14.7.5).
+- The case bench holds the ring rule of interface 4.3. A RESET_RUN
+  expects no byte of the cut run back, and every run's first three
+  bytes on ``ring_out`` are framed as the next node would frame them.
+- The derivative and the 1,062.5 MHz grade fill their clock tree leaves
+  up to 40 registers (specification, section 14.7.6). The tree
+  builder's own choice had given the derivative 655 leaves of 16
+  registers and a ninth tree level, and its logic power rose to 11.96
+  mW against the goal of 11.90 mW. The 1,200 MHz grade and the compact
+  outline keep the builder's own choice.
+- The routed proof folds a clock-gate copy whose enable comes from a
+  copy of the gate's enable cell (``make fold-test``, in CI).
 - The interface specification defines when a set arrives, and gives a
   commit's arrival, the PENDING of a commit taken inside a ``clk``
   reset and the status registers' age from the model, with other
@@ -1182,38 +1193,35 @@ idle, with the SRAMs left out.
 ==================  =====================  =====================  =====================  =====================
 Figure              1,062.5 MHz            1,200 MHz              256x128                Compact
 ==================  =====================  =====================  =====================  =====================
-Layout, sign-off    59, 65                 60, 66                 64, 68                 62, 67
-Setup SS, hold FF   +30.2, +8.3 ps         +30.5, +8.0 ps         +30.2, +8.2 ps         +31.5, +8.4 ps
-Logic, workload     12.14 mW               13.62 mW               11.96 mW               11.42 mW
-Sustained, idle     21.7, 3.1 mW           24.6, 3.5 mW           21.5, 3.2 mW           20.8, 3.0 mW
-Leakage SS, idle    0.703 mW               0.856 mW               0.694 mW               0.683 mW
-Hold cells          591 (363)              448 (462)              267 (228)              321 (385)
-SLVT                3.7%                   6.6%                   3.5%                   3.1%
-Loops, SS           +67.9, +34.7 ps        +36.9, +62.9 ps        +32.1, +43.0 ps        +83.4, +60.7 ps
+Layout, sign-off    72, 72                 60, 73                 74, 74                 62, 75
+Setup SS, hold FF   +30.6, +8.4 ps         +30.5, +8.0 ps         +29.9, +9.0 ps         +31.5, +8.4 ps
+Logic, workload     11.92 mW               13.62 mW               11.61 mW (11.54)       11.42 mW
+Sustained, idle     21.4, 3.0 mW           24.6, 3.5 mW           20.9, 3.0 mW           20.8, 3.0 mW
+Leakage SS, idle    0.722 mW               0.856 mW               0.684 mW               0.683 mW
+Hold cells          601 (363)              448 (462)              215 (228)              321 (385)
+SLVT                4.0%                   6.6%                   3.5%                   3.1%
+Loops, SS           +81.1, +58.4 ps        +36.9, +62.9 ps        +42.7, +68.7 ps        +83.4, +60.7 ps
 ==================  =====================  =====================  =====================  =====================
 
-Sign-off runs 65 to 67 passed 26 checks and read SIGNOFF OPEN on four:
-the bench, the gate-level runs, coverage and the mutant check (section
-9.3). Run 68 passed 25, held the same four open and failed the
-derivative's goal on logic power (11.96 mW against 11.90 mW). Hold
-cells give release 1.7's count in parentheses.
+Sign-off runs 72 to 75 passed all 30 checks and read SIGNOFF PASS. Each
+laid its layout out from an empty build folder first, and runs 73 and
+75 rebuilt layout runs 60 and 62 byte for byte. Release 1.7's figures
+are given in parentheses where a target applies. The derivative keeps
+no hold cell on its SRAM read paths, and its worst read hold is
++37.2 ps at SS and +99.2 ps at FF.
 
 9.3 Open items
 --------------
 
-- The case bench is a locked file whose RESET_RUN operation still
-  holds the old ring rule, so the corners case fails at that operation
-  on the RTL and on both netlists, and coverage and the mutant check do
-  not run. ``tb/pending`` lists the four rows. A scratch copy with the
-  operation turned into a plain ring reset passed coverage and the
-  mutant check. No release run was made and no tag set, because the
-  release bars admit no open item.
-- The derivative misses its goal on logic power, 11.96 mW against
-  11.90 mW. Its clock network draws 4.04 mW on the sustained workload
-  against 3.5 mW in release 1.7, and the cause was not traced further.
-  The miss stands in ``tb/pending``.
-- The 1,062.5 MHz grade takes 591 hold cells, 228 more than release
-  1.3, all on port inputs, mostly ``thru_in_*``.
+- The derivative's setup at SS is +29.9 ps in sign-off and +30.0 ps by
+  the layout flow's timing, whose threshold recovery keeps 30 ps.
+- The tree builder's own choice of leaf clusters depends on the
+  placement in a way that no setting was found to predict. The 1,200
+  MHz grade and the compact outline, which keep it, can move to the
+  finer kind of tree when they are laid out again.
+- The 1,062.5 MHz grade takes 601 hold cells, 238 more than release
+  1.3, 434 of them on port inputs, mostly ``thru_in_*``.
+- The case bench cuts a ring run by a ring reset at one alignment only.
 - The commit bench holds only its swept resets' reloads to the model's
   bounds.
 - The open items of release 1.7 (section 8.4) stand otherwise, besides

@@ -83,6 +83,13 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 66    5638cef    sign-off     +30.5     0         +8.0    0         0      12,601      ``reset_crossings.rst``
 67    5638cef    sign-off     +31.5     0         +8.4    0         0      12,468      ``reset_crossings.rst``
 68    1637df2    sign-off     +30.2     0         +8.2    0         0      12,618      ``reset_crossings.rst``
+69    866707e    routing      +30.2     0         n/a     0         0      n/a         ``release_1_8.rst``
+70    866707e    routing      +30.0     0         +8.7    0         0      12,568      ``release_1_8.rst``
+71    69756ec    routing      +30.3     0         +8.3    0         0      12,516      ``release_1_8.rst``
+72    130f7ce    sign-off     +30.6     0         +8.4    0         0      12,516      ``release_1_8.rst``
+73    130f7ce    sign-off     +30.5     0         +8.0    0         0      12,601      ``release_1_8.rst``
+74    130f7ce    sign-off     +29.9     0         +9.0    0         0      12,568      ``release_1_8.rst``
+75    130f7ce    sign-off     +31.5     0         +8.4    0         0      12,468      ``release_1_8.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -205,3 +212,15 @@ Runs 65 to 68 are the whole sign-off runs with ``--record`` on runs 59,
 60, 62 and 64. Each holds open the four items of the locked case bench
 and its pending list, and run 68 also fails the derivative's goal on
 logic power, so it reads SIGNOFF FAIL and the others SIGNOFF OPEN.
+Runs 69 to 71 are the clock tree trials of release 1.8, each from the
+synthesis and placement of its level: run 69 the derivative with leaf
+clusters of up to 30 registers within 100 um
+(``flow/variant_w128c30.mk``), run 70 the derivative with clusters of up
+to 40 (``flow/variant_w128c40.mk``) and run 71 the 1,062.5 MHz grade
+with clusters of up to 40 (``flow/variant_1062c40.mk``). Run 69 was
+dropped for its hold cells, and its worst hold and area were not kept.
+Runs 72 to 75 are the whole sign-off runs with ``--record`` at commit
+130f7ce, each of which laid its layout out first from an empty build
+folder: run 72 the 1,062.5 MHz grade (run 71 byte for byte), run 73
+the 1,200 MHz grade (run 60), run 74 the derivative (run 70) and run 75
+the compact outline (run 62). All four read SIGNOFF PASS.
