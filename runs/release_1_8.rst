@@ -121,3 +121,55 @@ The final DEF of run 72 equals that of trial run 71 and that of run 74
 equals run 70's (SHA-256 14cfff97aa6d... and 042297abf3c6...). Runs 73
 and 75 rebuilt views equal to the committed ones of runs 60 and 62,
 which sign-off's rebuilt check compares.
+
+4. Release run
+==============
+
+Release 1.8 is commit 69efc00
+(``69efc00`` carries the final documents), tagged v1.8. Only run records
+follow it. A clone from a repository that carries no tags gets the tag
+with:
+
+.. code-block:: sh
+
+   git tag -a v1.8 69efc00 -m "Release 1.8"
+
+Runs 76 to 79 are the release run, ``make signoff`` with
+``SIGNOFF_FLAGS=--release`` for each layout, side by side in one clean
+clone of commit 69efc00 with an empty build folder. Each laid its
+layout out again and read SIGNOFF PASS with 31 checks passed (the
+record check too), and each final DEF equals that of its sign-off run.
+
+::
+
+   SIGNOFF PASS zonda_bsy: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS zonda_bsy_1200: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS zonda_bsy_w128: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS zonda_bsy_compact: 31 passed; not applicable: frozen, antenna, levels
+
+==========  ===========  ======================  ====================
+Run         Layout       Final DEF, SHA-256      Equal to
+==========  ===========  ======================  ====================
+76          1,062.5 MHz  14cfff97aa6d...         run 72
+77          1,200 MHz    540db16d2ccd...         run 73
+78          256x128      042297abf3c6...         run 74
+79          Compact      5490956c7e63...         run 75
+==========  ===========  ======================  ====================
+
+5. CI
+=====
+
+``.ci/run`` passed from a fresh clone of commit 69efc00, placed beside
+the lock as CI places it, with an empty ``HOME``, in 4 min 25 s. A first
+try from a clone in ``/tmp`` failed the compact outline's lock part,
+because the lock is not beside that clone and a run that compares
+nothing fails. Each part's time stands in ``build/ci/times.txt``.
+
+6. Not done
+===========
+
+The level-by-level tree figures of section 2 were read with scratch
+scripts that are not in the tree, and run 69's worst hold and area were
+not kept. No whole sign-off ran on the trial layouts 69 to 71. Run 71's
+and run 70's power was measured by sign-off's power and goals checks
+alone, and runs 72 and 74 then rebuilt their layouts byte for byte.

@@ -90,6 +90,10 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 73    130f7ce    sign-off     +30.5     0         +8.0    0         0      12,601      ``release_1_8.rst``
 74    130f7ce    sign-off     +29.9     0         +9.0    0         0      12,568      ``release_1_8.rst``
 75    130f7ce    sign-off     +31.5     0         +8.4    0         0      12,468      ``release_1_8.rst``
+76    69efc00    release      +30.6     0         +8.4    0         0      12,516      ``release_1_8.rst``
+77    69efc00    release      +30.5     0         +8.0    0         0      12,601      ``release_1_8.rst``
+78    69efc00    release      +29.9     0         +9.0    0         0      12,568      ``release_1_8.rst``
+79    69efc00    release      +31.5     0         +8.4    0         0      12,468      ``release_1_8.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -224,3 +228,7 @@ Runs 72 to 75 are the whole sign-off runs with ``--record`` at commit
 folder: run 72 the 1,062.5 MHz grade (run 71 byte for byte), run 73
 the 1,200 MHz grade (run 60), run 74 the derivative (run 70) and run 75
 the compact outline (run 62). All four read SIGNOFF PASS.
+Runs 76 to 79 are the release of 1.8: ``make signoff`` with the
+release bars for each of the four layouts in one clean clone of commit
+69efc00 (tag v1.8), which rebuilt the layouts of runs 72 to 75 exactly
+and passed.
