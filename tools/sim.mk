@@ -196,3 +196,61 @@ fault-%: tests/faults/%.patch $(BENCH_SRC) FORCE
 	  else \
 	    tail -3 $$log; echo "fault $*: NOT caught by case=$$run"; exit 1; \
 	  fi
+
+# --------------------------------------------------------------
+# Divider and arctangent, and the arctangent's rounding ties
+# --------------------------------------------------------------
+
+ARITH_DIR  := $(SIM_DIR)/arith
+ARITH_RUN  := tests/unit/front_arith/run.py
+TIE_FAULT  := tests/unit/front_arith/faults/tie_negative.patch
+TIE_DIR    := $(SIM_DIR)/tie_fault
+TIE_CASE   := cordic_ties
+
+.PHONY: unit-arith cordic-ties tie-fault
+
+# The divider and the arctangent against the model on the unit bench's
+# 20,000 vectors, which must reach ties of both signs
+unit-arith:
+	@rm -rf $(ARITH_DIR) && mkdir -p $(ARITH_DIR)
+	$(PYTHON) $(ARITH_RUN) --sim "$(POPPY) verilate" --build $(ARITH_DIR)/run > $(ARITH_DIR)/run.log 2>&1; \
+	  status=$$?; last=$$(tail -1 $(ARITH_DIR)/run.log); \
+	  grep -E '^(latency|tie rule)' $(ARITH_DIR)/run.log; echo "$$last"; \
+	  test $$status -eq 0 && echo "$$last" | grep -Eq '^[0-9]+ passed, 0 failed$$'
+
+# The case whose bursts meet deciding ties of the arctangent's rounding.
+# A failed run prints its first mismatches and the bench's verdict, and
+# the recipe is not echoed, so only a failed run prints that verdict.
+cordic-ties: $(SIM_DIR)/obj/V$(BENCH_TOP)
+	@timeout 120 $< +case=$(TIE_CASE) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$(TIE_CASE).log 2>&1; \
+	  last=$$(grep -v '^- ' $(SIM_DIR)/$(TIE_CASE).log | tail -1); \
+	  grep -E '^(run |mismatch [1-3]:|BENCH FAIL)' $(SIM_DIR)/$(TIE_CASE).log; echo "$$last"; \
+	  test "$$last" = "BENCH PASS"
+
+# Passes only when the unit bench reports phase mismatches and the case
+# ends in BENCH FAIL by mismatched beats on a copy whose arctangent
+# rounds ties of a negative Y toward zero; a crash or a time-out is no
+# catch
+tie-fault: $(TIE_FAULT) $(ARITH_RUN) $(BENCH_SRC) FORCE
+	@rm -rf $(TIE_DIR) && mkdir -p $(TIE_DIR)
+	@cp -r rtl $(TIE_DIR)/rtl
+	@patch -s -p1 --fuzz=0 -d $(TIE_DIR) < $(TIE_FAULT) || { echo "tie-fault: patch does not apply"; exit 1; }
+	@! diff -rq rtl $(TIE_DIR)/rtl > /dev/null || { echo "tie-fault: patch changed nothing"; exit 1; }
+	@$(PYTHON) $(ARITH_RUN) --sim "$(POPPY) verilate" --rtl $(TIE_DIR)/rtl --build $(TIE_DIR)/arith \
+	  > $(TIE_DIR)/arith.log 2>&1; status=$$?; last=$$(tail -1 $(TIE_DIR)/arith.log); \
+	  if [ $$status -eq 1 ] && echo "$$last" | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
+	     && grep -q ' phase [0-9]* want [0-9]*$$' $(TIE_DIR)/arith.log; then \
+	    grep -m 2 ' phase [0-9]* want ' $(TIE_DIR)/arith.log; echo "tie-fault: unit bench, $$last"; \
+	  else \
+	    tail -5 $(TIE_DIR)/arith.log; echo "tie-fault: NOT caught by the unit bench (exit $$status)"; exit 1; \
+	  fi
+	@$(POPPY) verilate --binary --timing -Wno-fatal -j 4 --top-module $(BENCH_TOP) \
+	  -Mdir $(TIE_DIR)/obj $(patsubst rtl/%,$(TIE_DIR)/rtl/%,$(BENCH_SRC)) \
+	  > $(TIE_DIR)/build.log 2>&1 || { tail -20 $(TIE_DIR)/build.log; exit 1; }
+	@timeout 120 $(TIE_DIR)/obj/V$(BENCH_TOP) +case=$(TIE_CASE) +period_ns=$(PERIOD_NS) > $(TIE_DIR)/$(TIE_CASE).log 2>&1; \
+	  if grep -q '^BENCH FAIL' $(TIE_DIR)/$(TIE_CASE).log && grep -q '^mismatch' $(TIE_DIR)/$(TIE_CASE).log; then \
+	    grep -m 2 '^mismatch' $(TIE_DIR)/$(TIE_CASE).log; \
+	    echo "tie-fault: case=$(TIE_CASE), $$(grep -c '^mismatch' $(TIE_DIR)/$(TIE_CASE).log) mismatched beats"; \
+	  else \
+	    tail -3 $(TIE_DIR)/$(TIE_CASE).log; echo "tie-fault: NOT caught by case=$(TIE_CASE)"; exit 1; \
+	  fi
