@@ -140,7 +140,8 @@ ci:
 
 ci-function:
 	$(call ci_part,function,$(MAKE) -j 1 model-test fold-test xcheck unit-commit unit-commit-fault unit-ring saturation-fault revision-fault \
-	  gating-faults front-window-end buffer-gates buffer-w128 buffer-compare check-floorplan-faults)
+	  gating-faults front-window-end buffer-gates buffer-w128 buffer-compare check-floorplan-faults \
+	  unit-arith cordic-ties tie-fault)
 
 ci-1062: ci-1062-synth
 	$(call ci_part,1062-place,$(MAKE) -j 1 place)
@@ -154,14 +155,14 @@ ci-1062-synth:
 	$(call ci_part,1062-synth,$(MAKE) -j 1 synth)
 
 ci-1200:
-	$(call ci_part,1200-function,$(MAKE) -j 1 GRADE=1200 signoff-function unit-commit unit-commit-fault)
+	$(call ci_part,1200-function,$(MAKE) -j 1 GRADE=1200 signoff-function unit-commit unit-commit-fault cordic-ties)
 	$(call ci_part,1200-synth,$(MAKE) -j 1 GRADE=1200 synth)
 	$(call ci_part,1200-place,$(MAKE) -j 1 GRADE=1200 place)
 	$(call ci_part,1200-proof,$(MAKE) -j 1 GRADE=1200 equivalence-place)
 	$(call ci_part,1200-early,$(MAKE) -j 1 GRADE=1200 early-place)
 
 ci-w128:
-	$(call ci_part,w128-function,$(MAKE) -j 1 VARIANT=w128 signoff-function)
+	$(call ci_part,w128-function,$(MAKE) -j 1 VARIANT=w128 signoff-function cordic-ties)
 	$(call ci_part,w128-synth,$(MAKE) -j 1 VARIANT=w128 synth)
 	$(call ci_part,w128-place,$(MAKE) -j 1 VARIANT=w128 place)
 	$(call ci_part,w128-proof,$(MAKE) -j 1 VARIANT=w128 equivalence-place)

@@ -234,6 +234,10 @@ saturate_miss   MISS_COUNT to 65,532 by missed one-word fills, then to 65,535
                 and past it.
 saturate_det    DET_COUNT to 65,534 by 48-word slots that are all drained, then
                 to 65,535 and past it. All 3,145,728 beats are checked.
+cordic_ties     300 bursts of L = 96 in 48-word slots at 10 LSB per component
+                (threshold 0x0060), among them bursts whose phase a tie of the
+                arctangent's rounding decides (section 3.5). Every symbol is
+                checked.
 ==============  =================================================================
 
 A burst whose hand-off waits for its fill is never dropped at the tap
@@ -242,7 +246,8 @@ and its last tap lies at most one sample beyond the postamble. The tap
 drop of such a buffer is therefore checked only by the model's
 self-checks, which force it.
 
-The three saturation cases are described in section 3.2. The figures of
+The three saturation cases are described in section 3.2 and cordic_ties
+in section 3.5. The figures of
 the generated cases are given below. Beats are the expected output beats
 of the whole run, and the counters are the values read at the end.
 
@@ -263,6 +268,7 @@ carrier_range   11,989     2,848      11         0           0
 saturate_drop   90,933     0          0          14,045      65,535
 saturate_miss   382,506    0          0          65,535      21,846
 saturate_det    3,157,033  3,145,728  65,535     2           0
+cordic_ties     22,125     14,400     300        0           0
 ==============  =========  =========  =========  ==========  ==========
 
 The self-checks of the model run every case again from its
@@ -609,6 +615,66 @@ The bench does not cover the following:
 * Action on a cut run other than through CTRL. A node that acted on
   one is seen only by the read of CTRL, which the patterns write with
   ENABLE 1.
+
+3.5 Arctangent rounding ties
+----------------------------
+
+The arctangent rounds ``rnd(v, s)`` to nearest with ties away from zero
+(specification, section 5.2). A tie of ``rnd(Y, i)`` moves ``X`` by one
+LSB, which reaches the phase only when it turns the sign of ``Y`` in a
+later micro-rotation. ``model/tie_census.py`` counts the CORDIC inputs
+whose phase changes when the ties of one operand and sign round toward
+zero instead, with random phases drawn at a magnitude within 10% of a
+given value. Its figures are listed below.
+
+===================================  ========  =====  =====  =====
+Inputs                               Count     Y < 0  Y > 0  X > 0
+===================================  ========  =====  =====  =====
+Random phases, ``|c|`` near 3,000    100,000   94     99     1,774
+Random phases, ``|c|`` near 620      100,000   424    404    8,356
+The twelve locked runs               271       0      0      5
+Unit bench vectors                   20,000    235    90     2,886
+cordic_ties case                     598       7      7      80
+===================================  ========  =====  =====  =====
+
+The locked runs' bursts give correlations near ``|c| = 3,000``, and
+none of their 271 distinct CORDIC inputs meets a deciding tie of ``Y``.
+So a copy of the RTL in which the round bit takes a negative value's
+bits below its round bit as never zero
+(``tests/unit/front_arith/faults/tie_negative.patch``, ties of a
+negative ``Y`` then round toward zero) passed the twelve locked runs
+and the three saturation cases, each run on the copy. ``X`` is never
+negative in the iteration state. A copy whose ties of positive values
+(``X`` and ``Y``) round toward zero fails five locked runs.
+
+Two checks see the ties of ``Y``, and CI runs both:
+
+* ``make unit-arith`` runs the divider and arctangent unit bench
+  (``tests/unit/front_arith``, not locked) on its 20,000 vectors against
+  the model. It prints how many vectors the ties of ``Y`` decide, by
+  sign, and fails when either count is 0.
+* The cordic_ties case holds 300 bursts of L = 96 in 48-word slots at
+  10 LSB per component with a threshold of 0x0060, so its correlations
+  lie near ``|c| = 620``. The generator takes the first seed from 4300
+  whose case holds at least three bursts whose symbols change for each
+  sign of ``Y`` whose ties round toward zero. Seed 4302 gives 5 bursts
+  (7 beats) for ``Y < 0`` and 3 bursts (4 beats) for ``Y > 0``. A model
+  test (``RoundingTies``) checks that either change alters beats of the
+  committed case and nothing else. ``make cordic-ties`` runs the case
+  on the RTL, and CI runs it at both periods and on the derivative.
+
+``make tie-fault`` applies the patch to a copy of the RTL and passes
+only when the unit bench reports phase mismatches and the cordic_ties
+case ends in BENCH FAIL by mismatched beats. A crash or a time-out is
+no catch. On the copy the unit bench failed the 235 vectors of ``Y <
+0``, and the case failed the 7 beats that the model predicts, the first
+at beat 831 (data ``f77d9f8021`` where ``f77d9f8020`` is expected).
+
+Sign-off runs the case in its extra bench, which counts for coverage
+and mutants but not at a release, and holds the patch as a fault whose
+``make cordic-ties`` must print BENCH FAIL. No netlist run holds the
+case: sign-off's gate-level runs take the locked runs alone. The
+routed netlists are proved equal to the RTL by the equivalence checks.
 
 4. Mutants
 ==========
@@ -1652,6 +1718,9 @@ Check                           Where
 Twelve locked runs and the two  sign-off bench, gatesim, coverage and mutants
 saturation runs                 of ``signoff/zonda_bsy_1200.toml``
 Sixteen clock-gate faults       sign-off faults check of the same
+cordic_ties and the arctangent  sign-off coverage and mutants (extra bench)
+tie fault (section 3.5)         and faults check of the same; ``make
+                                cordic-ties GRADE=1200``, in CI
 Cases decided at both periods   the case generator (section 1), model tests
 Through bus in two cycles       ``make gate-thru GRADE=1200`` on the routed
                                 netlist, with ``+period_ns=0.833``
@@ -1697,6 +1766,9 @@ Fourteen clock-gate faults of   sign-off faults check of the derivative
 the shared files
 Four clock-gate faults of its   the same, each failing a named run
 own buffer
+cordic_ties and the arctangent  sign-off coverage and mutants (extra bench)
+tie fault (section 3.5)         and faults check of the derivative; ``make
+                                cordic-ties VARIANT=w128``, in CI
 Through bus in two cycles       ``make gate-thru VARIANT=w128`` on the routed
                                 netlist
 Scan shift through each chain   ``make scan-shift VARIANT=w128``
@@ -1714,7 +1786,8 @@ fault: the odd half that an even word writes is rewritten by its
 partner or never read, so every run passed, as the specification's
 section 14.1 predicts. The two buffer faults of the 1,062.5 MHz block
 patch ``rtl/zbsy_buffer.sv``, which the derivative does not read, so
-its faults check runs eighteen faults, not sixteen.
+its faults check runs eighteen clock-gate faults, not sixteen, beside
+the arctangent tie fault of section 3.5.
 
 The port comparison covers the locked bench's stimuli only, two-state,
 in the functional mode. The two buffers are compared at their own ports
@@ -1846,6 +1919,8 @@ the final netlist               0.38 and 3.16 million cycles. Its fault case
                                 whose through-bus bit 100 skips its first
                                 stage, and must fail
 Sixteen clock-gate faults       sign-off faults check of the same
+cordic_ties and the arctangent  sign-off coverage and mutants (extra bench)
+tie fault (section 3.5)         and faults check of the same
 Placed netlist against the RTL  ``make equivalence-place VARIANT=compact``,
                                 in CI
 Final netlist against the RTL   ``make equivalence-route VARIANT=compact``,

@@ -182,6 +182,7 @@ class Slot:
 class Case:
     def __init__(self, name, seed):
         self.name = name
+        self.seed = seed
         self.rng = random.Random(seed)
         self.lines = []
         self.words = 0
@@ -331,7 +332,11 @@ class Case:
 
     # Rendering
     def render(self):
-        rng = random.Random(self.rng.random())
+        # The noise seed is drawn once, so that a case run again (as
+        # cordic_ties is, once to choose its seed) renders the same lines
+        if not hasattr(self, "noise_seed"):
+            self.noise_seed = self.rng.random()
+        rng = random.Random(self.noise_seed)
         count = 4 * self.words + 64
         if self.zero_data:
             stream = [0j] * count
@@ -1244,6 +1249,97 @@ def case_saturate_det():
     return case
 
 
+# --------------------------------------------------------------
+# Ties of the arctangent's rounding
+# --------------------------------------------------------------
+
+def atan_ties_toward_zero(c_i, c_q, sign, value="y"):
+    """The arctangent of the specification (section 5.2) with one change:
+    a tie of rnd(Y, i) (or of rnd(X, i), for value "x") whose operand has
+    the sign `sign` (1 or -1) rounds toward zero, not away from it. The
+    cordic_ties case, its model test and the tie census use it to show
+    where the tie rule decides the outputs."""
+    def rnd_tie(v, s):
+        half = 1 << (s - 1) if s else 0
+        if s and v * sign > 0 and v & ((1 << s) - 1) == half:
+            return (v - sign * half) >> s
+        return zm.rnd(v, s)
+
+    rnd_y = rnd_tie if value == "y" else zm.rnd
+    rnd_x = rnd_tie if value == "x" else zm.rnd
+    if c_i < 0:
+        x, y, z = -c_i << 4, -c_q << 4, 1 << 19
+    else:
+        x, y, z = c_i << 4, c_q << 4, 0
+    for i, angle in enumerate(zm.ATAN_TABLE):
+        if y >= 0:
+            x, y, z = x + rnd_y(y, i), y - rnd_x(x, i), z + angle
+        else:
+            x, y, z = x - rnd_y(y, i), y + rnd_x(x, i), z - angle
+    return zm.rnd(z, 4) % (1 << 16)
+
+
+class TiesTowardZero:
+    """Runs the model with atan_ties_toward_zero in place of the CORDIC."""
+
+    def __init__(self, sign):
+        self.sign = sign
+        self.saved = None
+
+    def __enter__(self):
+        self.saved = zm.cordic_atan
+        zm.cordic_atan = lambda c_i, c_q: atan_ties_toward_zero(c_i, c_q, self.sign)
+        return self
+
+    def __exit__(self, *args):
+        zm.cordic_atan = self.saved
+
+
+# Weak bursts give small correlations, in which a tie of rnd(Y, i)
+# decides the phase far more often than at the other cases' amplitude
+# (model/tie_census.py gives the rates). The case takes the first seed from TIE_SEED whose bursts hold at least
+# TIE_BURSTS_DECIDED bursts with other output symbols when the ties of
+# either sign of Y round toward zero.
+TIE_SEED = 4300
+TIE_SEEDS = 20
+TIE_SLOTS = 300
+TIE_AMPLITUDE = 10.0
+TIE_THRESH = 0x60
+TIE_BURSTS_DECIDED = 3
+
+
+def tie_decided(case, sign):
+    """Bursts whose drained symbols change when ties of Y of `sign` round
+    toward zero, at the standard grade."""
+    clk_ns = zm.GRADE_PERIODS_NS[zm.STANDARD_GRADE]
+    with TiesTowardZero(sign):
+        other = Block(LANES, clk_ns).run(case.pins, case.ops)
+    drained = case.result["drained"]
+    return sum(1 for line, symbols in drained.items() if other["drained"].get(line) != symbols)
+
+
+def case_cordic_ties():
+    for seed in range(TIE_SEED, TIE_SEED + TIE_SEEDS):
+        case = Case("cordic_ties", seed)
+        cfg = config(length=96, thresh=TIE_THRESH)
+        case.power_up()
+        case.program(cfg, 2700)
+        case.idle_until(3100)
+        for _ in range(TIE_SLOTS):
+            burst = random_burst(case, 96, cfg["uw"], 2000, 1.5e-3, tau_range=(-0.45, 0.25))
+            burst.amplitude = TIE_AMPLITUDE
+            case.slot(48, burst)
+        case.expect = {"det": TIE_SLOTS, "drop": 0, "miss": 0}
+        case.close_slots()
+        case.final_checks(case.cycle + 400)
+        case.run()
+        case.tie_bursts = {sign: tie_decided(case, sign) for sign in (-1, 1)}
+        if min(case.tie_bursts.values()) >= TIE_BURSTS_DECIDED:
+            return case
+    raise ValueError(f"cordic_ties: no seed from {TIE_SEED} to {TIE_SEED + TIE_SEEDS - 1} "
+                     f"has {TIE_BURSTS_DECIDED} bursts decided by ties of each sign")
+
+
 CASE_LIST = {
     "workload": case_workload,
     "short_slots": case_short_slots,
@@ -1259,6 +1355,7 @@ CASE_LIST = {
     "saturate_drop": case_saturate_drop,
     "saturate_miss": case_saturate_miss,
     "saturate_det": case_saturate_det,
+    "cordic_ties": case_cordic_ties,
 }
 
 
@@ -1281,6 +1378,9 @@ def main():
         print(f"{name:<14}{case.cycles_to_run():>9}{result['slots']:>7}{bursts:>8}"
               f"{len(result['beats']):>9}{result['drop']:>7}{result['miss']:>8}"
               f"{checked:>9}{errors:>8}")
+        if hasattr(case, "tie_bursts"):
+            print(f"{name}: seed {case.seed}, ties of rnd(Y, i) decide the symbols of "
+                  f"{case.tie_bursts[-1]} bursts for Y < 0 and {case.tie_bursts[1]} for Y > 0")
         if errors or len(rotations) > 1:
             print(f"{name}: symbol errors {errors}, rotations {sorted(rotations)}")
             status = 1

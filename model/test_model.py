@@ -705,5 +705,28 @@ class CarrierRange(unittest.TestCase):
             case.slot(512, burst)
 
 
+class RoundingTies(unittest.TestCase):
+    """The tie rule of rnd(Y, i) in the arctangent, and the case that
+    shows it at the ports."""
+
+    def test_one_sign_each(self):
+        # (9, -3) meets a deciding tie of a negative Y, (-40, 2) one of a
+        # positive Y, and (1000, 0) none
+        for c, decided in (((9, -3), {-1}), ((-40, 2), {1}), ((1000, 0), set())):
+            for sign in (-1, 1):
+                changed = gen_cases.atan_ties_toward_zero(*c, sign) != zm.cordic_atan(*c)
+                self.assertEqual(changed, sign in decided, (c, sign))
+
+    def test_ties_changes_expected_beats(self):
+        # Ties of either sign rounded toward zero must change beats of the
+        # committed case, and nothing else
+        for sign in (-1, 1):
+            with gen_cases.TiesTowardZero(sign):
+                _, problems = gen_cases.check_folder(CASES / "cordic_ties")
+            self.assertTrue(problems, sign)
+            for problem in problems:
+                self.assertTrue(problem.startswith("expect.hex line "), problem)
+
+
 if __name__ == "__main__":
     unittest.main()

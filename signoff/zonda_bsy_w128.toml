@@ -67,11 +67,13 @@ reason = "the committed set is held while its request is high; the status snapsh
 
 # MISS_COUNT and DET_COUNT pass 65,535 only after 0.38 and 3.16
 # million cycles (2 s and 22 s on the RTL), too long to repeat on the
-# netlists, and the bench already holds its twelve runs
+# netlists, and the bench already holds its twelve runs. cordic_ties
+# holds bursts whose phases a tie of the arctangent's rounding decides
+# (verification plan, section 3.5), and has no room in the twelve.
 [[extra_bench]]
 top       = "zbsy_tb"
 files     = ["tb/zbsy_tb.sv"]
-plusargs  = ["+case=saturate_miss", "+case=saturate_det"]
+plusargs  = ["+case=saturate_miss", "+case=saturate_det", "+case=cordic_ties"]
 timescale = "1ns/1ps"
 
 # --------------------------------------------------------------
@@ -203,3 +205,14 @@ fails = "bench:run/case=workload"
 [[fault]]
 patch = "tests/faults/w128/buffer_write.patch"
 fails = "bench:run/case=edges"
+
+# --------------------------------------------------------------
+# Arctangent rounding fault
+# --------------------------------------------------------------
+
+# Ties of a negative Y rounded toward zero pass every locked run
+[[fault]]
+name    = "tie_negative"
+patch   = "tests/unit/front_arith/faults/tie_negative.patch"
+command = "make VARIANT=w128 cordic-ties"
+says    = "BENCH FAIL"

@@ -4,13 +4,16 @@
 # Delta and arctangent against the reference model
 # ==============================================================
 
+import argparse
 import random
+import shlex
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
+import gen_cases  # noqa: E402
 import zbsy_model as zm  # noqa: E402
 
 BUILD = ROOT / "build" / "front" / "arith"
@@ -42,25 +45,44 @@ def vectors(rng):
     return cases
 
 
+def tie_census(cases):
+    """Vectors whose phase changes when the ties of rnd(Y, i) of one sign
+    of Y round toward zero (specification, section 5.2), by sign."""
+    census = {}
+    for sign in (-1, 1):
+        census[sign] = sum(1 for _, a, b in cases
+                           if gen_cases.atan_ties_toward_zero(a + b, a - b, sign) != zm.cordic_atan(a + b, a - b))
+    return census
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Divider and arctangent against the reference model")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="folder of the design sources")
+    parser.add_argument("--build", type=Path, default=BUILD, help="folder of the vectors and the run")
+    parser.add_argument("--sim", default="verilator", help="simulator command that builds the bench")
+    args = parser.parse_args()
+    build = args.build.resolve()
+
     rng = random.Random(7)
     cases = vectors(rng)
-    BUILD.mkdir(parents=True, exist_ok=True)
-    with open(BUILD / "vectors.hex", "w") as out:
+    census = tie_census(cases)
+    build.mkdir(parents=True, exist_ok=True)
+    with open(build / "vectors.hex", "w") as out:
         for mags, a, b in cases:
             value = (mags[0] << 60) | (mags[1] << 44) | (mags[2] << 28) | ((a & 0x3FFF) << 14) | (b & 0x3FFF)
             out.write(f"{value:019x}\n")
     here = Path(__file__).resolve().parent
-    subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "4",
-                    "-Mdir", str(BUILD / "obj"), "--top-module", "tb_front_arith",
-                    str(ROOT / "rtl/zbsy_delta_div.sv"), str(ROOT / "rtl/zbsy_cordic_atan.sv"),
-                    str(here / "tb_front_arith.sv")], check=True, stdout=subprocess.DEVNULL,
+    subprocess.run(shlex.split(args.sim) + ["--binary", "--timing", "-Wno-fatal", "-j", "4",
+                   "-Mdir", str(build / "obj"), "--top-module", "tb_front_arith",
+                   str(args.rtl / "zbsy_delta_div.sv"), str(args.rtl / "zbsy_cordic_atan.sv"),
+                   str(here / "tb_front_arith.sv")], check=True, stdout=subprocess.DEVNULL,
                    stderr=subprocess.DEVNULL)
-    subprocess.run([str(BUILD / "obj" / "Vtb_front_arith"), f"+count={COUNT}"], cwd=BUILD, check=True,
+    (build / "results.txt").unlink(missing_ok=True)
+    subprocess.run([str(build / "obj" / "Vtb_front_arith"), f"+count={COUNT}"], cwd=build, check=True,
                    stdout=subprocess.DEVNULL)
     passed = failed = 0
     latencies = set()
-    lines = (BUILD / "results.txt").read_text().split("\n")
+    lines = (build / "results.txt").read_text().split("\n")
     for (mags, a, b), line in zip(cases, lines):
         delta, phase, div_at, cordic_at = (int(f) for f in line.split())
         want_delta = zm.delta(*mags)
@@ -77,6 +99,11 @@ def main():
         failed += 1
         print(f"{len(lines) - 1} results for {len(cases)} vectors")
     print(f"latency (divider, CORDIC): {sorted(latencies)}")
+    print(f"tie rule of rnd(Y, i) decides the phase of {census[-1]} vectors for Y < 0 "
+          f"and {census[1]} for Y > 0")
+    if min(census.values()) == 0:
+        failed += 1
+        print("the vectors leave a sign of the tie rule unchecked")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
