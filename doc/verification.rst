@@ -625,7 +625,7 @@ LSB, which reaches the phase only when it turns the sign of ``Y`` in a
 later micro-rotation. ``model/tie_census.py`` counts the CORDIC inputs
 whose phase changes when the ties of one operand and sign round toward
 zero instead, with random phases drawn at a magnitude within 10% of a
-given value. Its figures are listed below.
+given value. Its figures at commit c0b64f8 are listed below.
 
 ===================================  ========  =====  =====  =====
 Inputs                               Count     Y < 0  Y > 0  X > 0
@@ -666,13 +666,17 @@ Two checks see the ties of ``Y``, and CI runs both:
 ``make tie-fault`` applies the patch to a copy of the RTL and passes
 only when the unit bench reports phase mismatches and the cordic_ties
 case ends in BENCH FAIL by mismatched beats. A crash or a time-out is
-no catch. On the copy the unit bench failed the 235 vectors of ``Y <
-0``, and the case failed the 7 beats that the model predicts, the first
-at beat 831 (data ``f77d9f8021`` where ``f77d9f8020`` is expected).
+no catch. In the CI run of commit c0b64f8 the unit bench failed the
+235 vectors of ``Y < 0`` on the copy, and the case failed the 7 beats
+that the model predicts, the first at beat 831 (data ``f77d9f8021``
+where ``f77d9f8020`` is expected).
 
 Sign-off runs the case in its extra bench, which counts for coverage
 and mutants but not at a release, and holds the patch as a fault whose
-``make cordic-ties`` must print BENCH FAIL. No netlist run holds the
+``make cordic-ties`` must print BENCH FAIL. Whole sign-off runs 80 to
+83 at commit c0b64f8 passed on all four levels with the fault caught
+and the coverage and mutant counts of runs 72 to 75 (run record
+"Zonda-BSY Arctangent Rounding Ties"). No netlist run holds the
 case: sign-off's gate-level runs take the locked runs alone. The
 routed netlists are proved equal to the RTL by the equivalence checks.
 

@@ -94,6 +94,10 @@ Run   Commit     Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area 
 77    69efc00    release      +30.5     0         +8.0    0         0      12,601      ``release_1_8.rst``
 78    69efc00    release      +29.9     0         +9.0    0         0      12,568      ``release_1_8.rst``
 79    69efc00    release      +31.5     0         +8.4    0         0      12,468      ``release_1_8.rst``
+80    c0b64f8    sign-off     +30.6     0         +8.4    0         0      12,516      ``rounding_ties.rst``
+81    c0b64f8    sign-off     +30.5     0         +8.0    0         0      12,601      ``rounding_ties.rst``
+82    c0b64f8    sign-off     +29.9     0         +9.0    0         0      12,568      ``rounding_ties.rst``
+83    c0b64f8    sign-off     +31.5     0         +8.4    0         0      12,468      ``rounding_ties.rst``
 ====  =========  ===========  ========  ========  ======  ========  =====  ==========  =======================
 
 Area is the cell, tap and SRAM area. The synthesis figures are the
@@ -231,4 +235,7 @@ the compact outline (run 62). All four read SIGNOFF PASS.
 Runs 76 to 79 are the release of 1.8: ``make signoff`` with the
 release bars for each of the four layouts in one clean clone of commit
 69efc00 (tag v1.8), which rebuilt the layouts of runs 72 to 75 exactly
-and passed.
+and passed. Runs 80 to 83 are whole sign-off runs of the four layouts at
+commit c0b64f8, whose configurations add the cordic_ties case and the
+arctangent tie fault. Each rebuilt the layout of runs 72 to 75 exactly
+from an empty build folder and passed.
